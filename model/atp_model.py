@@ -21,7 +21,7 @@ register map and the statistics.
 from dataclasses import dataclass, field
 
 # sizes
-MERGE_DEPTH = 24
+MERGE_DEPTH = 16
 PREFETCH_AHEAD = 8
 PREFETCH_RESERVE = 4
 VA_MASK = (1 << 48) - 1

@@ -8,7 +8,7 @@
 module atp_merge
   import atp_pkg::*;
 #(
-  parameter int MERGE_DEPTH = 24
+  parameter int MERGE_DEPTH = 16
 ) (
   input  logic clk,
   input  logic rst,
@@ -164,7 +164,6 @@ module atp_merge
   logic [DEPTH-1:0] second_free;
   logic [DEPTH-1:0] demand_alloc_one;
   logic [DEPTH-1:0] merge_one;
-  logic [DEPTH-1:0] demand_write_one;
 
   // prefetch
   logic [DEPTH-1:0] pf_equal;
@@ -172,7 +171,6 @@ module atp_merge
   logic pf_room;
   logic pf_alloc;
   logic [DEPTH-1:0] pf_alloc_one;
-  logic [DEPTH-1:0] pf_write_one;
 
   // replay
   logic is_replay;
@@ -302,11 +300,6 @@ module atp_merge
   assign pf_room = may_alloc ? free_count > COUNT_W'(PREFETCH_RESERVE + 1) : free_count > COUNT_W'(PREFETCH_RESERVE);
   assign pf_alloc = pf_valid && !(|pf_equal) && !pf_same && pf_room;
   assign pf_alloc_one = pf_alloc ? second_free : '0;
-
-  // The page of a possible allocation is written into its free entry before the way compare has
-  // decided, which is harmless because only the state makes the entry live.
-  assign demand_write_one = may_alloc ? first_free : '0;
-  assign pf_write_one = pf_valid ? second_free : '0;
 
   // A replay takes the frame of its own entry, and the demand compare of that entry tells whether
   // the packet lies in the page that came back. Outside it, failed or not, the packet looks up again.
@@ -582,7 +575,11 @@ module atp_merge
     end
   end
 
-  // Pages are written only at allocation, so each entry's page has its own clock gate.
+  // Pages are written only into the two free entries that an allocation can take, so each entry's page
+  // has its own clock gate. Its enable comes from the state registers alone: the gate sits near the
+  // root of the clock tree and sees the clock early, and an enable that waited for the demand compare
+  // missed the gating check by 246 ps at global route. Writing a candidate entry that is not taken is
+  // harmless, because only the state makes an entry live.
   for (genvar i = 0; i < DEPTH; i++) begin : g_page
     logic page_clk;
     logic [PASID_W-1:0] page_pasid;
@@ -591,7 +588,7 @@ module atp_merge
 
     atp_clock_gate u_page_gate (
       .clk(clk),
-      .en(demand_write_one[i] || pf_write_one[i]),
+      .en(first_free[i] || second_free[i]),
       .tst_se(tst_se),
       .gclk(page_clk)
     );

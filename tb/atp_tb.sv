@@ -696,7 +696,10 @@ module atp_tb;
       longint prefetch;
       if (!((va >> 12) inside {wanted})) wanted.push_back(va >> 12);
       prefetch = predict(state, va, 128);
-      if (prefetch >= 0 && !(prefetch inside {wanted})) wanted.push_back(prefetch);
+      // Every answer is held, so each wanted page keeps a pending entry, and a prefetch is issued only
+      // while more than PREFETCH_RESERVE entries stay free after it (Interface, "Translation and ATS").
+      if (prefetch >= 0 && !(prefetch inside {wanted}) && wanted.size() < MERGE_DEPTH - PREFETCH_RESERVE)
+        wanted.push_back(prefetch);
       push_write(msg, pages[index] * 4096, 128);
       send_spaced(spacing);
     end
@@ -1888,15 +1891,17 @@ module atp_tb;
     wait_idle();
   endtask
 
-  // replay reserve at full size: prefetches hold 20 entries and demand misses 4, the rest waits
+  // replay reserve at full size: prefetches hold all but PREFETCH_RESERVE entries, demand misses the rest,
+  // and further packets wait
   task automatic case_replay_reserve();
     int pasid[$];
     longint base[$];
     longint last_sent, stalled_at;
+    int prefetches = MERGE_DEPTH - PREFETCH_RESERVE;
     host.latency_min = 4;
     host.latency_max = 20;
     wait_idle();
-    for (int index = 0; index < 20; index++) begin
+    for (int index = 0; index < prefetches; index++) begin
       pasid.push_back(make_pasid(MAP_4K));
       base.push_back(random_base(0));
       push_open(index, base[index], pasid[index], 4096, 0);
@@ -1906,21 +1911,21 @@ module atp_tb;
 
     // a hit on each warm first page prefetches the second page, and the host holds every answer
     host.hold = 1;
-    for (int index = 0; index < 20; index++) begin
+    for (int index = 0; index < prefetches; index++) begin
       push_open(index, base[index], pasid[index], 64'd2 << 12, 0);
       push_write(index, 128, 64);
       send_spaced(2);
     end
-    wait_unanswered(20, "replay reserve, prefetches");
-    for (int msg = 20; msg < 24; msg++) begin
+    wait_unanswered(prefetches, "replay reserve, prefetches");
+    for (int msg = prefetches; msg < MERGE_DEPTH; msg++) begin
       push_open(msg, random_base(0), make_pasid(MAP_4K), 4096, 0);
       push_write(msg, 0, 64);
     end
-    wait_unanswered(24, "replay reserve, demand misses");
+    wait_unanswered(MERGE_DEPTH, "replay reserve, demand misses");
 
-    for (int msg = 24; msg < 28; msg++) push_open(msg, random_base(0), make_pasid(MAP_4K), 64'd1 << 20, 0);
+    for (int msg = MERGE_DEPTH; msg < MERGE_DEPTH + 4; msg++) push_open(msg, random_base(0), make_pasid(MAP_4K), 64'd1 << 20, 0);
     for (int page = 0; page < 80; page++)
-      for (int msg = 24; msg < 28; msg++) begin
+      for (int msg = MERGE_DEPTH; msg < MERGE_DEPTH + 4; msg++) begin
         push_write(msg, page * 4096, 64);
         push_write(msg, page * 4096 + 64, 64);
       end
@@ -1939,7 +1944,7 @@ module atp_tb;
 
     // answer the prefetches first, then the demand misses
     host.hold = 0;
-    for (int index = 0; index < 20; index++) host.release_page(pasid[index], base[index] + 4096);
+    for (int index = 0; index < MERGE_DEPTH - PREFETCH_RESERVE; index++) host.release_page(pasid[index], base[index] + 4096);
     wait_cycles(2000);
     host.release_all();
     wait_idle(200000);

@@ -2,7 +2,8 @@
 package atp_tb_pkg;
 
   localparam longint VA_MASK = 64'hFFFF_FFFF_FFFF;
-  localparam int MERGE_DEPTH = 24;
+  localparam int MERGE_DEPTH = 16;
+  localparam int PREFETCH_RESERVE = 4;
   localparam int PREFETCH_AHEAD = 8;
   localparam int INTAKE_CREDITS = 8;
   localparam int HIT_LATENCY_LIMIT = 8;

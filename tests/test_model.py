@@ -7,6 +7,8 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 from atp_model import (  # noqa: E402
+    MERGE_DEPTH,
+    PREFETCH_RESERVE,
     PAGE_2M, PAGE_4K, REG_FAULT_LOG, REG_ID, REG_STAT, AtpModel, Command, Completion, Open, Request, Reserved,
     Write, decode_descriptor, expected_commands, open_context, physical_address, predict, split, virtual_address,
     write_fault)
@@ -201,7 +203,9 @@ def test_falling_offsets_request_each_page_once():
     opened(model, length=32 * 4096)
     for seq, page in enumerate([0, 0, 9, 4] + [3, 2, 1, 0] * 4):
         model.descriptor(Write(0, seq, page * 4096, 128, 0).pack())
-    assert [request.vpn for request in model.requests] == [0, 1, 2, 9, 10, 4, 11, 3, 12, 13, 14, 15, 16, 17]
+    # Every answer is held, so the prefetches stop once only the reserve is free.
+    wanted = [0, 1, 2, 9, 10, 4, 11, 3, 12, 13, 14, 15, 16, 17]
+    assert [request.vpn for request in model.requests] == wanted[:MERGE_DEPTH - PREFETCH_RESERVE]
 
 
 def test_failed_completion_releases_faults():
