@@ -633,14 +633,48 @@ RTL synthesized at depth 16, with nothing else changed, gives 52,801 cells and
 9,169 flops, so a step of 8 entries moves about 7,200 cells in synthesis, where
 this plan assumed 4,300.
 
-``MERGE_DEPTH`` is set from the placed count nearest 47,000 within 16 to 32. If
-placement adds at depth 16 what it adds at 24, depth 16 places about 54,000
-cells, which is the nearest but still above 47,000. The choice waits for a
-placed run at depth 16, which has not been run. If the design is still off
-47,000 at 16, the planned size is corrected in this specification and nothing
-is cut. The depth sets the number of outstanding misses, not hit throughput.
-The bench and the reference model keep the depth in their own packages and
-must follow a change.
+``MERGE_DEPTH`` is set from the placed count nearest 47,000 within 16 to 32.
+Depth 16 is the nearest, and the design is built at 16. Its figures, from
+synthesis and placement at commit a04899b (run 6 of the runs table), are
+below. Since even the smallest depth places 12% above 47,000, the planned size
+of this specification is corrected to the measured one, and nothing is cut. The
+depth sets the number of outstanding misses, not hit throughput. Sixteen
+entries leave twelve to prefetches and four to demand misses, as the prefetch
+reserve sets, and every bench run passes at this depth. The bench and the
+reference model keep the depth in their own packages and follow it.
+
+.. list-table:: Size at ``MERGE_DEPTH`` 16
+   :header-rows: 1
+
+   * - Figure
+     - Planned (corrected)
+     - Synthesis
+     - Placement
+   * - Standard cells, without taps and macros
+     - 53,000
+     - 52,060
+     - 52,760
+   * - Flops
+     - 9,200
+     - 9,169
+     - 9,169, of which 9,107 on the scan chains
+   * - Clock gates
+     - 64
+     - 64
+     - 64
+   * - Cell area (um2)
+     - 7,500
+     - 6,655
+     - 7,442
+   * - Utilization of the core
+     - 52%
+     -
+     - 51.1%
+
+The core outline, 231.0 by 142.3 um, comes from the placed area at depth 24
+scaled by synthesis to depth 16 (7,740 um2 of cells, 141 of taps and 9,220 of
+macros) over 0.52. The ratio is 1.62 rather than 1.6, because the macro row
+with its channels needs 221 um of width.
 
 The placed count holds no clock tree and no hold repair yet. The macros have
 1,066 data, address and enable inputs (1,258 if the write masks of the
@@ -1366,9 +1400,8 @@ replaces it. These points are open:
 
 * A stream of 100-byte packets on 4 KB pages runs at 97.7% at both rates,
   because a crossing packet takes a second pass. Hits run at 100%.
-* The design places about 62,000 cells at depth 24, against 47,000 planned.
-  The placed run at depth 16, from which the depth is chosen, has not been run
-  (see Size).
+* The design places 52,760 cells at depth 16, the smallest depth, against
+  the 47,000 of the requirements. The planned size is corrected (see Size).
 * The timing margin at placement is near zero: S3 and S4 have 1 to 7 ps at full
   rate with ideal clocks and no derates, so they lack about 70 ps of sign-off
   margin. The ways' clock gates cannot take the planned level near the root,
