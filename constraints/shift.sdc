@@ -33,3 +33,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ck_core] -to [get_clo
 set_false_path -hold -from [get_clocks ck_core] -to [get_clocks {ck_eco ck_tst}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ck_eco] -to [get_clocks ck_core]
 set_false_path -hold -from [get_clocks ck_eco] -to [get_clocks ck_core]
+
+# The reset ports also reach the switch's own flops on ck_core and ck_eco, whose release passes their
+# synchronizers. From the tester the ports arrive at half its period, so their bound is that input
+# delay plus one core period, in place of the core period alone that the clock pair above gives.
+set_max_delay 6000 -ignore_clock_latency -from [get_ports {rst_core_n rst_hif_n rst_cfg_n}] -to [get_clocks {ck_core ck_eco}]
+set_false_path -hold -from [get_ports {rst_core_n rst_hif_n rst_cfg_n}] -to [get_clocks {ck_core ck_eco}]

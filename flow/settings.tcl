@@ -42,10 +42,11 @@ set clock_period_ps 1000
 set abc_script flow/abc_delay.script
 
 # floorplan
-# Core from the first placement: (8,781 um2 of cells + 141 of taps + 9,220 of macros) / 0.52 at 1.6:1,
-# on the row and site grid.
-set core_width 236.736
-set core_height 147.96
+# Core at MERGE_DEPTH 16: placed cell area estimated from synthesis (6,710 um2) times the growth of
+# placement measured at depth 24 (8,844 / 7,667), 7,740 um2, plus 141 um2 of taps and 9,220 of macros,
+# over 0.52 near 1.6:1 (1.62, so that the macro row with its channels fits), on the row and site grid.
+set core_width 231.012
+set core_height 142.29
 set core_margin 2.16
 set utilization_target 52
 set macro_channel 18.0

@@ -1,0 +1,69 @@
+# Global route with repair and antenna check, then detailed route
+source flow/backend.tcl
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set_thread_count $::env(ROUTE_THREADS)
+}
+read_db $out/cts.odb
+read_tree_mode full
+set_wire_parasitics
+set_dont_use $dont_use
+file mkdir $out/reports
+
+# global route
+# Signals stay on M2 to M7 (M1 only for pin access) and clocks on M4 to M7. The M2 reduction keeps
+# room for the detailed router's pin access in the dense rows.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3-M7 0.25
+pin_access
+global_route -congestion_report_file $out/reports/congestion.rpt -verbose
+
+# repair with global-route parasitics
+# The switch and the test muxes are held by dont_touch against resizing, which also stops a buffer in
+# front of their pins (RSZ-3006); the hold is lifted for this repair, as in the shift step of the tree.
+# The incremental route starts before the edits, so that it reroutes the nets they change.
+set clock_cells [get_cells {u_clock_switch/u_* u_hif_mux/u_* u_cfg_mux/u_*}]
+unset_dont_touch $clock_cells
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+set_dont_touch $clock_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+# antennas
+# The kit's technology LEF has no antenna rules and no diode cell, so any violation is mended by layer
+# jumpers alone.
+if {[check_antennas -report_file $out/reports/antenna_global.log]} {
+  repair_antennas -jumper_only -iterations 3
+  check_antennas -report_file $out/reports/antenna_global.log
+}
+
+estimate_parasitics -global_routing
+puts [format "route: global full wns %.1f tns %.1f hold %.1f" \
+  [expr {1e12 * min(0, [sta::worst_slack_cmd max])}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+  [expr {1e12 * [sta::worst_slack_cmd min]}]]
+write_guides $out/route.guide
+write_db $out/global_route.odb
+
+# detailed route
+detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+set repairs 0
+while {[check_antennas -report_file $out/reports/antenna_detail.log] && $repairs < 3} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+  incr repairs
+}
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+write_db $out/routed.odb

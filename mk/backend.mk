@@ -1,0 +1,59 @@
+# Clock trees, routing, fill, stream and sign-off, from the placed database
+
+ROUTE_THREADS := 8
+SIGNOFF_THREADS := 8
+BACKEND_SETTINGS := $(SETTINGS) flow/backend.tcl
+MODES := full reduced shift
+
+.PHONY: cts route finish gds signoff eco backend-reports
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# A stage that fails removes its database, so that make runs it again.
+define backend_stage
+	@mkdir -p $(LOGS)
+	$(1) $(OPENROAD) $(2) > $(LOGS)/$(3).log 2>&1 || (tail -20 $(LOGS)/$(3).log; rm -f $@; false)
+endef
+
+# clock trees and repair at full rate, then the test clock and hold in shift mode
+$(BUILD)/cts.odb: $(call stamp,$(BUILD)/placed.odb flow/cts.tcl flow/cts_shift.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS))
+	$(call backend_stage,,flow/cts.tcl,cts)
+	@grep "^cts: " $(LOGS)/cts.log
+	$(call backend_stage,,flow/cts_shift.tcl,cts_shift)
+	@grep "^cts: " $(LOGS)/cts_shift.log
+
+# global route with repair and antennas, detailed route
+$(BUILD)/routed.odb: $(call stamp,$(BUILD)/cts.odb flow/route.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS))
+	$(call backend_stage,ROUTE_THREADS=$(ROUTE_THREADS),flow/route.tcl,route)
+	@grep "^route: " $(LOGS)/route.log
+
+# fillers, final database, netlist and DEF
+$(BUILD)/final.odb: $(call stamp,$(BUILD)/routed.odb flow/finish.tcl $(BACKEND_SETTINGS))
+	$(call backend_stage,,flow/finish.tcl,finish)
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+$(BUILD)/final.gds: $(call stamp,$(BUILD)/final.def flow/gds.py)
+	BUILD=$(BUILD) $(PYTHON_EXE) flow/gds.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; rm -f $@; false)
+	@tail -1 $(LOGS)/gds.log
+
+# timing and clock figures of the stages after the tree, in every mode
+backend-reports: $(foreach stage,cts routed,$(foreach mode,$(MODES),$(BUILD)/reports/$(stage)_$(mode).timing))
+define timing_report
+$(BUILD)/reports/$(1)_%.timing: $(call stamp,$(BUILD)/$(1).odb flow/timing_report.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS))
+	@mkdir -p $$(dir $$@)
+	STAGE=$(1) MODE=$$* $(OPENROAD) flow/timing_report.tcl > $(LOGS)/timing_$(1)_$$*.log 2>&1 || (tail -20 $(LOGS)/timing_$(1)_$$*.log; rm -f $$@; false)
+	@grep "^report: \|^clock: " $$@
+endef
+$(foreach stage,cts routed,$(eval $(call timing_report,$(stage))))
+
+# ECO round on the final database: incremental repair and a reroute of the touched nets
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(call stamp,$(BUILD)/final.odb flow/eco.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS))
+	$(call backend_stage,ROUTE_THREADS=$(ROUTE_THREADS),flow/eco.tcl,eco)
+	@grep "^eco: " $(LOGS)/eco.log
+
+# the whole sign-off run on the final layout
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v
+	signoff run signoff/atp.toml -j $(SIGNOFF_THREADS) --out build/signoff/atp
