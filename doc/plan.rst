@@ -635,7 +635,7 @@ this plan assumed 4,300.
 
 ``MERGE_DEPTH`` is set from the placed count nearest 47,000 within 16 to 32.
 Depth 16 is the nearest, and the design is built at 16. Its figures, from
-synthesis and placement at commit a04899b (run 6 of the runs table), are
+synthesis and placement at commit cee7e01 (run 6 of the runs table), are
 below. Since even the smallest depth places 12% above 47,000, the planned size
 of this specification is corrected to the measured one, and nothing is cut. The
 depth sets the number of outstanding misses, not hit throughput. Sixteen
