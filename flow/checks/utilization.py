@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+"""Utilization of a database: standard cells, taps and macros over the core."""
+import re
+import sys
+
+# The plan sets 52% on the frozen outline and states no bound around it, so the figure is reported only.
+TARGET_PCT = 52.0
+
+
+def main(path):
+    with open(path) as report:
+        text = report.read()
+    database = re.search(r"^database: (\S+)", text, re.M)
+    core = re.search(r"^core: (\S+) x (\S+) um, ([\d.]+) um2", text, re.M)
+    areas = {kind: (int(count), float(area)) for kind, count, area in
+             re.findall(r"^area: (\S+) (\d+) ([\d.]+) um2", text, re.M)}
+    if not database or not core or not all(kind in areas for kind in ("cells", "taps", "macros", "fillers")):
+        print(f"utilization: FAIL, {path} is not a complete area report")
+        return 1
+    core_area = float(core[3])
+    if core_area <= 0 or areas["cells"][0] == 0:
+        print(f"utilization: FAIL, {database[1]} has no core area or no standard cells")
+        return 1
+
+    used = areas["cells"][1] + areas["taps"][1] + areas["macros"][1]
+    print(f"utilization: {database[1]}: {100 * used / core_area:.1f}% = (cells {areas['cells'][1]:,.1f} + "
+          f"taps {areas['taps'][1]:,.1f} + macros {areas['macros'][1]:,.1f} um2) / core {core[1]} x {core[2]} um "
+          f"({core_area:,.1f} um2); fillers ({areas['fillers'][0]:,} cells, {areas['fillers'][1]:,.1f} um2) left out")
+    print(f"utilization: reported, planned {TARGET_PCT:.0f}% with no bound stated")
+    return 0
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 2:
+        sys.exit("usage: utilization.py CELL_AREA_REPORT")
+    sys.exit(main(sys.argv[1]))
