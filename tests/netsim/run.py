@@ -171,7 +171,8 @@ def rate(arguments, build, library, netlist_file):
     (build / "rate_tb.vh").write_text(f"`define SWITCH_NET dut.{escaped(switch_net)}\n")
     print(f"rate: netlist {arguments.netlist}, switch output {SWITCH_OR}/Y drives net {switch_net}")
     sources = [build / "cells.v", netlist_file, *MACROS.values(), HERE / "rate_tb.sv"]
-    plusargs = [f"+seed={arguments.seed}", f"+switches={arguments.switches}", f"+racing={int(not arguments.quiesced_only)}"]
+    plusargs = [f"+seed={arguments.seed}", f"+switches={arguments.switches}", f"+racing={int(not arguments.quiesced_only)}",
+                f"+credits_first={int(not arguments.no_credit_wait)}"]
     status, output = simulate(build, sources, "rate_tb", plusargs, "rate.log")
     lines = [line for line in output.splitlines() if line.startswith("rate_tb:")]
     print("\n".join(line.replace("rate_tb:", "rate:", 1) for line in lines if not line.startswith(("rate_tb: PASS", "rate_tb: FAIL"))))
@@ -191,6 +192,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--switches", type=int, default=10, help="switches each way")
     parser.add_argument("--quiesced-only", action="store_true", help="every switch after quiesce")
+    parser.add_argument("--no-credit-wait", action="store_true",
+                        help="clear enable without waiting for transport's credits to come back")
     parser.add_argument("--broken", choices=["scan-enable", "switch-gates"], help="put a fault into the copy")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
     arguments = parser.parse_args()
