@@ -4,6 +4,7 @@ ROUTE_THREADS := 8
 SIGNOFF_THREADS := 8
 BACKEND_SETTINGS := $(SETTINGS) flow/backend.tcl
 MODES := full reduced shift
+OWN_CHECKS += reset-4state
 
 .PHONY: cts route finish gds signoff eco backend-reports
 cts: $(BUILD)/cts.odb
@@ -54,6 +55,10 @@ $(BUILD)/eco.odb: $(call stamp,$(BUILD)/final.odb flow/eco.tcl $(BACKEND_SETTING
 	$(call backend_stage,ROUTE_THREADS=$(ROUTE_THREADS),flow/eco.tcl,eco)
 	@grep "^eco: " $(LOGS)/eco.log
 
-# the whole sign-off run on the final layout
+# the whole sign-off run on the final layout, then the project's own checks on it
+# Every check runs even when an earlier one fails, and the target fails if any of them did.
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v
-	signoff run signoff/atp.toml -j $(SIGNOFF_THREADS) --out build/signoff/atp
+	@status=0; \
+	signoff run signoff/atp.toml -j $(SIGNOFF_THREADS) --out build/signoff/atp || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_FAIL) || status=1; \
+	exit $$status
