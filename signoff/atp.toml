@@ -51,7 +51,15 @@ reason = "Gray-coded FIFO pointers and drop count, the drain flag, the register 
 scheme = "synchroniser"
 from = ["active_rate_reg"]
 to = ["u_regs.u_rate_sync.sync_meta_reg"]
+modes = ["full", "reduced"]
 reason = "STATUS.active_rate into the register port's domain"
+
+[[crossing]]
+scheme = "other"
+from = ["active_rate_reg"]
+to = ["u_regs.u_rate_sync.sync_meta_reg"]
+modes = ["shift"]
+reason = "in shift mode the synchroniser's second stage is a scan flop, whose scan input the shift selects"
 
 [[crossing]]
 scheme = "qualified"
@@ -87,10 +95,10 @@ modes = ["full", "reduced"]
 reason = "rst_core_n clears the select and the ck_core side of the switch directly, so that a reset works with ck_core stopped; on release their D inputs equal the reset values, and the core domain takes the reset through its synchroniser"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
+scheme = "other"
+from = ["rst_core_n", "rst_hif_n", "rst_cfg_n"]
 modes = ["shift"]
-reason = "test mode bypasses the reset synchronisers; the switch's flops take the raw reset as in operation"
+reason = "test mode bypasses the reset synchronisers, so the raw resets reach the logic of their domains; the tester holds them still while it shifts and captures"
 
 [files]
 synth = "build/atp/synth.v"
