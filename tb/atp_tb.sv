@@ -616,6 +616,8 @@ module atp_tb;
     case_predictor_skips();
     case_freed_under_replay();
     case_merge_at_completion();
+    case_request_batch();
+    case_l0_two_mb();
 
     // One message on 4 KB pages and one 2 MB page. In the second pass each group's first packet is
     // answered alone while every other answer is held, so that no prefetch completion moves the hint;
@@ -1836,6 +1838,70 @@ module atp_tb;
       if (host.page_requests(pasid, base + 4096) != 1)
         error($sformatf("P4, write %0d cycles after the release: the prefetched page was requested %0d times", delay,
                         host.page_requests(pasid, base + 4096)));
+    end
+  endtask
+
+  // Misses a few cycles apart fall into one request batch, which leaves back to back.
+  task automatic case_request_batch();
+    host.latency_min = 4;
+    host.latency_max = 20;
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      int first;
+      wait_idle();
+      for (int index = 0; index < 3; index++) push_open(90 + index, random_base(0), make_pasid(MAP_4K), 4096, 0);
+      send_spaced(4);
+      first = host.log.size();
+      for (int index = 0; index < 3; index++) begin
+        push_write(90 + index, 64, 64);
+        send_spaced(spacing);
+      end
+      wait_idle();
+      if (host.log.size() - first != 3) begin
+        error($sformatf("three misses %0d cycles apart made %0d requests", spacing, host.log.size() - first));
+        continue;
+      end
+      for (int index = 1; index < 3; index++)
+        if (host.log[first + index].hif_edge != host.log[first].hif_edge + index)
+          error($sformatf("three misses %0d cycles apart: request %0d left %0d ck_hif cycles after the first, not back to back",
+                          spacing, index, host.log[first + index].hif_edge - host.log[first].hif_edge));
+    end
+  endtask
+
+  // A 2 MB translation in L0 answers every 4 KB part of its page, also once prefetch fills that no
+  // lookup used have refilled its cache set. Each pass puts one translation into L0, so four passes
+  // use every L0 entry.
+  task automatic case_l0_two_mb();
+    host.latency_min = 4;
+    host.latency_max = 20;
+    for (int pass = 0; pass < 4; pass++) begin
+      int pasid = make_pasid(MAP_2M);
+      longint base = random_base(1);
+      logic [7:0] set = base[28:21];
+      logic [31:0] misses_before, misses_after;
+      wait_idle();
+      push_open(62, base, pasid, 64'd2 << 20, 1);
+      push_write(62, 64'h100, 64);
+      wait_idle();
+      push_write(62, 3 * 4096 + 64'h40, 64);
+      wait_idle();
+
+      // page 1 of each two-page message indexes the same set with the 4 KB hint
+      for (int round = 0; round < 16; round++) begin
+        longint fill_base = random_base(0);
+        fill_base[19:12] = set - 8'd1;
+        push_open(63, fill_base, make_pasid(MAP_4K), 64'd2 << 12, 0);
+        push_write(63, 64, 64);
+        wait_idle(4000, 0);
+      end
+      wait_cycles(100);
+
+      read_register(REG_STAT_MISS, misses_before);
+      push_write(62, 7 * 4096 + 64'h80, 64);
+      wait_idle();
+      read_register(REG_STAT_MISS, misses_after);
+      if (host.page_requests(pasid, base) != 1 || misses_after != misses_before)
+        error($sformatf("2 MB page held in L0: another 4 KB part of it missed (%0d requests for the page, STAT_MISS up by %0d)",
+                        host.page_requests(pasid, base), misses_after - misses_before));
     end
   endtask
 

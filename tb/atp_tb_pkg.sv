@@ -637,6 +637,7 @@ package atp_tb_pkg;
     int pasid;
     longint vpn;
     longint at;
+    longint hif_edge;
     bit old;         // sent before the last core reset
     bit core_drain;  // unanswered at a core reset
     bit drained;     // unanswered at a reset of either domain, so its answer is dropped in the drain
@@ -800,6 +801,7 @@ package atp_tb_pkg;
       request.pasid = int'(beat[55:36]);
       request.vpn = longint'(beat[35:0]);
       request.at = cycle;
+      request.hif_edge = now;
       request.old = before_core_reset;
       request.core_drain = before_core_reset;
       request.drained = before_core_reset;
