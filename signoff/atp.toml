@@ -115,3 +115,8 @@ reason = "scan flops, chains and the tst_mode gates on tst_so are added to the p
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+[[coverage.exclude]]
+module = "atp_park"
+text = ["if (walk_done[i]) begin", "if (drain_empty && drain_walk == WALK_W'(i)) begin"]
+reason = "merge hands parking only chains that hold a packet, whose head and tail are two different reserved slots, so no walk starts empty and walk_done never rises"
