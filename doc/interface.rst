@@ -281,7 +281,7 @@ page size. A wrong hint costs a redundant ATS request, never a wrong
 translation.
 
 A packet that misses the cache is matched against the pending pages
-(``MERGE_DEPTH`` = 24 entries). A match on a completed entry is a hit. A match
+(``MERGE_DEPTH`` = 16 entries). A match on a completed entry is a hit. A match
 on an issued entry parks the packet behind that entry. No match allocates a
 free entry and sends a request. Two packets on one page never cause two
 requests while the first is pending, whatever their spacing. With no free
@@ -351,7 +351,9 @@ ATS completion, ``ats_cpl_data``:
      - physical page number in 4 KB units (bits 8:0 ignored for 2 MB)
 
 Requests leave in batches of up to 8, back to back while ``ats_req_ready`` is
-high. Completions may return in any order. A completion whose tag names an
+high. A batch closes when it holds 8 requests or when 4 core cycles pass
+without a new one, so misses that come less than 4 cycles apart leave
+together. Completions may return in any order. A completion whose tag names an
 entry that is not waiting, or an older generation, is dropped and counted
 (``STAT_CPL_DROPPED``). A failed completion releases its parked packets as
 fault commands (code 4), and a lookup that matches the failed entry before it
