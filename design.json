@@ -28,7 +28,7 @@
     {"port": "ck_eco", "period_ns": 1.6, "target_ns": 1.6},
     {"port": "ck_hif", "period_ns": 2.0, "target_ns": 2.0},
     {"port": "ck_cfg", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "ck_tst", "period_ns": null, "target_ns": 10.0}
+    {"port": "ck_tst", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [

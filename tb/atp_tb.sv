@@ -148,9 +148,17 @@ module atp_tb;
     forever #1.0 ck_hif = ~ck_hif;
   end
 
+  // ck_tst runs in phase with ck_cfg while the bench is in test mode, so that the register driver
+  // keeps its timing
+  bit tst_follows_cfg = 0;
+
   initial begin
     #2.3;
-    forever #5.0 ck_cfg = ~ck_cfg;
+    forever begin
+      #5.0;
+      ck_cfg = ~ck_cfg;
+      ck_tst = tst_follows_cfg & ck_cfg;
+    end
   end
 
   always @(posedge core_clock) cycle++;
@@ -1239,6 +1247,46 @@ module atp_tb;
       wait_idle();
     end
     check_stats("after the register port sweep");
+
+    case_test_mode_reset();
+    random_traffic(300, 0, 8);
+    wait_idle();
+    check_stats("after test mode");
+  endtask
+
+  // In test mode every domain runs on ck_tst and each reset port reaches its logic directly, so an
+  // access that waits at the release of rst_cfg_n is acknowledged on the first ck_tst edge.
+  task automatic case_test_mode_reset();
+    logic [31:0] data;
+    bit ok;
+    realtime released;
+    wait_idle();
+    @(negedge ck_cfg);
+    tst_follows_cfg = 1;
+    #1;
+    tst_mode = 1;
+    wait_ns(50);
+    @(posedge ck_cfg);
+    #4;
+    rst_cfg_n = 0;
+    dma.limit = 32;
+    wait_ns(CFG_RESET_NS);
+    rst_cfg_n = 1;
+    released = $realtime;
+    regs.access(0, REG_ID, 0, data, ok, 1);
+    if (!ok || data !== ID_VALUE) error($sformatf("test mode: first access after rst_cfg_n read %h", data));
+    if ($realtime - released > 10.0)
+      error($sformatf("test mode: access acknowledged %0.1f ns after rst_cfg_n rose, after more than one ck_tst edge",
+                      $realtime - released));
+    expect_register(REG_STAT_DESC, 32'(board.accepted_count), "STAT_DESC in test mode");
+
+    // back to functional operation
+    @(negedge ck_cfg);
+    #1;
+    tst_mode = 0;
+    wait_ns(50);
+    tst_follows_cfg = 0;
+    expect_register(REG_CONTROL, {30'd0, use_core, 1'b1}, "CONTROL after test mode");
   endtask
 
   // clock switch after quiesce, ck_core stopped as on the 400G part (R7)
