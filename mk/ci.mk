@@ -1,12 +1,12 @@
 # The project's test command: what CI runs on every landing
 .PHONY: ci ci-function ci-flow ci-early
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-function model-test reset-4state ci-flow ci-early check-floorplan-fails
 	@echo "ci: all checks passed"
 
-# bench and mutants through sign-off
+# bench, coverage and mutants through sign-off
 ci-function:
 	signoff run signoff/atp.toml --only $(CI_CHECKS) -j 8 --out build/signoff-ci
 
