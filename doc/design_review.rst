@@ -108,8 +108,8 @@ Review of the plan
          running and stopped
        * ``+test=reset_cfg``: ``rst_cfg_n`` alone in mid-traffic at both rates
        * ``+test=clock``: core reset at full rate and with ``ck_core`` stopped
-       * open: the rate-switch netlist simulation is not written yet, because
-         no routed netlist exists
+       * rate-switch netlist simulation (``make rate-switch``): 10 switches
+         each way at random phases of both sources on the final netlist
    * - R8
      - The tag was the entry number alone. After a core reset, entry 3 was
        reused for page Q and the late answer for page P filled Q with P's
@@ -142,10 +142,10 @@ Review of the plan
      - SLVT clock buffers, clock gates as a level near the root, switch and
        test mux as one gate per source and one OR, a budget per part, a trial
        tree on the first placement.
-     - Open. The trial tree on the first placement measured 486 ps of
-       insertion and 108 ps of skew at full rate (484 and 108 at the reduced
-       rate), above 350 and 80. Insertion and skew of the routed design are not
-       measured, because the design is not yet routed.
+     - Open. Three trees on the depth-16 placement measured 391, 398 and
+       402 ps of insertion at SS against 350 (run 7). The own check
+       ``make check-clock-tree`` measures each tree, mode and corner on the
+       final layout.
    * - R11
      - 3,500 buffers were planned, but hold at the macro inputs and on scan
        paths needs about 7,700. Placed cells reach about 51,000 at depth 24,
@@ -157,8 +157,8 @@ Review of the plan
          (about 60,000 synthesized and 62,000 placed at depth 24)
        * outline taken from the first placement, 51.7% utilization, held by
          the floorplan check
-       * open: the depth choice waits for a placed run at depth 16, and the
-         size stays above plan (design plan, Size)
+       * depth 16 chosen from the placed count, 52,760 cells (run 7); the
+         planned size is corrected to it (design plan, Size)
    * - R12
      - Only the first completion set a message's page-size hint, so a message
        that mixes 4 KB and 2 MB pages kept looking in the wrong set.
@@ -243,8 +243,9 @@ it was, and the table gives its state in the design as it now stands.
        flop that feeds a core synchronizer changed about 200 ps before the
        core flop's edge. No mode timed the path, because shift mode held
        ``tst_se`` at 1.
-     - fixed in the shift-mode constraints. Open: the delayed ``ck_tst`` legs
-       are not built.
+     - fixed in the shift-mode constraints and the shift step of the clock
+       tree, which delays the ``ck_tst`` legs of the ``ck_hif`` and ``ck_cfg``
+       muxes to the core tree (run 7).
      - Shift mode leaves ``tst_se`` free, so capture paths between domains are
        timed on ``ck_tst``. The ``ck_tst`` legs of the ``ck_hif`` and
        ``ck_cfg`` trees are delayed to the core tree's insertion.

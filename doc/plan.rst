@@ -671,10 +671,12 @@ reference model keep the depth in their own packages and follow it.
      -
      - 51.1%
 
-The core outline, 231.0 by 142.3 um, comes from the placed area at depth 24
-scaled by synthesis to depth 16 (7,740 um2 of cells, 141 of taps and 9,220 of
-macros) over 0.52. The ratio is 1.62 rather than 1.6, because the macro row
-with its channels needs 221 um of width.
+The core outline comes from the placed area at depth 24 scaled by synthesis to
+depth 16 (7,740 um2 of cells, 141 of taps and 9,220 of macros) over 0.52. The
+macro row with its channels needs 221 um of width, so the core is 231.0 um
+wide. Run 7 used 231.0 by 142.3 um (1.62:1, 51.1%), which the floorplan check
+rejects as off 1.6:1. The outline is now 231.0 by 144.5 um, 1.6:1, which gives
+50.4% at the placed area of run 7.
 
 The placed count holds no clock tree and no hold repair yet. The macros have
 1,066 data, address and enable inputs (1,258 if the write masks of the
@@ -1393,22 +1395,28 @@ decks in all three modes on one layout. Our own scripts cover the rest:
 Status
 ------
 
-RTL freeze is not declared. The outline, ``MERGE_DEPTH`` and the planned size
-are fixed at freeze, and every figure that rests on the abstract macro view or
-on placement without a clock tree remains an estimate until the routed design
-replaces it. These points are open:
+RTL freeze is declared at commit a04899b, with ``MERGE_DEPTH`` 16 and the
+outline of 231.0 by 144.5 um. From then on an RTL change needs a reason from a
+report, a review or a failing test, given in its commit. Coverage runs in CI
+from the freeze. Every figure that rests on the abstract macro view remains an
+estimate. These points are open:
 
 * A stream of 100-byte packets on 4 KB pages runs at 97.7% at both rates,
   because a crossing packet takes a second pass. Hits run at 100%.
 * The design places 52,760 cells at depth 16, the smallest depth, against
   the 47,000 of the requirements. The planned size is corrected (see Size).
-* The timing margin at placement is near zero: S3 and S4 have 1 to 7 ps at full
-  rate with ideal clocks and no derates, so they lack about 70 ps of sign-off
-  margin. The ways' clock gates cannot take the planned level near the root,
-  and the early macro clock does not fit S3 (see Timing budgets).
-* The trial tree reached 486 ps of insertion and 108 ps of skew. Clock tree,
-  routing, hold repair and sign-off have not been run on the full design, nor
-  the rate-switch netlist simulation and the scan shift simulation.
+* The core clock tree misses its budget. Three trees on the depth-16
+  placement measured 391, 398 and 402 ps of insertion at SS against 350 (run 7
+  and its two variants). The switch and the port take about 80 ps, the
+  balance of the gated branches about 70 ps and the tree's levels the rest.
+* Timing with global-route parasitics is far below the placement estimate:
+  -101.7 ps of setup and -96.2 ps of hold at full rate after repair at global
+  route (run 7). The clock leaf nets carry up to 185 ps of slew there, and
+  paths from the merge table to the cache fill register cross the die.
+* The ``rtl`` sign-off check does not match 3,570 of 9,200 registers of the
+  netlist to the RTL, among them every register behind the page, frame, request
+  FIFO and L0 clock gates, although ``equiv`` passes between the synthesized and
+  final netlists. The cause is not found yet.
 * The assertions that the protocol models document names for M1 (a replay at
   S4 finds its entry completed) and P4 (no entry is freed while a packet
   decided at S4 is unwritten) are not in the RTL. Their bench cases run.

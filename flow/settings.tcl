@@ -44,9 +44,10 @@ set abc_script flow/abc_delay.script
 # floorplan
 # Core at MERGE_DEPTH 16: placed cell area estimated from synthesis (6,710 um2) times the growth of
 # placement measured at depth 24 (8,844 / 7,667), 7,740 um2, plus 141 um2 of taps and 9,220 of macros,
-# over 0.52 near 1.6:1 (1.62, so that the macro row with its channels fits), on the row and site grid.
+# over 0.52 gives 32,900 um2. The macro row with its channels needs 221 um, so the core is 231.0 um wide
+# and 1.6:1 makes it 144.5 um high, on the row and site grid (50.4% at the placed area of run 7).
 set core_width 231.012
-set core_height 142.29
+set core_height 144.45
 set core_margin 2.16
 set utilization_target 52
 set macro_channel 18.0
