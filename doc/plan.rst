@@ -1407,12 +1407,14 @@ estimate. These points are open:
   the 47,000 of the requirements. The planned size is corrected (see Size).
 * The core clock tree misses its budget. Three trees on the depth-16
   placement measured 391, 398 and 402 ps of insertion at SS against 350 (run 7
-  and its two variants). The switch and the port take about 80 ps, the
-  balance of the gated branches about 70 ps and the tree's levels the rest.
-* Timing with global-route parasitics is far below the placement estimate:
-  -101.7 ps of setup and -96.2 ps of hold at full rate after repair at global
-  route (run 7). The clock leaf nets carry up to 185 ps of slew there, and
-  paths from the merge table to the cache fill register cross the die.
+  and its two variants), and the routed tree of run 7 measures 519.5 ps with
+  203.6 ps of skew. The switch and the port take about 108 ps, the balance of
+  the gated branches about 50 ps, and the routed leaf nets are slow.
+* Routed timing of run 7 misses setup by 136.9 ps at SS and hold by up to
+  138.6 ps at FF. Paths from the merge table to the cache fill register cross
+  the die, and hold repair at global route stopped after 76 buffers.
+* The first full pass capped detailed route at four iterations, which left 71
+  routing violations, 6 shorts and 10 DRC markers.
 * The ``rtl`` sign-off check does not match 3,570 of 9,200 registers of the
   netlist to the RTL, among them every register behind the page, frame, request
   FIFO and L0 clock gates, although ``equiv`` passes between the synthesized and

@@ -14,3 +14,5 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 7,cee7e01,clock tree,full,0.0,0.0,5.9,n/a,n/a,,,,,ck_core 391 ps insertion and 82 ps skew (placement parasitics); variants with larger clusters and BUFx24 398 and 78; with a root driver at the switch 402 and 112
 7,cee7e01,clock tree,shift,-863.8,-3.7,10.0,n/a,n/a,,,,,reset-to-output paths in test mode; bounded in shift.sdc at c1b43bb, after the run
 7,cee7e01,global route,full,-101.7,-28.5,-96.2,0,n/a,,,,,setup -355.5 before repair; hold repair stopped after 76 buffers
+7,3f5b1b9 (route from run 7's global route; four iterations),routed and filled,full,-136.9,,-99.3,0,71 router; 10 DRC markers; 6 LVS shorts,8782,55.2,52060,65964,cells after tree and repair; core tree 519.5 ps insertion and 203.6 ps skew at SS (make check-clock-tree)
+7,3f5b1b9,routed and filled,shift,,,-138.6,0,,8782,55.2,,,hold at FF
