@@ -63,6 +63,9 @@ Figures name their run in `runs/runs.csv`.
   pins over the slew limit at SS, and `ck_core`, `ck_eco` and the `tst_so` ports have no port buffer.
   The ECO stage (`flow/eco.tcl`) is written but was not run.
 - LVS finds 6 shorts and DRC 10 markers, left by the capped detailed route.
+- The quiesce procedure of the interface specification, run exactly as written, can leave descriptors
+  in the intake FIFO once `enable` clears; `tests/netsim/run.py --no-credit-wait` reproduces it. The
+  rate-switch check waits for the transport credits to return before it switches.
 - `runs/signoff.csv` has no row yet: the sign-off run with `--record` did not fit in the session.
 - Timing at global route is far below the placement estimate (setup -101.7 ps, hold -96.2 ps). Long
   wires from the merge table to the cache fill register and slow clock leaf nets are the causes that
