@@ -63,9 +63,11 @@ Figures name their run in `runs/runs.csv`.
   pins over the slew limit at SS, and `ck_core`, `ck_eco` and the `tst_so` ports have no port buffer.
   The ECO stage (`flow/eco.tcl`) is written but was not run.
 - LVS finds 6 shorts and DRC 10 markers, left by the capped detailed route.
-- The quiesce procedure of the interface specification, run exactly as written, can leave descriptors
-  in the intake FIFO once `enable` clears; `tests/netsim/run.py --no-credit-wait` reproduces it. The
-  rate-switch check waits for the transport credits to return before it switches.
+- The quiesce procedure of the interface specification, run exactly as written, can hang: a descriptor
+  still in the intake FIFO when `enable` clears is never admitted, so `idle` never comes (6 of the
+  first 13 quiesces of `tests/netsim/run.py rate --no-credit-wait --quiesced-only`). The rate-switch
+  check waits for the transport credits to return before it clears `enable`. The specification needs
+  that step, or the design must drain the FIFO while `enable` is low.
 - `runs/signoff.csv` has no row yet: the sign-off run with `--record` did not fit in the session.
 - Timing at global route is far below the placement estimate (setup -101.7 ps, hold -96.2 ps). Long
   wires from the merge table to the cache fill register and slow clock leaf nets are the causes that
