@@ -117,3 +117,9 @@ max = 8
 [[goal]]
 figure = "bench_hit_latency_reduced_cycles"
 max = 8
+
+# outline at RTL freeze: the 1.6:1 rectangle that 52% utilization gives the frozen design
+# (core 231.0 x 144.5 um inside a 2.16 um margin, die 35,010 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 35100
