@@ -214,6 +214,22 @@ credits is ``DMA_CREDITS`` minus the commands sent plus the ``dma_credit``
 pulses received since the core reset ended. The DMA engine never returns more
 credits than the commands it has received.
 
+The core keeps its own copy of the limit. It takes the value of
+``DMA_CREDITS`` during the core reset and while the port is quiesced, that is
+while ``enable`` is 0 and ``idle`` is 1, and holds it at all other times. A
+write of ``DMA_CREDITS`` while the port is not quiesced takes effect at the
+next quiesce, and a read returns the value written, not the limit in use.
+Software writes ``DMA_CREDITS`` while the port is quiesced and before it sets
+``enable``, and the core has taken the value by the time an ``enable`` written
+in a later access reaches it.
+
+Because ``rst_cfg_n`` clears ``enable`` as well as ``DMA_CREDITS``, a
+register-port reset alone under traffic stops admission and leaves the limit in
+use unchanged until the port has drained. The core then takes 32, so software
+writes ``DMA_CREDITS`` again before it sets ``enable``. For example, with a DMA
+engine that buffers 12 commands and ``DMA_CREDITS`` at 12, a pulse of
+``rst_cfg_n`` in mid-traffic never lets more than 12 commands be outstanding.
+
 .. list-table:: DMA write command, ``dma_cmd``
    :header-rows: 1
 
@@ -426,7 +442,8 @@ it reads 0 until the next acknowledge.
      - ``DMA_CREDITS``
      - RW
      - 32
-     - command credits the DMA engine grants, 1 to 255; change only while idle
+     - command credits the DMA engine grants, 1 to 255; the core takes a new
+       value only while the port is quiesced
    * - 0x010
      - ``COMMAND``
      - WO
@@ -572,7 +589,8 @@ each clock domain that it clears.
    * - ``rst_cfg_n``
      - 100 ns
      - register port, ``CONTROL.enable``, ``DMA_CREDITS``
-     - an access in flight is abandoned; the rate does not change
+     - an access in flight is abandoned; the rate does not change; the core
+       keeps its command limit until the port is quiesced
 
 The minimum lengths cover two cycles of every clock that the reset must clear,
 at the slowest rate, plus the clock switch handing over to ``ck_eco`` with
@@ -625,6 +643,9 @@ Requests that meet
        ``enable`` is set, then leave the FIFO in the order accepted
    * - A write of ``rate`` racing traffic
      - no descriptor is lost or duplicated
+   * - A write of ``DMA_CREDITS``, or ``rst_cfg_n`` alone, while the port is
+       not quiesced
+     - the core keeps the limit in use until ``enable`` is 0 and ``idle`` is 1
    * - A flush racing a completion
      - the completion's translation is not used after ``flush_busy`` clears
    * - A completion with a stale or unknown tag
