@@ -1098,6 +1098,13 @@ which is 236.736 x 147.96 um on the site and row grid. The die adds a margin of
 The clock tree and hold repair will add about half a point to one point (see
 Size). The outline is fixed at RTL freeze from the routed cell area.
 
+The 52% target is the figure of the placed design, before the trees, and the
+floorplan check in CI holds it to 52 +- 3 points. The final layout carries the
+trees, the hold buffers and the cells of the ECO round on top of it, which took
+run 8 to 54.0%, so the own check holds the final figure to 49 to 57%. Below
+that range the outline would be larger than the design needs, and above it the
+repair has grown well past what the rows were sized for.
+
 Macro row
 ~~~~~~~~~
 

@@ -41,7 +41,7 @@ check-slvt: $(CHECK_OUT)/cell_area.rpt
 
 # failing cases
 # Each check must refuse its bad input: a core tree with 93 ps of skew at the reduced rate, a clock-path
-# slew over an SDC limit, a database that is no database, and 35% SLVT cells.
+# slew over an SDC limit, a database that is no database or a layout at 60%, and 35% SLVT cells.
 check-clock-tree-fails:
 	@mkdir -p $(CHECK_OUT)
 	@if $(PYTHON) flow/checks/clock_tree.py tests/cases/clock_tree_skew_over.rpt > $(CHECK_OUT)/clock_tree_fails.txt 2>&1; then \
@@ -61,6 +61,9 @@ check-utilization-fails:
 	    > $(CHECK_OUT)/utilization_fails.txt 2>&1; then \
 	  cat $(CHECK_OUT)/utilization_fails.txt; echo "check-utilization passed an unreadable database"; false; \
 	else grep "not an OpenDB Database" $(CHECK_OUT)/unreadable/cell_area.log && echo "check-utilization refused an unreadable database"; fi
+	@if $(PYTHON) flow/checks/utilization.py tests/cases/cell_area_utilization_over.rpt > $(CHECK_OUT)/utilization_over.txt 2>&1; then \
+	  cat $(CHECK_OUT)/utilization_over.txt; echo "utilization.py passed 60% of the core"; false; \
+	else grep "FAIL" $(CHECK_OUT)/utilization_over.txt && echo "utilization.py refused 60% of the core"; fi
 
 check-slvt-fails:
 	@mkdir -p $(CHECK_OUT)

@@ -3,8 +3,11 @@
 import re
 import sys
 
-# The plan sets 52% on the frozen outline and states no bound around it, so the figure is reported only.
+# The 52% target is the placed figure, which the floorplan check holds to 52 +- 3 points. The final
+# layout adds the trees, hold buffers and ECO cells (run 8 ended at 54.0%), so it is held to 49 to 57%.
 TARGET_PCT = 52.0
+LOWEST_PCT = 49.0
+HIGHEST_PCT = 57.0
 
 
 def main(path):
@@ -23,10 +26,15 @@ def main(path):
         return 1
 
     used = areas["cells"][1] + areas["taps"][1] + areas["macros"][1]
-    print(f"utilization: {database[1]}: {100 * used / core_area:.1f}% = (cells {areas['cells'][1]:,.1f} + "
+    utilization = 100 * used / core_area
+    print(f"utilization: {database[1]}: {utilization:.1f}% = (cells {areas['cells'][1]:,.1f} + "
           f"taps {areas['taps'][1]:,.1f} + macros {areas['macros'][1]:,.1f} um2) / core {core[1]} x {core[2]} um "
           f"({core_area:,.1f} um2); fillers ({areas['fillers'][0]:,} cells, {areas['fillers'][1]:,.1f} um2) left out")
-    print(f"utilization: reported, planned {TARGET_PCT:.0f}% with no bound stated")
+    if not LOWEST_PCT <= utilization <= HIGHEST_PCT:
+        print(f"utilization: FAIL, {utilization:.1f}% is outside {LOWEST_PCT:.0f} to {HIGHEST_PCT:.0f}% "
+              f"(placed target {TARGET_PCT:.0f}%)")
+        return 1
+    print(f"utilization: PASS, within {LOWEST_PCT:.0f} to {HIGHEST_PCT:.0f}% (placed target {TARGET_PCT:.0f}%)")
     return 0
 
 
