@@ -42,6 +42,8 @@ proc net_pins {block} {
 }
 
 # repair
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3-M7 0.25
 set before [net_pins $block]
 set masters {}
 foreach inst [$block getInsts] {
@@ -72,28 +74,46 @@ foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of every net whose pins changed are removed, so that the router connects them afresh.
+# The detailed router can't take a routed database and reroute only the changed nets: in run 8 it
+# routed every net from its guide over the old wires, which went from 0 to 2.3 million violations and
+# ended in a connectivity error. So every signal and clock wire is removed, the changed nets get new
+# guides, and the whole design is routed again from the guides.
 set after [net_pins $block]
 set touched 0
 dict for {name terms} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
   incr touched
 }
-puts "eco: $touched nets to route again"
+puts "eco: $touched nets changed by the repair"
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+if {$touched} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # route
-detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
-set repairs 0
-while {[check_antennas -report_file $out/reports/antenna_eco.log] && $repairs < 3} {
-  repair_antennas -jumper_only
+if {$touched} {
   detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
-  incr repairs
+  set repairs 0
+  while {[check_antennas -report_file $out/reports/antenna_eco.log] && $repairs < 3} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
+    incr repairs
+  }
 }
+set violations 0
+if {[file exists $out/reports/eco_drc.rpt]} {
+  set report [open $out/reports/eco_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+puts "eco: detailed, $violations router violations left"
 global_connect
 check_placement -verbose
 if {![design_is_routed]} {

@@ -30,8 +30,10 @@ global_route -resistance_aware -critical_nets_percentage 10 \
 set clock_cells [get_cells {u_clock_switch/u_* u_hif_mux/u_* u_cfg_mux/u_*}]
 unset_dont_touch $clock_cells
 estimate_parasitics -global_routing
+# Routed slews came out up to 14% over the global-route estimate in run 9 (31 pins over 320 ps at SS,
+# worst 364 ps), so the repair aims 20% under the limit.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_dont_touch $clock_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt
@@ -56,5 +58,4 @@ estimate_parasitics -global_routing
 puts [format "route: global full wns %.1f tns %.1f hold %.1f" \
   [expr {1e12 * min(0, [sta::worst_slack_cmd max])}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
   [expr {1e12 * [sta::worst_slack_cmd min]}]]
-write_guides $out/route.guide
-write_db $out/global_route.odb
+write_db $out/global_route_full.odb

@@ -27,25 +27,25 @@ $(BUILD)/cts.odb: $(call stamp,$(BUILD)/placed.odb flow/cts.tcl flow/cts_shift.t
 	$(call backend_stage,,flow/cts_shift.tcl,cts_shift)
 	@grep "^cts: " $(LOGS)/cts_shift.log
 
-# global route with repair and antennas
-$(BUILD)/global_route.odb: $(call stamp,$(BUILD)/cts.odb flow/route.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS))
+# global route with repair and antennas at full rate, then hold repair in shift mode
+$(BUILD)/global_route.odb: $(call stamp,$(BUILD)/cts.odb flow/route.tcl flow/route_shift.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS))
 	$(call backend_stage,ROUTE_THREADS=$(ROUTE_THREADS),flow/route.tcl,route)
 	@grep "^route: " $(LOGS)/route.log
+	$(call backend_stage,ROUTE_THREADS=$(ROUTE_THREADS),flow/route_shift.tcl,route_shift)
+	@grep "^route: " $(LOGS)/route_shift.log
 
 # detailed route
 $(BUILD)/routed.odb: $(call stamp,$(BUILD)/global_route.odb flow/detail_route.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS))
 	$(call backend_stage,ROUTE_THREADS=$(ROUTE_THREADS),flow/detail_route.tcl,route_detail)
 	@grep "^route: " $(LOGS)/route_detail.log
 
-# ECO round on the routed database: repair on extracted parasitics and a reroute of the touched nets
-# Not in the chain to sign-off: its detailed route broke down in run 8 (2.3 million violations in the
-# first iteration, then a connectivity error), so the final database is filled from the routed one.
+# ECO round on the routed database: repair on extracted parasitics, then the design routed again
 $(BUILD)/eco.odb: $(call stamp,$(BUILD)/routed.odb flow/eco.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS))
 	$(call backend_stage,ROUTE_THREADS=$(ROUTE_THREADS),flow/eco.tcl,eco)
 	@grep "^eco: " $(LOGS)/eco.log
 
 # fillers, final database, netlist and DEF
-$(BUILD)/final.odb: $(call stamp,$(BUILD)/routed.odb flow/finish.tcl $(BACKEND_SETTINGS))
+$(BUILD)/final.odb: $(call stamp,$(BUILD)/eco.odb flow/finish.tcl $(BACKEND_SETTINGS))
 	$(call backend_stage,,flow/finish.tcl,finish)
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
