@@ -57,6 +57,16 @@ foreach cell [get_cells {u_clock_switch/u_* u_hif_mux/u_* u_cfg_mux/u_*}] {
   [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
 }
 
+# tree roots at four units
+# The OR gates that merge the clocks in the switch and the test muxes drive the trees' first wires,
+# which run from the fences to the middle of the sinks. At the RTL's two units the switch's gate had
+# 117 ps of slew in run 9 (SS), and the four-unit gates take 23 ps off the core tree and 30 ps off the
+# ck_hif tree at placement.
+[sta::sta_to_db_inst [get_cells u_clock_switch/u_clock_or]] swapMaster [[ord::get_db] findMaster OR3x4_ASAP7_75t_SL]
+foreach cell {u_hif_mux/u_clock_or u_cfg_mux/u_clock_or} {
+  [sta::sta_to_db_inst [get_cells $cell]] swapMaster [[ord::get_db] findMaster OR2x4_ASAP7_75t_SL]
+}
+
 # trees
 # Clusters of up to 30 flops keep the gated banks (41 to 137 flops) to one or two levels under their
 # gate; the builder's own choice of 10 gave them four. Clusters span at most 30 um: in run 7, leaves of
@@ -164,7 +174,7 @@ proc walk_tree {root} {
           if {$output ne "" && $output ne "NULL"} {
             lappend next $output
           }
-        } elseif {[get_property $load is_register_clock]} {
+        } elseif {[get_property $load is_register_clock] && ![string match ICG* [get_property $cell ref_name]]} {
           dict lappend tree sinks $load
           set leaf 1
         }
@@ -200,6 +210,234 @@ proc update_arrivals {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
+
+# long leaves split
+# The builder keeps its clusters within 30 um only where it clusters at all. The ck_hif tree of run 9
+# had leaves of 44 to 50 um along the ATS ports, with 102 ps of slew at TT against sign-off's 60. A leaf
+# longer than the cluster limit gets a second buffer of its kind from the same input net, and each
+# buffer takes the half of the flops on its side, at their centre.
+proc leaf_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    return {0 0}
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set leaf_limit [ord::microns_to_dbu 30]
+set splits 0
+for {set round 0} {$round < 3} {incr round} {
+  set long_leaves {}
+  foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $clock_buffers [[$driver getMaster] getName]] < 0} continue
+    foreach iterm $loads {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr flops
+      }
+    }
+    if {$flops < 2} continue
+    lassign [leaf_span $net] width height
+    if {max($width, $height) > $leaf_limit} {
+      lappend long_leaves [list $net $driver [expr {$width > $height ? 0 : 1}]]
+    }
+  }
+  if {![llength $long_leaves]} break
+  foreach entry $long_leaves {
+    lassign $entry net driver axis
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+      }
+    }
+    set loads [lmap load [lsort -integer -index 0 $loads] {lindex $load 1}]
+    set half [expr {[llength $loads] / 2}]
+    set near [lrange $loads 0 [expr {$half - 1}]]
+    set far [lrange $loads $half end]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$splits]
+    set split_net [odb::dbNet_create $block clknet_split_$splits]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation {*}[centre $far]
+    $buffer setPlacementStatus PLACED
+    $driver setLocation {*}[centre $near]
+    incr splits
+  }
+}
+global_connect
+puts "cts: $splits long leaves split"
+update_arrivals
+
+# gated banks against the register tree
+# The builder balances the gated banks against the register tree with chains of delay buffers, by its
+# own wire estimate. In run 9 it also put one ahead of the whole register tree, and the routed register
+# tree still came out up to 100 ps later than the banks. The buffer ahead of the register tree goes, and
+# a bank whose flops are then more than 10 ps later than the tree's mean skips one delay buffer of its
+# chain in each round. As with the macro gates below, a gate that came out worse goes back to its best
+# net. Moving late gates further up the gates' own tree was tried at placement and made the latest bank
+# later (364 to 387 ps), because the nets nearer the root are long.
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  foreach bterm [$output getBTerms] {
+    error "clock buffer [$inst getName] drives a port"
+  }
+  [$inst findITerm Y] disconnect
+  [$inst findITerm A] disconnect
+  odb::dbNet_destroy $output
+  odb::dbInst_destroy $inst
+}
+
+proc cell_pin {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  error "[get_full_name $cell] has no pin $name"
+}
+
+proc gated_flops {gate} {
+  set flops {}
+  foreach pin [dict get [walk_tree [output_net $gate]] sinks] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend flops $pin
+    }
+  }
+  return $flops
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+set core_root [get_nets -of_objects [get_pins u_clock_switch/u_clock_or/Y]]
+foreach load [get_pins -of_objects $core_root -filter "direction == input"] {
+  set cell [get_cells -of_objects $load]
+  if {[string match delaybuf_* [get_full_name $cell]] && [llength [dict get [walk_tree [output_net $cell]] sinks]]} {
+    puts "cts: [get_full_name $cell] ahead of the register tree removed"
+    remove_buffer [sta::sta_to_db_inst $cell]
+  }
+}
+set bank_gates {}
+set macro_gate_names [lmap entry $macro_gates {get_full_name [lindex $entry 0]}]
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set name [get_full_name $gate]
+  if {[string match u_clock_switch/* $name] || [string match u_*_mux/* $name]} continue
+  if {[lsearch -exact $macro_gate_names $name] >= 0} continue
+  if {[[[sta::sta_to_db_inst $gate] findITerm CLK] getNet] eq "NULL"} continue
+  set flops [gated_flops $gate]
+  if {[llength $flops]} {
+    lappend bank_gates [list $gate $flops]
+  }
+}
+update_arrivals
+set register_mean [mean_arrival [dict get [walk_tree $core_root] sinks]]
+set best {}
+set settled {}
+for {set round 0} {$round < 6} {incr round} {
+  set moved 0
+  foreach entry $bank_gates {
+    lassign $entry gate flops
+    set name [get_full_name $gate]
+    if {[dict exists $settled $name]} continue
+    set clock_pin [cell_pin $gate CLK]
+    set db_pin [sta::sta_to_db_pin $clock_pin]
+    set net [get_nets -of_objects $clock_pin]
+    set late [expr {[mean_arrival $flops] - $register_mean}]
+    if {[dict exists $best $name] && abs($late) >= abs([lindex [dict get $best $name] 1])} {
+      $db_pin disconnect
+      $db_pin connect [sta::sta_to_db_net [lindex [dict get $best $name] 0]]
+      dict set settled $name 1
+      incr moved
+      continue
+    }
+    dict set best $name [list $net $late]
+    set driver [driver_cell $net]
+    if {$late < 10 || $driver eq "" || ![string match delaybuf_* [get_full_name $driver]]} {
+      dict set settled $name 1
+      continue
+    }
+    $db_pin disconnect
+    $db_pin connect [sta::sta_to_db_net [input_net $driver]]
+    incr moved
+  }
+  if {!$moved} break
+  update_arrivals
+  set register_mean [mean_arrival [dict get [walk_tree $core_root] sinks]]
+}
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+    if {$output ne "NULL"} {
+      [$inst findITerm Y] disconnect
+      odb::dbNet_destroy $output
+    }
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    incr removed
+    set found 1
+  }
+}
+update_arrivals
+set register_mean [mean_arrival [dict get [walk_tree $core_root] sinks]]
+set bank_means [lmap entry $bank_gates {mean_arrival [lindex $entry 1]}]
+puts [format "cts: %d buffers left idle and removed, register tree %.0f ps, gated banks %.0f to %.0f ps on average" \
+  $removed $register_mean [tcl::mathfunc::min {*}$bank_means] [tcl::mathfunc::max {*}$bank_means]]
 
 # macro gates back on the register tree
 # Each gate goes first on the input net of the leaf buffer nearest to it, and then moves up the path

@@ -68,11 +68,14 @@ proc mean_arrival {sinks} {
 # In shift mode ck_tst drives all three trees, and the trees of ck_hif and ck_cfg are much shorter than
 # the core tree. Capture paths between the domains are timed in this mode, so the ck_tst inputs of
 # their test muxes get delay cells until their flops see the test clock with the core flops. The
-# functional clocks do not pass these cells. A cell adds about 70 ps at the slow corner, so the flops
-# end within half of that of the core flops.
+# functional clocks do not pass these cells. A hold buffer adds about 70 ps at the slow corner and a
+# two-unit buffer about 20 ps, so the coarse cells come first and the fine ones bring the flops within
+# 12 ps of the core flops' mean. With coarse cells alone, the ck_cfg flops of run 9 stayed 23 ps ahead
+# of the core flops, on top of the trees' own spread.
 set core_sinks [clock_sinks [get_nets -of_objects [get_pins u_clock_switch/u_clock_or/Y]]]
 set core_mean [mean_arrival $core_sinks]
 set delay_cell HB4xp67_ASAP7_75t_L
+set fine_delay_cell BUFx2_ASAP7_75t_L
 foreach mux {u_hif_mux u_cfg_mux} {
   set sinks [clock_sinks [get_nets -of_objects [get_pins $mux/u_clock_or/Y]]]
   set gate_pin [get_pins $mux/u_tst_gate/CLK]
@@ -82,10 +85,18 @@ foreach mux {u_hif_mux u_cfg_mux} {
   set before $mean
   set cells 0
   unset_dont_touch [get_cells $mux/u_tst_gate]
-  while {$mean < $core_mean - 35 && $cells < 12} {
+  while {$cells < 16} {
+    set gap [expr {$core_mean - $mean}]
+    if {$gap > 50} {
+      set cell $delay_cell
+    } elseif {$gap > 12} {
+      set cell $fine_delay_cell
+    } else {
+      break
+    }
     # Without names of its own the command crashes while it makes them up.
     set name [string map {u_ "" _mux ""} $mux]_test_delay
-    insert_buffer -buffer_cell $delay_cell -load_pins $gate_pin -location $location \
+    insert_buffer -buffer_cell $cell -load_pins $gate_pin -location $location \
       -buffer_name ${name}_$cells -net_name ${name}_net
     estimate_parasitics -placement
     set mean [mean_arrival $sinks]
