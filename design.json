@@ -49,6 +49,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": ["ATP_ASSERTIONS"],
     "plusargs": [
       "+test=workload +seed=1",
       "+test=reduced +seed=2",

@@ -736,4 +736,42 @@ module atp_merge
     end
   end
 
+`ifdef ATP_ASSERTIONS
+  // protocol rules M1 and P4, simulation only
+  // A packet counts as on its entry's chain from its S4 decision until it passes S4 again as a
+  // replay, so an entry may be freed only once the count, with this cycle's decision, is zero.
+  logic [DEPTH-1:0] freed;
+  logic [DEPTH-1:0] linked;
+  logic [DEPTH-1:0] replayed;
+  int on_chain [DEPTH];
+  int on_chain_next [DEPTH];
+
+  assign freed = release_one | (done & {DEPTH{flush_clear}});
+  assign linked = merge_one | demand_alloc_one;
+  assign replayed = replay_one & {DEPTH{is_replay}};
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      on_chain_next[i] = on_chain[i] + int'(linked[i]) - int'(replayed[i]);
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      on_chain[i] <= rst ? 0 : on_chain_next[i];
+    end
+  end
+
+  always @(posedge clk) begin
+    assert (rst || !is_replay || |(replay_one & done))
+      else $error("M1: a replay of entry %0d reached S4 with the entry not completed", s3.entry);
+    assert (rst || !fill_valid || |(fill_entry & done))
+      else $error("M1: entry %0d was freed before its fill was written", index_of(fill_entry));
+    for (int i = 0; i < DEPTH; i++) begin
+      assert (rst || !freed[i] || on_chain_next[i] == 0)
+        else $error("P4: entry %0d freed with %0d packets decided at S4 on its chain", i, on_chain_next[i]);
+    end
+  end
+`endif
+
 endmodule

@@ -288,9 +288,11 @@ module atp_regs
 
   // configuration into the core domain
   // DMA_CREDITS is taken only after two equal samples, so a change never shows a mix of old and
-  // new bits.
+  // new bits. The core takes it only during its reset and while admission is off and the port is
+  // idle, so a register-port reset under traffic cannot raise the limit that the DMA engine grants.
   logic [7:0] credits_seen;
   logic [7:0] credits_last;
+  logic credits_open;
 
   atp_sync u_enable_sync (
     .clk(clk),
@@ -304,9 +306,11 @@ module atp_regs
     .q(credits_seen)
   );
 
+  assign credits_open = rst || (!enable && idle);
+
   always_ff @(posedge clk) begin
     credits_last <= credits_seen;
-    if (credits_seen == credits_last) begin
+    if (credits_open && credits_seen == credits_last) begin
       dma_credits <= credits_seen;
     end
   end
