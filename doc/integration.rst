@@ -122,10 +122,11 @@ must run during the core reset, since the core domain is cleared on it. At
 power-on, assert all three resets with ``ck_eco``, ``ck_hif`` and ``ck_cfg``
 running, and release them in any order.
 
-``rst_cfg_n`` alone returns ``DMA_CREDITS`` to 32 and sets ``CONTROL.enable``. A
-system whose DMA engine grants fewer than 32 command credits must write
-``DMA_CREDITS`` again after every register port reset, and should not reset the
-register port alone under traffic.
+``rst_cfg_n`` alone returns ``DMA_CREDITS`` to 32 and sets ``CONTROL.enable``.
+The core keeps the command limit in use until the port is next quiesced, and
+takes 32 then. A system whose DMA engine grants fewer than 32 command credits
+must therefore write ``DMA_CREDITS`` again after every register port reset,
+before it sets ``enable`` at the end of the next quiesce.
 
 Transport
 ---------
@@ -142,8 +143,9 @@ DMA engine
 ----------
 
 The block sends a command only against a credit. It starts with
-``DMA_CREDITS`` credits after the core reset (32 unless software writes
-another value while the block is idle) and gains one per ``dma_credit`` pulse.
+``DMA_CREDITS`` credits after the core reset (32 unless software has written
+another value, which the core takes during the reset) and gains one per
+``dma_credit`` pulse.
 The DMA engine must never return more credits than it has received commands.
 With 32 credits the block keeps one command per cycle if each credit comes back
 within 23 cycles of the command being sampled. An engine that needs longer

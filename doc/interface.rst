@@ -223,12 +223,14 @@ Software writes ``DMA_CREDITS`` while the port is quiesced and before it sets
 ``enable``, and the core has taken the value by the time an ``enable`` written
 in a later access reaches it.
 
-Because ``rst_cfg_n`` clears ``enable`` as well as ``DMA_CREDITS``, a
-register-port reset alone under traffic stops admission and leaves the limit in
-use unchanged until the port has drained. The core then takes 32, so software
-writes ``DMA_CREDITS`` again before it sets ``enable``. For example, with a DMA
-engine that buffers 12 commands and ``DMA_CREDITS`` at 12, a pulse of
-``rst_cfg_n`` in mid-traffic never lets more than 12 commands be outstanding.
+``rst_cfg_n`` returns ``enable`` to 1 and ``DMA_CREDITS`` to 32. Under traffic
+``enable`` is 1 already, so a register-port reset alone leaves admission running
+and the limit in use unchanged. With the port quiesced, the ``enable`` of 1
+reaches the core before the value 32 can be taken, so the limit in use stays
+there too. The core takes 32 at the next quiesce, so software writes
+``DMA_CREDITS`` again before it sets ``enable``. For example, with a DMA engine
+that buffers 12 commands and ``DMA_CREDITS`` at 12, a pulse of ``rst_cfg_n`` in
+mid-traffic never lets more than 12 commands be outstanding.
 
 .. list-table:: DMA write command, ``dma_cmd``
    :header-rows: 1
@@ -436,14 +438,15 @@ it reads 0 until the next acknowledge.
      - ``STATUS``
      - RO
      -
-     - bit 0 ``idle``; bit 1 ``active_rate``: the clock that drives the core
-       domain, 1 for ``ck_core``; bit 2 ``flush_busy``; bit 3 ``core_in_reset``
+     - bit 0 ``idle``; bit 1 ``active_rate``: 1 while the switch lets
+       ``ck_core`` through to the core domain (see Changing the rate); bit 2
+       ``flush_busy``; bit 3 ``core_in_reset``
    * - 0x00C
      - ``DMA_CREDITS``
      - RW
      - 32
      - command credits the DMA engine grants, 1 to 255; the core takes a new
-       value only while the port is quiesced
+       value only during the core reset and while the port is quiesced
    * - 0x010
      - ``COMMAND``
      - WO
@@ -537,6 +540,27 @@ clock never has a high or low phase shorter than that of the slower source
 (no pulse under 500 ps). A write of ``rate`` while the block is not idle is
 carried out all the same, and descriptors in flight are kept: the order is free
 only in the sense that the switch point falls between two cycles.
+
+``active_rate`` is the ``ck_core`` side of the switch, seen through two
+``ck_cfg`` flops, so it follows the switch two to three ``ck_cfg`` cycles late.
+It rises at the end of a handover to ``ck_core``, once ``ck_eco`` has stopped
+and ``ck_core`` is let through, and falls at the start of a handover to
+``ck_eco``, as soon as ``ck_core`` is held off and before ``ck_eco`` starts.
+During a handover in either direction the core clock stops for a few cycles of
+the two sources, and ``active_rate`` reads 0 in that gap. It reads 0 from the
+assertion of ``rst_core_n`` on, since the reset selects ``ck_eco``.
+
+A source that is selected while it is stopped never takes over, and the core
+domain then has no clock at all. With ``rate`` at 1 and ``ck_core`` stopped (on
+the 400G part, for example), ``active_rate`` reads 0 until ``ck_core`` runs,
+and writing ``rate`` back to 0 hands the core domain to ``ck_eco`` again. With
+``ck_eco`` selected and stopped, ``active_rate`` falls as usual and reads 0
+although no clock runs. If ``ck_core`` stops while it drives the core domain,
+``active_rate`` keeps reading 1, because only a ``ck_core`` edge or a core reset
+takes it back, and a write of ``rate`` to 0 takes effect only then. While the
+core domain has no clock, ``idle`` and ``flush_busy`` hold their last values,
+and an access to a register of the core domain is acknowledged only when the
+clock returns or a core reset comes, unless a register-port reset abandons it.
 
 Flushing the translation cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -547,6 +547,23 @@ sampling the command. An engine that holds commands longer sets
 commands. Both parts of a crossing packet are admitted separately and take a
 credit each.
 
+A command carries one frame, so a packet that crosses a page leaves as two
+commands, and the east port takes one command per cycle. Take 100-byte packets
+laid end to end from a page-aligned base. 25 pages hold 102,400 bytes, or 1,024
+packets, and of their 25 page ends only the last falls between two packets, so
+24 packets in 1,024 (2.3%) cross. They leave as 1,048 commands, which need
+1,048 cycles at the east port, a ceiling of 1,024 / 1,048 = 97.71% of one
+descriptor per cycle. Inside the block the second part takes a second pass
+from the waiting chain, one more admission cycle per crossing packet, which
+gives the same ceiling. The east port is the bound that stays: a pipeline that
+split the packet in one pass would still need two output cycles for it. The
+bench measures 1,954 descriptors in its 2,000-cycle window at both rates
+(97.7%), and the ceiling gives 2,000 x 1,024 / 1,048 = 1,954.2, so nothing else
+is lost. Reaching 100% on this stream would take a command with two frames or
+two commands per cycle, a change of the DMA interface. The interface
+specification's 41 descriptors in 42 cycles (97.6%) rounds the crossing rate to
+one packet in 41.
+
 Register block and clock switch
 -------------------------------
 
@@ -564,12 +581,59 @@ cycles each, well inside the interface's bound. While the core is in reset, a
 core register access completes at once and reads 0.
 
 ``CONTROL.enable`` and ``DMA_CREDITS`` are ``ck_cfg`` flops that reach the core
-through two flops per bit. The core takes a new ``DMA_CREDITS`` only after it
-has sampled the same value twice, so a change never shows a mix of old and new
-bits. Its copy in the core is not reset by ``rst_core_n``. ``rst_cfg_n`` alone
-returns ``DMA_CREDITS`` to 32, and the core follows within a few cycles, so a
-register-port reset under traffic changes the command limit of a DMA engine
-that grants fewer credits. The integration notes warn of this.
+through two flops per bit. The command limit that admission uses is a copy in
+the core, loaded from the synchronized ``DMA_CREDITS`` only when two samples in
+a row agree, so a change never shows a mix of old and new bits, and only while
+the core is in reset or sees the port quiesced. Quiesced means the
+synchronized ``enable`` is 0 and the core's own ``idle`` is 1, the very signals
+that gate admission, so no descriptor is admitted in a cycle that loads the
+limit. The copy has no reset value. During ``rst_core_n`` the core domain runs
+on ``ck_eco`` from at most 3 cycles after the assertion (see Resets), so the
+64 ns minimum leaves 37 core edges for a load that needs 5.
+
+The interface specification promises that a value written while the port is
+quiesced is in use before an ``enable`` written in a later access reaches the
+core. Take the write of ``DMA_CREDITS`` sampled on ``ck_cfg`` edge E0. A local
+register acknowledges in the cycle after E0, so the next access is sampled on
+E2 at the earliest, 20 ns after E0. Counting core edges after E0:
+
+.. list-table:: Loading the command limit after a write
+   :header-rows: 1
+
+   * - Core edge
+     - ``DMA_CREDITS`` path
+   * - 1
+     - first synchronizer flop samples the new value; a bit caught changing may
+       settle to the old one
+   * - 2
+     - every bit is new in the first flop
+   * - 3
+     - second flop (``credits_seen``) holds the new value
+   * - 4
+     - ``credits_last`` holds it too
+   * - 5
+     - the two samples agree and the limit is loaded
+
+The load is done 5 core cycles after E0 at the latest (4 when no bit is caught
+changing), 5.0 ns at full rate and 8.0 ns at reduced rate, plus the ``ck_cfg``
+flop's clock-to-output. The ``enable`` written on E2 is first sampled by the
+core after E2 and reaches admission one edge later, so the load leads it by at
+least 15.0 ns at full rate and 12.0 ns at reduced rate. A rate change under way
+in that window stops the core clock for at most 7.8 ns (derived below), which
+still leaves 4.2 ns at reduced rate. The argument counts core edges, so it
+needs a running core clock. A source selected while it is stopped gives none,
+and once a clock returns the ``enable`` arrives after 2 to 3 edges and the limit
+after 4 to 5, so the core would keep its old limit. This happens only if
+software sets ``enable`` before ``active_rate`` has followed a write of ``rate``
+to 1 with ``ck_core`` stopped, which the rate procedure of the interface
+specification never does (``ck_eco`` runs on both parts).
+
+``rst_cfg_n`` sets ``enable`` to 1 and ``DMA_CREDITS`` to 32 on the same
+``ck_cfg`` edge. Under traffic ``enable`` is 1 already, so the port never looks
+quiesced and the limit in use stays. With the port quiesced, the same table
+applies to both, and the new ``enable`` (edge 2 or 3) closes the window before
+the value 32 could be loaded (edge 4 or 5). The core therefore keeps its limit
+through a register-port reset and takes 32 at the next quiesce.
 
 ``idle`` and ``flush_busy`` are registered in the core and cross two ``ck_cfg``
 flops, and ``active_rate`` is the enable of the switch's ``ck_core`` side
@@ -585,6 +649,14 @@ phase, at most 7.8 ns between ``ck_eco`` and ``ck_core``, so every handover ends
 before the select can change again. A select that changes during a handover
 still gives no short pulse, because each side opens only while the other is
 off.
+
+A write of ``rate`` under traffic needs nothing more. To the core domain a
+handover is one long cycle between two edges, and no state is cleared or
+skipped. Nothing in the core counts time in nanoseconds, and its crossings (the
+register handshake, the synchronized control and status bits and the two
+Gray-pointer FIFOs to ``ck_hif``) work at any core period and across a pause.
+Transport and the DMA engine change rate with the block, as the interface
+specification requires, so no descriptor or command is lost or repeated.
 
 On a part whose ``ck_core`` is stopped, a write of ``rate`` to 1 closes the
 ``ck_eco`` side, and the ``ck_core`` side never opens. The core domain then has
@@ -1353,6 +1425,45 @@ both rates and 97.7% on the 100-byte crossing stream. They have not yet run on
 a netlist. Every finding of the design review and of the protocol models is
 mapped to its run in the *Bometa-ATP design review*.
 
+With the core taking ``DMA_CREDITS`` only in reset or quiesced (see Register
+block and clock switch), eleven runs pass and ``registers`` fails. It writes
+``DMA_CREDITS`` to 4 with ``enable`` set and the port idle, which is not
+quiesced, expects the limit of 4 at once, and stops on its first command
+beyond 4 ("DMA command sent with no command credit"). A copy of the testbench
+that clears ``enable`` and waits for ``idle`` around its two writes of
+``DMA_CREDITS``, and is otherwise unchanged, passes all twelve runs.
+
+The merge unit carries the assertions that the protocol models name for rules
+M1 and P4. They are compiled only when ``ATP_ASSERTIONS`` is defined, which
+``design.json`` sets for the testbench alone, so synthesis, the ``rtl`` check,
+the mutants and the four-state simulation read the RTL without them. M1 checks
+that a replay deciding at S4 finds its entry completed, and that the fill
+register holds only a completed entry, so no entry is freed before its fill is
+written or dropped. P4 counts, for each entry, the packets decided onto its
+chain at S4 that have not yet passed S4 again as a replay, and checks that an
+entry is freed, by its chain draining or by a flush, only with that count at
+zero, so that no entry is freed while a packet decided at S4 is unwritten or
+still on its chain. Neither fires in the eleven runs that pass, nor in the
+twelve runs of the testbench copy above. Each was seen to fire on a fault
+planted in a copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - What fired
+   * - The drained pulse of a chain clears ``chain_live`` at once, without the
+       4-cycle wait for the last replay to pass S4
+     - P4 in all twelve runs, as the entry is freed with its last replay in
+       S2; run on past that error, the merge run shows M1 firing 881 times as
+       those replays reach S4, while the testbench's own checks pass
+   * - The release of an entry ignores a fill that is still due
+     - M1 (fill register) in all twelve runs
+   * - A packet that merges into an entry without a chain in the cycle of the
+       entry's completion leaves ``has_chain`` at 0
+     - P4 in the merge run, whose P4 case times a merge into the cycle of a
+       prefetched entry's completion; the other runs do not meet that timing
+
 A short four-state simulation in Icarus (``make reset-4state``) resets the
 design with ``ck_core`` running and stopped, as on the 400G part, and checks
 that no control output is unknown after reset. It passes on the RTL, and a
@@ -1401,8 +1512,9 @@ report, a review or a failing test, given in its commit. Coverage runs in CI
 from the freeze. Every figure that rests on the abstract macro view remains an
 estimate. These points are open:
 
-* A stream of 100-byte packets on 4 KB pages runs at 97.7% at both rates,
-  because a crossing packet takes a second pass. Hits run at 100%.
+* A stream of 100-byte packets on 4 KB pages runs at 97.7% at both rates, the
+  ceiling of the east port, since each of the 24 crossing packets in 1,024
+  leaves as two commands (see Command output). Hits run at 100%.
 * The design places 52,760 cells at depth 16, the smallest depth, against
   the 47,000 of the requirements. The planned size is corrected (see Size).
 * The core clock tree misses its budget. Three trees on the depth-16
@@ -1420,12 +1532,18 @@ estimate. These points are open:
   The synthesis flow keeps the arrays word by word since a578d88, and the check
   then proves 9,512 of 9,516 registers on the synthesized netlist. A full run
   with it is due.
-* The assertions that the protocol models document names for M1 (a replay at
-  S4 finds its entry completed) and P4 (no entry is freed while a packet
-  decided at S4 is unwritten) are not in the RTL. Their bench cases run.
-* ``rst_cfg_n`` alone returns ``DMA_CREDITS`` to 32 and the core takes the value
-  at once, so a register-port reset under traffic can raise the command limit
-  above what the DMA engine grants. The integration notes warn of it.
-* A write of ``rate`` racing traffic, which the interface specification lists
-  among the requests that meet, is not tested by the bench, whose ``clock`` run
-  changes the rate only after quiesce.
+* The M1 and P4 assertions are in the merge unit, for the testbench only (see
+  Verification). Each fires on its planted fault, and neither fires in the
+  eleven runs that pass or in the twelve runs of the quiescing testbench copy.
+* The core now takes ``DMA_CREDITS`` only during its reset and while the port
+  is quiesced, so ``rst_cfg_n`` alone leaves the limit in use. The
+  ``registers`` run still writes ``DMA_CREDITS`` with ``enable`` set and
+  expects the new limit at once, so it fails until that case quiesces first.
+  No bench case yet pulses ``rst_cfg_n`` in mid-traffic with ``DMA_CREDITS``
+  below 32.
+* A write of ``rate`` racing traffic is still not in the bench, whose ``clock``
+  run changes the rate only after quiesce. The rate-switch netlist simulation
+  writes ``rate`` with traffic flowing in half of its switches. On the
+  synthesized netlist of this RTL it made 10 switches each way, 10 of them with
+  traffic, every one of 2,609 packets came out once, and no pulse was
+  shorter than 500 ps.
