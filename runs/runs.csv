@@ -27,3 +27,5 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 8,6535ce6 with the fill stage of 0726a1f,routed and filled,full,-106.6,-10.05,-17.1,0,0 router violations; 0 DRC markers; LVS clean,8646,54.0,52060,63960,signoff run: SIGNOFF FAIL with 21 checks passed; core tree 461.3 ps insertion and 129.1 ps skew at SS; port skew 39.4 ps; 62 slew pins at SS
 8,6535ce6 with the fill stage of 0726a1f,routed and filled,shift,,,-41.1,0,,8646,54.0,,,hold at FF; removal -9.2 and output hold -4.5 at FF
 9,b030e71,detailed route,full,-22.5,-0.40,-1.8,0,0 router violations,,,,,extracted in the flow (hold at the fast corner); 11677 to 0 violations in 54 minutes; core tree 411.9 ps insertion and 98.7 ps skew at SS (284.0 ps at FF) in the own check; not filled or signed off yet
+9,b030e71 (filled and signed off from dc2394e),routed and filled,full,-22.5,-0.40,-1.8,0,0 router violations; DRC and LVS clean,8542,53.7,51825,63023,signoff run: SIGNOFF FAIL with 21 checks passed; crossings failed on a stale name (fixed in e10ecea); 31 slew pins at SS (worst 364.3 ps); clock-path slew 75.0 ps at TT; core tree 411.9 ps and 98.7 ps at SS
+9,b030e71 (filled and signed off from dc2394e),routed and filled,shift,,,-42.3,0,,8542,53.7,,,hold at FF on the core to ck_hif capture paths (78 endpoints); every ck_tst flop within 98.7 ps at SS
