@@ -938,38 +938,55 @@ loads, before wire and balancing.
      - Cells
      - Budget
      - Estimate
+     - Run 9, routed
    * - Clock pin to the switch
-     - a few um of M5
+     - a few um of M5, the port buffer (BUFx16f)
      - 5
      - 2
+     - 39
    * - Switch and test mux
      - one ICGx2 per source and one OR3
      - 70
      - 57 in SLVT, 70 in LVT
+     - 65
    * - Trunk to the middle of the die
      - BUFx16f, 70 um of M6
      - 35
      - 30
+     - 84
    * - Gate level
      - macro and register-bank ICGs, balancing buffers
      - 40
      - 34
+     -
    * - Spread over the row and the band
-     - two levels, BUFx16f and BUFx12f
+     - four levels of BUFx16f on the register tree
      - 75
      - 67
+     - 136
    * - Leaves
-     - BUFx8, about 25 sinks each
+     - BUFx16f, up to 30 sinks each
      - 45
      - 37
+     - 66
    * - Wire and balancing
      -
      - 80
      -
+     - 21
    * - Total
      -
      - 350
      - 227 to 240
+     - 412
+
+The routed column is the path to run 9's latest flop (``u_ats_if/req_mem[5][23]``), from the flow's
+extraction. Its register tree has no gate level, so the gates' share went into a longer spread, and
+the trunk holds a delay buffer of 41 ps that the tree builder put ahead of the whole register tree to
+balance it against the gated banks. The OR gate of the switch drove the two trunks at two units with
+117 ps of slew. From 71c18e4 on, the OR gates have four units, that delay buffer is removed, and the
+bank gates skip buffers of their delay chains while their flops are late. On run 9's placement, the
+core tree went from 393 to 372 ps at placement parasitics.
 
 The switch and the test muxes are SLVT. In RVT the switch's gate and OR would
 take about 93 ps at SS, which would leave too little for the tree. The tree below the
