@@ -184,6 +184,39 @@ module atp_tb;
       error($sformatf("tst_so is %b in functional operation", tst_so));
   end
 
+  // Outputs of the core domain change only on a rising edge of the source that drives it, and never
+  // twice within 1 ns, so no clock phase under 500 ps reaches them. While a rate change is under
+  // way either source may drive it.
+  realtime core_rise_at = -1.0;
+  realtime eco_rise_at = -1.0;
+  realtime output_change_at = -10.0;
+  bit either_source = 0;
+  bit edges_checked = 0;
+  longint credit_rises = 0;
+
+  always @(posedge ck_core) core_rise_at = $realtime;
+  always @(posedge ck_eco) eco_rise_at = $realtime;
+  always @(posedge dsc_credit) if (rst_core_n) credit_rises++;
+
+  always begin
+    realtime changed;
+    bit on_core, on_eco;
+    string source;
+    @(dsc_credit or dma_valid or dma_cmd);
+    changed = $realtime;
+    #0.001;
+    if (edges_checked && rst_core_n && !tst_mode && !tst_follows_cfg) begin
+      on_core = core_rise_at == changed;
+      on_eco = eco_rise_at == changed;
+      source = either_source ? "ck_core or ck_eco" : use_core ? "ck_core" : "ck_eco";
+      if (!(either_source ? on_core || on_eco : use_core ? on_core : on_eco))
+        error($sformatf("a core output changes at %0.3f ns, not on a rising edge of %s", changed, source));
+      if (changed - output_change_at < 0.999)
+        error($sformatf("core outputs change at %0.3f and %0.3f ns, less than 1 ns apart", output_change_at, changed));
+    end
+    output_change_at = changed;
+  end
+
   // register access
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
@@ -192,11 +225,27 @@ module atp_tb;
     if (!ok) error($sformatf("read of %h abandoned", address));
   endtask
 
+  // The core takes DMA_CREDITS during its reset and while the port is quiesced (enable 0 and idle
+  // 1), so the bench's limit follows the register only when enable is set after a quiesce that the
+  // bench has seen.
+  int credits_register = 32;
+  bit quiesced = 0;
+
+  function automatic void take_limit();
+    dma.limit = credits_register;
+    dma.available = dma.limit - dma.due.size();
+  endfunction
+
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] ignored;
     bit ok;
     regs.access(1, address, data, ignored, ok);
     if (!ok) error($sformatf("write of %h abandoned", address));
+    if (ok && address == REG_DMA_CREDITS) credits_register = int'(data[7:0]);
+    if (ok && address == REG_CONTROL && data[0]) begin
+      if (quiesced) take_limit();
+      quiesced = 0;
+    end
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string what);
@@ -263,11 +312,13 @@ module atp_tb;
     #($urandom_range(1000) / 100.0);
     rst_core_n = 1;
     wait_credits(2000);
+    edges_checked = 1;
   endtask
 
   function automatic void core_reset_begin();
     board.core_reset();
     transport.reset();
+    dma.limit = credits_register;
     dma.reset();
     host.core_reset();
     bad_at_reset = host.bad_accepted;
@@ -313,9 +364,12 @@ module atp_tb;
     rst_hif_n = 1;
   endtask
 
+  // The register port reset returns enable to 1 and DMA_CREDITS to 32, and the core keeps its limit.
   task automatic cfg_reset(real length_ns);
     rst_cfg_n = 0;
-    dma.limit = 32;
+    credits_register = 32;
+    quiesced = 0;
+    if (!rst_core_n) dma.limit = 32;
     #(length_ns);
     rst_cfg_n = 1;
   endtask
@@ -329,9 +383,8 @@ module atp_tb;
   task automatic set_rate(bit full);
     logic [31:0] status;
     bit followed = 0;
-    wait_idle();
-    write_register(REG_CONTROL, {30'd0, use_core, 1'b0});
-    wait_idle();
+    quiesce_port();
+    either_source = 1;
     write_register(REG_CONTROL, {30'd0, full, 1'b0});
     for (int tries = 0; tries < 40 && !followed; tries++) begin
       read_register(REG_STATUS, status);
@@ -339,7 +392,16 @@ module atp_tb;
     end
     if (!followed) error($sformatf("STATUS.active_rate does not follow CONTROL.rate = %0d", full));
     use_core = full;
+    either_source = 0;
     write_register(REG_CONTROL, {30'd0, full, 1'b1});
+  endtask
+
+  // Everything drains, enable clears and idle reads 1.
+  task automatic quiesce_port();
+    wait_idle();
+    write_register(REG_CONTROL, {30'd0, use_core, 1'b0});
+    wait_idle();
+    quiesced = 1;
   endtask
 
   // Quiesce as software does, seeing only the registers and transport's credits. Descriptors are
@@ -411,8 +473,10 @@ module atp_tb;
         error($sformatf("quiesce round %0d: STATUS.idle stays 0 for %0d ns after enable cleared with the intake FIFO empty (STATUS %h)",
                         round, QUIESCE_IDLE_NS, status));
       if ($realtime - cleared > idle_ns_max) idle_ns_max = $realtime - cleared;
+      quiesced = status[0];
 
       // rate change, then transport restarts
+      either_source = 1;
       write_register(REG_CONTROL, {30'd0, full, 1'b0});
       for (int tries = 0; tries < 40 && !followed; tries++) begin
         read_register(REG_STATUS, status);
@@ -420,6 +484,7 @@ module atp_tb;
       end
       if (!followed) error($sformatf("quiesce round %0d: STATUS.active_rate does not follow CONTROL.rate = %0d", round, full));
       use_core = full;
+      either_source = 0;
       write_register(REG_CONTROL, {30'd0, full, 1'b1});
       transport.queue = stopped;
       wait_idle();
@@ -1334,10 +1399,139 @@ module atp_tb;
     end
     check_stats("after the register port sweep");
 
+    case_credit_limit();
     case_test_mode_reset();
     random_traffic(300, 0, 8);
     wait_idle();
     check_stats("after test mode");
+  endtask
+
+  // Command limit across register port resets and DMA_CREDITS writes, with a DMA engine that buffers
+  // 12 commands. Rounds 0 and 2 reset the port under traffic, rounds 1 and 3 while it is quiesced.
+  // Round 2 then quiesces without writing DMA_CREDITS again, so the core takes the 32 of the reset.
+  localparam int DMA_BUFFER = 12;
+  longint stream_next[4];
+
+  function automatic void push_stream(int count);
+    for (int index = 0; index < count; index++) begin
+      int slot = $urandom_range(3);
+      push_write(40 + slot, stream_next[slot], 128);
+      stream_next[slot] += 128;
+    end
+  endfunction
+
+  // Transport has stopped; every descriptor credit comes back once the intake FIFO is empty.
+  task automatic wait_all_credits(string what);
+    longint start = cycle;
+    while (transport.credits < INTAKE_CREDITS && cycle - start < 4000) wait_cycles(1);
+    if (transport.credits < INTAKE_CREDITS)
+      error($sformatf("%s: transport holds %0d of %0d descriptor credits 4000 core cycles after it stopped", what,
+                      transport.credits, INTAKE_CREDITS));
+  endtask
+
+  task automatic wait_held(int count, string what);
+    longint start = cycle;
+    while (dma.due.size() < count && cycle - start < 4000) wait_cycles(1);
+    if (dma.due.size() < count)
+      error($sformatf("%s: the DMA engine never held %0d commands (%0d)", what, count, dma.due.size()));
+  endtask
+
+  // as software does after a register port reset
+  task automatic restore_credits(int count);
+    quiesce_port();
+    write_register(REG_DMA_CREDITS, 32'(count));
+    expect_register(REG_DMA_CREDITS, 32'(count), "DMA_CREDITS written again");
+    write_register(REG_CONTROL, {30'd0, use_core, 1'b1});
+  endtask
+
+  task automatic case_credit_limit();
+    host.latency_min = 20;
+    host.latency_max = 120;
+    for (int slot = 0; slot < 4; slot++) begin
+      push_open(40 + slot, random_base(0), make_pasid(MAP_4K), 64'd4 << 20, 0);
+      stream_next[slot] = 0;
+    end
+    restore_credits(DMA_BUFFER);
+    dma.buffer = DMA_BUFFER;
+    dma.delay_min = 16;
+    dma.delay_max = 40;
+
+    for (int round = 0; round < 4; round++) begin
+      bit full = round >= 2;
+      bit quiet = round % 2;
+      longint returned;
+      string what = $sformatf("credit limit round %0d", round);
+      if (full != use_core) set_rate(full);
+      if (quiet) quiesce_port();
+
+      // traffic that keeps the engine full, with misses parked behind it
+      if (!quiet) begin
+        random_traffic(150, 0, 12);
+        push_stream(700);
+        wait_held(DMA_BUFFER, what);
+        wait_cycles($urandom_range(200, 20));
+      end
+
+      // register port reset at its minimum length, at any phase
+      #($urandom_range(999) / 100.0);
+      cfg_reset(CFG_RESET_NS);
+      returned = transport.returned;
+      dma.held_max = 0;
+      expect_register(REG_DMA_CREDITS, 32'd32, {what, ": DMA_CREDITS after a register port reset"});
+      expect_register(REG_CONTROL, {30'd0, full, 1'b1}, {what, ": CONTROL after a register port reset"});
+      if (quiet) begin
+        random_traffic(150, 0, 12);
+        push_stream(700);
+      end
+      wait_held(DMA_BUFFER, what);
+      wait_cycles(400);
+      if (transport.returned == returned)
+        error($sformatf("%s: no descriptor credit came back after the register port reset, so admission stopped", what));
+      note($sformatf("%s: %0d commands outstanding at most in the 400 cycles after the reset, DMA_CREDITS at %0d before it",
+                     what, dma.held_max, DMA_BUFFER));
+
+      // the next quiesce takes the register, 32 unless software writes it again
+      if (round == 2) begin
+        dma.buffer = 32;
+        quiesce_port();
+        write_register(REG_CONTROL, {30'd0, use_core, 1'b1});
+        dma.held_max = 0;
+        push_stream(300);
+        wait_idle();
+        if (dma.held_max != 32)
+          error($sformatf("%s: after the next quiesce the core kept %0d commands outstanding, not the 32 of DMA_CREDITS",
+                          what, dma.held_max));
+        dma.buffer = DMA_BUFFER;
+      end
+      restore_credits(DMA_BUFFER);
+    end
+
+    // a DMA_CREDITS write while enabled waits for the next quiesce
+    push_stream(800);
+    wait_held(DMA_BUFFER, "DMA_CREDITS written while enabled");
+    write_register(REG_DMA_CREDITS, 32'd4);
+    expect_register(REG_DMA_CREDITS, 32'd4, "DMA_CREDITS written while enabled");
+    dma.held_max = 0;
+    wait_cycles(400);
+    if (transport.queue.size() == 0) error("DMA_CREDITS written while enabled: transport ran dry");
+    if (dma.held_max <= 4)
+      error($sformatf("a DMA_CREDITS write of 4 while enabled changed the limit in use before the next quiesce (at most %0d outstanding)",
+                      dma.held_max));
+    note($sformatf("DMA_CREDITS 4 written while enabled: %0d commands outstanding before the next quiesce", dma.held_max));
+    quiesce_port();
+    write_register(REG_CONTROL, {30'd0, use_core, 1'b1});
+    dma.buffer = 4;
+    dma.held_max = 0;
+    push_stream(300);
+    wait_idle();
+    if (dma.held_max != 4)
+      error($sformatf("after the quiesce the limit of 4 kept %0d commands outstanding", dma.held_max));
+
+    restore_credits(32);
+    dma.buffer = 0;
+    dma.delay_min = 1;
+    dma.delay_max = 4;
+    check_stats("command limit");
   endtask
 
   // In test mode every domain runs on ck_tst and each reset port reaches its logic directly, so an
@@ -1355,7 +1549,8 @@ module atp_tb;
     @(posedge ck_cfg);
     #4;
     rst_cfg_n = 0;
-    dma.limit = 32;
+    credits_register = 32;
+    quiesced = 0;
     wait_ns(CFG_RESET_NS);
     rst_cfg_n = 1;
     released = $realtime;
@@ -1397,8 +1592,10 @@ module atp_tb;
       wait_idle();
     end
     check_stats("after rate changes");
+    case_rate_racing();
     case_quiesce_intake();
     check_stats("after quiesce with the intake FIFO full");
+    case_stopped_source();
 
     // a core reset at full rate comes back on ck_eco, which keeps running when ck_core stops
     set_rate(1);
@@ -1419,6 +1616,166 @@ module atp_tb;
     random_traffic(200, 0, 8);
     wait_idle();
     check_stats("core reset with ck_core stopped");
+  endtask
+
+  // Rate writes racing traffic, six each way. Each round parks its packets behind held answers and
+  // releases them around the rate write, so completions cross, parked packets replay and commands
+  // leave while the switch hands over. The bench does not see the switch output, so from just before
+  // the write until STATUS.active_rate follows, transport sends nothing, the DMA engine returns no
+  // credit and commands are taken on any change of the DMA port.
+  task automatic case_rate_racing();
+    logic [31:0] status;
+    int window_commands = 0;
+    int window_completions = 0;
+    int racing_parked = 0;
+    host.latency_min = 2;
+    host.latency_max = 30;
+    for (int round = 0; round < 12; round++) begin
+      bit full = !use_core;
+      bit followed = 0;
+      longint commands, completions, credits;
+
+      // packets parked behind held answers, transport stopped with its credits back
+      host.hold = 1;
+      random_traffic(150, 0, 16);
+      while (transport.queue.size() > 0) wait_cycles(4);
+      wait_all_credits($sformatf("rate race %0d", round));
+      racing_parked += board.outstanding();
+
+      // a new phase of ck_core against ck_eco while ck_eco drives the core
+      if (full) begin
+        core_running = 0;
+        #($urandom_range(2000) / 1000.0);
+        core_running = 1;
+      end
+      wait_cycles(1);
+
+      either_source = 1;
+      dma.unclocked = 1;
+      dma.hold = 1;
+      commands = dma.received;
+      completions = host.beats_accepted;
+      credits = credit_rises;
+      fork
+        begin
+          wait_ns($urandom_range(60));
+          host.release_all();
+        end
+      join_none
+      #($urandom_range(3000) / 100.0);
+      write_register(REG_CONTROL, {30'd0, full, 1'b1});
+      for (int tries = 0; tries < 40 && !followed; tries++) begin
+        read_register(REG_STATUS, status);
+        followed = status[1] == full;
+      end
+      if (!followed) error($sformatf("rate race %0d: STATUS.active_rate does not follow CONTROL.rate = %0d", round, full));
+
+      // active_rate falls before ck_eco starts, so the bench waits out the rest of a handover
+      wait_ns(20);
+      use_core = full;
+      wait_cycles(2);
+      either_source = 0;
+      dma.unclocked = 0;
+      dma.hold = 0;
+      if (credit_rises != credits)
+        error($sformatf("rate race %0d: a descriptor credit returned with the intake FIFO empty", round));
+      window_commands += int'(dma.received - commands);
+      window_completions += host.beats_accepted - int'(completions);
+      host.release_all();
+      wait_idle(100000);
+    end
+    if (window_commands == 0 || window_completions == 0)
+      error($sformatf("rate races: %0d commands and %0d completions during the handovers, so nothing raced",
+                      window_commands, window_completions));
+    note($sformatf("rate races: 12 writes with %0d packets parked in all, %0d commands and %0d completions between write and active_rate",
+                   racing_parked, window_commands, window_completions));
+    check_stats("after rate writes racing traffic");
+  endtask
+
+  // STATUS.active_rate and core register accesses while the selected source is stopped
+  task automatic poll_active_rate(bit value, string what);
+    logic [31:0] status;
+    bit followed = 0;
+    for (int tries = 0; tries < 40 && !followed; tries++) begin
+      read_register(REG_STATUS, status);
+      followed = status[1] == value;
+    end
+    if (!followed) error($sformatf("%s: STATUS.active_rate does not come to %0d", what, value));
+  endtask
+
+  task automatic expect_no_clock(bit active_rate, string what);
+    logic [31:0] status;
+    for (int polls = 0; polls < 8; polls++) begin
+      read_register(REG_STATUS, status);
+      if (status[1] != active_rate) error($sformatf("%s: STATUS.active_rate reads %0d", what, status[1]));
+      if (!status[0]) error($sformatf("%s: STATUS.idle does not hold its last value of 1", what));
+    end
+  endtask
+
+  task automatic case_stopped_source();
+    logic [31:0] data;
+    bit ok;
+    bit acknowledged;
+    if (use_core) set_rate(0);
+    quiesce_port();
+    either_source = 1;
+
+    // rate 1 with ck_core stopped: the core domain has no clock until ck_core runs
+    core_running = 0;
+    wait_ns(20);
+    write_register(REG_CONTROL, 32'h2);
+    expect_no_clock(0, "rate 1 with ck_core stopped");
+    acknowledged = 0;
+    fork
+      begin
+        regs.access(0, REG_STAT_DESC, 0, data, ok);
+        acknowledged = 1;
+      end
+      begin
+        wait_ns(200);
+        if (acknowledged) error("a core register access is acknowledged while the core domain has no clock");
+        core_running = 1;
+      end
+    join
+    if (!ok || data !== 32'(board.accepted_count))
+      error($sformatf("core register access across the start of ck_core: ok %0d, STAT_DESC %h", ok, data));
+    poll_active_rate(1, "ck_core started with rate at 1");
+
+    // ck_core stops while it drives the core: active_rate stays 1 and rate 0 waits for ck_core
+    wait_ns(20);
+    core_running = 0;
+    wait_ns(20);
+    write_register(REG_CONTROL, 32'h0);
+    expect_no_clock(1, "ck_core stopped while it drives the core, rate written to 0");
+    core_running = 1;
+    poll_active_rate(0, "ck_core running again with rate at 0");
+
+    // rate 1 with ck_core stopped, then back to 0: ck_eco takes the core domain again
+    wait_ns(20);
+    core_running = 0;
+    write_register(REG_CONTROL, 32'h2);
+    expect_no_clock(0, "rate 1 with ck_core stopped, before rate returns to 0");
+    write_register(REG_CONTROL, 32'h0);
+    expect_register(REG_STAT_DESC, 32'(board.accepted_count), "core register once rate is back at 0 with ck_core stopped");
+    wait_ns(20);
+    use_core = 0;
+    either_source = 0;
+    write_register(REG_CONTROL, 32'h1);
+    random_traffic(200, 0, 8);
+    wait_idle();
+    core_running = 1;
+    wait_ns(20);
+
+    // active_rate reads 0 from the assertion of rst_core_n on
+    set_rate(1);
+    rst_core_n = 0;
+    core_reset_begin();
+    wait_ns(80);
+    read_register(REG_STATUS, data);
+    if (data[1] !== 1'b0 || data[3] !== 1'b1)
+      error($sformatf("STATUS is %h during a core reset at full rate, not active_rate 0 with core_in_reset", data));
+    rst_core_n = 1;
+    wait_credits(2000);
   endtask
 
   // registers, flush and statistics
@@ -1462,20 +1819,20 @@ module atp_tb;
       wait_idle();
     end
 
-    // command credits from DMA_CREDITS
+    // command credits from DMA_CREDITS, written while the port is quiesced
+    quiesce_port();
     write_register(REG_DMA_CREDITS, 32'd4);
     expect_register(REG_DMA_CREDITS, 32'd4, "DMA_CREDITS written");
-    dma.limit = 4;
-    dma.available = 4;
+    write_register(REG_CONTROL, 32'h1);
     dma.delay_min = 20;
     dma.delay_max = 40;
     dma.outstanding_max = 0;
     for (int index = 0; index < 60; index++) push_write(0, index * 64, 64);
     wait_idle();
     if (dma.outstanding_max != 4) error($sformatf("with 4 command credits the block kept %0d commands outstanding", dma.outstanding_max));
+    quiesce_port();
     write_register(REG_DMA_CREDITS, 32'd32);
-    dma.limit = 32;
-    dma.available = 32;
+    write_register(REG_CONTROL, 32'h1);
     dma.delay_min = 1;
     dma.delay_max = 4;
 

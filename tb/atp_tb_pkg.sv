@@ -599,6 +599,7 @@ package atp_tb_pkg;
     int idle_pct = 0;
     bit junk = 0;  // drive descriptors with no credit while the core is in reset
     longint sent = 0;
+    longint returned = 0;
     longint first_credit_cycle = -1;
 
     function void reset();
@@ -621,6 +622,11 @@ package atp_tb_pkg;
     bit hold = 0;
     longint received = 0;
     int outstanding_max = 0;
+    // commands the engine buffers, 0 for no bound, and the most it has held
+    int buffer = 0;
+    int held_max = 0;
+    // commands taken on any change of the port rather than on the bench's edge
+    bit unclocked = 0;
 
     function void reset();
       due.delete();

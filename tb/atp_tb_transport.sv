@@ -28,6 +28,7 @@ module atp_tb_transport
     end else begin
       if (dsc_credit) begin
         transport.credits++;
+        transport.returned++;
         if (transport.first_credit_cycle < 0) transport.first_credit_cycle = cycle;
         if (transport.credits > INTAKE_CREDITS)
           error($sformatf("transport holds %0d descriptor credits, more than the intake FIFO", transport.credits));
