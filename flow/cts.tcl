@@ -50,13 +50,6 @@ foreach cell [get_cells *] {
 }
 puts "cts: [llength $macro_gates] macro clock gates taken off the tree"
 
-# clock roots held in place
-# The tree builder otherwise moves the OR gates of the switch and the test muxes toward the middle of
-# their sinks, up to 80 um from their gates and pins.
-foreach cell [get_cells {u_clock_switch/u_* u_hif_mux/u_* u_cfg_mux/u_*}] {
-  [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
-}
-
 # tree roots at four units
 # The OR gates that merge the clocks in the switch and the test muxes drive the trees' first wires,
 # which run from the fences to the middle of the sinks. At the RTL's two units the switch's gate had
@@ -65,6 +58,19 @@ foreach cell [get_cells {u_clock_switch/u_* u_hif_mux/u_* u_cfg_mux/u_*}] {
 [sta::sta_to_db_inst [get_cells u_clock_switch/u_clock_or]] swapMaster [[ord::get_db] findMaster OR3x4_ASAP7_75t_SL]
 foreach cell {u_hif_mux/u_clock_or u_cfg_mux/u_clock_or} {
   [sta::sta_to_db_inst [get_cells $cell]] swapMaster [[ord::get_db] findMaster OR2x4_ASAP7_75t_SL]
+}
+# They are legalized here, before they are held in place, since the wider cells overlap their neighbours.
+foreach cell [get_cells {u_clock_switch/u_* u_hif_mux/u_* u_cfg_mux/u_*}] {
+  [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
+}
+detailed_placement
+check_placement -verbose
+
+# clock roots held in place
+# The tree builder otherwise moves the OR gates of the switch and the test muxes toward the middle of
+# their sinks, up to 80 um from their gates and pins.
+foreach cell [get_cells {u_clock_switch/u_* u_hif_mux/u_* u_cfg_mux/u_*}] {
+  [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
 }
 
 # trees
