@@ -1410,14 +1410,16 @@ twelve runs are these, each with its own seed:
    * - ``reset_cfg``
      - register-port resets in mid-traffic at both rates and in each
        ``ck_cfg`` cycle of a core register access, with an access in the first
-       cycle after each
+       cycle after each; the command limit with a DMA engine that buffers 12
+       commands (below)
    * - ``clock``
-     - traffic with ``ck_core`` stopped, rate changes after quiesce, core
-       resets at full rate and with ``ck_core`` stopped
+     - traffic with ``ck_core`` stopped, rate changes after quiesce, rate
+       writes racing traffic, ``active_rate`` with the selected source
+       stopped, core resets at full rate and with ``ck_core`` stopped
    * - ``registers``
      - reset values, read-only and unmapped addresses, ``enable``,
-       ``DMA_CREDITS``, statistics, flushes racing traffic and completions,
-       M3, ``core_in_reset``
+       ``DMA_CREDITS`` written while quiesced, statistics, flushes racing
+       traffic and completions, M3, ``core_in_reset``
 
 Every reset is applied at its specified minimum length. All twelve runs pass on
 the RTL of commit 504dd11, with 100% hit throughput and 6-cycle hit latency at
@@ -1425,13 +1427,35 @@ both rates and 97.7% on the 100-byte crossing stream. They have not yet run on
 a netlist. Every finding of the design review and of the protocol models is
 mapped to its run in the *Bometa-ATP design review*.
 
-With the core taking ``DMA_CREDITS`` only in reset or quiesced (see Register
-block and clock switch), eleven runs pass and ``registers`` fails. It writes
-``DMA_CREDITS`` to 4 with ``enable`` set and the port idle, which is not
-quiesced, expects the limit of 4 at once, and stops on its first command
-beyond 4 ("DMA command sent with no command credit"). A copy of the testbench
-that clears ``enable`` and waits for ``idle`` around its two writes of
-``DMA_CREDITS``, and is otherwise unchanged, passes all twelve runs.
+The command limit case of ``reset_cfg`` sets ``DMA_CREDITS`` to 12 for a DMA
+engine model that buffers 12 commands, holds each for 16 to 40 cycles and
+flags an overrun. It pulses ``rst_cfg_n`` for 100 ns at a random phase, twice
+under traffic and twice with the port quiesced, at both rates, and checks that
+no more than 12 commands are ever outstanding, that ``DMA_CREDITS`` reads 32 and
+``enable`` 1 after the pulse, and that admission goes on. Once, software then
+quiesces without writing ``DMA_CREDITS`` again, and an engine with 32 buffers
+must see 32 outstanding. A write of 4 while enabled must leave 12 outstanding
+until the next quiesce, and 4 after it. The ``registers`` run writes
+``DMA_CREDITS`` only while quiesced. On the RTL of 00d2fd7, before the take
+rule, the case fails with 24 to 32 commands outstanding after each pulse and
+with the write of 4 taking effect at once.
+
+The rate race case of ``clock`` parks about 90 packets behind held answers,
+releases them around a write of ``rate`` and makes 12 such writes, six each
+way, at random phases of ``ck_core`` against ``ck_eco``. The testbench cannot
+see the switch output, so from just before the write until ``active_rate``
+follows transport sends nothing and the DMA engine model returns no credit.
+Completions still cross, parked packets replay, and the DMA port model takes
+a command on every change of the port. Every packet must leave once, and no
+descriptor credit may come with the intake FIFO empty. Every run also checks
+that ``dsc_credit``, ``dma_valid`` and ``dma_cmd`` change only on a rising edge
+of the source that drives the core domain, and never twice within 1 ns. This
+sees an extra clock edge only where an output changes on it, so the pulse
+widths at the switch are left to the rate-switch netlist simulation. A copy of
+the RTL that hides the command port for one cycle after each change of
+``active_rate`` fails the case (one packet never leaves), and a copy that
+drives ``active_rate`` from the select fails the stopped-source case. A copy
+whose two sides of the switch ignore each other's enable passes all of it.
 
 The merge unit carries the assertions that the protocol models name for rules
 M1 and P4. They are compiled only when ``ATP_ASSERTIONS`` is defined, which
@@ -1537,13 +1561,12 @@ estimate. These points are open:
   eleven runs that pass or in the twelve runs of the quiescing testbench copy.
 * The core now takes ``DMA_CREDITS`` only during its reset and while the port
   is quiesced, so ``rst_cfg_n`` alone leaves the limit in use. The
-  ``registers`` run still writes ``DMA_CREDITS`` with ``enable`` set and
-  expects the new limit at once, so it fails until that case quiesces first.
-  No bench case yet pulses ``rst_cfg_n`` in mid-traffic with ``DMA_CREDITS``
-  below 32.
-* A write of ``rate`` racing traffic is still not in the bench, whose ``clock``
-  run changes the rate only after quiesce. The rate-switch netlist simulation
-  writes ``rate`` with traffic flowing in half of its switches. On the
-  synthesized netlist of this RTL it made 10 switches each way, 10 of them with
-  traffic, every one of 2,609 packets came out once, and no pulse was
-  shorter than 500 ps.
+  ``reset_cfg`` run checks it with a DMA engine that buffers 12 commands (see
+  Verification), and all twelve runs pass.
+* The testbench's rate race holds transport and the DMA engine's credits over
+  each handover, since it cannot see the switch output, and so a descriptor
+  or credit crossing the switch at the west and east ports is left to the
+  rate-switch netlist simulation. That simulation writes ``rate`` with
+  traffic flowing in half of its switches. On the synthesized netlist of this
+  RTL it made 10 switches each way, 10 of them with traffic, every one of
+  2,609 packets came out once, and no pulse was shorter than 500 ps.
