@@ -34,8 +34,9 @@ their run in `runs/runs.csv`.
 | Hit latency, full and reduced | 8 cycles | 6 and 6 cycles | bench, run 9 |
 | 100-byte packets crossing 4 KB pages (own figure) | 100% | 97.7% at both rates, the east port's ceiling (1,024 packets need 1,048 output cycles) | bench, `crossing_throughput_*_pct` (open), run 9 |
 | Testbench, 12 runs | all pass | all pass | `signoff run`, bench, run 9 |
-| Coverage, lines and branches | 90% | 100% and 100% (one exclusion) | `signoff run`, coverage, run 9 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff run`, mutants, run 9 |
+| `DMA_CREDITS` of 12 with `rst_cfg_n` pulsed under traffic, 12 rate writes racing traffic | at most 12 outstanding, every descriptor out once | pass (bench `reset_cfg` and `clock` runs; they fail on the RTL of 00d2fd7 and on planted faults) | `signoff run --only bench`, 17dea78 |
+| Coverage, lines and branches | 90% | 100% and 100% (one exclusion); 1,173 of 1,173 and 483 of 483 with the bench of 17dea78 | `signoff run`, coverage, run 9 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 in run 9; 29 of 30, 19 of 20 with the bench of 17dea78 | `signoff run`, mutants |
 | Four-state reset simulation | no X on control outputs | pass, `ck_core` running and stopped | `make reset-4state`, run 9 |
 | Protocol models | no error, under 5 min | 3 runs pass, 2 min | `make model` (Rumur) |
 | Cells, synthesized / final | about 47,000 placed | 51,825 / 63,023 with tree, repair and taps | run 9 (planned size corrected) |
@@ -82,10 +83,15 @@ their run in `runs/runs.csv`.
   cycles). Reaching 100% would need a change to the DMA command interface, and the locked throughput
   figures measure packets that do not cross a page.
 - One mutant survives: a redundant retry compare in `atp_intake`, whose only effect is a one-cycle
-  change of admission order that the interface leaves free.
-- The bench's `registers` run writes `DMA_CREDITS` with `enable` set and expects the new limit at once,
-  which the take rule of 636e898 no longer gives, so it fails on that RTL until the case follows the
-  interface specification.
+  change of admission order that the interface leaves free. Of the control mutants, 103
+  (`flush_clear` stuck at 0 in the fill load of `atp_merge`, new in the draw since the assertions
+  moved the file's lines) survives; the same cycle already forces `fill_valid` to 0, so it looks
+  equivalent, but its proof timed out and no test kills it.
+- The bench's rate race pauses transport and the DMA engine's credit returns while a handover is in
+  progress, so a descriptor or credit crossing the switch at those ports is covered only by the
+  rate-switch netlist simulation. The bench sees the core clock only through its outputs, so a switch
+  whose two sides ignore each other's enable went uncaught in 7 seeds; pulse widths stay with the
+  netlist simulation.
 - The fakeram and fakeregfile views are abstract (one Liberty view for all corners, no layout), so every
   figure that rests on them is an estimate.
 
