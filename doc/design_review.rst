@@ -249,9 +249,12 @@ it was, and the table gives its state in the design as it now stands.
      - Shift mode leaves ``tst_se`` free, so capture paths between domains are
        timed on ``ck_tst``. The ``ck_tst`` legs of the ``ck_hif`` and
        ``ck_cfg`` trees are delayed to the core tree's insertion.
-     - Open. Sign-off timing in shift mode needs the clock tree and routing,
-       and the scan shift simulation needs the stitched netlist; neither has
-       been run.
+     - Sign-off timing in shift mode, runs 8 and 9. Run 9 misses hold by
+       42.3 ps at FF on the capture paths from the core into the ``ck_hif``
+       synchronizers (78 endpoints), which were repaired at placement only;
+       from ce9fdc6 on they are repaired on the global routes as well. Every
+       ``ck_tst`` flop lies within 98.7 ps at SS in run 9 (157.1 ps in run 8),
+       and the scan shift simulation passes on run 9's final netlist.
 
 Protocol models
 ---------------
