@@ -29,3 +29,4 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 9,b030e71,detailed route,full,-22.5,-0.40,-1.8,0,0 router violations,,,,,extracted in the flow (hold at the fast corner); 11677 to 0 violations in 54 minutes; core tree 411.9 ps insertion and 98.7 ps skew at SS (284.0 ps at FF) in the own check; not filled or signed off yet
 9,b030e71 (filled and signed off from dc2394e),routed and filled,full,-22.5,-0.40,-1.8,0,0 router violations; DRC and LVS clean,8542,53.7,51825,63023,signoff run: SIGNOFF FAIL with 21 checks passed; crossings failed on a stale name (fixed in e10ecea); 31 slew pins at SS (worst 364.3 ps); clock-path slew 75.0 ps at TT; core tree 411.9 ps and 98.7 ps at SS
 9,b030e71 (filled and signed off from dc2394e),routed and filled,shift,,,-42.3,0,,8542,53.7,,,hold at FF on the core to ck_hif capture paths (78 endpoints); every ck_tst flop within 98.7 ps at SS
+9e,ce9fdc6 (ECO round on run 9's routed database),ECO round rerouted,full,-7.1,-0.010,6.9,0,0 router violations,,,,,by hand from a scratch folder; 9 slew buffers and 331 hold buffers and 19 resized cells; 735 nets changed; whole design routed again from the guides in 56 minutes; flow extraction only
