@@ -76,6 +76,9 @@ their run in `runs/runs.csv`.
 - Clock-path slew reaches 75.0 ps at TT on the leaves of the gated parking banks (60 ps limit).
 - The ECO round did not run in runs 8 and 9. Its reroute broke down in run 8 because the detailed
   router routed every net over the old wires; it now removes every wire and routes the design again.
+  Run by hand on run 9's routed database, it took setup from -22.5 to -7.1 ps and hold from -1.8 to
+  +6.9 ps by the flow's extraction, with 0 router violations after 56 minutes
+  (`runs/09_eco_reroute.rst`); that database was not signed off. It repairs in `full` mode only.
 - `runs/signoff.csv` holds the figures of run 8; run 9 made no `--record` run, so the record check
   fails on the moved setup slack and wire length.
 - A packet that crosses a page leaves as two commands, one frame each, so 100-byte packets on 4 KB
