@@ -203,33 +203,173 @@ about 11.5 us at 100 MHz.
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed database. None has been built
-yet.
+``make views`` builds the views from the final database (``build/atp/final.odb``
+with the GDS and netlist written beside it) into ``build/atp/views``. It reads
+those files where they stand and never starts a stage of the back end, so it
+can also be pointed at another run's database with ``VIEWS_DB``,
+``VIEWS_GDS`` and ``VIEWS_NETLIST``. A view is made again only when the
+content of one of its inputs changes.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-     - State
-   * - GDS
-     - layout of the block, with each macro as an empty placeholder cell
-     - not built yet
-   * - LEF
-     - outline, pins, obstructions on M1 to M7, supply pins on M8 and M9
-     - not built yet
-   * - Liberty
-     - timing model of the block, one for each rate, at SS, TT and FF
-     - not built yet
-   * - Netlist
-     - flat, scan-stitched Verilog of the routed block
-     - not built yet
-   * - SPEF
-     - parasitics of the routed block, per corner
-     - not built yet
-   * - SDC
-     - constraints of the ``full``, ``reduced`` and ``shift`` modes
-     - being written
+   * - ``atp.gds``
+     - copy of the final GDS, with each macro as an empty placeholder cell
+   * - ``atp.lef``
+     - ``CLASS BLOCK`` abstract: outline, signal pins on M4 (west and east)
+       and M5 (north and south), ``VDD`` and ``VSS`` as 11 straps each on M9,
+       obstructions that cover M1 to M7 whole and the supply straps on M8
+   * - ``atp_full_ss.lib``, ``atp_full_ff.lib``, ``atp_reduced_ss.lib``,
+       ``atp_reduced_ff.lib``
+     - timing model of the block in the ``full`` and ``reduced`` modes at SS
+       and FF: clock to output, setup and hold at every port, and the clock
+       insertion as clock tree path arcs
+   * - ``atp.v``
+     - flat, scan-stitched netlist of the final layout, fill and tap cells
+       included
+   * - ``atp_ss.spef``, ``atp_ff.spef``
+     - parasitics extracted with OpenRCX from the final database
+   * - ``full.sdc``, ``reduced.sdc``, ``shift.sdc``
+     - each mode's constraints as signed off, in one generated file
+       (``flow/views_sdc.py``)
+
+The LEF is written by ``write_abstract_lef``. The signal layers are covered
+whole, because the block routes them everywhere. M8 keeps the obstructions of
+its supply straps and M9 holds only the supply pins, so the top can strap to
+them there.
+
+Each Liberty view comes from ``write_timing_model`` in an openroad session of
+its own, with the libraries of one corner alone. With both corners loaded,
+every view would get the slow corner's clock-to-output. The mode is read as
+the flow reads it after the clock tree (clock gate enables released, clocks
+propagated), but from a copy of its SDC without ``set_driving_cell``, since
+the model would count the port driver's delay into every arc. The views are
+nominal, because the model leaves out the SDC's derates and port budgets. The
+top must therefore apply its own derates to the block and time it with
+propagated clocks, so that the clock tree path arcs add the block's
+insertion (369.5 ps for a rising edge of ``ck_core`` at SS in run 9's view,
+without the port driver and derates).
+
+The kit has one extraction rule set, so both SPEF files hold the same
+parasitics. The SDC files still source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival`` and propagate their clocks only where
+``clock_tree_built`` is set to 1 before they are read, as in the flow.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads the views as a user of the block would, and
+``make check-views-fails`` shows that it refuses bad ones. Both run among the
+project's own checks in ``make signoff``. The check
+(``flow/checks/views.py``) holds:
+
+- the LEF outline to the GDS's bounding box and to the floorplan (core plus
+  margin, from the flow's settings);
+- the LEF's pins to the netlist's ports by name and direction, each signal
+  pin to its edge and layers by the rules of the floorplan check, and each pin
+  shape to a pin shape of the GDS on the same layer that carries the pin's
+  label;
+- the obstructions on M1 to M7 to the whole outline;
+- each Liberty view's pins to the netlist's ports, and its clock-to-output
+  and setup figures at twelve named ports (``dsc_credit``, ``dma_valid``,
+  ``dma_cmd[64]``, ``ats_req_valid``, ``ats_cpl_ready``, ``cfg_ack`` out;
+  ``dsc_valid``, ``dsc_data[64]``, ``dma_credit``, ``ats_req_ready``,
+  ``ats_cpl_data[0]``, ``cfg_req`` in) to the timing of the same layout,
+  which OpenSTA reports on the same database and SPEF at the same corner and
+  in the same mode (``flow/checks/views_timing.tcl``).
+
+A view must agree with the layout within 3 ps, rising and falling. The
+clock-to-output table is read at the SDC's port load plus the view's own
+output pin capacitance, which the top's timer adds to the net it drives. The
+check also prints the layout's figures with the SDC's derates. A missing file,
+section, arc or path fails the check.
+
+The check passed on run 9's final database. Run 9 is not signed off (its
+``signoff run`` ended ``SIGNOFF FAIL``), so its views serve integration trials
+only. The table gives the rising figures of the ``full`` mode (``ck_core``,
+``ck_hif`` and ``ck_cfg``).
+
+.. list-table:: Timing views against the layout, run 9, ``full`` mode, rising (ps)
+   :header-rows: 1
+
+   * - Figure
+     - View, SS
+     - Layout, SS
+     - With derates, SS
+     - View, FF
+     - Layout, FF
+   * - Clock to output, ``dsc_credit``
+     - 745.2
+     - 745.5
+     - 782.8
+     - 453.9
+     - 454.2
+   * - Clock to output, ``dma_valid``
+     - 786.0
+     - 786.3
+     - 825.6
+     - 486.1
+     - 486.3
+   * - Clock to output, ``ats_req_valid``
+     - 557.1
+     - 558.8
+     - 586.8
+     - 325.9
+     - 327.5
+   * - Clock to output, ``ats_cpl_ready``
+     - 907.3
+     - 909.8
+     - 955.3
+     - 524.4
+     - 526.5
+   * - Clock to output, ``cfg_ack``
+     - 285.1
+     - 285.5
+     - 299.7
+     - 151.5
+     - 151.9
+   * - Setup, ``dsc_valid``
+     - -80.8
+     - -80.8
+     - -53.4
+     - -101.4
+     - -101.4
+   * - Setup, ``dma_credit``
+     - -122.0
+     - -122.0
+     - -97.9
+     - -114.9
+     - -114.9
+   * - Setup, ``ats_cpl_data[0]``
+     - -79.5
+     - -79.5
+     - -60.5
+     - -82.4
+     - -82.4
+   * - Setup, ``cfg_req``
+     - 303.0
+     - 303.0
+     - 324.9
+     - 140.5
+     - 140.5
+
+The 48 setup figures of both modes and corners agree within 0.05 ps. The 48
+clock-to-output figures are 0.2 to 2.5 ps early, because the view lumps the
+wire of a port net into its driver's load and leaves out the wire's
+resistance. The most is at ``ats_cpl_ready``, whose port buffer drives 3.9 fF
+of its own wire. The ``reduced`` figures on ``ck_eco``
+are within 0.6 ps of the ``full`` ones on ``ck_core``. The LEF matched the
+GDS and the floorplan at 235.332 x 148.770 um, with 497 signal pins (130 west
+and 130 east on M4, 134 north and 103 south on M5).
+
+The failing cases are a LEF with ``dma_valid`` moved from M4 to M5 (refused
+for its layer and for the missing GDS shape), a Liberty view whose rising
+clock-to-output at ``dma_valid`` is 10 ps late (refused at +9.8 ps), a views
+folder without ``atp_reduced_ff.lib``, and a layout timing report cut short.
+The ``shift`` mode and the TT corner have no view, and the hold arcs of the
+views are not compared with the layout.
 
 Abstract memories
 -----------------
