@@ -23,10 +23,12 @@ rename read_liberty_flow read_liberty
 
 # mode, read from its generated copy without the port driving cell
 # The flow's mode reader takes constraints/MODE.sdc by name, so the copy is read in its place.
+set copies_read 0
 rename read_sdc read_sdc_flow
 proc read_sdc {file} {
   if {$file eq "constraints/$::mode.sdc"} {
     set file $::env(VIEWS_SDC)
+    incr ::copies_read
   }
   read_sdc_flow $file
 }
@@ -34,5 +36,8 @@ read_db $::env(VIEWS_DB)
 read_tree_mode $mode
 rename read_sdc {}
 rename read_sdc_flow read_sdc
+if {!$copies_read} {
+  error "the mode reader took no constraints/$mode.sdc, so the copy without the driving cell was never read"
+}
 
 read_spef $::env(VIEWS_SPEF)
