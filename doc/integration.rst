@@ -11,9 +11,10 @@ the sizes and budgets quoted here are derived in the *Bometa-ATP design plan*.
 Outline and pins
 ----------------
 
-The planned core is 223.56 x 140.40 um, long side west to east, with a margin
-of about 1 um around it. The outline is fixed at RTL freeze from the first full
-pass. Signals use M1 to M7. M8 and M9 carry the power grid and the supply pins.
+The core is 231.012 x 144.45 um, long side west to east, inside a margin of
+2.16 um, so the block is 235.332 x 148.77 um (35,010 um2). The outline was
+fixed at RTL freeze. Signals use M1 to M7. M8 carries power straps, and M9 the
+straps and the supply pins.
 West and east pins are on M4 and M6, north and south pins on M5 and M7.
 
 The timing views assume these surroundings:

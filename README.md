@@ -58,6 +58,7 @@ their run in `runs/runs.csv`.
 | Structure, placement, grid, macros, power, IR | pass | pass | `signoff run`, run 9 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 9 |
 | Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,147 flops, 0 wrong | `make scan-shift`, run 9 |
+| Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 2.5 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 9's final database |
 | Rate-switch netlist simulation | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 9 |
 
 ## Open items
@@ -95,6 +96,8 @@ their run in `runs/runs.csv`.
   rate-switch netlist simulation. The bench sees the core clock only through its outputs, so a switch
   whose two sides ignore each other's enable went uncaught in 7 seeds; pulse widths stay with the
   netlist simulation.
+- The hand-off views are built and checked from run 9's final database, which is not signed off, so
+  they serve integration trials only.
 - The fakeram and fakeregfile views are abstract (one Liberty view for all corners, no layout), so every
   figure that rests on them is an estimate.
 
@@ -132,4 +135,5 @@ pytest, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur f
 | `make model` | the Murphi protocol models (outside CI) |
 | `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock slew, utilization, SLVT share, scan shift, rate switch, four-state reset (run 8 took about 3 h 30 min on 15 cores without the ECO round) |
 | `make eco` | the ECO round on the routed database: repair on extracted parasitics, then the design routed again |
+| `make views` | the hand-off views of the final database in `build/atp/views`: GDS, LEF, Liberty of `full` and `reduced` at SS and FF, netlist, SPEF, SDC; `make check-views` checks them (both are part of `make signoff` from 685654f) |
 | `make runs/routed.png` | the layout picture of the final database |
