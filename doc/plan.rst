@@ -1508,7 +1508,107 @@ decks in all three modes on one layout. Our own scripts cover the rest:
    * - Rate-switch netlist simulation
      - 10 switches each way at random source phases, no pulse under 500 ps at
        the switch output, every descriptor out exactly once
-     - not written
+     - passes on the final netlist of run 9 (2,609 packets, shortest pulse
+       500 ps)
+   * - Rate-switch simulation with delays
+     - the same switches with the final layout's delays at SS and at FF, no
+       pulse at the switch output, the tree root or a register clock pin
+       shorter than 500 ps less the duty-cycle loss of its path, and both
+       switch gates' enables inside their setup and hold limits
+     - run on run 9's final database (see below)
+
+The rate-switch simulation with delays (``make rate-switch-sdf``, or one corner
+with ``rate-switch-sdf-slow`` and ``rate-switch-sdf-fast``) takes the final
+database and netlist from ``NETSIM_DB`` and ``NETSIM_NETLIST`` and never starts
+the back end. One OpenROAD session per corner reads the database in the full
+mode of the flow, extracts the parasitics with OpenRCX and writes an SDF of that
+corner. The rate switch is an event of the functional modes, and the full mode
+times both switch gates with the tree built. Verilator has no SDF annotation,
+so Icarus Verilog (``-gspecify``), the simulator of the zero-delay run, runs the
+same testbench on the netlist with the SDF annotated, taking the
+late values at SS and the early ones at FF. The cell models that the script
+builds from the Liberty files get one specify path per delay arc and no delays
+of their own. Three things are done differently from a plain annotation:
+
+* Icarus annotates ``INTERCONNECT`` entries only by searching the whole top
+  level for each port, which would take hours on this netlist, so the script
+  puts each wire delay into the netlist copy as a delayed assignment in front
+  of its load pin (132,872 of them on run 9). Wire delays to output ports are
+  left out.
+* Icarus takes an escaped dot in an SDF name for a level of hierarchy, so
+  instance names get a colon in place of the dot in both copies.
+* Conditional arcs are dropped where an unconditional arc exists, and merged
+  into one otherwise (only the XOR and XNOR cells).
+
+Transport, the DMA engine and the host model take their clock from the register
+clock pin nearest the mean arrival of each tree that no clock gate stops,
+because the port budgets count from the mean arrival. From the switch output
+on, a ck_core pulse is shorter low than high by the difference of the fall and
+rise delays of its path, which the SDF gives as 12.3 ps to the switch output,
+18.4 ps to the tree root (``clkbuf_0_clk/Y``) and 33.9 ps to
+``fill_data[81]_reg/CLK`` at SS. Each point is therefore held to 500 ps less
+that difference, rounded down to 0.1 ps and less 0.1 ps, which allows for the
+tree's duty-cycle loss and nothing more.
+
+Icarus Verilog evaluates no timing check: the 351,886 checks of the SDF are
+left out, and the run says so. The mode constraints hold the ``ENA`` pins of
+``u_clock_switch/u_core_gate`` and ``u_clock_switch/u_eco_gate`` constant by case
+analysis in all three modes, so no sign-off timing checks these enables
+either. The testbench therefore measures, at every enable change, its margin
+to the setup and hold that the SDF gives the gate. The setup and hold of every
+other register are left to sign-off's timing at SS and FF in each mode. The
+switch's synchronizer flops take their asynchronous inputs without
+metastability, and no minimum pulse width is checked beyond the pulses measured
+here.
+
+Both corners pass on run 9's final database and netlist, which are not signed
+off, with seed 1. The narrowest pulse at each point is the steady ck_core low
+phase, 0.1 ps above its limit as the limits are set, and the enables change far
+from the gates' rising edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Switches each way, with traffic flowing
+     - 10 and 10, 10
+     - 10 and 10, 10
+   * - Packets sent, out exactly once
+     - 2,487, 2,487
+     - 2,659, 2,659
+   * - Switch output, narrowest high and low (limit)
+     - 512.3 and 487.7 ps (487.6)
+     - 508.0 and 492.0 ps (491.9)
+   * - Tree root ``clkbuf_0_clk/Y`` (limit)
+     - 518.4 and 481.6 ps (481.5)
+     - 512.2 and 487.8 ps (487.7)
+   * - Register clock pin (limit)
+     - ``fill_data[81]_reg/CLK``, 533.9 and 466.1 ps (466.0)
+     - ``s4[83]_reg/CLK``, 521.2 and 478.8 ps (478.7)
+   * - Low phase at a handover
+     - 1,363 to 3,970 ps
+     - 1,338 to 4,304 ps
+   * - Switch output behind its source
+     - 99.1 ps
+     - 47.3 to 47.9 ps
+   * - Enable setup margin, ``u_core_gate`` and ``u_eco_gate``
+     - 869.0 and 1,482.0 ps
+     - 933.2 and 1,539.2 ps
+   * - Enable hold margin, ``u_core_gate`` and ``u_eco_gate``
+     - 108.2 and 93.7 ps
+     - 51.3 and 44.8 ps
+   * - Run time
+     - 1,325 s
+     - 1,310 s
+
+A copy of the SS run with the rise delay of ``u_clock_switch/u_clock_or`` from
+its ``ck_eco`` input 400 ps longer in the SDF (``make rate-switch-sdf-fails``, one
+switch each way) fails as it must: ``ck_eco`` high pulses of 413.1 ps at the
+switch output, 419.2 ps at the tree root and 434.7 ps at the register clock pin,
+942 of them at each point. Its low pulses, 487.7, 481.6 and 466.1 ps, match the
+limits summed from the SDF to 0.1 ps, which shows the delays annotated.
 
 Status
 ------
@@ -1554,3 +1654,8 @@ estimate. These points are open:
   synthesized netlist of this RTL it made 10 switches each way, 10 of them with
   traffic, every one of 2,609 packets came out once, and no pulse was
   shorter than 500 ps.
+* The clock gates of the switch are held enabled or disabled by case analysis
+  in every mode, so sign-off's timing never checks their enables. The
+  rate-switch simulation with delays measures their margins at SS and FF on
+  run 9 (at least 44.8 ps of hold and 869.0 ps of setup), but the simulator
+  evaluates none of the SDF's timing checks (see Verification).

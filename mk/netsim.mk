@@ -1,15 +1,19 @@
 # Gate-level simulations of the netlist: scan shift through every chain, and rate switches
 
 NETSIM_NETLIST ?= $(BUILD)/final.v
+NETSIM_DB ?= $(BUILD)/final.odb
 NETSIM_SEED ?= 1
-NETSIM := $(PYTHON) tests/netsim/run.py --netlist $(NETSIM_NETLIST) --build build/netsim --seed $(NETSIM_SEED)
+NETSIM_BUILD ?= build/netsim
+NETSIM := $(PYTHON) tests/netsim/run.py --netlist $(NETSIM_NETLIST) --build $(NETSIM_BUILD) --seed $(NETSIM_SEED)
+NETSIM_CORNERS := slow fast
 
-OWN_CHECKS += scan-shift rate-switch
-OWN_CHECKS_FAIL += scan-shift-fails rate-switch-fails
+OWN_CHECKS += scan-shift rate-switch rate-switch-sdf
+OWN_CHECKS_FAIL += scan-shift-fails rate-switch-fails rate-switch-sdf-fails
 
 # The netlist is not a prerequisite, so that these targets never start the back end; a missing
 # netlist fails the check.
 .PHONY: scan-shift scan-shift-fails rate-switch rate-switch-fails
+.PHONY: rate-switch-sdf rate-switch-sdf-fails $(foreach corner,$(NETSIM_CORNERS),rate-switch-sdf-$(corner))
 
 scan-shift:
 	$(NETSIM) scan
@@ -17,9 +21,33 @@ scan-shift:
 rate-switch:
 	$(NETSIM) rate
 
+# The same rate switches with the delays of the database, one SDF a corner from the full mode with
+# extracted parasitics. The SDF is written again when the database or the script is newer.
+define netsim_sdf
+	@mkdir -p $(NETSIM_BUILD)/sdf
+	@sdf=$(NETSIM_BUILD)/sdf/atp_$(1).sdf; \
+	if [ ! -s $$sdf ] || [ $(NETSIM_DB) -nt $$sdf ] || [ tests/netsim/write_sdf.tcl -nt $$sdf ]; then \
+	  rm -f $$sdf; \
+	  SDF_DB=$(NETSIM_DB) SDF_MODE=full SDF_CORNER=$(1) SDF_OUT=$$sdf $(OPENROAD) tests/netsim/write_sdf.tcl \
+	    > $(NETSIM_BUILD)/sdf/atp_$(1).log 2>&1 || { tail -20 $(NETSIM_BUILD)/sdf/atp_$(1).log; rm -f $$sdf; exit 1; }; \
+	  grep "^sdf: " $(NETSIM_BUILD)/sdf/atp_$(1).log; \
+	fi
+endef
+
+rate-switch-sdf: $(foreach corner,$(NETSIM_CORNERS),rate-switch-sdf-$(corner))
+
+$(foreach corner,$(NETSIM_CORNERS),rate-switch-sdf-$(corner)): rate-switch-sdf-%:
+	$(call netsim_sdf,$*)
+	$(NETSIM) rate --sdf $(NETSIM_BUILD)/sdf/atp_$*.sdf --corner $*
+
 # The same checks on a copy with a fault put in must fail for that fault.
 scan-shift-fails:
 	$(NETSIM) scan --broken scan-enable --expect-fail
 
 rate-switch-fails:
 	$(NETSIM) rate --broken switch-gates --switches 1 --expect-fail
+
+# A ck_eco rise at the switch's OR gate 400 ps late in the SDF leaves 400 ps pulses.
+rate-switch-sdf-fails:
+	$(call netsim_sdf,slow)
+	$(NETSIM) rate --sdf $(NETSIM_BUILD)/sdf/atp_slow.sdf --corner slow --broken or-delay --switches 1 --expect-fail

@@ -1,6 +1,58 @@
 // Rate switches on the netlist with descriptors flowing
-`timescale 1ps/1ps
+`timescale 1ps/10fs
 `include "rate_tb.vh"
+
+// Narrowest high and low pulse of a clock pin while checking
+module pulse_width #(parameter real LIMIT = 500.0) (input logic clock, input logic checking);
+  realtime last_change = 0;
+  logic clean = 0;
+  realtime shortest_high = 0;
+  realtime shortest_low = 0;
+  integer pulses = 0;
+  integer short_pulses = 0;
+  realtime width;
+
+  always @(clock) begin
+    if (clock !== 1'b0 && clock !== 1'b1) begin
+      clean = 0;
+    end else begin
+      if (clean && checking) begin
+        width = $realtime - last_change;
+        pulses = pulses + 1;
+        if (clock === 1'b0 && (shortest_high == 0 || width < shortest_high)) shortest_high = width;
+        if (clock === 1'b1 && (shortest_low == 0 || width < shortest_low)) shortest_low = width;
+        if (width < LIMIT) short_pulses = short_pulses + 1;
+      end
+      clean = 1;
+      last_change = $realtime;
+    end
+  end
+endmodule
+
+// Setup and hold margins of a clock gate's enable at the rising edges of its clock
+module enable_margin #(parameter real SETUP = 0.0, parameter real HOLD = 0.0)
+  (input logic clock, input logic enable, input logic checking);
+  realtime last_rise = -1.0;
+  realtime last_change = -1.0;
+  realtime setup_margin = 1.0e9;
+  realtime hold_margin = 1.0e9;
+  integer changes = 0;
+
+  always @(posedge clock) begin
+    if (checking && last_change > last_rise && last_change >= 0 && $realtime - last_change - SETUP < setup_margin)
+      setup_margin = $realtime - last_change - SETUP;
+    last_rise = $realtime;
+  end
+
+  always @(enable) begin
+    if (checking) begin
+      changes = changes + 1;
+      if (last_rise >= 0 && $realtime - last_rise - HOLD < hold_margin) hold_margin = $realtime - last_rise - HOLD;
+    end
+    last_change = $realtime;
+  end
+endmodule
+
 module rate_tb;
 
   localparam integer CORE_HALF = 500;
@@ -8,6 +60,16 @@ module rate_tb;
   localparam integer HIF_HALF = 1000;
   localparam integer CFG_HALF = 5000;
   localparam integer SHORTEST_PULSE = 500;
+`ifdef SDF_FILE
+  // A clock pin's low pulses are shorter than the source's by the difference of the rise and fall
+  // delays of its path, so each pin is held to 500 ps less that difference at ck_core, which run.py
+  // sums from the SDF. Pulses of a source count as its own within 50 ps of its half period.
+  localparam real SWITCH_LIMIT = `SWITCH_LIMIT;
+  localparam real WIDTH_TOLERANCE = 50.0;
+`else
+  localparam real SWITCH_LIMIT = SHORTEST_PULSE;
+  localparam real WIDTH_TOLERANCE = 0.0;
+`endif
   localparam integer DRIVE = 100;
   localparam integer MESSAGES = 16;
   localparam integer SEQUENCES = 4096;
@@ -83,7 +145,22 @@ module rate_tb;
   );
 
   // The switch output, found in the netlist by the instance name of its OR gate.
-  wire core_clock = `SWITCH_NET;
+  wire switch_clock = `SWITCH_NET;
+
+  // The neighbours run on the register clock pin that the port budgets take as the mean arrival.
+  // Without delays it switches with the switch output.
+`ifdef SDF_FILE
+  wire core_clock = `CORE_REFERENCE;
+  wire host_clock = `HIF_REFERENCE;
+  wire root_clock = `ROOT_NET;
+  wire core_gate_clock = `CORE_GATE_NET;
+  wire eco_gate_clock = `ECO_GATE_NET;
+  initial $sdf_annotate(`SDF_FILE, dut);
+`else
+  wire core_clock = switch_clock;
+  wire host_clock = ck_hif;
+  wire root_clock = switch_clock;
+`endif
 
   integer errors = 0;
   integer seed = 1;
@@ -109,6 +186,8 @@ module rate_tb;
   integer eco_stretch = 0;
   time core_rise = 0;
   time eco_rise = 0;
+  realtime core_rise_real = 0;
+  realtime eco_rise_real = 0;
 
   initial begin
     wait (seeded);
@@ -116,6 +195,7 @@ module rate_tb;
     forever begin
       ck_core = 1;
       core_rise = $time;
+      core_rise_real = $realtime;
       #CORE_HALF;
       ck_core = 0;
       #CORE_HALF;
@@ -132,6 +212,7 @@ module rate_tb;
     forever begin
       ck_eco = 1;
       eco_rise = $time;
+      eco_rise_real = $realtime;
       #ECO_HALF;
       ck_eco = 0;
       #ECO_HALF;
@@ -165,56 +246,76 @@ module rate_tb;
   end
 
   // pulses at the switch output
-  time last_change = 0;
+  realtime last_change = 0;
   logic last_level = 0;
   logic clean = 0;
   logic checking = 0;
   integer pulses_high = 0;
   integer pulses_low = 0;
   integer short_pulses = 0;
-  time shortest_high = 0;
-  time shortest_low = 0;
+  realtime shortest_high = 0;
+  realtime shortest_low = 0;
   integer width_core_high = 0;
   integer width_eco_high = 0;
   integer width_other_high = 0;
   integer source_switches = 0;
   integer last_source = -1;
-  time handover_low_min = 0;
-  time handover_low_max = 0;
-  time handover_gap = 0;
-  time width;
+  realtime handover_low_min = 0;
+  realtime handover_low_max = 0;
+  realtime handover_gap = 0;
+  realtime width;
+  realtime lag;
+  realtime lag_min = 0;
+  realtime lag_max = 0;
 
-  always @(core_clock) begin
-    if (core_clock !== 1'b0 && core_clock !== 1'b1) begin
+`ifdef SDF_FILE
+  pulse_width #(.LIMIT(`ROOT_LIMIT)) root_pulses (.clock(root_clock), .checking(checking));
+  pulse_width #(.LIMIT(`LEAF_LIMIT)) leaf_pulses (.clock(core_clock), .checking(checking));
+  enable_margin #(.SETUP(`CORE_SETUP), .HOLD(`CORE_HOLD)) core_enable (.clock(`CORE_GATE), .enable(`CORE_ENABLE), .checking(checking));
+  enable_margin #(.SETUP(`ECO_SETUP), .HOLD(`ECO_HOLD)) eco_enable (.clock(`ECO_GATE), .enable(`ECO_ENABLE), .checking(checking));
+`endif
+
+  always @(switch_clock) begin
+    if (switch_clock !== 1'b0 && switch_clock !== 1'b1) begin
       if (checking) begin
         fail("the switch output is unknown");
       end
       clean = 0;
     end else begin
       if (clean && checking) begin
-        width = $time - last_change;
+        width = $realtime - last_change;
         if (last_level) begin
           pulses_high = pulses_high + 1;
           if (shortest_high == 0 || width < shortest_high) shortest_high = width;
-          if (width == CORE_HALF) width_core_high = width_core_high + 1;
-          else if (width == ECO_HALF) width_eco_high = width_eco_high + 1;
+          if (width >= CORE_HALF - WIDTH_TOLERANCE && width <= CORE_HALF + WIDTH_TOLERANCE) width_core_high = width_core_high + 1;
+          else if (width >= ECO_HALF - WIDTH_TOLERANCE && width <= ECO_HALF + WIDTH_TOLERANCE) width_eco_high = width_eco_high + 1;
           else width_other_high = width_other_high + 1;
         end else begin
           pulses_low = pulses_low + 1;
           if (shortest_low == 0 || width < shortest_low) shortest_low = width;
         end
-        if (width < SHORTEST_PULSE) begin
+        if (width < SWITCH_LIMIT) begin
           short_pulses = short_pulses + 1;
-          fail($sformatf("%s pulse of %0d ps at the switch output", last_level ? "high" : "low", width));
+          fail($sformatf("%s pulse of %.1f ps at the switch output", last_level ? "high" : "low", width));
         end
       end
-      if (core_clock === 1'b1) begin
+      if (switch_clock === 1'b1) begin
         integer source;
+`ifdef SDF_FILE
+        // The source is the one whose gate output is high, and the lag behind its edge shows the delays.
+        source = (core_gate_clock === 1'b1 && eco_gate_clock !== 1'b1) ? 1 : (eco_gate_clock === 1'b1 && core_gate_clock !== 1'b1) ? 0 : 2;
+        if (source != 2) begin
+          lag = $realtime - (source ? core_rise_real : eco_rise_real);
+          if (lag_max == 0 || lag > lag_max) lag_max = lag;
+          if (lag_min == 0 || lag < lag_min) lag_min = lag;
+        end
+`else
         source = (core_rise == $time && ck_core) ? 1 : (eco_rise == $time && ck_eco) ? 0 : 2;
+`endif
         if (source == 2) fail("a rising edge at the switch output matches neither source");
         if (clean && checking && last_source >= 0 && source != last_source) begin
           source_switches = source_switches + 1;
-          width = $time - last_change;
+          width = $realtime - last_change;
           if (handover_low_min == 0 || width < handover_low_min) handover_low_min = width;
           if (width > handover_low_max) handover_low_max = width;
           handover_gap = width;
@@ -222,8 +323,8 @@ module rate_tb;
         last_source = source;
       end
       clean = 1;
-      last_change = $time;
-      last_level = core_clock;
+      last_change = $realtime;
+      last_level = switch_clock;
     end
   end
 
@@ -381,7 +482,7 @@ module rate_tb;
     for (int slot = 0; slot < HOST_SLOTS; slot++) host_used[slot] = 0;
   end
 
-  always @(posedge ck_hif) begin
+  always @(posedge host_clock) begin
     host_cycle = host_cycle + 1;
     if (rst_hif_n) begin
       if (ats_req_valid !== 1'b0 && ats_req_valid !== 1'b1) fail("ats_req_valid is unknown");
@@ -540,7 +641,7 @@ module rate_tb;
       if (racing) switches_racing = switches_racing + 1;
       target = rate ? "ck_core" : "ck_eco";
       manner = racing ? "with traffic" : "after quiesce";
-      $display("rate_tb: switch %0d to %0s %0s, idle source held %0d ps, write to active_rate %0d ns with %0d packets in and %0d commands out, low phase at handover %0d ps",
+      $display("rate_tb: switch %0d to %0s %0s, idle source held %0d ps, write to active_rate %0d ns with %0d packets in and %0d commands out, low phase at handover %.0f ps",
                step + 1, target, manner, stretch, ($time - started) / 1000, packets_sent - sent_before,
                commands - commands_before, handover_gap);
 
@@ -575,8 +676,25 @@ module rate_tb;
              source_switches, switch_time_max / 1000);
     $display("rate_tb: pulses high %0d (500 ps %0d, 800 ps %0d, other %0d), low %0d",
              pulses_high, width_core_high, width_eco_high, width_other_high, pulses_low);
-    $display("rate_tb: shortest high %0d ps, shortest low %0d ps, handover low %0d to %0d ps, under %0d ps: %0d",
-             shortest_high, shortest_low, handover_low_min, handover_low_max, SHORTEST_PULSE, short_pulses);
+    $display("rate_tb: shortest high %.1f ps, shortest low %.1f ps, handover low %.0f to %.0f ps, under %.1f ps: %0d",
+             shortest_high, shortest_low, handover_low_min, handover_low_max, SWITCH_LIMIT, short_pulses);
+`ifdef SDF_FILE
+    $display("rate_tb: tree root %s shortest high %.1f ps, shortest low %.1f ps, %0d pulses, under %.1f ps: %0d",
+             `ROOT_NAME, root_pulses.shortest_high, root_pulses.shortest_low, root_pulses.pulses, `ROOT_LIMIT, root_pulses.short_pulses);
+    $display("rate_tb: register clock pin %s shortest high %.1f ps, shortest low %.1f ps, %0d pulses, under %.1f ps: %0d",
+             `CORE_REFERENCE_NAME, leaf_pulses.shortest_high, leaf_pulses.shortest_low, leaf_pulses.pulses, `LEAF_LIMIT, leaf_pulses.short_pulses);
+    $display("rate_tb: switch output behind its source by %.1f to %.1f ps", lag_min, lag_max);
+    $display("rate_tb: enable of u_core_gate: %0d changes, setup margin %.1f ps (setup %.1f ps), hold margin %.1f ps (hold %.1f ps)",
+             core_enable.changes, core_enable.setup_margin, `CORE_SETUP, core_enable.hold_margin, `CORE_HOLD);
+    $display("rate_tb: enable of u_eco_gate: %0d changes, setup margin %.1f ps (setup %.1f ps), hold margin %.1f ps (hold %.1f ps)",
+             eco_enable.changes, eco_enable.setup_margin, `ECO_SETUP, eco_enable.hold_margin, `ECO_HOLD);
+    if (core_enable.changes == 0 || eco_enable.changes == 0) fail("a switch gate's enable never changed");
+    if (core_enable.setup_margin < 0 || core_enable.hold_margin < 0 || eco_enable.setup_margin < 0 || eco_enable.hold_margin < 0)
+      fail("a switch gate's enable changed inside its setup or hold window");
+    if (root_pulses.short_pulses) fail("short pulses at the tree root");
+    if (leaf_pulses.short_pulses) fail("short pulses at the register clock pin");
+    if (lag_max == 0) fail("the switch output follows its source with no delay, so the SDF was not annotated");
+`endif
     $display("rate_tb: descriptors %0d opens and %0d packets sent, %0d packets out in full (%0d in two parts), %0d commands, %0d ATS requests",
              opens_sent, packets_sent, packets_done, crossing, commands, requests);
     $display("rate_tb: STAT_DESC %0d, STAT_CMD %0d, core cycles %0d, simulated %0d ns",

@@ -2,6 +2,7 @@
 """Gate-level simulations of the netlist in Icarus: scan shift through every chain, and rate switches."""
 import argparse
 import json
+import math
 import re
 import subprocess
 import sys
@@ -19,14 +20,30 @@ CHAINS = 8
 SWITCH_OR = "u_clock_switch/u_clock_or"
 SWITCH_GATES = ("u_clock_switch/u_core_gate", "u_clock_switch/u_eco_gate")
 TIME_LIMIT = 900
+TIMED_TIME_LIMIT = 5400
 BROKEN_CHAIN = 3
+
+# Delays from the SDF: the late values at the slow corner, the early ones at the fast corner.
+SDF_VALUES = {"slow": "max", "fast": "min"}
+# Added to the rise delay of the switch's OR gate from its ck_eco input, which leaves ck_eco high
+# pulses of about 410 ps at the switch output.
+DOCTORED_RISE_PS = 400.0
+SDF_DOT = ":"
+
+# What stands in for the timing checks that Icarus Verilog leaves out
+TIMING_CHECKS = (
+    "Every mode's constraints hold the ENA pins of u_clock_switch/u_core_gate and u_clock_switch/u_eco_gate "
+    "constant, so no sign-off timing checks them, and the testbench measures their setup and hold margins "
+    "against the SDF's values instead. The setup and hold of every other register are sign-off's timing "
+    "at SS and FF in each mode. The switch's synchronizer flops sample their asynchronous inputs without "
+    "metastability, and no minimum pulse width is checked beyond the pulses measured here.")
 
 
 def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
 
 
-def prepare(source, build, library, broken):
+def prepare(source, build, library, broken, timed=False):
     """Copy of the netlist that Icarus can read, with a fault put in for the failing cases."""
     text = source.read_text()
 
@@ -68,26 +85,193 @@ def prepare(source, build, library, broken):
             text = text[:match.start()] + replacement + text[match.end():]
         print("netsim: broken copy, the switch's clock gates are AND gates without enable latches")
 
+    if timed:
+        # Icarus takes an escaped dot in an SDF name for a level of hierarchy, so instance names get a
+        # colon instead, here and in the SDF.
+        text = re.sub(r"^(\s*\w+\s+)(\\\S+)(?=\s+\()", lambda match: match.group(1) + match.group(2).replace(".", SDF_DOT),
+                      text, flags=re.M)
     target = build / "netlist.v"
-    target.write_text("`timescale 1ps/1ps\n" + text)
+    target.write_text(("`timescale 1ps/10fs\n" if timed else "`timescale 1ps/1ps\n") + text)
     if clashes:
         print(f"netsim: netlist problem, {len(clashes)} names are both a net and an instance "
               f"({', '.join(clashes[:3])}), which Verilog does not allow; the copy renames the nets")
     return target
 
 
-def models(netlist_file, build, library):
+def models(netlist_file, build, library, timed=False):
     target = build / "cells.v"
     try:
-        cells.write_models(library, netlist_file.read_text(), target, MACROS)
+        cells.write_models(library, netlist_file.read_text(), target, MACROS, timed=timed)
     except ValueError as problem:
         sys.exit(f"netsim: FAIL, {problem}")
     return target
 
 
-def simulate(build, sources, top, plusargs, log_name):
+def prepare_sdf(source, build, broken):
+    """The SDF as Icarus takes it: no timing checks, no conditional arcs, whole-port macro arcs.
+
+    The wire delays stay in the text returned, and delay_wires puts them into the netlist.
+
+    Every conditional arc of the kit's cells has an unconditional twin, which Icarus uses, so only
+    the COND entries go. The macros' per-bit arcs become one arc per port with the largest delay.
+    Returns the SDF, the macro arcs as {cell: {(input, output)}}, the count of timing checks left out
+    and the setup and hold of the switch gates' ENA as {gate: {check: (early, late)}}.
+    """
+    text = source.read_text()
+    head, *cells_in = text.split("\n (CELL\n")
+    cells_in[-1] = cells_in[-1].rstrip().removesuffix(")").rstrip()
+    checks = 0
+    cells_out = []
+    macro_arcs = {}
+    gate_checks = {}
+    for body in cells_in:
+        celltype = re.search(r'\(CELLTYPE "(\w+)"\)', body).group(1)
+        timing = body.find("\n  (TIMINGCHECK")
+        instance = re.search(r"\(INSTANCE ?(.*)\)", body).group(1).replace("\\", "")
+        if instance in SWITCH_GATES and timing >= 0:
+            for check, early, late in re.findall(r"^\s*\((SETUP|HOLD) \((?:pos|neg)edge ENA\) \(posedge CLK\) \((-?[\d.]+)::(-?[\d.]+)\)\)",
+                                                 body[timing:], flags=re.M):
+                known = gate_checks.setdefault(instance, {}).get(check, (-1e9, -1e9))
+                gate_checks[instance][check] = (max(known[0], float(early)), max(known[1], float(late)))
+        if timing >= 0:
+            checks += len(re.findall(r"^\s+\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM|WIDTH|PERIOD|SKEW|NOCHANGE)\b",
+                                     body[timing:], flags=re.M))
+            body = body[:timing] + "\n )"
+        body = merge_conditions(body)
+        if celltype in MACROS:
+            ranges = {}
+            for line in re.findall(r"^\s*\(IOPATH .*$", body, flags=re.M):
+                match = re.match(r"\s*\(IOPATH (\S+) (\w+)(?:\[\d+\])? (.*)\)$", line)
+                values = [float(value) for value in re.findall(r"-?\d+\.?\d*", match.group(3))]
+                early, late = ranges.get((match.group(1), match.group(2)), (min(values), max(values)))
+                ranges[(match.group(1), match.group(2))] = (min(early, *values), max(late, *values))
+            macro_arcs.setdefault(celltype, set()).update(ranges)
+            lines = "".join(f"\n    (IOPATH {pin} {output} ({early:.1f}::{late:.1f}))"
+                            for (pin, output), (early, late) in ranges.items())
+            body = re.sub(r"(\(ABSOLUTE)(?:\n\s*\(IOPATH [^\n]*)+", lambda match: match.group(1) + lines, body)
+        cells_out.append(body)
+    prepared = head + "".join("\n (CELL\n" + body for body in cells_out) + "\n)\n"
+    prepared = prepared.replace("\\.", "\\" + SDF_DOT)
+
+    if broken == "or-delay":
+        pattern = re.compile(r"(\(INSTANCE " + re.escape(SWITCH_OR.replace("/", "\\/")) + r"\).*?\(IOPATH B Y \()([\d.]+)::([\d.]+)\)", re.S)
+        match = pattern.search(prepared)
+        if not match:
+            sys.exit(f"netsim: no arc B to Y of {SWITCH_OR} in the SDF to doctor")
+        early, late = (float(value) + DOCTORED_RISE_PS for value in match.groups()[1:])
+        prepared = prepared[:match.start(2)] + f"{early:.1f}::{late:.1f})" + prepared[match.end():]
+        print(f"netsim: doctored SDF, {SWITCH_OR} B to Y rises {DOCTORED_RISE_PS:.0f} ps later")
+    return prepared, macro_arcs, checks, gate_checks
+
+
+def merge_conditions(body):
+    """Conditional arcs dropped where an unconditional one exists, else merged into one.
+
+    The merged arc takes the earliest of the early and the latest of the late values over its
+    conditions (the XOR and XNOR cells have conditional arcs alone).
+    """
+    plain = set(re.findall(r"^    \(IOPATH (\S+ \S+) ", body, flags=re.M))
+    merged = {}
+    for arc, values in re.findall(r"^    \(COND [^\n]*\n\s*\(IOPATH (\S+ \S+) (.*)\)\)$", body, flags=re.M):
+        if arc in plain:
+            continue
+        pairs = re.findall(r"\((-?[\d.]+)::(-?[\d.]+)\)", values)
+        known = merged.get(arc, [(1e9, -1e9)] * len(pairs))
+        merged[arc] = [(min(old[0], float(new[0])), max(old[1], float(new[1]))) for old, new in zip(known, pairs)]
+    body = re.sub(r"^    \(COND [^\n]*\n\s*\(IOPATH [^\n]*\)\)\n", "", body, flags=re.M)
+    if merged:
+        lines = "".join(f"\n    (IOPATH {arc} " + " ".join(f"({early:.1f}::{late:.1f})" for early, late in pairs) + ")"
+                        for arc, pairs in merged.items())
+        body = body.replace("(ABSOLUTE", "(ABSOLUTE" + lines, 1)
+    return body
+
+
+def wire_delays(sdf_text, column):
+    """Wire delay to each load pin from the SDF, as {(instance, pin, bit): (rise, fall)}."""
+    delays = {}
+    for load, values in re.findall(r"^\s*\(INTERCONNECT \S+ (\S+) (.*)\)$", sdf_text, flags=re.M):
+        pairs = re.findall(r"\((-?[\d.]*)::(-?[\d.]*)\)", values)
+        rise, fall = (float(pair[column] or 0) for pair in (pairs + pairs)[:2])
+        if rise == 0 and fall == 0:
+            continue
+        match = re.fullmatch(r"(.*[^\\])/(\w+)(?:\[(\d+)\])?", load)
+        if not match:
+            continue
+        instance = re.sub(r"\\(.)", r"\1", match.group(1))
+        delays[(instance, match.group(2), None if match.group(3) is None else int(match.group(3)))] = (rise, fall)
+    return delays
+
+
+def delay_wires(netlist_file, delays):
+    """The netlist with each wire delay as a delayed assignment in front of its load pin.
+
+    Icarus can annotate INTERCONNECT entries itself, but finds each port by a search through the
+    whole top level, which takes hours on this netlist. Wire delays to output ports are left out.
+    """
+    text = netlist_file.read_text()
+    by_instance = {}
+    for (instance, pin, bit), value in delays.items():
+        by_instance.setdefault(instance, {})[(pin, bit)] = value
+    declarations = []
+    assignments = []
+    count = 0
+
+    def delayed(net, value):
+        nonlocal count
+        count += 1
+        name = f"wire_delay_{count}"
+        declarations.append(f"  wire {name};")
+        assignments.append(f"  assign #({value[0]:.2f}, {value[1]:.2f}) {name} = {net};")
+        return name
+
+    def rewrite(match):
+        name = gates.plain(match.group(2))
+        pins = by_instance.get(name)
+        if not pins:
+            return match.group(0)
+
+        def connection(found):
+            pin, net = found.group(1), found.group(2)
+            if net.startswith("{"):
+                parts = [part.strip() + (" " if part.strip().startswith("\\") else "") for part in net[1:-1].split(",")]
+                width = len(parts)
+                parts = [delayed(part, pins[(pin, width - 1 - index)]) if (pin, width - 1 - index) in pins else part
+                         for index, part in enumerate(parts)]
+                return f".{pin}({{{', '.join(parts)}}})"
+            if (pin, None) in pins and net.strip():
+                return f".{pin}({delayed(net, pins[(pin, None)])})"
+            return found.group(0)
+
+        body = re.sub(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)", connection, match.group(3))
+        return match.group(0).replace(match.group(3), body, 1)
+
+    text = gates.STATEMENT.sub(rewrite, text)
+    header = re.search(r"^module\s+\w+\s*\([^;]*\);\n", text, flags=re.M)
+    # names are declared at the top, and assigned at the end where every net is declared
+    end = text.rindex("endmodule")
+    text = text[:header.end()] + "\n".join(declarations) + "\n" + text[header.end():end] + "\n".join(assignments) + "\n" + text[end:]
+    netlist_file.write_text(text)
+    return count
+
+
+def timed_macros(build, macro_arcs):
+    """Copies of the macro models with a specify path per arc of the SDF."""
+    copies = []
+    for name, path in MACROS.items():
+        text = path.read_text()
+        arcs = sorted(macro_arcs.get(name, ()))
+        if arcs:
+            paths = "".join(f"    ({source} *> {output}) = 0;\n" for source, output in arcs)
+            text = text.replace("\nendmodule", f"\n  specify\n{paths}  endspecify\n\nendmodule")
+        copy = build / f"{name}.sv"
+        copy.write_text("`timescale 1ps/10fs\n" + text)
+        copies.append(copy)
+    return copies
+
+
+def simulate(build, sources, top, plusargs, log_name, options=(), limit=TIME_LIMIT):
     program = build / f"{top}.vvp"
-    command = ["iverilog", "-g2012", "-o", str(program), "-s", top, "-I", str(build)] + [str(path) for path in sources]
+    command = ["iverilog", "-g2012", *options, "-o", str(program), "-s", top, "-I", str(build)] + [str(path) for path in sources]
     done = subprocess.run(command, capture_output=True, text=True)
     if done.returncode:
         print(done.stdout + done.stderr)
@@ -96,9 +280,9 @@ def simulate(build, sources, top, plusargs, log_name):
     try:
         with open(log, "w") as handle:
             done = subprocess.run(["vvp", "-n", str(program)] + plusargs, cwd=build, stdout=handle,
-                                  stderr=subprocess.STDOUT, timeout=TIME_LIMIT)
+                                  stderr=subprocess.STDOUT, timeout=limit)
     except subprocess.TimeoutExpired:
-        sys.exit(f"netsim: {top} ran past {TIME_LIMIT} s")
+        sys.exit(f"netsim: FAIL, {top} ran past {limit} s")
     return done.returncode, log.read_text()
 
 
@@ -168,20 +352,160 @@ def rate(arguments, build, library, netlist_file):
         print(f"rate: FAIL, no instance {SWITCH_OR} in the netlist")
         return False, False
     switch_net = design.instances[SWITCH_OR][1]["Y"]
-    (build / "rate_tb.vh").write_text(f"`define SWITCH_NET dut.{escaped(switch_net)}\n")
+    # An escaped name ends at a space, which a define would drop, so the names go in parentheses.
+    defines = [f"`define SWITCH_NET (dut.{escaped(switch_net)})"]
     print(f"rate: netlist {arguments.netlist}, switch output {SWITCH_OR}/Y drives net {switch_net}")
-    sources = [build / "cells.v", netlist_file, *MACROS.values(), HERE / "rate_tb.sv"]
+    macros = list(MACROS.values())
+    options = []
+    limit = TIME_LIMIT
+    if arguments.sdf:
+        timed = timed_setup(arguments, build, design, library, switch_net, netlist_file)
+        if timed is None:
+            return False, False
+        more_defines, macros, options, checks = timed
+        defines += more_defines
+        limit = TIMED_TIME_LIMIT
+    (build / "rate_tb.vh").write_text("\n".join(defines) + "\n")
+    sources = [build / "cells.v", netlist_file, *macros, HERE / "rate_tb.sv"]
     plusargs = [f"+seed={arguments.seed}", f"+switches={arguments.switches}", f"+racing={int(not arguments.quiesced_only)}",
                 f"+credits_first={int(not arguments.no_credit_wait)}"]
-    status, output = simulate(build, sources, "rate_tb", plusargs, "rate.log")
+    status, output = simulate(build, sources, "rate_tb", plusargs, "rate.log", options, limit)
     lines = [line for line in output.splitlines() if line.startswith("rate_tb:")]
     print("\n".join(line.replace("rate_tb:", "rate:", 1) for line in lines if not line.startswith(("rate_tb: PASS", "rate_tb: FAIL"))))
     passed = status == 0 and "rate_tb: PASS" in lines
+    if arguments.sdf:
+        problems = sdf_problems(output)
+        if problems:
+            print("\n".join(f"rate: {problem}" for problem in problems[:20]))
+            print(f"rate: {len(problems)} SDF errors or warnings, so the delays are not all annotated")
+            passed = False
+        print(f"rate: timing checks: Icarus Verilog evaluates none of the {checks} in the SDF. {TIMING_CHECKS}")
     if not lines:
         print(output[-2000:])
     print(f"rate: {'PASS' if passed else 'FAIL'}")
-    short = [line for line in lines if re.search(r"under \d+ ps: [1-9]", line)]
+    short = [line for line in lines if re.search(r"under [\d.]+ ps: [1-9]", line)]
     return passed, bool(short)
+
+
+def timed_setup(arguments, build, design, library, switch_net, netlist_file):
+    """Defines, macro models, compiler options and count of timing checks for a run with the SDF."""
+    sdf = Path(arguments.sdf)
+    pins_file = sdf.with_suffix(".pins")
+    if not sdf.exists() or not pins_file.exists():
+        print(f"rate: FAIL, no SDF {sdf} or no reference pins {pins_file}")
+        return None
+    references = {}
+    for line in pins_file.read_text().splitlines():
+        clock, pin = line.split()[:2]
+        references.setdefault(clock, pin)
+    if not {"ck_core", "ck_hif"} <= set(references):
+        print(f"rate: FAIL, {pins_file} names no reference pin of ck_core or ck_hif")
+        return None
+
+    # tree root: the clock buffer that the switch output drives, not a delay buffer
+    design.connect(library, MACROS)
+    roots = [name for name, pin in design.loads.get(design.net(switch_net), [])
+             if name.startswith("clkbuf") and pin == "A"]
+    if len(roots) != 1:
+        print(f"rate: FAIL, the switch output drives {len(roots)} clock buffers")
+        return None
+    root_net = design.instances[roots[0]][1]["Y"]
+
+    def pin_net(pin):
+        instance, port = pin.rsplit("/", 1)
+        return design.instances[instance][1][port]
+
+    core_gate, eco_gate = (design.instances[name][1]["GCLK"] for name in SWITCH_GATES)
+    defines = [f'`define SDF_FILE "{build / "atp.sdf"}"',
+               f"`define ROOT_NET (dut.{escaped(root_net)})",
+               f'`define ROOT_NAME "{roots[0]}/Y"',
+               f"`define CORE_REFERENCE (dut.{escaped(pin_net(references['ck_core']))})",
+               f'`define CORE_REFERENCE_NAME "{references["ck_core"]}"',
+               f"`define HIF_REFERENCE (dut.{escaped(pin_net(references['ck_hif']))})",
+               f"`define CORE_GATE_NET (dut.{escaped(core_gate)})",
+               f"`define ECO_GATE_NET (dut.{escaped(eco_gate)})"]
+    sdf_text, macro_arcs, checks, gate_checks = prepare_sdf(sdf, build, arguments.broken)
+    macros = timed_macros(build, macro_arcs)
+    values = SDF_VALUES[arguments.corner]
+    column = 1 if values == "max" else 0
+    wires = delay_wires(netlist_file, wire_delays(sdf_text, column))
+    cells_only = re.sub(r"\n \(CELL\n  \(CELLTYPE \"\w+\"\)\n  \(INSTANCE\)\n.*?\n \)(?=\n)", "", sdf_text, count=1, flags=re.S)
+    (build / "atp.sdf").write_text(cells_only)
+
+    # The testbench measures the switch gates' enable margins itself, since the simulator runs no
+    # timing check and the mode constraints hold both enables constant.
+    for gate, label in zip(SWITCH_GATES, ("CORE", "ECO")):
+        if set(gate_checks.get(gate, {})) != {"SETUP", "HOLD"}:
+            print(f"rate: FAIL, no setup or hold of {gate}/ENA in the SDF")
+            return None
+        defines += [f"`define {label}_GATE (dut.{escaped(gate)}.CLK)",
+                    f"`define {label}_ENABLE (dut.{escaped(gate)}.ENA)",
+                    f"`define {label}_SETUP {gate_checks[gate]['SETUP'][column]:.1f}",
+                    f"`define {label}_HOLD {gate_checks[gate]['HOLD'][column]:.1f}"]
+
+    # pulse limits: 500 ps less the longer fall than rise of the ck_core path to each point, rounded
+    # down to the SDF's 0.1 ps
+    limits = {}
+    for name, net in (("SWITCH", switch_net), ("ROOT", root_net), ("LEAF", pin_net(references["ck_core"]))):
+        try:
+            rise, fall = edge_delays(design, sdf_text, design.net(net), "ck_core", "A", column)
+        except ValueError as problem:
+            print(f"rate: FAIL, {problem}")
+            return None
+        limits[name] = math.floor(10 * (500.0 - max(0.0, fall - rise))) / 10 - 0.1
+        defines.append(f"`define {name}_LIMIT {limits[name]:.1f}")
+        print(f"rate: ck_core to {net}: rise {rise:.1f} ps, fall {fall:.1f} ps, pulses held to {limits[name]:.1f} ps")
+    print(f"rate: {wires} wire delays put into the netlist as delayed assignments")
+    print(f"rate: SDF {sdf} at the {arguments.corner} corner, {values} values; tree root {roots[0]}/Y, "
+          f"neighbours on {references['ck_core']} (ck_core) and {references['ck_hif']} (ck_hif)")
+    return defines, macros, ["-gspecify", f"-T{values}"], checks
+
+
+def sdf_name(name):
+    return re.sub(r"([^\w])", r"\\\1", name)
+
+
+def edge_delays(design, sdf_text, net, port, gate_input, column):
+    """Delays of a rising and of a falling edge at the port to the net, summed from the SDF.
+
+    The path runs back from the net through buffers, inverters, clock gates (CLK) and the switch's OR
+    gate (gate_input); column 0 takes the early values, 1 the late ones.
+    """
+    def pair(text):
+        values = re.findall(r"\((-?[\d.]*)::(-?[\d.]*)\)", text)
+        return tuple(float(value[column] or 0) for value in (values + values)[:2])
+
+    stages = []
+    while net != port:
+        drivers = design.drivers.get(net, [])
+        if len(drivers) != 1:
+            raise ValueError(f"net {net} has {len(drivers)} drivers")
+        instance, output = drivers[0].rsplit("/", 1)
+        cell, pins = design.instances[instance]
+        source = gate_input if instance == SWITCH_OR else "CLK" if cell.startswith("ICG") else "A"
+        wire = re.search(r"^\s*\(INTERCONNECT \S+ " + re.escape(sdf_name(instance) + "/" + source) + r" (.*)\)$",
+                         sdf_text, flags=re.M)
+        start = sdf_text.find(f"(INSTANCE {sdf_name(instance)})")
+        arc = re.compile(r"^\s*\(IOPATH " + source + " " + output + r" (.*)\)$", re.M).search(sdf_text, start) if start >= 0 else None
+        if not wire or not arc:
+            raise ValueError(f"no SDF delay into {instance}/{source} or through it")
+        stages.append((pair(wire.group(1)), pair(arc.group(1)), cell.startswith(("INV", "CKINV"))))
+        net = design.net(pins[source])
+
+    delays = []
+    for rising in (True, False):
+        total = 0.0
+        for wire, arc, inverting in reversed(stages):
+            total += wire[0 if rising else 1]
+            rising ^= inverting
+            total += arc[0 if rising else 1]
+        delays.append(total)
+    return tuple(delays)
+
+
+def sdf_problems(output):
+    """SDF messages of the run other than the timing checks and conditions that were taken out."""
+    return [line for line in output.splitlines() if line.startswith(("SDF ERROR", "SDF WARNING", "ERROR"))]
 
 
 def main():
@@ -194,19 +518,25 @@ def main():
     parser.add_argument("--quiesced-only", action="store_true", help="every switch after quiesce")
     parser.add_argument("--no-credit-wait", action="store_true",
                         help="clear enable without waiting for transport's credits to come back")
-    parser.add_argument("--broken", choices=["scan-enable", "switch-gates"], help="put a fault into the copy")
+    parser.add_argument("--broken", choices=["scan-enable", "switch-gates", "or-delay"], help="put a fault into the copy")
+    parser.add_argument("--sdf", help="SDF of the netlist, with the reference pins beside it (.pins)")
+    parser.add_argument("--corner", choices=sorted(SDF_VALUES), default="slow", help="corner of the SDF")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
     arguments = parser.parse_args()
 
     source = ROOT / arguments.netlist
     if not source.exists():
         sys.exit(f"netsim: FAIL, no netlist {arguments.netlist}")
-    build = ROOT / arguments.build / (arguments.check + (f"-{arguments.broken}" if arguments.broken else ""))
+    build = ROOT / arguments.build / (arguments.check + (f"-{arguments.corner}" if arguments.sdf else "")
+                                      + (f"-{arguments.broken}" if arguments.broken else ""))
     build.mkdir(parents=True, exist_ok=True)
     started = time.time()
     library = cells.Library()
-    netlist_file = prepare(source, build, library, arguments.broken)
-    models(netlist_file, build, library)
+    if arguments.broken == "or-delay" and not arguments.sdf:
+        sys.exit("netsim: the or-delay fault is a doctored SDF and needs --sdf")
+    netlist_file = prepare(source, build, library, None if arguments.broken == "or-delay" else arguments.broken,
+                           timed=bool(arguments.sdf))
+    models(netlist_file, build, library, timed=bool(arguments.sdf))
     passed, fault_found = (scan if arguments.check == "scan" else rate)(arguments, build, library, netlist_file)
     print(f"netsim: {arguments.check} took {time.time() - started:.0f} s")
     if arguments.expect_fail:
