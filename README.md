@@ -58,6 +58,7 @@ their run in `runs/runs.csv`.
 | Structure, placement, grid, macros, power, IR | pass | pass | `signoff run`, run 9 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 9 |
 | Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,147 flops, 0 wrong | `make scan-shift`, run 9 |
+| Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,487 / 2,659 packets, 10 switches each way under traffic); narrowest low pulse 487.7 / 492.0 ps at the switch output, which misses 500 ps in every cycle by the cells' duty-cycle loss, while no handover pulse is narrower than the steady ones; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf`, run 9's final database (not signed off) |
 | Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 2.5 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 9's final database |
 | Rate-switch netlist simulation | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 9 |
 
@@ -96,6 +97,12 @@ their run in `runs/runs.csv`.
   rate-switch netlist simulation. The bench sees the core clock only through its outputs, so a switch
   whose two sides ignore each other's enable went uncaught in 7 seeds; pulse widths stay with the
   netlist simulation.
+- The switch's clock gates have their enables held by case analysis in every mode, so sign-off's timing
+  never checks them. The rate-switch simulation with delays measures their margins (at least 44.8 ps
+  of hold at FF on run 9), but Icarus Verilog evaluates none of the SDF's timing checks. With delays the
+  switch output's low phase is 487.7 ps at SS in every cycle, 12.3 ps under the 500 ps of the
+  requirement, because the gate and OR fall later than they rise; the simulation judges handovers
+  against that steady pulse.
 - The hand-off views are built and checked from run 9's final database, which is not signed off, so
   they serve integration trials only.
 - The fakeram and fakeregfile views are abstract (one Liberty view for all corners, no layout), so every
@@ -135,5 +142,6 @@ pytest, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur f
 | `make model` | the Murphi protocol models (outside CI) |
 | `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock slew, utilization, SLVT share, scan shift, rate switch, four-state reset (run 8 took about 3 h 30 min on 15 cores without the ECO round) |
 | `make eco` | the ECO round on the routed database: repair on extracted parasitics, then the design routed again |
+| `make rate-switch-sdf` | the rate-switch simulation with the final layout's delays at SS and FF (SDF from `NETSIM_DB`, netlist `NETSIM_NETLIST`), about 25 minutes a corner, outside `make signoff` |
 | `make views` | the hand-off views of the final database in `build/atp/views`: GDS, LEF, Liberty of `full` and `reduced` at SS and FF, netlist, SPEF, SDC; `make check-views` checks them (both are part of `make signoff` from 685654f) |
 | `make runs/routed.png` | the layout picture of the final database |
