@@ -54,7 +54,9 @@ set clock_cells [get_cells {u_clock_switch/u_* u_hif_mux/u_* u_cfg_mux/u_*}]
 unset_dont_touch $clock_cells
 repair_design
 set_dont_touch $clock_cells
-repair_timing -setup -setup_margin $setup_margin_ps
+# Buffer removal is left out: on run 10's routed database it crashed the resizer (signal 11 in
+# UnbufferMove while it estimated slews on extracted parasitics), and an ECO keeps the buffers anyway.
+repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # Only new and resized cells move: the others are locked while the rows are legalized.
