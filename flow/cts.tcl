@@ -535,6 +535,143 @@ foreach entry $macro_gates {
     [get_full_name [get_nets -of_objects $clock_pin]] [clock_arrival $macro_pin] [dict get $means [get_full_name $root]]]
 }
 
+# macro branches on buffers of their own
+# A macro gate hung near the root runs its wire to the macro row on a net of the tree. In run 10 the
+# register tree's first net carried four macro gates 85 um away at the north edge (62 fF), and the
+# first level of the register tree took 98.5 ps at FF in global route, which delayed every flop below
+# it. Each net of the tree above 1,000 flops whose macro gates lie more than 40 um from its driver gives
+# them a buffer of their own beside the driver, so that the long wire hangs on that buffer alone. Gates
+# on smaller branches stay, since the buffer costs them about 20 ps and left the context and way macros
+# of run 10's placement 40 ps after the flops.
+set macro_nets {}
+foreach entry $macro_gates {
+  set clock_pin [lindex $entry 1]
+  dict lappend macro_nets [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+}
+set branch_master [[ord::get_db] findMaster $clock_root_buffer]
+set branches 0
+dict for {name pins} $macro_nets {
+  set net [get_nets -of_objects [lindex $pins 0]]
+  set tree_loads 0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[clock_buffer [get_cells -of_objects $load]]} {
+      incr tree_loads
+    }
+  }
+  set driver [sta::sta_to_db_inst [driver_cell $net]]
+  lassign [$driver getLocation] driver_x driver_y
+  set reach 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {!$tree_loads || $reach < [ord::microns_to_dbu 40]} continue
+  if {[llength [dict get [walk_tree $net] sinks]] < 1000} continue
+  set buffer [odb::dbInst_create $block $branch_master clkbuf_macro_$branches]
+  set branch_net [odb::dbNet_create $block clknet_macro_$branches]
+  $branch_net setSigType CLOCK
+  [$buffer findITerm A] connect [sta::sta_to_db_net $net]
+  [$buffer findITerm Y] connect $branch_net
+  foreach pin $pins {
+    set db_pin [sta::sta_to_db_pin $pin]
+    $db_pin disconnect
+    $db_pin connect $branch_net
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  incr branches
+}
+global_connect
+update_arrivals
+foreach entry $macro_gates {
+  lassign $entry gate clock_pin root macro_pin
+  puts [format "cts: %s on %s, macro at %.0f ps" [get_full_name $gate] \
+    [get_full_name [get_nets -of_objects $clock_pin]] [clock_arrival $macro_pin]]
+}
+puts "cts: $branches macro branches on buffers of their own"
+
+# leaves balanced against the register tree's mean
+# In run 10 the register tree's leaves came out in two groups at placement, 290 to 310 and 320 to
+# 349 ps, with under 7 ps inside any leaf, so the skew lies between leaves. A leaf more than 15 ps
+# late moves its buffer one net closer to the root, back to its best net if that came out worse, and
+# one more than 15 ps early gets a two-unit buffer ahead of it.
+proc leaf_flops {leaf} {
+  set flops {}
+  foreach pin [get_pins -quiet -of_objects [output_net $leaf] -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      lappend flops $pin
+    }
+  }
+  return $flops
+}
+update_arrivals
+set tree [walk_tree $core_root]
+set register_mean [mean_arrival [dict get $tree sinks]]
+set leaves {}
+foreach leaf [dict get $tree leaves] {
+  lappend leaves [list $leaf [leaf_flops $leaf]]
+}
+set lead_cell BUFx2_ASAP7_75t_SL
+set best {}
+set settled {}
+set slowed 0
+set raised 0
+for {set round 0} {$round < 4} {incr round} {
+  set moved 0
+  foreach entry $leaves {
+    lassign $entry leaf flops
+    set name [get_full_name $leaf]
+    if {[dict exists $settled $name]} continue
+    set input_pin [cell_pin $leaf A]
+    set db_pin [sta::sta_to_db_pin $input_pin]
+    set net [get_nets -of_objects $input_pin]
+    set late [expr {[mean_arrival $flops] - $register_mean}]
+    if {[dict exists $best $name] && abs($late) >= abs([lindex [dict get $best $name] 1])} {
+      $db_pin disconnect
+      $db_pin connect [sta::sta_to_db_net [lindex [dict get $best $name] 0]]
+      dict set settled $name 1
+      continue
+    }
+    dict set best $name [list $net $late]
+    if {abs($late) <= 15} {
+      dict set settled $name 1
+      continue
+    }
+    if {$late > 0} {
+      set driver [driver_cell $net]
+      if {$driver eq "" || ![clock_buffer $driver] || [input_net $driver] eq $core_root} {
+        dict set settled $name 1
+        continue
+      }
+      $db_pin disconnect
+      $db_pin connect [sta::sta_to_db_net [input_net $driver]]
+      incr raised
+    } else {
+      set leaf_inst [sta::sta_to_db_inst $leaf]
+      set lead [odb::dbInst_create $block [[ord::get_db] findMaster $lead_cell] clkbuf_lead_$slowed]
+      set lead_net [odb::dbNet_create $block clknet_lead_$slowed]
+      $lead_net setSigType CLOCK
+      set old_net [$db_pin getNet]
+      $db_pin disconnect
+      $db_pin connect $lead_net
+      [$lead findITerm A] connect $old_net
+      [$lead findITerm Y] connect $lead_net
+      $lead setLocation {*}[$leaf_inst getLocation]
+      $lead setPlacementStatus PLACED
+      dict set settled $name 1
+      incr slowed
+    }
+    incr moved
+  }
+  if {!$moved} break
+  update_arrivals
+  set register_mean [mean_arrival [dict get [walk_tree $core_root] sinks]]
+}
+set arrivals [lmap pin [dict get [walk_tree $core_root] sinks] {clock_arrival $pin}]
+puts [format "cts: leaves balanced, %d moved up and %d given a lead buffer, register tree %.0f to %.0f ps" \
+  $raised $slowed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+global_connect
+
 # macro gates at four units
 # A macro's clock pin is the heaviest load of any gate: the gates of the RTL's two-unit drive left 69 to
 # 73 ps of slew at the macros in run 7 (TT, against 60), so they get four units once they are placed on
