@@ -30,3 +30,6 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 9,b030e71 (filled and signed off from dc2394e),routed and filled,full,-22.5,-0.40,-1.8,0,0 router violations; DRC and LVS clean,8542,53.7,51825,63023,signoff run: SIGNOFF FAIL with 21 checks passed; crossings failed on a stale name (fixed in e10ecea); 31 slew pins at SS (worst 364.3 ps); clock-path slew 75.0 ps at TT; core tree 411.9 ps and 98.7 ps at SS
 9,b030e71 (filled and signed off from dc2394e),routed and filled,shift,,,-42.3,0,,8542,53.7,,,hold at FF on the core to ck_hif capture paths (78 endpoints); every ck_tst flop within 98.7 ps at SS
 9e,ce9fdc6 (ECO round on run 9's routed database),ECO round rerouted,full,-7.1,-0.010,6.9,0,0 router violations,,,,,by hand from a scratch folder; 9 slew buffers and 331 hold buffers and 19 resized cells; 735 nets changed; whole design routed again from the guides in 56 minutes; flow extraction only
+10,636e898 (tree of bd6bf46),global route,full,-8.3,-0.03,-19.0,0,n/a,,,51829,,core tree 406.5 ps and 121.3 ps skew at SS by the global-route estimate; macro gates on the register tree's root net; 857 hold endpoints and not all repairable
+10,636e898 (tree of bd6bf46),detailed route,full,-123.3,-3.21,-5.0,0,0 router violations,,,,,extracted in the ECO stage before its repair; 162 setup endpoints worst at req_data[26]
+11,13c5585 (tree and global route made by the committed scripts on run 10's placement),global route,full,-14.0,-0.32,10.0,0,n/a,,,51829,,core tree 336.4 ps and 54.3 ps skew at SS and 223.5 and 39.1 ps at FF by the global-route estimate; shift hold -0.9 ps before its repair
