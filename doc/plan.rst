@@ -988,6 +988,14 @@ balance it against the gated banks. The OR gate of the switch drove the two trun
 bank gates skip buffers of their delay chains while their flops are late. On run 9's placement, the
 core tree went from 393 to 372 ps at placement parasitics.
 
+Run 10 showed that the macro gates must not load the upper nets of the tree. The lead step had hung
+four of them on the register tree's first net, 85 um from the macro row, and that net's 62 fF made the
+first level take 98.5 ps at FF at global route, for every flop below it. Since 13c5585 a net above
+1,000 flops gives its far macro gates a buffer of their own beside its driver, and the leaves of the
+register tree are brought within 15 ps of its mean, by one net up for a late leaf and a two-unit
+buffer ahead of an early one. On run 10's placement the global-route estimate of the core tree then
+fell from 406.5 ps with 121.3 ps of skew to 336.4 ps with 54.3 ps at SS.
+
 The switch and the test muxes are SLVT. In RVT the switch's gate and OR would
 take about 93 ps at SS, which would leave too little for the tree. The tree below the
 switch has 275 ps. A stock tree with four gates in series would need about
