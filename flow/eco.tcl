@@ -95,34 +95,10 @@ if {$touched} {
   }
 }
 
-# route
-if {$touched} {
-  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
-  set repairs 0
-  while {[check_antennas -report_file $out/reports/antenna_eco.log] && $repairs < 3} {
-    repair_antennas -jumper_only
-    detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
-    incr repairs
-  }
+# The reroute runs in a session of its own (flow/eco_route.tcl), as the first detailed route does. In
+# run 10 the router, started in this session after the repair, left out its patches (503 patch shapes
+# against 121,032 in the first route), which gave 20,108 V1 enclosure errors on M2 in sign-off's DRC.
+write_db $out/eco_global.odb
+if {!$touched} {
+  write_db $out/eco.odb
 }
-set violations 0
-if {[file exists $out/reports/eco_drc.rpt]} {
-  set report [open $out/reports/eco_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "*violation type*" $line]} {
-      incr violations
-    }
-  }
-  close $report
-}
-puts "eco: detailed, $violations router violations left"
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  error "unrouted nets remain"
-}
-extract
-puts [format "eco: after wns %.1f tns %.1f hold %.1f" \
-  [expr {1e12 * min(0, [sta::worst_slack_cmd max])}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
-  [expr {1e12 * [sta::worst_slack_cmd min]}]]
-write_db $out/eco.odb

@@ -39,10 +39,17 @@ $(BUILD)/routed.odb: $(call stamp,$(BUILD)/global_route.odb flow/detail_route.tc
 	$(call backend_stage,ROUTE_THREADS=$(ROUTE_THREADS),flow/detail_route.tcl,route_detail)
 	@grep "^route: " $(LOGS)/route_detail.log
 
-# ECO round on the routed database: repair on extracted parasitics, then the design routed again
-$(BUILD)/eco.odb: $(call stamp,$(BUILD)/routed.odb flow/eco.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS))
+# ECO round on the routed database: repair on extracted parasitics, then the design routed again in a
+# session of its own
+$(BUILD)/eco.odb: $(call stamp,$(BUILD)/routed.odb flow/eco.tcl flow/eco_route.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS))
+	@rm -f $@ $(BUILD)/eco_global.odb $(LOGS)/eco_route.log
 	$(call backend_stage,ROUTE_THREADS=$(ROUTE_THREADS),flow/eco.tcl,eco)
 	@grep "^eco: " $(LOGS)/eco.log
+	@if [ ! -f $@ ]; then \
+	  ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 \
+	    || { tail -20 $(LOGS)/eco_route.log; rm -f $@; exit 1; }; \
+	  grep "^eco: " $(LOGS)/eco_route.log; \
+	fi
 
 # fillers, final database, netlist and DEF
 $(BUILD)/final.odb: $(call stamp,$(BUILD)/eco.odb flow/finish.tcl $(BACKEND_SETTINGS))
