@@ -12,7 +12,7 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 7,cee7e01 (flow) on RTL a04899b,placed,full,0.0,0.0,-7.2,n/a,n/a,7442,51.1,52060,52760,MERGE_DEPTH 16; outline 231.0 x 142.3 um
 7,cee7e01 (flow) on RTL a04899b,placed,reduced,0.0,0.0,-7.2,n/a,n/a,7442,51.1,52060,52760,
 7,cee7e01,clock tree,full,0.0,0.0,5.9,n/a,n/a,,,,,ck_core 391 ps insertion and 82 ps skew (placement parasitics); variants with larger clusters and BUFx24 398 and 78; with a root driver at the switch 402 and 112
-7,cee7e01,clock tree,shift,-863.8,-3.7,10.0,n/a,n/a,,,,,reset-to-output paths in test mode; bounded in shift.sdc at c1b43bb, after the run
+7,cee7e01,clock tree,shift,-863.8,-3.7,10.0,n/a,n/a,,,,,"reset-to-output paths in test mode; bounded in shift.sdc at c1b43bb,  after the run"
 7,cee7e01,global route,full,-101.7,-28.5,-96.2,0,n/a,,,,,setup -355.5 before repair; hold repair stopped after 76 buffers
 7,3f5b1b9 (route from run 7's global route; four iterations),routed and filled,full,-136.9,,-99.3,0,71 router; 10 DRC markers; 6 LVS shorts,8782,55.2,52060,65964,cells after tree and repair; core tree 519.5 ps insertion and 203.6 ps skew at SS (make check-clock-tree)
 7,3f5b1b9,routed and filled,shift,,,-138.6,0,,8782,55.2,,,hold at FF
@@ -33,3 +33,5 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 10,636e898 (tree of bd6bf46),global route,full,-8.3,-0.03,-19.0,0,n/a,,,51829,,core tree 406.5 ps and 121.3 ps skew at SS by the global-route estimate; macro gates on the register tree's root net; 857 hold endpoints and not all repairable
 10,636e898 (tree of bd6bf46),detailed route,full,-123.3,-3.21,-5.0,0,0 router violations,,,,,extracted in the ECO stage before its repair; 162 setup endpoints worst at req_data[26]
 11,13c5585 (tree and global route made by the committed scripts on run 10's placement),global route,full,-14.0,-0.32,10.0,0,n/a,,,51829,,core tree 336.4 ps and 54.3 ps skew at SS and 223.5 and 39.1 ps at FF by the global-route estimate; shift hold -0.9 ps before its repair
+10,636e898 (tree of bd6bf46; ECO round of 35fe387),ECO round and filled,full,-6.1,-0.019,2.0,0,0 router violations; routing check 6423 corner spacings; 21643 DRC errors; LVS 10 shapes missing from the GDS,8572,,51820,,signoff run: SIGNOFF FAIL with 22 checks passed; clocks check passes; 2 slew pins at SS; core tree 379.2 ps and 102.0 ps skew at SS by the own check; the ECO reroute lost the router patches
+10,636e898 (tree of bd6bf46; ECO round of 35fe387),ECO round and filled,shift,,,-23.3,0,,8572,,,,hold at FF on tst_se into scan enables (14 endpoints); removal -5.8 ps on rst_core_n

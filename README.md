@@ -7,23 +7,23 @@ the translation returns, and hands the DMA engine one write command per packet. 
 the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0 GHz (SS, 0.63 V,
 100 C) with nine SRAM macros, five clocks and three modes (`full`, `reduced`, `shift`).
 
-![Final layout of run 9: standard cells in grey, clock tree buffers and gates in orange, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
+![Final layout of run 10: standard cells in grey, clock tree buffers and gates in orange, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
 
-**Status: not signed off.** The latest sign-off is run 9 (route of b030e71 with the synthesis of
-a578d88, filled and signed off from a clean clone of dc2394e; `runs/08_run9_signoff.rst`). It ended
-`SIGNOFF FAIL` with 21 checks passed. Routing, DRC, LVS, equivalence and the `rtl` check pass. Open are
-`slack` (setup -22.5 ps at SS, hold -1.8 ps at FF in full and -42.3 ps in shift), `electrical` (31 pins
-over the slew limit at SS), `clocks` (clock-path slew of 75.0 ps at TT against 60), `crossings` (a stale
-name in the configuration, fixed since and passing on run 9's netlist) and `record`. The own checks
-passed scan shift, the rate switch, the four-state reset, utilization (53.7%) and the SLVT share, and
-the core tree missed its limits at 411.9 ps of insertion and 98.7 ps of skew.
+**Status: not signed off.** The latest sign-off is run 10 (RTL 636e898 with the `DMA_CREDITS` take rule
+and the M1 and P4 assertions, from a clean clone, with the ECO round in the chain;
+`runs/11_run10_signoff.rst`). It ended `SIGNOFF FAIL` with 22 checks passed, the `clocks` check now
+among them. The ECO round took setup from -123.3 ps to -6.1 ps at SS (7 endpoints) and met hold in
+full mode, but its reroute lost the router's patches, so `routing`, `drc` and `lvs`, clean in run 9,
+fail on run 10 (fixed in 0c6a9fd by routing in a session of its own, not yet run). Hold misses by
+23.3 ps in shift mode at FF on `tst_se`, 2 pins break the slew limit at SS, and `record` holds run 8's
+figures. The core tree measured 379.2 ps of insertion and 102.0 ps of skew at SS.
 
-Since run 9 the RTL takes `DMA_CREDITS` only while the port is quiesced and carries the M1 and P4
-assertions (636e898), and the back end has a designed start of the core tree (four-unit OR gates in
-the switch and muxes, no delay buffer ahead of the register tree, long leaves split), slew and
-shift-mode hold repair on the global routes, and the ECO round back in the chain with a full reroute.
-Run 10 (636e898) runs them from a clean clone; its figures are not in this README yet. Figures name
-their run in `runs/runs.csv`.
+Run 10's global route showed the cause of the tree's spread: macro gates hung on the register tree's
+root net, 85 um from the macro row (`runs/10_clock_tree_design.rst`). With those gates on a buffer of
+their own and the leaves balanced (13c5585), the same placement's tree is 336.4 ps with 54.3 ps of skew
+at SS by the global-route estimate, within both limits. Run 11 carries that tree from run 10's
+placement through detailed route and the ECO round of 0c6a9fd; it is not finished, and none of its
+figures is in this README beyond global route. Figures name their run in `runs/runs.csv`.
 
 ## Results
 
@@ -41,20 +41,20 @@ their run in `runs/runs.csv`.
 | Protocol models | no error, under 5 min | 3 runs pass, 2 min | `make model` (Rumur) |
 | Cells, synthesized / final | about 47,000 placed | 51,825 / 63,023 with tree, repair and taps | run 9 (planned size corrected) |
 | Core outline, die area | 1.6:1, 35,100 um2 | 231.0 x 144.5 um, 35,010 um2 | `signoff run`, goals, run 9 |
-| Setup at SS, routed, full | met | -22.5 ps (54 endpoints, TNS -0.40 ns) | `signoff run`, slack, run 9 |
-| Hold at FF, routed, full / shift | met | -1.8 ps (3 scan inputs) / -42.3 ps (78 endpoints, core to `ck_hif` capture) | `signoff run`, slack, run 9 |
-| Core clock tree, routed, SS, full / reduced / shift | 350 ps, 80 ps | 411.9 / 412.1 / 433.0 ps, 98.7 ps skew | `make check-clock-tree`, run 9 |
-| Core clock tree, routed, FF, full | 80 ps skew | 284.0 ps, 87.5 ps skew | `make check-clock-tree`, run 9 |
+| Setup at SS, final, full | met | -6.1 ps (7 endpoints, TNS -0.019 ns) after the ECO round; -22.5 ps in run 9 without it | `signoff run`, slack, run 10 |
+| Hold at FF, final, full / shift | met | met / -23.3 ps (14 endpoints, `tst_se` into scan enables), removal -5.8 ps in shift | `signoff run`, slack, run 10 |
+| Core clock tree, final, SS, full | 350 ps, 80 ps | 379.2 ps, 102.0 ps skew (run 9: 411.9 ps, 98.7 ps); tree of 13c5585 at global route: 336.4 ps, 54.3 ps | `make check-clock-tree`, run 10; own check on run 11's global route |
+| Core clock tree, final, FF, full | 80 ps skew | 270.4 ps, 89.7 ps skew (run 9: 284.0 ps, 87.5 ps); tree of 13c5585 at global route: 223.5 ps, 39.1 ps | `make check-clock-tree`, run 10 |
 | Every `ck_tst` flop in shift, SS | 80 ps skew | 98.7 ps (`ck_hif` and `ck_cfg` flops at 345 to 361 ps inside the core's 334 to 433 ps) | `make check-clock-tree`, run 9 |
 | `ck_hif` and `ck_cfg` trees, SS | 80 ps skew | 326.5 ps with 16.3 ps, 118.1 ps with 1.9 ps | `make check-clock-tree`, run 9 |
-| Port skew and tree checks | pass | pass | `signoff run`, clocks, run 9 |
-| Clock-path slew, TT | 60 ps | 75.0 ps, 22 pins over (gated parking banks) | `signoff run`, clocks, run 9 |
-| Slew limit, SS / TT / FF | 320 ps | 31 / 6 / 4 pins over, worst 364.3 ps | `signoff run`, electrical, run 9 |
+| Port skew, tree and clock-path slew (`clocks`) | pass | pass | `signoff run`, clocks, run 10 |
+| Clock-path slew, TT | 60 ps | within 60 ps (75.0 ps in run 9) | `signoff run`, clocks, run 10 |
+| Slew limit, SS / TT / FF | 320 ps | 2 / 0 / 0 pins over, worst 346.0 ps (31 / 6 / 4 in run 9) | `signoff run`, electrical, run 10 |
 | Utilization, final | 49 to 57% (52% placed) | 53.7% | `make check-utilization`, run 9 |
 | SLVT share, final | 32% max | 10.0% of cells, 9.9% of area | `make check-slvt`, run 9 |
-| Router violations, DRC, LVS | clean | 0, 0 markers, no short or open | `signoff run`, routing, drc, lvs, run 9 |
-| Equivalence and RTL to netlist | proved | pass | `signoff run`, equiv and rtl, run 9 |
-| Crossings | pass | stale name in run 9; pass on run 9's netlist with the configuration of e10ecea | `signoff run --only lock,design,crossings` |
+| Router violations, DRC, LVS | clean | clean in run 9; run 10's ECO reroute left 6,423 corner spacings, 21,643 DRC errors and 10 shapes missing from the GDS | `signoff run`, routing, drc, lvs, runs 9 and 10 |
+| Equivalence and RTL to netlist | proved | pass | `signoff run`, equiv and rtl, run 10 |
+| Crossings | pass | pass | `signoff run`, crossings, run 10 |
 | Structure, placement, grid, macros, power, IR | pass | pass | `signoff run`, run 9 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 9 |
 | Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,147 flops, 0 wrong | `make scan-shift`, run 9 |
@@ -64,25 +64,23 @@ their run in `runs/runs.csv`.
 
 ## Open items
 
-- Run 10 (636e898) carries the fixes below to GDS and sign-off and is not finished; nothing here is
-  judged on it yet.
-- Setup misses by 22.5 ps at SS in run 9 (54 endpoints), hold by 1.8 ps at FF and by 42.3 ps in shift
-  mode on the capture paths from the core into the `ck_hif` synchronisers, which were repaired only at
-  placement. Global route now repairs hold in shift mode as well.
-- 31 pins break the slew limit at SS in run 9 (worst 364.3 ps), where the routed slew came out up to
-  14% over the global-route estimate; repair now aims 20% under the limit.
-- The core tree misses 350 ps of insertion (411.9 ps routed in run 9, 461.3 ps in run 8) and 80 ps of
-  skew (98.7 ps). About 104 ps are spent ahead of the tree (port, port buffer, switch gate and its OR
-  gate), and the register tree itself spans 289 to 372 ps at placement on run 9's placement with the
-  changes of 71c18e4, which also bring the insertion at placement from 393 to 372 ps.
-- Clock-path slew reaches 75.0 ps at TT on the leaves of the gated parking banks (60 ps limit).
-- The ECO round did not run in runs 8 and 9. Its reroute broke down in run 8 because the detailed
-  router routed every net over the old wires; it now removes every wire and routes the design again.
-  Run by hand on run 9's routed database, it took setup from -22.5 to -7.1 ps and hold from -1.8 to
-  +6.9 ps by the flow's extraction, with 0 router violations after 56 minutes
-  (`runs/09_eco_reroute.rst`); that database was not signed off. It repairs in `full` mode only.
-- `runs/signoff.csv` holds the figures of run 8; run 9 made no `--record` run, so the record check
-  fails on the moved setup slack and wire length.
+- Run 11 (13c5585 tree, 0c6a9fd ECO round) is not finished; its tree and global route are judged
+  only at the global-route estimate.
+- The ECO round's reroute in run 10 lost the router's patches, which broke routing, DRC and LVS on the
+  final layout. The reroute now runs in a session of its own from the repaired database, as the first
+  detailed route does (0c6a9fd); whether that restores the patches is not yet shown. The round repairs
+  in `full` mode only.
+- Setup misses by 6.1 ps at SS after the ECO round (7 endpoints), hold by 23.3 ps at FF in shift mode
+  on `tst_se` into scan enables (14 endpoints) and removal by 5.8 ps on `rst_core_n` in shift mode.
+  The ECO round does not see shift mode, and the shift-mode hold repair on the global routes came
+  before the reroute.
+- 2 pins break the slew limit at SS after the ECO round (worst 346.0 ps).
+- The core tree misses 350 ps of insertion and 80 ps of skew on every final layout so far (run 10:
+  379.2 ps and 102.0 ps). Its cause was found in run 10's global route: macro gates on the register
+  tree's root net. The tree of 13c5585 removes it and meets both limits at the global-route estimate
+  on run 10's placement (336.4 and 54.3 ps); the routed figures come with run 11.
+- `runs/signoff.csv` holds the figures of run 8; no later layout has been recorded with `--record`, so
+  the record check fails on the moved setup slack and wire length.
 - A packet that crosses a page leaves as two commands, one frame each, so 100-byte packets on 4 KB
   pages run at 97.7%, the ceiling of the east port (24 crossing packets in 1,024 need 1,048 output
   cycles). Reaching 100% would need a change to the DMA command interface, and the locked throughput
