@@ -43,21 +43,21 @@ figures is in this README beyond global route. Figures name their run in `runs/r
 | Core outline, die area | 1.6:1, 35,100 um2 | 231.0 x 144.5 um, 35,010 um2 | `signoff run`, goals, run 9 |
 | Setup at SS, final, full | met | -6.1 ps (7 endpoints, TNS -0.019 ns) after the ECO round; -22.5 ps in run 9 without it | `signoff run`, slack, run 10 |
 | Hold at FF, final, full / shift | met | met / -23.3 ps (14 endpoints, `tst_se` into scan enables), removal -5.8 ps in shift | `signoff run`, slack, run 10 |
-| Core clock tree, final, SS, full | 350 ps, 80 ps | 379.2 ps, 102.0 ps skew (run 9: 411.9 ps, 98.7 ps); tree of 13c5585 at global route: 336.4 ps, 54.3 ps | `make check-clock-tree`, run 10; own check on run 11's global route |
+| Core clock tree, final, SS, full / reduced / shift | 350 ps, 80 ps | 379.2 / 379.4 / 400.2 ps, 102.0 ps skew (run 9: 411.9 ps, 98.7 ps); tree of 13c5585 at global route: 336.4 ps, 54.3 ps | `make check-clock-tree`, run 10; own check on run 11's global route |
 | Core clock tree, final, FF, full | 80 ps skew | 270.4 ps, 89.7 ps skew (run 9: 284.0 ps, 87.5 ps); tree of 13c5585 at global route: 223.5 ps, 39.1 ps | `make check-clock-tree`, run 10 |
-| Every `ck_tst` flop in shift, SS | 80 ps skew | 98.7 ps (`ck_hif` and `ck_cfg` flops at 345 to 361 ps inside the core's 334 to 433 ps) | `make check-clock-tree`, run 9 |
+| Every `ck_tst` flop in shift, SS | 80 ps skew | 102.0 ps in run 10, set by the core tree (98.7 ps in run 9, 157.1 ps in run 8) | `make check-clock-tree`, run 10 |
 | `ck_hif` and `ck_cfg` trees, SS | 80 ps skew | 326.5 ps with 16.3 ps, 118.1 ps with 1.9 ps | `make check-clock-tree`, run 9 |
 | Port skew, tree and clock-path slew (`clocks`) | pass | pass | `signoff run`, clocks, run 10 |
 | Clock-path slew, TT | 60 ps | within 60 ps (75.0 ps in run 9) | `signoff run`, clocks, run 10 |
 | Slew limit, SS / TT / FF | 320 ps | 2 / 0 / 0 pins over, worst 346.0 ps (31 / 6 / 4 in run 9) | `signoff run`, electrical, run 10 |
-| Utilization, final | 49 to 57% (52% placed) | 53.7% | `make check-utilization`, run 9 |
-| SLVT share, final | 32% max | 10.0% of cells, 9.9% of area | `make check-slvt`, run 9 |
+| Utilization, final | 49 to 57% (52% placed) | 53.8% | `make check-utilization`, run 10 |
+| SLVT share, final | 32% max | 11.1% of cells, 11.0% of area | `make check-slvt`, run 10 |
 | Router violations, DRC, LVS | clean | clean in run 9; run 10's ECO reroute left 6,423 corner spacings, 21,643 DRC errors and 10 shapes missing from the GDS | `signoff run`, routing, drc, lvs, runs 9 and 10 |
 | Equivalence and RTL to netlist | proved | pass | `signoff run`, equiv and rtl, run 10 |
 | Crossings | pass | pass | `signoff run`, crossings, run 10 |
 | Structure, placement, grid, macros, power, IR | pass | pass | `signoff run`, run 9 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 9 |
-| Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,147 flops, 0 wrong | `make scan-shift`, run 9 |
+| Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,147 flops, 0 wrong | `make scan-shift`, run 10 |
 | Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,487 / 2,659 packets, 10 switches each way under traffic); narrowest low pulse 487.7 / 492.0 ps at the switch output, which misses 500 ps in every cycle by the cells' duty-cycle loss, while no handover pulse is narrower than the steady ones; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf`, run 9's final database (not signed off) |
 | Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 2.5 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 9's final database |
 | Rate-switch netlist simulation | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 9 |
