@@ -60,7 +60,7 @@ figures is in this README beyond global route. Figures name their run in `runs/r
 | Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,147 flops, 0 wrong | `make scan-shift`, run 10 |
 | Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,487 / 2,659 packets, 10 switches each way under traffic); narrowest low pulse 487.7 / 492.0 ps at the switch output, which misses 500 ps in every cycle by the cells' duty-cycle loss, while no handover pulse is narrower than the steady ones; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf`, run 9's final database (not signed off) |
 | Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 2.5 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 9's final database |
-| Rate-switch netlist simulation | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 9 |
+| Rate-switch netlist simulation | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 10 |
 
 ## Open items
 
