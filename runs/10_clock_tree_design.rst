@@ -74,3 +74,20 @@ committed scripts on run 10's placed database. Run 11 takes that tree and global
 (they are what ``make`` would rebuild from the same inputs) and continues with ``make signoff`` from
 detailed route. The ``ck_hif`` test mux in shift mode ends 24 ps after the core mean (one coarse delay
 cell for a gap of 54 ps), which the fine cells do not take back.
+
+Routed
+------
+
+Run 11 routed the tree of 13c5585 to 0 router violations in ``make``. The own clock check on its
+routed database (extracted, full mode, before the ECO round and fill):
+
+.. code-block:: text
+
+   clock: full slow core ck_core flops 8941 insertion 333.6 skew 52.0 macros 9 from 260.7 to 332.6
+   clock: full fast core ck_core flops 8941 insertion 226.9 skew 39.8 macros 9 from 170.3 to 226.9
+   clock: full slow hif ck_hif flops 200 insertion 316.2 skew 30.3
+
+Both limits of the core tree are met there at SS and FF, against 379.2 ps and 102.0 ps on run 10's
+final layout. Setup before the ECO round's repair was -30.3 ps (TNS -0.745 ns) and hold -4.2 ps,
+against -123.3 ps (TNS -3.21 ns) and -5.0 ps in run 10. The reduced and shift modes, the typical
+corner and the final layout after the ECO round and fill are not measured yet.

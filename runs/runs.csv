@@ -35,3 +35,4 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 11,13c5585 (tree and global route made by the committed scripts on run 10's placement),global route,full,-14.0,-0.32,10.0,0,n/a,,,51829,,core tree 336.4 ps and 54.3 ps skew at SS and 223.5 and 39.1 ps at FF by the global-route estimate; shift hold -0.9 ps before its repair
 10,636e898 (tree of bd6bf46; ECO round of 35fe387),ECO round and filled,full,-6.1,-0.019,2.0,0,0 router violations; routing check 6423 corner spacings; 21643 DRC errors; LVS 10 shapes missing from the GDS,8572,,51820,,signoff run: SIGNOFF FAIL with 22 checks passed; clocks check passes; 2 slew pins at SS; core tree 379.2 ps and 102.0 ps skew at SS by the own check; the ECO reroute lost the router patches
 10,636e898 (tree of bd6bf46; ECO round of 35fe387),ECO round and filled,shift,,,-23.3,0,,8572,,,,hold at FF on tst_se into scan enables (14 endpoints); removal -5.8 ps on rst_core_n
+11,13c5585 (tree and global route by the committed scripts on run 10's placement; detailed route by make from 0c6a9fd),detailed route,full,-30.3,-0.745,-4.2,0,0 router violations,,,,,extracted in the ECO stage before its repair; core tree 333.6 ps and 52.0 ps skew at SS and 226.9 and 39.8 ps at FF by the own clock check on the routed database; ECO reroute and sign-off not finished
