@@ -20,10 +20,11 @@ figures. The core tree measured 379.2 ps of insertion and 102.0 ps of skew at SS
 
 Run 10's global route showed the cause of the tree's spread: macro gates hung on the register tree's
 root net, 85 um from the macro row (`runs/10_clock_tree_design.rst`). With those gates on a buffer of
-their own and the leaves balanced (13c5585), the same placement's tree is 336.4 ps with 54.3 ps of skew
-at SS by the global-route estimate, within both limits. Run 11 carries that tree from run 10's
-placement through detailed route and the ECO round of 0c6a9fd; it is not finished, and none of its
-figures is in this README beyond global route. Figures name their run in `runs/runs.csv`.
+their own and the leaves balanced (13c5585), run 11 (run 10's placement, detailed route by `make` from
+0c6a9fd) routed its core tree at 333.6 ps with 52.0 ps of skew at SS and 226.9 ps with 39.8 ps at FF
+(own check on the routed database, full mode, before the ECO round), within both limits. Run 11's ECO
+round, fill and sign-off had not finished when this README was written, so none of its final figures
+is here. Figures name their run in `runs/runs.csv`.
 
 ## Results
 
@@ -43,7 +44,8 @@ figures is in this README beyond global route. Figures name their run in `runs/r
 | Core outline, die area | 1.6:1, 35,100 um2 | 231.0 x 144.5 um, 35,010 um2 | `signoff run`, goals, run 9 |
 | Setup at SS, final, full | met | -6.1 ps (7 endpoints, TNS -0.019 ns) after the ECO round; -22.5 ps in run 9 without it | `signoff run`, slack, run 10 |
 | Hold at FF, final, full / shift | met | met / -23.3 ps (14 endpoints, `tst_se` into scan enables), removal -5.8 ps in shift | `signoff run`, slack, run 10 |
-| Core clock tree, final, SS, full / reduced / shift | 350 ps, 80 ps | 379.2 / 379.4 / 400.2 ps, 102.0 ps skew (run 9: 411.9 ps, 98.7 ps); tree of 13c5585 at global route: 336.4 ps, 54.3 ps | `make check-clock-tree`, run 10; own check on run 11's global route |
+| Core clock tree, final, SS, full / reduced / shift | 350 ps, 80 ps | 379.2 / 379.4 / 400.2 ps, 102.0 ps skew (run 9: 411.9 ps, 98.7 ps) | `make check-clock-tree`, run 10 |
+| Core clock tree of 13c5585, routed (before ECO and fill), full, SS / FF | 350 ps, 80 ps | 333.6 ps, 52.0 ps / 226.9 ps, 39.8 ps | own clock check on run 11's routed database |
 | Core clock tree, final, FF, full | 80 ps skew | 270.4 ps, 89.7 ps skew (run 9: 284.0 ps, 87.5 ps); tree of 13c5585 at global route: 223.5 ps, 39.1 ps | `make check-clock-tree`, run 10 |
 | Every `ck_tst` flop in shift, SS | 80 ps skew | 102.0 ps in run 10, set by the core tree (98.7 ps in run 9, 157.1 ps in run 8) | `make check-clock-tree`, run 10 |
 | `ck_hif` and `ck_cfg` trees, SS | 80 ps skew | 326.5 ps with 16.3 ps, 118.1 ps with 1.9 ps | `make check-clock-tree`, run 9 |
@@ -77,8 +79,9 @@ figures is in this README beyond global route. Figures name their run in `runs/r
 - 2 pins break the slew limit at SS after the ECO round (worst 346.0 ps).
 - The core tree misses 350 ps of insertion and 80 ps of skew on every final layout so far (run 10:
   379.2 ps and 102.0 ps). Its cause was found in run 10's global route: macro gates on the register
-  tree's root net. The tree of 13c5585 removes it and meets both limits at the global-route estimate
-  on run 10's placement (336.4 and 54.3 ps); the routed figures come with run 11.
+  tree's root net. The tree of 13c5585 removes it, and run 11's routed database meets both limits in
+  full mode at SS and FF (333.6 and 52.0 ps, 226.9 and 39.8 ps); the final layout and the other modes
+  are not measured yet.
 - `runs/signoff.csv` holds the figures of run 8; no later layout has been recorded with `--record`, so
   the record check fails on the moved setup slack and wire length.
 - A packet that crosses a page leaves as two commands, one frame each, so 100-byte packets on 4 KB
