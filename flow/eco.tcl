@@ -5,7 +5,8 @@ if {[info exists ::env(ROUTE_THREADS)]} {
   set_thread_count $::env(ROUTE_THREADS)
 }
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "full"}]
-read_db $out/routed.odb
+# the routed database after the shift-mode hold repair of flow/eco_shift.tcl
+read_db $out/eco_shift.odb
 read_tree_mode $mode
 set_wire_parasitics
 set_dont_use $dont_use
@@ -87,6 +88,15 @@ dict for {name terms} $after {
   incr touched
 }
 puts "eco: $touched nets changed by the repair"
+# nets that the shift-mode repair changed
+set count [open $out/reports/eco_shift_nets.txt]
+set shift_touched [string trim [read $count]]
+close $count
+if {![string is integer -strict $shift_touched]} {
+  error "eco_shift_nets.txt holds no count: '$shift_touched'"
+}
+incr touched $shift_touched
+puts "eco: $touched nets changed in both modes"
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
 if {$touched} {
   foreach net [$block getNets] {
