@@ -35,6 +35,12 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 
+# The database is written ahead of extraction, because the extractor rewrites every wire of the
+# database as ordered paths and drops the router's patches (a DEF of run 11's routed database had
+# 116,487 patch shapes before extract_parasitics and none after), which left run 10's and run 11's
+# final layouts with V1 enclosure and corner spacing errors on M2 and M3.
+write_db $out/eco.odb
+
 # timing on extracted parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/reports/eco.spef
@@ -44,4 +50,3 @@ foreach corner {slow fast} {
 puts [format "eco: after wns %.1f tns %.1f hold %.1f" \
   [expr {1e12 * min(0, [sta::worst_slack_cmd max])}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
   [expr {1e12 * [sta::worst_slack_cmd min]}]]
-write_db $out/eco.odb
