@@ -105,10 +105,11 @@ if {$touched} {
   }
 }
 
-# The reroute runs in a session of its own (flow/eco_route.tcl), as the first detailed route does. In
-# run 10 the router, started in this session after the repair, left out its patches (503 patch shapes
-# against 121,032 in the first route), which gave 20,108 V1 enclosure errors on M2 in sign-off's DRC.
-write_db $out/eco_global.odb
-if {!$touched} {
-  write_db $out/eco.odb
+# The reroute runs in a session of its own (flow/eco_route.tcl). With no change the routed database
+# stands as it is, because this session's extraction has rewritten its wires without the router's
+# patches.
+if {$touched} {
+  write_db $out/eco_global.odb
+} else {
+  file copy -force $out/routed.odb $out/eco.odb
 }
