@@ -1002,7 +1002,59 @@ switch has 275 ps. A stock tree with four gates in series would need about
 450 ps. That is why the gates form a level near the root, and why a trial tree
 is built on the first placement, before the outline is frozen. The trial tree
 on the first placement reached 486 ps of insertion and 108 ps of skew at full
-rate, so the tree is not yet within its budget.
+rate. The tree of 13c5585 meets the budget at both rates on run 11b's final
+layout, and misses it by 6.4 ps in shift mode, where ``ck_tst`` passes two
+buffer levels that the tree builder put on it for the switch and the two test
+muxes.
+
+.. list-table:: Insertion and skew on run 11b's final layout (ps, latest arrival with derates / spread; own check ``make check-clock-tree``)
+   :header-rows: 1
+
+   * - Tree
+     - Mode (clock)
+     - SS
+     - TT
+     - FF
+   * - core
+     - full (``ck_core``)
+     - 335.3 / 52.5
+     - 262.8 / 42.6
+     - 227.9 / 40.2
+   * - core
+     - reduced (``ck_eco``)
+     - 335.7 / 52.5
+     - 263.1 / 42.6
+     - 228.2 / 40.2
+   * - core
+     - shift (``ck_tst``)
+     - 356.4 / 52.5
+     - 279.0 / 42.6
+     - 241.9 / 40.2
+   * - ``ck_hif``
+     - full and reduced
+     - 315.5 / 29.4
+     - 249.9 / 26.7
+     - 217.2 / 26.1
+   * - ``ck_hif``
+     - shift (``ck_tst``)
+     - 359.5 / 29.4
+     - 278.8 / 26.7
+     - 237.7 / 26.1
+   * - ``ck_cfg``
+     - full and reduced
+     - 115.1 / 2.2
+     - 85.8 / 2.4
+     - 70.8 / 2.5
+   * - ``ck_cfg``
+     - shift (``ck_tst``)
+     - 325.1 / 2.2
+     - 236.7 / 2.4
+     - 189.2 / 2.5
+   * - every ``ck_tst`` flop
+     - shift
+     - 359.5 / 55.5
+     - 279.0 / 45.2
+     - 241.9 / 51.0
 
 Skew and the macro clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1673,21 +1725,21 @@ estimate. These points are open:
   leaves as two commands (see Command output). Hits run at 100%.
 * The design places 52,760 cells at depth 16, the smallest depth, against
   the 47,000 of the requirements. The planned size is corrected (see Size).
-* The core clock tree misses its budget. Three trees on the depth-16
-  placement measured 391, 398 and 402 ps of insertion at SS against 350 (run 7
-  and its two variants). Routed, run 8 measures 461.3 ps with 129.1 ps of skew
-  (run 7, 519.5 and 203.6 ps). Most of the routed loss came from leaf clock nets
-  that the router put on M2 and M3, which global route with a resistance cost
-  avoids from run 9 on.
-* Routed timing of run 8 misses setup by 106.6 ps at SS, at the enables of the
-  cache way clock gates, and hold by 17.1 ps at FF (41.1 ps in shift mode); 62
-  pins break the slew limit. The ECO round that should repair them broke down
-  in its reroute and is outside the chain to sign-off until it is mended.
-* Synthesis widened register arrays and tied one flop to its only value, so the
-  ``rtl`` sign-off check could not pair 3,413 registers of run 8 with the RTL.
-  The synthesis flow keeps the arrays word by word since a578d88, and the check
-  then proves 9,512 of 9,516 registers on the synthesized netlist. A full run
-  with it is due.
+* The core clock tree of 13c5585 meets 350 ps and 80 ps at both rates on
+  run 11b's final layout (335.3 ps and 52.5 ps at SS), and misses the insertion
+  budget by 6.4 ps in shift mode (see Insertion delay). Runs 7 to 10 missed it,
+  last with 379.2 ps and 102.0 ps in run 10, from macro gates on the register
+  tree's first net.
+* Setup at SS misses by 33.3 ps on run 11b, on the merge match, allocation and
+  update loop from ``u_lookup/s3_pasid`` into ``u_merge`` (28 cells). The ECO
+  round repairs it on the routed parasitics and then routes every net again,
+  which moves the loop's slack by tens of picoseconds (runs 10, 11 and 11b:
+  -6.1, -28.9 and -33.3 ps). Hold is met in every mode, and 2 pins break the
+  slew limit at SS.
+* The ECO round of runs 10 and 11 left the layout without the router's patches,
+  because the extractor rewrites the wires of the database that it runs on. The
+  reroute now writes its database before extracting, and run 11b is clean in
+  routing, DRC and LVS.
 * The M1 and P4 assertions are in the merge unit, for the testbench only (see
   Verification). Each fires on its planted fault, and neither fires in the
   eleven runs that pass or in the twelve runs of the quiescing testbench copy.

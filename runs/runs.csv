@@ -36,3 +36,5 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 10,636e898 (tree of bd6bf46; ECO round of 35fe387),ECO round and filled,full,-6.1,-0.019,2.0,0,0 router violations; routing check 6423 corner spacings; 21643 DRC errors; LVS 10 shapes missing from the GDS,8572,,51820,,signoff run: SIGNOFF FAIL with 22 checks passed; clocks check passes; 2 slew pins at SS; core tree 379.2 ps and 102.0 ps skew at SS by the own check; the ECO reroute lost the router patches
 10,636e898 (tree of bd6bf46; ECO round of 35fe387),ECO round and filled,shift,,,-23.3,0,,8572,,,,hold at FF on tst_se into scan enables (14 endpoints); removal -5.8 ps on rst_core_n
 11,13c5585 (tree and global route by the committed scripts on run 10's placement; detailed route by make from 0c6a9fd),detailed route,full,-30.3,-0.745,-4.2,0,0 router violations,,,,,extracted in the ECO stage before its repair; core tree 333.6 ps and 52.0 ps skew at SS and 226.9 and 39.8 ps at FF by the own clock check on the routed database; ECO reroute and sign-off not finished
+11,13c5585 (tree and global route by the committed scripts on run 10's placement; ECO round of 0c6a9fd),ECO round and filled,full,-28.9,-1.693,3.6,0,0 router violations; routing check 6413 corner spacings on M2 to M7 and further end-of-line errors; DRC 20585 errors; LVS 7 shapes missing from the GDS,8410.2,,51820,,signoff run: SIGNOFF FAIL with 22 checks passed; hold met in every mode; 1 slew pin at SS (327.2 ps); the reroute session's extraction dropped the router patches (runs/13_eco_patches.rst)
+11b,run 11's routed database with the ECO round of f48bb49 and e893c08 (shift-mode hold repair; database written ahead of extraction),ECO round and filled,full,-33.3,-1.757,4.9,0,0 router violations; routing DRC and LVS clean,8412.7,53.3,51820,,signoff run --record: SIGNOFF FAIL with 23 checks passed (routing drc lvs and record failed only on their stale pending rows); 2 slew pins at SS (333.6 ps); core tree 335.3 ps and 52.5 ps skew at SS in full; 356.4 ps in shift

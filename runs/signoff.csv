@@ -5,16 +5,16 @@ atp,bench_hit_latency_full_cycles,6
 atp,bench_hit_latency_reduced_cycles,6
 atp,bench_hit_throughput_full_pct,100
 atp,bench_hit_throughput_reduced_pct,100
-atp,cell_area_um2,8646.38
+atp,cell_area_um2,8412.69
 atp,core_area_um2,33369.7
 atp,die_area_um2,35010.3
 atp,excepted_endpoints,827
 atp,exceptions,46
-atp,hold_slack_ns,-0.041088
+atp,hold_slack_ns,0.004883
 atp,max_delays_ns,30.6
 atp,period_ns,1
-atp,power_mw,72.0568
-atp,setup_slack_ns,-0.106557
-atp,synth_cells,52051
-atp,timed_endpoints,68088
-atp,wire_length_um,552334
+atp,power_mw,71.7205
+atp,setup_slack_ns,-0.033272
+atp,synth_cells,51820
+atp,timed_endpoints,68368
+atp,wire_length_um,529531

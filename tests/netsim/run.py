@@ -402,18 +402,22 @@ def timed_setup(arguments, build, design, library, switch_net, netlist_file):
         print(f"rate: FAIL, {pins_file} names no reference pin of ck_core or ck_hif")
         return None
 
-    # tree root: the clock buffer that the switch output drives, not a delay buffer
-    design.connect(library, MACROS)
-    roots = [name for name, pin in design.loads.get(design.net(switch_net), [])
-             if name.startswith("clkbuf") and pin == "A"]
-    if len(roots) != 1:
-        print(f"rate: FAIL, the switch output drives {len(roots)} clock buffers")
-        return None
-    root_net = design.instances[roots[0]][1]["Y"]
-
     def pin_net(pin):
         instance, port = pin.rsplit("/", 1)
         return design.instances[instance][1][port]
+
+    # tree root: the clock buffer on the switch output above the ck_core reference pin (the macro gates
+    # have a root buffer of their own beside it)
+    design.connect(library, MACROS)
+    roots = [name for name, pin in design.loads.get(design.net(switch_net), [])
+             if name.startswith("clkbuf") and pin == "A"]
+    root = tree_root(design, roots, pin_net(references["ck_core"]))
+    if root is None:
+        print(f"rate: FAIL, none of the {len(roots)} clock buffers on the switch output leads to "
+              f"{references['ck_core']} through buffers")
+        return None
+    roots = [root] + [name for name in roots if name != root]
+    root_net = design.instances[root][1]["Y"]
 
     core_gate, eco_gate = (design.instances[name][1]["GCLK"] for name in SWITCH_GATES)
     defines = [f'`define SDF_FILE "{build / "atp.sdf"}"',
@@ -459,6 +463,22 @@ def timed_setup(arguments, build, design, library, switch_net, netlist_file):
     print(f"rate: SDF {sdf} at the {arguments.corner} corner, {values} values; tree root {roots[0]}/Y, "
           f"neighbours on {references['ck_core']} (ck_core) and {references['ck_hif']} (ck_hif)")
     return defines, macros, ["-gspecify", f"-T{values}"], checks
+
+
+def tree_root(design, roots, net):
+    """The one of roots that drives net through buffers and inverters alone, or None."""
+    drivers = {}
+    for name, (_, pins) in design.instances.items():
+        if "Y" in pins and "A" in pins:
+            drivers[pins["Y"]] = name
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        name = drivers[net]
+        if name in roots:
+            return name
+        net = design.instances[name][1]["A"]
+    return None
 
 
 def sdf_name(name):
