@@ -7,83 +7,98 @@ the translation returns, and hands the DMA engine one write command per packet. 
 the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0 GHz (SS, 0.63 V,
 100 C) with nine SRAM macros, five clocks and three modes (`full`, `reduced`, `shift`).
 
-![Final layout of run 10: standard cells in grey, clock tree buffers and gates in orange, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
+![Final layout of run 11b: standard cells in grey, clock tree buffers and gates in orange, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
 
-**Status: not signed off.** The latest sign-off is run 10 (RTL 636e898 with the `DMA_CREDITS` take rule
-and the M1 and P4 assertions, from a clean clone, with the ECO round in the chain;
-`runs/11_run10_signoff.rst`). It ended `SIGNOFF FAIL` with 22 checks passed, the `clocks` check now
-among them. The ECO round took setup from -123.3 ps to -6.1 ps at SS (7 endpoints) and met hold in
-full mode, but its reroute lost the router's patches, so `routing`, `drc` and `lvs`, clean in run 9,
-fail on run 10 (fixed in 0c6a9fd by routing in a session of its own, not yet run). Hold misses by
-23.3 ps in shift mode at FF on `tst_se`, 2 pins break the slew limit at SS, and `record` holds run 8's
-figures. The core tree measured 379.2 ps of insertion and 102.0 ps of skew at SS.
+**Status: not signed off, and release 1.0 is not yet declared.** The latest layout is run 11b: run 11's
+routed database (RTL 636e898, tree of 13c5585) taken through the ECO round of e893c08, filled and
+streamed. It was not made from a clean checkout, so it is not a release. `signoff run --record` on it
+ended `SIGNOFF FAIL` with 23 checks passed: `routing`, `drc`, `lvs` and `record` failed only on pending
+rows that 04cfb2a removes, so two misses remain open. Setup misses by 33.3 ps at SS in `full`
+(132 endpoints, the worst through the merge match and allocation loop), and 2 pins break the slew limit
+at SS (worst 333.6 ps). Hold is met in every mode and corner, routing, DRC and LVS are clean, and the
+core tree meets 350 ps and 80 ps at both rates (335.3 ps and 52.5 ps at SS). The figures come from
+`runs/13_eco_patches.rst` and `runs/runs.csv`.
 
-Run 10's global route showed the cause of the tree's spread: macro gates hung on the register tree's
-root net, 85 um from the macro row (`runs/10_clock_tree_design.rst`). With those gates on a buffer of
-their own and the leaves balanced (13c5585), run 11 (run 10's placement, detailed route by `make` from
-0c6a9fd) routed its core tree at 333.6 ps with 52.0 ps of skew at SS and 226.9 ps with 39.8 ps at FF
-(own check on the routed database, full mode, before the ECO round), within both limits. Run 11's ECO
-round, fill and sign-off had not finished when this README was written, so none of its final figures
-is here. Figures name their run in `runs/runs.csv`.
+Runs 10 and 11 lost the router's patches in their ECO round, which broke routing, DRC and LVS. The
+extractor rewrites every wire of the database that it runs on and drops the patches, and both ECO
+sessions wrote their database after extracting. The reroute session now writes its database first
+(529b717).
 
 ## Results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hit throughput, full rate | 100% | 100% | bench `+test=workload`, `signoff run`, run 9 |
-| Hit throughput, reduced rate | 100% | 100% | bench `+test=reduced`, run 9 |
-| Hit latency, full and reduced | 8 cycles | 6 and 6 cycles | bench, run 9 |
-| 100-byte packets crossing 4 KB pages (own figure) | 100% | 97.7% at both rates, the east port's ceiling (1,024 packets need 1,048 output cycles) | bench, `crossing_throughput_*_pct` (open), run 9 |
-| Testbench, 12 runs | all pass | all pass | `signoff run`, bench, run 9 |
+| Hit throughput, full rate | 100% | 100% | bench `+test=workload`, `signoff run`, run 11b |
+| Hit throughput, reduced rate | 100% | 100% | bench `+test=reduced`, run 11b |
+| Hit latency, full and reduced | 8 cycles | 6 and 6 cycles | bench, run 11b |
+| 100-byte packets crossing 4 KB pages (own figure) | 100% | 97.7% at both rates, the east port's ceiling (1,024 packets need 1,048 output cycles) | bench, `crossing_throughput_*_pct` (open), run 11b |
+| Testbench, 12 runs | all pass | all pass | `signoff run`, bench, run 11b |
 | `DMA_CREDITS` of 12 with `rst_cfg_n` pulsed under traffic, 12 rate writes racing traffic | at most 12 outstanding, every descriptor out once | pass (bench `reset_cfg` and `clock` runs; they fail on the RTL of 00d2fd7 and on planted faults) | `signoff run --only bench`, 17dea78 |
-| Coverage, lines and branches | 90% | 100% and 100% (one exclusion); 1,173 of 1,173 and 483 of 483 with the bench of 17dea78 | `signoff run`, coverage, run 9 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 in run 9; 29 of 30, 19 of 20 with the bench of 17dea78 | `signoff run`, mutants |
-| Four-state reset simulation | no X on control outputs | pass, `ck_core` running and stopped | `make reset-4state`, run 9 |
+| Coverage, lines and branches | 90% | 100% and 100% (one exclusion); 1,173 of 1,173 and 483 of 483 with the bench of 17dea78 | `signoff run`, coverage, run 11b |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 with the bench of 17dea78 | `signoff run`, mutants, run 11b |
+| Four-state reset simulation | no X on control outputs | pass, `ck_core` running and stopped | `make reset-4state`, run 11b |
 | Protocol models | no error, under 5 min | 3 runs pass, 2 min | `make model` (Rumur) |
-| Cells, synthesized / final | about 47,000 placed | 51,825 / 63,023 with tree, repair and taps | run 9 (planned size corrected) |
-| Core outline, die area | 1.6:1, 35,100 um2 | 231.0 x 144.5 um, 35,010 um2 | `signoff run`, goals, run 9 |
-| Setup at SS, final, full | met | -6.1 ps (7 endpoints, TNS -0.019 ns) after the ECO round; -22.5 ps in run 9 without it | `signoff run`, slack, run 10 |
-| Hold at FF, final, full / shift | met | met / -23.3 ps (14 endpoints, `tst_se` into scan enables), removal -5.8 ps in shift | `signoff run`, slack, run 10 |
-| Core clock tree, final, SS, full / reduced / shift | 350 ps, 80 ps | 379.2 / 379.4 / 400.2 ps, 102.0 ps skew (run 9: 411.9 ps, 98.7 ps) | `make check-clock-tree`, run 10 |
-| Core clock tree of 13c5585, routed (before ECO and fill), full, SS / FF | 350 ps, 80 ps | 333.6 ps, 52.0 ps / 226.9 ps, 39.8 ps | own clock check on run 11's routed database |
-| Core clock tree, final, FF, full | 80 ps skew | 270.4 ps, 89.7 ps skew (run 9: 284.0 ps, 87.5 ps); tree of 13c5585 at global route: 223.5 ps, 39.1 ps | `make check-clock-tree`, run 10 |
-| Every `ck_tst` flop in shift, SS | 80 ps skew | 102.0 ps in run 10, set by the core tree (98.7 ps in run 9, 157.1 ps in run 8) | `make check-clock-tree`, run 10 |
-| `ck_hif` and `ck_cfg` trees, SS | 80 ps skew | 326.5 ps with 16.3 ps, 118.1 ps with 1.9 ps | `make check-clock-tree`, run 9 |
-| Port skew, tree and clock-path slew (`clocks`) | pass | pass | `signoff run`, clocks, run 10 |
-| Clock-path slew, TT | 60 ps | within 60 ps (75.0 ps in run 9) | `signoff run`, clocks, run 10 |
-| Slew limit, SS / TT / FF | 320 ps | 2 / 0 / 0 pins over, worst 346.0 ps (31 / 6 / 4 in run 9) | `signoff run`, electrical, run 10 |
-| Utilization, final | 49 to 57% (52% placed) | 53.8% | `make check-utilization`, run 10 |
-| SLVT share, final | 32% max | 11.1% of cells, 11.0% of area | `make check-slvt`, run 10 |
-| Router violations, DRC, LVS | clean | clean in run 9; run 10's ECO reroute left 6,423 corner spacings, 21,643 DRC errors and 10 shapes missing from the GDS | `signoff run`, routing, drc, lvs, runs 9 and 10 |
-| Equivalence and RTL to netlist | proved | pass | `signoff run`, equiv and rtl, run 10 |
-| Crossings | pass | pass | `signoff run`, crossings, run 10 |
-| Structure, placement, grid, macros, power, IR | pass | pass | `signoff run`, run 9 |
-| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 9 |
-| Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,147 flops, 0 wrong | `make scan-shift`, run 10 |
-| Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,487 / 2,659 packets, 10 switches each way under traffic); narrowest low pulse 487.7 / 492.0 ps at the switch output, which misses 500 ps in every cycle by the cells' duty-cycle loss, while no handover pulse is narrower than the steady ones; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf`, run 9's final database (not signed off) |
-| Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 2.5 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 9's final database |
-| Rate-switch netlist simulation | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 10 |
+| Cells, synthesized / final | about 47,000 placed | 51,820 / 60,497 standard cells without fillers | `signoff run` and `make check-slvt`, run 11b (planned size corrected) |
+| Core outline, die area | 1.6:1, 35,100 um2 | 231.0 x 144.5 um, 35,010 um2 | `signoff run`, goals, run 11b |
+| Setup at SS, final, `full` | met | -33.3 ps (132 endpoints, TNS -1.757 ns); best -6.1 ps in run 10 | `signoff run`, slack, run 11b |
+| Hold at FF, final, every mode | met | met, worst +4.9 ps (shift) | `signoff run`, slack, run 11b |
+| Core clock tree, final, SS, `full` / `reduced` | 350 ps, 80 ps | 335.3 / 335.7 ps, 52.5 ps skew | `make check-clock-tree`, run 11b |
+| Core clock tree, final, SS, `shift` | 350 ps (the plan's own limit), 80 ps | 356.4 ps, 52.5 ps skew | `make check-clock-tree`, run 11b |
+| Every `ck_tst` flop in shift, SS / FF | 80 ps skew | 55.5 / 51.0 ps (157.1 ps at SS in run 8) | `make check-clock-tree`, run 11b |
+| Port skew, tree and clock-path slew (`clocks`) | pass | pass | `signoff run`, clocks, run 11b |
+| Slew limit, SS / TT / FF | 320 ps | 2 / 0 / 0 pins over, worst 333.6 ps | `signoff run`, electrical, run 11b |
+| Utilization, final | 49 to 57% (52% placed) | 53.3% | `make check-utilization`, run 11b |
+| SLVT share, final | 32% max | 11.9% of cells, 11.5% of area | `make check-slvt`, run 11b |
+| Router violations, DRC, LVS | clean | clean (runs 10 and 11 lost the router's patches in their ECO round) | `signoff run`, routing, drc, lvs, run 11b |
+| Equivalence and RTL to netlist | proved | pass | `signoff run`, equiv and rtl, run 11b |
+| Crossings | pass | pass | `signoff run`, crossings, run 11b |
+| Structure, placement, grid, macros, power, IR | pass | pass | `signoff run`, run 11b |
+| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 11b |
+| Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,147 flops, 0 wrong | `make scan-shift`, run 11b |
+| Rate-switch netlist simulation, zero delay | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 11b |
+| Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,737 / 2,393 packets, 10 switches each way under traffic); steady low phase at the switch output 472.3 / 485.9 ps, which misses 500 ps in every cycle by the cells' duty-cycle loss, and no handover pulse narrower than the steady ones; gate enable hold margins at least 44.8 ps; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf`, run 11b |
+| Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 2.7 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 11b |
+
+### Clock insertion and skew for each mode
+
+Latest arrival at the registers and macro clock pins with the SDC's derates, and the spread of the
+register arrivals, on run 11b's final layout (own check `make check-clock-tree`, extracted parasitics,
+one session a mode with every corner). `ck_eco` drives the core tree in `reduced` and `ck_tst` drives
+every tree in `shift`.
+
+| Tree | Mode (clock) | SS insertion / skew (ps) | TT | FF |
+|---|---|---|---|---|
+| core, 8,941 flops and 9 macros | `full` (`ck_core`) | 335.3 / 52.5 | 262.8 / 42.6 | 227.9 / 40.2 |
+| core | `reduced` (`ck_eco`) | 335.7 / 52.5 | 263.1 / 42.6 | 228.2 / 40.2 |
+| core | `shift` (`ck_tst`) | 356.4 / 52.5 | 279.0 / 42.6 | 241.9 / 40.2 |
+| `ck_hif`, 200 flops | `full` and `reduced` | 315.5 / 29.4 | 249.9 / 26.7 | 217.2 / 26.1 |
+| `ck_hif` | `shift` (`ck_tst`) | 359.5 / 29.4 | 278.8 / 26.7 | 237.7 / 26.1 |
+| `ck_cfg`, 66 flops | `full` and `reduced` | 115.1 / 2.2 | 85.8 / 2.4 | 70.8 / 2.5 |
+| `ck_cfg` | `shift` (`ck_tst`) | 325.1 / 2.2 | 236.7 / 2.4 | 189.2 / 2.5 |
+| every `ck_tst` flop | `shift` | 359.5 / 55.5 | 279.0 / 45.2 | 241.9 / 51.0 |
+
+The macro clock pins arrive at 262 to 334 ps at SS in `full`, within the register spread.
 
 ## Open items
 
-- Run 11 (13c5585 tree, 0c6a9fd ECO round) is not finished; its tree and global route are judged
-  only at the global-route estimate.
-- The ECO round's reroute in run 10 lost the router's patches, which broke routing, DRC and LVS on the
-  final layout. The reroute now runs in a session of its own from the repaired database, as the first
-  detailed route does (0c6a9fd); whether that restores the patches is not yet shown. The round repairs
-  in `full` mode only.
-- Setup misses by 6.1 ps at SS after the ECO round (7 endpoints), hold by 23.3 ps at FF in shift mode
-  on `tst_se` into scan enables (14 endpoints) and removal by 5.8 ps on `rst_core_n` in shift mode.
-  The ECO round does not see shift mode, and the shift-mode hold repair on the global routes came
-  before the reroute.
-- 2 pins break the slew limit at SS after the ECO round (worst 346.0 ps).
-- The core tree misses 350 ps of insertion and 80 ps of skew on every final layout so far (run 10:
-  379.2 ps and 102.0 ps). Its cause was found in run 10's global route: macro gates on the register
-  tree's root net. The tree of 13c5585 removes it, and run 11's routed database meets both limits in
-  full mode at SS and FF (333.6 and 52.0 ps, 226.9 and 39.8 ps); the final layout and the other modes
-  are not measured yet.
-- `runs/signoff.csv` holds the figures of run 8; no later layout has been recorded with `--record`, so
-  the record check fails on the moved setup slack and wire length.
+- Setup at SS misses by 33.3 ps on run 11b (132 endpoints), on paths from `u_lookup/s3_pasid` through
+  28 cells of the merge match, allocation and update loop into `u_merge`, the one-cycle loop that the
+  requirements name as a risk. Runs 9, 10, 11 and 11b missed by 22.5, 6.1, 28.9 and 33.3 ps. The ECO
+  round meets setup on the old routes (+0.9 ps estimated in run 11) and then routes every net again,
+  which moves the loop's slack by tens of picoseconds. A reroute of the changed nets alone stopped on
+  `DRT-1231` (a pin with no access point on an untouched flop) and is not in the flow. What limits the
+  figure is the loop's depth, which leaves no margin for route-to-route variation.
+- 2 pins break the 320 ps slew limit at SS (333.6 and 323.2 ps) after the ECO round.
+- In `shift` the core tree's insertion is 356.4 ps at SS against the plan's 350 ps, which the plan
+  applies to every mode (the requirement names both rates). `ck_tst` passes two more buffer levels,
+  which the tree builder put on it for the switch and the two test muxes, before it reaches the switch.
+- The switch output's steady low phase is 472.3 ps at SS and 485.8 ps at FF with run 11b's delays,
+  because the OR3x4 falls 26 ps later than it rises (`runs/12_switch_duty_cycle.rst`). With unequal
+  rise and fall delays one of the two phases is always under 500 ps. The closest cells within the
+  insertion limit (OR3x2 and BUFx6f port buffers, run 9's switch) reach 486.8 ps, at 15 ps of insertion.
+- Release 1.0 needs one `make signoff` from a clean checkout; run 11b's ECO round was run by hand on run
+  11's routed database with the committed scripts (its repair databases at 4 and 12 threads are
+  identical), and its sign-off run and own checks by hand in the same build.
 - A packet that crosses a page leaves as two commands, one frame each, so 100-byte packets on 4 KB
   pages run at 97.7%, the ceiling of the east port (24 crossing packets in 1,024 need 1,048 output
   cycles). Reaching 100% would need a change to the DMA command interface, and the locked throughput
@@ -100,12 +115,10 @@ is here. Figures name their run in `runs/runs.csv`.
   netlist simulation.
 - The switch's clock gates have their enables held by case analysis in every mode, so sign-off's timing
   never checks them. The rate-switch simulation with delays measures their margins (at least 44.8 ps
-  of hold at FF on run 9), but Icarus Verilog evaluates none of the SDF's timing checks. With delays the
-  switch output's low phase is 487.7 ps at SS in every cycle, 12.3 ps under the 500 ps of the
-  requirement, because the gate and OR fall later than they rise; the simulation judges handovers
-  against that steady pulse.
-- The hand-off views are built and checked from run 9's final database, which is not signed off, so
-  they serve integration trials only.
+  of hold at FF on run 9), but Icarus Verilog evaluates none of the SDF's timing checks. The simulation
+  judges handover pulses against the steady pulse that the cells' rise and fall delays leave.
+- The hand-off views are built and checked from run 11b's final database, which is neither signed off
+  nor a release, so they serve integration trials only.
 - The fakeram and fakeregfile views are abstract (one Liberty view for all corners, no layout), so every
   figure that rests on them is an estimate.
 
