@@ -65,28 +65,32 @@ Clocks
    * - ``ck_core``
      - 1.0 GHz
      - south edge, middle
-     - at most 350 ps, switch included
+     - at most 350 ps, switch included (335.3 ps, 227.9 ps at FF)
      - core PLL, may be powered down on the 400G part
    * - ``ck_eco``
      - 625 MHz
      - south edge, middle
-     - at most 350 ps, switch included
+     - at most 350 ps, switch included (335.7 ps, 228.2 ps at FF)
      - fabric PLL, must run whenever the block is powered
    * - ``ck_hif``
      - 500 MHz
      - north edge, at the ATS gap
-     - about 150 ps
+     - 315.5 ps (217.2 ps at FF)
      - host interface clock
    * - ``ck_cfg``
      - 100 MHz
      - south edge, beside the register block
-     - about 150 ps
+     - 115.1 ps (70.8 ps at FF)
      - register port
    * - ``ck_tst``
      - 100 MHz
      - south edge, middle
-     - that of the core tree, in every domain
+     - that of the core tree, in every domain (359.5 ps, 241.9 ps at FF)
      - scan shift and capture
+
+The figures in parentheses are the latest register or macro arrival with the
+SDC's derates on run 11b's final layout (``make check-clock-tree``), which is
+not signed off. The README's table gives every mode and corner.
 
 The four functional clocks are asynchronous to each other. ``ck_core`` and
 ``ck_eco`` meet in the block's glitch-free switch, and the core domain runs on
@@ -250,8 +254,7 @@ the model would count the port driver's delay into every arc. The views are
 nominal, because the model leaves out the SDC's derates and port budgets. The
 top must therefore apply its own derates to the block and time it with
 propagated clocks, so that the clock tree path arcs add the block's
-insertion (369.5 ps for a rising edge of ``ck_core`` at SS in run 9's view,
-without the port driver and derates).
+insertion (the README gives run 11b's figures, with derates).
 
 The kit has one extraction rule set, so both SPEF files hold the same
 parasitics. The SDC files still source ``/opt/signoff/sdc.tcl`` for
@@ -287,12 +290,12 @@ output pin capacitance, which the top's timer adds to the net it drives. The
 check also prints the layout's figures with the SDC's derates. A missing file,
 section, arc or path fails the check.
 
-The check passed on run 9's final database. Run 9 is not signed off (its
-``signoff run`` ended ``SIGNOFF FAIL``), so its views serve integration trials
-only. The table gives the rising figures of the ``full`` mode (``ck_core``,
-``ck_hif`` and ``ck_cfg``).
+The check passed on run 11b's final database. Run 11b is not signed off (its
+``signoff run`` ended ``SIGNOFF FAIL`` on setup and slew), so its views serve
+integration trials only. The table gives the rising figures of the ``full``
+mode (``ck_core``, ``ck_hif`` and ``ck_cfg``).
 
-.. list-table:: Timing views against the layout, run 9, ``full`` mode, rising (ps)
+.. list-table:: Timing views against the layout, run 11b, ``full`` mode, rising (ps)
    :header-rows: 1
 
    * - Figure
@@ -302,68 +305,67 @@ only. The table gives the rising figures of the ``full`` mode (``ck_core``,
      - View, FF
      - Layout, FF
    * - Clock to output, ``dsc_credit``
-     - 745.2
-     - 745.5
-     - 782.8
-     - 453.9
-     - 454.2
+     - 717.1
+     - 717.7
+     - 753.6
+     - 414.0
+     - 414.6
    * - Clock to output, ``dma_valid``
-     - 786.0
-     - 786.3
-     - 825.6
-     - 486.1
-     - 486.3
+     - 667.3
+     - 667.6
+     - 700.9
+     - 384.0
+     - 384.2
    * - Clock to output, ``ats_req_valid``
-     - 557.1
-     - 558.8
-     - 586.8
-     - 325.9
-     - 327.5
+     - 600.1
+     - 601.9
+     - 632.0
+     - 365.3
+     - 367.0
    * - Clock to output, ``ats_cpl_ready``
-     - 907.3
-     - 909.8
-     - 955.3
-     - 524.4
-     - 526.5
+     - 852.6
+     - 855.4
+     - 898.1
+     - 504.9
+     - 507.2
    * - Clock to output, ``cfg_ack``
-     - 285.1
-     - 285.5
-     - 299.7
-     - 151.5
-     - 151.9
+     - 274.6
+     - 275.1
+     - 288.9
+     - 148.9
+     - 149.4
    * - Setup, ``dsc_valid``
-     - -80.8
-     - -80.8
-     - -53.4
-     - -101.4
-     - -101.4
+     - -111.1
+     - -111.0
+     - -94.0
+     - -95.9
+     - -95.9
    * - Setup, ``dma_credit``
-     - -122.0
-     - -122.0
-     - -97.9
-     - -114.9
-     - -114.9
+     - -105.2
+     - -105.2
+     - -87.1
+     - -96.6
+     - -96.6
    * - Setup, ``ats_cpl_data[0]``
-     - -79.5
-     - -79.5
-     - -60.5
-     - -82.4
-     - -82.4
+     - -56.8
+     - -56.8
+     - -38.0
+     - -74.8
+     - -74.8
    * - Setup, ``cfg_req``
-     - 303.0
-     - 303.0
-     - 324.9
-     - 140.5
-     - 140.5
+     - 359.9
+     - 359.9
+     - 384.6
+     - 172.1
+     - 172.1
 
 The 48 setup figures of both modes and corners agree within 0.05 ps. The 48
-clock-to-output figures are 0.2 to 2.5 ps early, because the view lumps the
+clock-to-output figures are 0.2 to 2.7 ps early, because the view lumps the
 wire of a port net into its driver's load and leaves out the wire's
-resistance. The most is at ``ats_cpl_ready``, whose port buffer drives 3.9 fF
-of its own wire. The ``reduced`` figures on ``ck_eco``
-are within 0.6 ps of the ``full`` ones on ``ck_core``. The LEF matched the
-GDS and the floorplan at 235.332 x 148.770 um, with 497 signal pins (130 west
-and 130 east on M4, 134 north and 103 south on M5).
+resistance. The most is at ``ats_cpl_ready``. The ``reduced`` figures on
+``ck_eco`` are within 0.8 ps of the ``full`` ones on ``ck_core``. The LEF
+matched the GDS and the floorplan at 235.332 x 148.770 um, with 497 signal pins
+(130 west and 130 east on M4, 134 north and 103 south on M5).
 
 The failing cases are a LEF with ``dma_valid`` moved from M4 to M5 (refused
 for its layer and for the missing GDS shape), a Liberty view whose rising
