@@ -254,7 +254,11 @@ it was, and the table gives its state in the design as it now stands.
        synchronizers (78 endpoints), which were repaired at placement only;
        from ce9fdc6 on they are repaired on the global routes as well. Every
        ``ck_tst`` flop lies within 98.7 ps at SS in run 9 (157.1 ps in run 8),
-       and the scan shift simulation passes on run 9's final netlist.
+       and the scan shift simulation passes on run 9's final netlist. Run 10
+       missed shift-mode hold by 23.3 ps after its ECO round; run 11b, whose
+       ECO round repairs shift-mode hold first (f48bb49), meets hold in every
+       mode (+4.9 ps at FF in shift), every ``ck_tst`` flop lies within 55.5 ps
+       at SS, and scan shift passes on its final netlist.
 
 Protocol models
 ---------------
