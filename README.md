@@ -155,7 +155,7 @@ pytest, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur f
 | `make place` | synthesis to detailed placement in `build/atp/` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock slew, utilization, SLVT share, scan shift, rate switch, four-state reset (run 8 took about 3 h 30 min on 15 cores without the ECO round) |
-| `make eco` | the ECO round on the routed database: repair on extracted parasitics, then the design routed again |
+| `make eco` | the ECO round on the routed database: hold repair in `shift`, then repair in `full`, both on extracted parasitics, then the design routed again |
 | `make rate-switch-sdf` | the rate-switch simulation with the final layout's delays at SS and FF (SDF from `NETSIM_DB`, netlist `NETSIM_NETLIST`), about 25 minutes a corner, outside `make signoff` |
 | `make views` | the hand-off views of the final database in `build/atp/views`: GDS, LEF, Liberty of `full` and `reduced` at SS and FF, netlist, SPEF, SDC; `make check-views` checks them (both are part of `make signoff` from 685654f) |
 | `make runs/routed.png` | the layout picture of the final database |
