@@ -3,7 +3,7 @@
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: ci-function model-test reset-4state ci-flow ci-early check-floorplan-fails
+ci: ci-function model-test reset-4state prove-fill-flush prove-fill-flush-fails ci-flow ci-early check-floorplan-fails
 	@echo "ci: all checks passed"
 
 # bench, coverage and mutants through sign-off
