@@ -37,7 +37,7 @@ is here. Figures name their run in `runs/runs.csv`.
 | Testbench, 12 runs | all pass | all pass | `signoff run`, bench, run 9 |
 | `DMA_CREDITS` of 12 with `rst_cfg_n` pulsed under traffic, 12 rate writes racing traffic | at most 12 outstanding, every descriptor out once | pass (bench `reset_cfg` and `clock` runs; they fail on the RTL of 00d2fd7 and on planted faults) | `signoff run --only bench`, 17dea78 |
 | Coverage, lines and branches | 90% | 100% and 100% (one exclusion); 1,173 of 1,173 and 483 of 483 with the bench of 17dea78 | `signoff run`, coverage, run 9 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 in run 9; 29 of 30, 19 of 20 with the bench of 17dea78 | `signoff run`, mutants |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 on bc92b17 (20 of 20 in run 9); the surviving control mutant 103 proved equivalent | `signoff run --only mutants`, bc92b17; `make prove-fill-flush` |
 | Four-state reset simulation | no X on control outputs | pass, `ck_core` running and stopped | `make reset-4state`, run 9 |
 | Protocol models | no error, under 5 min | 3 runs pass, 2 min | `make model` (Rumur) |
 | Cells, synthesized / final | about 47,000 placed | 51,825 / 63,023 with tree, repair and taps | run 9 (planned size corrected) |
@@ -88,11 +88,22 @@ is here. Figures name their run in `runs/runs.csv`.
   pages run at 97.7%, the ceiling of the east port (24 crossing packets in 1,024 need 1,048 output
   cycles). Reaching 100% would need a change to the DMA command interface, and the locked throughput
   figures measure packets that do not cross a page.
-- One mutant survives: a redundant retry compare in `atp_intake`, whose only effect is a one-cycle
-  change of admission order that the interface leaves free. Of the control mutants, 103
-  (`flush_clear` stuck at 0 in the fill load of `atp_merge`, new in the draw since the assertions
-  moved the file's lines) survives; the same cycle already forces `fill_valid` to 0, so it looks
-  equivalent, but its proof timed out and no test kills it.
+- Two drawn mutants survive `signoff run --only mutants` on bc92b17 (29 of 30 and 19 of 20, both bars
+  met). Mutant 27 turns the S1 term of the retry-in-flight check in `atp_intake` into a match on a
+  replay. The term itself never decides anything, because parking cannot offer the next retry in the
+  cycle after one is taken, but the mutant holds a retry back while a replay sits in S1, so new
+  descriptors are admitted ahead of it. This shows at the DMA port: in the workload run one second
+  part of a crossing packet left 17 cycles later, behind 17 commands that had followed it, and every
+  run still passes. The interface specification leaves that order free, and the reference model keeps
+  no timing, so no check that follows from them can catch it, and it stays a survivor.
+- Control mutant 103 (`flush_clear` stuck at 0 in the fill load of `atp_merge`) loads the fill
+  register in the cycle in which the flush empties it. `make prove-fill-flush` proves it equivalent:
+  merge and lookup with the mutant agree with the RTL at every output towards the rest of the block in
+  every cycle, and at the cache ways' pins in every cycle in which a way uses them, from a start of
+  zeros (Yosys `equiv_make`, then SBY k-induction on z3 in 13 s against its limit of 120 s, 20 s with
+  the build). A flush that leaves the fill register valid fails it in 65 s
+  (`make prove-fill-flush-fails`). The sign-off still counts 103 as a survivor, since its own proof
+  on the whole design ends undecided.
 - The bench's rate race pauses transport and the DMA engine's credit returns while a handover is in
   progress, so a descriptor or credit crossing the switch at those ports is covered only by the
   rate-switch netlist simulation. The bench sees the core clock only through its outputs, so a switch
@@ -121,7 +132,7 @@ section, in `doc/design_review.rst` and, where it is a target, in `signoff/pendi
 |---|---|
 | `doc/` | specification (`plan.rst`, `interface.rst`), design review, protocol models, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` behavioural models of the three macros |
-| `tb/`, `model/`, `tests/` | top-level testbench, Python reference model and its tests, four-state reset simulation, Murphi models |
+| `tb/`, `model/`, `tests/` | top-level testbench, Python reference model and its tests, four-state reset simulation, Murphi models, equivalence proof of a mutant (`tests/formal/`) |
 | `constraints/` | SDC per mode (`full.sdc`, `reduced.sdc`, `shift.sdc`) |
 | `flow/`, `scripts/`, `Makefile`, `mk/` | Yosys and OpenROAD stage scripts, floorplan check; `flow/checks/` clock-tree, slew, utilization and SLVT checks |
 | `tests/netsim/` | gate-level scan shift and rate-switch simulations of the final netlist |
@@ -131,14 +142,15 @@ section, in `doc/design_review.rst` and, where it is a target, in `signoff/pendi
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off: only `SIGNOFF PASS` is
-signed off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
+signed off), Yosys with `read_slang`, SBY with z3, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
 pytest, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur for `make model`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` (via `.ci/run`) | the test command: bench, coverage and mutants through sign-off, reference model tests, four-state reset simulation, the flow through global placement, the early sign-off run and the floorplan check |
+| `make ci` (via `.ci/run`) | the test command: bench, coverage and mutants through sign-off, reference model tests, four-state reset simulation, the proof of mutant 103 and its failing case, the flow through global placement, the early sign-off run and the floorplan check |
+| `make prove-fill-flush` | the equivalence proof of control mutant 103 in `atp_merge` with `atp_lookup` (`tests/formal/`), about 20 s; `make prove-fill-flush-fails` shows it refuting a broken flush |
 | `make place` | synthesis to detailed placement in `build/atp/` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock slew, utilization, SLVT share, scan shift, rate switch, four-state reset (run 8 took about 3 h 30 min on 15 cores without the ECO round) |
