@@ -87,9 +87,11 @@ set_propagated_clock [all_clocks]
 # Where the switch or a test mux sits beside its clock pin, the builder's buffers on the port net only
 # add delay ahead of the gates (25 on ck_core in run 7). They are replaced by a single buffer at the pin,
 # so that no port meets logic unbuffered and the switch's own flops hang on a tree, however short.
-# ck_tst keeps its tree: it also runs north to the test mux of ck_hif.
+# The three test gates of ck_tst sit within 10 um of its pin, yet the builder gave it two levels and a
+# dummy load, which made the core tree 21 ps slower in shift mode than at full rate in run 11b. It gets
+# a single buffer too, and dummy loads on a port net go with its buffers.
 set port_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
-foreach port {ck_core ck_eco ck_hif ck_cfg} {
+foreach port {ck_core ck_eco ck_hif ck_cfg ck_tst} {
   set port_net [sta::sta_to_db_net [get_nets $port]]
   set pin_box [[$block findBTerm $port] getBBox]
   set buffers {}
@@ -102,6 +104,10 @@ foreach port {ck_core ck_eco ck_hif ck_cfg} {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
+        if {[string match clkload* [$inst getName]]} {
+          lappend buffers $inst
+          continue
+        }
         if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} {
           lappend sinks $iterm
           lassign [$inst getLocation] x y
@@ -151,7 +157,7 @@ foreach port {ck_core ck_eco ck_hif ck_cfg} {
   [$buffer findITerm Y] connect $buffered
   $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
   $buffer setPlacementStatus PLACED
-  set region [$block findRegion [dict get {ck_core clock_switch ck_eco clock_switch ck_hif hif_mux ck_cfg cfg_mux} $port]]
+  set region [$block findRegion [dict get {ck_core clock_switch ck_eco clock_switch ck_hif hif_mux ck_cfg cfg_mux ck_tst clock_switch} $port]]
   if {$region ne "NULL"} {
     $region addInst $buffer
   }
