@@ -53,7 +53,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set clock_cells [get_cells {u_clock_switch/u_* u_hif_mux/u_* u_cfg_mux/u_*}]
 unset_dont_touch $clock_cells
-repair_design
+# The reroute below moves wires, so slew keeps the global route's margin: without it, two pins of run
+# 11b came out of the reroute over the limit (333.6 and 323.2 ps on a way's read data).
+repair_design -slew_margin 20 -cap_margin 10
 set_dont_touch $clock_cells
 # Buffer removal is left out: on run 10's routed database it crashed the resizer (signal 11 in
 # UnbufferMove while it estimated slews on extracted parasitics), and an ECO keeps the buffers anyway.
