@@ -1005,7 +1005,11 @@ on the first placement reached 486 ps of insertion and 108 ps of skew at full
 rate. The tree of 13c5585 meets the budget at both rates on run 11b's final
 layout, and misses it by 6.4 ps in shift mode, where ``ck_tst`` passes two
 buffer levels that the tree builder put on it for the switch and the two test
-muxes.
+muxes. Since 44bd881 the ``ck_tst`` port net gets a single buffer at its pin,
+as the other clock ports do, because the three test gates sit within 10 um of
+the pin. On run 11b's placement that brings the core tree's mean arrival in
+shift mode from 329 to 310 ps at SS and
+leaves the full-rate tree as it was. No routed layout has it yet.
 
 .. list-table:: Insertion and skew on run 11b's final layout (ps, latest arrival with derates / spread; own check ``make check-clock-tree``)
    :header-rows: 1
