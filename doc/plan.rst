@@ -1454,8 +1454,10 @@ The specification and the reference model came before the RTL. The reference
 model is checked by hand-worked unit tests taken from the interface
 specification. The self-checking top-level testbench was written from the
 interface specification by an engineer other than the RTL's author, and checks
-every command, request and register read against the reference model. Its
-twelve runs are these, each with its own seed:
+every command, request and register read against the reference model. The
+requests of one entry must also count up by one generation each, unless a reset
+of either domain lies between them. Its twelve runs are these, each with its
+own seed:
 
 .. list-table::
    :header-rows: 1

@@ -685,6 +685,8 @@ package atp_tb_pkg;
     int drain_pending = 0;
     int open_request[32];
     int entry_requests[32];
+    // generation of each entry's last request, -1 after a reset
+    int last_generation[32];
     int bad_accepted = 0;
     int drained_accepted = 0;
     int beats_accepted = 0;
@@ -696,6 +698,7 @@ package atp_tb_pkg;
     function new();
       foreach (open_request[entry]) open_request[entry] = -1;
       foreach (entry_requests[entry]) entry_requests[entry] = 0;
+      foreach (last_generation[entry]) last_generation[entry] = -1;
     endfunction
 
     function void scramble(int index);
@@ -706,6 +709,7 @@ package atp_tb_pkg;
     function void core_reset();
       core_pending = 0;
       drain_pending = 0;
+      foreach (last_generation[entry]) last_generation[entry] = -1;
       foreach (log[index]) begin
         log[index].old = 1;
         if (!log[index].answered && !log[index].forgotten) begin
@@ -726,8 +730,10 @@ package atp_tb_pkg;
     endfunction
 
     // After a ck_hif reset alone the answers owed are still given, and the block drops them.
+    // A request still in the crossing FIFO is lost, and its entry asks again one generation later.
     function void hif_reset();
       drain_pending = 0;
+      foreach (last_generation[entry]) last_generation[entry] = -1;
       foreach (log[index]) begin
         if (!log[index].answered && !log[index].forgotten) begin
           log[index].drained = 1;
@@ -826,6 +832,14 @@ package atp_tb_pkg;
       if (!inside_a_message(request.pasid, request.vpn))
         error($sformatf("ATS request tag %h for pasid %h vpn %h lies in no message opened under that PASID",
                         request.tag, request.pasid, request.vpn));
+      // An entry's generation advances on every allocation and every resend, each of which sends one
+      // request, so between resets its requests count up by one.
+      if (entry < MERGE_DEPTH && !before_core_reset) begin
+        if (last_generation[entry] >= 0 && request.tag[2:0] != 3'(last_generation[entry] + 1))
+          error($sformatf("ATS request tag %h for entry %0d follows generation %0d", request.tag, entry,
+                          last_generation[entry]));
+        last_generation[entry] = int'(request.tag[2:0]);
+      end
       log.push_back(request);
       open_request[entry] = log.size() - 1;
       entry_requests[entry]++;
