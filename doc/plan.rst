@@ -325,6 +325,18 @@ apart on a cold page find one entry, and only the first of them allocates. A
 completed entry answers a lookup only under its own page size, as the cache
 does.
 
+The cache hit is the last input of the S4 decision to settle, since it comes
+from the way reads through the tag compares. Merge therefore picks its entry as
+if the lookup missed, the first free entry for an allocation or the matching
+issued entry for a merge, and the hit only cancels the pick. An allocation's
+fields (page size, chain head and tail, chain and prefetch flags) are written
+into the picked free entry even when the cache hits, as its page fields are,
+because nothing reads them while the entry is free. What waits for the hit is
+the state, generation and request flag of an allocation and the chain fields
+of a merge. These writes come after every other write of their registers in
+the cycle, which is allowed because no other write of the cycle touches a free
+entry, and no other write touches the chain fields of an issued one.
+
 The prefetch of an item is matched at its S6, beside the S4 decision of the
 item two places behind, against every issued or done entry and against that
 item's page, and it always takes the second free entry, so that neither its
@@ -1573,6 +1585,29 @@ planted in a copy of the RTL:
        entry's completion leaves ``has_chain`` at 0
      - P4 in the merge run, whose P4 case times a merge into the cycle of a
        prefetched entry's completion; the other runs do not meet that timing
+
+Two more assertions hold what the allocation relies on (see Pending entries). An
+entry's request flag may be set only while it is issued, and its fill due,
+chain due and chain hand-off only while it is done. The first lets the
+allocation write come last in the state update, and the second keeps the
+fields that a hit leaves in a free entry unread. Neither fires in the twelve
+runs. Each was seen to fire on a planted fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - What fired
+   * - A ``ck_hif`` reset event sets the request flag of every entry, not only
+       of the issued ones
+     - the request flag assertion in the ``reset_core`` and ``reset_hif``
+       runs, and no other check
+   * - The release of an entry ignores the two cycles of the completion delay
+     - the done assertion first in four runs (``pressure``, ``reopen``,
+       ``clock``, ``registers``), P4 first in five others
+
+A flush that frees a completed entry without clearing its fill due passes all
+twelve runs, so the runs do not reach a flush while a fill is due.
 
 A short four-state simulation in Icarus (``make reset-4state``) resets the
 design with ``ck_core`` running and stopped, as on the 400G part, and checks

@@ -156,12 +156,14 @@ module atp_merge
   logic [SLOT_W-1:0] issued_tail;
   logic hit;
   logic may_alloc;
-  logic demand_alloc;
+  logic may_merge;
   logic demand_merge;
   logic queue_open;
   logic alloc_open;
   logic [DEPTH-1:0] first_free;
   logic [DEPTH-1:0] second_free;
+  logic [DEPTH-1:0] alloc_pick_one;
+  logic [DEPTH-1:0] merge_pick_one;
   logic [DEPTH-1:0] demand_alloc_one;
   logic [DEPTH-1:0] merge_one;
 
@@ -280,12 +282,17 @@ module atp_merge
   // retry is the oldest and merges or allocates as usual.
   assign hit = lookup_hit || done_any;
   assign may_alloc = is_lookup && !done_any && !failed_any && !issued_any;
+  assign may_merge = is_lookup && !done_any && !failed_any && issued_any;
   assign queue_open = s3.kind == ITEM_RETRY || !wait_block;
   assign alloc_open = free_any && queue_open;
-  assign demand_alloc = may_alloc && !lookup_hit && alloc_open;
-  assign demand_merge = is_lookup && !hit && !failed_any && issued_any && queue_open;
-  assign demand_alloc_one = demand_alloc ? first_free : '0;
-  assign merge_one = demand_merge ? issued_one : '0;
+
+  // The cache hit comes last, from the way compares. Entries are picked as if the lookup missed, and
+  // the hit only cancels the pick at the table registers.
+  assign alloc_pick_one = may_alloc && alloc_open ? first_free : '0;
+  assign merge_pick_one = may_merge && queue_open ? issued_one : '0;
+  assign demand_alloc_one = lookup_hit ? '0 : alloc_pick_one;
+  assign merge_one = lookup_hit ? '0 : merge_pick_one;
+  assign demand_merge = may_merge && queue_open && !lookup_hit;
 
   // Prefetch against the table and against this cycle's demand page. It always takes the second free
   // entry, so neither its entry nor the page written there waits for the demand's outcome. The
@@ -543,10 +550,12 @@ module atp_merge
     end
   end
 
-  // table contents
+  // Table contents. The fields of the free entry that a demand miss would take are written whether or
+  // not the cache hits, because nothing reads them while the entry stays free. A merge updates an
+  // issued entry and is the last write, so the hit only selects at the flops.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (demand_alloc_one[i]) begin
+      if (alloc_pick_one[i]) begin
         page_size[i] <= s3.hint;
         head[i] <= s3.slot_a;
         tail[i] <= s3.slot_b;
@@ -558,6 +567,12 @@ module atp_merge
         has_chain[i] <= 1'b0;
         prefetch[i] <= 1'b1;
       end
+      if (cpl_take_one[i]) begin
+        page_size[i] <= cpl_q.size;
+      end
+      if (req_load && req_one[i]) begin
+        prefetch[i] <= 1'b0;
+      end
       if (merge_one[i] && has_chain[i]) begin
         tail[i] <= s3.slot_a;
       end
@@ -565,12 +580,6 @@ module atp_merge
         has_chain[i] <= 1'b1;
         head[i] <= s3.slot_a;
         tail[i] <= s3.slot_b;
-      end
-      if (cpl_take_one[i]) begin
-        page_size[i] <= cpl_q.size;
-      end
-      if (req_load && req_one[i]) begin
-        prefetch[i] <= 1'b0;
       end
     end
   end
@@ -639,11 +648,6 @@ module atp_merge
         chain_live[i] <= 1'b0;
         marked[i] <= 1'b0;
       end else begin
-        if (demand_alloc_one[i] || pf_alloc_one[i]) begin
-          state[i] <= ENTRY_ISSUED;
-          generation[i] <= generation[i] + 1'b1;
-          request[i] <= 1'b1;
-        end
         if (req_load && req_one[i]) begin
           request[i] <= 1'b0;
         end
@@ -684,6 +688,14 @@ module atp_merge
         end
         if (fill_done_one[i]) begin
           fill[i] <= 1'b0;
+        end
+
+        // An allocation takes a free entry, which no other write above touches, so it can come
+        // last and the cache hit only selects at the flops.
+        if (demand_alloc_one[i] || pf_alloc_one[i]) begin
+          state[i] <= ENTRY_ISSUED;
+          generation[i] <= generation[i] + 1'b1;
+          request[i] <= 1'b1;
         end
       end
     end
@@ -770,6 +782,18 @@ module atp_merge
     for (int i = 0; i < DEPTH; i++) begin
       assert (rst || !freed[i] || on_chain_next[i] == 0)
         else $error("P4: entry %0d freed with %0d packets decided at S4 on its chain", i, on_chain_next[i]);
+    end
+  end
+
+  // Only an issued entry asks, and only a completed one fills or hands over a chain. The allocation
+  // comes last in the state update on the first ground, and the fields that a hit leaves written in
+  // a free entry stay unread on the second.
+  always @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      assert (rst || !request[i] || issued[i])
+        else $error("entry %0d asks for a translation while not issued", i);
+      assert (rst || !(fill[i] || chain_due[i] || cpl_end_one[i]) || done[i])
+        else $error("entry %0d fills or hands over its chain while not completed", i);
     end
   end
 `endif
