@@ -319,11 +319,15 @@ allocation and at completion.
 
 The match at S4 compares the item's PASID and page with every issued or done
 entry at the entry's page size. Merge keeps its own copy of the lookup key,
-registered at S3, to drive the 24 compares. Allocations and updates of the
-previous cycle are already in the registered table, so two packets one cycle
-apart on a cold page find one entry, and only the first of them allocates. A
-completed entry answers a lookup only under its own page size, as the cache
-does.
+registered at S3, which drives only the page compares (one per entry and the
+prefetch's), and the lookup keeps another for the tag compares of the four
+ways. The page fields of a new entry load from the shared S3 register. Each
+compare thus starts from a register with few loads. The lookup's copy loads
+only for a lookup, so synthesis cannot merge it with the S3 register of the
+same input. Allocations and updates of the previous cycle are already in the
+registered table, so two packets one cycle apart on a cold page find one
+entry, and only the first of them allocates. A completed entry answers a
+lookup only under its own page size, as the cache does.
 
 The cache hit is the last input of the S4 decision to settle, since it comes
 from the way reads through the tag compares. Merge therefore picks its entry as

@@ -15,10 +15,7 @@ module atp_lookup
   input  logic [VA_W-1:0] va,
   input  logic [PASID_W-1:0] pasid,
   input  logic hint,
-  // S3: the same item one cycle later
-  input  logic [VA_W-1:0] s3_va,
-  input  logic [PASID_W-1:0] s3_pasid,
-  input  logic s3_hint,
+  // S4 result
   output logic l0_hit,
   output logic hit,
   output frame_t frame,
@@ -60,6 +57,9 @@ module atp_lookup
   logic [15:0] lfsr;
 
   // S3
+  logic [VPN_W-1:0] key_vpn;
+  logic [PASID_W-1:0] key_pasid;
+  logic key_hint;
   logic s3_read;
   logic s3_l0_hit;
   frame_t s3_l0_frame;
@@ -210,14 +210,25 @@ module atp_lookup
     s3_l0_frame <= l0_frame;
   end
 
+  // The way compares take the key from their own register, so that no fanout buffers of the shared S3
+  // register sit in front of them. It loads only for a lookup, which also keeps synthesis from merging
+  // it with the S3 register of the same input.
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      key_vpn <= va[VA_W-1:12];
+      key_pasid <= pasid;
+      key_hint <= hint;
+    end
+  end
+
   // tag compare and way select at S4
   always_comb begin
     way_frame = '0;
     for (int k = WAYS - 1; k >= 0; k--) begin
       way_word[k] = way_word_t'(way_rdata[k]);
-      way_hit[k] = s3_read && way_word[k].valid && way_word[k].translation.frame.size == s3_hint
+      way_hit[k] = s3_read && way_word[k].valid && way_word[k].translation.frame.size == key_hint
                    && page_match(way_word[k].translation.pasid, way_word[k].translation.vpn,
-                                 way_word[k].translation.frame.size, s3_pasid, s3_va[VA_W-1:12]);
+                                 way_word[k].translation.frame.size, key_pasid, key_vpn);
       if (way_hit[k]) begin
         way_frame = way_word[k].translation.frame;
       end

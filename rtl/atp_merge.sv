@@ -240,7 +240,8 @@ module atp_merge
   assign first_free = lowest_one(free);
   assign second_free = lowest_one(free & ~first_free);
 
-  // Merge keeps its own copy of the S3 page and PASID, which drive every entry's compare.
+  // Merge keeps its own copy of the S3 page and PASID, which drive every entry's compare and nothing
+  // else. The page registers load from the shared S3 register, which holds the same key.
   always_ff @(posedge clk) begin
     item_vpn <= key_va[VA_W-1:12];
     item_pasid <= key_pasid;
@@ -603,8 +604,8 @@ module atp_merge
     );
 
     always_ff @(posedge page_clk) begin
-      page_pasid <= second_free[i] ? pf.pasid : item_pasid;
-      page_vpn <= second_free[i] ? pf.vpn : item_vpn;
+      page_pasid <= second_free[i] ? pf.pasid : s3.pasid;
+      page_vpn <= second_free[i] ? pf.vpn : s3.va[VA_W-1:12];
       page_owner <= second_free[i] ? pf.msg : s3.msg;
     end
 

@@ -48,9 +48,6 @@ module fill_flush_side
   // lookup
   input  logic lookup_valid,
   input  logic hint,
-  input  logic [VA_W-1:0] s3_va,
-  input  logic [PASID_W-1:0] s3_pasid,
-  input  logic s3_hint,
   input  logic insert_valid,
   input  translation_t insert_data,
   output logic l0_hit,
@@ -78,7 +75,6 @@ module fill_flush_side
   atp_lookup u_lookup (
     .clk(clk), .rst(rst), .tst_se(tst_se),
     .lookup_valid(lookup_valid), .va(key_va), .pasid(key_pasid), .hint(hint),
-    .s3_va(s3_va), .s3_pasid(s3_pasid), .s3_hint(s3_hint),
     .l0_hit(l0_hit), .hit(hit), .frame(frame),
     .insert_valid(insert_valid), .insert_data(insert_data),
     .fill_valid(fill_valid), .fill_data(fill_data), .fill_ready(fill_ready),
