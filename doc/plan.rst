@@ -339,7 +339,11 @@ because nothing reads them while the entry is free. What waits for the hit is
 the state, generation and request flag of an allocation and the chain fields
 of a merge. These writes come after every other write of their registers in
 the cycle, which is allowed because no other write of the cycle touches a free
-entry, and no other write touches the chain fields of an issued one.
+entry, and no other write touches the chain fields of an issued one. The picks
+and the next values on a hit are kept as nets through synthesis. The mapper
+optimizes for area every path shorter than the longest one it sees, a
+test-mode net of about 1,500 loads, and without those nets it placed the hit
+about ten cells before the table flops.
 
 The prefetch of an item is matched at its S6, beside the S4 decision of the
 item two places behind, against every issued or done entry and against that

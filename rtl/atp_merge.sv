@@ -162,17 +162,27 @@ module atp_merge
   logic alloc_open;
   logic [DEPTH-1:0] first_free;
   logic [DEPTH-1:0] second_free;
-  logic [DEPTH-1:0] alloc_pick_one;
-  logic [DEPTH-1:0] merge_pick_one;
   logic [DEPTH-1:0] demand_alloc_one;
   logic [DEPTH-1:0] merge_one;
+
+  // The picks and the table's next values on a cache hit stay nets through synthesis, so that the hit
+  // is mapped as the last select of each table register. Mapped as one cone with the way compares and
+  // the pick, the hit sat about ten cells from the flop.
+  (* keep *) logic [DEPTH-1:0] alloc_pick_one;
+  (* keep *) logic [DEPTH-1:0] merge_pick_one;
+  (* keep *) entry_state_t [DEPTH-1:0] state_on_hit;
+  (* keep *) logic [DEPTH-1:0][GEN_W-1:0] generation_on_hit;
+  (* keep *) logic [DEPTH-1:0] request_on_hit;
+  (* keep *) logic [DEPTH-1:0][SLOT_W-1:0] head_on_hit;
+  (* keep *) logic [DEPTH-1:0][SLOT_W-1:0] tail_on_hit;
+  (* keep *) logic [DEPTH-1:0] has_chain_on_hit;
 
   // prefetch
   logic [DEPTH-1:0] pf_equal;
   logic pf_same;
   logic pf_room;
   logic pf_alloc;
-  logic [DEPTH-1:0] pf_alloc_one;
+  (* keep *) logic [DEPTH-1:0] pf_alloc_one;
 
   // replay
   logic is_replay;
@@ -553,19 +563,32 @@ module atp_merge
 
   // Table contents. The fields of the free entry that a demand miss would take are written whether or
   // not the cache hits, because nothing reads them while the entry stays free. A merge updates an
-  // issued entry and is the last write, so the hit only selects at the flops.
+  // issued entry, whose chain fields nothing else writes, so it is applied last, over the next values
+  // on a hit.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      head_on_hit[i] = head[i];
+      tail_on_hit[i] = tail[i];
+      has_chain_on_hit[i] = has_chain[i];
+      if (alloc_pick_one[i]) begin
+        head_on_hit[i] = s3.slot_a;
+        tail_on_hit[i] = s3.slot_b;
+        has_chain_on_hit[i] = 1'b1;
+      end
+      if (pf_alloc_one[i]) begin
+        has_chain_on_hit[i] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (alloc_pick_one[i]) begin
         page_size[i] <= s3.hint;
-        head[i] <= s3.slot_a;
-        tail[i] <= s3.slot_b;
-        has_chain[i] <= 1'b1;
         prefetch[i] <= 1'b0;
       end
       if (pf_alloc_one[i]) begin
         page_size[i] <= pf.size;
-        has_chain[i] <= 1'b0;
         prefetch[i] <= 1'b1;
       end
       if (cpl_take_one[i]) begin
@@ -574,6 +597,10 @@ module atp_merge
       if (req_load && req_one[i]) begin
         prefetch[i] <= 1'b0;
       end
+
+      head[i] <= head_on_hit[i];
+      tail[i] <= tail_on_hit[i];
+      has_chain[i] <= has_chain_on_hit[i];
       if (merge_one[i] && has_chain[i]) begin
         tail[i] <= s3.slot_a;
       end
@@ -637,7 +664,42 @@ module atp_merge
     assign ok[i] = frame_ok;
   end
 
-  // table state
+  // Table state. A demand allocation takes a free entry, which no other write of the cycle touches, so
+  // it is applied last, over the next state on a hit.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      state_on_hit[i] = state[i];
+      generation_on_hit[i] = generation[i];
+      request_on_hit[i] = request[i];
+      if (req_load && req_one[i]) begin
+        request_on_hit[i] = 1'b0;
+      end
+      if (hif_reset_event && issued[i] && !cpl_take_one[i]) begin
+        generation_on_hit[i] = generation[i] + 1'b1;
+        request_on_hit[i] = 1'b1;
+      end
+      if (cpl_stale_one[i]) begin
+        generation_on_hit[i] = generation[i] + 1'b1;
+        request_on_hit[i] = 1'b1;
+      end
+      if (cpl_take_one[i]) begin
+        state_on_hit[i] = ENTRY_DONE;
+        request_on_hit[i] = 1'b0;
+      end
+      if (flush_clear && done[i]) begin
+        state_on_hit[i] = ENTRY_FREE;
+      end
+      if (release_one[i]) begin
+        state_on_hit[i] = ENTRY_FREE;
+      end
+      if (pf_alloc_one[i]) begin
+        state_on_hit[i] = ENTRY_ISSUED;
+        generation_on_hit[i] = generation[i] + 1'b1;
+        request_on_hit[i] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (rst) begin
@@ -649,33 +711,23 @@ module atp_merge
         chain_live[i] <= 1'b0;
         marked[i] <= 1'b0;
       end else begin
-        if (req_load && req_one[i]) begin
-          request[i] <= 1'b0;
-        end
+        state[i] <= state_on_hit[i];
+        generation[i] <= generation_on_hit[i];
+        request[i] <= request_on_hit[i];
         if (hif_reset_event && issued[i] && !cpl_take_one[i]) begin
-          generation[i] <= generation[i] + 1'b1;
-          request[i] <= 1'b1;
           marked[i] <= 1'b0;
         end
         if (cpl_stale_one[i]) begin
-          generation[i] <= generation[i] + 1'b1;
-          request[i] <= 1'b1;
           marked[i] <= 1'b0;
         end
         if (cpl_take_one[i]) begin
-          state[i] <= ENTRY_DONE;
-          request[i] <= 1'b0;
           fill[i] <= cpl_q.status == 2'b00;
         end
         if (flush_clear && issued[i] && !cpl_take_one[i]) begin
           marked[i] <= 1'b1;
         end
         if (flush_clear && done[i]) begin
-          state[i] <= ENTRY_FREE;
           fill[i] <= 1'b0;
-        end
-        if (release_one[i]) begin
-          state[i] <= ENTRY_FREE;
         end
         if (cpl_end_one[i]) begin
           chain_due[i] <= has_chain[i];
@@ -690,10 +742,7 @@ module atp_merge
         if (fill_done_one[i]) begin
           fill[i] <= 1'b0;
         end
-
-        // An allocation takes a free entry, which no other write above touches, so it can come
-        // last and the cache hit only selects at the flops.
-        if (demand_alloc_one[i] || pf_alloc_one[i]) begin
+        if (demand_alloc_one[i]) begin
           state[i] <= ENTRY_ISSUED;
           generation[i] <= generation[i] + 1'b1;
           request[i] <= 1'b1;
