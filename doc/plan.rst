@@ -319,11 +319,31 @@ allocation and at completion.
 
 The match at S4 compares the item's PASID and page with every issued or done
 entry at the entry's page size. Merge keeps its own copy of the lookup key,
-registered at S3, to drive the 24 compares. Allocations and updates of the
-previous cycle are already in the registered table, so two packets one cycle
-apart on a cold page find one entry, and only the first of them allocates. A
-completed entry answers a lookup only under its own page size, as the cache
-does.
+registered at S3, which drives only the page compares (one per entry and the
+prefetch's), and the lookup keeps another for the tag compares of the four
+ways. The page fields of a new entry load from the shared S3 register. Each
+compare thus starts from a register with few loads. The lookup's copy loads
+only for a lookup, so synthesis cannot merge it with the S3 register of the
+same input. Allocations and updates of the previous cycle are already in the
+registered table, so two packets one cycle apart on a cold page find one
+entry, and only the first of them allocates. A completed entry answers a
+lookup only under its own page size, as the cache does.
+
+The cache hit is the last input of the S4 decision to settle, since it comes
+from the way reads through the tag compares. Merge therefore picks its entry as
+if the lookup missed, the first free entry for an allocation or the matching
+issued entry for a merge, and the hit only cancels the pick. An allocation's
+fields (page size, chain head and tail, chain and prefetch flags) are written
+into the picked free entry even when the cache hits, as its page fields are,
+because nothing reads them while the entry is free. What waits for the hit is
+the state, generation and request flag of an allocation and the chain fields
+of a merge. These writes come after every other write of their registers in
+the cycle, which is allowed because no other write of the cycle touches a free
+entry, and no other write touches the chain fields of an issued one. The picks
+and the next values on a hit are kept as nets through synthesis. The mapper
+optimizes for area every path shorter than the longest one it sees, a
+test-mode net of about 1,500 loads, and without those nets it placed the hit
+about ten cells before the table flops.
 
 The prefetch of an item is matched at its S6, beside the S4 decision of the
 item two places behind, against every issued or done entry and against that
@@ -1458,8 +1478,10 @@ The specification and the reference model came before the RTL. The reference
 model is checked by hand-worked unit tests taken from the interface
 specification. The self-checking top-level testbench was written from the
 interface specification by an engineer other than the RTL's author, and checks
-every command, request and register read against the reference model. Its
-twelve runs are these, each with its own seed:
+every command, request and register read against the reference model. The
+requests of one entry must also count up by one generation each, unless a reset
+of either domain lies between them. Its twelve runs are these, each with its
+own seed:
 
 .. list-table::
    :header-rows: 1
@@ -1575,6 +1597,29 @@ planted in a copy of the RTL:
        entry's completion leaves ``has_chain`` at 0
      - P4 in the merge run, whose P4 case times a merge into the cycle of a
        prefetched entry's completion; the other runs do not meet that timing
+
+Two more assertions hold what the allocation relies on (see Pending entries). An
+entry's request flag may be set only while it is issued, and its fill due,
+chain due and chain hand-off only while it is done. The first lets the
+allocation write come last in the state update, and the second keeps the
+fields that a hit leaves in a free entry unread. Neither fires in the twelve
+runs. Each was seen to fire on a planted fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - What fired
+   * - A ``ck_hif`` reset event sets the request flag of every entry, not only
+       of the issued ones
+     - the request flag assertion in the ``reset_core`` and ``reset_hif``
+       runs, and no other check
+   * - The release of an entry ignores the two cycles of the completion delay
+     - the done assertion first in four runs (``pressure``, ``reopen``,
+       ``clock``, ``registers``), P4 first in five others
+
+A flush that frees a completed entry without clearing its fill due passes all
+twelve runs, so the runs do not reach a flush while a fill is due.
 
 A short four-state simulation in Icarus (``make reset-4state``) resets the
 design with ``ck_core`` running and stopped, as on the 400G part, and checks

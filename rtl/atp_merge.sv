@@ -156,7 +156,7 @@ module atp_merge
   logic [SLOT_W-1:0] issued_tail;
   logic hit;
   logic may_alloc;
-  logic demand_alloc;
+  logic may_merge;
   logic demand_merge;
   logic queue_open;
   logic alloc_open;
@@ -165,12 +165,24 @@ module atp_merge
   logic [DEPTH-1:0] demand_alloc_one;
   logic [DEPTH-1:0] merge_one;
 
+  // The picks and the table's next values on a cache hit stay nets through synthesis, so that the hit
+  // is mapped as the last select of each table register. Mapped as one cone with the way compares and
+  // the pick, the hit sat about ten cells from the flop.
+  (* keep *) logic [DEPTH-1:0] alloc_pick_one;
+  (* keep *) logic [DEPTH-1:0] merge_pick_one;
+  (* keep *) entry_state_t [DEPTH-1:0] state_on_hit;
+  (* keep *) logic [DEPTH-1:0][GEN_W-1:0] generation_on_hit;
+  (* keep *) logic [DEPTH-1:0] request_on_hit;
+  (* keep *) logic [DEPTH-1:0][SLOT_W-1:0] head_on_hit;
+  (* keep *) logic [DEPTH-1:0][SLOT_W-1:0] tail_on_hit;
+  (* keep *) logic [DEPTH-1:0] has_chain_on_hit;
+
   // prefetch
   logic [DEPTH-1:0] pf_equal;
   logic pf_same;
   logic pf_room;
   logic pf_alloc;
-  logic [DEPTH-1:0] pf_alloc_one;
+  (* keep *) logic [DEPTH-1:0] pf_alloc_one;
 
   // replay
   logic is_replay;
@@ -238,7 +250,8 @@ module atp_merge
   assign first_free = lowest_one(free);
   assign second_free = lowest_one(free & ~first_free);
 
-  // Merge keeps its own copy of the S3 page and PASID, which drive every entry's compare.
+  // Merge keeps its own copy of the S3 page and PASID, which drive every entry's compare and nothing
+  // else. The page registers load from the shared S3 register, which holds the same key.
   always_ff @(posedge clk) begin
     item_vpn <= key_va[VA_W-1:12];
     item_pasid <= key_pasid;
@@ -280,12 +293,17 @@ module atp_merge
   // retry is the oldest and merges or allocates as usual.
   assign hit = lookup_hit || done_any;
   assign may_alloc = is_lookup && !done_any && !failed_any && !issued_any;
+  assign may_merge = is_lookup && !done_any && !failed_any && issued_any;
   assign queue_open = s3.kind == ITEM_RETRY || !wait_block;
   assign alloc_open = free_any && queue_open;
-  assign demand_alloc = may_alloc && !lookup_hit && alloc_open;
-  assign demand_merge = is_lookup && !hit && !failed_any && issued_any && queue_open;
-  assign demand_alloc_one = demand_alloc ? first_free : '0;
-  assign merge_one = demand_merge ? issued_one : '0;
+
+  // The cache hit comes last, from the way compares. Entries are picked as if the lookup missed, and
+  // the hit only cancels the pick at the table registers.
+  assign alloc_pick_one = may_alloc && alloc_open ? first_free : '0;
+  assign merge_pick_one = may_merge && queue_open ? issued_one : '0;
+  assign demand_alloc_one = lookup_hit ? '0 : alloc_pick_one;
+  assign merge_one = lookup_hit ? '0 : merge_pick_one;
+  assign demand_merge = may_merge && queue_open && !lookup_hit;
 
   // Prefetch against the table and against this cycle's demand page. It always takes the second free
   // entry, so neither its entry nor the page written there waits for the demand's outcome. The
@@ -543,21 +561,46 @@ module atp_merge
     end
   end
 
-  // table contents
+  // Table contents. The fields of the free entry that a demand miss would take are written whether or
+  // not the cache hits, because nothing reads them while the entry stays free. A merge updates an
+  // issued entry, whose chain fields nothing else writes, so it is applied last, over the next values
+  // on a hit.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      head_on_hit[i] = head[i];
+      tail_on_hit[i] = tail[i];
+      has_chain_on_hit[i] = has_chain[i];
+      if (alloc_pick_one[i]) begin
+        head_on_hit[i] = s3.slot_a;
+        tail_on_hit[i] = s3.slot_b;
+        has_chain_on_hit[i] = 1'b1;
+      end
+      if (pf_alloc_one[i]) begin
+        has_chain_on_hit[i] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (demand_alloc_one[i]) begin
+      if (alloc_pick_one[i]) begin
         page_size[i] <= s3.hint;
-        head[i] <= s3.slot_a;
-        tail[i] <= s3.slot_b;
-        has_chain[i] <= 1'b1;
         prefetch[i] <= 1'b0;
       end
       if (pf_alloc_one[i]) begin
         page_size[i] <= pf.size;
-        has_chain[i] <= 1'b0;
         prefetch[i] <= 1'b1;
       end
+      if (cpl_take_one[i]) begin
+        page_size[i] <= cpl_q.size;
+      end
+      if (req_load && req_one[i]) begin
+        prefetch[i] <= 1'b0;
+      end
+
+      head[i] <= head_on_hit[i];
+      tail[i] <= tail_on_hit[i];
+      has_chain[i] <= has_chain_on_hit[i];
       if (merge_one[i] && has_chain[i]) begin
         tail[i] <= s3.slot_a;
       end
@@ -565,12 +608,6 @@ module atp_merge
         has_chain[i] <= 1'b1;
         head[i] <= s3.slot_a;
         tail[i] <= s3.slot_b;
-      end
-      if (cpl_take_one[i]) begin
-        page_size[i] <= cpl_q.size;
-      end
-      if (req_load && req_one[i]) begin
-        prefetch[i] <= 1'b0;
       end
     end
   end
@@ -594,8 +631,8 @@ module atp_merge
     );
 
     always_ff @(posedge page_clk) begin
-      page_pasid <= second_free[i] ? pf.pasid : item_pasid;
-      page_vpn <= second_free[i] ? pf.vpn : item_vpn;
+      page_pasid <= second_free[i] ? pf.pasid : s3.pasid;
+      page_vpn <= second_free[i] ? pf.vpn : s3.va[VA_W-1:12];
       page_owner <= second_free[i] ? pf.msg : s3.msg;
     end
 
@@ -627,7 +664,42 @@ module atp_merge
     assign ok[i] = frame_ok;
   end
 
-  // table state
+  // Table state. A demand allocation takes a free entry, which no other write of the cycle touches, so
+  // it is applied last, over the next state on a hit.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      state_on_hit[i] = state[i];
+      generation_on_hit[i] = generation[i];
+      request_on_hit[i] = request[i];
+      if (req_load && req_one[i]) begin
+        request_on_hit[i] = 1'b0;
+      end
+      if (hif_reset_event && issued[i] && !cpl_take_one[i]) begin
+        generation_on_hit[i] = generation[i] + 1'b1;
+        request_on_hit[i] = 1'b1;
+      end
+      if (cpl_stale_one[i]) begin
+        generation_on_hit[i] = generation[i] + 1'b1;
+        request_on_hit[i] = 1'b1;
+      end
+      if (cpl_take_one[i]) begin
+        state_on_hit[i] = ENTRY_DONE;
+        request_on_hit[i] = 1'b0;
+      end
+      if (flush_clear && done[i]) begin
+        state_on_hit[i] = ENTRY_FREE;
+      end
+      if (release_one[i]) begin
+        state_on_hit[i] = ENTRY_FREE;
+      end
+      if (pf_alloc_one[i]) begin
+        state_on_hit[i] = ENTRY_ISSUED;
+        generation_on_hit[i] = generation[i] + 1'b1;
+        request_on_hit[i] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (rst) begin
@@ -639,38 +711,23 @@ module atp_merge
         chain_live[i] <= 1'b0;
         marked[i] <= 1'b0;
       end else begin
-        if (demand_alloc_one[i] || pf_alloc_one[i]) begin
-          state[i] <= ENTRY_ISSUED;
-          generation[i] <= generation[i] + 1'b1;
-          request[i] <= 1'b1;
-        end
-        if (req_load && req_one[i]) begin
-          request[i] <= 1'b0;
-        end
+        state[i] <= state_on_hit[i];
+        generation[i] <= generation_on_hit[i];
+        request[i] <= request_on_hit[i];
         if (hif_reset_event && issued[i] && !cpl_take_one[i]) begin
-          generation[i] <= generation[i] + 1'b1;
-          request[i] <= 1'b1;
           marked[i] <= 1'b0;
         end
         if (cpl_stale_one[i]) begin
-          generation[i] <= generation[i] + 1'b1;
-          request[i] <= 1'b1;
           marked[i] <= 1'b0;
         end
         if (cpl_take_one[i]) begin
-          state[i] <= ENTRY_DONE;
-          request[i] <= 1'b0;
           fill[i] <= cpl_q.status == 2'b00;
         end
         if (flush_clear && issued[i] && !cpl_take_one[i]) begin
           marked[i] <= 1'b1;
         end
         if (flush_clear && done[i]) begin
-          state[i] <= ENTRY_FREE;
           fill[i] <= 1'b0;
-        end
-        if (release_one[i]) begin
-          state[i] <= ENTRY_FREE;
         end
         if (cpl_end_one[i]) begin
           chain_due[i] <= has_chain[i];
@@ -684,6 +741,11 @@ module atp_merge
         end
         if (fill_done_one[i]) begin
           fill[i] <= 1'b0;
+        end
+        if (demand_alloc_one[i]) begin
+          state[i] <= ENTRY_ISSUED;
+          generation[i] <= generation[i] + 1'b1;
+          request[i] <= 1'b1;
         end
       end
     end
@@ -770,6 +832,18 @@ module atp_merge
     for (int i = 0; i < DEPTH; i++) begin
       assert (rst || !freed[i] || on_chain_next[i] == 0)
         else $error("P4: entry %0d freed with %0d packets decided at S4 on its chain", i, on_chain_next[i]);
+    end
+  end
+
+  // Only an issued entry asks, and only a completed one fills or hands over a chain. The allocation
+  // comes last in the state update on the first ground, and the fields that a hit leaves written in
+  // a free entry stay unread on the second.
+  always @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      assert (rst || !request[i] || issued[i])
+        else $error("entry %0d asks for a translation while not issued", i);
+      assert (rst || !(fill[i] || chain_due[i] || cpl_end_one[i]) || done[i])
+        else $error("entry %0d fills or hands over its chain while not completed", i);
     end
   end
 `endif
