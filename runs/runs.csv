@@ -38,3 +38,5 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 11,13c5585 (tree and global route by the committed scripts on run 10's placement; detailed route by make from 0c6a9fd),detailed route,full,-30.3,-0.745,-4.2,0,0 router violations,,,,,extracted in the ECO stage before its repair; core tree 333.6 ps and 52.0 ps skew at SS and 226.9 and 39.8 ps at FF by the own clock check on the routed database; ECO reroute and sign-off not finished
 11,13c5585 (tree and global route by the committed scripts on run 10's placement; ECO round of 0c6a9fd),ECO round and filled,full,-28.9,-1.693,3.6,0,0 router violations; routing check 6413 corner spacings on M2 to M7 and further end-of-line errors; DRC 20585 errors; LVS 7 shapes missing from the GDS,8410.2,,51820,,signoff run: SIGNOFF FAIL with 22 checks passed; hold met in every mode; 1 slew pin at SS (327.2 ps); the reroute session's extraction dropped the router patches (runs/13_eco_patches.rst)
 11b,run 11's routed database with the ECO round of f48bb49 and e893c08 (shift-mode hold repair; database written ahead of extraction),ECO round and filled,full,-33.3,-1.757,4.9,0,0 router violations; routing DRC and LVS clean,8412.7,53.3,51820,,signoff run --record: SIGNOFF FAIL with 23 checks passed (routing drc lvs and record failed only on their stale pending rows); 2 slew pins at SS (333.6 ps); core tree 335.3 ps and 52.5 ps skew at SS in full; 356.4 ps in shift
+13a,8c03469 with &nf -D 800 in the mapping script (not committed),clock tree,full,-92.8,-7.021,9.5,n/a,n/a,,,45850,47096,delay-oriented mapping trial (runs/16_abc_mapping.rst); misses at way clock gate enables; not adopted
+13b,8c03469 with &nf -D 650 in the mapping script (not committed),clock tree,full,-21.7,-0.416,5.5,n/a,n/a,,,45850,46004,delay-oriented mapping trial (runs/16_abc_mapping.rst); shift met at CTS; not adopted
