@@ -1907,6 +1907,7 @@ module atp_tb;
     check_stats("flush");
     case_flush_marked();
     case_flush_replays();
+    case_flush_fill_due();
 
     // core_in_reset reads 1 and core registers read 0 during a long core reset
     rst_core_n = 0;
@@ -2161,6 +2162,67 @@ module atp_tb;
     dma.hold = 0;
     flush_wait();
     wait_idle();
+  endtask
+
+  // A flush that meets completed prefetches whose fills are still due must drop the fills. A stream
+  // of hits on 16 pages misses L0 and reads the ways in every cycle, so no fill is written between the
+  // release of the answers and the flush. After the flush each page must be asked for again and leave
+  // with its new frame.
+  task automatic case_flush_fill_due();
+    int stream_pasid = make_pasid(MAP_4K);
+    int pasid = make_pasid(MAP_4K);
+    longint stream_base = random_base(0);
+    longint base = random_base(0);
+    longint sent;
+    int beats;
+    host.latency_min = 4;
+    host.latency_max = 20;
+    wait_idle();
+    flush();
+
+    // stream pages cached, one set each
+    push_open(26, stream_base, stream_pasid, 64'd16 << 12, 0);
+    for (int page = 0; page < 16; page++) push_write(26, page * 4096 + 64, 64);
+    wait_idle();
+
+    // eight prefetches, answers held
+    for (int page = 1; page <= PREFETCH_AHEAD; page++) host.hold_page(pasid, base + page * 4096);
+    push_open(27, base, pasid, 64'd32 << 12, 0);
+    for (int index = 0; index < PREFETCH_AHEAD; index++) push_write(27, index * 128, 128);
+    wait_idle(4000, 0);
+    for (int page = 1; page <= PREFETCH_AHEAD; page++)
+      wait_request(pasid, base + page * 4096, 1, "flush with fills due");
+
+    // answers released under the stream, flush written while it runs
+    for (int index = 0; index < 1500; index++) push_write(26, (index % 16) * 4096 + (index / 16 % 32) * 128, 128);
+    sent = transport.sent;
+    while (transport.sent < sent + 100) wait_cycles(1);
+    board.set_window(cycle, cycle + 100000);
+    beats = host.beats_accepted;
+    host.release_all();
+    while (host.beats_accepted < beats + PREFETCH_AHEAD && cycle - board.window_from < 2000) wait_cycles(1);
+    if (host.beats_accepted < beats + PREFETCH_AHEAD)
+      error($sformatf("flush with fills due: %0d of %0d answers taken", host.beats_accepted - beats, PREFETCH_AHEAD));
+    wait_cycles(40);
+    if (board.window_gaps > 0)
+      error($sformatf("flush with fills due: the stream paused %0d times before the flush, so fills may have been written",
+                      board.window_gaps));
+    board.remap_begin(pasid);
+    write_register(REG_COMMAND, 32'h1);
+    if (transport.queue.size() == 0) error("flush with fills due: the stream ended before the flush");
+    flush_wait();
+    board.remap_end(pasid);
+    board.set_window(-1, -1);
+    wait_idle();
+
+    // every flushed page asked for again, under its new frame
+    for (int page = 1; page <= PREFETCH_AHEAD; page++) push_write(27, page * 4096 + 256, 128);
+    wait_idle();
+    for (int page = 1; page <= PREFETCH_AHEAD; page++)
+      if (host.page_requests(pasid, base + page * 4096) != 2)
+        error($sformatf("flush with fills due: page %0d was requested %0d times, expected 2 (prefetch, then after the flush)",
+                        page, host.page_requests(pasid, base + page * 4096)));
+    check_stats("flush with fills due");
   endtask
 
   // M4: an answer held across a ck_hif reset alone
