@@ -237,7 +237,7 @@ it was, and the table gives its state in the design as it now stands.
        clears when the flush is complete.
      - ``+test=registers``: remap and flush, a flush racing traffic, a flush
        racing a completion, the old answer released in each stretch of a
-       running flush, two flushes merged, and M3
+       running flush, two flushes merged, a flush while fills are due, and M3
    * - 6
      - In capture, ``ck_tst`` clocks every domain at once, and a ``ck_hif``
        flop that feeds a core synchronizer changed about 200 ps before the

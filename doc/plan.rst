@@ -1529,7 +1529,8 @@ own seed:
    * - ``registers``
      - reset values, read-only and unmapped addresses, ``enable``,
        ``DMA_CREDITS`` written while quiesced, statistics, flushes racing
-       traffic and completions, M3, ``core_in_reset``
+       traffic and completions, a flush while fills are due, M3,
+       ``core_in_reset``
 
 Every reset is applied at its specified minimum length. All twelve runs pass on
 the RTL of commit 504dd11, with 100% hit throughput and 6-cycle hit latency at
@@ -1617,9 +1618,22 @@ runs. Each was seen to fire on a planted fault:
    * - The release of an entry ignores the two cycles of the completion delay
      - the done assertion first in four runs (``pressure``, ``reopen``,
        ``clock``, ``registers``), P4 first in five others
+   * - A flush frees a completed entry without clearing its fill due
+     - the done assertion in the ``registers`` run, and no other run
 
-A flush that frees a completed entry without clearing its fill due passes all
-twelve runs, so the runs do not reach a flush while a fill is due.
+The ``registers`` run reaches that fault with a flush while fills are due.
+Eight prefetched pages of one message are answered while a stream of hits on
+16 other cached pages misses the L0 translations and reads the ways in every
+cycle, so the eight fills wait, and the flush is written while the stream
+still runs. The case checks that transport sends a descriptor
+in every cycle from the release of the answers to the flush write, and that
+after the flush every flushed page is requested again and leaves with the frame
+of its new mapping. It passes on the RTL of 8c03469. On the planted copy
+compiled without the assertions, the stale fills reach the cache after the
+sweep, some under the flushed page and some under a stream page whose key the
+freed entry has taken meanwhile. The run then fails on stream commands and
+flushed pages that carry a wrong physical address, and on flushed pages that
+are not requested again.
 
 A short four-state simulation in Icarus (``make reset-4state``) resets the
 design with ``ck_core`` running and stopped, as on the 400G part, and checks
