@@ -65,32 +65,33 @@ Clocks
    * - ``ck_core``
      - 1.0 GHz
      - south edge, middle
-     - at most 350 ps, switch included (335.3 ps, 227.9 ps at FF)
+     - at most 350 ps, switch included (350.9 ps, 247.6 ps at FF)
      - core PLL, may be powered down on the 400G part
    * - ``ck_eco``
      - 625 MHz
      - south edge, middle
-     - at most 350 ps, switch included (335.7 ps, 228.2 ps at FF)
+     - at most 350 ps, switch included (351.5 ps, 248.3 ps at FF)
      - fabric PLL, must run whenever the block is powered
    * - ``ck_hif``
      - 500 MHz
      - north edge, at the ATS gap
-     - 315.5 ps (217.2 ps at FF)
+     - 299.0 ps (204.2 ps at FF)
      - host interface clock
    * - ``ck_cfg``
      - 100 MHz
      - south edge, beside the register block
-     - 115.1 ps (70.8 ps at FF)
+     - 114.6 ps (70.3 ps at FF)
      - register port
    * - ``ck_tst``
      - 100 MHz
      - south edge, middle
-     - that of the core tree, in every domain (359.5 ps, 241.9 ps at FF)
+     - that of the core tree, in every domain (353.2 ps, 249.4 ps at FF)
      - scan shift and capture
 
 The figures in parentheses are the latest register or macro arrival with the
-SDC's derates on run 11b's final layout (``make check-clock-tree``), which is
-not signed off. The README's table gives every mode and corner.
+SDC's derates on run 13's final layout, release 1.0 (``make check-clock-tree``),
+which is not signed off and misses the 350 ps limit by up to 3.2 ps. The
+README's table gives every mode and corner.
 
 The four functional clocks are asynchronous to each other. ``ck_core`` and
 ``ck_eco`` meet in the block's glitch-free switch, and the core domain runs on
@@ -254,7 +255,7 @@ the model would count the port driver's delay into every arc. The views are
 nominal, because the model leaves out the SDC's derates and port budgets. The
 top must therefore apply its own derates to the block and time it with
 propagated clocks, so that the clock tree path arcs add the block's
-insertion (the README gives run 11b's figures, with derates).
+insertion (the README gives run 13's figures, with derates).
 
 The kit has one extraction rule set, so both SPEF files hold the same
 parasitics. The SDC files still source ``/opt/signoff/sdc.tcl`` for

@@ -1022,16 +1022,17 @@ switch has 275 ps. A stock tree with four gates in series would need about
 450 ps. That is why the gates form a level near the root, and why a trial tree
 is built on the first placement, before the outline is frozen. The trial tree
 on the first placement reached 486 ps of insertion and 108 ps of skew at full
-rate. The tree of 13c5585 meets the budget at both rates on run 11b's final
-layout, and misses it by 6.4 ps in shift mode, where ``ck_tst`` passes two
-buffer levels that the tree builder put on it for the switch and the two test
-muxes. Since 44bd881 the ``ck_tst`` port net gets a single buffer at its pin,
-as the other clock ports do, because the three test gates sit within 10 um of
-the pin. On run 11b's placement that brings the core tree's mean arrival in
-shift mode from 329 to 310 ps at SS and
-leaves the full-rate tree as it was. No routed layout has it yet.
+rate. The tree of 13c5585 met the budget at both rates on run 11b's final
+layout (335.3 ps and 52.5 ps at SS), and missed it by 6.4 ps in shift mode,
+where ``ck_tst`` passed two buffer levels that the tree builder put on it for
+the switch and the two test muxes. Since 44bd881 the ``ck_tst`` port net gets a
+single buffer at its pin, as the other clock ports do, because the three test
+gates sit within 10 um of the pin. On run 13's final layout (release 1.0, RTL
+8c03469) shift mode comes within 2.3 ps of the full-rate tree, but the tree
+that the same scripts built on the new placement is 15.6 ps slower at full
+rate than run 11b's, and every mode misses the budget by 0.9 to 3.2 ps.
 
-.. list-table:: Insertion and skew on run 11b's final layout (ps, latest arrival with derates / spread; own check ``make check-clock-tree``)
+.. list-table:: Insertion and skew on run 13's final layout (ps, latest arrival with derates / spread; own check ``make check-clock-tree``)
    :header-rows: 1
 
    * - Tree
@@ -1041,44 +1042,44 @@ leaves the full-rate tree as it was. No routed layout has it yet.
      - FF
    * - core
      - full (``ck_core``)
-     - 335.3 / 52.5
-     - 262.8 / 42.6
-     - 227.9 / 40.2
+     - 350.9 / 66.4
+     - 277.1 / 58.3
+     - 247.6 / 62.4
    * - core
      - reduced (``ck_eco``)
-     - 335.7 / 52.5
-     - 263.1 / 42.6
-     - 228.2 / 40.2
+     - 351.5 / 66.4
+     - 277.7 / 58.3
+     - 248.3 / 62.4
    * - core
      - shift (``ck_tst``)
-     - 356.4 / 52.5
-     - 279.0 / 42.6
-     - 241.9 / 40.2
+     - 353.2 / 66.4
+     - 279.0 / 58.3
+     - 249.4 / 62.4
    * - ``ck_hif``
      - full and reduced
-     - 315.5 / 29.4
-     - 249.9 / 26.7
-     - 217.2 / 26.1
+     - 299.0 / 29.5
+     - 235.4 / 27.2
+     - 204.2 / 26.9
    * - ``ck_hif``
      - shift (``ck_tst``)
-     - 359.5 / 29.4
-     - 278.8 / 26.7
-     - 237.7 / 26.1
+     - 323.6 / 29.5
+     - 249.9 / 27.2
+     - 213.0 / 26.9
    * - ``ck_cfg``
      - full and reduced
-     - 115.1 / 2.2
-     - 85.8 / 2.4
-     - 70.8 / 2.5
+     - 114.6 / 1.2
+     - 85.4 / 1.4
+     - 70.3 / 1.5
    * - ``ck_cfg``
      - shift (``ck_tst``)
-     - 325.1 / 2.2
-     - 236.7 / 2.4
-     - 189.2 / 2.5
+     - 321.9 / 1.2
+     - 233.5 / 1.4
+     - 185.6 / 1.5
    * - every ``ck_tst`` flop
      - shift
-     - 359.5 / 55.5
-     - 279.0 / 45.2
-     - 241.9 / 51.0
+     - 353.2 / 66.4
+     - 279.0 / 58.3
+     - 249.4 / 65.2
 
 Skew and the macro clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1786,23 +1787,25 @@ estimate. These points are open:
 * A stream of 100-byte packets on 4 KB pages runs at 97.7% at both rates, the
   ceiling of the east port, since each of the 24 crossing packets in 1,024
   leaves as two commands (see Command output). Hits run at 100%.
-* The design places 52,760 cells at depth 16, the smallest depth, against
-  the 47,000 of the requirements. The planned size is corrected (see Size).
-* The core clock tree of 13c5585 meets 350 ps and 80 ps at both rates on
-  run 11b's final layout (335.3 ps and 52.5 ps at SS), and misses the insertion
-  budget by 6.4 ps in shift mode (see Insertion delay). Runs 7 to 10 missed it,
-  last with 379.2 ps and 102.0 ps in run 10, from macro gates on the register
-  tree's first net.
-* Setup at SS misses by 33.3 ps on run 11b, on the merge match, allocation and
-  update loop from ``u_lookup/s3_pasid`` into ``u_merge`` (28 cells). The ECO
-  round repairs it on the routed parasitics and then routes every net again,
-  which moves the loop's slack by tens of picoseconds (runs 10, 11 and 11b:
-  -6.1, -28.9 and -33.3 ps). Hold is met in every mode, and 2 pins break the
-  slew limit at SS.
-* The ECO round of runs 10 and 11 left the layout without the router's patches,
-  because the extractor rewrites the wires of the database that it runs on. The
-  reroute now writes its database before extracting, and run 11b is clean in
-  routing, DRC and LVS.
+* The design places 53,613 cells at depth 16 in run 13, the smallest depth,
+  against the 47,000 of the requirements. The planned size is corrected (see
+  Size). Delay-oriented mapping places about 47,000 but misses setup at the
+  tree stage (run record *Delay-targeted mapping trial*).
+* The core clock tree misses 350 ps by 0.9 to 3.2 ps at SS on run 13's final
+  layout (350.9 ps at full rate, 353.2 ps in shift mode, 66.4 ps of skew, see
+  Insertion delay). Run 11b met it at both rates and missed it in shift mode.
+* Setup at SS misses by 21.4 ps on run 13 (138 endpoints), and hold at FF in
+  shift mode by 2.5 ps on one synchronizer input. The loop fix of 8c03469
+  met setup at global route, but the detailed route lost 48.5 ps, and the ECO
+  round, which repairs on the routed parasitics and then routes every net
+  again, ended at -21.4 ps (runs 9 to 13: -22.5, -6.1, -28.9, -33.3 and
+  -21.4 ps). The worst paths start at one-unit scan flops with up to 237 ps
+  of output slew, which no repair could size (run record *Run 13: release
+  1.0*).
+* ``tst_se`` meets the enables of two test clock gates with no buffer between,
+  which the sign-off's port buffer check fails.
+* Routing, DRC and LVS are clean on run 13, and slew and capacitance are met at
+  every corner.
 * The M1 and P4 assertions are in the merge unit, for the testbench only (see
   Verification). Each fires on its planted fault, and neither fires in the
   eleven runs that pass or in the twelve runs of the quiescing testbench copy.
@@ -1820,5 +1823,5 @@ estimate. These points are open:
 * The clock gates of the switch are held enabled or disabled by case analysis
   in every mode, so sign-off's timing never checks their enables. The
   rate-switch simulation with delays measures their margins at SS and FF on
-  run 9 (at least 44.8 ps of hold and 869.0 ps of setup), but the simulator
+  run 13 (at least 44.5 ps of hold and 867.7 ps of setup), but the simulator
   evaluates none of the SDF's timing checks (see Verification).

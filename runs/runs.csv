@@ -40,3 +40,8 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 11b,run 11's routed database with the ECO round of f48bb49 and e893c08 (shift-mode hold repair; database written ahead of extraction),ECO round and filled,full,-33.3,-1.757,4.9,0,0 router violations; routing DRC and LVS clean,8412.7,53.3,51820,,signoff run --record: SIGNOFF FAIL with 23 checks passed (routing drc lvs and record failed only on their stale pending rows); 2 slew pins at SS (333.6 ps); core tree 335.3 ps and 52.5 ps skew at SS in full; 356.4 ps in shift
 13a,8c03469 with &nf -D 800 in the mapping script (not committed),clock tree,full,-92.8,-7.021,9.5,n/a,n/a,,,45850,47096,delay-oriented mapping trial (runs/16_abc_mapping.rst); misses at way clock gate enables; not adopted
 13b,8c03469 with &nf -D 650 in the mapping script (not committed),clock tree,full,-21.7,-0.416,5.5,n/a,n/a,,,45850,46004,delay-oriented mapping trial (runs/16_abc_mapping.rst); shift met at CTS; not adopted
+13,8c03469 (make signoff from a clean checkout; release 1.0),clock tree,full,-0.6,-0.001,8.2,n/a,n/a,,,52839,53613,shift met at CTS (hold 9.1 ps); register tree 265 to 346 ps
+13,8c03469,global route,full,0.0,0.0,9.7,0,n/a,,,,,setup -80.0 ps at 456 endpoints before repair; shift hold 10.0 ps after its repair
+13,8c03469,detailed route,full,-48.5,-6.657,-3.8,0,0 router violations,,,,,extracted in the ECO stage before its repair; worst paths start at SDFHx1 scan flops (u_merge/item_vpn[14] at 233 ps of slew)
+13,8c03469 (release 1.0),ECO round and filled,full,-21.4,-1.037,6.9,0,0 router violations; routing DRC and LVS clean,8584.5,53.8,52839,53613,signoff run: SIGNOFF FAIL with 26 checks passed (record failed on the moved cell area and wire length); port buffer missing on tst_se; core tree 350.9 ps and 66.4 ps skew at SS
+13,8c03469 (release 1.0),ECO round and filled,shift,,,-2.5,0,,8584.5,53.8,,,hold at FF on u_ats_if/cpl_wptr_gray[2] into its synchronizer (1 endpoint); core tree 353.2 ps at SS

@@ -7,129 +7,144 @@ the translation returns, and hands the DMA engine one write command per packet. 
 the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0 GHz (SS, 0.63 V,
 100 C) with nine SRAM macros, five clocks and three modes (`full`, `reduced`, `shift`).
 
-![Final layout of run 11b: standard cells in grey, clock tree buffers and gates in orange, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
+![Final layout of run 13 (release 1.0): standard cells in grey, clock tree buffers and gates in orange, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
 
-**Status: not signed off, and release 1.0 is not yet declared.** The latest layout is run 11b: run 11's
-routed database (RTL 636e898, tree of 13c5585) taken through the ECO round of e893c08, filled and
-streamed. It was not made from a clean checkout, so it is not a release. `signoff run --record` on it
-ended `SIGNOFF FAIL` with 23 checks passed: `routing`, `drc`, `lvs` and `record` failed only on pending
-rows that 04cfb2a removes, so two misses remain open. Setup misses by 33.3 ps at SS in `full`
-(132 endpoints, the worst through the merge match and allocation loop), and 2 pins break the slew limit
-at SS (worst 333.6 ps). Hold is met in every mode and corner, routing, DRC and LVS are clean, and the
-core tree meets 350 ps and 80 ps at both rates (335.3 ps and 52.5 ps at SS). The figures come from
-`runs/13_eco_patches.rst` and `runs/runs.csv`.
+**Status: release 1.0, not signed off.** Release 1.0 is run 13, one `make signoff` from a clean
+checkout of 8c03469 (about 4 h 15 min on 15 cores, to GDS with the ECO round, the whole sign-off run
+and the own checks). The sign-off run ended `SIGNOFF FAIL` with 26 checks passed. Three misses stay
+open. Setup misses by 21.4 ps at SS in `full` (138 endpoints, TNS -1.037 ns) and hold by 2.5 ps at
+FF in `shift` (one synchronizer input). The `tst_se` port meets two test clock gates' enables with no
+buffer between. The `record` check failed only because the layout moved the recorded cell area and
+wire length, and `signoff run --record` on run 13's layout has since renewed `runs/signoff.csv`.
+Routing, DRC, LVS, equivalence, crossings, gate-level simulation, IR drop and slew are clean. The core
+clock tree misses its 350 ps insertion limit by 0.9 to 3.2 ps at SS (350.9 ps in `full`, 353.2 ps in
+`shift`) with 66.4 ps of skew. The figures come from `runs/14_run13_release.rst` and
+`runs/runs.csv`.
 
-Runs 10 and 11 lost the router's patches in their ECO round, which broke routing, DRC and LVS. The
-extractor rewrites every wire of the database that it runs on and drops the patches, and both ECO
-sessions wrote their database after extracting. The reroute session now writes its database first
-(529b717).
+Main has moved on since the release. Its later commits add a bench case (a flush while fills are due),
+a trial of delay-oriented mapping and a study of the switch's duty cycle, which change nothing in the
+design, and an ECO round that sizes scan flops, repairs setup with a margin and buffers `tst_se` at
+its pin. That ECO round was judged on run 13's routed database only (see Open items).
 
 ## Results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hit throughput, full rate | 100% | 100% | bench `+test=workload`, `signoff run`, run 11b |
-| Hit throughput, reduced rate | 100% | 100% | bench `+test=reduced`, run 11b |
-| Hit latency, full and reduced | 8 cycles | 6 and 6 cycles | bench, run 11b |
-| 100-byte packets crossing 4 KB pages (own figure) | 100% | 97.7% at both rates, the east port's ceiling (1,024 packets need 1,048 output cycles) | bench, `crossing_throughput_*_pct` (open), run 11b |
-| Testbench, 12 runs | all pass | all pass | `signoff run`, bench, run 11b |
-| `DMA_CREDITS` of 12 with `rst_cfg_n` pulsed under traffic, 12 rate writes racing traffic | at most 12 outstanding, every descriptor out once | pass (bench `reset_cfg` and `clock` runs; they fail on the RTL of 00d2fd7 and on planted faults) | `signoff run --only bench`, 17dea78 |
-| Coverage, lines and branches | 90% | 100% and 100% (one exclusion); 1,173 of 1,173 and 483 of 483 with the bench of 17dea78 | `signoff run`, coverage, run 11b |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 with the bench of 17dea78; the surviving control mutant 103 proved equivalent | `signoff run`, mutants, run 11b; `make prove-fill-flush` |
-| Four-state reset simulation | no X on control outputs | pass, `ck_core` running and stopped | `make reset-4state`, run 11b |
+| Hit throughput, full rate | 100% | 100% | bench `+test=workload`, `signoff run`, run 13 |
+| Hit throughput, reduced rate | 100% | 100% | bench `+test=reduced`, run 13 |
+| Hit latency, full and reduced | 8 cycles | 6 and 6 cycles | bench, run 13 |
+| 100-byte packets crossing 4 KB pages (own figure) | 100% | 97.7% at both rates, the east port's ceiling (1,024 packets need 1,048 output cycles) | bench, `crossing_throughput_*_pct` (open), run 13 |
+| Testbench, 12 runs | all pass | all pass | `signoff run`, bench, run 13 |
+| `DMA_CREDITS` of 12 with `rst_cfg_n` pulsed under traffic, 12 rate writes racing traffic | at most 12 outstanding, every descriptor out once | pass (bench `reset_cfg` and `clock` runs; they fail on the RTL of 00d2fd7 and on planted faults) | `signoff run`, bench, run 13 |
+| Coverage, lines and branches | 90% | 100% and 100% (two exclusions), 1,208 of 1,208 and 503 of 503 | `signoff run`, coverage, run 13 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (control mutant 103 set aside and redrawn; proved equivalent by `make prove-fill-flush`) | `signoff run`, mutants, run 13 |
+| Four-state reset simulation | no X on control outputs | pass, `ck_core` running and stopped | `make reset-4state`, run 13 |
 | Protocol models | no error, under 5 min | 3 runs pass, 2 min | `make model` (Rumur) |
-| Cells, synthesized / final | about 47,000 placed | 51,820 / 60,497 standard cells without fillers | `signoff run` and `make check-slvt`, run 11b (planned size corrected) |
-| Core outline, die area | 1.6:1, 35,100 um2 | 231.0 x 144.5 um, 35,010 um2 | `signoff run`, goals, run 11b |
-| Setup at SS, final, `full` | met | -33.3 ps (132 endpoints, TNS -1.757 ns); best -6.1 ps in run 10 | `signoff run`, slack, run 11b |
-| Hold at FF, final, every mode | met | met, worst +4.9 ps (shift) | `signoff run`, slack, run 11b |
-| Core clock tree, final, SS, `full` / `reduced` | 350 ps, 80 ps | 335.3 / 335.7 ps, 52.5 ps skew | `make check-clock-tree`, run 11b |
-| Core clock tree, final, SS, `shift` | 350 ps (the plan's own limit), 80 ps | 356.4 ps, 52.5 ps skew | `make check-clock-tree`, run 11b |
-| Every `ck_tst` flop in shift, SS / FF | 80 ps skew | 55.5 / 51.0 ps (157.1 ps at SS in run 8) | `make check-clock-tree`, run 11b |
-| Port skew, tree and clock-path slew (`clocks`) | pass | pass | `signoff run`, clocks, run 11b |
-| Slew limit, SS / TT / FF | 320 ps | 2 / 0 / 0 pins over, worst 333.6 ps | `signoff run`, electrical, run 11b |
-| Utilization, final | 49 to 57% (52% placed) | 53.3% | `make check-utilization`, run 11b |
-| SLVT share, final | 32% max | 11.9% of cells, 11.5% of area | `make check-slvt`, run 11b |
-| Router violations, DRC, LVS | clean | clean (runs 10 and 11 lost the router's patches in their ECO round) | `signoff run`, routing, drc, lvs, run 11b |
-| Equivalence and RTL to netlist | proved | pass | `signoff run`, equiv and rtl, run 11b |
-| Crossings | pass | pass | `signoff run`, crossings, run 11b |
-| Structure, placement, grid, macros, power, IR | pass | pass | `signoff run`, run 11b |
-| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 11b |
-| Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,147 flops, 0 wrong | `make scan-shift`, run 11b |
-| Rate-switch netlist simulation, zero delay | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 11b |
-| Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,737 / 2,393 packets, 10 switches each way under traffic); steady low phase at the switch output 472.3 / 485.9 ps, which misses 500 ps in every cycle by the cells' duty-cycle loss, and no handover pulse narrower than the steady ones; gate enable hold margins at least 44.8 ps; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf`, run 11b |
-| Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 2.7 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 11b |
+| Cells, synthesized / final | about 47,000 placed | 52,839 synthesized, 53,613 placed, 61,829 standard cells final without fillers | `signoff run` and `make check-slvt`, run 13 (planned size corrected) |
+| Core outline, die area | 1.6:1, 35,100 um2 | 231.0 x 144.5 um, 35,010 um2 | `signoff run`, goals, run 13 |
+| Setup at SS, final, `full` / `reduced` | met | -21.4 ps (138 endpoints, TNS -1.037 ns) / +123.4 ps; best -6.1 ps in run 10 | `signoff run`, slack, run 13 |
+| Hold at FF, final, `full` and `reduced` / `shift` | met | +6.9 ps / -2.5 ps (1 endpoint) | `signoff run`, slack, run 13 |
+| Core clock tree, final, SS, `full` / `reduced` | 350 ps, 80 ps | 350.9 / 351.5 ps, 66.4 ps skew | `make check-clock-tree`, run 13 |
+| Core clock tree, final, SS, `shift` | 350 ps (the plan's own limit), 80 ps | 353.2 ps, 66.4 ps skew | `make check-clock-tree`, run 13 |
+| Every `ck_tst` flop in shift, SS / FF | 80 ps skew | 66.4 / 65.2 ps (157.1 ps at SS in run 8) | `make check-clock-tree`, run 13 |
+| Port skew, tree and clock-path slew (`clocks`) | pass | pass | `signoff run`, clocks, run 13 |
+| Slew, capacitance and port buffers (`electrical`) | pass | slew and capacitance met at every corner; `tst_se` meets two test gates' enables unbuffered | `signoff run`, electrical, run 13 |
+| Utilization, final | 49 to 57% (52% placed) | 53.8% | `make check-utilization`, run 13 |
+| SLVT share, final | 32% max | 11.0% of cells, 10.8% of area | `make check-slvt`, run 13 |
+| Router violations, DRC, LVS | clean | clean | `signoff run`, routing, drc, lvs, run 13 |
+| Equivalence and RTL to netlist | proved | pass | `signoff run`, equiv and rtl, run 13 |
+| Crossings | pass | pass | `signoff run`, crossings, run 13 |
+| Structure, placement, grid, macros, power, IR | pass | pass (IR drop 2.7%, 72.1 mW in the workload, an estimate on the abstract macro views) | `signoff run`, run 13 |
+| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 13 |
+| Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,204 flops, 0 wrong | `make scan-shift`, run 13 |
+| Rate-switch netlist simulation, zero delay | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 13 |
+| Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,758 / 2,595 packets, 10 switches each way under traffic); steady low phase at the switch output 472.2 / 486.0 ps, which misses 500 ps in every cycle by the cells' duty-cycle loss, and no handover pulse narrower than the steady ones; gate enable hold margins at least 44.5 ps; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf`, run 13 |
+| Hand-off views against the layout's timing | within 3 ps | VIEWS_RESULT | `make check-views`, run 13 |
 
 ### Clock insertion and skew for each mode
 
 Latest arrival at the registers and macro clock pins with the SDC's derates, and the spread of the
-register arrivals, on run 11b's final layout (own check `make check-clock-tree`, extracted parasitics,
+register arrivals, on run 13's final layout (own check `make check-clock-tree`, extracted parasitics,
 one session a mode with every corner). `ck_eco` drives the core tree in `reduced` and `ck_tst` drives
 every tree in `shift`.
 
 | Tree | Mode (clock) | SS insertion / skew (ps) | TT | FF |
 |---|---|---|---|---|
-| core, 8,941 flops and 9 macros | `full` (`ck_core`) | 335.3 / 52.5 | 262.8 / 42.6 | 227.9 / 40.2 |
-| core | `reduced` (`ck_eco`) | 335.7 / 52.5 | 263.1 / 42.6 | 228.2 / 40.2 |
-| core | `shift` (`ck_tst`) | 356.4 / 52.5 | 279.0 / 42.6 | 241.9 / 40.2 |
-| `ck_hif`, 200 flops | `full` and `reduced` | 315.5 / 29.4 | 249.9 / 26.7 | 217.2 / 26.1 |
-| `ck_hif` | `shift` (`ck_tst`) | 359.5 / 29.4 | 278.8 / 26.7 | 237.7 / 26.1 |
-| `ck_cfg`, 66 flops | `full` and `reduced` | 115.1 / 2.2 | 85.8 / 2.4 | 70.8 / 2.5 |
-| `ck_cfg` | `shift` (`ck_tst`) | 325.1 / 2.2 | 236.7 / 2.4 | 189.2 / 2.5 |
-| every `ck_tst` flop | `shift` | 359.5 / 55.5 | 279.0 / 45.2 | 241.9 / 51.0 |
+| core, 8,998 flops and 9 macros | `full` (`ck_core`) | 350.9 / 66.4 | 277.1 / 58.3 | 247.6 / 62.4 |
+| core | `reduced` (`ck_eco`) | 351.5 / 66.4 | 277.7 / 58.3 | 248.3 / 62.4 |
+| core | `shift` (`ck_tst`) | 353.2 / 66.4 | 279.0 / 58.3 | 249.4 / 62.4 |
+| `ck_hif`, 200 flops | `full` and `reduced` | 299.0 / 29.5 | 235.4 / 27.2 | 204.2 / 26.9 |
+| `ck_hif` | `shift` (`ck_tst`) | 323.6 / 29.5 | 249.9 / 27.2 | 213.0 / 26.9 |
+| `ck_cfg`, 66 flops | `full` and `reduced` | 114.6 / 1.2 | 85.4 / 1.4 | 70.3 / 1.5 |
+| `ck_cfg` | `shift` (`ck_tst`) | 321.9 / 1.2 | 233.5 / 1.4 | 185.6 / 1.5 |
+| every `ck_tst` flop | `shift` | 353.2 / 66.4 | 279.0 / 58.3 | 249.4 / 65.2 |
 
-The macro clock pins arrive at 262 to 334 ps at SS in `full`, within the register spread.
+The macro clock pins arrive at 273 to 337 ps at SS in `full`, within the register spread. Run 11b's
+tree, built by the same scripts on the placement of the RTL before 8c03469, reached 335.3 ps and
+52.5 ps in `full` and 356.4 ps in `shift`.
 
 ## Open items
 
-- Setup at SS misses by 33.3 ps on run 11b (132 endpoints), on paths from `u_lookup/s3_pasid` through
-  28 cells of the merge match, allocation and update loop into `u_merge`, the one-cycle loop that the
-  requirements name as a risk. Runs 9, 10, 11 and 11b missed by 22.5, 6.1, 28.9 and 33.3 ps. The ECO
-  round meets setup on the old routes (+0.9 ps estimated in run 11) and then routes every net again,
-  which moves the loop's slack by tens of picoseconds. A reroute of the changed nets alone stopped on
-  `DRT-1231` (a pin with no access point on an untouched flop) and is not in the flow. What limits the
-  figure is the loop's depth, which leaves no margin for route-to-route variation.
-- 2 pins break the 320 ps slew limit at SS (333.6 and 323.2 ps) after the ECO round.
-- In `shift` the core tree's insertion is 356.4 ps at SS against the plan's 350 ps, which the plan
-  applies to every mode (the requirement names both rates). `ck_tst` passes two more buffer levels,
-  which the tree builder put on it for the switch and the two test muxes, before it reaches the switch.
-- The switch output's steady low phase is 472.3 ps at SS and 485.8 ps at FF with run 11b's delays,
-  because the OR3x4 falls 26 ps later than it rises (`runs/12_switch_duty_cycle.rst`). With unequal
-  rise and fall delays one of the two phases is always under 500 ps. The closest cells within the
-  insertion limit (OR3x2 and BUFx6f port buffers, run 9's switch) reach 486.8 ps, at 15 ps of insertion.
-- Release 1.0 needs one `make signoff` from a clean checkout; run 11b's ECO round was run by hand on run
-  11's routed database with the committed scripts (its repair databases at 4 and 12 threads are
-  identical), and its sign-off run and own checks by hand in the same build.
+- Setup at SS misses by 21.4 ps on run 13 (138 endpoints). Runs 9, 10, 11, 11b and 13 missed by
+  22.5, 6.1, 28.9, 33.3 and 21.4 ps. Since 8c03469 the merge loop's cache hit maps last, and the global
+  route met setup (0.0 ps after repair, -80.0 ps before), but the detailed route came out at -48.5 ps
+  and the ECO round, which meets setup on the old routes (+0.4 ps) and then routes every net again,
+  ended at -21.4 ps. Run 13's worst paths start at scan flops: the worst at
+  `u_merge/item_vpn[14]_reg`, an SDFHx1 whose output drives 9 loads at 233 ps of slew. Every scan
+  flop was outside the repair's cell list, so no stage could size one, and a weak driver on a long
+  net makes the path follow each route's wires. ECO_TRIAL_SETUP
+- Hold at FF in `shift` misses by 2.5 ps on one synchronizer input (`u_ats_if/cpl_wptr_gray[2]_reg`
+  into `u_cpl_wptr_sync/sync_meta[2]_reg`). The ECO round repairs shift-mode hold with 10 ps of margin
+  and then routes every net again. A 20 ps margin was tried on run 13's routed database and changed
+  14,348 nets instead of 818, so it was dropped.
+- `tst_se` meets the enables of the test clock gates in the switch and the `ck_cfg` mux with no buffer
+  between (sign-off `electrical`, port buffers). The tree stage's hold repair in `shift` left them on
+  the port net beside its hold buffers. ECO_TRIAL_PORT
+- The core tree's insertion is 350.9 ps in `full`, 351.5 ps in `reduced` and 353.2 ps in `shift` at SS
+  on run 13, against 350 ps, with 66.4 ps of skew. The `ck_tst` port buffer of 44bd881 took the shift
+  mode from 356.4 ps (run 11b) to within 2.3 ps of the full-rate tree, but the tree on the placement of
+  8c03469 came out 15.6 ps slower than run 11b's in `full`.
+- The switch output's steady low phase is 472.2 ps at SS and 486.0 ps at FF with run 13's delays,
+  because the OR3x4 falls 26 to 28 ps later than it rises (`runs/12_switch_duty_cycle.rst`). With
+  unequal rise and fall delays one of the two phases is always under 500 ps. Swapping cells one for
+  one found nothing near 500 ps within the insertion limit, and a NOR3 and inverter pair in place of
+  the OR3 reaches 499.2 ps at SS and 498.8 ps at FF on the placement estimate of run 13's tree for
+  about 3 ps of insertion (`runs/15_switch_duty_structure.rst`), which is not yet in the design.
+- The placed count is 53,613 cells against the 47,000 of the requirements. Delay-oriented mapping
+  places 46,004 to 47,096 cells but misses setup at the tree stage by 21.7 to 92.8 ps
+  (`runs/16_abc_mapping.rst`), so the mapping script stays.
 - A packet that crosses a page leaves as two commands, one frame each, so 100-byte packets on 4 KB
   pages run at 97.7%, the ceiling of the east port (24 crossing packets in 1,024 need 1,048 output
   cycles). Reaching 100% would need a change to the DMA command interface, and the locked throughput
   figures measure packets that do not cross a page.
-- Two drawn mutants survive `signoff run --only mutants` on bc92b17 (29 of 30 and 19 of 20, both bars
-  met). Mutant 27 turns the S1 term of the retry-in-flight check in `atp_intake` into a match on a
-  replay. The term itself never decides anything, because parking cannot offer the next retry in the
-  cycle after one is taken, but the mutant holds a retry back while a replay sits in S1, so new
-  descriptors are admitted ahead of it. This shows at the DMA port: in the workload run one second
-  part of a crossing packet left 17 cycles later, behind 17 commands that had followed it, and every
-  run still passes. The interface specification leaves that order free, and the reference model keeps
-  no timing, so no check that follows from them can catch it, and it stays a survivor.
+- One drawn mutant survives `signoff run --only mutants` on run 13 (29 of 30 and 20 of 20, both bars
+  met; the same mutant was 27 of the draw on bc92b17 and is 24 of run 13's). It turns the S1 term of
+  the retry-in-flight check in `atp_intake` into a match on a replay. The term itself never decides
+  anything, because parking cannot offer the next retry in the cycle after one is taken, but the
+  mutant holds a retry back while a replay sits in S1, so new descriptors are admitted ahead of it.
+  This shows at the DMA port: in the workload run one second part of a crossing packet left 17 cycles
+  later, behind 17 commands that had followed it, and every run still passes. The interface
+  specification leaves that order free, and the reference model keeps no timing, so no check that
+  follows from them can catch it, and it stays a survivor.
 - Control mutant 103 (`flush_clear` stuck at 0 in the fill load of `atp_merge`) loads the fill
   register in the cycle in which the flush empties it. `make prove-fill-flush` proves it equivalent:
   merge and lookup with the mutant agree with the RTL at every output towards the rest of the block in
   every cycle, and at the cache ways' pins in every cycle in which a way uses them, from a start of
   zeros (Yosys `equiv_make`, then SBY k-induction on z3 in 13 s against its limit of 120 s, 20 s with
   the build). A flush that leaves the fill register valid fails it in 65 s
-  (`make prove-fill-flush-fails`). The sign-off still counts 103 as a survivor, since its own proof
-  on the whole design ends undecided.
+  (`make prove-fill-flush-fails`). The sign-off sets 103 aside by its own rule and draws another control
+  mutant, since its proof on the whole design ends undecided.
 - The bench's rate race pauses transport and the DMA engine's credit returns while a handover is in
   progress, so a descriptor or credit crossing the switch at those ports is covered only by the
   rate-switch netlist simulation. The bench sees the core clock only through its outputs, so a switch
   whose two sides ignore each other's enable went uncaught in 7 seeds; pulse widths stay with the
   netlist simulation.
 - The switch's clock gates have their enables held by case analysis in every mode, so sign-off's timing
-  never checks them. The rate-switch simulation with delays measures their margins (at least 44.8 ps
-  of hold at FF on run 9), but Icarus Verilog evaluates none of the SDF's timing checks. The simulation
+  never checks them. The rate-switch simulation with delays measures their margins (at least 44.5 ps
+  of hold at FF on run 13), but Icarus Verilog evaluates none of the SDF's timing checks. The simulation
   judges handover pulses against the steady pulse that the cells' rise and fall delays leave.
-- The hand-off views are built and checked from run 11b's final database, which is neither signed off
-  nor a release, so they serve integration trials only.
+- The hand-off views are built and checked from run 13's final database, release 1.0, which is not
+  signed off, so every view carries its misses.
 - The fakeram and fakeregfile views are abstract (one Liberty view for all corners, no layout), so every
   figure that rests on them is an estimate.
 
