@@ -291,12 +291,13 @@ output pin capacitance, which the top's timer adds to the net it drives. The
 check also prints the layout's figures with the SDC's derates. A missing file,
 section, arc or path fails the check.
 
-The check passed on run 11b's final database. Run 11b is not signed off (its
-``signoff run`` ended ``SIGNOFF FAIL`` on setup and slew), so its views serve
-integration trials only. The table gives the rising figures of the ``full``
-mode (``ck_core``, ``ck_hif`` and ``ck_cfg``).
+The check passed on run 13's final database, release 1.0. Run 13 is not
+signed off (its ``signoff run`` ended ``SIGNOFF FAIL`` on setup, shift-mode
+hold and the ``tst_se`` port buffer), so its views carry those misses. The
+table gives the rising figures of the ``full`` mode (``ck_core``, ``ck_hif``
+and ``ck_cfg``).
 
-.. list-table:: Timing views against the layout, run 11b, ``full`` mode, rising (ps)
+.. list-table:: Timing views against the layout, run 13, ``full`` mode, rising (ps)
    :header-rows: 1
 
    * - Figure
@@ -306,65 +307,65 @@ mode (``ck_core``, ``ck_hif`` and ``ck_cfg``).
      - View, FF
      - Layout, FF
    * - Clock to output, ``dsc_credit``
-     - 717.1
-     - 717.7
-     - 753.6
-     - 414.0
-     - 414.6
+     - 610.5
+     - 610.8
+     - 641.3
+     - 363.3
+     - 363.6
    * - Clock to output, ``dma_valid``
-     - 667.3
-     - 667.6
-     - 700.9
-     - 384.0
-     - 384.2
+     - 644.4
+     - 644.6
+     - 676.9
+     - 379.9
+     - 380.2
    * - Clock to output, ``ats_req_valid``
-     - 600.1
-     - 601.9
-     - 632.0
-     - 365.3
-     - 367.0
+     - 574.9
+     - 576.9
+     - 605.8
+     - 343.4
+     - 345.4
    * - Clock to output, ``ats_cpl_ready``
-     - 852.6
-     - 855.4
-     - 898.1
-     - 504.9
-     - 507.2
+     - 787.7
+     - 789.8
+     - 829.3
+     - 455.7
+     - 457.6
    * - Clock to output, ``cfg_ack``
-     - 274.6
-     - 275.1
-     - 288.9
-     - 148.9
-     - 149.4
+     - 265.6
+     - 266.1
+     - 279.4
+     - 148.0
+     - 148.5
    * - Setup, ``dsc_valid``
-     - -111.1
-     - -111.0
-     - -94.0
-     - -95.9
-     - -95.9
+     - -119.2
+     - -119.2
+     - -100.9
+     - -99.6
+     - -99.6
    * - Setup, ``dma_credit``
-     - -105.2
-     - -105.2
-     - -87.1
-     - -96.6
-     - -96.6
+     - -132.4
+     - -132.4
+     - -114.6
+     - -107.2
+     - -107.2
    * - Setup, ``ats_cpl_data[0]``
-     - -56.8
-     - -56.8
-     - -38.0
-     - -74.8
-     - -74.8
+     - 10.3
+     - 10.3
+     - 30.8
+     - -36.3
+     - -36.3
    * - Setup, ``cfg_req``
-     - 359.9
-     - 359.9
-     - 384.6
-     - 172.1
-     - 172.1
+     - 436.0
+     - 436.0
+     - 464.8
+     - 209.0
+     - 209.0
 
 The 48 setup figures of both modes and corners agree within 0.05 ps. The 48
-clock-to-output figures are 0.2 to 2.7 ps early, because the view lumps the
+clock-to-output figures are 0.2 to 2.1 ps early, because the view lumps the
 wire of a port net into its driver's load and leaves out the wire's
 resistance. The most is at ``ats_cpl_ready``. The ``reduced`` figures on
-``ck_eco`` are within 0.8 ps of the ``full`` ones on ``ck_core``. The LEF
+``ck_eco`` are within 1.1 ps of the ``full`` ones on ``ck_core``. The LEF
 matched the GDS and the floorplan at 235.332 x 148.770 um, with 497 signal pins
 (130 west and 130 east on M4, 134 north and 103 south on M5).
 
