@@ -259,8 +259,8 @@ it was, and the table gives its state in the design as it now stands.
        ECO round repairs shift-mode hold first (f48bb49), meets hold in every
        mode (+4.9 ps at FF in shift), every ``ck_tst`` flop lies within 55.5 ps
        at SS, and scan shift passes on its final netlist. Run 13 (release 1.0)
-       misses shift-mode hold by 2.5 ps at FF on one Gray pointer input of a
-       ``ck_hif`` synchronizer after its ECO reroute, every ``ck_tst`` flop lies
+       misses shift-mode hold by 2.5 ps at FF on one synchronizer input
+       (``u_ats_if/cpl_wptr_gray[2]``) after its ECO reroute, every ``ck_tst`` flop lies
        within 66.4 ps at SS, and scan shift passes on its final netlist.
 
 Protocol models
