@@ -11,15 +11,18 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 
 **Status: release 1.0, not signed off.** Release 1.0 is run 13, one `make signoff` from a clean
 checkout of 8c03469 (about 4 h 15 min on 15 cores, to GDS with the ECO round, the whole sign-off run
-and the own checks). The sign-off run ended `SIGNOFF FAIL` with 26 checks passed. Three misses stay
-open. Setup misses by 21.4 ps at SS in `full` (138 endpoints, TNS -1.037 ns) and hold by 2.5 ps at
-FF in `shift` (one synchronizer input). The `tst_se` port meets two test clock gates' enables with no
-buffer between. The `record` check failed only because the layout moved the recorded cell area and
+and the own checks). The sign-off run ended `SIGNOFF FAIL` with 26 checks passed and three misses
+open. Setup misses by 21.4 ps at SS in `full` (138 endpoints, TNS -1.037 ns), hold misses by 2.5 ps at
+FF in `shift` (one synchronizer input), and the `tst_se` port meets two test clock gates' enables with
+no buffer between. The `record` check failed only because the layout moved the recorded cell area and
 wire length, and `signoff run --record` on run 13's layout has since renewed `runs/signoff.csv`.
-Routing, DRC, LVS, equivalence, crossings, gate-level simulation, IR drop and slew are clean. The core
-clock tree misses its 350 ps insertion limit by 0.9 to 3.2 ps at SS (350.9 ps in `full`, 353.2 ps in
-`shift`) with 66.4 ps of skew. The figures come from `runs/14_run13_release.rst` and
-`runs/runs.csv`.
+Routing, DRC, LVS, equivalence, crossings, gate-level simulation, IR drop and slew are clean. Of the
+own checks, the core clock tree misses its 350 ps insertion limit by 0.9 to 3.2 ps at SS (350.9 ps in
+`full`, 353.2 ps in `shift`, 66.4 ps of skew), and the rate switch with the routed delays holds the
+switch output's low phase to 472.2 ps at SS against 500 ps. The own clock-path slew check reports
+not applicable, because no mode's SDC sets a clock transition limit, and sign-off's `clocks` check
+judges clock-path slew instead and passes. The other own checks pass. The figures
+come from `runs/14_run13_release.rst` and `runs/runs.csv`.
 
 Main has moved on since the release. Its later commits add a bench case (a flush while fills are due),
 a trial of delay-oriented mapping and a study of the switch's duty cycle, which change nothing in the
