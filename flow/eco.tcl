@@ -9,7 +9,9 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "full"}]
 read_db $out/eco_shift.odb
 read_tree_mode $mode
 set_wire_parasitics
-set_dont_use $dont_use
+# The repair may size scan flops here: on run 13's routed database the worst path starts at an SDFHx1
+# whose output drives 9 loads at 233 ps of slew, and SDFHx4 takes that path from -48.5 to +33.5 ps.
+set_dont_use [concat [lsearch -all -inline -not -exact $dont_use SDF*] SDFL*]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
@@ -59,7 +61,10 @@ repair_design -slew_margin 20 -cap_margin 10
 set_dont_touch $clock_cells
 # Buffer removal is left out: on run 10's routed database it crashed the resizer (signal 11 in
 # UnbufferMove while it estimated slews on extracted parasitics), and an ECO keeps the buffers anyway.
-repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
+# The reroute routes every net again, which moved the worst slack by 30 to 50 ps in runs 11, 11b and
+# 13, so setup is repaired with a margin.
+set eco_setup_margin_ps 20
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # Only new and resized cells move: the others are locked while the rows are legalized.

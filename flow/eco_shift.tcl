@@ -47,6 +47,38 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# scan enable port buffer
+# The tree step's hold repair leaves the test gates' enables of the switch and the cfg mux on the port
+# net of tst_se beside its hold buffers, so that the port meets logic unbuffered (run 13's sign-off).
+# Every load moves behind one buffer at the pin.
+set clock_cells [get_cells {u_clock_switch/u_* u_hif_mux/u_* u_cfg_mux/u_*}]
+unset_dont_touch $clock_cells
+set port_net [$block findNet tst_se]
+set loads {}
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend loads $iterm
+  }
+}
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] tst_se_port_buffer]
+set buffered [odb::dbNet_create $block tst_se_buffered]
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $buffered
+}
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm Y] connect $buffered
+set pin_box [[$block findBTerm tst_se] getBBox]
+set core [$block getCoreArea]
+$buffer setLocation \
+  [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
+  [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+$buffer setPlacementStatus PLACED
+global_connect
+set_dont_touch $clock_cells
+puts "eco: tst_se port buffer ahead of [llength $loads] loads"
+
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # Only new and resized cells move.
