@@ -27,7 +27,8 @@ come from `runs/14_run13_release.rst` and `runs/runs.csv`.
 Main has moved on since the release. Its later commits add a bench case (a flush while fills are due),
 a trial of delay-oriented mapping and a study of the switch's duty cycle, which change nothing in the
 design, and an ECO round that sizes scan flops, repairs setup with a margin and buffers `tst_se` at
-its pin. That ECO round was judged on run 13's routed database only (see Open items).
+its pin. That ECO round was judged on run 13's routed database by the flow's own extraction only (see Open
+items).
 
 ## Results
 
@@ -95,14 +96,20 @@ tree, built by the same scripts on the placement of the RTL before 8c03469, reac
   ended at -21.4 ps. Run 13's worst paths start at scan flops: the worst at
   `u_merge/item_vpn[14]_reg`, an SDFHx1 whose output drives 9 loads at 233 ps of slew. Every scan
   flop was outside the repair's cell list, so no stage could size one, and a weak driver on a long
-  net makes the path follow each route's wires. ECO_TRIAL_SETUP
+  net makes the path follow each route's wires. The ECO round of 4e6c850 lets the repair size scan
+  flops and repairs setup with 20 ps of margin. Run by make on run 13's routed database in a build of
+  its own, it reached +20.1 ps on the old routes and -3.9 ps on one endpoint after the reroute (flow's
+  extraction, full-mode hold +7.2 ps), against -21.4 ps on 138. That database has not been filled or
+  signed off (`runs/17_eco_scan_flops.rst`).
 - Hold at FF in `shift` misses by 2.5 ps on one synchronizer input (`u_ats_if/cpl_wptr_gray[2]_reg`
   into `u_cpl_wptr_sync/sync_meta[2]_reg`). The ECO round repairs shift-mode hold with 10 ps of margin
   and then routes every net again. A 20 ps margin was tried on run 13's routed database and changed
   14,348 nets instead of 818, so it was dropped.
 - `tst_se` meets the enables of the test clock gates in the switch and the `ck_cfg` mux with no buffer
   between (sign-off `electrical`, port buffers). The tree stage's hold repair in `shift` left them on
-  the port net beside its hold buffers. ECO_TRIAL_PORT
+  the port net beside its hold buffers. The ECO round of 4e6c850 puts one buffer at the pin ahead of
+  every load of the port net. It was run on run 13's routed database, but sign-off has not yet judged
+  it.
 - The core tree's insertion is 350.9 ps in `full`, 351.5 ps in `reduced` and 353.2 ps in `shift` at SS
   on run 13, against 350 ps, with 66.4 ps of skew. The `ck_tst` port buffer of 44bd881 took the shift
   mode from 356.4 ps (run 11b) to within 2.3 ps of the full-rate tree, but the tree on the placement of
@@ -185,7 +192,7 @@ pytest, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur f
 | `make place` | synthesis to detailed placement in `build/atp/` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock slew, utilization, SLVT share, scan shift, rate switch, four-state reset, hand-off views and their check (run 13 took about 4 h 15 min on 15 cores) |
-| `make eco` | the ECO round on the routed database: hold repair in `shift`, then repair in `full`, both on extracted parasitics, then the design routed again |
+| `make eco` | the ECO round on the routed database: a port buffer on `tst_se` and hold repair in `shift`, then repair in `full` with 20 ps of setup margin and scan flops free to be sized, both on extracted parasitics, then the design routed again |
 | `make rate-switch-sdf` | the rate-switch simulation with the final layout's delays at SS and FF (SDF from `NETSIM_DB`, netlist `NETSIM_NETLIST`), about 25 minutes a corner, outside `make signoff` |
 | `make views` | the hand-off views of the final database in `build/atp/views`: GDS, LEF, Liberty of `full` and `reduced` at SS and FF, netlist, SPEF, SDC; `make check-views` checks them (both are part of `make signoff` from 685654f) |
 | `make runs/routed.png` | the layout picture of the final database |
