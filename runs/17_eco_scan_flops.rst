@@ -56,6 +56,9 @@ scan input of the design, so it was stopped before its reroute and the margin st
    * - Hold at FF, ``full``, after the reroute
      - +6.9 ps
      - +7.2 ps
+   * - Hold at FF, ``shift``, after the reroute
+     - -2.5 ps (sign-off)
+     - -4.5 ps (flow's extraction), same endpoint
    * - ``tst_se`` port net
      - 2 hold buffers and 2 test gate enables
      - 1 port buffer

@@ -104,12 +104,14 @@ tree, built by the same scripts on the placement of the RTL before 8c03469, reac
 - Hold at FF in `shift` misses by 2.5 ps on one synchronizer input (`u_ats_if/cpl_wptr_gray[2]_reg`
   into `u_cpl_wptr_sync/sync_meta[2]_reg`). The ECO round repairs shift-mode hold with 10 ps of margin
   and then routes every net again. A 20 ps margin was tried on run 13's routed database and changed
-  14,348 nets instead of 818, so it was dropped.
+  14,348 nets instead of 818, so it was dropped. After the ECO round of 4e6c850 the same input misses
+  by 4.5 ps (flow's extraction) and no other endpoint does; why the repair leaves that input short
+  was not found.
 - `tst_se` meets the enables of the test clock gates in the switch and the `ck_cfg` mux with no buffer
   between (sign-off `electrical`, port buffers). The tree stage's hold repair in `shift` left them on
   the port net beside its hold buffers. The ECO round of 4e6c850 puts one buffer at the pin ahead of
-  every load of the port net. It was run on run 13's routed database, but sign-off has not yet judged
-  it.
+  every load of the port net, which on run 13's routed database leaves the buffer as the port net's
+  only load. Sign-off has not yet judged it.
 - The core tree's insertion is 350.9 ps in `full`, 351.5 ps in `reduced` and 353.2 ps in `shift` at SS
   on run 13, against 350 ps, with 66.4 ps of skew. The `ck_tst` port buffer of 44bd881 took the shift
   mode from 356.4 ps (run 11b) to within 2.3 ps of the full-rate tree, but the tree on the placement of
