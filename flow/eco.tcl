@@ -62,8 +62,10 @@ set_dont_touch $clock_cells
 # Buffer removal is left out: on run 10's routed database it crashed the resizer (signal 11 in
 # UnbufferMove while it estimated slews on extracted parasitics), and an ECO keeps the buffers anyway.
 # The reroute routes every net again, which moved the worst slack by 30 to 50 ps in runs 11, 11b and
-# 13, so setup is repaired with a margin.
-set eco_setup_margin_ps 20
+# 13, so setup is repaired with a margin. With 20 ps (4e6c850 on run 13's routed database) the repair
+# reached +20.1 ps and the reroute left one endpoint at -3.9 ps (u_lookup/l0_entry[2][50], 24 ps
+# lost) and the next ones at +0.7 and +5.8 ps, so the margin covers that loss with 6 ps to spare.
+set eco_setup_margin_ps 30
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps
 

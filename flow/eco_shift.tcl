@@ -114,6 +114,54 @@ foreach name $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+puts "eco: shift, [llength $touched] nets changed by the first repair"
+
+# Second pass, with the changed nets unwired
+# The repair reads the nets that it changes with placement estimates. On run 13's routed database with
+# the ECO round of 4e6c850 it left u_ats_if/cpl_wptr_gray[2] -> u_cpl_wptr_sync/sync_meta[2] at
+# +10.0 ps, and the routed result was -4.5 ps: the estimate gave the flop's QN net 11.3 fF and 53 ps,
+# the route 3.1 fF and 36 ps. With the changed nets unwired (pin loads only) their delays can only
+# grow once routed, so a second repair against that reading leaves no estimate on the hold side.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/reports/eco_shift.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/reports/eco_shift.spef
+}
+puts [format "eco: shift, changed nets unwired, hold %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+set masters_first {}
+foreach inst [$block getInsts] {
+  dict set masters_first [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin_ps
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_first $name]} continue
+  if {[dict get $masters_first $name] eq [[$inst getMaster] getName]} {
+    lappend unchanged $inst
+  }
+}
+foreach inst $unchanged {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_shift2.rpt
+set after [net_pins $block]
+set touched {}
+dict for {name terms} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+  lappend touched $name
+}
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 puts "eco: shift, [llength $touched] nets changed by the repair"
 set count [open $out/reports/eco_shift_nets.txt w]
 puts $count [llength $touched]
