@@ -46,3 +46,5 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 13,8c03469 (release 1.0),ECO round and filled,full,-21.4,-1.037,6.9,0,0 router violations; routing DRC and LVS clean,8584.5,53.8,52839,53613,signoff run: SIGNOFF FAIL with 26 checks passed (record failed on the moved cell area and wire length); port buffer missing on tst_se; core tree 350.9 ps and 66.4 ps skew at SS
 13,8c03469 (release 1.0),ECO round and filled,shift,,,-2.5,0,,8584.5,53.8,,,hold at FF on u_ats_if/cpl_wptr_gray[2] into its synchronizer (1 endpoint); core tree 353.2 ps at SS
 13e,run 13's routed database with the ECO round of 4e6c850 (scan flops sized; setup margin 20 ps; tst_se port buffer),ECO round rerouted,full,-3.9,-0.004,7.2,0,0 router violations,,,,,by make from run 13's routed database in a build of its own; flow's extraction; not filled or signed off (runs/17_eco_scan_flops.rst)
+14,2309ab6 on run 13's routed database with the ECO round of 4e6c850,ECO round and filled,full,-3.9,-0.004,7.2,0,0 router violations; routing DRC and LVS clean,8585.6,53.8,52839,53613,signoff run: SIGNOFF FAIL with 27 checks passed; electrical passes (only its stale pending row failed); core tree 351.5 ps and 66.4 ps skew at SS (runs/18_run14_eco_signoff.rst)
+14,2309ab6 on run 13's routed database with the ECO round of 4e6c850,ECO round and filled,shift,,,-4.5,0,,8585.6,53.8,,,hold at FF on u_ats_if/cpl_wptr_gray[2] into its synchronizer (1 endpoint): the repair's placement estimate of the changed net was 17 ps slow; core tree 353.8 ps at SS
