@@ -10,11 +10,11 @@ atp,core_area_um2,33369.7
 atp,die_area_um2,35010.3
 atp,excepted_endpoints,827
 atp,exceptions,46
-atp,hold_slack_ns,-0.002544
+atp,hold_slack_ns,0.005262
 atp,max_delays_ns,30.6
 atp,period_ns,1
 atp,power_mw,72.1408
-atp,setup_slack_ns,-0.021431
+atp,setup_slack_ns,0.010836
 atp,synth_cells,52839
 atp,timed_endpoints,68767
 atp,wire_length_um,559183
