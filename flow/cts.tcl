@@ -319,10 +319,13 @@ update_arrivals
 # The builder balances the gated banks against the register tree with chains of delay buffers, by its
 # own wire estimate. In run 9 it also put one ahead of the whole register tree, and the routed register
 # tree still came out up to 100 ps later than the banks. The buffer ahead of the register tree goes, and
-# a bank whose flops are then more than 10 ps later than the tree's mean skips one delay buffer of its
-# chain in each round. As with the macro gates below, a gate that came out worse goes back to its best
-# net. Moving late gates further up the gates' own tree was tried at placement and made the latest bank
-# later (364 to 387 ps), because the nets nearer the root are long.
+# a branch whose banks are then more than 10 ps later than the tree's mean skips the lowest delay buffer
+# above it in each round. A branch is the gate where a delay buffer drives it, else the buffer just below
+# the lowest delay buffer on the gate's path. On run 13's placement the latest pages hung on a leaf under
+# two delay buffers, which their gates alone could never skip, and stayed 27 ps late. As with the macro
+# gates below, a branch that came out worse goes back to its best net. Moving late gates further up the
+# gates' own tree was tried at placement and made the latest bank later (364 to 387 ps), because the
+# nets nearer the root are long.
 proc remove_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
@@ -394,39 +397,70 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
 }
 update_arrivals
 set register_mean [mean_arrival [dict get [walk_tree $core_root] sinks]]
+
+proc clock_input {cell} {
+  return [cell_pin $cell [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]]
+}
+
+proc delay_branch {gate} {
+  set cell $gate
+  while {1} {
+    set driver [driver_cell [get_nets -of_objects [clock_input $cell]]]
+    if {$driver eq "" || ![clock_buffer $driver]} {
+      return ""
+    }
+    if {[string match delaybuf_* [get_full_name $driver]]} {
+      return $cell
+    }
+    set cell $driver
+  }
+}
+
 set best {}
 set settled {}
+set skipped 0
+set taken_back 0
 for {set round 0} {$round < 6} {incr round} {
-  set moved 0
+  set branches {}
+  set branch_cells {}
   foreach entry $bank_gates {
     lassign $entry gate flops
-    set name [get_full_name $gate]
+    set branch [delay_branch $gate]
+    if {$branch ne ""} {
+      dict lappend branches [get_full_name $branch] {*}$flops
+      dict set branch_cells [get_full_name $branch] $branch
+    }
+  }
+  set moved 0
+  dict for {name flops} $branches {
     if {[dict exists $settled $name]} continue
-    set clock_pin [cell_pin $gate CLK]
-    set db_pin [sta::sta_to_db_pin $clock_pin]
-    set net [get_nets -of_objects $clock_pin]
+    set input_pin [clock_input [dict get $branch_cells $name]]
+    set db_pin [sta::sta_to_db_pin $input_pin]
+    set net [get_nets -of_objects $input_pin]
     set late [expr {[mean_arrival $flops] - $register_mean}]
     if {[dict exists $best $name] && abs($late) >= abs([lindex [dict get $best $name] 1])} {
       $db_pin disconnect
       $db_pin connect [sta::sta_to_db_net [lindex [dict get $best $name] 0]]
       dict set settled $name 1
       incr moved
+      incr taken_back
       continue
     }
     dict set best $name [list $net $late]
-    set driver [driver_cell $net]
-    if {$late < 10 || $driver eq "" || ![string match delaybuf_* [get_full_name $driver]]} {
+    if {$late < 10} {
       dict set settled $name 1
       continue
     }
     $db_pin disconnect
-    $db_pin connect [sta::sta_to_db_net [input_net $driver]]
+    $db_pin connect [sta::sta_to_db_net [input_net [driver_cell $net]]]
     incr moved
+    incr skipped
   }
   if {!$moved} break
   update_arrivals
   set register_mean [mean_arrival [dict get [walk_tree $core_root] sinks]]
 }
+puts "cts: $skipped delay buffers skipped by branches of banks, $taken_back taken back"
 set removed 0
 set found 1
 while {$found} {
