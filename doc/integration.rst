@@ -65,33 +65,33 @@ Clocks
    * - ``ck_core``
      - 1.0 GHz
      - south edge, middle
-     - at most 350 ps, switch included (350.9 ps, 247.6 ps at FF)
+     - at most 350 ps, switch included (354.9 ps, 248.6 ps at FF)
      - core PLL, may be powered down on the 400G part
    * - ``ck_eco``
      - 625 MHz
      - south edge, middle
-     - at most 350 ps, switch included (351.5 ps, 248.3 ps at FF)
+     - at most 350 ps, switch included (355.5 ps, 249.3 ps at FF)
      - fabric PLL, must run whenever the block is powered
    * - ``ck_hif``
      - 500 MHz
      - north edge, at the ATS gap
-     - 299.0 ps (204.2 ps at FF)
+     - 296.1 ps (202.3 ps at FF)
      - host interface clock
    * - ``ck_cfg``
      - 100 MHz
      - south edge, beside the register block
-     - 114.6 ps (70.3 ps at FF)
+     - 114.6 ps (70.2 ps at FF)
      - register port
    * - ``ck_tst``
      - 100 MHz
      - south edge, middle
-     - that of the core tree, in every domain (353.2 ps, 249.4 ps at FF)
+     - that of the core tree, in every domain (357.2 ps, 250.4 ps at FF)
      - scan shift and capture
 
 The figures in parentheses are the latest register or macro arrival with the
-SDC's derates on run 13's final layout, release 1.0 (``make check-clock-tree``),
-which is not signed off and misses the 350 ps limit by up to 3.2 ps. The
-README's table gives every mode and corner.
+SDC's derates on run 16's final layout, release 1.1 (``make check-clock-tree``),
+which is signed off but misses the 350 ps limit of the core tree by up to
+7.2 ps. The README's table gives every mode and corner.
 
 The four functional clocks are asynchronous to each other. ``ck_core`` and
 ``ck_eco`` meet in the block's glitch-free switch, and the core domain runs on
@@ -255,7 +255,7 @@ the model would count the port driver's delay into every arc. The views are
 nominal, because the model leaves out the SDC's derates and port budgets. The
 top must therefore apply its own derates to the block and time it with
 propagated clocks, so that the clock tree path arcs add the block's
-insertion (the README gives run 13's figures, with derates).
+insertion (the README gives run 16's figures, with derates).
 
 The kit has one extraction rule set, so both SPEF files hold the same
 parasitics. The SDC files still source ``/opt/signoff/sdc.tcl`` for

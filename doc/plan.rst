@@ -1027,12 +1027,19 @@ layout (335.3 ps and 52.5 ps at SS), and missed it by 6.4 ps in shift mode,
 where ``ck_tst`` passed two buffer levels that the tree builder put on it for
 the switch and the two test muxes. Since 44bd881 the ``ck_tst`` port net gets a
 single buffer at its pin, as the other clock ports do, because the three test
-gates sit within 10 um of the pin. On run 13's final layout (release 1.0, RTL
-8c03469) shift mode comes within 2.3 ps of the full-rate tree, but the tree
-that the same scripts built on the new placement is 15.6 ps slower at full
-rate than run 11b's, and every mode misses the budget by 0.9 to 3.2 ps.
+gates sit within 10 um of the pin. On run 13's final layout (RTL 8c03469)
+shift mode comes within 2.3 ps of the full-rate tree, but the tree that the
+same scripts built on the new placement is 15.6 ps slower at full rate than
+run 11b's. On run 16 (release 1.1), which is run 13's tree routed again by the
+ECO round of 03d9ab2, every mode misses the budget by 4.9 to 7.2 ps. The latest
+sinks there are the merge unit's page registers, whose bank gates hang on a
+leaf below two delay buffers, which the tree stage could not skip. Since
+83094d3 a late branch of banks skips the lowest delay buffer above it, and a
+late macro gate gets a branch buffer of its own. On run 13's placement that
+gives 336.9 ps at the tree stage and 329.0 ps at global route (348.4 and
+342.4 ps before), not yet routed to sign-off.
 
-.. list-table:: Insertion and skew on run 13's final layout (ps, latest arrival with derates / spread; own check ``make check-clock-tree``)
+.. list-table:: Insertion and skew on run 16's final layout (ps, latest arrival with derates / spread; own check ``make check-clock-tree``)
    :header-rows: 1
 
    * - Tree
@@ -1042,44 +1049,44 @@ rate than run 11b's, and every mode misses the budget by 0.9 to 3.2 ps.
      - FF
    * - core
      - full (``ck_core``)
-     - 350.9 / 66.4
-     - 277.1 / 58.3
-     - 247.6 / 62.4
+     - 354.9 / 69.9
+     - 278.1 / 58.9
+     - 248.6 / 63.0
    * - core
      - reduced (``ck_eco``)
-     - 351.5 / 66.4
-     - 277.7 / 58.3
-     - 248.3 / 62.4
+     - 355.5 / 69.9
+     - 278.8 / 58.9
+     - 249.3 / 63.0
    * - core
      - shift (``ck_tst``)
-     - 353.2 / 66.4
-     - 279.0 / 58.3
-     - 249.4 / 62.4
+     - 357.2 / 69.9
+     - 280.0 / 58.9
+     - 250.4 / 63.0
    * - ``ck_hif``
      - full and reduced
-     - 299.0 / 29.5
-     - 235.4 / 27.2
-     - 204.2 / 26.9
+     - 296.1 / 29.4
+     - 233.1 / 27.1
+     - 202.3 / 26.8
    * - ``ck_hif``
      - shift (``ck_tst``)
-     - 323.6 / 29.5
-     - 249.9 / 27.2
-     - 213.0 / 26.9
+     - 322.9 / 29.4
+     - 249.4 / 27.1
+     - 212.5 / 26.8
    * - ``ck_cfg``
      - full and reduced
      - 114.6 / 1.2
-     - 85.4 / 1.4
-     - 70.3 / 1.5
+     - 85.3 / 1.3
+     - 70.2 / 1.4
    * - ``ck_cfg``
      - shift (``ck_tst``)
-     - 321.9 / 1.2
-     - 233.5 / 1.4
-     - 185.6 / 1.5
+     - 322.0 / 1.2
+     - 233.4 / 1.3
+     - 185.6 / 1.4
    * - every ``ck_tst`` flop
      - shift
-     - 353.2 / 66.4
-     - 279.0 / 58.3
-     - 249.4 / 65.2
+     - 357.2 / 69.9
+     - 280.0 / 58.9
+     - 250.4 / 66.2
 
 Skew and the macro clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1791,20 +1798,23 @@ estimate. These points are open:
   against the 47,000 of the requirements. The planned size is corrected (see
   Size). Delay-oriented mapping places about 47,000 but misses setup at the
   tree stage (run record *Delay-targeted mapping trial*).
-* The core clock tree misses 350 ps by 0.9 to 3.2 ps at SS on run 13's final
-  layout (350.9 ps at full rate, 353.2 ps in shift mode, 66.4 ps of skew, see
+* The core clock tree misses 350 ps by 4.9 to 7.2 ps at SS on run 16's final
+  layout (354.9 ps at full rate, 357.2 ps in shift mode, 69.9 ps of skew, see
   Insertion delay). Run 11b met it at both rates and missed it in shift mode.
-* Setup at SS misses by 21.4 ps on run 13 (138 endpoints), and hold at FF in
-  shift mode by 2.5 ps on one synchronizer input. The loop fix of 8c03469
-  met setup at global route, but the detailed route lost 48.5 ps, and the ECO
-  round, which repairs on the routed parasitics and then routes every net
-  again, ended at -21.4 ps (runs 9 to 13: -22.5, -6.1, -28.9, -33.3 and
-  -21.4 ps). The worst paths start at one-unit scan flops with up to 237 ps
-  of output slew, which no repair could size (run record *Run 13: release
-  1.0*).
-* ``tst_se`` meets the enables of two test clock gates with no buffer between,
-  which the sign-off's port buffer check fails.
-* Routing, DRC and LVS are clean on run 13, and slew and capacitance are met at
+  The tree change of 83094d3 is judged at the tree stage and global route
+  only.
+* Release 1.1 (run 16, 695469d) is signed off: ``SIGNOFF PASS`` with setup
+  met by 10.8 ps at SS and hold by 5.3 ps at FF in every mode. The ECO round
+  repairs on the routed parasitics and then routes every net again, which lost
+  3.9 to 33.3 ps of setup in runs 9 to 14. It now repairs setup with 30 ps of
+  margin and repairs shift-mode hold a second time with the changed nets
+  unwired, because the repair's estimate of a buffered synchronizer input was
+  17 ps slow (run record *Runs 15 and 16*). Scan flops may be sized there,
+  since the worst paths of run 13 started at one-unit scan flops with up to
+  237 ps of output slew.
+* ``tst_se`` reaches its loads through one port buffer that the ECO round
+  places at the pin.
+* Routing, DRC and LVS are clean on run 16, and slew and capacitance are met at
   every corner.
 * The M1 and P4 assertions are in the merge unit, for the testbench only (see
   Verification). Each fires on its planted fault, and neither fires in the

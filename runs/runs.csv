@@ -48,3 +48,6 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 13e,run 13's routed database with the ECO round of 4e6c850 (scan flops sized; setup margin 20 ps; tst_se port buffer),ECO round rerouted,full,-3.9,-0.004,7.2,0,0 router violations,,,,,by make from run 13's routed database in a build of its own; flow's extraction; not filled or signed off (runs/17_eco_scan_flops.rst)
 14,2309ab6 on run 13's routed database with the ECO round of 4e6c850,ECO round and filled,full,-3.9,-0.004,7.2,0,0 router violations; routing DRC and LVS clean,8585.6,53.8,52839,53613,signoff run: SIGNOFF FAIL with 27 checks passed; electrical passes (only its stale pending row failed); core tree 351.5 ps and 66.4 ps skew at SS (runs/18_run14_eco_signoff.rst)
 14,2309ab6 on run 13's routed database with the ECO round of 4e6c850,ECO round and filled,shift,,,-4.5,0,,8585.6,53.8,,,hold at FF on u_ats_if/cpl_wptr_gray[2] into its synchronizer (1 endpoint): the repair's placement estimate of the changed net was 17 ps slow; core tree 353.8 ps at SS
+15,03d9ab2 on run 13's routed database (second shift hold pass with the changed nets unwired; 30 ps setup margin),ECO round and filled,full,10.8,0.0,5.3,0,0 router violations; routing DRC and LVS clean,8586.9,53.8,52839,53613,signoff run: SIGNOFF FAIL only on the stale pending rows of slack and electrical and the recorded setup slack; every timing figure met; core tree 354.9 ps and 69.9 ps skew at SS (runs/19_run16_signoff_pass.rst)
+16,695469d (release 1.1) on run 15's layout,ECO round and filled,full,10.8,0.0,5.3,0,0 router violations; routing DRC and LVS clean,8586.9,53.8,52839,53613,signoff run: SIGNOFF PASS with 29 checks passed; own checks: core tree 354.9 / 355.5 / 357.2 ps at SS (miss) with 69.9 ps skew; the others pass
+17,83094d3 (gated-bank branches and macro branch buffers in the tree stage) from run 13's placement,global route,full,-0.2,-0.0004,10.0,0,n/a,,,,,core tree 329.0 ps and 43.9 ps skew at SS at global route (342.4 ps and 57.4 ps in run 13); setup -50.4 ps at 375 endpoints before repair (-80.0 at 456 in run 13)

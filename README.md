@@ -7,115 +7,107 @@ the translation returns, and hands the DMA engine one write command per packet. 
 the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0 GHz (SS, 0.63 V,
 100 C) with nine SRAM macros, five clocks and three modes (`full`, `reduced`, `shift`).
 
-![Final layout of run 13 (release 1.0): standard cells in grey, clock tree buffers and gates in orange, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
+![Final layout of run 16 (release 1.1): standard cells in grey, clock tree buffers and gates in orange, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
 
-**Status: release 1.0, not signed off.** Release 1.0 is run 13, one `make signoff` from a clean
-checkout of 8c03469 (about 4 h 15 min on 15 cores, to GDS with the ECO round, the whole sign-off run
-and the own checks). The sign-off run ended `SIGNOFF FAIL` with 26 checks passed and three misses
-open. Setup misses by 21.4 ps at SS in `full` (138 endpoints, TNS -1.037 ns), hold misses by 2.5 ps at
-FF in `shift` (one synchronizer input), and the `tst_se` port meets two test clock gates' enables with
-no buffer between. The `record` check failed only because the layout moved the recorded cell area and
-wire length, and `signoff run --record` on run 13's layout has since renewed `runs/signoff.csv`.
-Routing, DRC, LVS, equivalence, crossings, gate-level simulation, IR drop and slew are clean. Of the
-own checks, the core clock tree misses its 350 ps insertion limit by 0.9 to 3.2 ps at SS (350.9 ps in
-`full`, 353.2 ps in `shift`, 66.4 ps of skew), and the rate switch with the routed delays holds the
-switch output's low phase to 472.2 ps at SS against 500 ps. The own clock-path slew check reports
-not applicable, because no mode's SDC sets a clock transition limit, and sign-off's `clocks` check
-judges clock-path slew instead and passes. The other own checks pass. The figures
-come from `runs/14_run13_release.rst` and `runs/runs.csv`.
+**Status: release 1.1, signed off.** Release 1.1 is run 16, one `make signoff` from a clean checkout
+of 695469d, whose `signoff run` ended `SIGNOFF PASS` with 29 checks passed (frozen, antenna, rebuilt,
+levels and faults are not applicable). Setup is met at SS in `full` by 10.8 ps and hold at FF in every
+mode by 5.3 ps. Routing, DRC, LVS, equivalence, crossings, gate-level simulation, IR drop (2.7%),
+slew, capacitance and the port buffers are clean. Run 16 ran in a copy of run 15's build, in which
+every stage was current by its content stamps, so its layout is run 15's: the ECO round of 03d9ab2 on
+run 13's routed database, filled and streamed by make. The only commits between them remove two
+pending rows and renew the recorded slack (`runs/19_run16_signoff_pass.rst`).
 
-Main has moved on since the release. Its later commits add a bench case (a flush while fills are due),
-a trial of delay-oriented mapping and a study of the switch's duty cycle, which change nothing in the
-design, and an ECO round that sizes scan flops, repairs setup with a margin and buffers `tst_se` at
-its pin. That ECO round was judged on run 13's routed database by the flow's own extraction only (see Open
-items).
+Of the own checks, the core clock tree misses its 350 ps insertion limit at SS by 4.9 to 7.2 ps
+(354.9 ps in `full`, 357.2 ps in `shift`, 69.9 ps of skew), and the rate switch with the routed delays
+holds the switch output's low phase under 500 ps, both listed in `signoff/pending`. The own
+clock-path slew check reports not applicable, because no mode's SDC sets a clock transition limit,
+and sign-off's `clocks` check judges clock-path slew instead and passes. The other own checks pass.
+
+Main has moved on since the release. 83094d3 changes the tree stage (gated-bank branches skip the
+delay buffer above them, and late macro gates get a branch buffer of their own), which takes the core
+tree's latest sink from 342.4 to 329.0 ps at global route on the same placement. It has not been
+routed to sign-off yet (see Open items).
 
 ## Results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hit throughput, full rate | 100% | 100% | bench `+test=workload`, `signoff run`, run 13 |
-| Hit throughput, reduced rate | 100% | 100% | bench `+test=reduced`, run 13 |
-| Hit latency, full and reduced | 8 cycles | 6 and 6 cycles | bench, run 13 |
-| 100-byte packets crossing 4 KB pages (own figure) | 100% | 97.7% at both rates, the east port's ceiling (1,024 packets need 1,048 output cycles) | bench, `crossing_throughput_*_pct` (open), run 13 |
-| Testbench, 12 runs | all pass | all pass | `signoff run`, bench, run 13 |
-| `DMA_CREDITS` of 12 with `rst_cfg_n` pulsed under traffic, 12 rate writes racing traffic | at most 12 outstanding, every descriptor out once | pass (bench `reset_cfg` and `clock` runs; they fail on the RTL of 00d2fd7 and on planted faults) | `signoff run`, bench, run 13 |
-| Coverage, lines and branches | 90% | 100% and 100% (two exclusions), 1,208 of 1,208 and 503 of 503 | `signoff run`, coverage, run 13 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (control mutant 103 set aside and redrawn; proved equivalent by `make prove-fill-flush`) | `signoff run`, mutants, run 13 |
-| Four-state reset simulation | no X on control outputs | pass, `ck_core` running and stopped | `make reset-4state`, run 13 |
+| Hit throughput, full rate | 100% | 100% | bench `+test=workload`, `signoff run`, run 16 |
+| Hit throughput, reduced rate | 100% | 100% | bench `+test=reduced`, run 16 |
+| Hit latency, full and reduced | 8 cycles | 6 and 6 cycles | bench, run 16 |
+| 100-byte packets crossing 4 KB pages (own figure) | 100% | 97.7% at both rates, the east port's ceiling (1,024 packets need 1,048 output cycles) | bench, `crossing_throughput_*_pct` (open), run 16 |
+| Testbench, 12 runs | all pass | all pass | `signoff run`, bench, run 16 |
+| `DMA_CREDITS` of 12 with `rst_cfg_n` pulsed under traffic, 12 rate writes racing traffic | at most 12 outstanding, every descriptor out once | pass (bench `reset_cfg` and `clock` runs; they fail on the RTL of 00d2fd7 and on planted faults) | `signoff run`, bench, run 16 |
+| Coverage, lines and branches | 90% | 100% and 100% (two exclusions), 1,208 of 1,208 and 503 of 503 | `signoff run`, coverage, run 16 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (control mutant 103 set aside and redrawn; proved equivalent by `make prove-fill-flush`) | `signoff run`, mutants, run 16 |
+| Four-state reset simulation | no X on control outputs | pass, `ck_core` running and stopped | `make reset-4state`, run 16 |
 | Protocol models | no error, under 5 min | 3 runs pass, 2 min | `make model` (Rumur) |
-| Cells, synthesized / final | about 47,000 placed | 52,839 synthesized, 53,613 placed, 61,829 standard cells final without fillers | `signoff run` and `make check-slvt`, run 13 (planned size corrected) |
-| Core outline, die area | 1.6:1, 35,100 um2 | 231.0 x 144.5 um, 35,010 um2 | `signoff run`, goals, run 13 |
-| Setup at SS, final, `full` / `reduced` | met | -21.4 ps (138 endpoints, TNS -1.037 ns) / +123.4 ps; best -6.1 ps in run 10 | `signoff run`, slack, run 13 |
-| Hold at FF, final, `full` and `reduced` / `shift` | met | +6.9 ps / -2.5 ps (1 endpoint) | `signoff run`, slack, run 13 |
-| Core clock tree, final, SS, `full` / `reduced` | 350 ps, 80 ps | 350.9 / 351.5 ps, 66.4 ps skew | `make check-clock-tree`, run 13 |
-| Core clock tree, final, SS, `shift` | 350 ps (the plan's own limit), 80 ps | 353.2 ps, 66.4 ps skew | `make check-clock-tree`, run 13 |
-| Every `ck_tst` flop in shift, SS / FF | 80 ps skew | 66.4 / 65.2 ps (157.1 ps at SS in run 8) | `make check-clock-tree`, run 13 |
-| Port skew, tree and clock-path slew (`clocks`) | pass | pass | `signoff run`, clocks, run 13 |
-| Slew, capacitance and port buffers (`electrical`) | pass | slew and capacitance met at every corner; `tst_se` meets two test gates' enables unbuffered | `signoff run`, electrical, run 13 |
-| Utilization, final | 49 to 57% (52% placed) | 53.8% | `make check-utilization`, run 13 |
-| SLVT share, final | 32% max | 11.0% of cells, 10.8% of area | `make check-slvt`, run 13 |
-| Router violations, DRC, LVS | clean | clean | `signoff run`, routing, drc, lvs, run 13 |
-| Equivalence and RTL to netlist | proved | pass | `signoff run`, equiv and rtl, run 13 |
-| Crossings | pass | pass | `signoff run`, crossings, run 13 |
-| Structure, placement, grid, macros, power, IR | pass | pass (IR drop 2.7%, 72.1 mW in the workload, an estimate on the abstract macro views) | `signoff run`, run 13 |
-| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 13 |
-| Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,204 flops, 0 wrong | `make scan-shift`, run 13 |
-| Rate-switch netlist simulation, zero delay | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 13 |
+| Cells, synthesized / final | about 47,000 placed | 52,839 synthesized, 53,613 placed (run 13's placement), 61,839 standard cells final without fillers | `signoff run` and `make check-slvt`, run 16 (planned size corrected) |
+| Core outline, die area | 1.6:1, 35,100 um2 | 231.0 x 144.5 um, 35,010 um2 | `signoff run`, goals, run 16 |
+| Setup at SS, final, `full` / `reduced` / `shift` | met | +10.8 / +113.7 / +833.7 ps (run 13: -21.4 ps in `full` on 138 endpoints) | `signoff run`, slack, run 16 |
+| Hold at FF, final, every mode | met | +5.3 ps (run 13: -2.5 ps in `shift` on one synchronizer input) | `signoff run`, slack, run 16 |
+| Core clock tree, final, SS, `full` / `reduced` | 350 ps, 80 ps | 354.9 / 355.5 ps, 69.9 ps skew (run 13: 350.9 ps) | `make check-clock-tree`, run 16 |
+| Core clock tree, final, SS, `shift` | 350 ps (the plan's own limit), 80 ps | 357.2 ps, 69.9 ps skew | `make check-clock-tree`, run 16 |
+| Every `ck_tst` flop in shift, SS / FF | 80 ps skew | 69.9 / 66.2 ps (157.1 ps at SS in run 8) | `make check-clock-tree`, run 16 |
+| Port skew, tree and clock-path slew (`clocks`) | pass | pass | `signoff run`, clocks, run 16 |
+| Slew, capacitance and port buffers (`electrical`) | pass | pass, worst slew 293.6 ps at SS against 320 ps; `tst_se` reaches its loads through one port buffer | `signoff run`, electrical, run 16 |
+| Utilization, final | 49 to 57% (52% placed) | 53.8% | `make check-utilization`, run 16 |
+| SLVT share, final | 32% max | 11.1% of cells, 11.0% of area | `make check-slvt`, run 16 |
+| Router violations, DRC, LVS | clean | clean | `signoff run`, routing, drc, lvs, run 16 |
+| Equivalence and RTL to netlist | proved | pass | `signoff run`, equiv and rtl, run 16 |
+| Crossings | pass | pass | `signoff run`, crossings, run 16 |
+| Structure, placement, grid, macros, power, IR | pass | pass (IR drop 2.55% on VDD and 2.69% on VSS, 72.2 mW in the workload, an estimate on the abstract macro views) | `signoff run`, run 16 |
+| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 16 |
+| Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,204 flops, 0 wrong | `make scan-shift`, run 16 |
+| Rate-switch netlist simulation, zero delay | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 16 |
 | Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,758 / 2,595 packets, 10 switches each way under traffic); steady low phase at the switch output 472.2 / 486.0 ps, which misses 500 ps in every cycle by the cells' duty-cycle loss, and no handover pulse narrower than the steady ones; gate enable hold margins at least 44.5 ps; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf`, run 13 |
 | Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 2.1 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 13 |
 
 ### Clock insertion and skew for each mode
 
 Latest arrival at the registers and macro clock pins with the SDC's derates, and the spread of the
-register arrivals, on run 13's final layout (own check `make check-clock-tree`, extracted parasitics,
+register arrivals, on run 16's final layout (own check `make check-clock-tree`, extracted parasitics,
 one session a mode with every corner). `ck_eco` drives the core tree in `reduced` and `ck_tst` drives
 every tree in `shift`.
 
 | Tree | Mode (clock) | SS insertion / skew (ps) | TT | FF |
 |---|---|---|---|---|
-| core, 8,998 flops and 9 macros | `full` (`ck_core`) | 350.9 / 66.4 | 277.1 / 58.3 | 247.6 / 62.4 |
-| core | `reduced` (`ck_eco`) | 351.5 / 66.4 | 277.7 / 58.3 | 248.3 / 62.4 |
-| core | `shift` (`ck_tst`) | 353.2 / 66.4 | 279.0 / 58.3 | 249.4 / 62.4 |
-| `ck_hif`, 200 flops | `full` and `reduced` | 299.0 / 29.5 | 235.4 / 27.2 | 204.2 / 26.9 |
-| `ck_hif` | `shift` (`ck_tst`) | 323.6 / 29.5 | 249.9 / 27.2 | 213.0 / 26.9 |
-| `ck_cfg`, 66 flops | `full` and `reduced` | 114.6 / 1.2 | 85.4 / 1.4 | 70.3 / 1.5 |
-| `ck_cfg` | `shift` (`ck_tst`) | 321.9 / 1.2 | 233.5 / 1.4 | 185.6 / 1.5 |
-| every `ck_tst` flop | `shift` | 353.2 / 66.4 | 279.0 / 58.3 | 249.4 / 65.2 |
+| core, 8,998 flops and 9 macros | `full` (`ck_core`) | 354.9 / 69.9 | 278.1 / 58.9 | 248.6 / 63.0 |
+| core | `reduced` (`ck_eco`) | 355.5 / 69.9 | 278.8 / 58.9 | 249.3 / 63.0 |
+| core | `shift` (`ck_tst`) | 357.2 / 69.9 | 280.0 / 58.9 | 250.4 / 63.0 |
+| `ck_hif`, 200 flops | `full` and `reduced` | 296.1 / 29.4 | 233.1 / 27.1 | 202.3 / 26.8 |
+| `ck_hif` | `shift` (`ck_tst`) | 322.9 / 29.4 | 249.4 / 27.1 | 212.5 / 26.8 |
+| `ck_cfg`, 66 flops | `full` and `reduced` | 114.6 / 1.2 | 85.3 / 1.3 | 70.2 / 1.4 |
+| `ck_cfg` | `shift` (`ck_tst`) | 322.0 / 1.2 | 233.4 / 1.3 | 185.6 / 1.4 |
+| every `ck_tst` flop | `shift` | 357.2 / 69.9 | 280.0 / 58.9 | 250.4 / 66.2 |
 
-The macro clock pins arrive at 273 to 337 ps at SS in `full`, within the register spread. Run 11b's
-tree, built by the same scripts on the placement of the RTL before 8c03469, reached 335.3 ps and
-52.5 ps in `full` and 356.4 ps in `shift`.
+The macro clock pins arrive at 274 to 338 ps at SS in `full`, within the register spread. The tree is
+run 13's, built on the placement of 8c03469, and the ECO round of 03d9ab2 routed its wires again, which
+moved the latest sink from 350.9 to 354.9 ps. The latest sinks are the page registers of the merge
+unit (`u_merge/g_page[12..15]`), whose gates hang below two delay buffers that the tree stage could
+not skip. Run 11b's tree, on the placement of the RTL before 8c03469, reached 335.3 ps and 52.5 ps in
+`full` and 356.4 ps in `shift`.
 
 ## Open items
 
-- Setup at SS misses by 21.4 ps on run 13 (138 endpoints). Runs 9, 10, 11, 11b and 13 missed by
-  22.5, 6.1, 28.9, 33.3 and 21.4 ps. Since 8c03469 the merge loop's cache hit maps last, and the global
-  route met setup (0.0 ps after repair, -80.0 ps before), but the detailed route came out at -48.5 ps
-  and the ECO round, which meets setup on the old routes (+0.4 ps) and then routes every net again,
-  ended at -21.4 ps. Run 13's worst paths start at scan flops: the worst at
-  `u_merge/item_vpn[14]_reg`, an SDFHx1 whose output drives 9 loads at 233 ps of slew. Every scan
-  flop was outside the repair's cell list, so no stage could size one, and a weak driver on a long
-  net makes the path follow each route's wires. The ECO round of 4e6c850 lets the repair size scan
-  flops and repairs setup with 20 ps of margin. Run by make on run 13's routed database in a build of
-  its own, it reached +20.1 ps on the old routes and -3.9 ps on one endpoint after the reroute (flow's
-  extraction, full-mode hold +7.2 ps), against -21.4 ps on 138. That database has not been filled or
-  signed off (`runs/17_eco_scan_flops.rst`).
-- Hold at FF in `shift` misses by 2.5 ps on one synchronizer input (`u_ats_if/cpl_wptr_gray[2]_reg`
-  into `u_cpl_wptr_sync/sync_meta[2]_reg`). The ECO round repairs shift-mode hold with 10 ps of margin
-  and then routes every net again. A 20 ps margin was tried on run 13's routed database and changed
-  14,348 nets instead of 818, so it was dropped. After the ECO round of 4e6c850 the same input misses
-  by 4.5 ps (flow's extraction) and no other endpoint does; why the repair leaves that input short
-  was not found.
-- `tst_se` meets the enables of the test clock gates in the switch and the `ck_cfg` mux with no buffer
-  between (sign-off `electrical`, port buffers). The tree stage's hold repair in `shift` left them on
-  the port net beside its hold buffers. The ECO round of 4e6c850 puts one buffer at the pin ahead of
-  every load of the port net, which on run 13's routed database leaves the buffer as the port net's
-  only load. Sign-off has not yet judged it.
-- The core tree's insertion is 350.9 ps in `full`, 351.5 ps in `reduced` and 353.2 ps in `shift` at SS
-  on run 13, against 350 ps, with 66.4 ps of skew. The `ck_tst` port buffer of 44bd881 took the shift
-  mode from 356.4 ps (run 11b) to within 2.3 ps of the full-rate tree, but the tree on the placement of
-  8c03469 came out 15.6 ps slower than run 11b's in `full`.
+- The core tree's insertion is 354.9 ps in `full`, 355.5 ps in `reduced` and 357.2 ps in `shift` at
+  SS on run 16, against 350 ps, with 69.9 ps of skew. Earlier attempts were the designed tree of
+  13c5585 (411.9 to 335.3 ps), branch buffers for the macro gates and the `ck_tst` port buffer (shift
+  within 2.3 ps of full rate). On the placement of 8c03469 the latest sinks are the merge unit's page
+  registers, whose bank gates sit on a leaf below two delay buffers. The tree stage only skipped a
+  delay buffer that drove a late gate directly, so those banks stayed 27 ps later than the register
+  tree's mean. 83094d3 lets a late branch of banks skip the lowest delay buffer above it and gives
+  late macro gates a branch buffer of their own. On the same placement that takes the latest core
+  sink from 348.4 to 336.9 ps at the tree stage and from 342.4 to 329.0 ps at global route, with
+  44 ps of skew instead of 54 to 57 ps, and global route ends at -0.2 ps of setup after repair
+  (0.0 ps before). Run 17, `make signoff` of 83094d3 from run 13's placement, was still routing when
+  these figures were written, so the change is not yet judged on a routed or signed-off layout.
+- The ECO round meets setup and hold on the old routes and then routes every net again, and the margins
+  that cover the reroute (30 ps of setup, and a second shift-mode hold pass with the changed nets
+  unwired) are set from run 13's and run 14's reroutes. Run 16 met both with 10.8 and 5.3 ps to
+  spare. Runs 9 to 14 missed setup by 3.9 to 33.3 ps after this reroute, so a new placement or tree
+  can need another round (`runs/19_run16_signoff_pass.rst`).
 - The switch output's steady low phase is 472.2 ps at SS and 486.0 ps at FF with run 13's delays,
   because the OR3x4 falls 26 to 28 ps later than it rises (`runs/12_switch_duty_cycle.rst`). With
   unequal rise and fall delays one of the two phases is always under 500 ps. Swapping cells one for
@@ -129,8 +121,8 @@ tree, built by the same scripts on the placement of the RTL before 8c03469, reac
   pages run at 97.7%, the ceiling of the east port (24 crossing packets in 1,024 need 1,048 output
   cycles). Reaching 100% would need a change to the DMA command interface, and the locked throughput
   figures measure packets that do not cross a page.
-- One drawn mutant survives `signoff run --only mutants` on run 13 (29 of 30 and 20 of 20, both bars
-  met; the same mutant was 27 of the draw on bc92b17 and is 24 of run 13's). It turns the S1 term of
+- One drawn mutant survives `signoff run --only mutants` on run 16 (29 of 30 and 20 of 20, both bars
+  met; the same mutant was 27 of the draw on bc92b17 and is 24 of the draws of runs 13 and 16). It turns the S1 term of
   the retry-in-flight check in `atp_intake` into a match on a replay. The term itself never decides
   anything, because parking cannot offer the next retry in the cycle after one is taken, but the
   mutant holds a retry back while a replay sits in S1, so new descriptors are admitted ahead of it.
@@ -155,8 +147,8 @@ tree, built by the same scripts on the placement of the RTL before 8c03469, reac
   never checks them. The rate-switch simulation with delays measures their margins (at least 44.5 ps
   of hold at FF on run 13), but Icarus Verilog evaluates none of the SDF's timing checks. The simulation
   judges handover pulses against the steady pulse that the cells' rise and fall delays leave.
-- The hand-off views are built and checked from run 13's final database, release 1.0, which is not
-  signed off, so every view carries its misses.
+- The hand-off views are built and checked from run 16's final database, release 1.1. The shift
+  mode and TT have no Liberty view, and the check compares setup and clock-to-output arcs, not hold.
 - The fakeram and fakeregfile views are abstract (one Liberty view for all corners, no layout), so every
   figure that rests on them is an estimate.
 
@@ -194,7 +186,7 @@ pytest, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur f
 | `make place` | synthesis to detailed placement in `build/atp/` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock slew, utilization, SLVT share, scan shift, rate switch, four-state reset, hand-off views and their check (run 13 took about 4 h 15 min on 15 cores) |
-| `make eco` | the ECO round on the routed database: a port buffer on `tst_se` and hold repair in `shift`, then repair in `full` with 20 ps of setup margin and scan flops free to be sized, both on extracted parasitics, then the design routed again |
+| `make eco` | the ECO round on the routed database: a port buffer on `tst_se` and hold repair in `shift` (a second pass reads the changed nets unwired), then repair in `full` with 30 ps of setup margin and scan flops free to be sized, on extracted parasitics, then the design routed again (about 1 h 25 min) |
 | `make rate-switch-sdf` | the rate-switch simulation with the final layout's delays at SS and FF (SDF from `NETSIM_DB`, netlist `NETSIM_NETLIST`), about 25 minutes a corner, outside `make signoff` |
 | `make views` | the hand-off views of the final database in `build/atp/views`: GDS, LEF, Liberty of `full` and `reduced` at SS and FF, netlist, SPEF, SDC; `make check-views` checks them (both are part of `make signoff` from 685654f) |
 | `make runs/routed.png` | the layout picture of the final database |
