@@ -262,6 +262,10 @@ it was, and the table gives its state in the design as it now stands.
        misses shift-mode hold by 2.5 ps at FF on one synchronizer input
        (``u_ats_if/cpl_wptr_gray[2]``) after its ECO reroute, every ``ck_tst`` flop lies
        within 66.4 ps at SS, and scan shift passes on its final netlist.
+       The ECO round of 03d9ab2 repairs shift-mode hold a second time with
+       the changed nets unwired, and run 16 (release 1.1) meets hold in every
+       mode (+5.3 ps at FF), every ``ck_tst`` flop lies within 69.9 ps at SS,
+       and scan shift passes on its final netlist.
 
 Protocol models
 ---------------
