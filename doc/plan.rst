@@ -1033,11 +1033,11 @@ same scripts built on the new placement is 15.6 ps slower at full rate than
 run 11b's. On run 16 (release 1.1), which is run 13's tree routed again by the
 ECO round of 03d9ab2, every mode misses the budget by 4.9 to 7.2 ps. The latest
 sinks there are the merge unit's page registers, whose bank gates hang on a
-leaf below two delay buffers, which the tree stage could not skip. Since
-83094d3 a late branch of banks skips the lowest delay buffer above it, and a
-late macro gate gets a branch buffer of its own. On run 13's placement that
-gives 336.9 ps at the tree stage and 329.0 ps at global route (348.4 and
-342.4 ps before), not yet routed to sign-off.
+leaf below two delay buffers, which the tree stage could not skip. A change
+in which a late branch of banks skips the lowest delay buffer above it, and a
+late macro gate gets a branch buffer of its own (83094d3, taken back out until
+a routed run judges it), gives 336.9 ps at the tree stage and 329.0 ps at
+global route on run 13's placement (348.4 and 342.4 ps before).
 
 .. list-table:: Insertion and skew on run 16's final layout (ps, latest arrival with derates / spread; own check ``make check-clock-tree``)
    :header-rows: 1
@@ -1802,7 +1802,7 @@ estimate. These points are open:
   layout (354.9 ps at full rate, 357.2 ps in shift mode, 69.9 ps of skew, see
   Insertion delay). Run 11b met it at both rates and missed it in shift mode.
   The tree change of 83094d3 is judged at the tree stage and global route
-  only.
+  only, and is not in the release.
 * Release 1.1 (run 16, 695469d) is signed off: ``SIGNOFF PASS`` with setup
   met by 10.8 ps at SS and hold by 5.3 ps at FF in every mode. The ECO round
   repairs on the routed parasitics and then routes every net again, which lost

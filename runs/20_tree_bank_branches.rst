@@ -17,7 +17,8 @@ the bank's gate directly. These gates hang on a leaf buffer below the two delay 
 were never moved, and the tree stage's own log of run 13 shows the banks at 306 to 343 ps on average
 against a register tree mean of 316 ps.
 
-Commit 803b588 (merged as 83094d3) treats banks in branches. A branch is the gate itself where a
+Commit 803b588 (merged as 83094d3, and taken back out of main by b4b6430 until a routed run judges
+it) treats banks in branches. A branch is the gate itself where a
 delay buffer drives it, else the buffer just below the lowest delay buffer on the gate's path, and
 a branch whose banks are more than 10 ps late skips that delay buffer. The keep-only-if-better rule
 is unchanged. With that alone the latest flop moved from 346.5 to 336.9 ps, but the latest sink

@@ -24,10 +24,11 @@ holds the switch output's low phase under 500 ps, both listed in `signoff/pendin
 clock-path slew check reports not applicable, because no mode's SDC sets a clock transition limit,
 and sign-off's `clocks` check judges clock-path slew instead and passes. The other own checks pass.
 
-Main has moved on since the release. 83094d3 changes the tree stage (gated-bank branches skip the
-delay buffer above them, and late macro gates get a branch buffer of their own), which takes the core
-tree's latest sink from 342.4 to 329.0 ps at global route on the same placement. It has not been
-routed to sign-off yet (see Open items).
+Main's flow, RTL, constraints and sign-off configuration are those of 695469d; the later commits are
+documents. A tree-stage change (gated-bank branches skip the delay buffer above them, and late macro
+gates get a branch buffer of their own) takes the core tree's latest sink from 342.4 to 329.0 ps at
+global route on the same placement. It was merged as 83094d3 and taken back out by b4b6430 until a
+routed run judges it (see Open items).
 
 ## Results
 
@@ -97,12 +98,13 @@ not skip. Run 11b's tree, on the placement of the RTL before 8c03469, reached 33
   within 2.3 ps of full rate). On the placement of 8c03469 the latest sinks are the merge unit's page
   registers, whose bank gates sit on a leaf below two delay buffers. The tree stage only skipped a
   delay buffer that drove a late gate directly, so those banks stayed 27 ps later than the register
-  tree's mean. 83094d3 lets a late branch of banks skip the lowest delay buffer above it and gives
-  late macro gates a branch buffer of their own. On the same placement that takes the latest core
+  tree's mean. The change of 83094d3 (taken back out of main by b4b6430) lets a late branch of banks
+  skip the lowest delay buffer above it and gives late macro gates a branch buffer of their own. On the same placement that takes the latest core
   sink from 348.4 to 336.9 ps at the tree stage and from 342.4 to 329.0 ps at global route, with
   44 ps of skew instead of 54 to 57 ps, and global route ends at -0.2 ps of setup after repair
-  (0.0 ps before). Run 17, `make signoff` of 83094d3 from run 13's placement, was still routing when
-  these figures were written, so the change is not yet judged on a routed or signed-off layout.
+  (0.0 ps before), `runs/20_tree_bank_branches.rst`. Run 17, `make signoff` of 83094d3 from run 13's
+  placement, was still routing when these figures were written, so the change is not yet judged on a
+  routed or signed-off layout. Reverting b4b6430 brings it back.
 - The ECO round meets setup and hold on the old routes and then routes every net again, and the margins
   that cover the reroute (30 ps of setup, and a second shift-mode hold pass with the changed nets
   unwired) are set from run 13's and run 14's reroutes. Run 16 met both with 10.8 and 5.3 ps to
