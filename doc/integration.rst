@@ -291,13 +291,11 @@ output pin capacitance, which the top's timer adds to the net it drives. The
 check also prints the layout's figures with the SDC's derates. A missing file,
 section, arc or path fails the check.
 
-The check passed on run 13's final database, release 1.0. Run 13 is not
-signed off (its ``signoff run`` ended ``SIGNOFF FAIL`` on setup, shift-mode
-hold and the ``tst_se`` port buffer), so its views carry those misses. The
-table gives the rising figures of the ``full`` mode (``ck_core``, ``ck_hif``
-and ``ck_cfg``).
+The check passed on run 16's final database, release 1.1, which is signed
+off. The table gives the rising figures of the ``full`` mode (``ck_core``,
+``ck_hif`` and ``ck_cfg``).
 
-.. list-table:: Timing views against the layout, run 13, ``full`` mode, rising (ps)
+.. list-table:: Timing views against the layout, run 16, ``full`` mode, rising (ps)
    :header-rows: 1
 
    * - Figure
@@ -307,62 +305,62 @@ and ``ck_cfg``).
      - View, FF
      - Layout, FF
    * - Clock to output, ``dsc_credit``
-     - 610.5
-     - 610.8
-     - 641.3
-     - 363.3
-     - 363.6
+     - 611.4
+     - 611.6
+     - 642.2
+     - 362.6
+     - 362.9
    * - Clock to output, ``dma_valid``
-     - 644.4
-     - 644.6
-     - 676.9
-     - 379.9
-     - 380.2
+     - 644.9
+     - 645.2
+     - 677.4
+     - 379.7
+     - 380.0
    * - Clock to output, ``ats_req_valid``
-     - 574.9
-     - 576.9
-     - 605.8
-     - 343.4
-     - 345.4
+     - 576.4
+     - 578.7
+     - 607.7
+     - 343.7
+     - 346.0
    * - Clock to output, ``ats_cpl_ready``
-     - 787.7
-     - 789.8
-     - 829.3
-     - 455.7
-     - 457.6
+     - 782.0
+     - 784.1
+     - 823.3
+     - 452.2
+     - 454.0
    * - Clock to output, ``cfg_ack``
-     - 265.6
-     - 266.1
-     - 279.4
-     - 148.0
-     - 148.5
+     - 265.8
+     - 266.3
+     - 279.6
+     - 148.1
+     - 148.6
    * - Setup, ``dsc_valid``
-     - -119.2
-     - -119.2
-     - -100.9
-     - -99.6
-     - -99.6
+     - -119.3
+     - -119.3
+     - -101.0
+     - -100.0
+     - -100.0
    * - Setup, ``dma_credit``
-     - -132.4
-     - -132.4
-     - -114.6
-     - -107.2
-     - -107.2
+     - -131.5
+     - -131.5
+     - -113.6
+     - -106.5
+     - -106.5
    * - Setup, ``ats_cpl_data[0]``
-     - 10.3
-     - 10.3
-     - 30.8
-     - -36.3
-     - -36.3
+     - 11.2
+     - 11.2
+     - 31.5
+     - -35.2
+     - -35.2
    * - Setup, ``cfg_req``
-     - 436.0
-     - 436.0
-     - 464.8
-     - 209.0
-     - 209.0
+     - 438.5
+     - 438.4
+     - 467.3
+     - 211.5
+     - 211.5
 
 The 48 setup figures of both modes and corners agree within 0.05 ps. The 48
-clock-to-output figures are 0.2 to 2.1 ps early, because the view lumps the
+clock-to-output figures are 0.2 to 2.4 ps early, because the view lumps the
 wire of a port net into its driver's load and leaves out the wire's
 resistance. The most is at ``ats_cpl_ready``. The ``reduced`` figures on
 ``ck_eco`` are within 1.1 ps of the ``full`` ones on ``ck_core``. The LEF

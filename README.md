@@ -63,7 +63,7 @@ routed run judges it (see Open items).
 | Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,204 flops, 0 wrong | `make scan-shift`, run 16 |
 | Rate-switch netlist simulation, zero delay | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 16 |
 | Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,758 / 2,595 packets, 10 switches each way under traffic); steady low phase at the switch output 472.2 / 486.0 ps, which misses 500 ps in every cycle by the cells' duty-cycle loss, and no handover pulse narrower than the steady ones; gate enable hold margins at least 44.5 ps; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf`, run 13 |
-| Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 2.1 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 13 |
+| Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 2.4 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 16 |
 
 ### Clock insertion and skew for each mode
 
