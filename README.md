@@ -24,8 +24,8 @@ holds the switch output's low phase under 500 ps, both listed in `signoff/pendin
 clock-path slew check reports not applicable, because no mode's SDC sets a clock transition limit,
 and sign-off's `clocks` check judges clock-path slew instead and passes. The other own checks pass.
 
-Main's flow, RTL, constraints and sign-off configuration are those of 695469d; the later commits are
-documents. A tree-stage change (gated-bank branches skip the delay buffer above them, and late macro
+Main's flow, RTL, constraints and sign-off configuration are those of 695469d, and the later commits
+change documents only. A tree-stage change (gated-bank branches skip the delay buffer above them, and late macro
 gates get a branch buffer of their own) takes the core tree's latest sink from 342.4 to 329.0 ps at
 global route on the same placement. It was merged as 83094d3 and taken back out by b4b6430 until a
 routed run judges it (see Open items).
