@@ -1833,5 +1833,5 @@ estimate. These points are open:
 * The clock gates of the switch are held enabled or disabled by case analysis
   in every mode, so sign-off's timing never checks their enables. The
   rate-switch simulation with delays measures their margins at SS and FF on
-  run 13 (at least 44.5 ps of hold and 867.7 ps of setup), but the simulator
+  run 16 (at least 44.5 ps of hold and 867.7 ps of setup), but the simulator
   evaluates none of the SDF's timing checks (see Verification).

@@ -62,7 +62,7 @@ routed run judges it (see Open items).
 | Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 16 |
 | Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,204 flops, 0 wrong | `make scan-shift`, run 16 |
 | Rate-switch netlist simulation, zero delay | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 16 |
-| Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,758 / 2,595 packets, 10 switches each way under traffic); steady low phase at the switch output 472.2 / 486.0 ps, which misses 500 ps in every cycle by the cells' duty-cycle loss, and no handover pulse narrower than the steady ones; gate enable hold margins at least 44.5 ps; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf`, run 13 |
+| Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,633 / 2,568 packets, 10 switches each way under traffic); steady low phase at the switch output 472.2 / 486.0 ps, which misses 500 ps in every cycle by the cells' duty-cycle loss, and no handover pulse narrower than the steady ones; gate enable hold margins at least 44.5 ps; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf` on run 16's layout (in run 15's build) |
 | Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 2.4 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 16 |
 
 ### Clock insertion and skew for each mode
@@ -110,7 +110,7 @@ not skip. Run 11b's tree, on the placement of the RTL before 8c03469, reached 33
   unwired) are set from run 13's and run 14's reroutes. Run 16 met both with 10.8 and 5.3 ps to
   spare. Runs 9 to 14 missed setup by 3.9 to 33.3 ps after this reroute, so a new placement or tree
   can need another round (`runs/19_run16_signoff_pass.rst`).
-- The switch output's steady low phase is 472.2 ps at SS and 486.0 ps at FF with run 13's delays,
+- The switch output's steady low phase is 472.2 ps at SS and 486.0 ps at FF with run 16's delays (as with run 13's),
   because the OR3x4 falls 26 to 28 ps later than it rises (`runs/12_switch_duty_cycle.rst`). With
   unequal rise and fall delays one of the two phases is always under 500 ps. Swapping cells one for
   one found nothing near 500 ps within the insertion limit, and a NOR3 and inverter pair in place of
@@ -147,7 +147,7 @@ not skip. Run 11b's tree, on the placement of the RTL before 8c03469, reached 33
   netlist simulation.
 - The switch's clock gates have their enables held by case analysis in every mode, so sign-off's timing
   never checks them. The rate-switch simulation with delays measures their margins (at least 44.5 ps
-  of hold at FF on run 13), but Icarus Verilog evaluates none of the SDF's timing checks. The simulation
+  of hold at FF on run 16), but Icarus Verilog evaluates none of the SDF's timing checks. The simulation
   judges handover pulses against the steady pulse that the cells' rise and fall delays leave.
 - The hand-off views are built and checked from run 16's final database, release 1.1. The shift
   mode and TT have no Liberty view, and the check compares setup and clock-to-output arcs, not hold.
