@@ -15,8 +15,10 @@ levels and faults are not applicable). Setup is met at SS in `full` by 10.8 ps a
 mode by 5.3 ps. Routing, DRC, LVS, equivalence, crossings, gate-level simulation, IR drop (2.7%),
 slew, capacitance and the port buffers are clean. Run 16 ran in a copy of run 15's build, in which
 every stage was current by its content stamps, so its layout is run 15's: the ECO round of 03d9ab2 on
-run 13's routed database, filled and streamed by make. The only commits between them remove two
-pending rows and renew the recorded slack (`runs/19_run16_signoff_pass.rst`).
+run 13's routed database, filled and streamed by make. Run 13's stages up to the routed database
+come from one `make signoff` of 8c03469 from an empty build (release 1.0). The only commits between
+runs 15 and 16 remove two pending rows and renew the recorded slack
+(`runs/19_run16_signoff_pass.rst`).
 
 Of the own checks, the core clock tree misses its 350 ps insertion limit at SS by 4.9 to 7.2 ps
 (354.9 ps in `full`, 357.2 ps in `shift`, 69.9 ps of skew), and the rate switch with the routed delays
@@ -24,9 +26,10 @@ holds the switch output's low phase under 500 ps, both listed in `signoff/pendin
 clock-path slew check reports not applicable, because no mode's SDC sets a clock transition limit,
 and sign-off's `clocks` check judges clock-path slew instead and passes. The other own checks pass.
 
-Main's flow, RTL, constraints and sign-off configuration are those of 695469d, and the later commits
-change documents only. A tree-stage change (gated-bank branches skip the delay buffer above them, and late macro
-gates get a branch buffer of their own) takes the core tree's latest sink from 342.4 to 329.0 ps at
+Main's flow, RTL, constraints and sign-off configuration are those of 695469d. The later commits
+change documents, and the sign-off record now holds every figure of run 16's layout. A tree-stage
+change (gated-bank branches skip the delay buffer above them, and late macro gates get a branch buffer
+of their own) takes the core tree's latest sink from 342.4 to 329.0 ps at
 global route on the same placement. It was merged as 83094d3 and taken back out by b4b6430 until a
 routed run judges it (see Open items).
 
