@@ -87,3 +87,8 @@ The own checks on run 16's final layout are listed in the README. The core clock
 limit by more than before (354.9 ps in ``full``, 357.2 ps in ``shift``, 69.9 ps of skew at SS),
 because the ECO round routes the clock nets again and the tree itself is still run 13's. The tree
 change of 83094d3 is judged by run 17.
+
+After run 16, ``signoff run --record`` with ``--only size,routing`` and with
+``--only placement,power,slack,constrained`` on run 16's layout wrote every figure of
+``runs/signoff.csv`` from that layout (cell area 8,586.95 um2, wire length 558,649 um, power
+72.15 mW, setup +10.8 ps, hold +5.3 ps).
