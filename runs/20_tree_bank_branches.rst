@@ -77,3 +77,25 @@ inputs was not measured on its own; ``ck_cfg`` in shift mode now arrives 12 ps a
 mean. Reduced mode and the typical corner were not measured, and nothing after global route has been
 judged. Run 13 gained 8.5 ps from global route to its final layout, so about 337.5 ps can be expected
 routed, an estimate only.
+
+Run 17 is ``make signoff`` of 83094d3 from run 13's placement. Its stage lines and the own clock
+check on its ECO database (``flow/checks/clock_tree.tcl`` run by hand with ``CHECK_DB`` set to
+``eco.odb``, full and shift modes):
+
+.. code-block:: text
+
+   route: global full wns -0.2 tns -0.4 hold 10.0
+   route: detailed, 0 router violations left
+   eco: shift before wns 0.0 hold 1.9
+   eco: shift, changed nets unwired, hold -7.3
+   eco: shift, 702 nets changed by the repair
+   eco: before wns -49.4 tns -4577.4 hold 7.8
+   eco: 1496 nets changed in both modes
+   eco: detailed, 0 router violations left
+   eco: after wns 0.0 tns 0.0 hold 5.3
+   clock: full slow core ck_core flops 8998 insertion 333.3 skew 50.8 macros 9 from 271.4 to 297.0
+   clock: shift slow core ck_tst flops 8998 insertion 335.4 skew 50.8 macros 9 from 273.6 to 299.1
+
+Before the ECO round the routed setup was -49.4 ps with a TNS of -4.58 ns, against -48.5 ps and
+-6.66 ns on run 13's tree. The core tree meets its limit with 14.6 ps to spare in shift mode. The
+fill, the sign-off run and the own checks of run 17 were still running when this record was written.

@@ -106,8 +106,11 @@ not skip. Run 11b's tree, on the placement of the RTL before 8c03469, reached 33
   sink from 348.4 to 336.9 ps at the tree stage and from 342.4 to 329.0 ps at global route, with
   44 ps of skew instead of 54 to 57 ps, and global route ends at -0.2 ps of setup after repair
   (0.0 ps before), `runs/20_tree_bank_branches.rst`. Run 17, `make signoff` of 83094d3 from run 13's
-  placement, was still routing when these figures were written, so the change is not yet judged on a
-  routed or signed-off layout. Reverting b4b6430 brings it back.
+  placement, routed it and ran the ECO round: setup met and hold +5.3 ps in `full` by the flow's
+  extraction, and the own clock check, run by hand on its ECO database, reads 333.3 ps in `full` and
+  335.4 ps in `shift` with 50.8 ps of skew at SS, within the limit. Its fill, sign-off run and own
+  checks had not finished when these figures were written, so the change is not in the release.
+  Reverting b4b6430 brings it back, and make resumes from run 17's stages where its build survives.
 - The ECO round meets setup and hold on the old routes and then routes every net again, and the margins
   that cover the reroute (30 ps of setup, and a second shift-mode hold pass with the changed nets
   unwired) are set from run 13's and run 14's reroutes. Run 16 met both with 10.8 and 5.3 ps to
