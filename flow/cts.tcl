@@ -319,10 +319,13 @@ update_arrivals
 # The builder balances the gated banks against the register tree with chains of delay buffers, by its
 # own wire estimate. In run 9 it also put one ahead of the whole register tree, and the routed register
 # tree still came out up to 100 ps later than the banks. The buffer ahead of the register tree goes, and
-# a bank whose flops are then more than 10 ps later than the tree's mean skips one delay buffer of its
-# chain in each round. As with the macro gates below, a gate that came out worse goes back to its best
-# net. Moving late gates further up the gates' own tree was tried at placement and made the latest bank
-# later (364 to 387 ps), because the nets nearer the root are long.
+# a branch whose banks are then more than 10 ps later than the tree's mean skips the lowest delay buffer
+# above it in each round. A branch is the gate where a delay buffer drives it, else the buffer just below
+# the lowest delay buffer on the gate's path. On run 13's placement the latest pages hung on a leaf under
+# two delay buffers, which their gates alone could never skip, and stayed 27 ps late. As with the macro
+# gates below, a branch that came out worse goes back to its best net. Moving late gates further up the
+# gates' own tree was tried at placement and made the latest bank later (364 to 387 ps), because the
+# nets nearer the root are long.
 proc remove_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
@@ -394,39 +397,70 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
 }
 update_arrivals
 set register_mean [mean_arrival [dict get [walk_tree $core_root] sinks]]
+
+proc clock_input {cell} {
+  return [cell_pin $cell [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]]
+}
+
+proc delay_branch {gate} {
+  set cell $gate
+  while {1} {
+    set driver [driver_cell [get_nets -of_objects [clock_input $cell]]]
+    if {$driver eq "" || ![clock_buffer $driver]} {
+      return ""
+    }
+    if {[string match delaybuf_* [get_full_name $driver]]} {
+      return $cell
+    }
+    set cell $driver
+  }
+}
+
 set best {}
 set settled {}
+set skipped 0
+set taken_back 0
 for {set round 0} {$round < 6} {incr round} {
-  set moved 0
+  set branches {}
+  set branch_cells {}
   foreach entry $bank_gates {
     lassign $entry gate flops
-    set name [get_full_name $gate]
+    set branch [delay_branch $gate]
+    if {$branch ne ""} {
+      dict lappend branches [get_full_name $branch] {*}$flops
+      dict set branch_cells [get_full_name $branch] $branch
+    }
+  }
+  set moved 0
+  dict for {name flops} $branches {
     if {[dict exists $settled $name]} continue
-    set clock_pin [cell_pin $gate CLK]
-    set db_pin [sta::sta_to_db_pin $clock_pin]
-    set net [get_nets -of_objects $clock_pin]
+    set input_pin [clock_input [dict get $branch_cells $name]]
+    set db_pin [sta::sta_to_db_pin $input_pin]
+    set net [get_nets -of_objects $input_pin]
     set late [expr {[mean_arrival $flops] - $register_mean}]
     if {[dict exists $best $name] && abs($late) >= abs([lindex [dict get $best $name] 1])} {
       $db_pin disconnect
       $db_pin connect [sta::sta_to_db_net [lindex [dict get $best $name] 0]]
       dict set settled $name 1
       incr moved
+      incr taken_back
       continue
     }
     dict set best $name [list $net $late]
-    set driver [driver_cell $net]
-    if {$late < 10 || $driver eq "" || ![string match delaybuf_* [get_full_name $driver]]} {
+    if {$late < 10} {
       dict set settled $name 1
       continue
     }
     $db_pin disconnect
-    $db_pin connect [sta::sta_to_db_net [input_net $driver]]
+    $db_pin connect [sta::sta_to_db_net [input_net [driver_cell $net]]]
     incr moved
+    incr skipped
   }
   if {!$moved} break
   update_arrivals
   set register_mean [mean_arrival [dict get [walk_tree $core_root] sinks]]
 }
+puts "cts: $skipped delay buffers skipped by branches of banks, $taken_back taken back"
 set removed 0
 set found 1
 while {$found} {
@@ -470,70 +504,64 @@ foreach entry $macro_gates {
       set nearest $buffer
     }
   }
-  set path {}
-  set cell $nearest
-  while {$cell ne "" && [clock_buffer $cell]} {
-    set net [input_net $cell]
-    lappend path $net
-    set cell [driver_cell $net]
+  set net $root
+  if {$nearest ne ""} {
+    set net [input_net $nearest]
   }
-  if {![llength $path]} {
-    set path [list $root]
-  }
-  dict set paths [get_full_name $gate] $path
-  [sta::sta_to_db_pin $clock_pin] connect [sta::sta_to_db_net [lindex $path 0]]
+  [sta::sta_to_db_pin $clock_pin] connect [sta::sta_to_db_net $net]
 }
 update_arrivals
 
-set means {}
-dict for {key tree} $trees {
-  set sum 0.0
-  set count 0
-  foreach sink [dict get $tree sinks] {
-    set arrival [clock_arrival $sink]
-    if {$arrival ne ""} {
-      set sum [expr {$sum + $arrival}]
-      incr count
+proc tree_means {} {
+  set means {}
+  foreach entry $::macro_gates {
+    set root [lindex $entry 2]
+    set key [get_full_name $root]
+    if {![dict exists $means $key]} {
+      dict set means $key [mean_arrival [dict get [walk_tree $root] sinks]]
     }
   }
-  dict set means $key [expr {$sum / max($count, 1)}]
+  return $means
 }
+set means [tree_means]
 
 # A gate that is still late moves one net closer to the root in each round. The wire to a trunk can
 # cost more than the buffers it skips, so a gate that came out later than before goes back to the
 # best net it has seen and stays there.
-set best {}
-set settled {}
-for {set round 0} {$round < 8} {incr round} {
-  set moved 0
-  foreach entry $macro_gates {
-    lassign $entry gate clock_pin root macro_pin
-    set name [get_full_name $gate]
-    if {[dict exists $settled $name]} continue
-    set net [get_nets -of_objects $clock_pin]
-    set late [expr {[clock_arrival $macro_pin] - [dict get $means [get_full_name $root]] + $macro_lead_ps}]
-    set path [dict get $paths $name]
-    set db_pin [sta::sta_to_db_pin $clock_pin]
-    if {[dict exists $best $name] && abs($late) >= abs([lindex [dict get $best $name] 1])} {
+proc raise_macro_gates {gates means} {
+  set best {}
+  set settled {}
+  for {set round 0} {$round < 8} {incr round} {
+    set moved 0
+    foreach entry $gates {
+      lassign $entry gate clock_pin root macro_pin
+      set name [get_full_name $gate]
+      if {[dict exists $settled $name]} continue
+      set net [get_nets -of_objects $clock_pin]
+      set late [expr {[clock_arrival $macro_pin] - [dict get $means [get_full_name $root]] + $::macro_lead_ps}]
+      set db_pin [sta::sta_to_db_pin $clock_pin]
+      if {[dict exists $best $name] && abs($late) >= abs([lindex [dict get $best $name] 1])} {
+        $db_pin disconnect
+        $db_pin connect [sta::sta_to_db_net [lindex [dict get $best $name] 0]]
+        dict set settled $name 1
+        incr moved
+        continue
+      }
+      dict set best $name [list $net $late]
+      set driver [driver_cell $net]
+      if {$late < 10 || $driver eq "" || ![clock_buffer $driver] || [string match clkbuf_macro_* [get_full_name $driver]]} {
+        dict set settled $name 1
+        continue
+      }
       $db_pin disconnect
-      $db_pin connect [sta::sta_to_db_net [lindex [dict get $best $name] 0]]
-      dict set settled $name 1
+      $db_pin connect [sta::sta_to_db_net [input_net $driver]]
       incr moved
-      continue
     }
-    dict set best $name [list $net $late]
-    set level [lsearch -exact $path $net]
-    if {$late < 10 || $level + 1 >= [llength $path]} {
-      dict set settled $name 1
-      continue
-    }
-    $db_pin disconnect
-    $db_pin connect [sta::sta_to_db_net [lindex $path [expr {$level + 1}]]]
-    incr moved
+    if {!$moved} break
+    update_arrivals
   }
-  if {!$moved} break
-  update_arrivals
 }
+raise_macro_gates $macro_gates $means
 
 foreach entry $macro_gates {
   lassign $entry gate clock_pin root macro_pin
@@ -549,44 +577,47 @@ foreach entry $macro_gates {
 # them a buffer of their own beside the driver, so that the long wire hangs on that buffer alone. Gates
 # on smaller branches stay, since the buffer costs them about 20 ps and left the context and way macros
 # of run 10's placement 40 ps after the flops.
-set macro_nets {}
-foreach entry $macro_gates {
-  set clock_pin [lindex $entry 1]
-  dict lappend macro_nets [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
-}
-set branch_master [[ord::get_db] findMaster $clock_root_buffer]
-set branches 0
-dict for {name pins} $macro_nets {
-  set net [get_nets -of_objects [lindex $pins 0]]
-  set tree_loads 0
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    if {[clock_buffer [get_cells -of_objects $load]]} {
-      incr tree_loads
+proc branch_macro_gates {} {
+  set branch_master [[ord::get_db] findMaster $::clock_root_buffer]
+  set macro_nets {}
+  foreach entry $::macro_gates {
+    set clock_pin [lindex $entry 1]
+    dict lappend macro_nets [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  dict for {name pins} $macro_nets {
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set tree_loads 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[clock_buffer [get_cells -of_objects $load]]} {
+        incr tree_loads
+      }
     }
+    set driver [sta::sta_to_db_inst [driver_cell $net]]
+    lassign [$driver getLocation] driver_x driver_y
+    set reach 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {!$tree_loads || $reach < [ord::microns_to_dbu 40]} continue
+    if {[llength [dict get [walk_tree $net] sinks]] < 1000} continue
+    set buffer [odb::dbInst_create [ord::get_db_block] $branch_master clkbuf_macro_$::branches]
+    set branch_net [odb::dbNet_create [ord::get_db_block] clknet_macro_$::branches]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm A] connect [sta::sta_to_db_net $net]
+    [$buffer findITerm Y] connect $branch_net
+    foreach pin $pins {
+      set db_pin [sta::sta_to_db_pin $pin]
+      $db_pin disconnect
+      $db_pin connect $branch_net
+    }
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    incr ::branches
   }
-  set driver [sta::sta_to_db_inst [driver_cell $net]]
-  lassign [$driver getLocation] driver_x driver_y
-  set reach 0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
-  }
-  if {!$tree_loads || $reach < [ord::microns_to_dbu 40]} continue
-  if {[llength [dict get [walk_tree $net] sinks]] < 1000} continue
-  set buffer [odb::dbInst_create $block $branch_master clkbuf_macro_$branches]
-  set branch_net [odb::dbNet_create $block clknet_macro_$branches]
-  $branch_net setSigType CLOCK
-  [$buffer findITerm A] connect [sta::sta_to_db_net $net]
-  [$buffer findITerm Y] connect $branch_net
-  foreach pin $pins {
-    set db_pin [sta::sta_to_db_pin $pin]
-    $db_pin disconnect
-    $db_pin connect $branch_net
-  }
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
-  incr branches
 }
+set branches 0
+branch_macro_gates
 global_connect
 update_arrivals
 foreach entry $macro_gates {
@@ -685,6 +716,31 @@ global_connect
 set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach entry $macro_gates {
   [sta::sta_to_db_inst [lindex $entry 0]] swapMaster $macro_gate_master
+}
+
+# macro gates judged again on the finished tree
+# Leaves that the balancing moved up load the nets that the macro gates hang on. On run 13's placement
+# thirteen leaves landed on the net of two way gates, whose macros went from 337 to 348 ps and were the
+# latest core sinks at the tree stage. A macro still more than 10 ps after its tree's mean moves its
+# gate up once more by the rule above, and a gate that then hangs on a large net gets a buffer of its
+# own.
+update_arrivals
+set means [tree_means]
+set late_gates {}
+foreach entry $macro_gates {
+  lassign $entry gate clock_pin root macro_pin
+  if {[clock_arrival $macro_pin] - [dict get $means [get_full_name $root]] > 10} {
+    lappend late_gates $entry
+  }
+}
+raise_macro_gates $late_gates $means
+branch_macro_gates
+global_connect
+update_arrivals
+foreach entry $late_gates {
+  lassign $entry gate clock_pin root macro_pin
+  puts [format "cts: %s on %s, macro at %.0f ps, flops at %.0f ps on average" [get_full_name $gate] \
+    [get_full_name [get_nets -of_objects $clock_pin]] [clock_arrival $macro_pin] [dict get $means [get_full_name $root]]]
 }
 
 # trunk rule
