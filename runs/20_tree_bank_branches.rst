@@ -98,4 +98,5 @@ check on its ECO database (``flow/checks/clock_tree.tcl`` run by hand with ``CHE
 
 Before the ECO round the routed setup was -49.4 ps with a TNS of -4.58 ns, against -48.5 ps and
 -6.66 ns on run 13's tree. The core tree meets its limit with 14.6 ps to spare in shift mode. The
-fill, the sign-off run and the own checks of run 17 were still running when this record was written.
+sign-off run of run 17 ended ``SIGNOFF PASS`` with 29 checks passed, the record check included. Its
+own checks through make were still running when this record was written.

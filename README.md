@@ -26,12 +26,13 @@ holds the switch output's low phase under 500 ps, both listed in `signoff/pendin
 clock-path slew check reports not applicable, because no mode's SDC sets a clock transition limit,
 and sign-off's `clocks` check judges clock-path slew instead and passes. The other own checks pass.
 
-Main's flow, RTL, constraints and sign-off configuration are those of 695469d. The later commits
-change documents, and the sign-off record now holds every figure of run 16's layout. A tree-stage
-change (gated-bank branches skip the delay buffer above them, and late macro gates get a branch buffer
-of their own) takes the core tree's latest sink from 342.4 to 329.0 ps at
-global route on the same placement. It was merged as 83094d3 and taken back out by b4b6430 until a
-routed run judges it (see Open items).
+Main has moved on to the tree-stage change of 83094d3 (gated-bank branches skip the delay buffer above
+them, and late macro gates get a branch buffer of their own). Run 17, `make signoff` of 83094d3 from
+run 13's placement, ended `SIGNOFF PASS` with 29 checks passed, setup met and hold +5.3 ps by the
+flow's extraction, and the own clock check run by hand on its ECO database reads 333.3 ps in `full`
+and 335.4 ps in `shift` with 50.8 ps of skew at SS, within the limit. Run 17's own checks through
+make had not finished when this was written, so the tables below still give run 16, and release 1.1
+stays at 695469d (`runs/20_tree_bank_branches.rst`).
 
 ## Results
 
@@ -108,9 +109,9 @@ not skip. Run 11b's tree, on the placement of the RTL before 8c03469, reached 33
   (0.0 ps before), `runs/20_tree_bank_branches.rst`. Run 17, `make signoff` of 83094d3 from run 13's
   placement, routed it and ran the ECO round: setup met and hold +5.3 ps in `full` by the flow's
   extraction, and the own clock check, run by hand on its ECO database, reads 333.3 ps in `full` and
-  335.4 ps in `shift` with 50.8 ps of skew at SS, within the limit. Its fill, sign-off run and own
-  checks had not finished when these figures were written, so the change is not in the release.
-  Reverting b4b6430 brings it back, and make resumes from run 17's stages where its build survives.
+  335.4 ps in `shift` with 50.8 ps of skew at SS, within the limit. Its sign-off run ended
+  `SIGNOFF PASS` with 29 checks passed, and main carries the change again, but its own checks through
+  make had not finished, so it is not in release 1.1.
 - The ECO round meets setup and hold on the old routes and then routes every net again, and the margins
   that cover the reroute (30 ps of setup, and a second shift-mode hold pass with the changed nets
   unwired) are set from run 13's and run 14's reroutes. Run 16 met both with 10.8 and 5.3 ps to
