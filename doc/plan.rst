@@ -1035,9 +1035,10 @@ ECO round of 03d9ab2, every mode misses the budget by 4.9 to 7.2 ps. The latest
 sinks there are the merge unit's page registers, whose bank gates hang on a
 leaf below two delay buffers, which the tree stage could not skip. A change
 in which a late branch of banks skips the lowest delay buffer above it, and a
-late macro gate gets a branch buffer of its own (83094d3, taken back out until
-a routed run judges it), gives 336.9 ps at the tree stage and 329.0 ps at
-global route on run 13's placement (348.4 and 342.4 ps before).
+late macro gate gets a branch buffer of its own (83094d3), gives 336.9 ps at
+the tree stage and 329.0 ps at global route on run 13's placement (348.4 and
+342.4 ps before). Run 17 signs it off, and its ECO-routed tree reads 333.3 ps
+in full and 335.4 ps in shift mode with 50.8 ps of skew.
 
 .. list-table:: Insertion and skew on run 16's final layout (ps, latest arrival with derates / spread; own check ``make check-clock-tree``)
    :header-rows: 1
@@ -1801,8 +1802,8 @@ estimate. These points are open:
 * The core clock tree misses 350 ps by 4.9 to 7.2 ps at SS on run 16's final
   layout (354.9 ps at full rate, 357.2 ps in shift mode, 69.9 ps of skew, see
   Insertion delay). Run 11b met it at both rates and missed it in shift mode.
-  The tree change of 83094d3 is judged at the tree stage and global route
-  only, and is not in the release.
+  The tree change of 83094d3 meets it in run 17 (333.3 ps, signed off; its
+  own checks through make not finished), which is not in release 1.1.
 * Release 1.1 (run 16, 695469d) is signed off: ``SIGNOFF PASS`` with setup
   met by 10.8 ps at SS and hold by 5.3 ps at FF in every mode. The ECO round
   repairs on the routed parasitics and then routes every net again, which lost
