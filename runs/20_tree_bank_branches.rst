@@ -100,3 +100,7 @@ Before the ECO round the routed setup was -49.4 ps with a TNS of -4.58 ns, again
 -6.66 ns on run 13's tree. The core tree meets its limit with 14.6 ps to spare in shift mode. The
 sign-off run of run 17 ended ``SIGNOFF PASS`` with 29 checks passed, the record check included. Its
 own checks through make were still running when this record was written.
+
+Run 18 ran them on run 17's layout through ``make signoff`` from a clean checkout of fb7c6c2, and
+every own check passed, the core clock tree among them (run record *Run 18: release 1.2, the tree
+of 83094d3 signed off with every own check of make signoff*).
