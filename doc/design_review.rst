@@ -142,10 +142,12 @@ Review of the plan
      - SLVT clock buffers, clock gates as a level near the root, switch and
        test mux as one gate per source and one OR, a budget per part, a trial
        tree on the first placement.
-     - Open. Three trees on the depth-16 placement measured 391, 398 and
-       402 ps of insertion at SS against 350 (run 7). The own check
-       ``make check-clock-tree`` measures each tree, mode and corner on the
-       final layout.
+     - Met on run 18 (release 1.2): 333.3 ps at full rate, 334.1 ps at
+       reduced rate and 335.4 ps in shift mode at SS, with 50.8 ps of skew,
+       measured by the own check ``make check-clock-tree`` on each tree, mode
+       and corner of the final layout. Three trees on the depth-16 placement
+       had measured 391, 398 and 402 ps (run 7), the designed tree of 13c5585
+       335.3 ps at full rate (run 11b), and release 1.1 354.9 ps (run 16).
    * - R11
      - 3,500 buffers were planned, but hold at the macro inputs and on scan
        paths needs about 7,700. Placed cells reach about 51,000 at depth 24,
@@ -265,7 +267,10 @@ it was, and the table gives its state in the design as it now stands.
        The ECO round of 03d9ab2 repairs shift-mode hold a second time with
        the changed nets unwired, and run 16 (release 1.1) meets hold in every
        mode (+5.3 ps at FF), every ``ck_tst`` flop lies within 69.9 ps at SS,
-       and scan shift passes on its final netlist.
+       and scan shift passes on its final netlist. Run 18 (release 1.2), with
+       the tree of 83094d3, meets hold in every mode (+5.3 ps at FF), every
+       ``ck_tst`` flop lies within 50.8 ps at SS, and scan shift passes on
+       its final netlist.
 
 Protocol models
 ---------------

@@ -65,33 +65,33 @@ Clocks
    * - ``ck_core``
      - 1.0 GHz
      - south edge, middle
-     - at most 350 ps, switch included (354.9 ps, 248.6 ps at FF)
+     - at most 350 ps, switch included (333.3 ps, 222.1 ps at FF)
      - core PLL, may be powered down on the 400G part
    * - ``ck_eco``
      - 625 MHz
      - south edge, middle
-     - at most 350 ps, switch included (355.5 ps, 249.3 ps at FF)
+     - at most 350 ps, switch included (334.1 ps, 222.8 ps at FF)
      - fabric PLL, must run whenever the block is powered
    * - ``ck_hif``
      - 500 MHz
      - north edge, at the ATS gap
-     - 296.1 ps (202.3 ps at FF)
+     - 313.4 ps (215.9 ps at FF)
      - host interface clock
    * - ``ck_cfg``
      - 100 MHz
      - south edge, beside the register block
-     - 114.6 ps (70.2 ps at FF)
+     - 114.9 ps (70.5 ps at FF)
      - register port
    * - ``ck_tst``
      - 100 MHz
      - south edge, middle
-     - that of the core tree, in every domain (357.2 ps, 250.4 ps at FF)
+     - that of the core tree, in every domain (335.4 ps, 223.6 ps at FF)
      - scan shift and capture
 
 The figures in parentheses are the latest register or macro arrival with the
-SDC's derates on run 16's final layout, release 1.1 (``make check-clock-tree``),
-which is signed off but misses the 350 ps limit of the core tree by up to
-7.2 ps. The README's table gives every mode and corner.
+SDC's derates on run 18's final layout, release 1.2 (``make check-clock-tree``),
+which is signed off and meets the 350 ps limit of the core tree in every
+mode. The README's table gives every mode and corner.
 
 The four functional clocks are asynchronous to each other. ``ck_core`` and
 ``ck_eco`` meet in the block's glitch-free switch, and the core domain runs on
@@ -255,7 +255,7 @@ the model would count the port driver's delay into every arc. The views are
 nominal, because the model leaves out the SDC's derates and port budgets. The
 top must therefore apply its own derates to the block and time it with
 propagated clocks, so that the clock tree path arcs add the block's
-insertion (the README gives run 16's figures, with derates).
+insertion (the README gives run 18's figures, with derates).
 
 The kit has one extraction rule set, so both SPEF files hold the same
 parasitics. The SDC files still source ``/opt/signoff/sdc.tcl`` for
@@ -291,11 +291,11 @@ output pin capacitance, which the top's timer adds to the net it drives. The
 check also prints the layout's figures with the SDC's derates. A missing file,
 section, arc or path fails the check.
 
-The check passed on run 16's final database, release 1.1, which is signed
+The check passed on run 18's final database, release 1.2, which is signed
 off. The table gives the rising figures of the ``full`` mode (``ck_core``,
 ``ck_hif`` and ``ck_cfg``).
 
-.. list-table:: Timing views against the layout, run 16, ``full`` mode, rising (ps)
+.. list-table:: Timing views against the layout, run 18, ``full`` mode, rising (ps)
    :header-rows: 1
 
    * - Figure
@@ -305,65 +305,65 @@ off. The table gives the rising figures of the ``full`` mode (``ck_core``,
      - View, FF
      - Layout, FF
    * - Clock to output, ``dsc_credit``
-     - 611.4
-     - 611.6
-     - 642.2
-     - 362.6
-     - 362.9
+     - 610.8
+     - 611.1
+     - 641.6
+     - 365.2
+     - 365.5
    * - Clock to output, ``dma_valid``
-     - 644.9
-     - 645.2
-     - 677.4
-     - 379.7
-     - 380.0
+     - 640.2
+     - 640.5
+     - 672.5
+     - 379.9
+     - 380.2
    * - Clock to output, ``ats_req_valid``
-     - 576.4
-     - 578.7
-     - 607.7
-     - 343.7
-     - 346.0
+     - 567.0
+     - 568.5
+     - 596.9
+     - 339.6
+     - 341.0
    * - Clock to output, ``ats_cpl_ready``
-     - 782.0
-     - 784.1
-     - 823.3
-     - 452.2
-     - 454.0
+     - 796.0
+     - 797.6
+     - 837.5
+     - 463.4
+     - 464.9
    * - Clock to output, ``cfg_ack``
-     - 265.8
-     - 266.3
-     - 279.6
-     - 148.1
-     - 148.6
+     - 266.8
+     - 267.3
+     - 280.7
+     - 148.5
+     - 149.0
    * - Setup, ``dsc_valid``
-     - -119.3
-     - -119.3
-     - -101.0
-     - -100.0
-     - -100.0
+     - -128.6
+     - -128.6
+     - -111.0
+     - -103.8
+     - -103.8
    * - Setup, ``dma_credit``
-     - -131.5
-     - -131.5
-     - -113.6
-     - -106.5
-     - -106.5
+     - -115.2
+     - -115.2
+     - -96.6
+     - -96.2
+     - -96.2
    * - Setup, ``ats_cpl_data[0]``
-     - 11.2
-     - 11.2
-     - 31.5
-     - -35.2
-     - -35.2
+     - -4.5
+     - -4.5
+     - 16.2
+     - -49.6
+     - -49.6
    * - Setup, ``cfg_req``
-     - 438.5
-     - 438.4
-     - 467.3
-     - 211.5
-     - 211.5
+     - 434.9
+     - 434.9
+     - 463.6
+     - 209.8
+     - 209.8
 
 The 48 setup figures of both modes and corners agree within 0.05 ps. The 48
-clock-to-output figures are 0.2 to 2.4 ps early, because the view lumps the
+clock-to-output figures are 0.2 to 1.6 ps early, because the view lumps the
 wire of a port net into its driver's load and leaves out the wire's
 resistance. The most is at ``ats_cpl_ready``. The ``reduced`` figures on
-``ck_eco`` are within 1.1 ps of the ``full`` ones on ``ck_core``. The LEF
+``ck_eco`` are within 1.3 ps of the ``full`` ones on ``ck_core``. The LEF
 matched the GDS and the floorplan at 235.332 x 148.770 um, with 497 signal pins
 (130 west and 130 east on M4, 134 north and 103 south on M5).
 

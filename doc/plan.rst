@@ -1037,10 +1037,14 @@ leaf below two delay buffers, which the tree stage could not skip. A change
 in which a late branch of banks skips the lowest delay buffer above it, and a
 late macro gate gets a branch buffer of its own (83094d3), gives 336.9 ps at
 the tree stage and 329.0 ps at global route on run 13's placement (348.4 and
-342.4 ps before). Run 17 signs it off, and its ECO-routed tree reads 333.3 ps
-in full and 335.4 ps in shift mode with 50.8 ps of skew.
+342.4 ps before). On run 18 (release 1.2), the final layout of that change,
+every mode meets the budget: 333.3 ps at full rate, 334.1 ps at reduced rate
+and 335.4 ps in shift mode, with 50.8 ps of skew. The latest sink is now a
+parking queue register in a bank with about 20 ps of spread of its own, so a
+further gain has to come from within the banks. Release 1.1 (run 16) read
+354.9, 355.5 and 357.2 ps with 69.9 ps of skew.
 
-.. list-table:: Insertion and skew on run 16's final layout (ps, latest arrival with derates / spread; own check ``make check-clock-tree``)
+.. list-table:: Insertion and skew on run 18's final layout (ps, latest arrival with derates / spread; own check ``make check-clock-tree``)
    :header-rows: 1
 
    * - Tree
@@ -1050,44 +1054,44 @@ in full and 335.4 ps in shift mode with 50.8 ps of skew.
      - FF
    * - core
      - full (``ck_core``)
-     - 354.9 / 69.9
-     - 278.1 / 58.9
-     - 248.6 / 63.0
+     - 333.3 / 50.8
+     - 259.3 / 42.0
+     - 222.1 / 38.1
    * - core
      - reduced (``ck_eco``)
-     - 355.5 / 69.9
-     - 278.8 / 58.9
-     - 249.3 / 63.0
+     - 334.1 / 50.8
+     - 260.0 / 42.0
+     - 222.8 / 38.1
    * - core
      - shift (``ck_tst``)
-     - 357.2 / 69.9
-     - 280.0 / 58.9
-     - 250.4 / 63.0
+     - 335.4 / 50.8
+     - 261.1 / 42.0
+     - 223.6 / 38.1
    * - ``ck_hif``
      - full and reduced
-     - 296.1 / 29.4
-     - 233.1 / 27.1
-     - 202.3 / 26.8
+     - 313.4 / 31.9
+     - 248.0 / 30.1
+     - 215.9 / 30.0
    * - ``ck_hif``
      - shift (``ck_tst``)
-     - 322.9 / 29.4
-     - 249.4 / 27.1
-     - 212.5 / 26.8
+     - 331.9 / 31.9
+     - 257.6 / 30.1
+     - 220.4 / 30.0
    * - ``ck_cfg``
      - full and reduced
-     - 114.6 / 1.2
-     - 85.3 / 1.3
-     - 70.2 / 1.4
+     - 114.9 / 1.1
+     - 85.6 / 1.2
+     - 70.5 / 1.4
    * - ``ck_cfg``
      - shift (``ck_tst``)
-     - 322.0 / 1.2
-     - 233.4 / 1.3
-     - 185.6 / 1.4
+     - 303.1 / 1.1
+     - 219.9 / 1.2
+     - 175.3 / 1.4
    * - every ``ck_tst`` flop
      - shift
-     - 357.2 / 69.9
-     - 280.0 / 58.9
-     - 250.4 / 66.2
+     - 335.4 / 50.8
+     - 261.1 / 42.4
+     - 223.6 / 49.7
 
 Skew and the macro clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1799,13 +1803,13 @@ estimate. These points are open:
   against the 47,000 of the requirements. The planned size is corrected (see
   Size). Delay-oriented mapping places about 47,000 but misses setup at the
   tree stage (run record *Delay-targeted mapping trial*).
-* The core clock tree misses 350 ps by 4.9 to 7.2 ps at SS on run 16's final
-  layout (354.9 ps at full rate, 357.2 ps in shift mode, 69.9 ps of skew, see
-  Insertion delay). Run 11b met it at both rates and missed it in shift mode.
-  The tree change of 83094d3 meets it in run 17 (333.3 ps, signed off; its
-  own checks through make not finished), which is not in release 1.1.
-* Release 1.1 (run 16, 695469d) is signed off: ``SIGNOFF PASS`` with setup
-  met by 10.8 ps at SS and hold by 5.3 ps at FF in every mode. The ECO round
+* The core clock tree meets 350 ps at SS in every mode on run 18's final
+  layout (333.3 ps at full rate, 335.4 ps in shift mode, 50.8 ps of skew, see
+  Insertion delay). Release 1.1 (run 16) missed it by 4.9 to 7.2 ps.
+* Release 1.2 (run 18, fb7c6c2) is signed off: ``SIGNOFF PASS`` with setup
+  met by 17.6 ps at SS and hold by 5.3 ps at FF in every mode, and every own
+  check that ``make signoff`` runs passes on the same layout. Release 1.1
+  (run 16, 695469d) met setup by 10.8 ps and hold by 5.3 ps. The ECO round
   repairs on the routed parasitics and then routes every net again, which lost
   3.9 to 33.3 ps of setup in runs 9 to 14. It now repairs setup with 30 ps of
   margin and repairs shift-mode hold a second time with the changed nets
@@ -1815,7 +1819,7 @@ estimate. These points are open:
   237 ps of output slew.
 * ``tst_se`` reaches its loads through one port buffer that the ECO round
   places at the pin.
-* Routing, DRC and LVS are clean on run 16, and slew and capacitance are met at
+* Routing, DRC and LVS are clean on run 18, and slew and capacitance are met at
   every corner.
 * The M1 and P4 assertions are in the merge unit, for the testbench only (see
   Verification). Each fires on its planted fault, and neither fires in the
@@ -1834,5 +1838,5 @@ estimate. These points are open:
 * The clock gates of the switch are held enabled or disabled by case analysis
   in every mode, so sign-off's timing never checks their enables. The
   rate-switch simulation with delays measures their margins at SS and FF on
-  run 16 (at least 44.5 ps of hold and 867.7 ps of setup), but the simulator
+  run 18 (at least 44.5 ps of hold and 868.2 ps of setup), but the simulator
   evaluates none of the SDF's timing checks (see Verification).

@@ -7,118 +7,107 @@ the translation returns, and hands the DMA engine one write command per packet. 
 the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0 GHz (SS, 0.63 V,
 100 C) with nine SRAM macros, five clocks and three modes (`full`, `reduced`, `shift`).
 
-![Final layout of run 16 (release 1.1): standard cells in grey, clock tree buffers and gates in orange, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
+![Final layout of run 18 (release 1.2): standard cells in grey, clock tree buffers and gates in orange, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
 
-**Status: release 1.1, signed off.** Release 1.1 is run 16, one `make signoff` from a clean checkout
-of 695469d, whose `signoff run` ended `SIGNOFF PASS` with 29 checks passed (frozen, antenna, rebuilt,
-levels and faults are not applicable). Setup is met at SS in `full` by 10.8 ps and hold at FF in every
-mode by 5.3 ps. Routing, DRC, LVS, equivalence, crossings, gate-level simulation, IR drop (2.7%),
-slew, capacitance and the port buffers are clean. Run 16 ran in a copy of run 15's build, in which
-every stage was current by its content stamps, so its layout is run 15's: the ECO round of 03d9ab2 on
-run 13's routed database, filled and streamed by make. Run 13's stages up to the routed database
-come from one `make signoff` of 8c03469 from an empty build (release 1.0). The only commits between
-runs 15 and 16 remove two pending rows and renew the recorded slack
-(`runs/19_run16_signoff_pass.rst`).
+**Status: release 1.2, signed off, and every own check of `make signoff` met.** Release 1.2 is run
+18, one `make signoff` from a clean checkout of fb7c6c2, which ended with exit status 0: its
+`signoff run` ended `SIGNOFF PASS` with 29 checks passed (frozen, antenna, rebuilt, levels and faults
+are not applicable), and every own check that `make signoff` runs passed on the same layout, the core
+clock tree among them (333.3 ps in `full`, 334.1 ps in `reduced` and 335.4 ps in `shift` at SS against
+350 ps, 50.8 ps of skew). Setup is met at SS in `full` by 17.6 ps and hold at FF in every mode by
+5.3 ps. Routing, DRC, LVS, equivalence, crossings, gate-level simulation, IR drop (2.7%), slew,
+capacitance, clock-path slew and the port buffers are clean. Run 18 ran in a copy of run 17's build,
+in which every stage was current by its content stamps, so make ran the sign-off run and the own
+checks on run 17's layout: `make signoff` of 83094d3, the tree-stage change in which gated-bank
+branches skip the delay buffer above them and late macro gates get a branch buffer of their own.
+The commits between 83094d3 and fb7c6c2 change documents, run records and `signoff/pending` only.
+Run 19, `make signoff` of fb7c6c2 from an empty build, made the same synthesized netlist,
+placement and tree databases byte for byte and the same global route guides; its later stages were
+still running when this was written (`runs/21_run18_release.rst`).
 
-Of the own checks, the core clock tree misses its 350 ps insertion limit at SS by 4.9 to 7.2 ps
-(354.9 ps in `full`, 357.2 ps in `shift`, 69.9 ps of skew), and the rate switch with the routed delays
-holds the switch output's low phase under 500 ps, both listed in `signoff/pending`. The own
-clock-path slew check reports not applicable, because no mode's SDC sets a clock transition limit,
-and sign-off's `clocks` check judges clock-path slew instead and passes. The other own checks pass.
-
-Main has moved on to the tree-stage change of 83094d3 (gated-bank branches skip the delay buffer above
-them, and late macro gates get a branch buffer of their own). Run 17, `make signoff` of 83094d3 from
-run 13's placement, ended `SIGNOFF PASS` with 29 checks passed, setup met and hold +5.3 ps by the
-flow's extraction, and the own clock check run by hand on its ECO database reads 333.3 ps in `full`
-and 335.4 ps in `shift` with 50.8 ps of skew at SS, within the limit. Run 17's own checks through
-make had not finished when this was written, so the tables below still give run 16, and release 1.1
-stays at 695469d (`runs/20_tree_bank_branches.rst`).
+Release 1.1 (run 16, 695469d) stays signed off with the earlier tree, which missed the 350 ps limit
+by up to 7.2 ps. The own clock-path slew check reports not applicable, because no mode's SDC sets a
+clock transition limit, and sign-off's `clocks` check judges clock-path slew instead and passes
+(59.7 ps at TT against 60 ps). Still open, each with its reason in `signoff/pending`: the rate switch
+with the routed delays holds the switch output's low phase under 500 ps, the placed count is above
+the requirements' 47,000, and 100-byte packets that cross 4 KB pages run at 97.7%.
 
 ## Results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hit throughput, full rate | 100% | 100% | bench `+test=workload`, `signoff run`, run 16 |
-| Hit throughput, reduced rate | 100% | 100% | bench `+test=reduced`, run 16 |
-| Hit latency, full and reduced | 8 cycles | 6 and 6 cycles | bench, run 16 |
-| 100-byte packets crossing 4 KB pages (own figure) | 100% | 97.7% at both rates, the east port's ceiling (1,024 packets need 1,048 output cycles) | bench, `crossing_throughput_*_pct` (open), run 16 |
-| Testbench, 12 runs | all pass | all pass | `signoff run`, bench, run 16 |
-| `DMA_CREDITS` of 12 with `rst_cfg_n` pulsed under traffic, 12 rate writes racing traffic | at most 12 outstanding, every descriptor out once | pass (bench `reset_cfg` and `clock` runs; they fail on the RTL of 00d2fd7 and on planted faults) | `signoff run`, bench, run 16 |
-| Coverage, lines and branches | 90% | 100% and 100% (two exclusions), 1,208 of 1,208 and 503 of 503 | `signoff run`, coverage, run 16 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (control mutant 103 set aside and redrawn; proved equivalent by `make prove-fill-flush`) | `signoff run`, mutants, run 16 |
-| Four-state reset simulation | no X on control outputs | pass, `ck_core` running and stopped | `make reset-4state`, run 16 |
+| Hit throughput, full rate | 100% | 100% | bench `+test=workload`, `signoff run`, run 18 |
+| Hit throughput, reduced rate | 100% | 100% | bench `+test=reduced`, run 18 |
+| Hit latency, full and reduced | 8 cycles | 6 and 6 cycles | bench, run 18 |
+| 100-byte packets crossing 4 KB pages (own figure) | 100% | 97.7% at both rates, the east port's ceiling (1,024 packets need 1,048 output cycles) | bench, `crossing_throughput_*_pct` (open), run 18 |
+| Testbench, 12 runs | all pass | all pass | `signoff run`, bench, run 18 |
+| `DMA_CREDITS` of 12 with `rst_cfg_n` pulsed under traffic, 12 rate writes racing traffic | at most 12 outstanding, every descriptor out once | pass (bench `reset_cfg` and `clock` runs; they fail on the RTL of 00d2fd7 and on planted faults) | `signoff run`, bench, run 18 |
+| Coverage, lines and branches | 90% | 100% and 100% (two exclusions), 1,208 of 1,208 and 503 of 503 | `signoff run`, coverage, run 18 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (control mutant 103 set aside and redrawn; proved equivalent by `make prove-fill-flush`) | `signoff run`, mutants, run 18 |
+| Four-state reset simulation | no X on control outputs | pass, `ck_core` running and stopped | `make reset-4state`, run 18 |
 | Protocol models | no error, under 5 min | 3 runs pass, 2 min | `make model` (Rumur) |
-| Cells, synthesized / final | about 47,000 placed | 52,839 synthesized, 53,613 placed (run 13's placement), 61,839 standard cells final without fillers | `signoff run` and `make check-slvt`, run 16 (planned size corrected) |
-| Core outline, die area | 1.6:1, 35,100 um2 | 231.0 x 144.5 um, 35,010 um2 | `signoff run`, goals, run 16 |
-| Setup at SS, final, `full` / `reduced` / `shift` | met | +10.8 / +113.7 / +833.7 ps (run 13: -21.4 ps in `full` on 138 endpoints) | `signoff run`, slack, run 16 |
-| Hold at FF, final, every mode | met | +5.3 ps (run 13: -2.5 ps in `shift` on one synchronizer input) | `signoff run`, slack, run 16 |
-| Core clock tree, final, SS, `full` / `reduced` | 350 ps, 80 ps | 354.9 / 355.5 ps, 69.9 ps skew (run 13: 350.9 ps) | `make check-clock-tree`, run 16 |
-| Core clock tree, final, SS, `shift` | 350 ps (the plan's own limit), 80 ps | 357.2 ps, 69.9 ps skew | `make check-clock-tree`, run 16 |
-| Every `ck_tst` flop in shift, SS / FF | 80 ps skew | 69.9 / 66.2 ps (157.1 ps at SS in run 8) | `make check-clock-tree`, run 16 |
-| Port skew, tree and clock-path slew (`clocks`) | pass | pass | `signoff run`, clocks, run 16 |
-| Slew, capacitance and port buffers (`electrical`) | pass | pass, worst slew 293.6 ps at SS against 320 ps; `tst_se` reaches its loads through one port buffer | `signoff run`, electrical, run 16 |
-| Utilization, final | 49 to 57% (52% placed) | 53.8% | `make check-utilization`, run 16 |
-| SLVT share, final | 32% max | 11.1% of cells, 11.0% of area | `make check-slvt`, run 16 |
-| Router violations, DRC, LVS | clean | clean | `signoff run`, routing, drc, lvs, run 16 |
-| Equivalence and RTL to netlist | proved | pass | `signoff run`, equiv and rtl, run 16 |
-| Crossings | pass | pass | `signoff run`, crossings, run 16 |
-| Structure, placement, grid, macros, power, IR | pass | pass (IR drop 2.55% on VDD and 2.69% on VSS, 72.2 mW in the workload, an estimate on the abstract macro views) | `signoff run`, run 16 |
-| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 16 |
-| Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,204 flops, 0 wrong | `make scan-shift`, run 16 |
-| Rate-switch netlist simulation, zero delay | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 16 |
-| Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,633 / 2,568 packets, 10 switches each way under traffic); steady low phase at the switch output 472.2 / 486.0 ps, which misses 500 ps in every cycle by the cells' duty-cycle loss, and no handover pulse narrower than the steady ones; gate enable hold margins at least 44.5 ps; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf` on run 16's layout (in run 15's build) |
-| Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 2.4 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 16 |
+| Cells, synthesized / final | about 47,000 placed | 52,839 synthesized, 53,613 placed, 61,463 standard cells final without fillers | `signoff run` and `make check-slvt`, run 18 (planned size corrected) |
+| Core outline, die area | 1.6:1, 35,100 um2 | 231.0 x 144.5 um, 35,010 um2 | `signoff run`, goals, run 18 |
+| Setup at SS, final, `full` / `reduced` / `shift` | met | +17.6 / +171.1 / +592.1 ps (run 16: +10.8 ps in `full`; run 13: -21.4 ps on 138 endpoints) | `signoff run`, slack, run 18 |
+| Hold at FF, final, every mode | met | +5.3 ps (run 13: -2.5 ps in `shift` on one synchronizer input) | `signoff run`, slack, run 18 |
+| Core clock tree, final, SS, `full` / `reduced` | 350 ps, 80 ps | 333.3 / 334.1 ps, 50.8 ps skew (run 16: 354.9 ps; run 13: 350.9 ps) | `make check-clock-tree`, run 18 |
+| Core clock tree, final, SS, `shift` | 350 ps (the plan's own limit), 80 ps | 335.4 ps, 50.8 ps skew (run 16: 357.2 ps) | `make check-clock-tree`, run 18 |
+| Every `ck_tst` flop in shift, SS / FF | 80 ps skew | 50.8 / 49.7 ps (157.1 ps at SS in run 8) | `make check-clock-tree`, run 18 |
+| Port skew, tree and clock-path slew (`clocks`) | pass | pass, clock-path slew 59.7 ps at TT against 60 ps | `signoff run`, clocks, run 18 |
+| Slew, capacitance and port buffers (`electrical`) | pass | pass, worst slew 280.3 ps at SS against 320 ps; `tst_se` reaches its loads through one port buffer | `signoff run`, electrical, run 18 |
+| Utilization, final | 49 to 57% (52% placed) | 53.7% | `make check-utilization`, run 18 |
+| SLVT share, final | 32% max | 11.3% of cells, 11.1% of area | `make check-slvt`, run 18 |
+| Router violations, DRC, LVS | clean | clean | `signoff run`, routing, drc, lvs, run 18 |
+| Equivalence and RTL to netlist | proved | pass | `signoff run`, equiv and rtl, run 18 |
+| Crossings | pass | pass | `signoff run`, crossings, run 18 |
+| Structure, placement, grid, macros, power, IR | pass | pass (IR drop 2.47% on VDD and 2.69% on VSS, 72.0 mW in the workload, an estimate on the abstract macro views) | `signoff run`, run 18 |
+| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 18 |
+| Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,204 flops, 0 wrong | `make scan-shift`, run 18 |
+| Rate-switch netlist simulation, zero delay | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 18 |
+| Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,598 / 2,418 packets, 10 switches each way under traffic); steady low phase at the switch output 472.2 / 485.8 ps, which misses 500 ps in every cycle by the cells' duty-cycle loss, and no handover pulse narrower than the steady ones; gate enable margins at least 44.5 ps of hold and 868.2 ps of setup; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf` on run 18's layout |
+| Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 1.6 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 18 |
 
 ### Clock insertion and skew for each mode
 
 Latest arrival at the registers and macro clock pins with the SDC's derates, and the spread of the
-register arrivals, on run 16's final layout (own check `make check-clock-tree`, extracted parasitics,
+register arrivals, on run 18's final layout (own check `make check-clock-tree`, extracted parasitics,
 one session a mode with every corner). `ck_eco` drives the core tree in `reduced` and `ck_tst` drives
 every tree in `shift`.
 
 | Tree | Mode (clock) | SS insertion / skew (ps) | TT | FF |
 |---|---|---|---|---|
-| core, 8,998 flops and 9 macros | `full` (`ck_core`) | 354.9 / 69.9 | 278.1 / 58.9 | 248.6 / 63.0 |
-| core | `reduced` (`ck_eco`) | 355.5 / 69.9 | 278.8 / 58.9 | 249.3 / 63.0 |
-| core | `shift` (`ck_tst`) | 357.2 / 69.9 | 280.0 / 58.9 | 250.4 / 63.0 |
-| `ck_hif`, 200 flops | `full` and `reduced` | 296.1 / 29.4 | 233.1 / 27.1 | 202.3 / 26.8 |
-| `ck_hif` | `shift` (`ck_tst`) | 322.9 / 29.4 | 249.4 / 27.1 | 212.5 / 26.8 |
-| `ck_cfg`, 66 flops | `full` and `reduced` | 114.6 / 1.2 | 85.3 / 1.3 | 70.2 / 1.4 |
-| `ck_cfg` | `shift` (`ck_tst`) | 322.0 / 1.2 | 233.4 / 1.3 | 185.6 / 1.4 |
-| every `ck_tst` flop | `shift` | 357.2 / 69.9 | 280.0 / 58.9 | 250.4 / 66.2 |
+| core, 8,998 flops and 9 macros | `full` (`ck_core`) | 333.3 / 50.8 | 259.3 / 42.0 | 222.1 / 38.1 |
+| core | `reduced` (`ck_eco`) | 334.1 / 50.8 | 260.0 / 42.0 | 222.8 / 38.1 |
+| core | `shift` (`ck_tst`) | 335.4 / 50.8 | 261.1 / 42.0 | 223.6 / 38.1 |
+| `ck_hif`, 200 flops | `full` and `reduced` | 313.4 / 31.9 | 248.0 / 30.1 | 215.9 / 30.0 |
+| `ck_hif` | `shift` (`ck_tst`) | 331.9 / 31.9 | 257.6 / 30.1 | 220.4 / 30.0 |
+| `ck_cfg`, 66 flops | `full` and `reduced` | 114.9 / 1.1 | 85.6 / 1.2 | 70.5 / 1.4 |
+| `ck_cfg` | `shift` (`ck_tst`) | 303.1 / 1.1 | 219.9 / 1.2 | 175.3 / 1.4 |
+| every `ck_tst` flop | `shift` | 335.4 / 50.8 | 261.1 / 42.4 | 223.6 / 49.7 |
 
-The macro clock pins arrive at 274 to 338 ps at SS in `full`, within the register spread. The tree is
-run 13's, built on the placement of 8c03469, and the ECO round of 03d9ab2 routed its wires again, which
-moved the latest sink from 350.9 to 354.9 ps. The latest sinks are the page registers of the merge
-unit (`u_merge/g_page[12..15]`), whose gates hang below two delay buffers that the tree stage could
-not skip. Run 11b's tree, on the placement of the RTL before 8c03469, reached 335.3 ps and 52.5 ps in
-`full` and 356.4 ps in `shift`.
+The macro clock pins arrive at 271 to 297 ps at SS in `full`, within the register spread. The tree
+is that of 83094d3 on the placement of 8c03469: late branches of gated banks skip the lowest delay
+buffer above them, and late macro gates get a branch buffer of their own. The latest sink is now
+`u_park/g_queue[2].entry_number[3]_reg`, in a bank with a spread of its own of about 20 ps. Release
+1.1's tree (run 16) reached 354.9 ps with 69.9 ps of skew on the same placement, with the merge
+unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 
 ## Open items
 
-- The core tree's insertion is 354.9 ps in `full`, 355.5 ps in `reduced` and 357.2 ps in `shift` at
-  SS on run 16, against 350 ps, with 69.9 ps of skew. Earlier attempts were the designed tree of
-  13c5585 (411.9 to 335.3 ps), branch buffers for the macro gates and the `ck_tst` port buffer (shift
-  within 2.3 ps of full rate). On the placement of 8c03469 the latest sinks are the merge unit's page
-  registers, whose bank gates sit on a leaf below two delay buffers. The tree stage only skipped a
-  delay buffer that drove a late gate directly, so those banks stayed 27 ps later than the register
-  tree's mean. The change of 83094d3 (taken back out of main by b4b6430) lets a late branch of banks
-  skip the lowest delay buffer above it and gives late macro gates a branch buffer of their own. On the same placement that takes the latest core
-  sink from 348.4 to 336.9 ps at the tree stage and from 342.4 to 329.0 ps at global route, with
-  44 ps of skew instead of 54 to 57 ps, and global route ends at -0.2 ps of setup after repair
-  (0.0 ps before), `runs/20_tree_bank_branches.rst`. Run 17, `make signoff` of 83094d3 from run 13's
-  placement, routed it and ran the ECO round: setup met and hold +5.3 ps in `full` by the flow's
-  extraction, and the own clock check, run by hand on its ECO database, reads 333.3 ps in `full` and
-  335.4 ps in `shift` with 50.8 ps of skew at SS, within the limit. Its sign-off run ended
-  `SIGNOFF PASS` with 29 checks passed, and main carries the change again, but its own checks through
-  make had not finished, so it is not in release 1.1.
+- The core tree meets its limit on run 18 with 16.7 ps to spare at full rate and 14.6 ps in `shift`.
+  The tree stage of 83094d3 leaves these weak points: global route ended at -0.2 ps of setup after
+  its repair (the ECO round closed it), the way macros arrive at about the register mean instead of
+  the planned 30 ps ahead of it, and in `shift` the `ck_cfg` registers arrive 32 ps ahead of the core
+  tree's latest sink (50.8 ps of skew over every `ck_tst` flop, within 80 ps). Sign-off's clock-path
+  slew at TT is 59.7 ps against its 60 ps limit, at `ats_req_data[21]_reg` on a `ck_hif` leaf, so a
+  change to the `ck_hif` leaves can break it (`runs/21_run18_release.rst`).
 - The ECO round meets setup and hold on the old routes and then routes every net again, and the margins
   that cover the reroute (30 ps of setup, and a second shift-mode hold pass with the changed nets
-  unwired) are set from run 13's and run 14's reroutes. Run 16 met both with 10.8 and 5.3 ps to
-  spare. Runs 9 to 14 missed setup by 3.9 to 33.3 ps after this reroute, so a new placement or tree
-  can need another round (`runs/19_run16_signoff_pass.rst`).
-- The switch output's steady low phase is 472.2 ps at SS and 486.0 ps at FF with run 16's delays (as with run 13's),
-  because the OR3x4 falls 26 to 28 ps later than it rises (`runs/12_switch_duty_cycle.rst`). With
+  unwired) are set from run 13's and run 14's reroutes. Runs 16 and 18 met both, with 10.8 and
+  17.6 ps of setup and 5.3 ps of hold to spare. Runs 9 to 14 missed setup by 3.9 to 33.3 ps after this
+  reroute, so a new placement or tree can need another round (`runs/19_run16_signoff_pass.rst`).
+- The switch output's steady low phase is 472.2 ps at SS and 485.8 ps at FF with run 18's delays (as
+  with those of runs 13 and 16), because the OR3x4 falls 26 to 28 ps later than it rises (`runs/12_switch_duty_cycle.rst`). With
   unequal rise and fall delays one of the two phases is always under 500 ps. Swapping cells one for
   one found nothing near 500 ps within the insertion limit, and a NOR3 and inverter pair in place of
   the OR3 reaches 499.2 ps at SS and 498.8 ps at FF on the placement estimate of run 13's tree for
@@ -130,8 +119,8 @@ not skip. Run 11b's tree, on the placement of the RTL before 8c03469, reached 33
   pages run at 97.7%, the ceiling of the east port (24 crossing packets in 1,024 need 1,048 output
   cycles). Reaching 100% would need a change to the DMA command interface, and the locked throughput
   figures measure packets that do not cross a page.
-- One drawn mutant survives `signoff run --only mutants` on run 16 (29 of 30 and 20 of 20, both bars
-  met; the same mutant was 27 of the draw on bc92b17 and is 24 of the draws of runs 13 and 16). It turns the S1 term of
+- One drawn mutant survives `signoff run --only mutants` on run 18 (29 of 30 and 20 of 20, both bars
+  met; the same mutant was 27 of the draw on bc92b17 and is 24 of the draws of runs 13, 16 and 18). It turns the S1 term of
   the retry-in-flight check in `atp_intake` into a match on a replay. The term itself never decides
   anything, because parking cannot offer the next retry in the cycle after one is taken, but the
   mutant holds a retry back while a replay sits in S1, so new descriptors are admitted ahead of it.
@@ -154,9 +143,9 @@ not skip. Run 11b's tree, on the placement of the RTL before 8c03469, reached 33
   netlist simulation.
 - The switch's clock gates have their enables held by case analysis in every mode, so sign-off's timing
   never checks them. The rate-switch simulation with delays measures their margins (at least 44.5 ps
-  of hold at FF on run 16), but Icarus Verilog evaluates none of the SDF's timing checks. The simulation
+  of hold at FF on run 18), but Icarus Verilog evaluates none of the SDF's timing checks. The simulation
   judges handover pulses against the steady pulse that the cells' rise and fall delays leave.
-- The hand-off views are built and checked from run 16's final database, release 1.1. The shift
+- The hand-off views are built and checked from run 18's final database, release 1.2. The shift
   mode and TT have no Liberty view, and the check compares setup and clock-to-output arcs, not hold.
 - The fakeram and fakeregfile views are abstract (one Liberty view for all corners, no layout), so every
   figure that rests on them is an estimate.
