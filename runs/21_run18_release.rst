@@ -100,8 +100,13 @@ cases).
 
 The ``ck_hif`` tree is 17 ps later than in run 16 and its leaves carry the clock-path slew figure
 with 0.3 ps to spare. The diff of 83094d3 changes no line that builds the ``ck_hif`` tree, and the
-cause of the difference was not traced. That tree has no insertion limit of its own, its skew is
-31.9 ps, and every ``ck_hif`` path meets setup and hold.
+tree's buffers stand where they stood in run 16. Reading the clock path to ``ats_req_data[21]_reg``
+on both final databases with the ECO round's extraction at SS (``report_checks`` with
+``full_clock_expanded``), the routes differ: the port net carries 22.4 fF against 20.5 fF, the test
+mux's OR output 30.9 fF against 27.3 fF (94.0 ps of slew against 83.3 ps, which slows the root buffer
+from 59.4 to 66.2 ps), and the leaf net 23.3 fF against 20.6 fF (56.9 ps of slew at the flop against
+52.0 ps). Why the router took longer paths for these nets was not traced. The ``ck_hif`` tree has no
+insertion limit of its own, its skew is 31.9 ps, and every ``ck_hif`` path meets setup and hold.
 
 Rate switch with the routed delays
 ----------------------------------

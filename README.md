@@ -99,8 +99,10 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
   its repair (the ECO round closed it), the way macros arrive at about the register mean instead of
   the planned 30 ps ahead of it, and in `shift` the `ck_cfg` registers arrive 32 ps ahead of the core
   tree's latest sink (50.8 ps of skew over every `ck_tst` flop, within 80 ps). Sign-off's clock-path
-  slew at TT is 59.7 ps against its 60 ps limit, at `ats_req_data[21]_reg` on a `ck_hif` leaf, so a
-  change to the `ck_hif` leaves can break it (`runs/21_run18_release.rst`).
+  slew at TT is 59.7 ps against its 60 ps limit, at `ats_req_data[21]_reg` on a `ck_hif` leaf: the
+  `ck_hif` tree's buffers stand where they stood in run 16, but its routes carry 2 to 4 fF more on
+  the port net, the test mux output and that leaf, so a change to the routes around the `ck_hif`
+  tree can break it (`runs/21_run18_release.rst`).
 - The ECO round meets setup and hold on the old routes and then routes every net again, and the margins
   that cover the reroute (30 ps of setup, and a second shift-mode hold pass with the changed nets
   unwired) are set from run 13's and run 14's reroutes. Runs 16 and 18 met both, with 10.8 and
