@@ -132,7 +132,21 @@ Record and reproduction
 
 ``signoff run --record`` with ``--only size,routing`` and with
 ``--only placement,power,slack,constrained`` on run 18's layout wrote the figures of
-``runs/signoff.csv`` from this layout. Run 19, ``make signoff`` of fb7c6c2 from an empty build,
-made the same synthesized netlist, placed database and tree databases (``placed.odb``,
-``cts_tree.odb``, ``cts.odb``) byte for byte as run 17 and the same global route guides, with the same
-stage lines; the global route database itself differs in its bytes.
+``runs/signoff.csv`` from this layout.
+
+Run 19 is ``make signoff`` from a clean checkout of fb7c6c2 in an empty build, on the same machine
+while runs 18 and the CI check ran beside it. It took 4 h 10 min: 3 h 7 min to the GDS, then the
+sign-off run and the own checks. Compared with run 17's build:
+
+- ``synth.v``, ``placed.odb``, ``cts_tree.odb`` and ``cts.odb`` are equal byte for byte, and so are
+  the global route guides (``route.guide``); every stage line of global route, detailed route and the
+  ECO round is the same. The databases written after global route differ in their bytes.
+- ``final.def`` and ``final.v`` are equal byte for byte. ``final.gds`` differs in 1,242 bytes, all in
+  the date fields of the library header and of the 206 cell headers (BGNLIB and BGNSTR records).
+- Its sign-off run ended ``SIGNOFF PASS`` with 29 checks passed, and every figure of its report equals
+  run 18's except the simulation time of the bench.
+- ``make signoff`` ended with exit status 0. The own checks print the same figures as run 18's (core
+  tree 333.3 / 334.1 / 335.4 ps with 50.8 ps of skew, utilization 53.7%, SLVT 11.3% of cells, scan
+  and rate switch pass, views pass), and every failing case refused its bad input.
+
+So release 1.2's layout is rebuilt by make from the committed files alone, at the pinned thread counts.

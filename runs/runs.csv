@@ -53,3 +53,4 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 17,83094d3 (gated-bank branches and macro branch buffers in the tree stage) from run 13's placement,global route,full,-0.2,-0.0004,10.0,0,n/a,,,,,core tree 329.0 ps and 43.9 ps skew at SS at global route (342.4 ps and 57.4 ps in run 13); setup -50.4 ps at 375 endpoints before repair (-80.0 at 456 in run 13)
 17,83094d3 (gated-bank branches and macro branch buffers in the tree stage) from run 13's placement,ECO round rerouted,full,0.0,0.0,5.3,0,0 router violations,,,,,flow's extraction; before the ECO round -49.4 ps (TNS -4.577 ns) and hold 7.8 ps; own clock check on eco.odb by hand: core 333.3 ps full and 335.4 ps shift with 50.8 ps skew at SS; signoff run: SIGNOFF PASS with 29 checks passed; own checks through make not finished (runs/20_tree_bank_branches.rst)
 18,fb7c6c2 (release 1.2) on run 17's layout (83094d3),ECO round and filled,full,17.6,0.0,5.3,0,0 router violations; routing DRC and LVS clean,8562.6,53.7,52839,53613,make signoff exit 0: signoff run SIGNOFF PASS with 29 checks passed and every own check passes; core tree 333.3 / 334.1 / 335.4 ps at SS with 50.8 ps skew; rate switch with routed delays: low phase 472.2 / 485.8 ps at SS / FF (open) (runs/21_run18_release.rst)
+19,fb7c6c2 from an empty build,ECO round and filled,full,17.6,0.0,5.3,0,0 router violations; routing DRC and LVS clean,8562.6,53.7,52839,53613,make signoff exit 0 in 4 h 10 min: final DEF and netlist equal run 17's byte for byte; signoff run SIGNOFF PASS with every figure equal to run 18's; every own check passes (runs/21_run18_release.rst)

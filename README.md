@@ -21,9 +21,10 @@ in which every stage was current by its content stamps, so make ran the sign-off
 checks on run 17's layout: `make signoff` of 83094d3, the tree-stage change in which gated-bank
 branches skip the delay buffer above them and late macro gates get a branch buffer of their own.
 The commits between 83094d3 and fb7c6c2 change documents, run records and `signoff/pending` only.
-Run 19, `make signoff` of fb7c6c2 from an empty build, made the same synthesized netlist,
-placement and tree databases byte for byte and the same global route guides; its later stages were
-still running when this was written (`runs/21_run18_release.rst`).
+Run 19, `make signoff` of fb7c6c2 from an empty build, rebuilt that layout: its final DEF and
+netlist equal run 17's byte for byte (the GDS differs only in the dates of its library and cell
+headers), its sign-off run ended `SIGNOFF PASS` with every figure equal to run 18's, and make ended
+with exit status 0, every own check passing with the same figures (`runs/21_run18_release.rst`).
 
 Release 1.1 (run 16, 695469d) stays signed off with the earlier tree, which missed the 350 ps limit
 by up to 7.2 ps. The own clock-path slew check reports not applicable, because no mode's SDC sets a
@@ -185,7 +186,7 @@ pytest, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur f
 | `make prove-fill-flush` | the equivalence proof of control mutant 103 in `atp_merge` with `atp_lookup` (`tests/formal/`), about 20 s; `make prove-fill-flush-fails` shows it refuting a broken flush |
 | `make place` | synthesis to detailed placement in `build/atp/` |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock slew, utilization, SLVT share, scan shift, rate switch, four-state reset, hand-off views and their check (run 13 took about 4 h 15 min on 15 cores) |
+| `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock slew, utilization, SLVT share, scan shift, rate switch, four-state reset, hand-off views and their check (run 19 took about 4 h 10 min from an empty build on 15 cores, sharing them with other runs) |
 | `make eco` | the ECO round on the routed database: a port buffer on `tst_se` and hold repair in `shift` (a second pass reads the changed nets unwired), then repair in `full` with 30 ps of setup margin and scan flops free to be sized, on extracted parasitics, then the design routed again (about 1 h 25 min) |
 | `make rate-switch-sdf` | the rate-switch simulation with the final layout's delays at SS and FF (SDF from `NETSIM_DB`, netlist `NETSIM_NETLIST`), about 25 minutes a corner, outside `make signoff` |
 | `make views` | the hand-off views of the final database in `build/atp/views`: GDS, LEF, Liberty of `full` and `reduced` at SS and FF, netlist, SPEF, SDC; `make check-views` checks them (both are part of `make signoff` from 685654f) |
