@@ -1808,7 +1808,9 @@ estimate. These points are open:
   Insertion delay). Release 1.1 (run 16) missed it by 4.9 to 7.2 ps.
 * Release 1.2 (run 18, fb7c6c2) is signed off: ``SIGNOFF PASS`` with setup
   met by 17.6 ps at SS and hold by 5.3 ps at FF in every mode, and every own
-  check that ``make signoff`` runs passes on the same layout. Release 1.1
+  check that ``make signoff`` runs passes on the same layout. Run 19, the same
+  ``make signoff`` from an empty build, rebuilds that layout (final DEF and
+  netlist equal byte for byte) with the same figures. Release 1.1
   (run 16, 695469d) met setup by 10.8 ps and hold by 5.3 ps. The ECO round
   repairs on the routed parasitics and then routes every net again, which lost
   3.9 to 33.3 ps of setup in runs 9 to 14. It now repairs setup with 30 ps of
