@@ -326,6 +326,32 @@ next packet. A prefetch that matches a pending entry, or finds 4 or fewer
 free entries, is dropped (``STAT_PF_DROPPED``), and the frontier advances all
 the same. Prefetches are not checked against the cache.
 
+Prefetch disable
+~~~~~~~~~~~~~~~~
+
+From release 1.3, ``CONTROL.prefetch_off`` turns the predictor off for
+bring-up. While the core sees 1, no new prefetch is allocated. The highest page
+still rises with every write packet and the frontier is still raised to at
+least the highest page, but the frontier does not advance beyond it.
+Prefetches allocated before the bit took effect are sent, completed, filled
+and counted as usual, so ``STAT_PF`` can still rise while they wait for
+``ats_req_ready``. ``STAT_PF_DROPPED`` stops, since nothing new is allocated or
+dropped. When the bit returns to 0, prefetching resumes under the rule above
+from the stored frontier, which never falls, so no page is asked twice by one
+message between opens. For example, packets on pages 0, 0 ask for pages 1 and
+2; with the bit set a packet on page 0 asks for nothing and the frontier stays
+at 2; with the bit cleared again the next packet on page 0 asks for page 3.
+Demand misses, merging, parking, hit throughput and hit latency do not change,
+and the bit can be written at any time without a quiesce. ``rst_cfg_n`` alone
+clears it, and prefetching resumes.
+
+The bit takes its new value at the ``ck_cfg`` edge that raises ``cfg_ack``. The
+core samples it through a two-flop synchronizer and registers it once more
+ahead of the predictor's update, so a write packet whose update (the third
+pipeline stage, one cycle before the prefetch request is formed) comes 4 or
+more core cycles after ``cfg_ack`` rises sees the new value. Earlier packets
+may see either value.
+
 ATS request, ``ats_req_data``:
 
 .. list-table::
@@ -433,7 +459,9 @@ it reads 0 until the next acknowledge.
      - RW
      - 0x1
      - bit 0 ``enable``: admit new descriptors; bit 1 ``rate``: 1 selects
-       ``ck_core``, 0 ``ck_eco`` (reset by ``rst_core_n`` only)
+       ``ck_core``, 0 ``ck_eco`` (reset by ``rst_core_n`` only); bit 2
+       ``prefetch_off``: 1 stops new prefetches (release 1.3 on, reset by
+       ``rst_cfg_n``; reads 0 in release 1.2)
    * - 0x008
      - ``STATUS``
      - RO

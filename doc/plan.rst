@@ -781,6 +781,15 @@ one or two buffers per pin. Together with about 500 tree buffers, the routed
 design will therefore hold some 2,000 to 4,000 cells more than the placement.
 These figures rest on the abstract view and are estimates.
 
+Synthesis prints 160 distinct warnings (320 in all) that a wire is used but
+has no driver (``$memory\u_regs/stat_value$rdmux...``). They are the 32 bits
+of five words of the statistics read: ``core_rdata`` indexes the 11-entry
+``stat_value`` array with a 4-bit offset, so Yosys builds a 16-way read whose
+entries 11 to 15 have no register behind them. The offset compare
+(``stat_offset <= STAT_LAST``) selects the read only for entries 0 to 10, so
+those five words never reach ``core_rdata`` and read as zero. The count is the
+same for release 1.2's RTL and for the prefetch-disable ECO's patched copy.
+
 Timing budgets
 --------------
 

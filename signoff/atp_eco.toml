@@ -1,4 +1,5 @@
 include = "signoff/atp.limits.toml"
+name = "atp_eco"
 design = "build/eco/src/design.json"
 
 [[mode]]
@@ -120,3 +121,21 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 module = "atp_park"
 text = ["if (walk_done[i]) begin", "if (drain_empty && drain_walk == WALK_W'(i)) begin"]
 reason = "merge hands parking only chains that hold a packet, whose head and tail are two different reserved slots, so no walk starts empty and walk_done never rises"
+
+# Fill is not compared, so the fill cells that new cells displace (eco/fill.tcl lists them in the
+# ECO's build) need no exception.
+[frozen]
+start = "build/atp/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs/prefetch_off_q_reg", "u_regs/u_prefetch_off_sync/sync_meta_reg", "prefetch_off_reg"]
+reason = "the ECO's three new flops are new sinks of the ck_cfg and core trees; no other cell of release 1.2 is moved or removed"
+
+# ECO size, estimated before the first ECO run: 19 logic cells and flops, up to 8 hold buffers and up to
+# 13 fill cells in the gaps that they leave; 46 nets with new pins, and up to 14 more on the hold buffers
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60

@@ -25,8 +25,8 @@ def macro_models():
     return sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl" / "models").glob("*.sv"))
 
 
-def elaborate(build):
-    design = json.loads((ROOT / "design.json").read_text())
+def elaborate(build, design_json):
+    design = json.loads((ROOT / design_json).read_text())
     script = build / "elaborate.ys"
     script.write_text("\n".join([
         f"read_verilog -lib {HERE / 'cells.v'}",
@@ -67,10 +67,11 @@ def main():
     parser.add_argument("--case", help="a stand-in for the RTL, such as tests/cases/atp_reset_broken.v")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the check finds a fault")
     parser.add_argument("--build", default="build/tb/reset_4state")
+    parser.add_argument("--design", default="design.json", help="the design's description, such as a patched copy's")
     arguments = parser.parse_args()
     build = ROOT / arguments.build
     build.mkdir(parents=True, exist_ok=True)
-    design_file = ROOT / arguments.case if arguments.case else elaborate(build)
+    design_file = ROOT / arguments.case if arguments.case else elaborate(build, arguments.design)
     passed = simulate(design_file, build)
     if arguments.expect_fail:
         print(f"reset-4state: {'the fault was found' if not passed else 'FAIL, the fault was not found'}")

@@ -1,0 +1,111 @@
+"""Move each new cell of the ECO to the nearest free site that no held wire crosses on M1 to M2.
+
+The detailed placer sees cells, not wires. Release 1.2's wires that run over fill on M1, V1, M2 and V2
+would short to a flop's own M2 shapes, and its pins could be reached only through them, so a new cell
+may stand only where those layers are clear. A cell that already stands clear stays where it is.
+"""
+import os
+import sys
+
+import odb
+import openroad as ord
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from splice import held_shapes  # noqa: E402
+
+CLEAR_LAYERS = {"M1", "V1", "M2", "V2"}
+HALO = 72
+RADIUS_UM = 40
+
+tech = Tech()
+design = Design(tech)
+if design.evalTclString(f"catch {{read_db {os.environ['ECO_IN']}}}") != "0":
+    sys.exit(f"clear.py: {os.environ['ECO_IN']} can't be read")
+block = ord.get_db().getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+radius = RADIUS_UM * dbu
+added = [block.findInst(name) for name in open(f"{os.environ['BUILD']}/added_cells.txt").read().split()]
+if None in added:
+    sys.exit("clear.py: a new cell of the list is missing")
+
+# held shapes near the new cells
+windows = []
+for inst in added:
+    x, y = inst.getLocation()
+    windows.append((x - radius, y - radius, x + radius, y + radius))
+
+
+def near(box):
+    return any(box[0] < w[2] and box[2] > w[0] and box[1] < w[3] and box[3] > w[1] for w in windows)
+
+
+shapes = []
+for net in block.getNets():
+    if net.isSpecial() or net.getWire() is None:
+        continue
+    for layer, box in held_shapes(net.getWire()):
+        if layer in CLEAR_LAYERS and near(box):
+            shapes.append(box)
+
+# cells and shapes by row
+rows = {row.getBBox().yMin(): row for row in block.getRows()}
+row_height = block.getRows()[0].getSite().getHeight()
+placed = {}
+for inst in block.getInsts():
+    if inst.isPlaced():
+        box = inst.getBBox()
+        placed.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst))
+shapes_by_row = {}
+for box in shapes:
+    for y in rows:
+        if y - HALO < box[3] and y + row_height + HALO > box[1]:
+            shapes_by_row.setdefault(y, []).append(box)
+
+
+def free(inst, x, y, width, height):
+    for left, right, other in placed.get(y, []):
+        if other != inst and x < right and x + width > left:
+            return False
+    for box in shapes_by_row.get(y, []):
+        if x - HALO < box[2] and x + width + HALO > box[0]:
+            return False
+    return True
+
+
+moved = 0
+worst = 0
+for inst in added:
+    master = inst.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    x0, y0 = inst.getLocation()
+    if free(inst, x0, y0, width, height):
+        continue
+    candidates = []
+    for y, row in rows.items():
+        if abs(y - y0) > radius or row.getSite().getHeight() != height:
+            continue
+        box = row.getBBox()
+        step = row.getSpacing()
+        first = box.xMin() + max(0, (x0 - radius - box.xMin()) // step) * step
+        for x in range(first, min(box.xMax() - width, x0 + radius) + 1, step):
+            candidates.append((abs(x - x0) + abs(y - y0), x, y, row.getOrient()))
+    best = None
+    for candidate in sorted(candidates):
+        if free(inst, candidate[1], candidate[2], width, height):
+            best = candidate
+            break
+    if best is None:
+        sys.exit(f"clear.py: no clear site for {inst.getName()} within {RADIUS_UM} um")
+    distance, x, y, orient = best
+    old = inst.getBBox()
+    placed[old.yMin()] = [item for item in placed[old.yMin()] if item[2] != inst]
+    inst.setOrient(orient)
+    inst.setLocation(x, y)
+    placed.setdefault(y, []).append((x, x + width, inst))
+    moved += 1
+    worst = max(worst, distance)
+    print(f"eco: {inst.getName()} moved {distance / dbu:.2f} um to a clear site")
+print(f"eco: {moved} of {len(added)} new cells moved to clear sites, at most {worst / dbu:.2f} um")
+if design.evalTclString(f"catch {{write_db {os.environ['ECO_OUT']}}}") != "0":
+    sys.exit(f"clear.py: {os.environ['ECO_OUT']} can't be written")

@@ -59,7 +59,7 @@ the requirements' 47,000, and 100-byte packets that cross 4 KB pages run at 97.7
 | Utilization, final | 49 to 57% (52% placed) | 53.7% | `make check-utilization`, run 18 |
 | SLVT share, final | 32% max | 11.3% of cells, 11.1% of area | `make check-slvt`, run 18 |
 | Router violations, DRC, LVS | clean | clean | `signoff run`, routing, drc, lvs, run 18 |
-| Equivalence and RTL to netlist | proved | pass | `signoff run`, equiv and rtl, run 18 |
+| Equivalence and RTL to netlist | proved | equiv: every compare point proved against the synthesized netlist; rtl: all but 4 of 30,049 compare points proved, and those 4 (`u_merge.prefetch[0]`, `[13]`, `[14]` and `[15]`) rest on 64 random runs of 20,000 cycles with no difference, so the RTL check is not a full proof | `signoff run`, equiv and rtl, runs 18 and 19 |
 | Crossings | pass | pass | `signoff run`, crossings, run 18 |
 | Structure, placement, grid, macros, power, IR | pass | pass (IR drop 2.47% on VDD and 2.69% on VSS, 72.0 mW in the workload, an estimate on the abstract macro views) | `signoff run`, run 18 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 18 |
