@@ -1,8 +1,10 @@
-"""Move each new cell of the ECO to the nearest free site that no held wire crosses on M1 to M2.
+"""Move each new cell of the ECO to the nearest free site where no held wire touches its own shapes.
 
-The detailed placer sees cells, not wires. Release 1.2's wires that run over fill on M1, V1, M2 and V2
-would short to a flop's own M2 shapes, and its pins could be reached only through them, so a new cell
-may stand only where those layers are clear. A cell that already stands clear stays where it is.
+The detailed placer sees cells, not wires. Release 1.2's wires run over fill on M1 and M2, and where
+one crosses a pin or obstruction of a new cell (the flops have both on M2) the two are shorted. The
+router can't see that, because both shapes are fixed for it, so a new cell may stand only where its
+pins and obstructions on M1, V1 and M2 keep their spacing to every held wire. A cell that already
+stands clear stays where it is.
 """
 import os
 import sys
@@ -14,8 +16,8 @@ from openroad import Design, Tech
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from splice import held_shapes  # noqa: E402
 
-CLEAR_LAYERS = {"M1", "V1", "M2", "V2"}
-HALO = 72
+CLEAR_LAYERS = {"M1", "V1", "M2"}
+HALO = 20
 RADIUS_UM = 40
 
 tech = Tech()
@@ -49,8 +51,10 @@ for net in block.getNets():
             shapes.append(box)
 
 # cells and shapes by row
-rows = {row.getBBox().yMin(): row for row in block.getRows()}
-row_height = block.getRows()[0].getSite().getHeight()
+# Rows are cut by the macros, so one height can hold several row segments.
+rows = list(block.getRows())
+row_height = rows[0].getSite().getHeight()
+row_heights = sorted({row.getBBox().yMin() for row in rows})
 placed = {}
 for inst in block.getInsts():
     if inst.isPlaced():
@@ -58,18 +62,35 @@ for inst in block.getInsts():
         placed.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst))
 shapes_by_row = {}
 for box in shapes:
-    for y in rows:
+    for y in row_heights:
         if y - HALO < box[3] and y + row_height + HALO > box[1]:
             shapes_by_row.setdefault(y, []).append(box)
 
 
-def free(inst, x, y, width, height):
+def cell_shapes(master):
+    """Pin and obstruction boxes of a master on the layers kept clear, in the master's coordinates."""
+    # The supply pins lie on the rails, which are already there.
+    boxes = [box for mterm in master.getMTerms() if not mterm.getSigType() in ("POWER", "GROUND")
+             for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+    boxes += list(master.getObstructions())
+    return [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in boxes
+            if box.getTechLayer() is not None and box.getTechLayer().getName() in CLEAR_LAYERS]
+
+
+def free(inst, x, y, width, height, orient):
     for left, right, other in placed.get(y, []):
         if other != inst and x < right and x + width > left:
             return False
-    for box in shapes_by_row.get(y, []):
-        if x - HALO < box[2] and x + width + HALO > box[0]:
-            return False
+    held = shapes_by_row.get(y, [])
+    for x1, y1, x2, y2 in cell_shapes(inst.getMaster()):
+        if orient == "MX":
+            y1, y2 = height - y2, height - y1
+        elif orient != "R0":
+            sys.exit(f"clear.py: orientation {orient} is not handled")
+        for box in held:
+            if (x + x1 - HALO < box[2] and x + x2 + HALO > box[0]
+                    and y + y1 - HALO < box[3] and y + y2 + HALO > box[1]):
+                return False
     return True
 
 
@@ -79,10 +100,11 @@ for inst in added:
     master = inst.getMaster()
     width, height = master.getWidth(), master.getHeight()
     x0, y0 = inst.getLocation()
-    if free(inst, x0, y0, width, height):
+    if free(inst, x0, y0, width, height, inst.getOrient()):
         continue
     candidates = []
-    for y, row in rows.items():
+    for row in rows:
+        y = row.getBBox().yMin()
         if abs(y - y0) > radius or row.getSite().getHeight() != height:
             continue
         box = row.getBBox()
@@ -92,7 +114,7 @@ for inst in added:
             candidates.append((abs(x - x0) + abs(y - y0), x, y, row.getOrient()))
     best = None
     for candidate in sorted(candidates):
-        if free(inst, candidate[1], candidate[2], width, height):
+        if free(inst, candidate[1], candidate[2], width, height, candidate[3]):
             best = candidate
             break
     if best is None:
