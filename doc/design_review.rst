@@ -412,3 +412,80 @@ parking and replay).
        always there.
      - ``+test=pressure``: the same case, prefetches answered first, every
        descriptor out
+
+Review of the prefetch-disable ECO
+----------------------------------
+
+The plan's section on the prefetch-disable ECO (release 1.3) was reviewed in
+the same way, against the requirements, the plan and release 1.2 as built, and
+the plan was fixed before the ECO was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Resynthesis renames every gate, so the only change that could be
+       carried into the routed database was each changed register's whole
+       fan-in cone, here the predictor's forwarding loop, which met timing at
+       placement by 4 ps before derates. The copied cone would be unsized,
+       squeezed between locked cells and would load the loop's start registers
+       twice, and removing the old gates removes start cells.
+     - high
+     - No cone is copied. The bit is ANDed into the D input of the registered
+       advance compare (``packet_below3``) ahead of the loop, and the register
+       bit, the synchronizer and the read path are added by hand
+       (``eco/place.tcl``). The resynthesis is the reference for equivalence
+       only.
+     - The ECO's sign-off run: ``slack`` in ``full`` at SS on the ECO layout
+       against release 1.2's, ``frozen`` (placement kept, no cell removed),
+       ``equiv`` against the resynthesis and ``rtl`` against the patched RTL
+       (run record *Prefetch-disable ECO*).
+   * - E2
+     - In ``shift`` every domain runs on ``ck_tst``, and ``ck_cfg`` flops are
+       clocked at 175.3 ps and core flops up to 223.6 ps at FF, so the new
+       register-to-synchronizer path sees about 48 ps of skew plus 10 ps of
+       uncertainty against hold.
+     - medium
+     - Hold repair in ``shift`` at FF on the new crossing and scan nets, with
+       the changed nets unwired (``eco/hold.tcl``).
+     - ``eco/hold.tcl`` found the path at -30.8 ps and repaired it with four
+       buffers; sign-off hold in ``shift`` at FF on the ECO layout.
+   * - E3
+     - A new clock pin changes a ``ck_cfg`` leaf and a core leaf, which are
+       routed again, and the router also moves neighbouring wires and trunks.
+       A predictor leaf lost 24 ps in one reroute before, and the ``ck_hif``
+       leaf of ``ats_req_data[21]`` has 0.3 ps of clock-path slew margin.
+     - medium
+     - Leaves chosen by the slack of their flops and by slew, never on
+       ``ck_hif``; every path on a rerouted leaf timed again; the changed nets
+       routed with every other net held as special wiring and copied back
+       (``eco/route.py``, ``eco/splice.py``); nets routed again bounded by the
+       ECO's own goal.
+     - ``clocks``, ``slack`` and ``frozen`` (nets routed again) on the ECO
+       layout; ``make check-clock-tree`` on both layouts; the flow's report of
+       the flops on the changed leaves (``make eco-reports``).
+   * - E4
+     - Prefetches allocated before the write wait with ``ats_req_ready`` low
+       (up to 12 at ``MERGE_DEPTH`` 16), and ``STAT_PF`` counts them when they
+       are sent, after the bound, against the plan's first wording that it
+       stops counting.
+     - low
+     - Allocated prefetches are sent and counted as before; only new
+       allocations and ``STAT_PF_DROPPED`` stop within the bound.
+     - The patched bench: ``ats_req_ready`` held low across the write,
+       counters and requests checked against the reference model.
+   * - E5
+     - Resuming from the highest page: pages 0, 0 ask for 1 and 2, a packet on
+       page 0 with the bit set leaves the frontier at 2, and with the bit
+       cleared the next packet on page 0 would ask for page 1 again.
+     - low
+     - Prefetching resumes from the stored frontier, which never falls, so no
+       page is asked twice by one message between opens.
+     - The patched bench: that sequence, prefetch requests compared with the
+       reference predictor.

@@ -347,10 +347,17 @@ clears it, and prefetching resumes.
 
 The bit takes its new value at the ``ck_cfg`` edge that raises ``cfg_ack``. The
 core samples it through a two-flop synchronizer and registers it once more
-ahead of the predictor's update, so a write packet whose update (the third
-pipeline stage, one cycle before the prefetch request is formed) comes 4 or
-more core cycles after ``cfg_ack`` rises sees the new value. Earlier packets
-may see either value.
+ahead of the predictor's update, so a write packet that enters the update
+stage (S3) on the 4th core clock edge after ``cfg_ack`` rises, or later, sees
+the new value, and earlier packets may see either value. A packet sampled on
+``dsc_data`` on the first core edge after ``cfg_ack`` rises enters S3 three
+edges later, so it is the first one that is sure to see the new value, and a
+wait in the intake FIFO only delays it. The same bound holds when the bit is
+cleared. A prefetch request leaves on ``ats_req_data`` later than the update
+that allocates it (18 to 22 core cycles in the testbench), and only while
+``ats_req_ready`` is high. ``CONTROL`` holds ``enable``, ``rate`` and
+``prefetch_off`` in one word, so software writes the bit together with the
+current values of the other two.
 
 ATS request, ``ats_req_data``:
 
@@ -704,3 +711,47 @@ Requests that meet
      - dropped and counted
    * - Two completions for one tag, within the host contract above
      - the first is used, the second dropped and counted
+   * - From release 1.3, a write of ``prefetch_off`` to 1 while write
+       packets are in the pipeline and full-rate traffic goes on, at either rate
+     - a packet that reaches the predictor's update on the 4th core edge after
+       ``cfg_ack`` rises, or later, asks for no new page; an earlier one may
+       still ask for one; every packet leaves exactly once
+   * - Write packets of a message while the core sees ``prefetch_off`` at 1
+     - the highest page still rises with every packet, and the frontier is
+       raised to at least the highest page and goes no further; demand misses,
+       merging, parking, hits at one per cycle and the hit latency of 6 cycles
+       are as with the bit at 0
+   * - A write of ``prefetch_off`` to 1 while prefetches allocated before it
+       wait for ``ats_req_ready``
+     - they are sent when ``ats_req_ready`` allows and counted in ``STAT_PF``
+       then; no prefetch is allocated or dropped after the bound, so
+       ``STAT_PF_DROPPED`` stays
+   * - A write of ``prefetch_off`` to 0 while write packets are in the
+       pipeline
+     - from the same bound on, prefetching resumes under the normal rule from
+       the stored frontier, which never falls; no page is asked twice by one
+       message between opens
+   * - Packets on pages 0 and 0, then on page 0 with ``prefetch_off`` at 1,
+       then on page 0 with it at 0 (all answers returned in between)
+     - requests for page 0 (demand) and pages 1 and 2, none for the third
+       packet, and page 3 for the fourth; page 1 is not asked again
+   * - ``rst_cfg_n`` alone while ``prefetch_off`` is 1, under traffic
+     - the bit reads 0 and prefetching resumes from the stored frontier once
+       ``rst_cfg_n`` is released; the rate and the command limit in use do not
+       change
+   * - ``rst_core_n`` while ``prefetch_off`` is 1
+     - the bit stays 1, so messages opened after the reset prefetch nothing
+       until it is written to 0
+   * - ``rst_hif_n`` alone while ``prefetch_off`` is 1
+     - the bit stays 1
+   * - A write of ``CONTROL`` in the first ``ck_cfg`` cycle after
+       ``rst_core_n``, ``rst_hif_n`` or ``rst_cfg_n`` ends
+     - the access is acknowledged (after the register port's own reset
+       synchronizer for ``rst_cfg_n``) and the bit takes the value written;
+       the first packets after the reset follow it
+   * - A write of ``CONTROL`` that changes ``rate`` and ``prefetch_off`` in
+       one access, or a write of ``prefetch_off`` in the access after a write
+       of ``rate``, with the port quiesced or with traffic racing the handover
+     - both take effect; the bound counts core clock edges, so the bit
+       reaches the predictor once the new clock runs; no descriptor is lost
+       or duplicated

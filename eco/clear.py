@@ -27,7 +27,7 @@ if design.evalTclString(f"catch {{read_db {os.environ['ECO_IN']}}}") != "0":
 block = ord.get_db().getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 radius = RADIUS_UM * dbu
-added = [block.findInst(name) for name in open(f"{os.environ['BUILD']}/added_cells.txt").read().split()]
+added = [block.findInst(name) for name in open(os.environ["ECO_CELLS"]).read().split()]
 if None in added:
     sys.exit("clear.py: a new cell of the list is missing")
 

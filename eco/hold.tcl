@@ -16,8 +16,8 @@ proc read_list {path} {
   close $file
   return $items
 }
-set changed [read_list $out/changed_nets.txt]
-set added [read_list $out/added_cells.txt]
+set changed [read_list $out/placed_nets.txt]
+set added [read_list $out/placed_cells.txt]
 set new_cells {}
 foreach name $added {
   dict set new_cells $name 1

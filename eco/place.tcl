@@ -364,10 +364,10 @@ dict for {name terms} $after {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set list [open $out/changed_nets.txt w]
+set list [open $out/placed_nets.txt w]
 puts $list [join [lsort $changed] "\n"]
 close $list
-set list [open $out/added_cells.txt w]
+set list [open $out/placed_cells.txt w]
 puts $list [join [lmap inst $added {$inst getName}] "\n"]
 close $list
 puts "eco: [llength $added] cells added, [llength $changed] nets changed"

@@ -76,9 +76,23 @@ for net in block.getNets():
 print(f"eco: {held} nets held as {shapes} special shapes, {len(changed)} nets to route")
 
 # routing of the changed nets
+# The router keeps its corner-to-corner spacing (M2.S.6, M3.S.6, 20 nm) from routed wires only, not from
+# special wiring: the first ECO layout had four such corners against held wires. The changed nets
+# therefore route with twice the minimum spacing. The rule stays in this session; the copied wires
+# have the default width.
+spacing_rule = odb.dbTechNonDefaultRule_create(block, "eco_spacing")
+for layer in block.getDb().getTech().getLayers():
+    if layer.getType() == "ROUTING" and layer.getRoutingLevel() >= 2:
+        layer_rule = odb.dbTechLayerRule_create(spacing_rule, layer)
+        layer_rule.setWidth(layer.getWidth())
+        layer_rule.setSpacing(2 * layer.getSpacing())
+
 # Release 1.2's guides are still in the database; the changed nets get new ones.
 for name in changed:
-    block.findNet(name).clearGuides()
+    net = block.findNet(name)
+    net.clearGuides()
+    if net.getNonDefaultRule() is None:
+        net.setNonDefaultRule(spacing_rule)
 tcl("set_routing_layers -signal M2-M7 -clock M4-M7")
 tcl("set_global_routing_layer_adjustment M2 0.4")
 tcl("set_global_routing_layer_adjustment M3-M7 0.25")

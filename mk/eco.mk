@@ -22,7 +22,8 @@ eco-bench: $(ECO_SRC)/design.json
 # Resynthesis of the patched RTL with release 1.2's script: the reference for equivalence only
 ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
-$(ECO_BUILD)/synth.v: $(ECO_SRC)/design.json $(call stamp,flow/synth.tcl flow/abc_delay.script flow/settings.tcl)
+# Only the RTL patch changes the reference; the copy is made first.
+$(ECO_BUILD)/synth.v: $(call stamp,eco/rtl.patch $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/settings.tcl) | $(ECO_SRC)/design.json
 	@mkdir -p $(ECO_BUILD)/logs
 	BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" $(YOSYS) -l $(ECO_BUILD)/logs/synth.log -c flow/synth.tcl
 	@grep -A2 "cells$$" $(ECO_BUILD)/synth_stat.txt | head -1
@@ -45,7 +46,7 @@ $(ECO_BUILD)/start.spef: $(call stamp,$(ECO_START) eco/extract.tcl $(SETTINGS))
 ECO_PYTHON := openroad -python -no_init -no_splash -exit
 $(ECO_BUILD)/placed.odb: $(ECO_BUILD)/start.spef $(call stamp,$(ECO_START) eco/place.tcl eco/clear.py eco/splice.py $(ECO_SETTINGS))
 	$(call eco_stage,ECO_START=$(ECO_START) $(OPENROAD) eco/place.tcl,place)
-	$(call eco_stage,ECO_IN=$@ ECO_OUT=$@ $(ECO_PYTHON) eco/clear.py,clear_place)
+	$(call eco_stage,ECO_IN=$@ ECO_OUT=$@ ECO_CELLS=$(ECO_BUILD)/placed_cells.txt $(ECO_PYTHON) eco/clear.py,clear_place)
 	@grep "^eco: .*\(on clknet\|stitched\|added\|clear sites\)" $(ECO_LOGS)/place.log $(ECO_LOGS)/clear_place.log
 
 $(ECO_BUILD)/placed.spef: $(call stamp,$(ECO_BUILD)/placed.odb eco/extract.tcl $(SETTINGS))
@@ -53,7 +54,7 @@ $(ECO_BUILD)/placed.spef: $(call stamp,$(ECO_BUILD)/placed.odb eco/extract.tcl $
 
 $(ECO_BUILD)/hold.odb: $(ECO_BUILD)/placed.spef $(call stamp,$(ECO_BUILD)/placed.odb eco/hold.tcl eco/clear.py $(ECO_SETTINGS))
 	$(call eco_stage,$(OPENROAD) eco/hold.tcl,hold)
-	$(call eco_stage,ECO_IN=$@ ECO_OUT=$@ $(ECO_PYTHON) eco/clear.py,clear_hold)
+	$(call eco_stage,ECO_IN=$@ ECO_OUT=$@ ECO_CELLS=$(ECO_BUILD)/added_cells.txt $(ECO_PYTHON) eco/clear.py,clear_hold)
 	@grep "^eco: " $(ECO_LOGS)/hold.log $(ECO_LOGS)/clear_hold.log | grep -v "moved [0-9.]* um to"
 
 $(ECO_BUILD)/filled.odb: $(call stamp,$(ECO_BUILD)/hold.odb eco/fill.tcl $(SETTINGS))
