@@ -1864,6 +1864,30 @@ switch output, 419.2 ps at the tree root and 434.7 ps at the register clock pin,
 942 of them at each point. Its low pulses, 487.7, 481.6 and 466.1 ps, match the
 limits summed from the SDF to 0.1 ps, which shows the delays annotated.
 
+Rebuilding the layout
+---------------------
+
+Besides the committed files and the pinned thread counts (4 for the OpenROAD
+stages, 12 for routing, 8 for sign-off), the rebuilt layout depends on the
+installed tools (Yosys 0.69 with its ABC, OpenROAD 26Q2, the ``signoff``
+command), the ASAP7 files under ``FLOW_HOME``, and the memory layout of the
+Yosys process. ``splitnets`` in ``flow/synth.tcl`` adds the bit wires in an
+order that follows their memory addresses, and the cleanup after it names nets
+in that order, so the size of the environment and the names of the folders in
+use can change the netlist. The two netlists seen so far have the same 52,848
+cells and connections, and 294 buffers carry each other's instance names;
+placement then starts from another order, and every later stage differs (run
+record *Runs 20 and 21*). The CPU did not matter: from the second host's
+netlist this host rebuilt that host's stages byte for byte through the clock
+tree. Release 1.2's netlist is the ``synth.v`` whose SHA-256 begins with
+``cb0815e380c7a64c``, and its final DEF begins with ``e9e14ae923eb51b2``.
+Release 1.2's synthesis script stays as it is, so that make rebuilds that
+layout. A ``sort`` after ``splitnets`` makes the netlist independent of the
+environment, but it gives another netlist (52,062 cells), so it waits for the
+next change of the synthesis script. The prefetch-disable ECO finds every
+cell and net by query, so that it can build on whichever of these layouts
+make rebuilds; it has been run on the layout of runs 17 to 19 only.
+
 Status
 ------
 

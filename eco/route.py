@@ -44,6 +44,10 @@ changed = set(open(f"{out}/changed_nets.txt").read().split())
 
 
 # held nets as special wiring
+# The shapes keep their exact ends (any shape type but NONE, which the router extends by half a width
+# at both ends). Extended, a held wire's end that met a new wire corner to corner looked like a side by
+# side run at legal spacing, and the first ECO layout kept four corners at 18 nm against M2.S.6 and
+# M3.S.6 (20 nm).
 held = 0
 shapes = 0
 for net in block.getNets():
@@ -62,12 +66,12 @@ for net in block.getNets():
             box = shape.shape
             if box.isVia():
                 via = box.getTechVia() or box.getVia()
-                odb.dbSBox_create(swire, via, shape.point.x(), shape.point.y(), "NONE")
+                odb.dbSBox_create(swire, via, shape.point.x(), shape.point.y(), "STRIPE")
             else:
-                odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "STRIPE")
             shapes += 1
     for layer, x1, y1, x2, y2 in patches(wire):
-        odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+        odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "STRIPE")
         shapes += 1
     odb.dbWire_destroy(wire)
     net.clearGuides()
@@ -76,23 +80,10 @@ for net in block.getNets():
 print(f"eco: {held} nets held as {shapes} special shapes, {len(changed)} nets to route")
 
 # routing of the changed nets
-# The router keeps its corner-to-corner spacing (M2.S.6, M3.S.6, 20 nm) from routed wires only, not from
-# special wiring: the first ECO layout had four such corners against held wires. The changed nets
-# therefore route with twice the minimum spacing. The rule stays in this session; the copied wires
-# have the default width.
-spacing_rule = odb.dbTechNonDefaultRule_create(block, "eco_spacing")
-for layer in block.getDb().getTech().getLayers():
-    if layer.getType() == "ROUTING" and layer.getRoutingLevel() >= 2:
-        layer_rule = odb.dbTechLayerRule_create(spacing_rule, layer)
-        layer_rule.setWidth(layer.getWidth())
-        layer_rule.setSpacing(2 * layer.getSpacing())
-
 # Release 1.2's guides are still in the database; the changed nets get new ones.
 for name in changed:
     net = block.findNet(name)
     net.clearGuides()
-    if net.getNonDefaultRule() is None:
-        net.setNonDefaultRule(spacing_rule)
 tcl("set_routing_layers -signal M2-M7 -clock M4-M7")
 tcl("set_global_routing_layer_adjustment M2 0.4")
 tcl("set_global_routing_layer_adjustment M3-M7 0.25")

@@ -114,9 +114,7 @@ def replay(block, net, codes):
         rule = None
         if index + 1 < len(codes) and codes[index + 1]["op"] == Decoder.RULE:
             rule_name, rule_layer = codes[index + 1]["rule"]
-            # The routing session's spacing rule has the default width and is not kept.
-            if rule_name != "eco_spacing":
-                rule = block.findNonDefaultRule(rule_name).getLayerRule(tech.findLayer(rule_layer))
+            rule = block.findNonDefaultRule(rule_name).getLayerRule(tech.findLayer(rule_layer))
         if op in (Decoder.PATH, Decoder.JUNCTION, Decoder.SHORT, Decoder.VWIRE):
             layer = tech.findLayer(code["layer"])
             kind = code["type"]

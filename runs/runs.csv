@@ -54,3 +54,5 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 17,83094d3 (gated-bank branches and macro branch buffers in the tree stage) from run 13's placement,ECO round rerouted,full,0.0,0.0,5.3,0,0 router violations,,,,,flow's extraction; before the ECO round -49.4 ps (TNS -4.577 ns) and hold 7.8 ps; own clock check on eco.odb by hand: core 333.3 ps full and 335.4 ps shift with 50.8 ps skew at SS; signoff run: SIGNOFF PASS with 29 checks passed; own checks through make not finished (runs/20_tree_bank_branches.rst)
 18,fb7c6c2 (release 1.2) on run 17's layout (83094d3),ECO round and filled,full,17.6,0.0,5.3,0,0 router violations; routing DRC and LVS clean,8562.6,53.7,52839,53613,make signoff exit 0: signoff run SIGNOFF PASS with 29 checks passed and every own check passes; core tree 333.3 / 334.1 / 335.4 ps at SS with 50.8 ps skew; rate switch with routed delays: low phase 472.2 / 485.8 ps at SS / FF (open) (runs/21_run18_release.rst)
 19,fb7c6c2 from an empty build,ECO round and filled,full,17.6,0.0,5.3,0,0 router violations; routing DRC and LVS clean,8562.6,53.7,52839,53613,make signoff exit 0 in 4 h 10 min: final DEF and netlist equal run 17's byte for byte; signoff run SIGNOFF PASS with every figure equal to run 18's; every own check passes (runs/21_run18_release.rst)
+20,bd2ca9b from an empty build on a second host (Intel Xeon family 6 model 106),ECO round and filled,full,10.5,0.0,6.2,0,0 router violations,,53.7,52848,,make signoff exit 0 in 4 h 57 min: SIGNOFF PASS with 29 checks passed and every own check passes; another layout than runs 17 to 19 from another synthesized netlist (buffer names follow Yosys's memory layout); figures as reported for that host; logs not in this repository (runs/22_second_host_rebuild.rst)
+21,bd2ca9b from an empty build on this host (AMD EPYC family 25 model 17),global route,full,-0.2,-0.4,10.0,,,,,52848,,detailed route stopped by the out-of-memory killer beside a testbench build and an ECO sign-off run and not restarted; every file up to cts.odb equal to run 19's byte for byte (runs/22_second_host_rebuild.rst)
