@@ -197,6 +197,25 @@ Software changes the rate only with the port quiet:
 Transport and the DMA engine change their clock with the block. The core clock
 never has a high or low phase shorter than that of the slower source.
 
+Prefetch disable (release 1.3)
+------------------------------
+
+Release 1.3 adds ``CONTROL`` bit 2, ``prefetch_off``, for bring-up. Setting it
+stops new prefetches while translation, merging, parking and hits go on as
+before, and no quiesce is needed. Because ``CONTROL`` holds ``enable``,
+``rate`` and ``prefetch_off`` in one word, software writes the bit together
+with the current values of the other two. ``rst_cfg_n`` clears it. The
+interface specification gives the bound after ``cfg_ack`` from which packets
+see the new value.
+
+Release 1.3 is release 1.2's layout with an ECO: 19 cells of logic and flops
+and four hold buffers in free sites, 50 nets routed again, and every other
+cell and wire in place. Its ports, pins, outline and pin order are those of
+release 1.2, so the LEF view does not change. The netlist and SPEF views gain
+the new cells and nets, and the Liberty views differ only where timing at the
+ports moved, which the views check of the ECO layout compares (``make views
+BUILD=build/eco`` and ``make check-views BUILD=build/eco``).
+
 Test
 ----
 

@@ -3,6 +3,7 @@
 source flow/backend.tcl
 read_db $::env(REPORT_DB)
 read_tree_mode $::env(MODE)
+set block [ord::get_db_block]
 set_wire_parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef [file rootname $::env(REPORT_OUT)].spef
@@ -10,8 +11,6 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-set block [ord::get_db_block]
-
 proc worst {pins property} {
   set worst 1e9
   foreach pin $pins {
@@ -23,7 +22,13 @@ proc worst {pins property} {
   return $worst
 }
 
-set predictor [get_pins -quiet -filter "direction == input" {u_predictor\/*_reg/D}]
+# data inputs of the predictor's registers, found by name in the database
+set predictor {}
+foreach inst [$block getInsts] {
+  if {[string match {u_predictor\\/*_reg} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+    lappend predictor [get_pins "[$inst getName]/D"]
+  }
+}
 # endpoints on the changed nets, and both ends of every flop on a changed clock leaf
 set endpoints {}
 set leaf_pins {}

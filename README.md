@@ -26,6 +26,27 @@ netlist equal run 17's byte for byte (the GDS differs only in the dates of its l
 headers), its sign-off run ended `SIGNOFF PASS` with every figure equal to run 18's, and make ended
 with exit status 0, every own check passing with the same figures (`runs/21_run18_release.rst`).
 
+**Release 1.3 (prefetch disable as an ECO on release 1.2's layout): built and signed off on run 19's
+layout, not yet declared.** `CONTROL` bit 2, `prefetch_off`, stops new prefetches for bring-up
+(interface specification, Prefetch disable). The change is a set of patches in `eco/` that make
+applies to a copy of the sources, and a scripted ECO on release 1.2's final database: 19 cells placed
+by query with every start cell locked, four hold buffers, 50 nets routed with every other net held as
+it was. Its own sign-off configuration, `signoff/atp_eco.toml`, keeps release 1.2's ports, pins,
+placement and clock tree. Run 22 built the ECO with `make eco-layout` on a copy of run 19's build and
+signed it off (`runs/23_prefetch_disable_eco.rst`); the figures are in the table *Release 1.3* below.
+Release 1.3 is declared only once one `make signoff` from a clean checkout and an empty build
+rebuilds release 1.2, builds the ECO on it and passes both sign-offs and every own check on both
+layouts; that run has not been made yet.
+
+A rebuild of release 1.2 depends, besides the committed files and the pinned thread counts, on the
+installed tools, the ASAP7 files under `FLOW_HOME` and the memory layout of the Yosys process:
+`splitnets` orders bit wires by memory address, so the size of the environment or a folder name can
+change which of 294 buffers gets which name, and every stage from placement on then differs. A second
+host built such a netlist, and with it another layout that also passed sign-off (run 20); this host
+rebuilt that host's stages byte for byte from its netlist, so the CPU did not matter (plan,
+Rebuilding the layout; `runs/22_second_host_rebuild.rst`). Release 1.2's netlist is the `synth.v`
+whose SHA-256 begins with `cb0815e380c7a64c`.
+
 Release 1.1 (run 16, 695469d) stays signed off with the earlier tree, which missed the 350 ps limit
 by up to 7.2 ps. The own clock-path slew check reports not applicable, because no mode's SDC sets a
 clock transition limit, and sign-off's `clocks` check judges clock-path slew instead and passes
