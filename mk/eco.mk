@@ -102,10 +102,15 @@ eco-signoff: eco-layout eco-src
 	exit $$status
 
 .PHONY: eco-checks eco-reset-4state
-eco-checks: eco-reports eco-reset-4state
-	$(MAKE) -k check-clock-tree check-clock-slew check-utilization check-slvt $(ECO_CHECK)
-	$(MAKE) -k scan-shift rate-switch $(ECO_NETSIM)
-	$(MAKE) check-views BUILD=$(ECO_BUILD)
+# Every part runs even when an earlier one fails, and the target fails if any of them did.
+eco-checks:
+	@status=0; \
+	$(MAKE) -k eco-reports || status=1; \
+	$(MAKE) eco-reset-4state || status=1; \
+	$(MAKE) -k check-clock-tree check-clock-slew check-utilization check-slvt $(ECO_CHECK) || status=1; \
+	$(MAKE) -k scan-shift rate-switch $(ECO_NETSIM) || status=1; \
+	$(MAKE) check-views BUILD=$(ECO_BUILD) || status=1; \
+	exit $$status
 
 eco-reset-4state: $(ECO_SRC)/design.json
 	python3 tests/reset_4state/run.py --design $(ECO_SRC)/design.json --build build/tb/reset_4state_eco

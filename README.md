@@ -89,6 +89,24 @@ the requirements' 47,000, and 100-byte packets that cross 4 KB pages run at 97.7
 | Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,598 / 2,418 packets, 10 switches each way under traffic); steady low phase at the switch output 472.2 / 485.8 ps, which misses 500 ps in every cycle by the cells' duty-cycle loss, and no handover pulse narrower than the steady ones; gate enable margins at least 44.5 ps of hold and 868.2 ps of setup; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf` on run 18's layout |
 | Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 1.6 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 18 |
 
+### Release 1.3: the prefetch-disable ECO on release 1.2's layout (run 22)
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sign-off of the ECO layout | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed (antenna, rebuilt, levels, faults not applicable; record written) | `signoff run signoff/atp_eco.toml`, run 22 |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the 3 new flops | 0 cells moved, removed or resized | `frozen`, run 22 |
+| Cells added, nets routed again (the ECO's own goals) | at most 40, at most 60 | 23 (19 logic and flops, 4 hold buffers; fill not compared), 50 | `frozen` and `goals`, run 22 |
+| Setup at SS / hold at FF, every mode | met | +17.6 ps in `full` / +5.3 ps, the same paths as release 1.2 | `slack`, run 22 |
+| Predictor's registers (the update loop), `full`, flow's extraction | no loss | 52.1 ps before, 52.0 ps after | `make eco-reports`, run 22 |
+| Patched bench, coverage, mutants | all pass, 90%, 85% / 70% | 12 runs pass (5.1 s of simulation); 1,210 of 1,210 lines, 503 of 503 branches; 29 of 30 and 20 of 20 | `signoff run`, run 22 |
+| Equivalence and RTL to netlist | proved | equiv against the resynthesis: every point; rtl against the patched RTL: all but the same 4 of 30,067 points, which rest on random runs | `signoff run`, run 22 |
+| Routing, DRC, LVS, crossings (the new synchronizer listed) | clean | clean | `signoff run`, run 22 |
+| Clock-path slew at TT | 60 ps | 59.7 ps (no `ck_hif` wire moved) | `clocks`, run 22 |
+| Core tree at SS, `full` / `shift`, skew | 350 ps, 80 ps | 333.4 / 335.5 ps, 50.8 ps | `make check-clock-tree`, run 22 |
+| Utilization, SLVT share | 49 to 57%, 32% | 53.8%, 11.2% | own checks, run 22 |
+| Scan shift through the chains with the new flops | no wrong bit | 8 chains, 9,206 flops, 0 wrong | `make scan-shift`, run 22 |
+| Rate switch, zero delay; four-state reset of the patched RTL | pass | pass; pass | own checks, run 22 |
+
 ### Clock insertion and skew for each mode
 
 Latest arrival at the registers and macro clock pins with the SDC's derates, and the spread of the
@@ -190,7 +208,8 @@ section, in `doc/design_review.rst` and, where it is a target, in `signoff/pendi
 | `constraints/` | SDC per mode (`full.sdc`, `reduced.sdc`, `shift.sdc`) |
 | `flow/`, `scripts/`, `Makefile`, `mk/` | Yosys and OpenROAD stage scripts, floorplan check; `flow/checks/` clock-tree, slew, utilization and SLVT checks |
 | `tests/netsim/` | gate-level scan shift and rate-switch simulations of the final netlist |
-| `signoff/` | sign-off configuration; `atp.limits.toml` holds the specification's limits |
+| `signoff/` | sign-off configurations (`atp.toml` for release 1.2, `atp_eco.toml` for the prefetch-disable ECO); `atp.limits.toml` holds the specification's limits |
+| `eco/` | the prefetch-disable ECO: patches to the RTL, testbench and reference model, and the scripts that place, repair, route and splice it on release 1.2's database |
 | `runs/` | table of runs, run records, layout picture |
 
 ## Tools
@@ -203,12 +222,15 @@ pytest, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur f
 
 | Command | What it does |
 |---|---|
-| `make ci` (via `.ci/run`) | the test command: bench, coverage and mutants through sign-off, reference model tests, four-state reset simulation, the proof of mutant 103 and its failing case, the flow through global placement, the early sign-off run and the floorplan check |
+| `make ci` (via `.ci/run`) | the test command: bench, coverage and mutants through sign-off, the ECO configuration's bench on the patched copy, reference model tests, four-state reset simulation, the proof of mutant 103 and its failing case, the flow through global placement, the early sign-off run and the floorplan check |
 | `make prove-fill-flush` | the equivalence proof of control mutant 103 in `atp_merge` with `atp_lookup` (`tests/formal/`), about 20 s; `make prove-fill-flush-fails` shows it refuting a broken flush |
 | `make place` | synthesis to detailed placement in `build/atp/` |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock slew, utilization, SLVT share, scan shift, rate switch, four-state reset, hand-off views and their check (run 19 took about 4 h 10 min from an empty build on 15 cores, sharing them with other runs) |
+| `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock slew, utilization, SLVT share, scan shift, rate switch, four-state reset, hand-off views and their check (run 19 took about 4 h 10 min from an empty build on 15 cores, sharing them with other runs); from 9b27480 on it then runs `make eco-signoff`, which builds the prefetch-disable ECO on that layout first (not yet run from an empty build) |
 | `make eco` | the ECO round on the routed database: a port buffer on `tst_se` and hold repair in `shift` (a second pass reads the changed nets unwired), then repair in `full` with 30 ps of setup margin and scan flops free to be sized, on extracted parasitics, then the design routed again (about 1 h 25 min) |
 | `make rate-switch-sdf` | the rate-switch simulation with the final layout's delays at SS and FF (SDF from `NETSIM_DB`, netlist `NETSIM_NETLIST`), about 25 minutes a corner, outside `make signoff` |
 | `make views` | the hand-off views of the final database in `build/atp/views`: GDS, LEF, Liberty of `full` and `reduced` at SS and FF, netlist, SPEF, SDC; `make check-views` checks them (both are part of `make signoff` from 685654f) |
 | `make runs/routed.png` | the layout picture of the final database |
+| `make eco-src`, `make eco-bench` | the patched copy of the sources in `build/eco/src`, and the ECO configuration's lock, design and bench checks on it (also in `make ci`) |
+| `make eco-layout` | the prefetch-disable ECO on release 1.2's final database in `build/eco/`: resynthesis of the patched RTL (equivalence reference), placement by query, clear sites, shift-mode hold repair, fill, routing of the changed nets with every other net held, splice, final database and GDS (about 50 min) |
+| `make eco-signoff` | sign-off of the ECO layout with `signoff/atp_eco.toml`, then `make eco-checks`: the flow's timing before and after (`make eco-reports`), four-state reset of the patched RTL, clock trees, clock slew, utilization, SLVT, scan shift, rate switch and the views check on the ECO layout; `make signoff` runs it after release 1.2's own sign-off |
