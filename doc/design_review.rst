@@ -442,10 +442,11 @@ the plan was fixed before the ECO was made.
        bit, the synchronizer and the read path are added by hand
        (``eco/place.tcl``). The resynthesis is the reference for equivalence
        only.
-     - The ECO's sign-off run: ``slack`` in ``full`` at SS on the ECO layout
-       against release 1.2's, ``frozen`` (placement kept, no cell removed),
-       ``equiv`` against the resynthesis and ``rtl`` against the patched RTL
-       (run record *Prefetch-disable ECO*).
+     - Run 22: ``slack`` in ``full`` at SS +17.6 ps on the ECO layout as on
+       release 1.2, and the predictor's registers 52.0 ps against 52.1 ps
+       (``make eco-reports``); ``frozen`` with no start cell moved, resized or
+       removed; ``equiv`` against the resynthesis and ``rtl`` against the
+       patched RTL pass (run record *Run 22*).
    * - E2
      - In ``shift`` every domain runs on ``ck_tst``, and ``ck_cfg`` flops are
        clocked at 175.3 ps and core flops up to 223.6 ps at FF, so the new
@@ -455,7 +456,8 @@ the plan was fixed before the ECO was made.
      - Hold repair in ``shift`` at FF on the new crossing and scan nets, with
        the changed nets unwired (``eco/hold.tcl``).
      - ``eco/hold.tcl`` found the path at -30.8 ps and repaired it with four
-       buffers; sign-off hold in ``shift`` at FF on the ECO layout.
+       buffers; sign-off hold in ``shift`` at FF on the ECO layout is +5.3 ps,
+       on a path of release 1.2 (run 22).
    * - E3
      - A new clock pin changes a ``ck_cfg`` leaf and a core leaf, which are
        routed again, and the router also moves neighbouring wires and trunks.
@@ -467,9 +469,10 @@ the plan was fixed before the ECO was made.
        routed with every other net held as special wiring and copied back
        (``eco/route.py``, ``eco/splice.py``); nets routed again bounded by the
        ECO's own goal.
-     - ``clocks``, ``slack`` and ``frozen`` (nets routed again) on the ECO
-       layout; ``make check-clock-tree`` on both layouts; the flow's report of
-       the flops on the changed leaves (``make eco-reports``).
+     - Run 22: ``clocks`` passes with 59.7 ps of clock-path slew at TT, as on
+       release 1.2; 50 nets routed again against the goal of 60; the core tree
+       333.4 ps with 50.8 ps of skew (``make check-clock-tree``); the flops on
+       the two rerouted leaves keep 63.5 ps of setup and 12.7 ps of hold.
    * - E4
      - Prefetches allocated before the write wait with ``ats_req_ready`` low
        (up to 12 at ``MERGE_DEPTH`` 16), and ``STAT_PF`` counts them when they
@@ -478,8 +481,9 @@ the plan was fixed before the ECO was made.
      - low
      - Allocated prefetches are sent and counted as before; only new
        allocations and ``STAT_PF_DROPPED`` stop within the bound.
-     - The patched bench: ``ats_req_ready`` held low across the write,
-       counters and requests checked against the reference model.
+     - The patched bench (``+then=prefetch_off`` after ``+test=merge``):
+       ``ats_req_ready`` held low across the write, 9 prefetches waiting, all
+       sent and counted after it rises, ``STAT_PF_DROPPED`` unchanged.
    * - E5
      - Resuming from the highest page: pages 0, 0 ask for 1 and 2, a packet on
        page 0 with the bit set leaves the frontier at 2, and with the bit
@@ -487,5 +491,6 @@ the plan was fixed before the ECO was made.
      - low
      - Prefetching resumes from the stored frontier, which never falls, so no
        page is asked twice by one message between opens.
-     - The patched bench: that sequence, prefetch requests compared with the
-       reference predictor.
+     - The patched bench: that sequence and two more, prefetch requests
+       compared with the reference predictor; a variant whose frontier falls
+       fails it ("page 1 requested twice").

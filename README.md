@@ -134,6 +134,18 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 
 ## Open items
 
+- Release 1.3 is not declared: the prefetch-disable ECO was built and signed off on a copy of run
+  19's build (run 22), but no `make signoff` from a clean checkout and an empty build has yet rebuilt
+  release 1.2, built the ECO on it and signed off both. The ECO finds its cells and nets by query so
+  that it can build on another rebuild of release 1.2 (run 20's, say), but it has run only on the
+  layout of runs 17 to 19.
+- The patched bench covers `rst_hif_n` with the bit at 1 only by a write in the first cycle after the
+  reset, not under traffic with prefetches in flight, and it leaves the value of `STAT_PF` between
+  the write and the rise of `ats_req_ready` unchecked, since the specification leaves it free. A draw
+  of mutants with another seed (`--seed 2`) caught 23 of 30 on both release 1.2's and the patched
+  bench, with the same survivors outside the new logic; those gaps of release 1.2's bench were not
+  looked into, and sign-off's own draw (29 of 30) stands.
+
 - The core tree meets its limit on run 18 with 16.7 ps to spare at full rate and 14.6 ps in `shift`.
   The tree stage of 83094d3 leaves these weak points: global route ended at -0.2 ps of setup after
   its repair (the ECO round closed it), the way macros arrive at about the register mean instead of
