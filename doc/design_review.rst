@@ -446,7 +446,7 @@ the plan was fixed before the ECO was made.
        release 1.2, and the predictor's registers 52.0 ps against 52.1 ps
        (``make eco-reports``); ``frozen`` with no start cell moved, resized or
        removed; ``equiv`` against the resynthesis and ``rtl`` against the
-       patched RTL pass (run record *Run 22*).
+       patched RTL pass (run record *Runs 22 and 23*).
    * - E2
      - In ``shift`` every domain runs on ``ck_tst``, and ``ck_cfg`` flops are
        clocked at 175.3 ps and core flops up to 223.6 ps at FF, so the new

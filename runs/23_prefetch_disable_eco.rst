@@ -1,5 +1,5 @@
-Run 22: the prefetch-disable ECO on release 1.2's layout
-========================================================
+Runs 22 and 23: the prefetch-disable ECO on release 1.2's layout
+================================================================
 
 Run 22 is ``make eco-layout`` at a1d7363 in a copy of run 19's build, whose release 1.2 stages were
 current by their content stamps, so make started at the ECO: the patched copy of the sources, the
@@ -141,6 +141,15 @@ a side-by-side run at the legal 18 nm. A rule of twice the minimum spacing on th
 to 38 violations near pins after 20 iterations and was dropped. The held shapes now carry type STRIPE,
 which the router reads with their exact ends; the route converged from 74 violations to 0 in four
 iterations, and the deck found none.
+
+Run 23
+------
+
+Run 23 is ``make eco-signoff`` from a clean checkout of 11265ed in a copy of run 22's build, in which
+every ECO stage was current by its content stamps, so make ran the sign-off and then every own check.
+It ended ``SIGNOFF PASS atp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with
+``record`` now comparing run 22's figures (21 of 21 items), and ``reset-4state``, ``clock_tree``,
+``utilization``, ``slvt``, ``scan``, ``rate`` and ``views`` all passed with run 22's figures.
 
 Not checked
 -----------

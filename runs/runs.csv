@@ -57,3 +57,4 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 20,bd2ca9b from an empty build on a second host (Intel Xeon family 6 model 106),ECO round and filled,full,10.5,0.0,6.2,0,0 router violations,,53.7,52848,,make signoff exit 0 in 4 h 57 min: SIGNOFF PASS with 29 checks passed and every own check passes; another layout than runs 17 to 19 from another synthesized netlist (buffer names follow Yosys's memory layout); figures as reported for that host; logs not in this repository (runs/22_second_host_rebuild.rst)
 21,bd2ca9b from an empty build on this host (AMD EPYC family 25 model 17),global route,full,-0.2,-0.4,10.0,,,,,52848,,detailed route stopped by the out-of-memory killer beside a testbench build and an ECO sign-off run and not restarted; every file up to cts.odb equal to run 19's byte for byte (runs/22_second_host_rebuild.rst)
 22,a1d7363 (prefetch-disable ECO) on a copy of run 19's build,ECO layout filled and signed off,full,17.6,0.0,5.3,0,0 router violations; routing DRC and LVS clean,8565.5,,53475 (patched RTL),,make eco-layout then signoff run signoff/atp_eco.toml: SIGNOFF PASS with 29 checks passed; 23 cells added and 50 nets routed again with every other net held; no start cell moved or removed; two earlier layouts failed LVS (3 shorts under held M2) and DRC (4 corner spacings) (runs/23_prefetch_disable_eco.rst)
+23,11265ed on a copy of run 22's build,ECO layout signed off,full,17.6,0.0,5.3,0,0 router violations; routing DRC and LVS clean,8565.5,53.8,53475 (patched RTL),,make eco-signoff: SIGNOFF PASS atp_eco with 30 checks passed (record compared) and every own check on the ECO layout passes (runs/23_prefetch_disable_eco.rst)

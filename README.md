@@ -34,6 +34,9 @@ by query with every start cell locked, four hold buffers, 50 nets routed with ev
 it was. Its own sign-off configuration, `signoff/atp_eco.toml`, keeps release 1.2's ports, pins,
 placement and clock tree. Run 22 built the ECO with `make eco-layout` on a copy of run 19's build and
 signed it off (`runs/23_prefetch_disable_eco.rst`); the figures are in the table *Release 1.3* below.
+Run 23, `make eco-signoff` from a clean checkout of 11265ed in a copy of run 22's build (every ECO
+stage current by its content stamps), ended `SIGNOFF PASS` for `atp_eco` with 30 checks passed, the
+record of run 22's figures among them, and every own check on the ECO layout passed.
 Release 1.3 is declared only once one `make signoff` from a clean checkout and an empty build
 rebuilds release 1.2, builds the ECO on it and passes both sign-offs and every own check on both
 layouts; that run has not been made yet.
@@ -199,7 +202,8 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
   never checks them. The rate-switch simulation with delays measures their margins (at least 44.5 ps
   of hold at FF on run 18), but Icarus Verilog evaluates none of the SDF's timing checks. The simulation
   judges handover pulses against the steady pulse that the cells' rise and fall delays leave.
-- The hand-off views are built and checked from run 18's final database, release 1.2. The shift
+- The hand-off views are built and checked from run 18's final database, release 1.2, and from the
+  ECO layout of run 22 (`make views BUILD=build/eco`, passing in runs 22 and 23). The shift
   mode and TT have no Liberty view, and the check compares setup and clock-to-output arcs, not hold.
 - The fakeram and fakeregfile views are abstract (one Liberty view for all corners, no layout), so every
   figure that rests on them is an estimate.
