@@ -92,7 +92,8 @@ Ports
 "Core" is the output of the clock switch: ``ck_core`` at full rate and
 ``ck_eco`` at reduced rate. Every port of the core domain is sampled and driven
 on the rising edge of that clock. ``tst_mode`` and ``tst_se`` are held low in
-functional operation. In functional operation ``tst_so`` is low.
+functional operation, and ``ck_tst`` may then run, because the test clock muxes
+let it through only while ``tst_mode`` is high. In functional operation ``tst_so`` is low.
 
 Descriptor intake
 -----------------
@@ -475,7 +476,8 @@ it reads 0 until the next acknowledge.
      -
      - bit 0 ``idle``; bit 1 ``active_rate``: 1 while the switch lets
        ``ck_core`` through to the core domain (see Changing the rate); bit 2
-       ``flush_busy``; bit 3 ``core_in_reset``
+       ``flush_busy``; bit 3 ``core_in_reset``: 1 from the assertion of
+       ``rst_core_n`` until the second ``ck_cfg`` edge after its release
    * - 0x00C
      - ``DMA_CREDITS``
      - RW
@@ -690,6 +692,19 @@ Requests that meet
      - one request; all packets leave with its frame
    * - A prefetch of a page that a demand miss asks for in the same cycle
      - one request
+   * - A prefetch of a page that is pending for another message of the same
+       PASID
+     - dropped and counted (``STAT_PF_DROPPED``); under another PASID it is
+       requested
+   * - A 2 MB prefetch and a demand miss under the 4 KB hint on a page inside
+       it, at any spacing
+     - the prefetch is requested and not counted as dropped; the demand is
+       requested once, or parks behind the prefetch if that is pending when it
+       looks up
+   * - A fill waiting while no pending entry is free, under a stream of hits
+       at one per cycle
+     - admission holds back one write or retry, so the fill is written and the
+       entry frees while the stream goes on
    * - An open of a message while its packets are parked or waiting
      - parked and waiting packets keep the old base and PASID
    * - An open and a packet of the same message in consecutive cycles
@@ -742,8 +757,16 @@ Requests that meet
    * - ``rst_core_n`` while ``prefetch_off`` is 1
      - the bit stays 1, so messages opened after the reset prefetch nothing
        until it is written to 0
-   * - ``rst_hif_n`` alone while ``prefetch_off`` is 1
-     - the bit stays 1
+   * - ``rst_hif_n`` alone while ``prefetch_off`` is 1, under traffic, with
+       prefetches allocated before the bit took effect still pending at the
+       host, in the request FIFO or waiting for ``ats_req_ready``
+     - the bit stays 1 and reads 1 in the first ``ck_cfg`` cycle after the
+       reset, and nothing new is prefetched or dropped, so ``STAT_PF_DROPPED``
+       stays; once the answers owed from before the reset are dropped, every
+       issued entry, prefetches included, is requested once more under its
+       next generation, and the packets parked behind it leave once with the
+       new answer; with the bit cleared again, prefetching resumes from the
+       stored frontier
    * - A write of ``CONTROL`` in the first ``ck_cfg`` cycle after
        ``rst_core_n``, ``rst_hif_n`` or ``rst_cfg_n`` ends
      - the access is acknowledged (after the register port's own reset

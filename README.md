@@ -232,7 +232,9 @@ section, in `doc/design_review.rst` and, where it is a target, in `signoff/pendi
 
 The project needs the machine's `signoff` command (the project's sign-off: only `SIGNOFF PASS` is
 signed off), Yosys with `read_slang`, SBY with z3, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
-pytest, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur for `make model`.
+pytest, a Python with the `klayout` module at `$PYTHON_EXE` (GDS stream-out and the views' GDS
+check; make reads it from the environment and has no default), the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur for `make model`.
 
 ## Commands
 
