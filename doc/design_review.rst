@@ -442,11 +442,11 @@ the plan was fixed before the ECO was made.
        bit, the synchronizer and the read path are added by hand
        (``eco/place.tcl``). The resynthesis is the reference for equivalence
        only.
-     - Run 22: ``slack`` in ``full`` at SS +17.6 ps on the ECO layout as on
+     - Runs 22 and 24: ``slack`` in ``full`` at SS +17.6 ps on the ECO layout as on
        release 1.2, and the predictor's registers 52.0 ps against 52.1 ps
        (``make eco-reports``); ``frozen`` with no start cell moved, resized or
        removed; ``equiv`` against the resynthesis and ``rtl`` against the
-       patched RTL pass (run record *Runs 22 and 23*).
+       patched RTL pass (run records *Runs 22 and 23* and *Runs 24 and 25*).
    * - E2
      - In ``shift`` every domain runs on ``ck_tst``, and ``ck_cfg`` flops are
        clocked at 175.3 ps and core flops up to 223.6 ps at FF, so the new
@@ -457,7 +457,7 @@ the plan was fixed before the ECO was made.
        the changed nets unwired (``eco/hold.tcl``).
      - ``eco/hold.tcl`` found the path at -30.8 ps and repaired it with four
        buffers; sign-off hold in ``shift`` at FF on the ECO layout is +5.3 ps,
-       on a path of release 1.2 (run 22).
+       on a path of release 1.2 (runs 22 and 24).
    * - E3
      - A new clock pin changes a ``ck_cfg`` leaf and a core leaf, which are
        routed again, and the router also moves neighbouring wires and trunks.
@@ -469,7 +469,7 @@ the plan was fixed before the ECO was made.
        routed with every other net held as special wiring and copied back
        (``eco/route.py``, ``eco/splice.py``); nets routed again bounded by the
        ECO's own goal.
-     - Run 22: ``clocks`` passes with 59.7 ps of clock-path slew at TT, as on
+     - Runs 22 and 24: ``clocks`` passes with 59.7 ps of clock-path slew at TT, as on
        release 1.2; 50 nets routed again against the goal of 60; the core tree
        333.4 ps with 50.8 ps of skew (``make check-clock-tree``); the flops on
        the two rerouted leaves keep 63.5 ps of setup and 12.7 ps of hold.

@@ -211,7 +211,7 @@ see the new value.
 Release 1.3 is release 1.2's layout with an ECO: 19 cells of logic and flops
 and four hold buffers in free sites, 50 nets routed again, and every other
 cell and wire in place. Its ports, pins, outline and pin order are those of
-release 1.2, and its LEF view is the same file byte for byte (run 22). The
+release 1.2, and its LEF view is the same file byte for byte (runs 22 and 24). The
 netlist and SPEF views gain the new cells and nets. In the Liberty views the
 register port's inputs change, because the new decode loads ``cfg_addr``,
 ``cfg_write``, ``cfg_wdata[2]`` and ``rst_cfg_n``: their arcs move by up to
@@ -219,7 +219,7 @@ register port's inputs change, because the new decode loads ``cfg_addr``,
 of 10 ns, ``rst_cfg_n``'s by up to 8.5 ps, and pin capacitances by up to
 0.04 fF. Every other arc moves by at most 1.5 ps at SS. ``make views BUILD=build/eco`` builds the ECO's views in
 ``build/eco/views``, and ``make check-views BUILD=build/eco`` passes on them
-(run 22).
+(runs 22 and 24).
 
 Test
 ----

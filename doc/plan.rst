@@ -1907,12 +1907,13 @@ estimate. These points are open:
 * The core clock tree meets 350 ps at SS in every mode on run 18's final
   layout (333.3 ps at full rate, 335.4 ps in shift mode, 50.8 ps of skew, see
   Insertion delay). Release 1.1 (run 16) missed it by 4.9 to 7.2 ps.
-* The prefetch-disable ECO (release 1.3, see Prefetch disable as an ECO) is
-  built and signed off on a copy of run 19's build (run 22): ``SIGNOFF PASS``
-  with its own configuration, 23 cells added, 50 nets routed again, no start
-  cell moved or removed, setup and hold as in release 1.2, and every own check
-  passes on its layout. Release 1.3 is declared once one ``make signoff`` from
-  an empty build has done the same.
+* Release 1.3, the prefetch-disable ECO on release 1.2's layout (see Prefetch
+  disable as an ECO), is signed off. Run 24, one ``make signoff`` of da4eafc
+  from an empty build, rebuilt release 1.2 byte for byte, signed it off, built
+  the ECO on it and signed that off with its own configuration: ``SIGNOFF
+  PASS`` for both, 23 cells added, 50 nets routed again, no start cell moved
+  or removed, setup and hold as in release 1.2, and every own check passes on
+  both layouts. The ECO has been built on this one layout of release 1.2 only.
 * Release 1.2 (run 18, fb7c6c2) is signed off: ``SIGNOFF PASS`` with setup
   met by 17.6 ps at SS and hold by 5.3 ps at FF in every mode, and every own
   check that ``make signoff`` runs passes on the same layout. Run 19, the same

@@ -155,4 +155,4 @@ Not checked
 -----------
 
 The ECO was built only on the layout of runs 17 to 19, not on the second host's (run 20). No ``make signoff`` from a clean checkout and an empty build has run the ECO yet, so release
-1.3 is not declared.
+1.3 is not declared. Run 24 has since made that run (run record *Runs 24 and 25*).

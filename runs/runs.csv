@@ -58,3 +58,5 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 21,bd2ca9b from an empty build on this host (AMD EPYC family 25 model 17),global route,full,-0.2,-0.4,10.0,,,,,52848,,detailed route stopped by the out-of-memory killer beside a testbench build and an ECO sign-off run and not restarted; every file up to cts.odb equal to run 19's byte for byte (runs/22_second_host_rebuild.rst)
 22,a1d7363 (prefetch-disable ECO) on a copy of run 19's build,ECO layout filled and signed off,full,17.6,0.0,5.3,0,0 router violations; routing DRC and LVS clean,8565.5,,53475 (patched RTL),,make eco-layout then signoff run signoff/atp_eco.toml: SIGNOFF PASS with 29 checks passed; 23 cells added and 50 nets routed again with every other net held; no start cell moved or removed; two earlier layouts failed LVS (3 shorts under held M2) and DRC (4 corner spacings) (runs/23_prefetch_disable_eco.rst)
 23,11265ed on a copy of run 22's build,ECO layout signed off,full,17.6,0.0,5.3,0,0 router violations; routing DRC and LVS clean,8565.5,53.8,53475 (patched RTL),,make eco-signoff: SIGNOFF PASS atp_eco with 30 checks passed (record compared) and every own check on the ECO layout passes (runs/23_prefetch_disable_eco.rst)
+24,da4eafc from an empty build on this host (make signoff),"release 1.2 rebuilt and the ECO layout, both signed off",full,17.6,0.0,5.3,0,0 router violations; routing DRC and LVS clean,8565.5,53.8,52848 (release 1.2); 53475 (patched RTL),,"make signoff exit 0 in 5 h 39 min: SIGNOFF PASS atp (29 passed) and atp_eco (30 passed, record compared); every own check passes on both layouts; release 1.2 final DEF and netlist equal to run 19 byte for byte, ECO final DEF and netlist equal to run 22; release 1.3 (runs/24_release_1_3.rst)"
+25,1b815a7 (patched bench) on the ECO netlists of run 22,sign-off of the patched bench only,full,,,,,,,,,,"signoff run signoff/atp_eco.toml --only lock,design,bench / coverage / gatesim / mutants (default and --seed 2): 12 runs pass in 5.8 s; 1,210 of 1,210 lines, 503 of 503 branches; gate-level 24 of 24; mutants 30 of 30 and 20 of 20, seed 2 28 of 30 and 18 of 20 (runs/24_release_1_3.rst)"

@@ -9,7 +9,26 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 
 ![Final layout of run 18 (release 1.2): standard cells in grey, clock tree buffers and gates in orange, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
 
-**Status: release 1.2, signed off, and every own check of `make signoff` met.** Release 1.2 is run
+**Status: release 1.3, signed off, and every own check of `make signoff` met on both layouts.**
+Release 1.3 is release 1.2's layout with the prefetch-disable ECO: `CONTROL` bit 2, `prefetch_off`,
+stops new prefetches for bring-up (interface specification, Prefetch disable). It is run 24, one
+`make signoff` from a clean checkout of da4eafc with an empty build and an empty `HOME`, which ended
+with exit status 0 after 5 h 39 min on this host. make rebuilt release 1.2 (final DEF and netlist equal
+to those of runs 17 and 19 byte for byte), signed it off (`SIGNOFF PASS`, 29 checks passed, every
+figure as in run 19) and ran every own check on it, then applied the patches in `eco/` to a copy of
+the sources, built the ECO on the database it had just built and signed that off with its own
+configuration, `signoff/atp_eco.toml`: `SIGNOFF PASS atp_eco` with 30 checks passed (antenna,
+rebuilt, levels and faults not applicable), the record of run 22's figures compared, and every own
+check on the ECO layout passed. The ECO places 19 cells by query with every start cell locked, adds
+four hold buffers and routes 50 nets again with every other net held as it was, so ports, pins, pin
+order, outline, placement and clock tree are release 1.2's but for the three new flops. Its final
+DEF and netlist equal those of run 22, which built it on a copy of run 19's build
+(`runs/23_prefetch_disable_eco.rst`, `runs/24_release_1_3.rst`). The figures are in the table
+*Release 1.3* below. The commits after da4eafc add tests to the patched bench and change documents
+and run records; the new tests passed a sign-off of the bench, coverage, gate-level simulation and
+mutants (run 25) but have not run in a whole `make signoff`.
+
+**Release 1.2, signed off, and every own check of `make signoff` met.** Release 1.2 is run
 18, one `make signoff` from a clean checkout of fb7c6c2, which ended with exit status 0: its
 `signoff run` ended `SIGNOFF PASS` with 29 checks passed (frozen, antenna, rebuilt, levels and faults
 are not applicable), and every own check that `make signoff` runs passed on the same layout, the core
@@ -25,21 +44,6 @@ Run 19, `make signoff` of fb7c6c2 from an empty build, rebuilt that layout: its 
 netlist equal run 17's byte for byte (the GDS differs only in the dates of its library and cell
 headers), its sign-off run ended `SIGNOFF PASS` with every figure equal to run 18's, and make ended
 with exit status 0, every own check passing with the same figures (`runs/21_run18_release.rst`).
-
-**Release 1.3 (prefetch disable as an ECO on release 1.2's layout): built and signed off on run 19's
-layout, not yet declared.** `CONTROL` bit 2, `prefetch_off`, stops new prefetches for bring-up
-(interface specification, Prefetch disable). The change is a set of patches in `eco/` that make
-applies to a copy of the sources, and a scripted ECO on release 1.2's final database: 19 cells placed
-by query with every start cell locked, four hold buffers, 50 nets routed with every other net held as
-it was. Its own sign-off configuration, `signoff/atp_eco.toml`, keeps release 1.2's ports, pins,
-placement and clock tree. Run 22 built the ECO with `make eco-layout` on a copy of run 19's build and
-signed it off (`runs/23_prefetch_disable_eco.rst`); the figures are in the table *Release 1.3* below.
-Run 23, `make eco-signoff` from a clean checkout of 11265ed in a copy of run 22's build (every ECO
-stage current by its content stamps), ended `SIGNOFF PASS` for `atp_eco` with 30 checks passed, the
-record of run 22's figures among them, and every own check on the ECO layout passed.
-Release 1.3 is declared only once one `make signoff` from a clean checkout and an empty build
-rebuilds release 1.2, builds the ECO on it and passes both sign-offs and every own check on both
-layouts; that run has not been made yet.
 
 A rebuild of release 1.2 depends, besides the committed files and the pinned thread counts, on the
 installed tools, the ASAP7 files under `FLOW_HOME` and the memory layout of the Yosys process:
@@ -92,23 +96,30 @@ the requirements' 47,000, and 100-byte packets that cross 4 KB pages run at 97.7
 | Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,598 / 2,418 packets, 10 switches each way under traffic); steady low phase at the switch output 472.2 / 485.8 ps, which misses 500 ps in every cycle by the cells' duty-cycle loss, and no handover pulse narrower than the steady ones; gate enable margins at least 44.5 ps of hold and 868.2 ps of setup; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf` on run 18's layout |
 | Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 1.6 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 18 |
 
-### Release 1.3: the prefetch-disable ECO on release 1.2's layout (run 22)
+### Release 1.3: the prefetch-disable ECO on release 1.2's layout (run 24)
+
+Run 24's sign-off of the ECO layout gave every figure of run 22 (the RTL simulation time aside), and
+its own checks gave run 22's figures; the layout is the same, byte for byte in its DEF and netlist.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off of the ECO layout | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed (antenna, rebuilt, levels, faults not applicable; record written) | `signoff run signoff/atp_eco.toml`, run 22 |
-| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the 3 new flops | 0 cells moved, removed or resized | `frozen`, run 22 |
-| Cells added, nets routed again (the ECO's own goals) | at most 40, at most 60 | 23 (19 logic and flops, 4 hold buffers; fill not compared), 50 | `frozen` and `goals`, run 22 |
-| Setup at SS / hold at FF, every mode | met | +17.6 ps in `full` / +5.3 ps, the same paths as release 1.2 | `slack`, run 22 |
+| Sign-off of release 1.2's rebuilt layout | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed, every figure as in run 19 | `signoff run signoff/atp.toml`, run 24 |
+| Sign-off of the ECO layout | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 passed (antenna, rebuilt, levels, faults not applicable; record compared, 21 of 21) | `signoff run signoff/atp_eco.toml`, run 24 |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the 3 new flops | 0 changes; 0 cells moved, removed or resized | `frozen`, run 24 |
+| Cells added, nets routed again (the ECO's own goals) | at most 40, at most 60 | 23 (19 logic and flops, 4 hold buffers; fill not compared), 50 | `goals`, run 24 |
+| Setup at SS / hold at FF, every mode | met | +17.6 ps in `full` / +5.3 ps, the same paths as release 1.2 | `slack`, run 24 |
 | Predictor's registers (the update loop), `full`, flow's extraction | no loss | 52.1 ps before, 52.0 ps after | `make eco-reports`, run 22 |
-| Patched bench, coverage, mutants | all pass, 90%, 85% / 70% | 12 runs pass (5.1 s of simulation); 1,210 of 1,210 lines, 503 of 503 branches; 29 of 30 and 20 of 20 | `signoff run`, run 22 |
-| Equivalence and RTL to netlist | proved | equiv against the resynthesis: every point; rtl against the patched RTL: all but the same 4 of 30,067 points, which rest on random runs | `signoff run`, run 22 |
-| Routing, DRC, LVS, crossings (the new synchronizer listed) | clean | clean | `signoff run`, run 22 |
-| Clock-path slew at TT | 60 ps | 59.7 ps (no `ck_hif` wire moved) | `clocks`, run 22 |
-| Core tree at SS, `full` / `shift`, skew | 350 ps, 80 ps | 333.4 / 335.5 ps, 50.8 ps | `make check-clock-tree`, run 22 |
-| Utilization, SLVT share | 49 to 57%, 32% | 53.8%, 11.2% | own checks, run 22 |
-| Scan shift through the chains with the new flops | no wrong bit | 8 chains, 9,206 flops, 0 wrong | `make scan-shift`, run 22 |
-| Rate switch, zero delay; four-state reset of the patched RTL | pass | pass; pass | own checks, run 22 |
+| Patched bench, coverage, mutants | all pass, 90%, 85% / 70% | 12 runs pass; 1,210 of 1,210 lines, 503 of 503 branches; 29 of 30 and 20 of 20 | `signoff run`, run 24 (bench of da4eafc) |
+| The same with the tests added after da4eafc | all pass, 90%, 85% / 70% | 12 runs pass in 5.8 s; 1,210 of 1,210, 503 of 503; 30 of 30 and 20 of 20, and 28 of 30 and 18 of 20 in the seed-2 draw; gate-level 24 of 24 | `signoff run --only`, run 25 (1b815a7) |
+| Equivalence and RTL to netlist | proved | equiv against the resynthesis: every point; rtl against the patched RTL: all but the same 4 of 30,067 points, which rest on random runs | `signoff run`, run 24 |
+| Routing, DRC, LVS, crossings (the new synchronizer listed) | clean | clean | `signoff run`, run 24 |
+| Clock-path slew at TT | 60 ps | 59.7 ps (no `ck_hif` wire moved) | `clocks`, run 24 |
+| Core tree at SS, `full` / `shift`, skew | 350 ps, 80 ps | 333.4 / 335.5 ps, 50.8 ps (9,000 flops; `ck_cfg` 115.0 ps with 67 flops) | `make check-clock-tree`, run 24 |
+| Utilization, SLVT share | 49 to 57%, 32% | 53.8%, 11.2% of cells (6,917 of 61,486) | own checks, run 24 |
+| Scan shift through the chains with the new flops | no wrong bit | 8 chains, 9,206 flops, 0 wrong | `make scan-shift`, run 24 |
+| Rate switch, zero delay; four-state reset of the patched RTL | pass | pass; pass | own checks, run 24 |
+| Rate switch with the routed delays, SS / FF | as release 1.2 | the same figures as release 1.2: steady low phase 472.2 / 485.8 ps (still open, see below), every descriptor once (2,598 / 2,418 packets), gate enable margins at least 44.5 ps of hold and 868.2 ps of setup | `make rate-switch-sdf` on the ECO layout of runs 22 and 23 (the same layout) |
+| Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 1.6 ps early; LEF byte for byte release 1.2's | `make check-views BUILD=build/eco`, run 24 |
 
 ### Clock insertion and skew for each mode
 
@@ -137,17 +148,25 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 
 ## Open items
 
-- Release 1.3 is not declared: the prefetch-disable ECO was built and signed off on a copy of run
-  19's build (run 22), but no `make signoff` from a clean checkout and an empty build has yet rebuilt
-  release 1.2, built the ECO on it and signed off both. The ECO finds its cells and nets by query so
-  that it can build on another rebuild of release 1.2 (run 20's, say), but it has run only on the
-  layout of runs 17 to 19.
-- The patched bench covers `rst_hif_n` with the bit at 1 only by a write in the first cycle after the
-  reset, not under traffic with prefetches in flight, and it leaves the value of `STAT_PF` between
-  the write and the rise of `ats_req_ready` unchecked, since the specification leaves it free. A draw
-  of mutants with another seed (`--seed 2`) caught 23 of 30 on both release 1.2's and the patched
-  bench, with the same survivors outside the new logic; those gaps of release 1.2's bench were not
-  looked into, and sign-off's own draw (29 of 30) stands.
+- The ECO finds its cells and nets by query so that it can build on another rebuild of release 1.2
+  (run 20's, say), but it has run only on one layout, that of runs 17 to 19 and 24.
+- A second draw of mutants (`--seed 2`) caught 23 of 30 and 17 of 20 on release 1.2's bench, which
+  is locked and stays as it is. From 1b815a7 on, after the run that release 1.3 rests on, the patched
+  bench has directed tests for six of those survivors (pending-table prefetches under the same and
+  another PASID, a 2 MB prefetch against a 4 KB demand inside it, fills under a stream of hits,
+  `DMA_CREDITS` values, the `core_in_reset` edges, and `ck_tst` running in functional operation) and
+  a run of `rst_hif_n` alone with `prefetch_off` at 1 under traffic with prefetches in flight. On the
+  ECO's sources the seed-2 draw then catches 28 of 30 and 18 of 20, and the default draw 30 of 30 and
+  20 of 20 (run 25). The four seed-2 survivors that remain change no output under legal stimulus:
+  the reset value of `u_merge.drain_delay_valid` only clears a `chain_live` bit that is still 0 after
+  reset; `walk_done` rises only on a walk that starts empty, which merge never hands to parking (the
+  coverage exclusion says the same); and the `s1_valid` and `wr_valid` terms of `retry_flight` and
+  `wait_coming` differ only in the cycle after a reset edge, while the registers they feed are still
+  held in reset. Default mutant 24 (the S1 term of the retry-in-flight check) is now caught only
+  because the `rst_hif_n` run checks that prefetches were in flight at its reset and, with the mutant,
+  none were; that is a difference in timing that the specification leaves free. The value of
+  `STAT_PF` between the write and the rise of `ats_req_ready` stays unchecked, since the
+  specification leaves it free.
 
 - The core tree meets its limit on run 18 with 16.7 ps to spare at full rate and 14.6 ps in `shift`.
   The tree stage of 83094d3 leaves these weak points: global route ended at -0.2 ps of setup after
@@ -244,7 +263,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur for `make model`.
 | `make prove-fill-flush` | the equivalence proof of control mutant 103 in `atp_merge` with `atp_lookup` (`tests/formal/`), about 20 s; `make prove-fill-flush-fails` shows it refuting a broken flush |
 | `make place` | synthesis to detailed placement in `build/atp/` |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock slew, utilization, SLVT share, scan shift, rate switch, four-state reset, hand-off views and their check (run 19 took about 4 h 10 min from an empty build on 15 cores, sharing them with other runs); from 9b27480 on it then runs `make eco-signoff`, which builds the prefetch-disable ECO on that layout first (not yet run from an empty build) |
+| `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock slew, utilization, SLVT share, scan shift, rate switch, four-state reset, hand-off views and their check (run 19 took about 4 h 10 min from an empty build on 15 cores, sharing them with other runs); from 9b27480 on it then runs `make eco-signoff`, which builds the prefetch-disable ECO on that layout first (run 24 took 5 h 39 min from an empty build: 3 h 7 min to release 1.2's GDS, 18 min for its sign-off, 41 min for its own checks, 12 min for the ECO layout, 26 min for its sign-off and 54 min for its own checks) |
 | `make eco` | the ECO round on the routed database: a port buffer on `tst_se` and hold repair in `shift` (a second pass reads the changed nets unwired), then repair in `full` with 30 ps of setup margin and scan flops free to be sized, on extracted parasitics, then the design routed again (about 1 h 25 min) |
 | `make rate-switch-sdf` | the rate-switch simulation with the final layout's delays at SS and FF (SDF from `NETSIM_DB`, netlist `NETSIM_NETLIST`), about 25 minutes a corner, outside `make signoff` |
 | `make views` | the hand-off views of the final database in `build/atp/views`: GDS, LEF, Liberty of `full` and `reduced` at SS and FF, netlist, SPEF, SDC; `make check-views` checks them (both are part of `make signoff` from 685654f) |
