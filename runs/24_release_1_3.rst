@@ -115,6 +115,9 @@ da4eafc. 1b815a7 adds directed tests to the patched bench (``eco/tb.patch``) for
 survivors, in four of the existing runs, and a run of ``rst_hif_n`` alone with ``prefetch_off`` at 1
 under traffic:
 
+The four that survive were judged by reading the RTL, not by a proof; sign-off's mutant analysis did
+not prove them equivalent.
+
 .. list-table:: Seed-2 survivors on the patched bench of da4eafc
    :header-rows: 1
 

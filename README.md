@@ -108,7 +108,7 @@ its own checks gave run 22's figures; the layout is the same, byte for byte in i
 | Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the 3 new flops | 0 changes; 0 cells moved, removed or resized | `frozen`, run 24 |
 | Cells added, nets routed again (the ECO's own goals) | at most 40, at most 60 | 23 (19 logic and flops, 4 hold buffers; fill not compared), 50 | `goals`, run 24 |
 | Setup at SS / hold at FF, every mode | met | +17.6 ps in `full` / +5.3 ps, the same paths as release 1.2 | `slack`, run 24 |
-| Predictor's registers (the update loop), `full`, flow's extraction | no loss | 52.1 ps before, 52.0 ps after | `make eco-reports`, run 22 |
+| Predictor's registers (the update loop), `full`, flow's extraction | no loss | 52.1 ps before, 52.0 ps after | `make eco-reports`, run 24 (as run 22) |
 | Patched bench, coverage, mutants | all pass, 90%, 85% / 70% | 12 runs pass; 1,210 of 1,210 lines, 503 of 503 branches; 29 of 30 and 20 of 20 | `signoff run`, run 24 (bench of da4eafc) |
 | The same with the tests added after da4eafc | all pass, 90%, 85% / 70% | 12 runs pass in 5.8 s; 1,210 of 1,210, 503 of 503; 30 of 30 and 20 of 20, and 28 of 30 and 18 of 20 in the seed-2 draw; gate-level 24 of 24 | `signoff run --only`, run 25 (1b815a7) |
 | Equivalence and RTL to netlist | proved | equiv against the resynthesis: every point; rtl against the patched RTL: all but the same 4 of 30,067 points, which rest on random runs | `signoff run`, run 24 |
@@ -157,7 +157,8 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
   `DMA_CREDITS` values, the `core_in_reset` edges, and `ck_tst` running in functional operation) and
   a run of `rst_hif_n` alone with `prefetch_off` at 1 under traffic with prefetches in flight. On the
   ECO's sources the seed-2 draw then catches 28 of 30 and 18 of 20, and the default draw 30 of 30 and
-  20 of 20 (run 25). The four seed-2 survivors that remain change no output under legal stimulus:
+  20 of 20 (run 25). The four seed-2 survivors that remain change no output under legal stimulus by a reading of the RTL
+  (no proof was run, and sign-off's mutant analysis did not prove them equivalent):
   the reset value of `u_merge.drain_delay_valid` only clears a `chain_live` bit that is still 0 after
   reset; `walk_done` rises only on a walk that starts empty, which merge never hands to parking (the
   coverage exclusion says the same); and the `s1_valid` and `wr_valid` terms of `retry_flight` and
