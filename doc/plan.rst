@@ -1852,7 +1852,8 @@ decks in all three modes on one layout. Our own scripts cover the rest:
      - run on run 9's final database (see below)
 
 The rate-switch simulation with delays (``make rate-switch-sdf``, or one corner
-with ``rate-switch-sdf-slow`` and ``rate-switch-sdf-fast``) takes the final
+with ``rate-switch-sdf-slow`` and ``rate-switch-sdf-fast``; ``make signoff`` runs
+both corners beside the sign-off run) takes the final
 database and netlist from ``NETSIM_DB`` and ``NETSIM_NETLIST`` and never starts
 the back end. One OpenROAD session per corner reads the database in the full
 mode of the flow, extracts the parasitics with OpenRCX and writes an SDF of that

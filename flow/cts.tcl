@@ -1117,6 +1117,153 @@ foreach entry $late_gates {
 
 puts "cts: [upsize_slow_drivers] tree buffers at six units on the balanced tree"
 
+# slow nets split between two drivers
+# Upsizing leaves the wire-bound nets slow. On run 30's placement a BUFx24 with 17.5 ps at its output
+# reached eight leaf buffers 45 um away with 78 ps at TT, and one driving 23 leaf buffers had 47 ps at
+# its own output. A net between tree buffers and gates that still has more than 42 ps of slew at SS at a
+# load gets a second driver of its kind on the same input net. The loads are parted by location into
+# two groups, and the group further from the driver goes to the new one, placed halfway between the
+# driver and that group's middle so that the net above and the new net share the wire. Placed at the
+# group's middle, the new drivers stretched the nets above them, which were split in turn, and the
+# register tree's root net reached 105 ps at TT. The limit leaves room below the 55 ps at TT for
+# routing, which made release 1.2's trunk nets 12% slower than this estimate at the median and 27% at
+# the 90th percentile. Leaf nets are left alone, since no register clock pin comes near the limit.
+proc slow_nets {limit} {
+  set found {}
+  foreach cell [get_cells -filter "ref_name =~ BUF*" *] {
+    if {![clock_buffer $cell]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![string match clkbuf_* [$inst getName]]} continue
+    set output [output_net $cell]
+    if {$output eq "" || $output eq "NULL"} continue
+    set worst 0.0
+    set leaf 0
+    foreach load [get_pins -quiet -of_objects $output -filter "direction == input"] {
+      if {[get_property $load is_register_clock] \
+          && ![string match ICG* [get_property [get_cells -of_objects $load] ref_name]]} {
+        set leaf 1
+        break
+      }
+      set worst [expr {max($worst, [pin_slew $load])}]
+    }
+    if {!$leaf && $worst > $limit} {
+      lappend found [list $inst [sta::sta_to_db_net $output] $worst]
+    }
+  }
+  return $found
+}
+
+proc iterm_xy {iterm} {
+  return [[$iterm getInst] getLocation]
+}
+
+proc two_groups {loads} {
+  set first [lindex $loads 0]
+  set far 0
+  foreach load $loads {
+    lassign [iterm_xy $first] x0 y0
+    lassign [iterm_xy $load] x y
+    if {abs($x - $x0) + abs($y - $y0) > $far} {
+      set far [expr {abs($x - $x0) + abs($y - $y0)}]
+      set seed_b $load
+    }
+  }
+  set seed_a $seed_b
+  set far 0
+  foreach load $loads {
+    lassign [iterm_xy $seed_b] x0 y0
+    lassign [iterm_xy $load] x y
+    if {abs($x - $x0) + abs($y - $y0) >= $far} {
+      set far [expr {abs($x - $x0) + abs($y - $y0)}]
+      set seed_a $load
+    }
+  }
+  set centres [list [iterm_xy $seed_a] [iterm_xy $seed_b]]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set groups {{} {}}
+    foreach load $loads {
+      lassign [iterm_xy $load] x y
+      set best 0
+      set nearest ""
+      foreach index {0 1} {
+        lassign [lindex $centres $index] cx cy
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$nearest eq "" || $d < $nearest} {
+          set nearest $d
+          set best $index
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $load]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} break
+    set centres [list [centre [lindex $groups 0]] [centre [lindex $groups 1]]]
+  }
+  return $groups
+}
+
+proc input_slew {buffer} {
+  set pin [get_pins [$buffer getName]/A]
+  set worst 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set worst [expr {max($worst, [pin_slew $load])}]
+  }
+  return $worst
+}
+
+set slow_limit 42
+set slow_splits 0
+set pulled 0
+for {set round 0} {$round < 3} {incr round} {
+  set slow [slow_nets $slow_limit]
+  if {![llength $slow]} break
+  set clones {}
+  foreach entry $slow {
+    lassign $entry driver net worst
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] < 2} continue
+    lassign [two_groups $loads] group_a group_b
+    if {![llength $group_a] || ![llength $group_b]} continue
+    lassign [$driver getLocation] dx dy
+    lassign [centre $group_a] ax ay
+    lassign [centre $group_b] bx by
+    set far $group_b
+    if {abs($ax - $dx) + abs($ay - $dy) > abs($bx - $dx) + abs($by - $dy)} {
+      set far $group_a
+    }
+    lassign [centre $far] fx fy
+    set buffer [new_clock_buffer [[$driver getMaster] getName] clkbuf_slow_$slow_splits \
+      [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]]
+    drive $buffer [[$driver findITerm A] getNet] $far clknet_slow_$slow_splits
+    lappend clones [list $buffer $dx $dy]
+    incr slow_splits
+  }
+  global_connect
+  update_arrivals
+
+  # A new driver that makes the net above it slow moves halfway back toward the driver it came from.
+  # In the first trial of this pass, new drivers far from their twins carried the slow nets up the
+  # tree to the net between the switch and the register tree's root.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set moved 0
+    foreach clone $clones {
+      lassign $clone buffer dx dy
+      if {[input_slew $buffer] <= $slow_limit} continue
+      lassign [$buffer getLocation] x y
+      $buffer setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
+      incr moved
+    }
+    if {!$moved} break
+    incr pulled $moved
+    update_arrivals
+  }
+}
+puts "cts: $slow_splits slow tree nets split, $pulled moves back, [llength [slow_nets $slow_limit]] left over $slow_limit ps at SS"
+
 # first buffers against the test muxes
 abut_first_buffers u_hif_mux/u_clock_out hif_mux
 abut_first_buffers u_cfg_mux/u_clock_out cfg_mux

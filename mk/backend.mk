@@ -73,9 +73,14 @@ endef
 $(foreach stage,cts routed eco,$(eval $(call timing_report,$(stage))))
 
 # the whole sign-off run on the final layout, then the project's own checks on it
-# Every check runs even when an earlier one fails, and the target fails if any of them did.
+# Every check runs even when an earlier one fails, and the target fails if any of them did. The rate
+# switches with routed delays take about half an hour a corner on one core each, so both corners run
+# beside the sign-off run and the other checks.
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/synth.v
 	@status=0; \
+	$(MAKE) -k -j 2 rate-switch-sdf > $(LOGS)/rate_switch_sdf.log 2>&1 & sdf_job=$$!; \
 	signoff run signoff/atp.toml -j $(SIGNOFF_THREADS) --out build/signoff/atp || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_FAIL) || status=1; \
+	wait $$sdf_job || status=1; \
+	grep "^sdf: \|^rate: shortest\|^rate: PASS\|^rate: FAIL\|^netsim: \|rror" $(LOGS)/rate_switch_sdf.log; \
 	exit $$status

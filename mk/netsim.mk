@@ -7,8 +7,8 @@ NETSIM_BUILD ?= build/netsim
 NETSIM := $(PYTHON) tests/netsim/run.py --netlist $(NETSIM_NETLIST) --build $(NETSIM_BUILD) --seed $(NETSIM_SEED)
 NETSIM_CORNERS := slow fast
 
-# The delayed rate switch takes about 25 minutes a corner, so it runs on the final layout by its own
-# targets and not within make signoff.
+# The delayed rate switch takes about half an hour a corner. make signoff runs both corners beside the
+# sign-off run, and its own targets run it alone.
 OWN_CHECKS += scan-shift rate-switch
 OWN_CHECKS_FAIL += scan-shift-fails rate-switch-fails
 

@@ -283,8 +283,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur for `make model`.
 | `make prove-fill-flush` | the equivalence proof of control mutant 103 in `atp_merge` with `atp_lookup` (`tests/formal/`), about 20 s; `make prove-fill-flush-fails` shows it refuting a broken flush |
 | `make place` | synthesis, floorplan, grid, scan flops, spare cells, global placement, stitching and detailed placement in `build/atp/` |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock-path slew, utilization, SLVT share, spare reach on the placed and final databases, scan shift, rate switch, four-state reset, hand-off views and their check (run 19 took about 4 h 10 min from an empty build on 15 cores, sharing them with other runs) |
+| `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock-path slew, utilization, SLVT share, spare reach on the placed and final databases, scan shift, rate switch at zero delay and with the routed delays at SS and FF (beside the sign-off run), four-state reset, hand-off views and their check (run 19 took about 4 h 10 min from an empty build on 15 cores, sharing them with other runs) |
 | `make eco` | the ECO round on the routed database: a port buffer on `tst_se` and hold repair in `shift` (a second pass reads the changed nets unwired), then the `ck_hif` drivers sized at TT on the routed tree and repair in `full` with 30 ps of setup margin and scan flops free to be sized, on extracted parasitics, then the design routed again (about 1 h 25 min) |
-| `make rate-switch-sdf` | the rate-switch simulation with the final layout's delays at SS and FF (SDF from `NETSIM_DB`, netlist `NETSIM_NETLIST`), about 25 minutes a corner, outside `make signoff` |
+| `make rate-switch-sdf` | the rate-switch simulation with the final layout's delays at SS and FF (SDF from `NETSIM_DB`, netlist `NETSIM_NETLIST`), about half an hour a corner; `make signoff` runs both corners |
 | `make views` | the hand-off views of the final database in `build/atp/views`: GDS, LEF, Liberty of `full` and `reduced` at SS and FF, netlist, SPEF, SDC; `make check-views` checks them (both are part of `make signoff` from 685654f) |
 | `make runs/routed.png` | the layout picture of the final database |
