@@ -66,3 +66,6 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 29,"run 28's placement, fence rows ending with the inverter (tree stage)",clock tree,full,0.0,0.0,6.3,n/a,n/a,,,52543,,"core tree at SS 352.3 / 353.0 / 363.4 ps in full / reduced / shift against 350, skew 60.8 ps; 89 core and 42 ck_hif tree pins over 55 ps at TT, worst 247.4 ps at the context macros' gate clock pins; shift hold +10.0 ps (runs/27_revb_first_tree.rst)"
 29r,"run 29's tree, global and detailed route (no post-route round)",routed,full,-40.1,-3.30,-12.1 (FF),0,0 router violations,,,52543,,"global route -1.4 ps, 634 mm, no overflow; core tree routed 352.3 / 353.6 / 363.0 ps at SS, skew 66.8 ps; clock sinks at most 39.5 ps at TT, 99 core and 19 ck_hif inner pins over 55 ps; switch output narrower phase 499.2 ps at SS and 498.7 ps at FF with the routed delays (runs/27_revb_first_tree.rst)"
 30,feacb3c on run 28's placement (tree stage),clock tree,full,0.0,0.0,8.7,n/a,n/a,,,52543,,"core tree at SS 332.1 / 333.0 / 338.8 ps in full / reduced / shift, skew 49.7 ps, every ck_tst flop within 49.9 ps at SS and 54.5 ps at FF (check-clock-tree passes); 64 core and 11 ck_hif inner pins over 55 ps at TT, no sink (runs/28_revb_tree_stage.rst)"
+31,"run 28's placement, slow tree nets split with the new driver at its group's middle (tree stage)",clock tree,full,0.0,0.0,6.5,n/a,n/a,,,52543,,"core tree at SS 356.6 / 357.4 / 363.2 ps, skew 61.5 ps; 9 core inner pins over 55 ps at TT, worst 105.1 ps on the net from the switch to the register tree's root (runs/29_revb_tree_slew.rst)"
+32,"run 28's placement, new drivers halfway to their group, leaf nets left alone (tree stage)",clock tree,full,0.0,0.0,10.0,n/a,n/a,,,52543,,"core tree at SS 331.7 / 332.5 / 338.3 ps, skew 40.9 ps; no clock pin over 55 ps at TT, worst 53.0 ps (runs/29_revb_tree_slew.rst)"
+33,1141011 on run 28's placement (tree stage),clock tree,full,-0.2,-0.2,9.8,n/a,n/a,,,52543,,"core tree at SS 327.3 / 328.1 / 333.9 ps, skew 32.5 ps, every ck_tst flop within 32.5 ps at SS and 41.1 ps at FF; no clock pin over 55 ps at TT, worst 50.5 ps at a macro gate output and 42.9 ps at a tree buffer input; 65 nets split (runs/29_revb_tree_slew.rst)"
