@@ -3,9 +3,15 @@
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: ci-function model-test reset-4state prove-fill-flush prove-fill-flush-fails ci-flow ci-early check-floorplan-fails \
-    ci-spares check-spare-reach-fails
+# The checks run four at a time, so that the bench, coverage and mutants overlap synthesis and placement:
+# one after another they took 24 minutes.
+.PHONY: ci-checks
+ci:
+	$(MAKE) -j 4 --output-sync=target ci-checks
 	@echo "ci: all checks passed"
+
+ci-checks: ci-function model-test reset-4state prove-fill-flush prove-fill-flush-fails ci-flow ci-early \
+    check-floorplan-fails ci-spares check-spare-reach-fails
 
 # bench, coverage and mutants through sign-off
 ci-function:

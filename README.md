@@ -278,7 +278,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` (via `.ci/run`) | the test command: bench, coverage and mutants through sign-off, reference model tests, four-state reset simulation, the proof of mutant 103 and its failing case, the flow through global placement with the spare cells, the early sign-off run, the floorplan check, the spare reach report on the stitched placement and the failing cases of both checks |
+| `make ci` (via `.ci/run`) | the test command, four checks at a time: bench, coverage and mutants through sign-off, reference model tests, four-state reset simulation, the proof of mutant 103 and its failing case, the flow through global placement with the spare cells, the early sign-off run, the floorplan check, the spare reach report on the stitched placement and the failing cases of both checks |
 | `make check-synth-determinism` | two syntheses at once in folders of different names with environments of different sizes, compared byte for byte (about 1 min); `SYNTH_SCRIPT=` tests another script |
 | `make prove-fill-flush` | the equivalence proof of control mutant 103 in `atp_merge` with `atp_lookup` (`tests/formal/`), about 20 s; `make prove-fill-flush-fails` shows it refuting a broken flush |
 | `make place` | synthesis, floorplan, grid, scan flops, spare cells, global placement, stitching and detailed placement in `build/atp/` |
