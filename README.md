@@ -38,20 +38,21 @@ passing on both layouts (`runs/24_release_1_3.rst`). Its figures are in the tabl
 
 ### Revision B so far
 
-The figures below come from runs 26 to 30 (commits 3ec74fa to feacb3c; `runs/runs.csv` and the run
-records 25 to 28 give each run's commit).
+The figures below come from runs 26 to 33 (commits 3ec74fa to 1141011; `runs/runs.csv` and the run
+records 25 to 29 give each run's commit).
 
 | Item | State at this commit |
 |---|---|
 | Prefetch disable in the RTL, testbench and reference model | done: the bench's 12 runs pass, coverage 1,210 of 1,210 lines and 503 of 503 branches, mutants 30 of 30 and 20 of 20, 28 of 30 and 18 of 20 with `--seed 2` (the same four survivors as release 1.3), `signoff run --only` on the folded sources |
 | Deterministic netlist | done: `make check-synth-determinism` passes (two syntheses in folders of different names with environments of different sizes give the same `synth.v`), and fails on da4eafc's script in 7 of 9 runs (run 26) |
 | Spare cells | done to placement: 50 clusters of 22 cells (1,100 cells, 135.6 um2) fixed before global placement; the floorplan check counts them and the reach report passes on the placement; not yet on a routed layout |
-| Timed switch enables | constraints done; the open gate's enable path has +809.0 ps of setup at SS and +47.9 ps of hold at FF in `full` (+1,390.5 and +48.0 ps in `reduced`) at the tree stage |
+| Timed switch enables | constraints done; the open gate's enable path has +809.0 ps of setup at SS and +47.9 ps of hold at FF in `full` (+1,390.5 and +48.0 ps in `reduced`) at run 30's tree stage |
 | Balanced switch and test mux output stage | built; with run 29's routed delays the switch output's narrower phase is 499.2 ps at SS and 498.7 ps at FF (472.2 and 485.8 ps in release 1.2), so `switch_pulse_delayed` stays open with its fourth attempt; the rate-switch simulation with those delays passes at SS and FF (2,715 and 2,789 packets out once) |
-| Core tree insertion and skew | met at the tree stage (run 30): 332.1 / 333.0 / 338.8 ps at SS in `full` / `reduced` / `shift`, 49.7 ps of skew, placement estimate; not yet routed |
-| Clock-path slew at most 55 ps at TT at every tree pin | not met: run 30's tree has 64 core and 11 `ck_hif` inner pins over it on the placement estimate (no sink); the own check fails, as it does on release 1.2's layout |
+| Core tree insertion and skew | met at the tree stage (run 33): 327.3 / 328.1 / 333.9 ps at SS in `full` / `reduced` / `shift`, 32.5 ps of skew, placement estimate; not yet on a final layout |
+| Clock-path slew at most 55 ps at TT at every tree pin | met at the tree stage (run 33, placement estimate): worst 50.5 ps at a macro gate output and 42.9 ps at a tree buffer input, after slow tree nets get a second driver (75 pins over 55 ps in run 30); not yet on a final layout |
 | `ck_hif` drivers sized after detailed routing | a step of the post-route repair round; not yet run on revision B |
 | Layout, sign-off, release | run 29's first tree was routed for a look (no overflow, no router violation, setup -40.1 ps before the post-route round); no post-route round, sign-off, own checks on a final layout or views yet; release 2.0 is not declared |
+| CI time | 16 min 41 s for `.ci/run` on a clean clone of 8c234f0 with an empty `HOME`, beside a layout run (four checks at a time; 24 min 17 s one after another at the last landing) |
 
 ## Results of release 1.2 (run 18)
 
