@@ -12,8 +12,8 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 ## Status
 
 **Release 1.3 is the signed-off release. Revision B (release 2.0) is in progress at this commit and
-is not signed off: its sources are in place and its tree meets insertion and skew at the tree stage,
-but the trees miss the own clock-path slew limit and no final layout has been signed off.**
+is not signed off: its sources are in place and its trees meet insertion, skew and the own
+clock-path slew limit at the tree stage, but no final layout has been signed off.**
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
