@@ -532,8 +532,9 @@ enable of the open gate is timed on that gate's own clock.
        distinct spare of each kind within 25 um of every cell of release
        1.3's change, seen to fail on a bad input (three misses on a grid
        without the extra clusters). It passes on the placement, every cell
-       served within 18.0 um, and in CI on the stitched placement; not yet
-       run on a final database. The metal-only change itself is release 2.1.
+       served within 18.0 um, in CI on the stitched placement, and on run
+       34's final database (worst 18.0 um). The metal-only change itself is
+       release 2.1.
    * - B2
      - The 55 ps slew goal at TT, read at every tree pin, fails at the
        ``ck_hif`` test mux's OR2x4 output (94.0 ps at SS in run 18, about
@@ -549,8 +550,10 @@ enable of the open gate is timed on that gate's own clock.
      - ``make check-clock-slew`` (every tree, corner and mode, failing above
        55 ps at TT) fails on release 1.2's final layout (138.6 ps on the
        ``ck_hif`` tree) and on revision B's first tree (run 29: 67.7 ps on the
-       ``ck_hif`` leaves, 247.4 ps at the context macros' gates); with sign-off
-       ``clocks``, not yet run on a routed revision B.
+       ``ck_hif`` leaves, 247.4 ps at the context macros' gates). It passes on
+       run 34's final layout (50.6 ps on the core tree, 48.1 ps on the
+       ``ck_hif`` tree, no ``ck_hif`` driver resized), as does sign-off
+       ``clocks`` (34.5 ps at the sinks).
    * - B3
      - The estimate of 499.2 and 498.8 ps for about 3 ps of insertion holds
        only with ICGx4 gates and BUFx6f port buffers besides the NOR3 and
@@ -566,8 +569,9 @@ enable of the open gate is timed on that gate's own clock.
        (run 29): 363.4 ps at SS on the placement estimate, 11.1 ps above full
        rate, so the tree was redone; run 30's tree reads 338.8 ps. ``make
        rate-switch-sdf`` on run 29 after detailed routing: narrower phase
-       499.2 ps at SS and 498.7 ps at FF, every descriptor out once. On a
-       final layout, not yet run.
+       499.2 ps at SS and 498.7 ps at FF, every descriptor out once. On run
+       34's final layout: 333.6 ps in ``shift`` at SS, and with its routed
+       delays a narrower phase of 499.9 ps at SS and 498.7 ps at FF.
    * - B4
      - A spare flop beside a cache way, used as a synchronizer stage and
        clocked from the nearest core leaf, which hangs under that way's bank
@@ -590,6 +594,6 @@ enable of the open gate is timed on that gate's own clock.
      - The CI floorplan check on revision B's placement, with every spare
        present and none on a chain, passes, and refuses a spare on a chain
        and a spare missing or moved. ``make scan-shift`` counts the spares
-       apart and refuses a netlist with one on a chain; it passed on a
-       placed netlist with spares and has not yet run on revision B's final
-       netlist.
+       apart and refuses a netlist with one on a chain; it passes on run
+       34's final netlist (9,206 flops on 8 chains, 100 spare scan flops
+       off them).

@@ -245,8 +245,48 @@ and power grid. What an integrator sees changes as follows.
   views of ``full`` and ``reduced`` carry the case analysis of the closed gate
   only.
 
-The views of revision B are not yet built, so the differences in the LEF
-obstructions and in the Liberty arcs are not yet known.
+The views of run 34 compare with release 1.2's as follows. Each timing figure
+below is the first entry of its Liberty table (the smallest load or
+transition).
+
+* The LEF is byte for byte release 1.2's: the same size, pins, layers and
+  obstructions.
+* The clock ports load less, because each now drives a small port buffer or a
+  clock gate (full mode at SS):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Port
+       - Capacitance, release 1.2 / revision B (fF)
+       - Latest clock tree path, release 1.2 / revision B (ps)
+     * - ``ck_core``
+       - 2.53 / 1.39
+       - 341.2 / 307.5
+     * - ``ck_eco``
+       - 2.49 / 1.40
+       - 16.7 / 15.4
+     * - ``ck_hif``
+       - 17.92 / 2.51
+       - 279.7 / 157.8
+     * - ``ck_cfg``
+       - 4.17 / 2.75
+       - 96.3 / 115.5
+     * - ``ck_tst``
+       - 2.58 / 2.01
+       - none in the functional views
+
+* The ``ck_hif`` tree is about 120 ps shorter at SS (179.5 ps to its flops
+  against 313.4 ps). The ATS inputs therefore need up to 157 ps more setup
+  (462.9 ps at most, against 330.5 ps) and up to 146 ps less hold, and the
+  ATS outputs come up to 199 ps earlier, except ``ats_cpl_ready``, whose
+  clock-to-output grows from 778.1 to 823.6 ps at SS.
+* On ``ck_core`` the latest clock-to-output is 705.9 ps at SS (639.3 ps in
+  release 1.2), and setup and hold at the inputs move by 54 ps at most.
+
+The timing views of run 34 are not accepted yet: their ``ats_cpl_ready``
+clock-to-output arc is 3.6 to 4.0 ps earlier than the layout's own timing,
+against the 3 ps that ``make check-views`` allows.
 
 Test
 ----

@@ -1173,6 +1173,18 @@ pin against 55 ps at TT, a limit of the project's own that is kept out of the
 SDC because an SDC limit would bind at SS. The ``ck_hif`` drivers are sized
 after detailed routing on the routed tree.
 
+Upsizing alone leaves wire-bound nets slow: a BUFx24 whose output switches in
+17.5 ps reached eight leaf buffers 45 um away with 78 ps at TT. The tree stage
+therefore gives a net between tree buffers and gates a second driver of the same
+kind on the same input net when it has more than 42 ps at SS at a load, and
+hands it the group of loads further from the first driver. The new driver
+stands halfway between the first one and that group, and moves halfway back
+when it makes the net above it slow, so that a split doesn't stretch the nets
+toward the root. The 42 ps leave room for routing, which made trunk nets up to
+a third slower than the placement estimate. On run 34's final layout the worst
+pin is 50.6 ps at TT (a macro gate's output). Run 30's tree, without the
+split, had 77.7 ps at the tree stage.
+
 In ``full`` the case analysis holds only the ``ck_eco`` gate's enable at 0, in
 ``reduced`` only the ``ck_core`` gate's, and in ``shift`` ``tst_mode`` at 1
 closes both through the logic. The enable path of the open gate, from its
@@ -1997,8 +2009,12 @@ close the rate-switch item that release 1.2 left open (see Switch and test mux
 output stage). The test muxes get the same output stage, because the design
 review of revision B found their OR2 outputs over the clock-path slew goal
 (finding B2). The outline, macro row, pins, power grid and limits stay as they
-were. Revision B is not yet routed or signed off, and release 1.3 remains the
-signed-off release.
+were. Release 1.3 remains the signed-off release. Run 34, one ``make signoff``
+of revision B from a clean checkout, passed every sign-off check but ``record``,
+which still held release 1.2's figures until run 35 recorded revision B's, and
+every own check but ``make check-views``, whose ``ats_cpl_ready``
+clock-to-output arc is 4.0 ps early against 3 ps. Release 2.0 waits for a clean
+run of a commit with both in order.
 
 These points are open:
 

@@ -69,3 +69,5 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 31,"run 28's placement, slow tree nets split with the new driver at its group's middle (tree stage)",clock tree,full,0.0,0.0,6.5,n/a,n/a,,,52543,,"core tree at SS 356.6 / 357.4 / 363.2 ps, skew 61.5 ps; 9 core inner pins over 55 ps at TT, worst 105.1 ps on the net from the switch to the register tree's root (runs/29_revb_tree_slew.rst)"
 32,"run 28's placement, new drivers halfway to their group, leaf nets left alone (tree stage)",clock tree,full,0.0,0.0,10.0,n/a,n/a,,,52543,,"core tree at SS 331.7 / 332.5 / 338.3 ps, skew 40.9 ps; no clock pin over 55 ps at TT, worst 53.0 ps (runs/29_revb_tree_slew.rst)"
 33,1141011 on run 28's placement (tree stage),clock tree,full,-0.2,-0.2,9.8,n/a,n/a,,,52543,,"core tree at SS 327.3 / 328.1 / 333.9 ps, skew 32.5 ps, every ck_tst flop within 32.5 ps at SS and 41.1 ps at FF; no clock pin over 55 ps at TT, worst 50.5 ps at a macro gate output and 42.9 ps at a tree buffer input; 65 nets split (runs/29_revb_tree_slew.rst)"
+34,1141011 (make signoff from a clean checkout with an empty build and HOME),final and sign-off,full,12.7,0.0,2.2 (FF),0,0,8540.5,53.7,52534,61117 (60017 without spares),"netlist, placement and tree equal to the main build's run 33; post-route round from -35.2 ps; SIGNOFF FAIL with 28 passed and record failed against release 1.2's figures; setup +12.7 / +149.3 / +834.0 ps at SS, hold +2.2 ps at FF; core tree 327.5 / 328.9 / 333.6 ps, skew 40.4 ps; clock-path slew 50.6 ps at TT; 518.1 mm; check-views fails on ats_cpl_ready (4.0 ps); narrower switch phase 499.9 / 498.7 ps at SS / FF (runs/30_revb_clean_build.rst)"
+35,"1141011's configuration, signoff run --record on run 34's layout",sign-off,all,12.7,0.0,2.2 (FF),0,0,8540.5,53.7,52534,61117,"SIGNOFF PASS, 28 passed, record not compared; 19 figures written to runs/signoff.csv (runs/30_revb_clean_build.rst)"

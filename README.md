@@ -7,20 +7,23 @@ the translation returns, and hands the DMA engine one write command per packet. 
 the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0 GHz (SS, 0.63 V,
 100 C) with nine SRAM macros, five clocks and three modes (`full`, `reduced`, `shift`).
 
-![Final layout of run 18 (release 1.2): standard cells in grey, clock tree buffers and gates in orange, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
+![Final layout of run 34 (revision B): standard cells in grey, clock tree buffers and gates in orange, spare cells in green, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
 
 ## Status
 
-**Release 1.3 is the signed-off release. Revision B (release 2.0) is in progress at this commit and
-is not signed off: its sources are in place and its trees meet insertion, skew and the own
-clock-path slew limit at the tree stage, but no final layout has been signed off.**
+**Release 1.3 is the signed-off release. Revision B (release 2.0) is not yet declared: run 34, one
+`make signoff` from a clean checkout of 1141011, built its layout, and every sign-off check and
+every own check passed on it but two. `record` failed against release 1.2's figures until run 35
+recorded revision B's, and `make check-views` fails on one clock-to-output arc of the views (4.0 ps
+against 3 ps). A clean `make signoff` of a commit with the new figures and passing views is still
+to be run.**
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
 | 1.1 | 695469d | 16 | first signed-off layout | signed off; core tree 354.9 to 357.2 ps, over the 350 ps limit |
 | 1.2 | fb7c6c2 (rebuilt by da4eafc) | 18, 19, 24 | the tree of 83094d3, every target met but the three open items below | `SIGNOFF PASS`, every own check passes |
 | 1.3 | da4eafc | 24 | release 1.2's layout with the prefetch-disable ECO (`CONTROL.prefetch_off`) | `SIGNOFF PASS` for both layouts, every own check passes |
-| 2.0 (revision B) | this branch | 27 on | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT | in progress, not signed off |
+| 2.0 (revision B) | 1141011 built run 34 | 27 to 36 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT | not declared: run 34 passed every check but `record` (renewed by run 35, compared in run 36) and `check-views` |
 
 Releases 1.2 and 1.3 rebuild from da4eafc: `git checkout da4eafc`, then `make signoff` with
 `PYTHON_EXE` set and an empty `build/` (run 24 took 5 h 39 min on this host and rebuilt release
@@ -36,27 +39,40 @@ ran every own check on it, then built the prefetch-disable ECO on that database 
 with its own configuration (`SIGNOFF PASS atp_eco`, 30 passed, record compared), every own check
 passing on both layouts (`runs/24_release_1_3.rst`). Its figures are in the tables below.
 
-### Revision B so far
+### Revision B, run 34
 
-The figures below come from runs 26 to 33 (commits 3ec74fa to 1141011; `runs/runs.csv` and the run
-records 25 to 29 give each run's commit).
+Run 34 is `make signoff` from a clean checkout of 1141011 with an empty build and an empty `HOME`
+(4 h 10 min on this host). Its netlist, placement and tree are byte for byte those of the main
+build (run 33). Run 35 recorded its sign-off figures in `runs/signoff.csv` and run 36 compared them
+(`runs/30_revb_clean_build.rst`).
 
-| Item | State at this commit |
-|---|---|
-| Prefetch disable in the RTL, testbench and reference model | done: the bench's 12 runs pass, coverage 1,210 of 1,210 lines and 503 of 503 branches, mutants 30 of 30 and 20 of 20, 28 of 30 and 18 of 20 with `--seed 2` (the same four survivors as release 1.3), `signoff run --only` on the folded sources |
-| Deterministic netlist | done: `make check-synth-determinism` passes (two syntheses in folders of different names with environments of different sizes give the same `synth.v`), and fails on da4eafc's script in 7 of 9 runs (run 26) |
-| Spare cells | done to placement: 50 clusters of 22 cells (1,100 cells, 135.6 um2) fixed before global placement; the floorplan check counts them and the reach report passes on the placement; not yet on a routed layout |
-| Timed switch enables | constraints done; the open gate's enable path has +809.0 ps of setup at SS and +47.9 ps of hold at FF in `full` (+1,390.5 and +48.0 ps in `reduced`) at run 30's tree stage |
-| Balanced switch and test mux output stage | built; with run 29's routed delays the switch output's narrower phase is 499.2 ps at SS and 498.7 ps at FF (472.2 and 485.8 ps in release 1.2), so `switch_pulse_delayed` stays open with its fourth attempt; the rate-switch simulation with those delays passes at SS and FF (2,715 and 2,789 packets out once) |
-| Core tree insertion and skew | met at the tree stage (run 33): 327.3 / 328.1 / 333.9 ps at SS in `full` / `reduced` / `shift`, 32.5 ps of skew, placement estimate; not yet on a final layout |
-| Clock-path slew at most 55 ps at TT at every tree pin | met at the tree stage (run 33, placement estimate): worst 50.5 ps at a macro gate output and 42.9 ps at a tree buffer input, after slow tree nets get a second driver (75 pins over 55 ps in run 30); not yet on a final layout |
-| `ck_hif` drivers sized after detailed routing | a step of the post-route repair round; not yet run on revision B |
-| Layout, sign-off, release | run 29's first tree was routed for a look (no overflow, no router violation, setup -40.1 ps before the post-route round); no post-route round, sign-off, own checks on a final layout or views yet; release 2.0 is not declared |
-| CI time | 16 min 41 s for `.ci/run` on a clean clone of 8c234f0 with an empty `HOME`, beside a layout run (four checks at a time; 24 min 17 s one after another at the last landing) |
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sign-off | `SIGNOFF PASS` | run 34: `SIGNOFF FAIL`, 28 passed, failed `record` (wire length 518.1 mm against release 1.2's 551.1, 39 exceptions against 46, 831 excepted endpoints against 827); run 35 recorded the figures (`SIGNOFF PASS`, 28 passed, record not compared) | `signoff run`, runs 34 and 35 |
+| Setup at SS, `full` / `reduced` / `shift` | met | +12.7 / +149.3 / +834.0 ps | `slack`, run 34 |
+| Hold at FF, every mode | met | +2.2 ps | `slack`, run 34 |
+| Open gate's enable, rate-switch simulation with the routed delays | inside setup and hold | `u_core_gate`: 854.1 ps of setup margin, 119.9 ps of hold margin at SS, 927.8 / 56.6 ps at FF | `make rate-switch-sdf`, run 34 |
+| Core tree at SS, `full` / `reduced` / `shift` | 350 ps, 80 ps | 327.5 / 328.9 / 333.6 ps, 40.4 ps of skew | `make check-clock-tree`, run 34 |
+| Every `ck_tst` flop in shift, SS / FF | 80 ps | 40.4 / 45.4 ps | `make check-clock-tree`, run 34 |
+| Clock-path slew at TT, every pin (own) / sinks (`clocks`) | 55 ps / 60 ps | 50.6 ps (a macro clock gate output) / 34.5 ps | `make check-clock-slew` and `clocks`, run 34 |
+| `ck_hif` drivers sized after detailed routing | within 50 ps | none needed, worst 48.1 ps at TT on the routed tree | post-route round, run 34 |
+| Router violations, DRC, LVS, equivalence, RTL to netlist, crossings | clean | clean; the RTL check proves 9,572 of 9,576 registers, the same 4 prefetch registers as release 1.2 resting on 64 random runs | `signoff run`, run 34 |
+| Gate-level simulation, bench, coverage, mutants | all pass, 90%, 85% / 70% | 24 of 24; 12 runs; 1,210 of 1,210 lines, 503 of 503 branches; 30 of 30, 20 of 20 | `signoff run`, run 34 |
+| Cells final, with / without spares | about 47,000 placed | 61,117 / 60,017 standard cells (52,534 synthesized) | `make check-utilization`, run 34 |
+| Utilization, with / without spares | 49 to 57% | 53.7% / 53.3% | `make check-utilization`, run 34 |
+| SLVT share of cells, with / without spares | 32% | 10.0% / 10.2% | `make check-slvt`, run 34 |
+| IR drop, power in the workload at TT | 3% | 2.30% VDD, 2.69% VSS; 71.9 mW | `ir`, `power`, run 34 |
+| Spare reach, placed and final | every changed cell within 25 um | pass, worst 18.0 um | `make check-spare-reach`, run 34 |
+| Scan shift, final netlist | no wrong bit | 8 chains, 9,206 flops, 0 wrong, 100 spare scan flops off the chains | `make scan-shift`, run 34 |
+| Rate switch, zero delay | no pulse under 500 ps, every descriptor once | shortest 500.0 ps, 2,609 packets out once | `make rate-switch`, run 34 |
+| Rate switch with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,671 / 2,789 packets); narrower phase 499.9 / 498.7 ps (open, `switch_pulse_delayed`) | `make rate-switch-sdf`, run 34 |
+| Four-state reset | no X on control outputs | pass | `make reset-4state`, run 34 |
+| Hand-off views against the layout's timing | within 3 ps | FAIL: `ats_cpl_ready` clock to output 3.6 to 4.0 ps early in both modes at SS and FF; every other arc within 1.7 ps; LEF byte for byte release 1.2's | `make check-views`, run 34 |
+| CI time | 20 min | 16 min 41 s for `.ci/run` on a clean clone of 8c234f0 with an empty `HOME`, beside a layout run | `.ci/run` |
 
 ## Results of release 1.2 (run 18)
 
-The figures of releases 1.2 and 1.3 stand until revision B is signed off.
+The figures of releases 1.2 and 1.3 stand until release 2.0 is declared.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -147,19 +163,19 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 
 Revision B, at this commit:
 
-- Revision B's clock trees meet insertion and skew at the tree stage (run 30) but not the own limit of
-  55 ps of slew at TT at every tree pin: 64 inner pins of the core tree (worst 77.7 ps, split and leaf
-  buffers on long nets) and 11 of the `ck_hif` tree (58.6 ps). Routing makes pins on the
-  double-width trunk nets about 12% slower (release 1.2), so more pins will miss once routed
-  (`runs/28_revb_tree_stage.rst`).
-- The own clock-path slew check now judges 55 ps at TT at every tree pin and fails on release 1.2's
-  final layout: 138.6 ps at TT on the `ck_hif` tree (its mux stood 130 um from its fence, so its
-  port net and first wire crossed the die) and 112.5 ps on the core tree, at inputs of leaf buffers at
-  the far end of long mid-level nets. Sign-off's `clocks` check reads only the sinks and passed there
-  (59.7 ps against 60 ps).
-- Only run 29's first tree has been routed (without the post-route round); no sign-off run, own checks
-  on a final layout, spare reach report on a final database or hand-off views exist for revision B
-  yet. The rate-switch simulation with run 29's routed delays passed at SS and FF.
+- Release 2.0 is not declared. The next step is one `make signoff` from a clean checkout of a commit
+  that holds run 35's `runs/signoff.csv` and passing views. Its layout should equal run 34's, since
+  the netlist, placement and tree of run 34 equal the main build's byte for byte.
+- `make check-views` fails on run 34: the clock-to-output arc of `ats_cpl_ready` in the Liberty views
+  is 3.6 to 4.0 ps earlier than the layout's own timing (tolerance 3 ps). Its port net routes 13 um
+  south before it turns to the pin beside the macro row (13.0 ps of wire at SS), and the cause of the
+  view's error there has not been proved (`runs/30_revb_clean_build.rst`).
+- Hold at FF is met by 2.2 ps on run 34, against 5.3 ps in release 1.2.
+- The switch output's narrower phase is 499.9 ps at SS and 498.7 ps at FF with run 34's routed
+  delays, so `switch_pulse_delayed` stays open after its fourth attempt.
+- The own clock-path slew limit is met on run 34 with 4.4 ps to spare at the macro clock gates'
+  outputs (50.6 ps at TT) and 6.9 ps on the `ck_hif` tree (48.1 ps). On release 1.2's final layout the
+  same check fails (138.6 ps on the `ck_hif` tree, 112.5 ps on the core tree).
 - The rate-switch simulation now allows a handover pulse the steady phase less the absolute difference
   of the switch path's fall and rise, since the NOR3 and inverter can rise later than they fall; it
   allowed only a later fall before.
