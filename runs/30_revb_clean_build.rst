@@ -51,8 +51,10 @@ check passed but ``record``, which compared the layout with release 1.2's figure
 
 These differences are expected for a new layout with its own mode constraints (only the closed gate's
 enable is held now), so run 35 recorded the new figures (``SIGNOFF PASS atp: 28 passed``, record not
-applicable, 19 figures written). Run 36 then compared them and ended as given below. LVS, DRC,
-equivalence, the RTL check and the gate-level simulations needed no setting for the spare cells.
+applicable, 19 figures written). Run 36 compared them and ended ``SIGNOFF PASS atp: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` (record 21 of 21). The figures below are run
+34's and equal in all three runs. LVS, DRC, equivalence, the RTL check and the gate-level
+simulations needed no setting for the spare cells.
 
 .. code-block:: text
 

@@ -71,3 +71,4 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 33,1141011 on run 28's placement (tree stage),clock tree,full,-0.2,-0.2,9.8,n/a,n/a,,,52543,,"core tree at SS 327.3 / 328.1 / 333.9 ps, skew 32.5 ps, every ck_tst flop within 32.5 ps at SS and 41.1 ps at FF; no clock pin over 55 ps at TT, worst 50.5 ps at a macro gate output and 42.9 ps at a tree buffer input; 65 nets split (runs/29_revb_tree_slew.rst)"
 34,1141011 (make signoff from a clean checkout with an empty build and HOME),final and sign-off,full,12.7,0.0,2.2 (FF),0,0,8540.5,53.7,52534,61117 (60017 without spares),"netlist, placement and tree equal to the main build's run 33; post-route round from -35.2 ps; SIGNOFF FAIL with 28 passed and record failed against release 1.2's figures; setup +12.7 / +149.3 / +834.0 ps at SS, hold +2.2 ps at FF; core tree 327.5 / 328.9 / 333.6 ps, skew 40.4 ps; clock-path slew 50.6 ps at TT; 518.1 mm; check-views fails on ats_cpl_ready (4.0 ps); narrower switch phase 499.9 / 498.7 ps at SS / FF (runs/30_revb_clean_build.rst)"
 35,"1141011's configuration, signoff run --record on run 34's layout",sign-off,all,12.7,0.0,2.2 (FF),0,0,8540.5,53.7,52534,61117,"SIGNOFF PASS, 28 passed, record not compared; 19 figures written to runs/signoff.csv (runs/30_revb_clean_build.rst)"
+36,"1141011's configuration with run 35's runs/signoff.csv, signoff run on run 34's layout",sign-off,all,12.7,0.0,2.2 (FF),0,0,8540.5,53.7,52534,61117,"SIGNOFF PASS atp: 29 passed, record 21 of 21 (runs/30_revb_clean_build.rst)"

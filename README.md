@@ -14,16 +14,16 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 **Release 1.3 is the signed-off release. Revision B (release 2.0) is not yet declared: run 34, one
 `make signoff` from a clean checkout of 1141011, built its layout, and every sign-off check and
 every own check passed on it but two. `record` failed against release 1.2's figures until run 35
-recorded revision B's, and `make check-views` fails on one clock-to-output arc of the views (4.0 ps
-against 3 ps). A clean `make signoff` of a commit with the new figures and passing views is still
-to be run.**
+recorded revision B's (run 36 on the same layout: `SIGNOFF PASS`, 29 passed), and `make
+check-views` fails on one clock-to-output arc of the views (4.0 ps against 3 ps). A clean `make
+signoff` of a commit with the new figures and passing views is still to be run.**
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
 | 1.1 | 695469d | 16 | first signed-off layout | signed off; core tree 354.9 to 357.2 ps, over the 350 ps limit |
 | 1.2 | fb7c6c2 (rebuilt by da4eafc) | 18, 19, 24 | the tree of 83094d3, every target met but the three open items below | `SIGNOFF PASS`, every own check passes |
 | 1.3 | da4eafc | 24 | release 1.2's layout with the prefetch-disable ECO (`CONTROL.prefetch_off`) | `SIGNOFF PASS` for both layouts, every own check passes |
-| 2.0 (revision B) | 1141011 built run 34 | 27 to 36 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT | not declared: run 34 passed every check but `record` (renewed by run 35, compared in run 36) and `check-views` |
+| 2.0 (revision B) | 1141011 built run 34 | 27 to 36 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT | not declared: run 34 passed every check but `record` (renewed by run 35; run 36 `SIGNOFF PASS`) and `check-views` |
 
 Releases 1.2 and 1.3 rebuild from da4eafc: `git checkout da4eafc`, then `make signoff` with
 `PYTHON_EXE` set and an empty `build/` (run 24 took 5 h 39 min on this host and rebuilt release
@@ -48,7 +48,9 @@ build (run 33). Run 35 recorded its sign-off figures in `runs/signoff.csv` and r
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | run 34: `SIGNOFF FAIL`, 28 passed, failed `record` (wire length 518.1 mm against release 1.2's 551.1, 39 exceptions against 46, 831 excepted endpoints against 827); run 35 recorded the figures (`SIGNOFF PASS`, 28 passed, record not compared) | `signoff run`, runs 34 and 35 |
+| Prefetch disable in the RTL, testbench and reference model | release 1.3's function and tests | folded; mutants 28 of 30 and 18 of 20 with `--seed 2` (the same four survivors as release 1.3) | `signoff run --only`, before run 27 |
+| Deterministic netlist | the same `synth.v` under any environment | `make check-synth-determinism` passes, and fails on da4eafc's script in 7 of 9 runs; run 34's netlist, placement and tree equal the main build's | run 26, run 34 |
+| Sign-off | `SIGNOFF PASS` | run 34: `SIGNOFF FAIL`, 28 passed, failed `record` (wire length 518.1 mm against release 1.2's 551.1, 39 exceptions against 46, 831 excepted endpoints against 827); run 35 recorded the figures; run 36 on the same layout: `SIGNOFF PASS`, 29 passed, record 21 of 21 | `signoff run`, runs 34 to 36 |
 | Setup at SS, `full` / `reduced` / `shift` | met | +12.7 / +149.3 / +834.0 ps | `slack`, run 34 |
 | Hold at FF, every mode | met | +2.2 ps | `slack`, run 34 |
 | Open gate's enable, rate-switch simulation with the routed delays | inside setup and hold | `u_core_gate`: 854.1 ps of setup margin, 119.9 ps of hold margin at SS, 927.8 / 56.6 ps at FF | `make rate-switch-sdf`, run 34 |
