@@ -118,9 +118,12 @@ tolerance of 3 ps:
 
 Its output buffer (``output8712``) stands 13 um from the pin beside the macro row, and the route of
 the port net first runs 13 um south on M5 before it turns north to the pin, so that wire alone takes
-13.0 ps at SS. It is the only checked path whose last wire is long. A likely cause is that the view's
-delay table, interpolated at the 10 fF load, does not follow the wire's delay as the layout's timing
-does; this was not checked, and the views stay unaccepted until the check passes. The Liberty views also differ from release 1.2's in the clock
+13.0 ps at SS. The view gives that net's wire as 6.90 fF of pin capacitance (2.45 fF in release 1.2), and
+its table is read at the port's 10 fF plus that, as a top-level timer would: 840.0 ps at 11.52 fF and
+859.0 ps at 23.04 fF give 848.9 ps at 16.9 fF. The layout's timing also counts the wire's
+resistance and reads 852.9 ps, so the lumped wire of the view is 4.0 ps short. The other ports' nets
+are short and agree within 1.7 ps. A port net without the detour should bring the arc back within
+3 ps; that has not been tried, and the views stay unaccepted until the check passes. The Liberty views also differ from release 1.2's in the clock
 ports and in the ``ck_hif`` interface (integration notes, Revision B).
 
 Against release 1.2
