@@ -122,8 +122,10 @@ the port net first runs 13 um south on M5 before it turns north to the pin, so t
 its table is read at the port's 10 fF plus that, as a top-level timer would: 840.0 ps at 11.52 fF and
 859.0 ps at 23.04 fF give 848.9 ps at 16.9 fF. The layout's timing also counts the wire's
 resistance and reads 852.9 ps, so the lumped wire of the view is 4.0 ps short. The other ports' nets
-are short and agree within 1.7 ps. A port net without the detour should bring the arc back within
-3 ps; that has not been tried, and the views stay unaccepted until the check passes. The Liberty views also differ from release 1.2's in the clock
+are short and agree within 1.7 ps. In release 1.2 the port's buffer stood in the top row, 9 um west
+of the pin, and its net ran along M4 at y = 147.9 um straight to it. A port net without the detour
+should bring the arc back within 3 ps; that has not been tried, and the views stay unaccepted until
+the check passes. The Liberty views also differ from release 1.2's in the clock
 ports and in the ``ck_hif`` interface (integration notes, Revision B).
 
 Against release 1.2

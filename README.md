@@ -172,7 +172,9 @@ Revision B, at this commit:
   is 3.6 to 4.0 ps earlier than the layout's own timing (tolerance 3 ps). Its port net routes 13 um
   south before it turns to the pin beside the macro row (13.0 ps of wire at SS, 6.90 fF against
   2.45 fF in release 1.2), and the view carries that wire as lumped pin capacitance, which leaves out
-  its resistance. A port net without the detour has not yet been tried (`runs/30_revb_clean_build.rst`).
+  its resistance. In release 1.2 the same port's buffer stood in the top row and its net ran along
+  M4 above the macro row straight to the pin. A port net without the detour has not yet been tried
+  (`runs/30_revb_clean_build.rst`).
 - Hold at FF is met by 2.2 ps on run 34, against 5.3 ps in release 1.2.
 - The switch output's narrower phase is 499.9 ps at SS and 498.7 ps at FF with run 34's routed
   delays, so `switch_pulse_delayed` stays open after its fourth attempt.
