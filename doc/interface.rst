@@ -98,11 +98,12 @@ let it through only while ``tst_mode`` is high. In functional operation ``tst_so
 Descriptor intake
 -----------------
 
-Transport may send one descriptor per cycle, and only against a credit. After
-the core reset ends and the translation cache has been cleared (about 260 core
-cycles), the block returns 8 credits as 8 ``dsc_credit`` pulses. Transport
-starts with no credits, and a reset of the core domain takes all of them back
-(transport is reset with it, see Resets). Each descriptor that leaves the
+Transport may send one descriptor per cycle, and only against a credit. Once
+the translation cache has been cleared after the core reset, the block returns
+8 credits as 8 ``dsc_credit`` pulses, the last of them within 270 core cycles
+of the release of ``rst_core_n``. Transport starts with no credits, and a
+reset of the core domain takes all of them back (transport is reset with it,
+see Resets). Each descriptor that leaves the
 intake FIFO, of any kind, returns one credit. A descriptor sent without a credit
 is a protocol error of transport and may be lost.
 
@@ -272,15 +273,17 @@ mid-traffic never lets more than 12 commands be outstanding.
      - physical address of the first byte; 0 when ``fault`` is 1
 
 For a 4 KB page ``pa = {ppn, va[11:0]}``, and for a 2 MB page
-``pa = {ppn[39:9], va[20:0]}``. A fault command has ``length`` and
-``buffer_offset`` of the whole packet, and ``last`` set.
+``pa = {ppn[39:9], va[20:0]}``. A fault command has ``last`` set and carries
+the ``length`` and ``buffer_offset`` of the whole packet, or of the second part
+when the second part of a crossing packet fails.
 
 Every accepted write packet leaves exactly once: as one command, as two parts,
 or as one fault command. Commands of packets that hit leave in the order their
-descriptors were accepted. A packet that misses leaves once its translation
-returns, and the order between packets of different pages, and between a
-missed packet and later hits, is free. Packets parked on one pending page leave
-in the order they were accepted.
+descriptors were accepted. This order includes the first part of a crossing
+packet whose first page hits, and the second part is free. A packet that
+misses leaves once its translation returns, and the order between packets of
+different pages, and between a missed packet and later hits, is free. Packets
+parked on one pending page leave in the order they were accepted.
 
 Hit latency
 ~~~~~~~~~~~
@@ -335,16 +338,17 @@ bring-up. While the core sees 1, no new prefetch is allocated. The highest page
 still rises with every write packet and the frontier is still raised to at
 least the highest page, but the frontier does not advance beyond it.
 Prefetches allocated before the bit took effect are sent, completed, filled
-and counted as usual, so ``STAT_PF`` can still rise while they wait for
-``ats_req_ready``. ``STAT_PF_DROPPED`` stops, since nothing new is allocated or
-dropped. When the bit returns to 0, prefetching resumes under the rule above
-from the stored frontier, which never falls, so no page is asked twice by one
-message between opens. For example, packets on pages 0, 0 ask for pages 1 and
-2; with the bit set a packet on page 0 asks for nothing and the frontier stays
-at 2; with the bit cleared again the next packet on page 0 asks for page 3.
-Demand misses, merging, parking, hit throughput and hit latency do not change,
-and the bit can be written at any time without a quiesce. ``rst_cfg_n`` alone
-clears it, and prefetching resumes.
+and counted as usual, so ``STAT_PF`` can still rise after the bound, when
+they enter the request FIFO toward ``ck_hif``, which drains only while
+``ats_req_ready`` is high. ``STAT_PF_DROPPED`` stops, since nothing new is
+allocated or dropped. When the bit returns to 0, prefetching resumes under the
+rule above from the stored frontier, which never falls, so no page is asked
+twice by one message between opens. For example, packets on pages 0, 0 ask for
+pages 1 and 2; with the bit set a packet on page 0 asks for nothing and the
+frontier stays at 2; with the bit cleared again the next packet on page 0 asks
+for page 3. Demand misses, merging, parking, hit throughput and hit latency do
+not change, and the bit can be written at any time without a quiesce.
+``rst_cfg_n`` alone clears it, and prefetching resumes.
 
 The bit takes its new value at the ``ck_cfg`` edge that raises ``cfg_ack``. The
 core samples it through a two-flop synchronizer and registers it once more
@@ -370,13 +374,15 @@ ATS request, ``ats_req_data``:
      - Meaning
    * - 63:56
      - ``tag``
-     - pending entry (bits 63:59) and its generation (bits 58:56)
+     - pending entry (bits 63:59) and its generation (bits 58:56), which is 1
+       in an entry's first request after a core reset
    * - 55:36
      - ``pasid``
      -
    * - 35:0
      - ``vpn``
-     - ``va[47:12]`` of the address that missed or was prefetched
+     - ``va[47:12]`` of the address that missed or was prefetched, and for a
+       prefetch under the 2 MB hint the first 4 KB page of the 2 MB page
 
 ATS completion, ``ats_cpl_data``:
 
@@ -402,17 +408,23 @@ ATS completion, ``ats_cpl_data``:
      - ``ppn``
      - physical page number in 4 KB units (bits 8:0 ignored for 2 MB)
 
+On ``ats_req`` and ``ats_cpl`` a transfer takes place on a ``ck_hif`` edge
+with valid and ready high. Valid, once high, stays high with its data
+unchanged until that edge, and only a reset withdraws ``ats_req_valid`` (see
+Resets).
+
 Requests leave in batches of up to 8, back to back while ``ats_req_ready`` is
 high. A batch closes when it holds 8 requests or when 4 core cycles pass
 without a new one, so misses that come less than 4 cycles apart leave
 together. Completions may return in any order. A completion whose tag names an
 entry that is not waiting, or an older generation, is dropped and counted
-(``STAT_CPL_DROPPED``). A failed completion releases its parked packets as
-fault commands (code 4), and a lookup that matches the failed entry before it
-is freed leaves as a fault too. A parked packet whose address lies outside the
-page that a completion returned (a 2 MB hint answered with a 4 KB page) looks
-up again. The generation of an entry advances on every allocation and every
-resend.
+(``STAT_CPL_DROPPED``). A parked packet whose address lies outside the page
+that a completion returned (a 2 MB hint answered with a 4 KB page) looks up
+again. A failed completion covers the page that its ``size`` bit gives, as a
+successful one does, so its parked packets inside that page leave as fault
+commands (code 4) and the others look up again. A lookup inside the page that
+matches the failed entry before it is freed leaves as a fault too. The
+generation of an entry advances on every allocation and every resend.
 
 An entry never has more than one request outstanding. After a ``ck_hif``
 reset alone, as after a core reset, no request is sent until every request
@@ -438,9 +450,12 @@ stable and holds them until the cycle in which ``cfg_ack`` is high for one
 cycle. ``cfg_rdata`` is valid in that cycle, and is 0 after a write. In the
 next cycle ``cfg_req`` may stay high for a new access. Addresses are byte
 addresses of 32-bit registers. An address that names no register reads 0 and
-ignores writes. Registers of the core domain are reached through a handshake
-into the core clock and take up to about 16 ``ck_cfg`` cycles. While the core
-domain is in reset they read 0 and ignore writes, and the access completes.
+ignores writes. Bits that name no field read 0 and ignore writes, and
+``COMMAND`` reads 0. Registers of the core domain are reached through a
+handshake into the core clock and take up to about 16 ``ck_cfg`` cycles. While
+the core domain is in reset they read 0 and ignore writes, and the access
+completes. An access to a core register that is under way when ``rst_core_n``
+is asserted completes, returning the register's value or 0.
 
 Outside a reset of the register port, ``cfg_rdata`` changes only in a cycle in
 which ``cfg_ack`` is high, so it holds the data of the last access until the
@@ -518,12 +533,12 @@ it reads 0 until the next acknowledge.
      - ``STAT_ATS_REQ``
      - RO
      - 0
-     - requests sent, demand, prefetch and resend
+     - requests, demand, prefetch and resend
    * - 0x038
      - ``STAT_PF``
      - RO
      - 0
-     - prefetch requests sent
+     - prefetch requests
    * - 0x03C
      - ``STAT_PF_DROPPED``
      - RO
@@ -551,8 +566,13 @@ it reads 0 until the next acknowledge.
      - last fault: code (bits 31:29), ``msg`` (bits 20:14), ``seq`` (bits 13:0)
 
 Statistics are 32-bit counters of the core domain that wrap, and are cleared by
-the core reset. ``idle`` is 1 when the intake FIFO is empty, no item is in the
-pipeline, nothing is parked and no pending entry is in use.
+the core reset. A lookup, as ``STAT_HIT`` and ``STAT_MISS`` count it, is the
+first pass of a write packet that passes the checks under Descriptor intake,
+or a retry. Replays are not lookups. A request is counted in ``STAT_ATS_REQ``,
+and a prefetch in ``STAT_PF`` too, when it enters the request FIFO toward
+``ck_hif``. A prefetch whose request a ``ck_hif`` reset discards before then is
+counted only as a resend. ``idle`` is 1 when the intake FIFO is empty, no item
+is in the pipeline, nothing is parked and no pending entry is in use.
 
 Changing the rate
 ~~~~~~~~~~~~~~~~~
@@ -571,12 +591,15 @@ example, if transport stops with three descriptors queued behind a short run of
 command credits and ``enable`` is cleared at once, ``idle`` stays 0 until
 software sets ``enable`` again.
 
-Transport and the DMA engine switch with the block. The switch stops the old
-clock on its low phase, then starts the new one on its low phase, so the core
-clock never has a high or low phase shorter than that of the slower source
-(no pulse under 500 ps). A write of ``rate`` while the block is not idle is
-carried out all the same, and descriptors in flight are kept: the order is free
-only in the sense that the switch point falls between two cycles.
+Transport and the DMA engine change their clock with the block's, and nothing
+crosses the west and east ports from the write of ``rate`` until
+``active_rate`` follows (*Bometa-ATP integration notes*, Changing the rate).
+The switch stops the old clock on its low phase, then starts the new one on
+its low phase, so the core clock never has a high or low phase shorter than
+that of the slower source (no pulse under 500 ps). A write of ``rate`` while
+the block is not idle is carried out all the same, and descriptors in flight
+are kept: the order is free only in the sense that the switch point falls
+between two cycles.
 
 ``active_rate`` is the ``ck_core`` side of the switch, seen through two
 ``ck_cfg`` flops, so it follows the switch two to three ``ck_cfg`` cycles late.
@@ -633,7 +656,8 @@ each clock domain that it clears.
      - 64 ns
      - pipeline, intake FIFO, contexts (valid bits), translation cache (by a
        256-cycle sweep after release), pending table, parking, credits, L0
-       translations, statistics, ``CONTROL.rate`` (to ``ck_eco``)
+       translations, statistics, a flush under way (``flush_busy`` reads 0
+       after the reset), ``CONTROL.rate`` (to ``ck_eco``)
      - ``dsc_credit`` and ``dma_valid`` are low from its assertion; both crossing
        FIFOs are reset on both sides; the ATS request side sends nothing until
        every request sent before the reset has been answered, and drops those
@@ -664,8 +688,14 @@ ATS ports on the first ``ck_hif`` edge after ``rst_core_n`` falls, and from then
 until every request sent before it has been answered it sends no request and
 takes every completion (``ats_cpl_ready`` high) and drops it.
 
-After a reset of both ``rst_core_n`` and ``rst_hif_n`` together, the host
-answers no request sent before it.
+``rst_core_n`` and ``rst_hif_n`` either overlap by at least 64 ns, which is a
+reset of both together, or one rises at least 64 ns before the other falls.
+Anything between is not allowed, because the block and the host must agree on
+which of the two it was. After a reset of both together, the host answers no
+request sent before it.
+
+``rst_hif_n`` alone needs a running core clock. While the core domain has no
+clock (a selected source that is stopped), ``rst_core_n`` is asserted with it.
 
 A reset of the core domain is a reset of the port. Transport and the DMA
 engine are reset with it, restart with no descriptor credits and with the DMA
@@ -715,7 +745,8 @@ Requests that meet
    * - ``enable`` cleared while descriptors wait in the intake FIFO
      - they stay in the FIFO, return no credit and keep ``idle`` at 0 until
        ``enable`` is set, then leave the FIFO in the order accepted
-   * - A write of ``rate`` racing traffic
+   * - A write of ``rate`` while packets are inside the block (in the intake
+       FIFO, the pipeline, parked or waiting)
      - no descriptor is lost or duplicated
    * - A write of ``DMA_CREDITS``, or ``rst_cfg_n`` alone, while the port is
        not quiesced
@@ -738,9 +769,9 @@ Requests that meet
        are as with the bit at 0
    * - A write of ``prefetch_off`` to 1 while prefetches allocated before it
        wait for ``ats_req_ready``
-     - they are sent when ``ats_req_ready`` allows and counted in ``STAT_PF``
-       then; no prefetch is allocated or dropped after the bound, so
-       ``STAT_PF_DROPPED`` stays
+     - they are counted in ``STAT_PF`` as they enter the request FIFO toward
+       ``ck_hif`` and sent when ``ats_req_ready`` allows; no prefetch is
+       allocated or dropped after the bound, so ``STAT_PF_DROPPED`` stays
    * - A write of ``prefetch_off`` to 0 while write packets are in the
        pipeline
      - from the same bound on, prefetching resumes under the normal rule from
@@ -774,7 +805,8 @@ Requests that meet
        the first packets after the reset follow it
    * - A write of ``CONTROL`` that changes ``rate`` and ``prefetch_off`` in
        one access, or a write of ``prefetch_off`` in the access after a write
-       of ``rate``, with the port quiesced or with traffic racing the handover
+       of ``rate``, with the port quiesced or with packets inside the block
+       during the handover
      - both take effect; the bound counts core clock edges, so the bit
        reaches the predictor once the new clock runs; no descriptor is lost
        or duplicated
