@@ -96,9 +96,13 @@ mode. The README's table gives every mode and corner.
 The four functional clocks are asynchronous to each other. ``ck_core`` and
 ``ck_eco`` meet in the block's glitch-free switch, and the core domain runs on
 whichever is selected. Transport and the DMA engine must run on the same clock
-as the block and switch with it. Their clocks should reach their port registers
-with the same insertion as ours, 350 ps at SS at both rates, because the port
-budgets on the west and east edges assume aligned clocks.
+as the block. The block exports neither its core clock nor its select, so each
+of them needs a glitch-free switch of its own between ``ck_core`` and
+``ck_eco``. The system moves that switch to the new source while the block
+changes rate (see Changing the rate), and back to ``ck_eco`` with the core
+reset. Their clocks should reach their port registers with the same insertion
+as ours, 350 ps at SS at both rates, because the port budgets on the west and
+east edges assume aligned clocks.
 
 Resets
 ------
@@ -115,7 +119,8 @@ Resets
        selects
    * - ``rst_hif_n``
      - 64 ns
-     -
+     - ``rst_core_n`` while the core domain has no clock, since ``rst_hif_n``
+       alone needs a running core clock
    * - ``rst_cfg_n``
      - 100 ns
      -
@@ -137,13 +142,13 @@ before it sets ``enable`` at the end of the next quiesce.
 Transport
 ---------
 
-Transport starts with no credits. About 260 core cycles after the core reset
-ends, the block returns 8 credits as 8 ``dsc_credit`` pulses, and afterwards
-one for every descriptor that leaves its intake FIFO. Transport sends one
-descriptor per credit, at most one per cycle, and never without a credit. To
-keep one descriptor per cycle it must send within 5 cycles of sampling a
-credit. A slower turn-around costs throughput, never a descriptor. A hit leaves
-6 core cycles after its descriptor was sampled, at both rates.
+Transport starts with no credits. Within 270 core cycles of the release of
+``rst_core_n``, the block returns 8 credits as 8 ``dsc_credit`` pulses, and
+afterwards one for every descriptor that leaves its intake FIFO. Transport
+sends one descriptor per credit, at most one per cycle, and never without a
+credit. To keep one descriptor per cycle it must send within 5 cycles of
+sampling a credit. A slower turn-around costs throughput, never a descriptor.
+A hit leaves 6 core cycles after its descriptor was sampled, at both rates.
 
 DMA engine
 ----------
@@ -170,8 +175,11 @@ Host interface
 The host must answer every request exactly once, in any order, including
 requests that were sent before a reset of either domain alone. After a reset of
 both ``rst_core_n`` and ``rst_hif_n`` together it answers no request sent
-before it. Each answer echoes the request's 8-bit tag and gives the page size
-and physical page number of the translation, or a failure status.
+before it. The two resets either overlap by at least 64 ns, which is a reset of
+both together, or one rises at least 64 ns before the other falls. Anything
+between is not allowed, because the block and the host must agree on which of
+the two it was. Each answer echoes the request's 8-bit tag and gives the page
+size and physical page number of the translation, or a failure status.
 
 Completions with a tag that is not waiting are dropped and counted, so a
 duplicate or late answer does no harm as long as the entry's generation has
@@ -194,7 +202,12 @@ Software changes the rate only with the port quiet:
 #. Wait until ``STATUS.active_rate`` follows.
 #. Set ``CONTROL.enable`` and restart transport.
 
-Transport and the DMA engine change their clock with the block. The core clock
+From the write of ``CONTROL.rate`` until ``STATUS.active_rate`` follows,
+nothing crosses the west and east ports: no descriptor, no ``dsc_credit``
+pulse, no command and no ``dma_credit`` pulse. Steps 1 and 2 stop the first
+three, and the DMA engine must hold back its credit returns in that window.
+The switches of transport and the DMA engine change source inside the same
+window, so they need no alignment with the block's switch. The core clock
 never has a high or low phase shorter than that of the slower source.
 
 Prefetch disable (release 1.3)
