@@ -439,10 +439,12 @@ answer is ever taken under a repeated tag, and the generation only has to catch
 duplicates.
 
 The generations are flops of the core domain, so ``rst_core_n`` returns every
-entry to generation 0, and the tags after a core reset repeat those before it.
-For example, entry 0 at generation 0 requests page A and the host has not yet
-answered when the core is reset. After the reset a miss on page B takes entry 0
-at generation 0 again. The answer for A then carries B's tag. To avoid this,
+entry to generation 0. An allocation advances the generation before the entry
+asks, so the first request of an entry after a core reset carries generation 1,
+and the tags after a core reset repeat those before it. For example, entry 0 at
+generation 1 requests page A and the host has not yet answered when the core is
+reset. After the reset a miss on page B takes entry 0 at generation 1 again.
+The answer for A then carries B's tag. To avoid this,
 the ``ck_hif`` side counts requests sent on ``ats_req`` minus completions taken
 on ``ats_cpl``. After either reset alone the request side sends nothing, and
 takes and drops every completion, until the count is zero. Every answer that
@@ -1309,7 +1311,36 @@ at most 3 cycles of the old clock and 3 of the new, 7.8 ns.
 
 Each specified length covers the longest need at least three times over, so
 none of them is too short. The bench applies every reset at its specified
-length.
+length. The need of ``rst_hif_n`` on the core side counts core edges, so
+``rst_hif_n`` alone needs a running core clock. While the core domain has none,
+the interface specification asks for ``rst_core_n`` with it, which hands the
+core domain to ``ck_eco``.
+
+The host answers every request sent before a reset of one domain alone and
+none sent before a reset of both, so the block must tell the two cases apart as
+the host does. The interface specification therefore allows two timings of
+``rst_core_n`` against ``rst_hif_n``. Either they overlap by at least 64 ns,
+the minimum length of each, so that every domain of the ATS crossing is
+cleared by both at once, or one rises at least 64 ns before the other falls.
+The gap must let the earlier reset leave every reset synchronizer of the
+crossing before the later one is asserted, so that the two are never low
+together inside the block:
+
+.. list-table:: Gap between ``rst_core_n`` and ``rst_hif_n``
+   :header-rows: 1
+
+   * - Reset synchronizers
+     - Release after the earlier reset rises
+     - Time
+   * - on ``ck_hif``
+     - 2 ``ck_hif`` edges
+     - 4.0 ns
+   * - in the core domain
+     - a change of rate under way (7.8 ns), then 2 ``ck_eco`` edges
+     - 11.0 ns
+
+The 64 ns gap covers the 11.0 ns need more than five times over, as the
+minimum length of ``rst_hif_n`` covers the same need.
 
 Floorplan
 ---------
