@@ -695,7 +695,8 @@ which of the two it was. After a reset of both together, the host answers no
 request sent before it.
 
 ``rst_hif_n`` alone needs a running core clock. While the core domain has no
-clock (a selected source that is stopped), ``rst_core_n`` is asserted with it.
+clock (a selected source that is stopped), ``rst_core_n`` is asserted with it,
+as a reset of both together.
 
 A reset of the core domain is a reset of the port. Transport and the DMA
 engine are reset with it, restart with no descriptor credits and with the DMA
