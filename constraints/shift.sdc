@@ -35,7 +35,7 @@ set_max_delay 6000 -ignore_clock_latency -from [get_ports {rst_core_n rst_hif_n 
 set_false_path -hold -from [get_ports {rst_core_n rst_hif_n rst_cfg_n}] -to [get_clocks {ck_core ck_eco}]
 
 # In test mode the reset synchronizers are bypassed, so each reset port reaches the outputs of its domain
-# through gates (rst_hif_n to ats_cpl_ready, for example). Both ends take half the tester's period, which
+# through gates (rst_core_n to dma_valid, for example). Both ends take half the tester's period, which
 # leaves such a path no time at all. The tester holds the resets still while it shifts, and the bound is
 # its period plus two core periods.
 set_max_delay 12000 -from [get_ports {rst_core_n rst_hif_n rst_cfg_n}] -to [all_outputs]

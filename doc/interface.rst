@@ -429,8 +429,10 @@ generation of an entry advances on every allocation and every resend.
 An entry never has more than one request outstanding. After a ``ck_hif``
 reset alone, as after a core reset, no request is sent until every request
 sent before the reset has been answered, and those answers are dropped and
-counted (``STAT_CPL_DROPPED``). Every
-issued entry is then requested again under its next generation. With this rule
+counted (``STAT_CPL_DROPPED``). The ``ck_hif`` side knows which tags have a
+request out, so a duplicate or a completion with an unknown tag that arrives
+during the drain is dropped and counted without ending it. Every issued entry
+is then requested again under its next generation. With this rule
 no answer can be taken under a repeated tag, and the generation only has to
 catch duplicates.
 
@@ -664,9 +666,9 @@ each clock domain that it clears.
        answers
    * - ``rst_hif_n``
      - 64 ns
-     - ATS request and completion interfaces; the count of outstanding requests
-       is kept, because the host still answers requests sent before the reset,
-       and is cleared only when both resets are low together
+     - ATS request and completion interfaces; the record of the tags that have
+       a request out is kept, because the host still answers requests sent
+       before the reset, and is cleared only by a reset of both together
      - both crossing FIFOs are reset on both sides; once both sides are out of
        reset and every request sent before it has been answered (answers
        dropped), every issued pending entry is requested again under its next
@@ -683,7 +685,14 @@ at the slowest rate, plus the clock switch handing over to ``ck_eco`` with
 logic is in reset, a port accepts nothing: ``dsc_credit`` and ``dma_valid``
 stay low during a core reset, ``ats_req_valid`` and ``ats_cpl_ready`` stay low
 during a ``ck_hif`` reset, and ``cfg_ack`` stays low during a ``ck_cfg``
-reset. The ``ck_hif`` side is not reset by a core reset alone. It reaches the
+reset. The two ATS ports change only on ``ck_hif`` edges, so the host and the
+block always see the same transfers. They are low from the first ``ck_hif``
+edge that sees ``rst_hif_n`` low, which is the first edge after its assertion
+or, when the assertion falls inside that edge's setup window, the next one.
+They can rise again from the third edge after ``rst_hif_n`` rises. A transfer on
+the first edge still takes place: a request taken on it counts as sent, and a
+completion taken on it answers its request and is dropped and counted
+(``STAT_CPL_DROPPED``). The ``ck_hif`` side is not reset by a core reset alone. It reaches the
 ATS ports on the first ``ck_hif`` edge after ``rst_core_n`` falls, and from then
 until every request sent before it has been answered it sends no request and
 takes every completion (``ats_cpl_ready`` high) and drops it.

@@ -203,8 +203,8 @@ Units
    * - ``atp_ats_if``
      - core, ``ck_hif``
      - request FIFO (flops, Gray pointers), completion FIFO
-       (``fakeregfile_64x64``, Gray pointers), reset crossing, outstanding
-       request count, drain after either reset
+       (``fakeregfile_64x64``, Gray pointers), reset crossing, record of the
+       tags out, drain after either reset
    * - ``atp_regs``
      - ``ck_cfg``, core
      - register port, configuration, status, statistics, fault log, flush
@@ -391,8 +391,8 @@ order and cannot deadlock. The design follows them as below. Rules 3, 4, 6, 8,
    and counted when it arrives, and the entry is then requested again under
    its next generation. (M3)
 8. After a ``ck_hif`` reset alone, the ATS interface drains as after a core
-   reset: it sends no request and takes and drops every completion until its
-   count of outstanding requests is zero. Only then does it pulse the event on
+   reset: it sends no request and takes and drops every completion until no
+   tag is out (see Tags and generations). Only then does it pulse the event on
    which merge asks again for every issued entry under its next generation and
    empties its request register. The request batch collected in
    ``atp_ats_req`` is discarded on the same event, and the request path is held
@@ -445,16 +445,30 @@ and the tags after a core reset repeat those before it. For example, entry 0 at
 generation 1 requests page A and the host has not yet answered when the core is
 reset. After the reset a miss on page B takes entry 0 at generation 1 again.
 The answer for A then carries B's tag. To avoid this,
-the ``ck_hif`` side counts requests sent on ``ats_req`` minus completions taken
-on ``ats_cpl``. After either reset alone the request side sends nothing, and
-takes and drops every completion, until the count is zero. Every answer that
-arrives after that belongs to a request sent after the reset. The cost is that
-the first request after a reset waits for the host's last answer to an older
-one.
+the ``ck_hif`` side keeps one flop for each of the 128 tags that a request can
+carry (16 entries of 8 generations). The flop is set when the host takes a
+request with that tag and cleared by a completion that carries it. After either
+reset alone the request side sends nothing, and takes and drops every
+completion, until no tag is out. Every answer that arrives after that belongs
+to a request sent after the reset. The cost is that the first request after a
+reset waits for the host's last answer to an older one. A duplicate, or a
+completion that names entry 16 to 31, finds its flop clear and changes nothing,
+so it cannot end a drain early. Both sides of the record are written one
+``ck_hif`` edge after the transfer, which keeps the port inputs away from the
+128 decoders, and the drain also waits for a request that is still to be
+written.
 
-Neither reset alone clears the count, because the host still answers the
-requests sent before it. Only a reset of both domains together clears it, and
-after such a reset the host answers no request sent before it.
+The record follows the host's view of every transfer, so the ATS ports change
+only on ``ck_hif`` edges. ``ats_req_valid`` is a flop, and ``ats_cpl_ready``
+is gated by ``rst_hif_n`` as registered on the last edge. A ``ck_hif`` reset
+therefore closes both ports on the first edge that sees it, and a transfer on
+that edge still counts: the request as sent, the completion as the answer to
+its tag, dropped and counted in ``STAT_CPL_DROPPED``.
+
+Neither reset alone clears the record, because the host still answers the
+requests sent before it. Only a reset of both domains together clears it: both
+reset synchronizers on ``ck_hif`` low at once. After such a reset the host
+answers no request sent before it.
 
 Fills
 ~~~~~

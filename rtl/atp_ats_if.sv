@@ -3,12 +3,14 @@
 // register file, both with Gray pointers. A reset of either domain clears both FIFOs on both
 // sides, and neither side moves data until both are out of reset. After either reset the ck_hif
 // side drains: it sends nothing and drops completions until every request sent before the reset
-// has been answered, which the outstanding count of the ck_hif domain tells. The core keeps its
-// requests on hold until the drain has ended, and after a ck_hif reset it is told to send every
+// has been answered, which the ck_hif domain's record of the tags still out tells. The core keeps
+// its requests on hold until the drain has ended, and after a ck_hif reset it is told to send every
 // issued entry again only then.
 module atp_ats_if
   import atp_pkg::*;
-(
+#(
+  parameter int ENTRIES = 16
+) (
   input  logic clk,
   input  logic rst,
   input  logic tst_se,
@@ -36,7 +38,7 @@ module atp_ats_if
   localparam int REQ_PTR_W = 4;
   localparam int CPL_PTR_W = 7;
   localparam logic [CPL_PTR_W:0] CPL_DEPTH = 8'd64;
-  localparam int COUNT_W = 8;
+  localparam int OUT_TAGS = ENTRIES << GEN_W;
   localparam int DROP_W = 4;
 
   function automatic logic [REQ_PTR_W-1:0] req_gray(input logic [REQ_PTR_W-1:0] value);
@@ -206,48 +208,79 @@ module atp_ats_if
     end
   end
 
-  assign ats_req_valid = req_valid_q & hif_rst_n;
+  assign ats_req_valid = req_valid_q;
 
-  // outstanding requests and drain
-  // The host answers requests sent before a reset of either domain alone, so the count is cleared
-  // only while both reset ports are low at the same time. A core reset reaches the ATS ports only
-  // through flops, on a ck_hif edge, so the count always agrees with what the host saw.
-  logic [COUNT_W-1:0] outstanding;
+  // ports open
+  // Both ports follow rst_hif_n only on ck_hif edges, so the host and the block always see the
+  // same transfers. The edge that first sees the reset still completes a transfer: a request
+  // counts as sent, and a completion is dropped and counted.
+  logic port_open;
+
+  always_ff @(posedge hif_clk) begin
+    port_open <= hif_rst_n;
+  end
+
+  // requests out and drain
+  // The host answers requests sent before a reset of either domain alone, so the record is
+  // cleared only while both resets are low together. Only a completion whose tag has a request out
+  // clears it, and a duplicate or a stray tag leaves the record as it was. Both sides are
+  // recorded one edge after the transfer, which keeps the port inputs off the record's decoders.
+  logic [OUT_TAGS-1:0] tags_out;
   logic count_clear;
   logic req_fire;
   logic cpl_fire;
+  logic req_sent;
+  logic [TAG_W-1:0] req_sent_tag;
+  logic cpl_taken;
+  logic [TAG_W-1:0] cpl_taken_tag;
 
-  logic hif_both_rst_n;
+  ats_req_t req_word;
+  ats_cpl_t cpl_word;
 
-  atp_reset_sync u_hif_both_reset (
-    .clk(hif_clk),
-    .rst_n_async(rst_core_n | rst_hif_n),
-    .tst_mode(tst_mode),
-    .rst_n(hif_both_rst_n)
-  );
-
-  assign count_clear = !hif_both_rst_n;
+  assign req_word = ats_req_t'(ats_req_data);
+  assign cpl_word = ats_cpl_t'(ats_cpl_data);
+  assign count_clear = !hif_rst_n & !hif_core_rst_n;
   assign req_fire = ats_req_valid & ats_req_ready;
   assign cpl_fire = ats_cpl_valid & ats_cpl_ready;
 
   always_ff @(posedge hif_clk) begin
     if (count_clear) begin
-      outstanding <= '0;
-    end else if (req_fire && !cpl_fire) begin
-      outstanding <= outstanding + 1'b1;
-    end else if (cpl_fire && !req_fire && outstanding != '0) begin
-      outstanding <= outstanding - 1'b1;
+      req_sent <= 1'b0;
+      cpl_taken <= 1'b0;
+    end else begin
+      req_sent <= req_fire;
+      cpl_taken <= cpl_fire;
+    end
+    if (req_fire) begin
+      req_sent_tag <= req_word.tag;
+    end
+    if (cpl_fire) begin
+      cpl_taken_tag <= cpl_word.tag;
+    end
+  end
+
+  always_ff @(posedge hif_clk) begin
+    if (count_clear) begin
+      tags_out <= '0;
+    end else begin
+      for (int i = 0; i < OUT_TAGS; i++) begin
+        if (req_sent && req_sent_tag == TAG_W'(i)) begin
+          tags_out[i] <= 1'b1;
+        end else if (cpl_taken && cpl_taken_tag == TAG_W'(i)) begin
+          tags_out[i] <= 1'b0;
+        end
+      end
     end
   end
 
   // Either reset starts the drain, and a reset during a drain keeps it going. It ends on the
-  // first edge with both sides out of reset and nothing outstanding.
+  // first edge with both sides out of reset, no tag out and no request still to be recorded.
   always_ff @(posedge hif_clk) begin
     if (count_clear) begin
       draining <= 1'b0;
     end else if (hif_fifo_rst) begin
       draining <= 1'b1;
-    end else if (outstanding == '0) begin
+    end else if (!(|tags_out) && !req_sent) begin
       draining <= 1'b0;
     end
   end
@@ -262,7 +295,7 @@ module atp_ats_if
     if (count_clear) begin
       drop_count <= '0;
       drop_count_gray <= '0;
-    end else if (cpl_fire && draining) begin
+    end else if (cpl_fire && (draining || hif_fifo_rst)) begin
       drop_count <= drop_count + 1'b1;
       drop_count_gray <= drop_gray(drop_count + 1'b1);
     end
@@ -281,7 +314,7 @@ module atp_ats_if
   assign hif_cpl_rptr = cpl_binary(hif_cpl_rptr_gray);
   assign cpl_fill = {1'b0, cpl_wptr - hif_cpl_rptr} + {{CPL_PTR_W{1'b0}}, cpl_hold_valid};
   assign cpl_space = cpl_fill < CPL_DEPTH;
-  assign ats_cpl_ready = hif_rst_n & (draining | (hif_ready & cpl_space));
+  assign ats_cpl_ready = port_open & (draining | (hif_ready & cpl_space));
 
   always_ff @(posedge hif_clk) begin
     if (hif_fifo_rst) begin

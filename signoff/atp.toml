@@ -91,8 +91,16 @@ reason = "reset synchronisers; the live flags assert the reset of the ATS side w
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
+to = ["rate_q_reg", "u_clock_switch.core_meta_reg", "active_rate_reg"]
 modes = ["full", "reduced"]
 reason = "rst_core_n clears the select and the ck_core side of the switch directly, so that a reset works with ck_core stopped; on release their D inputs equal the reset values, and the core domain takes the reset through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_sync_core.reset_*_reg", "u_ats_if.u_hif_core_reset.reset_*_reg", "u_regs.u_cfg_core_reset.reset_*_reg"]
+modes = ["full", "reduced"]
+reason = "reset synchronisers of the core, ck_hif and ck_cfg domains"
 
 [[crossing]]
 scheme = "other"
