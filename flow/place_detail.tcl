@@ -50,6 +50,68 @@ foreach region [$block getRegions] {
 
 # ports and electrical repair
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# handshake outputs of the host interface beside their pins
+# Legalized among the other port buffers of the north edge, these buffers can land rows down the
+# channel beside their macro, and the port net then detours around the macro's corner, which the
+# timing view carries as pin capacitance without its resistance. Each is put on the free site nearest
+# its pin and held there.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach 40000
+set held_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
+    lappend held_boxes [$inst getBBox]
+  }
+}
+foreach port {ats_cpl_ready ats_req_valid} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set width [[$buffer getMaster] getWidth]
+  set near_boxes {}
+  foreach box $held_boxes {
+    if {[$box xMax] > $pin_x - $reach && [$box xMin] < $pin_x + $reach && [$box yMax] > $pin_y - $reach} {
+      lappend near_boxes $box
+    }
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {abs([$row_box yMin] - $pin_y) > $reach} {
+      continue
+    }
+    set first [expr {max([$row_box xMin], $pin_x - $reach)}]
+    set first [expr {[$row_box xMin] + ($first - [$row_box xMin]) / $site_width * $site_width}]
+    set last [expr {min([$row_box xMax], $pin_x + $reach)}]
+    for {set x $first} {$x + $width <= $last} {incr x $site_width} {
+      set cost [expr {abs($x + $width / 2 - $pin_x) + abs([$row_box yMin] + $row_height / 2 - $pin_y)}]
+      if {$best ne {} && $cost >= [lindex $best 0]} {
+        continue
+      }
+      set free 1
+      foreach box $near_boxes {
+        if {$x < [$box xMax] && $x + $width > [$box xMin] && [$row_box yMin] < [$box yMax] && [$row_box yMin] + $row_height > [$box yMin]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $cost $x [$row_box yMin] [$row getOrient]]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no free site near the $port pin"
+  }
+  lassign $best cost x y orient
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  lappend held_boxes [$buffer getBBox]
+  puts "place: [$buffer getName] for $port at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]), [ord::dbu_to_microns $cost] um from its pin"
+}
 repair_design
 detailed_placement
 
