@@ -10,7 +10,8 @@ cycle, and their counterexamples are listed in the same form.
 The last column names what covers each fix. Bench runs are named by their
 ``+test`` argument of the testbench (twelve runs, all passing on the RTL).
 Model runs are those of ``make model`` (``messages-tags``,
-``messages-parking``, ``pipeline``, all passing) and ``make model-plan``, which
+``messages-parking``, ``messages-drain-core``, ``messages-drain-hif``,
+``pipeline``, all passing) and ``make model-plan``, which
 replays each counterexample of the protocol models document against the rule
 it broke. A row marked open is not yet covered by a run that has been done, and
 the reason is given.

@@ -35,8 +35,9 @@ packet, a new chain takes two slots and a merge one, and a replayed or retried
 slot is freed when it is read. Requests and completions travel on unordered
 channels. The host takes a request, keeps it across any reset of ours, and
 answers it with the frame of the mapping it holds at that moment, or with a
-failure, and may send one answer twice. The ``ck_hif`` side counts requests
-taken by the host minus completions taken by us and drains after a reset. A
+failure, and may send one answer twice. The ``ck_hif`` side records which
+tags have a request that the host took and has not yet answered, and after a
+reset it drains until none is left. A
 core reset clears the core domain, loses every descriptor inside the block and
 returns every generation to 0. A ``ck_hif`` reset drops the requests still in
 the crossing FIFO. The host may change the mapping of a page and then write a
@@ -113,6 +114,11 @@ than entries and the reset events multiply the states.
 
 With two entries and two pages every miss finds a free entry or its own page,
 so the waiting chain is only reached in the parking scenario.
+
+Two more runs of the tags scenario (``messages-drain-core`` and
+``messages-drain-hif``) take four descriptors, with no remap and with only one
+kind of reset each. A duplicate answered before a reset can then be followed by
+a miss that takes the tag of an answer still owed (M8, M9).
 
 Pipeline model
 --------------
@@ -286,15 +292,29 @@ M6, duplicate answer after a core reset
   reset returns the generations to 0 and starts the drain with a count of 1.
   After the reset the message is opened again and a miss on page 1 takes entry
   1 at generation 1. The first copy ends the drain, and the second is taken for
-  page 1. A duplicate also lowers the count, so one that comes before a core
-  reset ends a later drain one answer early. The generation width does not
-  help, because the core reset repeats the tags. Rule 9 states the limit.
+  page 1. The generation width does not help, because the core reset repeats
+  the tags. Rule 9 states the limit.
 
 M7, duplicate answer after the tag is reused
   The host answers entry 0 twice and the second copy is held back. Entry 0
   completes, is freed, and is reused until its generation is back at the old
   value (twice with one bit, eight times in the design). The second copy is
   then taken for another page. Rule 9 states the limit.
+
+M8, drain ended by a duplicate before a core reset
+  With the drain on a count of requests taken minus completions taken, as the
+  plan first read: packet A takes entry 0 and the host holds its answer.
+  Packet B takes entry 1 and the host answers it twice, so the count is 0
+  although A is still out. A core reset then starts no drain, a miss on
+  another page takes entry 0 at A's generation, and A's answer is taken for
+  it. Rule 8's record of the tags out fixes it, because a duplicate finds its
+  tag already answered and changes nothing.
+
+M9, drain ended by a duplicate across a ``ck_hif`` reset
+  As M8 with a ``ck_hif`` reset in place of the core reset, and the duplicate
+  taken during the drain: the drain ends while A is out, entry 0 is asked
+  again under the next generation, and once the generation has wrapped A's
+  late answer is taken for another page. Rule 8 fixes it as in M8.
 
 P1, open bypass one stage short
   An open with a new base is admitted, and a write of the same message three
@@ -382,10 +402,12 @@ complete the plan, rules 10 to 16 fill in what it left open.
    generation. (M3)
 8. After a ``ck_hif`` reset alone, as after a core reset, no request is sent
    until every request sent before the reset has been answered, and those
-   answers are dropped. Every issued entry is then requested again. The count
-   that this needs is already kept through a ``ck_hif`` reset. With rules 7 and
-   8 no answer is ever taken under a repeated tag, whatever its delay, and the
-   generation only has to catch duplicates. (M4, M5)
+   answers are dropped. Every issued entry is then requested again. The
+   ``ck_hif`` side keeps a record of the tags out through a ``ck_hif`` reset,
+   and only a completion whose tag is out clears its mark, so a duplicate
+   cannot end a drain. With rules 7 and 8 no answer is ever taken under a
+   repeated tag, whatever its delay, and the generation only has to catch
+   duplicates. (M4, M5, M8, M9)
 9. The host answers each request exactly once. A duplicated completion is
    dropped and counted only while its entry has not advanced its generation
    eight times since the request and no core reset lies between the request

@@ -42,6 +42,10 @@ no_core_reset := s/^  CORE_RESETS: .*/  CORE_RESETS: 0;/
 no_hif_reset := s/^  HIF_RESETS: .*/  HIF_RESETS: 0;/
 no_duplicate := s/^  DUPLICATES: .*/  DUPLICATES: 0;/
 
+# A duplicate answered before a reset needs a fourth descriptor, which the
+# tags scenario can afford only without the remap and with one kind of reset.
+drain_size := s/^  SCENARIO: .*/  SCENARIO: 0;/;s/^  DESCS: .*/  DESCS: 4;/;$(no_remap)
+
 .PHONY: model model-plan model-tools
 
 # Rumur comes from the distribution's package.
@@ -51,6 +55,8 @@ model-tools:
 model: model-tools
 	$(call model_run,messages,messages-tags,s/^  SCENARIO: .*/  SCENARIO: 0;/)
 	$(call model_run,messages,messages-parking,s/^  SCENARIO: .*/  SCENARIO: 1;/)
+	$(call model_run,messages,messages-drain-core,$(drain_size);$(no_hif_reset))
+	$(call model_run,messages,messages-drain-hif,$(drain_size);$(no_core_reset))
 	$(call model_run,pipeline,pipeline,s/^  DRAIN_CHECK: .*/  DRAIN_CHECK: 1;/)
 
 model-plan: model-tools
@@ -61,6 +67,8 @@ model-plan: model-tools
 	$(call model_plan,messages,plan-m5,$(no_remap);$(no_duplicate);s/^  GENS: 2;/  GENS: 4;/;$(call plan_edits,PLAN_HIF_RESET,2),command carries)
 	$(call model_plan,messages,plan-m6,$(no_remap);$(no_hif_reset);s/^  GENS: 2;/  GENS: 4;/;$(call plan_edits,PLAN_DUPLICATE_THEN_RESET),command carries)
 	$(call model_plan,messages,plan-m7,$(no_remap);$(no_core_reset);$(no_hif_reset);$(call plan_edits,PLAN_LATE_DUPLICATES),command carries)
+	$(call model_plan,messages,plan-m8,$(drain_size);$(no_hif_reset);$(call plan_edits,PLAN_COUNT_COMPLETIONS),command carries)
+	$(call model_plan,messages,plan-m9,$(drain_size);$(no_core_reset);$(call plan_edits,PLAN_COUNT_COMPLETIONS),command carries)
 	$(call model_plan,pipeline,plan-p1,s/^  BYPASS: 3;/  BYPASS: 2;/;s/^  DRAIN_CHECK: 1;/  DRAIN_CHECK: 0;/,packet uses the context of another open)
 	$(call model_plan,pipeline,plan-p2,s/^  FORWARD: 3;/  FORWARD: 2;/;s/^  DRAIN_CHECK: 1;/  DRAIN_CHECK: 0;/,prefetch frontier falls)
 	$(call model_plan,pipeline,plan-p3,$(call plan_edits,PLAN_FRONTIER_TRAILS),one pending entry per page)

@@ -29,7 +29,8 @@ const
   PLAN_FLUSH_REGENERATES: 0;
   PLAN_DUPLICATE_THEN_RESET: 0;
   PLAN_LATE_DUPLICATES: 0;
-  -- hif reset: 0 drain, 1 resend at once, 2 resend at once and clear the count
+  PLAN_COUNT_COMPLETIONS: 0;
+  -- hif reset: 0 drain, 1 resend at once, 2 resend at once and clear the record
   PLAN_HIF_RESET: 0;
 
 type
@@ -123,7 +124,8 @@ var
   answer: array [EntryId] of array [Gen] of array [Page] of array [Version] of Count;
   failure: array [EntryId] of array [Gen] of Count;
   duplicate: Duplicate;
-  outstanding: 0..ENTRIES * GENS * PAGES * CHANNEL;
+  tagOut: array [EntryId] of array [Gen] of boolean;
+  outstanding: 0..ENTRIES * GENS * CHANNEL;
   draining: boolean;
 
   hostMap: array [Page] of Version;
@@ -540,12 +542,22 @@ end;
 
 -- completions
 
+-- The plan's variant counts requests taken minus completions taken.
+function AnyTagOut(): boolean;
+begin
+  if PLAN_COUNT_COMPLETIONS = 1 then
+    return outstanding > 0;
+  end;
+  return exists e: EntryId do exists g: Gen do tagOut[e][g] end end;
+end;
+
 procedure Complete(e: EntryId; g: Gen; ok: boolean; p: Page; v: Version);
 begin
-  -- hif side: outstanding count, drain after a reset
+  -- hif side: record of the tags out, drain after a reset
+  tagOut[e][g] := false;
   if outstanding > 0 then outstanding := outstanding - 1; end;
   if draining then
-    if outstanding = 0 then draining := false; end;
+    if !AnyTagOut() then draining := false; end;
     return;
   end;
 
@@ -622,9 +634,15 @@ end;
 
 procedure TakeRequest(e: EntryId; g: Gen; p: Page);
 begin
+  -- One flop per tag is enough under rules 7 and 8. The plan's variants that
+  -- break those rules are judged by the wrong frame that follows instead.
+  if PLAN_COUNT_COMPLETIONS = 0 & PLAN_FLUSH_REGENERATES = 0 & PLAN_HIF_RESET = 0 & tagOut[e][g] then
+    error "a request leaves under a tag that is still out";
+  end;
   fifo[e][g][p] := fifo[e][g][p] - 1;
   atHost[e][g][p] := atHost[e][g][p] + 1;
-  outstanding := outstanding + 1;
+  tagOut[e][g] := true;
+  if PLAN_COUNT_COMPLETIONS = 1 then outstanding := outstanding + 1; end;
 end;
 
 procedure Answer(e: EntryId; g: Gen; p: Page; ok: boolean; twice: boolean);
@@ -698,16 +716,15 @@ end;
 
 -- environment budgets
 
--- A duplicate lowers the outstanding count, so no reset may follow one.
+-- The host contract allows no core reset between a request and its duplicate.
 function DuplicateAllowed(): boolean;
 begin
-  return duplicates < DUPLICATES
-    & (PLAN_DUPLICATE_THEN_RESET = 1 | (coreResets = 0 & hifResets = 0));
+  return duplicates < DUPLICATES & (PLAN_DUPLICATE_THEN_RESET = 1 | coreResets = 0);
 end;
 
-function ResetAllowed(): boolean;
+function CoreResetAllowed(): boolean;
 begin
-  return PLAN_DUPLICATE_THEN_RESET = 1 | duplicates = 0;
+  return PLAN_DUPLICATE_THEN_RESET = 1 | !duplicate.valid;
 end;
 
 function AllLeft(): boolean;
@@ -755,6 +772,9 @@ begin
   pipeCount := 0;
   undefine duplicate;
   duplicate.valid := false;
+  for e: EntryId do
+    for g: Gen do tagOut[e][g] := false; end;
+  end;
   outstanding := 0;
   draining := false;
   flushBusy := false;
@@ -897,7 +917,7 @@ end;
 -- resets
 
 rule "core reset"
-  !finished & ResetAllowed() & coreResets < CORE_RESETS
+  !finished & CoreResetAllowed() & coreResets < CORE_RESETS
 ==>
 begin
   for d: DescId do
@@ -927,13 +947,13 @@ begin
   waiting.used := false;
   undefine pipe;
   pipeCount := 0;
-  draining := outstanding > 0;
+  draining := AnyTagOut();
   flushBusy := false;
   coreResets := coreResets + 1;
 end;
 
 rule "hif reset"
-  !finished & ResetAllowed() & hifResets < HIF_RESETS
+  !finished & hifResets < HIF_RESETS
 ==>
 begin
   for e: EntryId do
@@ -943,8 +963,11 @@ begin
   end;
   switch PLAN_HIF_RESET
   case 0:
-    draining := outstanding > 0;
+    draining := AnyTagOut();
   case 2:
+    for e: EntryId do
+      for g: Gen do tagOut[e][g] := false; end;
+    end;
     outstanding := 0;
     draining := false;
   endswitch;
@@ -1063,7 +1086,7 @@ begin
   undefine contextOpen; undefine contextBase; undefine cache; undefine entry;
   undefine slot; undefine waiting; undefine pipe; undefine pipeCount;
   undefine fifo; undefine atHost; undefine answer; undefine failure;
-  undefine duplicate; undefine outstanding; undefine draining; undefine hostMap;
+  undefine duplicate; undefine tagOut; undefine outstanding; undefine draining; undefine hostMap;
   undefine stale; undefine flushBusy; undefine coreResets; undefine hifResets;
   undefine remaps; undefine duplicates; undefine prefetches;
   finished := true;
