@@ -377,10 +377,10 @@ module atp_tb;
     closed_all();
   endfunction
 
-  // Resets fall clear of the ck_hif edges and of the host's drive and sample points just after them,
-  // so that whether a transfer took place before the reset is decided.
+  // Resets fall clear of the ck_hif edges and of the host's drive and sample points around them, so
+  // that whether a transfer took place before the reset is decided. ck_hif rises first at 1.61 ns.
   task automatic clear_of_hif_edge();
-    real phase = $realtime - 0.61;
+    real phase = $realtime - 1.61;
     phase = phase - 2.0 * $floor(phase / 2.0);
     if (phase < 0.2) #(0.2 - phase);
     else if (phase > 1.9) #(2.2 - phase);
@@ -1368,6 +1368,9 @@ module atp_tb;
     random_traffic(300, 0, 10);
     wait_idle(100000);
     check_stats("after all three resets");
+
+    case_drain_copy(0, 0);
+    case_drain_copy(0, 1);
   endtask
 
   // ATS interface reset alone (R9)
@@ -2429,6 +2432,244 @@ module atp_tb;
     if (dropped_end - dropped_start != 1) error($sformatf("M7: STAT_CPL_DROPPED rose by %0d, expected 1 for the held copy", dropped_end - dropped_start));
   endtask
 
+  // drains that must wait for an owed answer
+
+  function automatic bit packet_left(int msg, int seq);
+    return !board.packets.exists((msg << 14) | seq);
+  endfunction
+
+  task automatic wait_beats(int count, string what, int limit = 2000);
+    longint start = cycle;
+    while (host.beats_accepted < count && cycle - start < limit) wait_cycles(1);
+    if (host.beats_accepted < count) error($sformatf("%s: the block took %0d of %0d completions", what, host.beats_accepted, count));
+  endtask
+
+  // Both resets together clear what the block keeps of the requests out, so a case that failed leaves
+  // the block usable for the cases after it.
+  task automatic recover_from(int errors_before);
+    if (errors == errors_before) return;
+    note("both resets together after a failed case");
+    fork
+      core_reset(CORE_RESET_NS, 0);
+      hif_reset(HIF_RESET_NS);
+    join
+    wait_credits(2000);
+  endtask
+
+  // A owes its answer while B is answered, and a second copy of B's answer or a completion naming entry
+  // 16 to 31 is taken before a core reset, or right after a ck_hif reset alone. The drain must still
+  // wait for A's answer, which carries a frame that no page has, before any request leaves. After the
+  // ck_hif reset, six misses each answered before the next and a seventh with its answer held would
+  // bring an entry back to A's tag, had the drain ended early and A been requested again at once.
+  task automatic case_drain_copy(bit hif, bit stray);
+    string copy = "a duplicate answer";
+    string when = "before rst_core_n";
+    string what;
+    int pasid_a = make_pasid(MAP_4K);
+    int pasid_b = make_pasid(MAP_4K);
+    longint base_a = random_base(0);
+    longint base_b = random_base(0);
+    int pasid_c[$];
+    longint base_c[$];
+    int misses = hif ? 7 : 1;
+    int owed, count, beats, errors_before;
+    logic [31:0] dropped_start, dropped_copy, dropped_end;
+    if (stray) copy = "a completion for entry 16 to 31";
+    if (hif) when = "right after rst_hif_n";
+    what = {copy, " taken ", when};
+    host.stale_pct = 0;
+    host.duplicate_pct = 0;
+    host.latency_min = 4;
+    host.latency_max = 20;
+    wait_idle();
+    wait_host_quiet();
+    errors_before = errors;
+    if (!hif) begin
+      core_reset(CORE_RESET_NS, 0);
+      wait_credits(2000);
+    end
+    read_register(REG_STAT_CPL_DROPPED, dropped_start);
+
+    // A held, B answered and its packet out
+    host.hold_page(pasid_a, base_a);
+    push_open(1, base_a, pasid_a, 4096, 0);
+    push_write(1, 0, 64);
+    wait_request(pasid_a, base_a, 1, what);
+    owed = host.request_of(pasid_a, base_a, 0);
+    host.unhold_page(pasid_a, base_a);
+    host.hold_page(pasid_b, base_b);
+    push_open(2, base_b, pasid_b, 4096, 0);
+    push_write(2, 0, 64);
+    wait_request(pasid_b, base_b, 1, what);
+    if (!stray) host.duplicate_held(host.request_of(pasid_b, base_b, 0));
+    beats = host.beats_accepted;
+    host.release_page(pasid_b, base_b);
+    wait_beats(beats + 1, what);
+    wait_cycles(100);
+    if (!packet_left(2, next_seq[2] - 1)) error({what, ": B's packet did not leave with its answer"});
+
+    // the copy or the stray, taken and dropped
+    if (hif) hif_reset(HIF_RESET_NS);
+    beats = host.beats_accepted;
+    if (stray) host.inject({5'(MERGE_DEPTH + $urandom_range(31 - MERGE_DEPTH)), 3'($urandom)});
+    else host.release_page(pasid_b, base_b, 1);
+    wait_beats(beats + 1, what);
+    wait_cycles(100);
+    read_register(REG_STAT_CPL_DROPPED, dropped_copy);
+    if (dropped_copy - dropped_start != 1)
+      error($sformatf("%s: STAT_CPL_DROPPED rose by %0d for it, expected 1", what, dropped_copy - dropped_start));
+    if (!hif) begin
+      core_reset(CORE_RESET_NS, 0);
+      wait_credits(2000);
+      dropped_copy = 0;
+    end
+
+    // new misses, the last one's answer held
+    count = host.log.size();
+    for (int index = 0; index < misses; index++) begin
+      int msg = 3 + index;
+      longint start = cycle;
+      pasid_c.push_back(make_pasid(MAP_4K));
+      base_c.push_back(random_base(0));
+      if (index == misses - 1) host.hold_page(pasid_c[index], base_c[index]);
+      push_open(msg, base_c[index], pasid_c[index], 4096, 0);
+      push_write(msg, 0, 64);
+      send_spaced(1);
+      if (index < misses - 1) begin
+        while (!packet_left(msg, next_seq[msg] - 1) && cycle - start < 300) wait_cycles(2);
+        wait_cycles(20);
+      end
+    end
+    wait_cycles(hif ? 200 : 1500);
+    if (host.log.size() != count)
+      error($sformatf("%s: %0d requests left while the answer owed from before the reset was held", what,
+                      host.log.size() - count));
+
+    // A's answer, then the held miss
+    beats = host.beats_accepted;
+    host.release_request(owed);
+    wait_beats(beats + 1, what);
+    wait_cycles(300);
+    host.release_page(pasid_c[misses - 1], base_c[misses - 1]);
+    wait_idle(20000);
+    foreach (pasid_c[index])
+      if (host.page_requests(pasid_c[index], base_c[index]) != 1)
+        error($sformatf("%s: miss %0d after the reset was requested %0d times", what, index,
+                        host.page_requests(pasid_c[index], base_c[index])));
+    if (hif) begin
+      if (host.page_requests(pasid_a, base_a) != 2)
+        error($sformatf("%s: A was requested %0d times in all, expected 2", what, host.page_requests(pasid_a, base_a)));
+      expect_resend(pasid_a, base_a, 1, what);
+    end
+    read_register(REG_STAT_CPL_DROPPED, dropped_end);
+    if (dropped_end - dropped_copy != 1)
+      error($sformatf("%s: STAT_CPL_DROPPED rose by %0d after the reset, expected 1 for A's answer", what,
+                      dropped_end - dropped_copy));
+    note($sformatf("%s: A's tag %h, %0d requests after the reset", what, host.log[owed].tag, host.log.size() - count));
+    recover_from(errors_before);
+  endtask
+
+  // The host's flops see ats_cpl_ready and ats_req_valid 800 ps after the block drives them, inside the
+  // budget outside the block. rst_hif_n falls before_ns ahead of the edge on which the host takes B's
+  // answer, or B's request, while A's answer is held, so the host still sees that port open and counts
+  // the transfer. The block must count it alike: the drain ends only with the last answer owed from
+  // before the reset, A and B are requested again, and a new miss is requested.
+  task automatic case_far_host_reset(bit request_side, real before_ns);
+    string transfer = "answer";
+    string what;
+    int pasid_a = make_pasid(MAP_4K);
+    int pasid_b = make_pasid(MAP_4K);
+    int pasid_c = make_pasid(MAP_4K);
+    longint base_a = random_base(0);
+    longint base_b = random_base(0);
+    longint base_c = random_base(0);
+    int beats, errors_before;
+    realtime transfer_at = 0;
+    logic [31:0] dropped_start, dropped_end;
+    if (request_side) transfer = "request";
+    what = $sformatf("far host, rst_hif_n %0.0f ps before the edge that takes B's %s", before_ns * 1000.0, transfer);
+    host.latency_min = 4;
+    host.latency_max = 20;
+    wait_idle();
+    wait_host_quiet();
+    errors_before = errors;
+    read_register(REG_STAT_CPL_DROPPED, dropped_start);
+    host.wire_ns = 0.8;
+    host.hold_page(pasid_a, base_a);
+    host.hold_page(pasid_b, base_b);
+    push_open(1, base_a, pasid_a, 4096, 0);
+    push_open(2, base_b, pasid_b, 4096, 0);
+    push_open(3, base_c, pasid_c, 4096, 0);
+    push_write(1, 0, 64);
+    wait_request(pasid_a, base_a, 1, what);
+    wait_cycles(20);
+
+    // the edge E of B's transfer, one ck_hif period after valid rises
+    if (!request_side) begin
+      push_write(2, 0, 64);
+      wait_request(pasid_b, base_b, 1, what);
+      wait_cycles(20);
+      beats = host.beats_accepted;
+      host.release_page(pasid_b, base_b);
+    end else begin
+      push_write(2, 0, 64);
+    end
+    for (int edges = 0; edges < 1000 && transfer_at == 0; edges++) begin
+      @(posedge ck_hif);
+      #0.15;
+      if (request_side ? ats_req_valid === 1'b1 : ats_cpl_valid === 1'b1) transfer_at = $realtime - 0.15 + 2.0;
+    end
+    if (transfer_at == 0) error({what, ": B's transfer never started"});
+    else #(transfer_at - before_ns - $realtime);
+
+    rst_hif_n = 0;
+    if (show) $display("SHOW %0.3f rst_hif_n falls %0.3f ns before the edge", $realtime, before_ns);
+    host.hif_reset();
+    exact_completion_count = 0;
+    requests_exact = 0;
+    #(HIF_RESET_NS);
+    rst_hif_n = 1;
+    if (request_side && host.page_requests(pasid_b, base_b) != 1)
+      error({what, ": the host did not take B's request on the edge"});
+    if (!request_side && host.beats_accepted != beats + 1)
+      error({what, ": the host did not take B's answer on the edge"});
+
+    // B's answer first, A's 2 us later, then a new miss
+    if (request_side) begin
+      host.release_page(pasid_b, base_b);
+      wait_ns(2000);
+    end
+    host.release_page(pasid_a, base_a);
+    push_write(3, 0, 64);
+    wait_idle(20000);
+    if (host.page_requests(pasid_a, base_a) != 2)
+      error($sformatf("%s: A was requested %0d times in all, expected 2", what, host.page_requests(pasid_a, base_a)));
+    expect_resend(pasid_a, base_a, 1, what);
+    if (host.page_requests(pasid_b, base_b) != 2)
+      error($sformatf("%s: B was requested %0d times in all, expected 2", what, host.page_requests(pasid_b, base_b)));
+    expect_resend(pasid_b, base_b, 1, what);
+    if (host.page_requests(pasid_c, base_c) != 1)
+      error($sformatf("%s: the miss after the reset was requested %0d times", what, host.page_requests(pasid_c, base_c)));
+    wait_host_quiet();
+    read_register(REG_STAT_CPL_DROPPED, dropped_end);
+    if (dropped_end - dropped_start != 2)
+      error($sformatf("%s: STAT_CPL_DROPPED rose by %0d, expected 2 for the answers to A and B", what,
+                      dropped_end - dropped_start));
+    host.wire_ns = 0.0;
+    recover_from(errors_before);
+  endtask
+
+  task automatic run_drain_copies();
+    for (int hif = 0; hif < 2; hif++)
+      for (int stray = 0; stray < 2; stray++) case_drain_copy(hif, stray);
+  endtask
+
+  task automatic run_far_host();
+    real lead_ns[4] = '{0.1, 0.3, 0.5, 0.7};
+    for (int side = 0; side < 2; side++)
+      foreach (lead_ns[index]) case_far_host_reset(side, lead_ns[index]);
+  endtask
+
   // P1: writes 1 to 4 cycles after an open with a new base and PASID
   task automatic case_open_bypass();
     for (int spacing = 0; spacing <= 4; spacing++) begin
@@ -3285,6 +3526,187 @@ module atp_tb;
     end
   endtask
 
+  // The 2 MB prefetch of page r + 1 and a 4 KB demand on the first 4 KB page of r + 1, which has the
+  // prefetch's page number at 4 KB, from two messages of one PASID, in both orders and 0 to 12 cycles
+  // apart, with every answer held. The sizes differ, so the prefetch is requested and counted in STAT_PF
+  // and STAT_PF_DROPPED stays; the demand is requested once, or merges behind the prefetch.
+  task automatic case_prefetch_first_page();
+    for (int order = 0; order < 2; order++) begin
+      for (int gap = 0; gap <= 12; gap++) begin
+        string leader = "the prefetching packet";
+        string what;
+        int pasid = make_pasid(MAP_2M);
+        longint base = random_base(1);
+        longint inner = base + (64'd1 << 21);
+        int first = order ? 33 : 32;
+        int second = order ? 32 : 33;
+        int first_seq, second_seq, first_request, demand, shared;
+        logic [31:0] prefetches_before, prefetches_after, dropped_before, dropped_after;
+        if (order) leader = "the demand";
+        what = $sformatf("2 MB prefetch and a 4 KB demand on its first page, %s first, %0d cycles between", leader, gap);
+        wait_idle();
+        host.hold = 1;
+        read_register(REG_STAT_PF, prefetches_before);
+        read_register(REG_STAT_PF_DROPPED, dropped_before);
+        first_request = host.log.size();
+        push_open(32, base, pasid, 64'd4 << 20, 1);
+        push_open(33, inner, pasid, 4096, 0);
+        send_spaced(4);
+
+        // opens of another message fill the gap, so that both packets are accepted at a known spacing
+        first_seq = next_seq[first];
+        second_seq = next_seq[second];
+        push_write(first, 0, 128);
+        for (int index = 0; index < gap; index++) push_open(34, random_base(0), make_pasid(MAP_4K), 4096, 0);
+        push_write(second, 0, 128);
+        send_spaced(1);
+        wait_cycles(200);
+        if (board.packets[(second << 14) | second_seq].accepted - board.packets[(first << 14) | first_seq].accepted != gap + 1)
+          error($sformatf("%s: the packets were accepted %0d cycles apart", what,
+                          board.packets[(second << 14) | second_seq].accepted - board.packets[(first << 14) | first_seq].accepted));
+        read_register(REG_STAT_PF, prefetches_after);
+        read_register(REG_STAT_PF_DROPPED, dropped_after);
+        demand = host.requests_for(pasid, base >> 12);
+        shared = host.requests_for(pasid, inner >> 12);
+        if (demand != 1 || shared < 1 || shared > 2 || host.log.size() - first_request != demand + shared)
+          error($sformatf("%s: %0d requests for page r, %0d for the first 4 KB page of r + 1, %0d in all", what, demand,
+                          shared, host.log.size() - first_request));
+        if (prefetches_after - prefetches_before != 1)
+          error($sformatf("%s: STAT_PF rose by %0d, expected 1 for the 2 MB prefetch", what, prefetches_after - prefetches_before));
+        if (dropped_after != dropped_before)
+          error($sformatf("%s: STAT_PF_DROPPED rose by %0d", what, dropped_after - dropped_before));
+        host.release_all();
+        wait_idle();
+      end
+    end
+  endtask
+
+  // Every pending entry holds a cold page (y, y + 2, ..., y + 30), six misses on other pages wait for
+  // an entry, and then four packets arrive on page y, two of them crossing into y + 1. Only y's answer
+  // is returned: the four park behind y's entry, as no older packet of y waits, and leave with it
+  // within 400 core cycles, in the order accepted.
+  task automatic case_merge_while_waiting();
+    string what = "packets on a pending page while misses wait for an entry";
+    int pasid = make_pasid(MAP_4K);
+    longint base = random_base(0);
+    longint offsets[4] = '{'h100, 4096 - 64, 'h400, 4096 - 32};
+    int lengths[4] = '{256, 128, 256, 200};
+    int seqs[$];
+    int first_request, beats;
+    longint start;
+    host.latency_min = 4;
+    host.latency_max = 20;
+    wait_idle();
+    wait_host_quiet();
+    host.hold = 1;
+    first_request = host.log.size();
+    for (int index = 0; index < MERGE_DEPTH; index++) begin
+      push_open(64 + index, base + 2 * index * 4096, pasid, 4096, 0);
+      push_write(64 + index, 0, 64);
+    end
+    wait_unanswered(MERGE_DEPTH, what);
+    for (int index = 0; index < 6; index++) begin
+      push_open(80 + index, random_base(0), make_pasid(MAP_4K), 4096, 0);
+      push_write(80 + index, 0, 64);
+    end
+    send_spaced(40);
+
+    push_open(86, base, pasid, 2 * 4096, 0);
+    board.trace_msg = 86;
+    board.trace.delete();
+    foreach (offsets[index]) begin
+      seqs.push_back(next_seq[86]);
+      push_write(86, offsets[index], lengths[index]);
+    end
+    send_spaced(100);
+    if (host.log.size() - first_request != MERGE_DEPTH)
+      error($sformatf("%s: %0d requests with every entry in use, expected %0d", what, host.log.size() - first_request,
+                      MERGE_DEPTH));
+
+    beats = host.beats_accepted;
+    host.release_page(pasid, base);
+    wait_beats(beats + 1, what);
+    start = cycle;
+    while (board.trace.size() < 4 && cycle - start < 400) wait_cycles(1);
+    if (board.trace.size() < 4)
+      error($sformatf("%s: %0d of the 4 packets on page y left within 400 core cycles of its answer", what,
+                      board.trace.size()));
+    else if (board.trace != seqs)
+      error($sformatf("%s: the packets on page y left as seq %p, accepted as %p", what, board.trace, seqs));
+    board.trace_msg = -1;
+    host.release_all();
+    wait_idle();
+  endtask
+
+  // Every entry held, then 40 misses on one page w wait, and P_old on page z behind them. Half the held
+  // answers return: one retry allocates w, and the others merge or hit one at a time, so P_old waits
+  // while entries stay free. A packet of another message on page z - 1 then prefetches z, and P_new
+  // on z follows two or five cycles later, when z's entry is issued and P_old still waits. P_new must
+  // not leave before P_old.
+  task automatic case_waiting_prefetch_order();
+    int filler_pasid = make_pasid(MAP_4K);
+    longint filler_base = random_base(0);
+    int prefetched = 0;
+    int rounds = 0;
+    host.latency_min = 4;
+    host.latency_max = 20;
+    for (int round = 0; round < 6; round++) begin
+      int delay = 40 + 30 * (round / 2);
+      int gap = round % 2 ? 5 : 2;
+      string what = $sformatf("a waiting packet and a younger one on its page, prefetch %0d cycles after the release, P_new %0d later",
+                              delay, gap);
+      int pasid = make_pasid(MAP_4K);
+      longint base = random_base(0) | 64'h1000;
+      longint wait_base = random_base(0);
+      int old_seq, new_seq;
+      logic [31:0] prefetches_before, prefetches_after;
+      longint start;
+      wait_idle();
+      wait_host_quiet();
+      read_register(REG_STAT_PF, prefetches_before);
+      for (int index = 0; index < MERGE_DEPTH; index++) begin
+        host.hold_page(filler_pasid, filler_base + index * 4096);
+        push_open(64 + index, filler_base + index * 4096, filler_pasid, 4096, 0);
+        push_write(64 + index, 0, 64);
+      end
+      wait_unanswered(MERGE_DEPTH, what);
+      push_open(80, wait_base, make_pasid(MAP_4K), 4096, 0);
+      for (int index = 0; index < 40; index++) push_write(80, index * 64, 64);
+      push_open(100, base, pasid, 4096, 0);
+      push_open(101, base - 4096, pasid, 2 * 4096, 0);
+      board.trace_msg = 100;
+      board.trace.delete();
+      old_seq = next_seq[100];
+      push_write(100, 0, 64);
+      send_spaced(40);
+
+      // half the entries free, then the prefetch of z and P_new
+      host.hold_page(pasid, base);
+      for (int index = 0; index < MERGE_DEPTH / 2; index++) host.release_page(filler_pasid, filler_base + index * 4096);
+      wait_cycles(delay);
+      push_write(101, 0, 64);
+      for (int index = 1; index < gap; index++) push_open(102, random_base(0), make_pasid(MAP_4K), 4096, 0);
+      new_seq = next_seq[100];
+      push_write(100, 128, 64);
+      send_spaced(400);
+      read_register(REG_STAT_PF, prefetches_after);
+      prefetched += prefetches_after - prefetches_before;
+      rounds++;
+      host.release_all();
+      start = cycle;
+      while (board.trace.size() < 2 && cycle - start < 4000) wait_cycles(4);
+      if (board.trace.size() != 2)
+        error($sformatf("%s: %0d of 2 packets left", what, board.trace.size()));
+      else if (board.trace[0] != old_seq)
+        error($sformatf("%s: seq %0d left before the waiting seq %0d", what, new_seq, old_seq));
+      board.trace_msg = -1;
+      wait_idle();
+      filler_base = filler_base + 64'd16 * 4096;
+    end
+    note($sformatf("a waiting packet and a younger one on its page: page z was prefetched in %0d of %0d rounds", prefetched, rounds));
+    if (prefetched == 0) error("a waiting packet and a younger one on its page: z was never prefetched, so the case missed its race");
+  endtask
+
   // Answered prefetches whose fills wait, and held demand misses, take every pending entry while hits on
   // eight warm pages arrive at one per cycle, none of them answered by the L0 translations. A fill that
   // finds no entry free holds admission back for a cycle, so entries free under the stream and a new
@@ -3362,6 +3784,11 @@ module atp_tb;
       case_fill_under_hits();
     end
     check_stats("pending table");
+
+    case_prefetch_first_page();
+    case_merge_while_waiting();
+    case_waiting_prefetch_order();
+    check_stats("pending table with packets waiting");
   endtask
 
   // register values and edges
@@ -3530,6 +3957,10 @@ module atp_tb;
     host.latency_min = 4;
     host.latency_max = 20;
     check_stats("after prefetch_off across a ck_hif reset");
+
+    case_drain_copy(1, 0);
+    case_drain_copy(1, 1);
+    run_far_host();
   endtask
 
   // run selection
@@ -3558,6 +3989,13 @@ module atp_tb;
       "prefetch_off_hif": run_prefetch_off_hif();
       "pending_table": run_pending_table();
       "register_values": run_register_values();
+      "drain_copies": run_drain_copies();
+      "far_host": run_far_host();
+      "prefetch_first_page": case_prefetch_first_page();
+      "merge_waiting": begin
+        case_merge_while_waiting();
+        case_waiting_prefetch_order();
+      end
       default: error($sformatf("no test named %s", name));
     endcase
   endtask

@@ -15,10 +15,13 @@ module atp_tb_host
 
   completion_t current;
   bit presenting = 0;
-  bit request_due = 0;
-  bit delivery_due = 0;
-  logic [63:0] request_beat;
   int hif_up_edges = 0;
+
+  // the block's outputs as the host's flops see them at the next edge
+  localparam real HIF_PERIOD_NS = 2.0;
+  logic seen_valid = 0;
+  logic [63:0] seen_data = '0;
+  logic seen_ready = 0;
 
   initial begin
     ats_req_ready = 0;
@@ -26,9 +29,18 @@ module atp_tb_host
     ats_cpl_data = '0;
   end
 
-  // Both sides hold their signals from 100 ps after an edge to the next edge, so a transfer is seen
-  // ahead and taken on the edge. A ck_hif reset that falls in between holds valid and ready low, so
-  // the transfer does not take place.
+  // The host's flops see ats_req_valid, ats_req_data and ats_cpl_ready host.wire_ns before each edge,
+  // or just before it for a near host. A transfer takes place on an edge where the host sees valid
+  // and ready high, whatever the block's resets did after that point.
+  always begin
+    @(posedge ck_hif);
+    #(HIF_PERIOD_NS - (host.wire_ns > 0.02 ? host.wire_ns : 0.02));
+    seen_valid = ats_req_valid;
+    seen_data = ats_req_data;
+    seen_ready = ats_cpl_ready;
+  end
+
+  // The host drives from 100 ps after an edge to the next edge.
   always begin
     bit hif_low, core_low;
     int index;
@@ -36,13 +48,13 @@ module atp_tb_host
     hif_low = !rst_hif_n;
     core_low = !rst_core_n;
     hif_up_edges = rst_hif_n ? hif_up_edges + 1 : 0;
-    if (request_due && !hif_low) host.take_request(request_beat, core_low);
-    if (delivery_due && !hif_low && presenting) begin
+    if (ats_req_ready && seen_valid === 1'b1) host.take_request(seen_data, core_low, hif_low);
+    if (presenting && seen_ready === 1'b1) begin
       host.delivered(current);
       presenting = 0;
     end
-    request_due = 0;
-    delivery_due = 0;
+    seen_valid = 0;
+    seen_ready = 0;
 
     #0.1;
     host.now++;
@@ -65,12 +77,8 @@ module atp_tb_host
     #0.01;
     if (ats_req_valid !== 1'b0 && ats_req_valid !== 1'b1) error("ats_req_valid is unknown");
     if (ats_cpl_ready !== 1'b0 && ats_cpl_ready !== 1'b1) error("ats_cpl_ready is unknown");
-    if (ats_req_valid === 1'b1 && ats_req_ready) begin
-      if (core_low) error($sformatf("ATS request %h offered while rst_core_n is asserted", ats_req_data));
-      request_due = 1;
-      request_beat = ats_req_data;
-    end
-    if (presenting && ats_cpl_ready === 1'b1) delivery_due = 1;
+    if (ats_req_valid === 1'b1 && ats_req_ready && core_low)
+      error($sformatf("ATS request %h offered while rst_core_n is asserted", ats_req_data));
     if (host.core_pending > 0 && hif_up_edges > 3 && ats_cpl_ready !== 1'b1)
       error($sformatf("ats_cpl_ready is low while %0d requests from before the core reset are unanswered", host.core_pending));
     if (hif_low && ats_req_valid === 1'b1) error("ats_req_valid is high while rst_hif_n is asserted");

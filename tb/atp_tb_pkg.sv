@@ -712,6 +712,8 @@ package atp_tb_pkg;
     int latency_min = 4;
     int latency_max = 20;
     int ready_pct = 100;
+    // wire delay from the block's ATS outputs to the host's flops, 0 for a near host
+    real wire_ns = 0.0;
     bit hold = 0;
     int stale_pct = 0;
     int duplicate_pct = 0;
@@ -842,7 +844,9 @@ package atp_tb_pkg;
     endfunction
 
     // One request per entry at a time, and none while an answer owed from before a reset is missing.
-    function void take_request(logic [63:0] beat, bit before_core_reset);
+    // A request taken on an edge where rst_hif_n is low was sent before that reset, so its answer
+    // is owed to the drain.
+    function void take_request(logic [63:0] beat, bit before_core_reset, bit in_hif_reset = 0);
       request_t request;
       completion_t answer;
       bit ok, size;
@@ -855,11 +859,11 @@ package atp_tb_pkg;
       request.hif_edge = now;
       request.old = before_core_reset;
       request.core_drain = before_core_reset;
-      request.drained = before_core_reset;
+      request.drained = before_core_reset || in_hif_reset;
       request.answered = 0;
       request.forgotten = 0;
       entry = int'(request.tag[7:3]);
-      if (drain_pending > 0 && !before_core_reset)
+      if (drain_pending > 0 && !before_core_reset && !in_hif_reset)
         error($sformatf("ATS request tag %h sent before the %0d requests from before the last reset were answered",
                         request.tag, drain_pending));
       if (entry >= MERGE_DEPTH)
@@ -884,10 +888,8 @@ package atp_tb_pkg;
       entry_requests[entry]++;
       if (show) $display("SHOW %0.3f request tag %h pasid %h vpn %h", $realtime, request.tag, request.pasid, request.vpn);
       unanswered++;
-      if (before_core_reset) begin
-        core_pending++;
-        drain_pending++;
-      end
+      if (before_core_reset) core_pending++;
+      if (before_core_reset || in_hif_reset) drain_pending++;
       map.translate(request.pasid, request.vpn << 12, map.epoch_of(request.pasid), ok, size, ppn);
       if (fail_pct > 0 && $urandom_range(99) < fail_pct) ok = 0;
       answer.beat = '0;
@@ -896,11 +898,11 @@ package atp_tb_pkg;
       answer.beat[53] = size;
       answer.beat[52:40] = 13'($urandom);
       answer.beat[39:0] = size ? {ppn[39:9], 9'($urandom)} : ppn[39:0];
-      if (before_core_reset) answer.beat[39:0] = scrambled(answer.beat[39:0]);
+      if (before_core_reset || in_hif_reset) answer.beat[39:0] = scrambled(answer.beat[39:0]);
       answer.due = hold || held(request.pasid, request.vpn) ? HELD : now + $urandom_range(latency_max, latency_min);
       answer.bad = 0;
       answer.old = before_core_reset;
-      answer.drained = 0;
+      answer.drained = in_hif_reset && !before_core_reset;
       answer.copy = 0;
       answer.request = log.size() - 1;
       answer.advances = entry_requests[entry];
@@ -992,19 +994,30 @@ package atp_tb_pkg;
       foreach (queue[index]) if (queue[index].due == HELD) queue[index].due = now;
     endfunction
 
-    // Answers the held requests whose page holds this address, and no others; copies only when asked.
-    function void release_page(int pasid, longint va, bit copies = 0);
+    // Later requests for the page are answered as usual, and answers already held stay held.
+    function void unhold_page(int pasid, longint va);
       for (int index = held_pasid.size() - 1; index >= 0; index--)
         if (held_pasid[index] == pasid && held_va[index] == va) begin
           held_pasid.delete(index);
           held_va.delete(index);
         end
+    endfunction
+
+    // Answers the held requests whose page holds this address, and no others; copies only when asked.
+    function void release_page(int pasid, longint va, bit copies = 0);
+      unhold_page(pasid, va);
       foreach (queue[index]) begin
         if (queue[index].due == HELD && queue[index].request >= 0 && queue[index].copy == copies) begin
           request_t request = log[queue[index].request];
           if (same_page(request.pasid, request.vpn, pasid, va)) queue[index].due = now;
         end
       end
+    endfunction
+
+    // the held answer to one request, not its copies
+    function void release_request(int request);
+      foreach (queue[index])
+        if (queue[index].due == HELD && queue[index].request == request && !queue[index].copy) queue[index].due = now;
     endfunction
 
     // The answer owed for this page is one the block must drop and count (its entry was marked by a flush).
