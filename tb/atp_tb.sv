@@ -405,18 +405,23 @@ module atp_tb;
     rst_core_n = 1;
   endtask
 
-  // Requests still in the crossing FIFO are lost, so the request count is no longer exact.
+  // Requests still in the crossing FIFO are lost, so the request count is no longer exact. The ATS
+  // ports close on the first ck_hif edge after the assertion, and a transfer on that edge counts.
   task automatic hif_reset(real length_ns, bit on_drive_point = 0);
+    realtime fell;
     clear_of_hif_edge();
     rst_hif_n = 0;
+    fell = $realtime;
     if (show) $display("SHOW %0.3f rst_hif_n falls for %0.1f ns", $realtime, length_ns);
     host.hif_reset();
     exact_completion_count = 0;
     requests_exact = 0;
+    @(posedge ck_hif);
     #0.01;
     if (ats_req_valid !== 1'b0 || ats_cpl_ready !== 1'b0)
-      error($sformatf("ats_req_valid %b, ats_cpl_ready %b right after rst_hif_n falls", ats_req_valid, ats_cpl_ready));
-    #(length_ns - 0.01);
+      error($sformatf("ats_req_valid %b, ats_cpl_ready %b after the first ck_hif edge of a ck_hif reset", ats_req_valid,
+                      ats_cpl_ready));
+    #(length_ns - ($realtime - fell));
     if (on_drive_point) begin
       @(posedge ck_cfg);
       #1;
@@ -2609,6 +2614,8 @@ module atp_tb;
       push_write(2, 0, 64);
       wait_request(pasid_b, base_b, 1, what);
       wait_cycles(20);
+      @(posedge ck_hif);
+      #0.15;
       beats = host.beats_accepted;
       host.release_page(pasid_b, base_b);
     end else begin
