@@ -323,9 +323,12 @@ For example, with answers held, packets on pages 0, 0, 100, 100, 100 of a
 101, 102, 103 (prefetch).
 
 A change of the message's hint restarts both counts at the page that holds the
-next packet. A prefetch that matches a pending entry, or finds 4 or fewer
-free entries, is dropped (``STAT_PF_DROPPED``), and the frontier advances all
-the same. Prefetches are not checked against the cache.
+next packet. A prefetch is dropped (``STAT_PF_DROPPED``) when a pending entry of
+its own page size holds its page, or when it finds 4 or fewer free entries, and
+the frontier advances all the same. Pending pages of the other size do not
+count, so a 2 MB prefetch over a pending 4 KB page and a 4 KB prefetch inside a
+pending 2 MB page are both requested. Prefetches are not checked against the
+cache.
 
 Prefetch disable
 ~~~~~~~~~~~~~~~~

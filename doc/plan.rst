@@ -347,10 +347,11 @@ about ten cells before the table flops.
 
 The prefetch of an item is matched at its S6, beside the S4 decision of the
 item two places behind, against every issued or done entry and against that
-item's page, and it always takes the second free entry, so that neither its
-entry nor the page written there waits for the demand outcome. A prefetch
-leaves at least 4 entries free, counting a demand allocation of the same
-cycle.
+item's page, both only at the prefetch's own page size. A pending 4 KB page
+that is the first of a prefetched 2 MB page therefore does not drop it. The
+prefetch always takes the second free entry, so that neither its entry nor
+the page written there waits for the demand outcome. A prefetch leaves at
+least 4 entries free, counting a demand allocation of the same cycle.
 
 Rules of merge, parking and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -406,7 +406,8 @@ class AtpModel:
     def _prefetch(self, msg, context, page):
         va = (page << SHIFT[context.hint]) & VA_MASK
         free = sum(entry.state == "free" for entry in self.entries)
-        if any(entry.holds(context.pasid, va) for entry in self.entries) or free <= PREFETCH_RESERVE:
+        pending = any(entry.size == context.hint and entry.holds(context.pasid, va) for entry in self.entries)
+        if pending or free <= PREFETCH_RESERVE:
             self.stats["pf_dropped"] += 1
             return
         entry = self._free_entry()

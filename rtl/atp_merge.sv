@@ -305,12 +305,12 @@ module atp_merge
   assign merge_one = lookup_hit ? '0 : merge_pick_one;
   assign demand_merge = may_merge && queue_open && !lookup_hit;
 
-  // Prefetch against the table and against this cycle's demand page. It always takes the second free
-  // entry, so neither its entry nor the page written there waits for the demand's outcome. The
-  // reserve leaves at least five free whenever it allocates.
+  // Prefetch against the table and against this cycle's demand page, both at the prefetch's own page
+  // size. It always takes the second free entry, so neither its entry nor the page written there waits
+  // for the demand's outcome. The reserve leaves at least five free whenever it allocates.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      pf_equal[i] = live[i] && page_match(pasid[i], vpn[i], page_size[i], pf.pasid, pf.vpn);
+      pf_equal[i] = live[i] && page_size[i] == pf.size && page_match(pasid[i], vpn[i], pf.size, pf.pasid, pf.vpn);
     end
   end
 

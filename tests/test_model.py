@@ -185,6 +185,39 @@ def test_first_write_on_second_page_asks_for_it_and_the_third():
     assert model.stats["pf_dropped"] == 0
 
 
+def test_prefetch_matches_pending_pages_of_its_own_size():
+    two_m = 1 << 21
+
+    # a 2 MB prefetch over a pending 4 KB page, the first of its 2 MB page: requested
+    model = AtpModel()
+    opened(model, msg=1, base=8 * two_m, hint=PAGE_2M)
+    opened(model, msg=2, base=9 * two_m, length=4096)
+    model.descriptor(Write(2, 0, 0, 64, 0).pack())
+    model.descriptor(Write(1, 0, 0, 64, 0).pack())
+    assert [(request.vpn, request.prefetch) for request in model.requests] == [
+        (9 << 9, False), (8 << 9, False), (9 << 9, True)]
+    assert (model.stats["pf"], model.stats["pf_dropped"]) == (1, 0)
+
+    # a 4 KB prefetch inside a pending 2 MB page: requested
+    model = AtpModel()
+    opened(model, msg=1, base=8 * two_m, hint=PAGE_2M)
+    opened(model, msg=2, base=8 * two_m, length=two_m)
+    model.descriptor(Write(1, 0, 0, 64, 0).pack())
+    model.descriptor(Write(2, 0, 0, 64, 0).pack())
+    assert [(request.vpn, request.prefetch) for request in model.requests] == [
+        (8 << 9, False), (9 << 9, True), ((8 << 9) + 1, True)]
+    assert (model.stats["merge"], model.stats["pf_dropped"]) == (1, 0)
+
+    # a 2 MB prefetch over a pending 2 MB page: dropped
+    model = AtpModel()
+    opened(model, msg=1, base=9 * two_m, hint=PAGE_2M)
+    opened(model, msg=2, base=8 * two_m, hint=PAGE_2M)
+    model.descriptor(Write(1, 0, 64, 64, 0).pack())
+    model.descriptor(Write(2, 0, 0, 64, 0).pack())
+    assert [request.vpn for request in model.requests] == [9 << 9, 10 << 9, 8 << 9]
+    assert (model.stats["pf"], model.stats["pf_dropped"]) == (1, 1)
+
+
 def test_interface_example_of_a_jump():
     model = AtpModel()
     opened(model, length=128 * 4096)
