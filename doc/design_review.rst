@@ -10,7 +10,8 @@ cycle, and their counterexamples are listed in the same form.
 The last column names what covers each fix. Bench runs are named by their
 ``+test`` argument of the testbench (twelve runs, all passing on the RTL).
 Model runs are those of ``make model`` (``messages-tags``,
-``messages-parking``, ``pipeline``, all passing) and ``make model-plan``, which
+``messages-parking``, ``messages-waiting``, ``pipeline``, all passing) and
+``make model-plan``, which
 replays each counterexample of the protocol models document against the rule
 it broke. A row marked open is not yet covered by a run that has been done, and
 the reason is given.
@@ -305,11 +306,29 @@ parking and replay).
        freed while P3 was in the pipeline, P3 allocated and P2 merged behind
        it, so the older packet left after the younger one.
      - medium
-     - Rule 3: one retry in flight, and new misses join the waiting chain
-       while it holds a packet or a retry follows.
+     - Rule 3: one retry in flight, and while a packet waits or a retry
+       follows, a new miss does not allocate and merges only into an entry
+       that is not unseen.
      - * ``+test=pressure``: a younger miss 0 to 40 cycles after an entry
          frees, one request and the waiting packet first
        * ``make model-plan`` (``plan-m2``)
+   * - M8, P5
+     - With new misses allowed to merge into any issued entry while packets
+       wait, packets P2 and P3 on one page waited, P2's retry allocated the
+       page, and P4 on the page merged behind P2 before P3 was retried, so
+       P3 left after the younger P4.
+     - medium
+     - Rule 3: an entry allocated while a packet waits, by a retry or a
+       prefetch, is unseen, and so is every entry while a packet goes to the
+       waiting chain without a lookup (a second part, or a replay outside
+       its page). A new miss merges into an unseen entry only once nothing
+       waits. Entries older than every waiting packet take merges at once.
+     - * models ``messages-waiting`` and ``pipeline``
+       * ``make model-plan`` (``plan-m8``, ``plan-p5``)
+       * open: the bench case of the protocol models document (M8, P5) is
+         not yet in the testbench
+       * not checked by the models: packets that skip the lookup (argued in
+         the design plan, rule 3)
    * - M3
      - A flush resent an issued entry at once. The host's held answer, which
        carried the removed mapping, matched again once the generation wrapped,

@@ -304,7 +304,12 @@ A packet that misses the cache is matched against the pending pages
 on an issued entry parks the packet behind that entry. No match allocates a
 free entry and sends a request. Two packets on one page never cause two
 requests while the first is pending, whatever their spacing. With no free
-entry the packet parks on the waiting chain and looks up again later.
+entry the packet parks on the waiting chain and looks up again later. While
+packets wait there, a new miss allocates nothing, and it parks behind an issued
+entry only if every waiting packet has been matched against that entry.
+Otherwise it joins the waiting chain too, so that it cannot pass an older
+packet of its page. A second part, and a packet outside the page that a
+completion returned, go to the waiting chain without being matched.
 
 The predictor keeps, per message, the highest page that any of its packets has
 touched and the prefetch frontier, the highest page it has asked for. Pages

@@ -28,7 +28,10 @@ new descriptor, and reserves parking slots for it. Between admission and the S4
 lookup sit up to two admitted items, so a decision taken at admission can be
 stale by the time the item looks up, as in the pipeline. A lookup hits the
 cache, hits a completed entry, merges behind an issued entry, allocates a free
-entry and sends a request, or joins the waiting chain.
+entry and sends a request, or joins the waiting chain. While a packet waits or
+a retry is in flight, a new miss does not allocate, and it merges only into an
+entry that is not marked unseen, that is, one allocated before every packet
+that waits now.
 
 Parking slots have names. A chain ends in an empty slot reserved for its next
 packet, a new chain takes two slots and a merge one, and a replayed or retried
@@ -63,7 +66,8 @@ The model checks these properties:
        is never used.
    * - Order
      - Every descriptor leaves exactly once. Packets on one pending entry join
-       its chain and leave in the order they were accepted.
+       its chain and leave in the order they were accepted. A retry always
+       finds the entry of its page or a free one, so it never waits twice.
    * - Deadlock
      - From every reachable state, the host answers each outstanding request
        once and successfully, nothing new arrives, and a fixed schedule of the
@@ -80,8 +84,11 @@ the run to its end inside one step. It shows that a way out exists from every
 state, which is what "every descriptor can leave once the host answers" asks,
 at a small fraction of the cost of Rumur's liveness search.
 
-The message model runs at two sizes, because a waiting chain needs more pages
-than entries and the reset events multiply the states.
+The message model runs at three sizes, because a waiting chain needs more
+pages than entries and the reset events multiply the states. A younger packet
+can pass a waiting one only with three packets on one page behind two busy
+entries. The waiting scenario reaches that with five descriptors and seven
+slots, and leaves out reopens and failed answers to stay within five minutes.
 
 .. list-table:: Message model sizes
    :header-rows: 1
@@ -89,30 +96,43 @@ than entries and the reset events multiply the states.
    * - Constant
      - Tags (``SCENARIO`` 0)
      - Parking (``SCENARIO`` 1)
+     - Waiting (``SCENARIO`` 2)
    * - Descriptors
      - 3
      - 4
+     - 5, writes only
    * - Pending entries, generation bits
+     - 2, 1
      - 2, 1
      - 2, 1
    * - Pages
      - 2
      - 3
+     - 3
    * - Parking slots, new-descriptor reserve
      - 5, 2
      - 5, 2
+     - 7, 2
    * - Items between admission and S4
+     - 2
      - 2
      - 2
    * - Core resets, ``ck_hif`` resets, remap and flush, duplicate answers
      - 1, 1, 1, 1
      - none
-   * - Prefetches (after a hit, next page, only while both entries are free)
+     - none
+   * - Failed answers
+     - yes
+     - yes
+     - no
+   * - Prefetches (after a hit, next page, only while both entries are free,
+       also while packets wait)
      - none
      - 1
+     - none
 
 With two entries and two pages every miss finds a free entry or its own page,
-so the waiting chain is only reached in the parking scenario.
+so the waiting chain is only reached in the parking and waiting scenarios.
 
 Pipeline model
 --------------
@@ -133,7 +153,10 @@ and what a stage writes is seen from the next cycle on.
   message.
 * The pending table is registered. S4 matches it, allocates for a demand miss
   and then for a prefetch, and updates it in the same cycle. A prefetch takes
-  an entry only while both are free in the registered table.
+  an entry only while both are free in the registered table, also while
+  packets wait. While a packet waits, is on its way to the waiting chain or
+  follows as a retry, a new miss does not allocate and merges only into an
+  entry that is not unseen, as in the message model.
 * S3 reads the ways unless the L0 (one translation here) answered at S2. In a
   cycle without a way read the oldest waiting fill is written. When no entry is
   free and a fill waits, admission inserts a bubble instead of a write.
@@ -174,8 +197,9 @@ It checks the design review's cases directly:
      - Every write uses the base of the last open accepted before it.
 
 Its size is one message of three pages at two bases (four pages in all), four
-descriptors, two pending entries, five parking slots with a reserve of two, a
-two-entry intake FIFO and two DMA credits.
+descriptors, two pending entries, seven parking slots with a reserve of two, a
+two-entry intake FIFO and two DMA credits. With five slots no third packet of a
+page could be admitted behind two waiting ones.
 
 Results
 -------
@@ -196,36 +220,51 @@ Generating and compiling each verifier takes about 8 s more.
    * - ``messages-tags``
      - 690,025
      - 4,031,006
-     - 31 s
+     - 32 s
      - pass
    * - ``messages-parking``
-     - 505,681
-     - 2,677,497
+     - 506,737
+     - 2,682,753
      - 27 s
      - pass
+   * - ``messages-waiting``
+     - 842,059
+     - 4,916,124
+     - 125 s
+     - pass
    * - ``pipeline``
-     - 1,086,199
-     - 5,737,042
-     - 42 s
+     - 1,587,300
+     - 7,950,571
+     - 60 s
      - pass
 
-All three pass with the rules proposed below, and ``make model`` takes 2
-minutes 3 seconds in all. ``make model-plan`` runs the eleven plan variants on
-one thread, so that each trace is a shortest one, and all of them fail as
-recorded, in 2 minutes 52 seconds.
+All four pass with the rules proposed below, and ``make model`` takes 4
+minutes 44 seconds in all. ``make model-plan`` runs the thirteen plan variants
+on one thread, so that each trace is a shortest one, and all of them fail as
+recorded, in 7 minutes 49 seconds. The longest are ``plan-m8`` (80 s, with lost
+cache lines and dropped fills left out, which its trace does not need) and
+``plan-p5`` (117 s).
 
 What the models leave out
 -------------------------
 
 Both models keep one message, so forwarding and bypass are checked by timing
 and not by message ID matching. Neither models page sizes, the page-size hint,
-or page-crossing packets and their second parts. The message model has no
+or page-crossing packets and their second parts, so the unseen marking of every
+entry when a packet goes to the waiting chain without a lookup (a second part,
+or a replay outside the page that came back) is argued in the design plan
+(rule 3) and not checked. Both reach an entry allocated by a retry while
+another packet of its page waits. A prefetch allocated while a packet waits is
+reached in the pipeline model, but not with a younger packet of that page
+behind it, which would take a reopen and a fifth descriptor. The flag is set
+the same way for both kinds of allocation. The message model has no
 output credits and no cycle timing, and its cache holds any number of pages. The
 pipeline model has no resets, flush, failed or duplicated completions, and its
 L0 holds one translation. The message model uses a 1-bit generation, so a
 generation wraps after two advances where the design needs eight. The flush, the duplicate and
-the resets run only in the tags scenario, and the waiting chain and prefetch
-only in the parking scenario and the pipeline.
+the resets run only in the tags scenario, the waiting chain only in the
+parking and waiting scenarios and the pipeline, and prefetch only in the
+parking scenario and the pipeline.
 
 The generation width, the reserve of 8 slots, the depth of 24 entries and the
 prefetch window of 8 pages are far beyond what the models can reach, so they
@@ -252,6 +291,15 @@ M2, a new miss passes a waiting packet of its page
   admitted as a retry behind P3. P3 looks up first, finds the free entry and
   allocates page 2. P2 merges behind P3, so the older packet leaves after the
   younger one on the same entry. Rule 3 fixes it.
+
+M8, a new miss merges into an entry allocated while a packet waits
+  This holds for a rule that lets a new miss merge into any issued entry while
+  packets wait. Entries hold pages 0 and 1, and packets P2 and P3 on page 2
+  wait. Page 0's entry completes and frees, P2 is retried and allocates page
+  2, and packet P4 on page 2 arrives while P3 still waits. P4 merges behind
+  P2, and when page 1's entry frees, P3 is retried and merges behind P4. Rule
+  3 fixes it: the entry that P2's retry allocated is unseen while P3 waits,
+  so P4 waits too and is retried after P3.
 
 M3, stale answer after a flush
   Packet P on page 0 takes entry 0 at generation 1. The host takes the request
@@ -330,6 +378,14 @@ P4, parking write into a freed entry
   on the chain state registered at the start of that cycle, the chain is empty
   and the entry is freed with W2 in it, and W2 never leaves. Rule 2 fixes it.
 
+P5, the same in the pipeline
+  Write W1 on page 0 allocates it and prefetches page 1, which fills both
+  entries. Writes W2 and W3 on page 2 wait. Both answers come back and both
+  entries free. W2 is retried and allocates page 2 while W3 still waits, and
+  write W4 on page 2, admitted right behind the retry, merges behind W2 under
+  the rule of M8. W3 is retried once W2's retry has passed S4 and is written
+  behind W4. Rule 3 fixes it.
+
 Found by argument: replay reserve at full size
   The models do not reach this case, because their reserve of 2 slots is large
   against 2 entries. In the design, take 20 entries held by prefetches and 4 by
@@ -353,11 +409,14 @@ complete the plan, rules 10 to 16 fill in what it left open.
 2. A packet counts as on its entry's chain from the S4 decision on. The entry
    is not freed, and its chain is not taken as drained, while such a packet
    has not been written at S5. (P4)
-3. At most one retry is in flight between admission and S4. A demand miss that
-   finds a free entry still joins the waiting chain while that chain holds a
-   packet, a packet is on its way into it from S4, or a retry is in flight
-   behind the miss. A prefetch is dropped in the same cases. A retry never
-   finds its entry taken, so it never has to wait again. (M2)
+3. At most one retry is in flight between admission and S4. While the waiting
+   chain holds a packet, a packet is on its way into it from S4, or a retry is
+   in flight behind the miss, a demand miss that finds a free entry still
+   joins the waiting chain, and one that matches an issued entry merges only
+   if that entry is not unseen. An entry allocated while a packet waits (by a
+   retry or a prefetch) is unseen until no packet waits. Prefetches go on
+   while packets wait, as long as they leave an entry free. A retry never
+   finds its entry taken, so it never has to wait again. (M2, M8, P5)
 4. A replay reserves no parking slot beyond the one that it frees, and a
    packet that a replay sends back (a second part, or a packet outside a
    returned page) is written into that slot on the waiting chain. A retry
@@ -433,6 +492,14 @@ rules above. Where the ports cannot show the fault itself, an assertion in
      - Fill every pending entry. Send P2 and then P3 on one cold page, so both
        wait. Complete one entry so that it frees while P3 is in the pipeline.
      - P2 leaves before P3, and the page is requested once.
+   * - M8, P5
+     - Fill every pending entry and hold the answers. Send P2 and P3 on one
+       cold page, so both wait, and then packets on a page that is pending.
+       Answer one entry so that P2's retry allocates the page, and send P4 on
+       it before P3's retry.
+     - The packets on the pending page park behind its entry at once and
+       leave with its answer. P2, P3 and P4 leave in that order, and the page
+       is requested once.
    * - M3
      - Miss on page A and hold its answer. Remap A and flush. Miss on other
        pages for at least 8 round trips, then release A's held answer.

@@ -311,11 +311,11 @@ Pending entries
      - frame and status held; chain replaying; fill queued
      - chain drained, last replay past S4, fill written or dropped
 
-Each entry holds 135 bits: state, generation, PASID, page, owner message,
-frame, chain head and tail, and nine flags (page size, status, chain present,
-prefetch, request due, fill due, chain due, chain live, marked). Its page fields and
-its frame each have their own clock gate, because they are written only at
-allocation and at completion.
+Each entry holds 136 bits: state, generation, PASID, page, owner message,
+frame, chain head and tail, and ten flags (page size, status, chain present,
+prefetch, request due, fill due, chain due, chain live, marked, unseen). Its page
+fields and its frame each have their own clock gate, because they are written
+only at allocation and at completion.
 
 The match at S4 compares the item's PASID and page with every issued or done
 entry at the entry's page size. Merge keeps its own copy of the lookup key,
@@ -343,7 +343,10 @@ entry, and no other write touches the chain fields of an issued one. The picks
 and the next values on a hit are kept as nets through synthesis. The mapper
 optimizes for area every path shorter than the longest one it sees, a
 test-mode net of about 1,500 loads, and without those nets it placed the hit
-about ten cells before the table flops.
+about ten cells before the table flops. The unseen flags (rule 3) reach the
+merge pick through one OR over the matched issued entries, formed beside the
+issued match, and their own next values take the picks and the wait block
+but not the hit, so the hit stays the last select.
 
 The prefetch of an item is matched at its S6, beside the S4 decision of the
 item two places behind, against every issued or done entry and against that
@@ -358,8 +361,8 @@ Rules of merge, parking and replay
 
 The protocol models (*Bometa-ATP protocol models*, Rules for the specification)
 found the rules under which merge, parking and replay keep ownership, data and
-order and cannot deadlock. The design follows them as below. Rules 3, 4, 6, 8,
-13 and 14 are built differently from the models, and the text says how.
+order and cannot deadlock. The design follows them as below. Rules 4, 6, 8, 13
+and 14 are built differently from the models, and the text says how.
 
 1. A pending entry is freed only when its chain is empty, its last replay has
    passed S4, and its fill has been written or dropped. The parking unit
@@ -371,11 +374,26 @@ order and cannot deadlock. The design follows them as below. Rules 3, 4, 6, 8,
    (P4)
 3. At most one retry is between admission and S4. While a packet is on the
    waiting chain, on its way there from S4, or a retry is in flight, a new
-   miss joins the waiting chain instead of merging or allocating, so a waiting
-   packet is never passed by a younger one of its page. This is stricter than
-   the model, which held back only allocation. Prefetches keep going, unlike
-   the model, because they leave at least 4 entries free, so the retry still
-   finds the free entry it was admitted for. (M2)
+   miss does not allocate, and it merges only into an issued entry that every
+   waiting packet has looked up. Otherwise it joins the waiting chain. The
+   retry is the oldest and merges or allocates as usual. Each entry has an
+   unseen flag for this. It is set for an entry allocated while a packet
+   waits (by the retry or by a prefetch), because that packet was matched
+   before the entry existed. A lookup that waits in the cycle of a prefetch
+   allocation does so only with the queue already closed, since with the
+   queue open it waits only when no entry is free. The flag is set for every
+   entry when a packet goes to the waiting chain without a lookup, as the
+   second part of a crossing packet or as a replay outside the page that came
+   back, because that packet was matched against nothing. Such a packet shows
+   only in the S4 register in the cycle after its decision, so that register
+   closes the merge itself in that cycle. The flags hold while a packet
+   waits, is on its way or is retried, and clear once nothing waits. A
+   packet that matches an entry older than every waiting packet therefore
+   parks behind it at once, and a waiting packet is never passed by a younger
+   one of its page. Prefetches keep going, because they leave at least 4
+   entries free, so the retry still finds the free entry it was admitted for.
+   The models have no crossing packets, so the flag for packets that skip the
+   lookup is argued here and not checked. (M2, M8, P5)
 4. A replay or retry is read out of its slot before admission and reserves two
    slots like any other item, so it needs one free slot besides its own, where
    the model's replay needed none. New descriptors need 10 free slots. The
@@ -719,7 +737,7 @@ follows.
      -
      - 8,660
 
-Merge is the largest unit. Each pending entry holds 135 bits, and every cycle
+Merge is the largest unit. Each pending entry holds 136 bits, and every cycle
 it compares its 57-bit key (PASID, page and size) twice, with the demand
 lookup and with the prefetch. Merge holds about a third of the flops. The same
 RTL synthesized at depth 16, with nothing else changed, gives 52,801 cells and

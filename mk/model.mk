@@ -41,6 +41,7 @@ no_remap := s/^  REMAPS: .*/  REMAPS: 0;/
 no_core_reset := s/^  CORE_RESETS: .*/  CORE_RESETS: 0;/
 no_hif_reset := s/^  HIF_RESETS: .*/  HIF_RESETS: 0;/
 no_duplicate := s/^  DUPLICATES: .*/  DUPLICATES: 0;/
+no_cache_events := s/^  CACHE_EVENTS: .*/  CACHE_EVENTS: 0;/
 
 .PHONY: model model-plan model-tools
 
@@ -51,11 +52,13 @@ model-tools:
 model: model-tools
 	$(call model_run,messages,messages-tags,s/^  SCENARIO: .*/  SCENARIO: 0;/)
 	$(call model_run,messages,messages-parking,s/^  SCENARIO: .*/  SCENARIO: 1;/)
+	$(call model_run,messages,messages-waiting,s/^  SCENARIO: .*/  SCENARIO: 2;/)
 	$(call model_run,pipeline,pipeline,s/^  DRAIN_CHECK: .*/  DRAIN_CHECK: 1;/)
 
 model-plan: model-tools
 	$(call model_plan,messages,plan-m1,$(call plan_edits,PLAN_FREE_AT_CHAIN_END),replay finds its pending entry no longer completed)
 	$(call model_plan,messages,plan-m2,s/^  SCENARIO: 0;/  SCENARIO: 1;/;$(call plan_edits,PLAN_NEW_PASSES_WAITING),packets of one pending entry out of order)
+	$(call model_plan,messages,plan-m8,s/^  SCENARIO: 0;/  SCENARIO: 2;/;$(no_cache_events);$(call plan_edits,PLAN_MERGE_UNSEEN),packets of one pending entry out of order)
 	$(call model_plan,messages,plan-m3,$(no_core_reset);$(no_hif_reset);$(no_duplicate);$(call plan_edits,PLAN_FLUSH_REGENERATES),command carries)
 	$(call model_plan,messages,plan-m4,$(no_remap);$(no_core_reset);$(no_duplicate);$(call plan_edits,PLAN_HIF_RESET),command carries)
 	$(call model_plan,messages,plan-m5,$(no_remap);$(no_duplicate);s/^  GENS: 2;/  GENS: 4;/;$(call plan_edits,PLAN_HIF_RESET,2),command carries)
@@ -65,3 +68,4 @@ model-plan: model-tools
 	$(call model_plan,pipeline,plan-p2,s/^  FORWARD: 3;/  FORWARD: 2;/;s/^  DRAIN_CHECK: 1;/  DRAIN_CHECK: 0;/,prefetch frontier falls)
 	$(call model_plan,pipeline,plan-p3,$(call plan_edits,PLAN_FRONTIER_TRAILS),one pending entry per page)
 	$(call model_plan,pipeline,plan-p4,$(call plan_edits,PLAN_FREE_WITH_PARK_IN_FLIGHT),pending entry freed with a packet)
+	$(call model_plan,pipeline,plan-p5,$(call plan_edits,PLAN_MERGE_UNSEEN),packets of one pending entry out of order)

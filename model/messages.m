@@ -1,14 +1,15 @@
 -- Bometa-ATP merge, parking, replay and ATS exchange at message level
 
 const
-  -- 0: tags, resets, flush and duplicates; 1: parking, waiting and prefetch
+  -- 0: tags, resets, flush and duplicates; 1: parking, waiting and prefetch;
+  -- 2: merging while packets wait
   SCENARIO: 0;
 
-  DESCS: (SCENARIO = 0) ? 3 : 4;
+  DESCS: (SCENARIO = 0) ? 3 : ((SCENARIO = 1) ? 4 : 5);
   ENTRIES: 2;
   GENS: 2;
   PAGES: (SCENARIO = 0) ? 2 : 3;
-  SLOTS: 5;
+  SLOTS: (SCENARIO = 2) ? 7 : 5;
   RESERVE: 2;
   ITEMS: 2;
   CHANNEL: 2;
@@ -20,11 +21,16 @@ const
   HIF_RESETS: (SCENARIO = 0) ? 1 : 0;
   REMAPS: (SCENARIO = 0) ? 1 : 0;
   DUPLICATES: (SCENARIO = 0) ? 1 : 0;
-  PREFETCHES: (SCENARIO = 0) ? 0 : 1;
+  PREFETCHES: (SCENARIO = 1) ? 1 : 0;
+  REOPENS: SCENARIO != 2;
+  FAILURES: SCENARIO != 2;
+  -- cache lines lost and fills found present; plan runs may leave them out
+  CACHE_EVENTS: 1;
 
   -- 0 selects the rule proposed in the protocol models document, 1 the plan
   PLAN_FREE_AT_CHAIN_END: 0;
   PLAN_NEW_PASSES_WAITING: 0;
+  PLAN_MERGE_UNSEEN: 0;
   PLAN_REPLAY_RESERVES_SLOTS: 0;
   PLAN_FLUSH_REGENERATES: 0;
   PLAN_DUPLICATE_THEN_RESET: 0;
@@ -69,6 +75,7 @@ type
     frameVersion: Version;
     fill: boolean;
     refetch: boolean;
+    unseen: boolean;
     replays: ItemCount;
     chain: Chain;
   end;
@@ -270,6 +277,7 @@ begin
   undefine entry[e].frameVersion;
   undefine entry[e].fill;
   undefine entry[e].refetch;
+  undefine entry[e].unseen;
   undefine entry[e].replays;
   undefine entry[e].chain;
   entry[e].chain.used := false;
@@ -296,6 +304,28 @@ end;
 function RetryInFlight(): boolean;
 begin
   return exists i: ItemIndex do i < pipeCount & pipe[i].kind = RetryItem end;
+end;
+
+-- A packet other than the one at S4 waits, or follows as a retry.
+function OthersWait(): boolean;
+begin
+  return waiting.used | exists i: ItemIndex do 0 < i & i < pipeCount & pipe[i].kind = RetryItem end;
+end;
+
+-- An entry allocated while another packet waits stays unseen until no packet
+-- waits. A new miss merges into it only while nothing waits.
+function MergeOpen(i: Item; e: EntryId): boolean;
+begin
+  return PLAN_NEW_PASSES_WAITING = 1 | PLAN_MERGE_UNSEEN = 1 | i.kind = RetryItem
+    | (!waiting.used & !RetryInFlight()) | !entry[e].unseen;
+end;
+
+function IssuedFor(p: Page): EntryId;
+begin
+  for e: EntryId do
+    if entry[e].state = Issued & entry[e].page = p then return e; end;
+  end;
+  error "no issued entry holds the page";
 end;
 
 -- commands
@@ -342,7 +372,10 @@ begin
   if exists e: EntryId do entry[e].state = Done & entry[e].page = p end then
     return EntryHit;
   end;
-  if MatchEntry(p) then return Merge; end;
+  if MatchEntry(p) then
+    if MergeOpen(i, IssuedFor(p)) then return Merge; end;
+    return Wait;
+  end;
   if FreeEntry() & (PLAN_NEW_PASSES_WAITING = 1 | i.kind = RetryItem
                     | (!waiting.used & !RetryInFlight())) then
     return Allocate;
@@ -367,8 +400,8 @@ begin
 end;
 
 -- The predictor of a new write may ask for the next page. The prefetch takes
--- a free entry without a chain, only while every other entry is free and no
--- demand miss waits, and is dropped when the page is pending.
+-- a free entry without a chain, only while every other entry is free, also
+-- while packets wait, and is dropped when the page is pending.
 function PrefetchFollows(a: EntryId): boolean;
 var i: Item; p: Page; outcome: Outcome;
 begin
@@ -381,8 +414,7 @@ begin
   end;
   p := (ItemPage(i) + 1) % PAGES;
   return entry[a].state = Free & !MatchEntry(p)
-    & (forall e: EntryId do e = a | entry[e].state = Free end)
-    & (PLAN_NEW_PASSES_WAITING = 1 | (!waiting.used & !RetryInFlight()));
+    & (forall e: EntryId do e = a | entry[e].state = Free end);
 end;
 
 procedure Prefetch(a: EntryId; p: Page);
@@ -392,6 +424,7 @@ begin
   entry[a].page := p;
   entry[a].fill := false;
   entry[a].refetch := false;
+  entry[a].unseen := OthersWait();
   entry[a].replays := 0;
   SendRequest(a);
   prefetches := prefetches + 1;
@@ -450,9 +483,7 @@ begin
   case Merge:
     p := ItemPage(i);
     desc[d].page := p;
-    for f: EntryId do
-      if entry[f].state = Issued & entry[f].page = p then e := f; end;
-    end;
+    e := IssuedFor(p);
     Append(entry[e].chain, d, true);
   case Allocate:
     p := ItemPage(i);
@@ -462,16 +493,25 @@ begin
     entry[a].page := p;
     entry[a].fill := false;
     entry[a].refetch := false;
+    entry[a].unseen := OthersWait();
     entry[a].replays := 0;
     Append(entry[a].chain, d, true);
     SendRequest(a);
   case Wait:
+    assert i.kind != RetryItem | PLAN_NEW_PASSES_WAITING = 1 "a retry finds no entry to take or merge into";
     desc[d].page := ItemPage(i);
     Append(waiting, d, false);
   endswitch;
 
   assert UsedSlots() <= used + i.slots "parking slots used beyond the reservation";
   PopItem();
+
+  -- nothing waits: every entry has been looked up by every waiting packet
+  if !waiting.used & !RetryInFlight() then
+    for f: EntryId do
+      if entry[f].state = Issued then entry[f].unseen := false; end;
+    end;
+  end;
 end;
 
 -- admission, replay before retry before new
@@ -563,6 +603,7 @@ begin
       SendRequest(e);
     else
       entry[e].state := Done;
+      undefine entry[e].unseen;
       entry[e].ok := ok;
       entry[e].fill := ok;
       if ok then
@@ -771,6 +812,7 @@ end;
 ruleset kind: DescKind; arg: Page do
   rule "descriptor arrives"
     !finished & exists d: DescId do desc[d].state = Unsent end
+    & (REOPENS | kind = WriteDesc)
   ==>
   var n: DescId;
   begin
@@ -831,7 +873,7 @@ ruleset e: EntryId do
   end;
 
   rule "fill dropped"
-    !finished & entry[e].state = Done & entry[e].fill
+    !finished & CACHE_EVENTS = 1 & entry[e].state = Done & entry[e].fill
   ==>
   begin
     entry[e].fill := false;
@@ -841,7 +883,7 @@ end;
 
 ruleset p: Page do
   rule "cache line replaced"
-    !finished & cache[p].valid
+    !finished & CACHE_EVENTS = 1 & cache[p].valid
   ==>
   begin
     undefine cache[p];
@@ -861,7 +903,7 @@ ruleset e: EntryId; g: Gen; p: Page do
 
   ruleset ok: boolean; twice: boolean do
     rule "host answers"
-      !finished & atHost[e][g][p] > 0 & (!twice | DuplicateAllowed())
+      !finished & atHost[e][g][p] > 0 & (!twice | DuplicateAllowed()) & (FAILURES | ok)
     ==>
     begin
       Answer(e, g, p, ok, twice);

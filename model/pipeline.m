@@ -7,7 +7,7 @@ const
   BASES: 2;
   AHEAD: 1;
   PREFETCH_FREE: 1;
-  SLOTS: 5;
+  SLOTS: 7;
   RESERVE: 2;
   DMA_CREDITS: 2;
   FIFO_DEPTH: 2;
@@ -22,6 +22,7 @@ const
   PLAN_FRONTIER_TRAILS: 0;
   PLAN_FREE_WITH_PARK_IN_FLIGHT: 0;
   PLAN_REPLAY_RESERVES_SLOTS: 0;
+  PLAN_MERGE_UNSEEN: 0;
 
   PAGES: BASES + MSG_PAGES - 1;
   STAGES: 6;
@@ -74,6 +75,7 @@ type
     page: Page;
     frame: Page;
     fill: boolean;
+    unseen: boolean;              -- allocated while a packet waited
     chain: array [DescCount] of DescId;
     length: DescCount;
     tail: boolean;                -- chain holds its reserved tail slot
@@ -211,13 +213,14 @@ begin
   desc[d].state := Left;
 end;
 
-procedure Allocate(page: Page);
+procedure Allocate(page: Page; unseen: boolean);
 var e: EntryId;
 begin
   e := FirstFree();
   entry[e].state := Issued;
   entry[e].page := page;
   entry[e].fill := false;
+  entry[e].unseen := unseen;
   entry[e].length := 0;
   entry[e].tail := false;
   entry[e].inbound := 0;
@@ -242,6 +245,7 @@ var
   freeEntriesNow: EntryCount;
   retryBehind: boolean;
   retryInFlight: boolean;
+  queueOpen: boolean;
   waitingNow: DescCount;
   waitingInboundNow: DescCount;
   i: Item;
@@ -268,6 +272,7 @@ begin
   retryInFlight := exists s: Stage do s <= 4 & now[s].kind = RetryItem end;
   waitingNow := waitingCount;
   waitingInboundNow := waitingInbound;
+  queueOpen := waitingNow = 0 & !retryBehind & waitingInboundNow = 0;
 
   -- S6: output register
   i := now[6];
@@ -367,20 +372,19 @@ begin
       elsif found & registered[e].state = Done then
         i.frame := registered[e].frame;
         i.result := Command;
-      elsif found then
+      elsif found & (i.kind = RetryItem | queueOpen | !registered[e].unseen
+                     | PLAN_MERGE_UNSEEN = 1) then
         i.result := ParkEntry;
         i.entry := e;
         entry[e].inbound := entry[e].inbound + 1;
-      elsif freeEntriesNow > 0
-            & (i.kind = RetryItem
-               | (waitingNow = 0 & !retryBehind
-                  & waitingInboundNow = 0)) then
+      elsif freeEntriesNow > 0 & (i.kind = RetryItem | queueOpen) then
         e := FirstFree();
-        Allocate(page);
+        Allocate(page, !queueOpen);
         i.result := ParkEntry;
         i.entry := e;
         entry[e].inbound := 1;
       else
+        assert i.kind != RetryItem "a retry finds no entry to take or merge into";
         i.result := ParkWaiting;
         waitingInbound := waitingInbound + 1;
       end;
@@ -410,9 +414,8 @@ begin
         found := exists f: EntryId do
                    registered[f].state != Free & registered[f].page = page
                  end;
-        if !found & freeEntriesNow > PREFETCH_FREE & FreeEntries() > 0
-           & waitingNow = 0 & waitingInboundNow = 0 & !retryBehind then
-          Allocate(page);
+        if !found & freeEntriesNow > PREFETCH_FREE & FreeEntries() > 0 then
+          Allocate(page, !queueOpen);
         end;
       end;
       predHighest := hi;
@@ -429,6 +432,13 @@ begin
     end;
   endswitch;
   stage[5] := i;
+
+  -- with nothing waiting, every entry has been looked up by every waiting packet
+  if queueOpen then
+    for f: EntryId do
+      if entry[f].state = Issued then entry[f].unseen := false; end;
+    end;
+  end;
 
   for k := FORWARD to 2 by -1 do history[k] := history[k - 1]; end;
   if (now[4].kind = WriteItem & now[4].open) | now[4].kind = OpenItem then
@@ -584,6 +594,7 @@ begin
   -- completion, seen by S4 from the next cycle
   if answer then
     entry[answered].state := Done;
+    undefine entry[answered].unseen;
     entry[answered].frame := entry[answered].page;
     entry[answered].fill := true;
     fillQueue[fillCount] := answered;

@@ -166,6 +166,7 @@ module atp
   // waiting chain
   logic wait_holds;
   logic wait_coming;
+  logic wait_second;
   logic retry_ahead;
   logic wait_block;
 
@@ -343,6 +344,7 @@ module atp
     .s3_valid(s3_valid),
     .s3(s3),
     .wait_block(wait_block),
+    .wait_second(wait_second),
     .l0_hit(l0_hit),
     .lookup_hit(lookup_hit),
     .lookup_frame(lookup_frame),
@@ -407,6 +409,7 @@ module atp
     .free1_valid(free1_valid),
     .free1_slot(free1_slot),
     .wait_coming(wait_coming),
+    .wait_second(wait_second),
     .busy(output_busy),
     .stat_cmd(stat_cmd),
     .stat_fault(stat_fault),

@@ -19,6 +19,7 @@ module atp_merge
   input  logic s3_valid,
   input  stage3_t s3,
   input  logic wait_block,
+  input  logic wait_second,
   input  logic l0_hit,
   input  logic lookup_hit,
   input  frame_t lookup_frame,
@@ -132,6 +133,7 @@ module atp_merge
   logic [DEPTH-1:0] chain_due;
   logic [DEPTH-1:0] chain_live;
   logic [DEPTH-1:0] marked;
+  logic [DEPTH-1:0] unseen;
 
   // table views
   logic [DEPTH-1:0] free;
@@ -152,6 +154,7 @@ module atp_merge
   logic done_any;
   logic failed_any;
   logic issued_any;
+  logic issued_unseen;
   logic issued_has_chain;
   logic [SLOT_W-1:0] issued_tail;
   logic hit;
@@ -159,7 +162,10 @@ module atp_merge
   logic may_merge;
   logic demand_merge;
   logic queue_open;
+  logic merge_open;
   logic alloc_open;
+  logic replay_outside;
+  logic wait_unmatched;
   logic [DEPTH-1:0] first_free;
   logic [DEPTH-1:0] second_free;
   logic [DEPTH-1:0] demand_alloc_one;
@@ -277,6 +283,7 @@ module atp_merge
   assign done_any = |done_one;
   assign failed_any = |failed_one;
   assign issued_any = |issued_one;
+  assign issued_unseen = |(demand_equal & issued & unseen);
 
   always_comb begin
     issued_has_chain = 1'b0;
@@ -289,21 +296,47 @@ module atp_merge
 
   // Allocate and update in the same cycle. While a packet waits for an entry, is on its way to the
   // waiting chain or follows as a retry, a new packet that misses joins the waiting chain instead of
-  // merging or allocating, so a waiting packet is never passed by a younger one of its page. The
-  // retry is the oldest and merges or allocates as usual.
+  // allocating, and merges only into an entry that every waiting packet has looked up, so a waiting
+  // packet is never passed by a younger one of its page. The retry is the oldest and merges or
+  // allocates as usual.
   assign hit = lookup_hit || done_any;
   assign may_alloc = is_lookup && !done_any && !failed_any && !issued_any;
   assign may_merge = is_lookup && !done_any && !failed_any && issued_any;
   assign queue_open = s3.kind == ITEM_RETRY || !wait_block;
+  assign merge_open = queue_open || !(wait_unmatched || issued_unseen);
   assign alloc_open = free_any && queue_open;
 
   // The cache hit comes last, from the way compares. Entries are picked as if the lookup missed, and
   // the hit only cancels the pick at the table registers.
   assign alloc_pick_one = may_alloc && alloc_open ? first_free : '0;
-  assign merge_pick_one = may_merge && queue_open ? issued_one : '0;
+  assign merge_pick_one = may_merge && merge_open ? issued_one : '0;
   assign demand_alloc_one = lookup_hit ? '0 : alloc_pick_one;
   assign merge_one = lookup_hit ? '0 : merge_pick_one;
-  assign demand_merge = may_merge && queue_open && !lookup_hit;
+  assign demand_merge = may_merge && merge_open && !lookup_hit;
+
+  // An entry is unseen while some packet that waits has not looked it up: it was allocated after that
+  // packet's decision, or the packet went to the waiting chain without a lookup, as a second part or
+  // a replay outside its page. Such a packet is known only from the S4 register, one cycle after its
+  // decision, so in that cycle every entry counts as unseen.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_outside <= 1'b0;
+    end else begin
+      replay_outside <= is_replay && !replay_in_page;
+    end
+  end
+
+  assign wait_unmatched = wait_second || replay_outside;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (rst) begin
+        unseen[i] <= 1'b0;
+      end else begin
+        unseen[i] <= wait_block && (unseen[i] || wait_unmatched || alloc_pick_one[i] || pf_alloc_one[i]);
+      end
+    end
+  end
 
   // Prefetch against the table and against this cycle's demand page, both at the prefetch's own page
   // size. It always takes the second free entry, so neither its entry nor the page written there waits
@@ -376,7 +409,7 @@ module atp_merge
       end else if (failed_any) begin
         record.outcome = OUT_FAULT;
         record.fault_code = FAULT_ATS;
-      end else if (issued_any && queue_open) begin
+      end else if (issued_any && merge_open) begin
         record.outcome = OUT_CHAIN;
         if (issued_has_chain) begin
           record.link_slot = issued_tail;

@@ -30,6 +30,7 @@ module atp_output
   output logic [SLOT_W-1:0] free1_slot,
   // status
   output logic wait_coming,
+  output logic wait_second,
   output logic busy,
   output logic stat_cmd,
   output logic stat_fault,
@@ -144,6 +145,7 @@ module atp_output
 
   assign credit_ok = outstanding < {1'b0, dma_credits};
   assign wait_coming = wait_chain || (wr_valid && wr_wait);
+  assign wait_second = crossing;
   assign busy = s4_valid || cmd_valid || wr_valid;
 
   // statistics and fault log

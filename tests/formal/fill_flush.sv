@@ -16,6 +16,7 @@ module fill_flush_side
   input  logic s3_valid,
   input  stage3_t s3,
   input  logic wait_block,
+  input  logic wait_second,
   input  logic pf_valid,
   input  prefetch_t pf,
   input  logic req_ready,
@@ -98,7 +99,7 @@ module fill_flush_side
     atp_merge_variant u_merge (
       .clk(clk), .rst(rst), .tst_se(tst_se),
       .key_va(key_va), .key_pasid(key_pasid), .s3_valid(s3_valid), .s3(s3), .wait_block(wait_block),
-      .l0_hit(l0_hit), .lookup_hit(hit), .lookup_frame(frame), .pf_valid(pf_valid), .pf(pf),
+      .wait_second(wait_second), .l0_hit(l0_hit), .lookup_hit(hit), .lookup_frame(frame), .pf_valid(pf_valid), .pf(pf),
       .s4_valid(s4_valid), .s4(s4),
       .req_valid(req_valid), .req_data(req_data), .req_prefetch(req_prefetch), .req_ready(req_ready),
       .cpl_valid(cpl_valid), .cpl_data(cpl_data), .cpl_pop(cpl_pop), .hif_reset_event(hif_reset_event),
@@ -116,7 +117,7 @@ module fill_flush_side
     atp_merge u_merge (
       .clk(clk), .rst(rst), .tst_se(tst_se),
       .key_va(key_va), .key_pasid(key_pasid), .s3_valid(s3_valid), .s3(s3), .wait_block(wait_block),
-      .l0_hit(l0_hit), .lookup_hit(hit), .lookup_frame(frame), .pf_valid(pf_valid), .pf(pf),
+      .wait_second(wait_second), .l0_hit(l0_hit), .lookup_hit(hit), .lookup_frame(frame), .pf_valid(pf_valid), .pf(pf),
       .s4_valid(s4_valid), .s4(s4),
       .req_valid(req_valid), .req_data(req_data), .req_prefetch(req_prefetch), .req_ready(req_ready),
       .cpl_valid(cpl_valid), .cpl_data(cpl_data), .cpl_pop(cpl_pop), .hif_reset_event(hif_reset_event),

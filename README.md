@@ -87,7 +87,7 @@ The figures of releases 1.2 and 1.3 stand until release 2.0 is declared.
 | Coverage, lines and branches | 90% | 100% and 100% (two exclusions), 1,208 of 1,208 and 503 of 503 | `signoff run`, coverage, run 18 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (control mutant 103 set aside and redrawn; proved equivalent by `make prove-fill-flush`) | `signoff run`, mutants, run 18 |
 | Four-state reset simulation | no X on control outputs | pass, `ck_core` running and stopped | `make reset-4state`, run 18 |
-| Protocol models | no error, under 5 min | 3 runs pass, 2 min | `make model` (Rumur) |
+| Protocol models | no error, under 5 min | 4 runs pass, 4 min 44 s | `make model` (Rumur) |
 | Cells, synthesized / final | about 47,000 placed | 52,839 synthesized, 53,613 placed, 61,463 standard cells final without fillers | `signoff run` and `make check-slvt`, run 18 (planned size corrected) |
 | Core outline, die area | 1.6:1, 35,100 um2 | 231.0 x 144.5 um, 35,010 um2 | `signoff run`, goals, run 18 |
 | Setup at SS, final, `full` / `reduced` / `shift` | met | +17.6 / +171.1 / +592.1 ps (run 16: +10.8 ps in `full`; run 13: -21.4 ps on 138 endpoints) | `signoff run`, slack, run 18 |
