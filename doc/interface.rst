@@ -307,7 +307,12 @@ A packet that misses the cache is matched against the pending pages
 on an issued entry parks the packet behind that entry. No match allocates a
 free entry and sends a request. Two packets on one page never cause two
 requests while the first is pending, whatever their spacing. With no free
-entry the packet parks on the waiting chain and looks up again later.
+entry the packet parks on the waiting chain and looks up again later. While
+packets wait there, a new miss allocates nothing, and it parks behind an issued
+entry only if every waiting packet has been matched against that entry.
+Otherwise it joins the waiting chain too, so that it cannot pass an older
+packet of its page. A second part, and a packet outside the page that a
+completion returned, go to the waiting chain without being matched.
 
 The predictor keeps, per message, the highest page that any of its packets has
 touched and the prefetch frontier, the highest page it has asked for. Pages
@@ -326,9 +331,12 @@ For example, with answers held, packets on pages 0, 0, 100, 100, 100 of a
 101, 102, 103 (prefetch).
 
 A change of the message's hint restarts both counts at the page that holds the
-next packet. A prefetch that matches a pending entry, or finds 4 or fewer
-free entries, is dropped (``STAT_PF_DROPPED``), and the frontier advances all
-the same. Prefetches are not checked against the cache.
+next packet. A prefetch is dropped (``STAT_PF_DROPPED``) when a pending entry of
+its own page size holds its page, or when it finds 4 or fewer free entries, and
+the frontier advances all the same. Pending pages of the other size do not
+count, so a 2 MB prefetch over a pending 4 KB page and a 4 KB prefetch inside a
+pending 2 MB page are both requested. Prefetches are not checked against the
+cache.
 
 Prefetch disable
 ~~~~~~~~~~~~~~~~
