@@ -326,8 +326,12 @@ parking and replay).
        waits. Entries older than every waiting packet take merges at once.
      - * models ``messages-waiting`` and ``pipeline``
        * ``make model-plan`` (``plan-m8``, ``plan-p5``)
-       * open: the bench case of the protocol models document (M8, P5) is
-         not yet in the testbench
+       * ``+test=pressure`` (``case_waiting_prefetch_order``): a page
+         prefetched while an older packet of it waits, and a younger packet
+         2 or 5 cycles later, which must not leave first; it fails on a
+         scratch RTL that merges regardless of the waiting chain
+       * open: the retry that allocates the page behind two waiting packets
+         (the model's trace) has no bench case of its own
        * not checked by the models: packets that skip the lookup (argued in
          the design plan, rule 3)
    * - M3
@@ -617,3 +621,86 @@ enable of the open gate is timed on that gate's own clock.
        apart and refuses a netlist with one on a chain; it passes on run
        34's final netlist (9,206 flops on 8 chains, 100 spare scan flops
        off them).
+
+Review of revision B's RTL and checks
+-------------------------------------
+
+Revision B's RTL, its sign-off configuration and its own clock-tree check were
+reviewed against the requirements and the interface specification after run
+34. Each fault below was shown by a bench case that fails on the RTL of run 34
+and passes on the mended RTL, or by the check failing on a database of that
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Request A held by the host, request B answered, then a second copy of
+       B's answer or a completion naming entry 16 to 31, and a core reset
+       (or a ``ck_hif`` reset with the copy right after it). Every completion
+       lowered the outstanding count, so the drain ended while A was still
+       owed, the next request took A's tag, and A's answer was taken as that
+       page's translation.
+     - high
+     - The ``ck_hif`` side keeps one flop per tag, set when the host takes a
+       request and cleared only by a completion with that tag. The drain
+       ends when no tag is out.
+     - ``+test=reset_core`` and ``+test=reset_hif`` (``case_drain_copy``,
+       both resets, copy and stray): fail on run 34's RTL with a request
+       under a tag still owed and a command carrying A's frame. Message
+       model: ``messages-drain-core`` and ``messages-drain-hif`` pass, and
+       ``plan-m9`` and ``plan-m10`` fail with the count (M9, M10).
+   * - D2
+     - A host whose flops see the ATS outputs 800 ps late, with
+       ``rst_hif_n`` falling 100 to 700 ps before a ``ck_hif`` edge on which
+       it takes a completion or a request. The ports fell with the reset's
+       asynchronous clear while the count used the edge, so the host took
+       transfers that the block did not count. The drain then never ended,
+       or ended one answer early.
+     - high
+     - ``ats_req_valid`` is its flop, and ``ats_cpl_ready`` is gated by
+       ``rst_hif_n`` registered on ``ck_hif``. The ports close on the first
+       edge that sees the reset, and a transfer on that edge counts.
+     - ``+test=reset_hif`` (``case_far_host_reset`` at 100, 300, 500 and
+       700 ps, completion and request side): fails on run 34's RTL (the drain
+       never ends, or a request leaves under a tag still owed).
+   * - D3
+     - A 2 MB prefetch on page r + 1 and a 4 KB demand on the first 4 KB page
+       of r + 1, in either order and 0 to 12 cycles apart. The prefetch was
+       matched against every live entry at the entry's size, so the 4 KB
+       entry matched it and the prefetch was dropped (``STAT_PF_DROPPED``).
+     - low
+     - A prefetch matches only entries of its own page size, as the cache
+       keys its lines. A 4 KB prefetch inside a live 2 MB entry is now
+       requested as well.
+     - ``+test=pressure`` (``case_prefetch_first_page``, both orders, every
+       spacing): fails on run 34's RTL with ``STAT_PF`` unchanged. The
+       reference model's test of the three cases fails on the old model.
+   * - D4
+     - Sixteen pending pages held, six misses waiting for an entry, then four
+       packets on the first pending page and only its answer returned. A
+       packet that matched an issued entry joined the waiting chain while
+       another packet waited, so the four left only after other answers.
+     - low
+     - While packets wait, a miss still merges into an issued entry, unless
+       a waiting packet has not seen that entry (rule 3, M8 and P5 above).
+     - ``+test=pressure`` (``case_merge_while_waiting``): none of the four
+       leaves within 400 core cycles of the answer on run 34's RTL; all four
+       leave, in order, on the mended RTL.
+   * - D6
+     - The crossing entry of ``rst_core_n`` named no flops, so its reason,
+       which speaks of the switch, also passed the OR of both resets ahead
+       of a third synchronizer on ``ck_hif``.
+     - low
+     - The clear on a reset of both takes the two ``ck_hif`` reset
+       synchronizers low together. The ``other`` entry names the switch's
+       three flops, and a ``reset`` entry takes the three synchronizers of
+       ``rst_core_n``.
+     - ``signoff run --only crossings`` on the mended netlist: 17 of 17, with
+       ``other/rst_core_n`` at 3 crossings and ``reset/rst_core_n`` at 6.
