@@ -40,13 +40,38 @@ check-slvt: $(CHECK_OUT)/cell_area.rpt
 	$(call judge,slvt.py,$<,slvt)
 
 # failing cases
-# Each check must refuse its bad input: a core tree with 93 ps of skew at the reduced rate, a clock-path
-# slew over its limits, a database that is no database or a layout at 60%, and 35% SLVT cells.
+# Each check must refuse its bad input: core trees whose sinks spread over 80 ps, a clock-path slew over
+# its limits, a database that is no database or a layout at 60%, and 35% SLVT cells.
+# The skew case is refused for two lines at SS: at full rate the earliest macro clock pin is 83.5 ps
+# before the latest flop while the flops spread 40.4 ps, and at the reduced rate the flops alone spread
+# 93.0 ps. It passes once both are within the limit, and from there it must still refuse a core tree
+# without its macro pins, a skew over the flops alone, a line that it can't read and a missing tree.
+TREE_CASES := $(CHECK_OUT)/clock_tree_cases
+define tree_refuses
+	@if $(PYTHON) flow/checks/clock_tree.py $(1) > $(2) 2>&1; then \
+	  cat $(2); echo "clock_tree.py passed $(4)"; false; \
+	else grep -F "$(3)" $(2) && echo "clock_tree.py refused $(4)"; fi
+endef
+
 check-clock-tree-fails:
-	@mkdir -p $(CHECK_OUT)
-	@if $(PYTHON) flow/checks/clock_tree.py tests/cases/clock_tree_skew_over.rpt > $(CHECK_OUT)/clock_tree_fails.txt 2>&1; then \
-	  cat $(CHECK_OUT)/clock_tree_fails.txt; echo "clock_tree.py passed a skew of 93 ps"; false; \
-	else grep "MISS skew 93.0 ps" $(CHECK_OUT)/clock_tree_fails.txt && echo "clock_tree.py refused the 93 ps skew"; fi
+	@mkdir -p $(TREE_CASES)
+	$(call tree_refuses,tests/cases/clock_tree_skew_over.rpt,$(TREE_CASES)/over.txt,macro pins (244.0 to 296.0 ps): MISS skew 83.5 ps,the macro pins 83.5 ps before the latest flop)
+	@grep -F "(249.0 to 342.0 ps, 93.0 ps)" $(TREE_CASES)/over.txt | grep -F "MISS skew 93.0 ps" \
+	  && echo "clock_tree.py refused the flops' own spread of 93.0 ps"
+	@sed -e '/^clock: full slow core /s/from 244.0 to 296.0 insertion 327.5 skew 83.5/from 264.0 to 296.0 insertion 327.5 skew 63.5/' \
+	  -e '/^clock: reduced slow core /s/from 249.0 to 342.0 \(.*\) skew 93.0/from 272.0 to 342.0 \1 skew 72.0/' \
+	  tests/cases/clock_tree_skew_over.rpt > $(TREE_CASES)/within.rpt
+	@$(PYTHON) flow/checks/clock_tree.py $(TREE_CASES)/within.rpt > $(TREE_CASES)/within.txt 2>&1 \
+	  || { cat $(TREE_CASES)/within.txt; echo "clock_tree.py refused a case within its limits"; false; }
+	@echo "clock_tree.py passed the same case with the macro pins from 264.0 ps and the flops from 272.0 ps"
+	@sed '/^clock: full slow core /s/macros 11 from 264.0 to 296.0/macros 0/' $(TREE_CASES)/within.rpt > $(TREE_CASES)/no_macros.rpt
+	$(call tree_refuses,$(TREE_CASES)/no_macros.rpt,$(TREE_CASES)/no_macros.txt,full slow core ck_core: no macro clock pins measured,a core tree without its macro pins)
+	@sed '/^clock: full slow core /s/skew 63.5/skew 40.4/' $(TREE_CASES)/within.rpt > $(TREE_CASES)/flops_only.rpt
+	$(call tree_refuses,$(TREE_CASES)/flops_only.rpt,$(TREE_CASES)/flops_only.txt,skew 40.4 ps disagree with the sinks' 264.0 to 327.5 ps,a skew over the flops alone)
+	@sed '/^clock: reduced slow core /s/skew 72.0/skew 72,0/' $(TREE_CASES)/within.rpt > $(TREE_CASES)/unparsed.rpt
+	$(call tree_refuses,$(TREE_CASES)/unparsed.rpt,$(TREE_CASES)/unparsed.txt,unparsed line,a line that it can't read)
+	@sed '/^clock: shift typical hif /d' $(TREE_CASES)/within.rpt > $(TREE_CASES)/missing.rpt
+	$(call tree_refuses,$(TREE_CASES)/missing.rpt,$(TREE_CASES)/missing.txt,shift typical hif: no sinks measured,a missing tree)
 
 # The slew case is refused for one inner pin, the ck_hif test mux's output at 57.3 ps (TT), and passes
 # once that pin is at 52.3 ps. From there it must still refuse an SDC clock limit of 60 ps in shift mode

@@ -84,9 +84,22 @@ proc rising_arrivals {pin} {
 # A sink's tree is named by the switch or test mux at its root. The switch's own flops sit on the raw
 # clock ports, outside every tree.
 set trees {u_clock_switch core u_hif_mux hif u_cfg_mux cfg}
+set sink_pins [all_registers -clock_pins]
+
+# The write clocks of the register files have setup and hold checks but no clock-to-output arc, so the
+# timer doesn't count them as register clock pins. Every macro input that carries a clock is a sink.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]] && ![get_property $pin is_register_clock]} {
+      lappend sink_pins $pin
+    }
+  }
+}
+
 set sinks {}
 set untreed 0
-foreach pin [all_registers -clock_pins] {
+foreach pin $sink_pins {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set root [clock_root [sta::sta_to_db_pin $pin]]
   if {[$block findBTerm $root] ne "NULL"} {
@@ -108,7 +121,9 @@ set report [open $report_dir/clock_$mode.rpt w]
 puts $report "database: $mode $database, $parasitics, late arrivals with the SDC's derates, $untreed switch flops on the clock ports left out"
 
 # insertion and skew
-# A clock that reaches more than one tree (ck_tst in shift mode) gets a line for all its flops together.
+# Skew is the spread over every sink of the tree, flops, latches and macro clock pins alike. The flops'
+# own spread and the macro pins' span are printed beside it.
+# A clock that reaches more than one tree (ck_tst in shift mode) gets a line for all its sinks together.
 foreach corner $corners {
   foreach key [lsort [dict keys $sinks [list $corner *]]] {
     lassign $key corner tree clock
@@ -122,13 +137,19 @@ foreach corner $corners {
     }
     set flops [lsort -real -index 0 $flops]
     set macros [lsort -real -index 0 $macros]
-    set latest [lindex [lsort -real -index 0 [concat $flops $macros]] end]
-    set line [format "clock: %s %s %s %s flops %d insertion %.1f skew %.1f" $mode $corner $tree $clock \
-      [llength $flops] [lindex $latest 0] [expr {[lindex $flops end 0] - [lindex $flops 0 0]}]]
-    if {[llength $macros]} {
-      append line [format " macros %d from %.1f to %.1f" [llength $macros] [lindex $macros 0 0] [lindex $macros end 0]]
+    set every [lsort -real -index 0 [concat $flops $macros]]
+    set earliest [lindex $every 0]
+    set latest [lindex $every end]
+    set line [format "clock: %s %s %s %s flops %d" $mode $corner $tree $clock [llength $flops]]
+    if {[llength $flops]} {
+      append line [format " from %.1f to %.1f" [lindex $flops 0 0] [lindex $flops end 0]]
     }
-    append line " latest [lindex $latest 1] earliest [lindex $flops 0 1]"
+    append line [format " macros %d" [llength $macros]]
+    if {[llength $macros]} {
+      append line [format " from %.1f to %.1f" [lindex $macros 0 0] [lindex $macros end 0]]
+    }
+    append line [format " insertion %.1f skew %.1f latest %s earliest %s" [lindex $latest 0] \
+      [expr {[lindex $latest 0] - [lindex $earliest 0]}] [lindex $latest 1] [lindex $earliest 1]]
     puts $report $line
   }
 }
