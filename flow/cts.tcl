@@ -1084,7 +1084,7 @@ global_connect
 # macro gates at four units
 # A macro's clock pin is the heaviest load of any gate: the gates of the RTL's two-unit drive left 69 to
 # 73 ps of slew at the macros in run 7 (TT, against 60), so they get four units once they are placed on
-# the tree (a little earlier than the arrivals above).
+# the tree. That takes about 23 ps off every macro at SS, which is made up on the finished tree below.
 set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach entry $macro_gates {
   [sta::sta_to_db_inst [lindex $entry 0]] swapMaster $macro_gate_master
@@ -1268,6 +1268,41 @@ puts "cts: $slow_splits slow tree nets split, $pulled moves back, [llength [slow
 abut_first_buffers u_hif_mux/u_clock_out hif_mux
 abut_first_buffers u_cfg_mux/u_clock_out cfg_mux
 update_arrivals
+
+# macro gates held back on the finished tree
+# The gates were placed with their lead judged at two units, and only late macros were judged again
+# after the swap to four. On revision B's placement the parking banks came out 59 and 62 ps ahead of
+# the register tree's mean, and the macro pins up to 83.5 ps before the latest flop on the final layout.
+# A macro more than 10 ps ahead of the planned lead gets a two-unit buffer ahead of its gate, beside it,
+# in each round until it is within. Swapping the gates before they are placed left them 1 to 15 ps
+# ahead instead, because the balancing and the split above still move them.
+set lags 0
+for {set round 0} {$round < 4} {incr round} {
+  set means [tree_means]
+  set early {}
+  foreach entry $macro_gates {
+    lassign $entry gate clock_pin root macro_pin
+    if {[dict get $means [get_full_name $root]] - [clock_arrival $macro_pin] > $macro_lead_ps + 10} {
+      lappend early [sta::sta_to_db_inst $gate]
+    }
+  }
+  if {![llength $early]} break
+  foreach gate $early {
+    set clock_iterm [$gate findITerm CLK]
+    set buffer [new_clock_buffer BUFx2_ASAP7_75t_SL clkbuf_macro_lag_$lags {*}[$gate getLocation]]
+    drive $buffer [$clock_iterm getNet] [list $clock_iterm] clknet_macro_lag_$lags
+    incr lags
+  }
+  global_connect
+  update_arrivals
+}
+set means [tree_means]
+foreach entry $macro_gates {
+  lassign $entry gate clock_pin root macro_pin
+  puts [format "cts: %s macro at %.0f ps, flops at %.0f ps on average" [get_full_name $gate] \
+    [clock_arrival $macro_pin] [dict get $means [get_full_name $root]]]
+}
+puts "cts: $lags buffers ahead of early macro gates"
 
 # trunk rule
 # Nets between buffers of the trees get double width and spacing.
