@@ -224,19 +224,29 @@ Generating and compiling each verifier takes about 8 s more.
      - Time
      - Result
    * - ``messages-tags``
-     - 690,025
-     - 4,031,006
-     - 32 s
+     - 1,768,766
+     - 10,978,044
+     - 79 s
      - pass
    * - ``messages-parking``
      - 506,737
      - 2,682,753
-     - 27 s
+     - 28 s
      - pass
    * - ``messages-waiting``
      - 842,059
      - 4,916,124
-     - 125 s
+     - 123 s
+     - pass
+   * - ``messages-drain-core``
+     - 301,201
+     - 1,780,673
+     - 15 s
+     - pass
+   * - ``messages-drain-hif``
+     - 1,282,011
+     - 7,776,058
+     - 64 s
      - pass
    * - ``pipeline``
      - 1,587,300
@@ -244,12 +254,12 @@ Generating and compiling each verifier takes about 8 s more.
      - 60 s
      - pass
 
-All four pass with the rules proposed below, and ``make model`` takes 4
-minutes 44 seconds in all. ``make model-plan`` runs the thirteen plan variants
+All six pass with the rules proposed below, and ``make model`` takes 7
+minutes 14 seconds in all. ``make model-plan`` runs the fifteen plan variants
 on one thread, so that each trace is a shortest one, and all of them fail as
-recorded, in 7 minutes 49 seconds. The longest are ``plan-m8`` (80 s, with lost
-cache lines and dropped fills left out, which its trace does not need) and
-``plan-p5`` (117 s).
+recorded, in 11 minutes 8 seconds. The longest are ``plan-m10`` (175 s),
+``plan-p5`` (147 s) and ``plan-m8`` (83 s, with lost cache lines and dropped
+fills left out, which its trace does not need).
 
 What the models leave out
 -------------------------
