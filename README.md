@@ -11,19 +11,26 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 
 ## Status
 
-**Release 1.3 is the signed-off release. Revision B (release 2.0) is not yet declared: run 34, one
-`make signoff` from a clean checkout of 1141011, built its layout, and every sign-off check and
-every own check passed on it but two. `record` failed against release 1.2's figures until run 35
-recorded revision B's (run 36 on the same layout: `SIGNOFF PASS`, 29 passed), and `make
-check-views` fails on one clock-to-output arc of the views (4.0 ps against 3 ps). A clean `make
-signoff` of a commit with the new figures and passing views is still to be run.**
+**Release 1.3 is the signed-off release. Revision B (release 2.0) is not declared, and its layout
+is not yet built from the RTL at this commit.** Run 34 built revision B from 1141011 and passed
+every check but `record` (renewed by run 35, run 36 `SIGNOFF PASS`) and `make check-views`. Since
+then four RTL defects were mended (the ATS drain after a reset ended early on a duplicate or stray
+completion; `rst_hif_n` dropped the ATS ports between `ck_hif` edges; a 2 MB prefetch was matched
+against a 4 KB entry; a packet matching an issued entry waited behind unrelated misses), the
+`rst_core_n` crossing entries were narrowed to the flops their reasons name, the own clock-tree
+check now judges skew over every sink, and the handshake outputs' port buffers stand beside their
+pins. Each defect has a bench case that fails on run 34's RTL (design review, D1 to D4). Run 34's
+layout is of the RTL before these mends, and its core tree reads 83.5 ps over every sink, over the
+80 ps limit. On the new placement the tree stage misses its limits (run 39: 358.7 ps insertion and
+96.5 ps over every sink at SS), so the tree stage is the next work, then one `make signoff` from a
+clean checkout (`runs/31_revb_mends.rst`).
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
 | 1.1 | 695469d | 16 | first signed-off layout | signed off; core tree 354.9 to 357.2 ps, over the 350 ps limit |
 | 1.2 | fb7c6c2 (rebuilt by da4eafc) | 18, 19, 24 | the tree of 83094d3, every target met but the three open items below | `SIGNOFF PASS`, every own check passes |
 | 1.3 | da4eafc | 24 | release 1.2's layout with the prefetch-disable ECO (`CONTROL.prefetch_off`) | `SIGNOFF PASS` for both layouts, every own check passes |
-| 2.0 (revision B) | 1141011 built run 34 | 27 to 36 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT | not declared: run 34 passed every check but `record` (renewed by run 35; run 36 `SIGNOFF PASS`) and `check-views` |
+| 2.0 (revision B) | 1141011 built run 34; the RTL mends are later | 27 to 39 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT, and the four RTL mends above | not declared: run 34 (RTL before the mends) passed every check but `record` (renewed by run 35; run 36 `SIGNOFF PASS`) and `check-views`, and misses 80 ps over every sink; the mended RTL has no layout yet |
 
 Releases 1.2 and 1.3 rebuild from da4eafc: `git checkout da4eafc`, then `make signoff` with
 `PYTHON_EXE` set and an empty `build/` (run 24 took 5 h 39 min on this host and rebuilt release
@@ -38,6 +45,19 @@ an empty `HOME`, which rebuilt release 1.2 byte for byte, signed it off (`SIGNOF
 ran every own check on it, then built the prefetch-disable ECO on that database and signed it off
 with its own configuration (`SIGNOFF PASS atp_eco`, 30 passed, record compared), every own check
 passing on both layouts (`runs/24_release_1_3.rst`). Its figures are in the tables below.
+
+### Revision B after the RTL mends (runs 37 to 39)
+
+The RTL, tests and checks at this commit; no layout of this RTL has gone past detailed routing.
+
+| Item | Limit | Measured | Source |
+|---|---|---|---|
+| Bench cases of the four defects | fail on run 34's RTL, pass on the mend | `case_drain_copy`, `case_far_host_reset` (`reset_core`, `reset_hif`), `case_prefetch_first_page`, `case_merge_while_waiting` (`pressure`): each fails on e9f40c1 and passes on the mended RTL | design review D1 to D4 |
+| Bench | every run passes | 18 of 19 items pass; `reset_hif` (seed 9) fails in `case_prefetch_hif_reset`, whose stimulus reaches its condition only by chance (it fails on e9f40c1 for seeds 1, 3, 5 and 6 as well) | `make bench`, before the landing |
+| Protocol models | every run within five minutes, no error | 6 runs pass (longest 123 s, 7 min 14 s in all); 15 plan variants fail as recorded, the count-based drain among them (M9, M10) | `make model`, `make model-plan` |
+| Crossings, `rst_core_n` | every crossing under an entry whose reason holds | 17 of 17; `other` takes the switch's 3 flops, `reset` the 3 synchronizers (6 crossings) | `signoff run --only crossings` on the mended netlist |
+| Core tree over every sink, SS | 80 ps, 350 ps | run 39 tree stage: 96.5 ps, 358.7 / 361.1 / 366.9 ps (MISS); run 37 (e9f40c1) global route: 85.6 ps (MISS) | `make check-clock-tree` |
+| Hand-off views, `ats_cpl_ready` | within 3 ps | 1.4 ps at SS and FF on run 38's routed database (4.0 ps on run 34) | views flow on `routed.odb`, run 38 |
 
 ### Revision B, run 34
 
@@ -54,7 +74,7 @@ build (run 33). Run 35 recorded its sign-off figures in `runs/signoff.csv` and r
 | Setup at SS, `full` / `reduced` / `shift` | met | +12.7 / +149.3 / +834.0 ps | `slack`, run 34 |
 | Hold at FF, every mode | met | +2.2 ps | `slack`, run 34 |
 | Open gate's enable, rate-switch simulation with the routed delays | inside setup and hold | `u_core_gate`: 854.1 ps of setup margin, 119.9 ps of hold margin at SS, 927.8 / 56.6 ps at FF | `make rate-switch-sdf`, run 34 |
-| Core tree at SS, `full` / `reduced` / `shift` | 350 ps, 80 ps | 327.5 / 328.9 / 333.6 ps, 40.4 ps of skew | `make check-clock-tree`, run 34 |
+| Core tree at SS, `full` / `reduced` / `shift` | 350 ps, 80 ps over every sink | 327.5 / 328.9 / 333.6 ps; 40.4 ps over the flops, 83.5 ps over every sink (macro clock pins from 244 ps), a miss that the check of that time did not judge | `make check-clock-tree`, run 34 |
 | Every `ck_tst` flop in shift, SS / FF | 80 ps | 40.4 / 45.4 ps | `make check-clock-tree`, run 34 |
 | Clock-path slew at TT, every pin (own) / sinks (`clocks`) | 55 ps / 60 ps | 50.6 ps (a macro clock gate output) / 34.5 ps | `make check-clock-slew` and `clocks`, run 34 |
 | `ck_hif` drivers sized after detailed routing | within 50 ps | none needed, worst 48.1 ps at TT on the routed tree | post-route round, run 34 |
@@ -69,7 +89,7 @@ build (run 33). Run 35 recorded its sign-off figures in `runs/signoff.csv` and r
 | Rate switch, zero delay | no pulse under 500 ps, every descriptor once | shortest 500.0 ps, 2,609 packets out once | `make rate-switch`, run 34 |
 | Rate switch with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,671 / 2,789 packets); narrower phase 499.9 / 498.7 ps (open, `switch_pulse_delayed`) | `make rate-switch-sdf`, run 34 |
 | Four-state reset | no X on control outputs | pass | `make reset-4state`, run 34 |
-| Hand-off views against the layout's timing | within 3 ps | FAIL: `ats_cpl_ready` clock to output 3.6 to 4.0 ps early in both modes at SS and FF; every other arc within 1.7 ps; LEF byte for byte release 1.2's | `make check-views`, run 34 |
+| Hand-off views against the layout's timing | within 3 ps | FAIL: `ats_cpl_ready` clock to output 3.6 to 4.0 ps early in both modes at SS and FF; every other arc within 1.7 ps; LEF byte for byte release 1.2's. With the port buffers beside their pins, run 38's routed database reads 1.4 ps at worst (the timing part of the check only) | `make check-views`, run 34; run 38 |
 | CI time | 20 min | 16 min 41 s for `.ci/run` on a clean clone of 8c234f0 with an empty `HOME`, beside a layout run | `.ci/run` |
 
 ## Results of release 1.2 (run 18)
@@ -87,7 +107,7 @@ The figures of releases 1.2 and 1.3 stand until release 2.0 is declared.
 | Coverage, lines and branches | 90% | 100% and 100% (two exclusions), 1,208 of 1,208 and 503 of 503 | `signoff run`, coverage, run 18 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (control mutant 103 set aside and redrawn; proved equivalent by `make prove-fill-flush`) | `signoff run`, mutants, run 18 |
 | Four-state reset simulation | no X on control outputs | pass, `ck_core` running and stopped | `make reset-4state`, run 18 |
-| Protocol models | no error, under 5 min | 4 runs pass, 4 min 44 s | `make model` (Rumur) |
+| Protocol models | no error, under 5 min | 3 runs pass, 2 min | `make model` (Rumur) |
 | Cells, synthesized / final | about 47,000 placed | 52,839 synthesized, 53,613 placed, 61,463 standard cells final without fillers | `signoff run` and `make check-slvt`, run 18 (planned size corrected) |
 | Core outline, die area | 1.6:1, 35,100 um2 | 231.0 x 144.5 um, 35,010 um2 | `signoff run`, goals, run 18 |
 | Setup at SS, final, `full` / `reduced` / `shift` | met | +17.6 / +171.1 / +592.1 ps (run 16: +10.8 ps in `full`; run 13: -21.4 ps on 138 endpoints) | `signoff run`, slack, run 18 |
@@ -165,16 +185,20 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 
 Revision B, at this commit:
 
-- Release 2.0 is not declared. The next step is one `make signoff` from a clean checkout of a commit
-  that holds run 35's `runs/signoff.csv` and passing views. Its layout should equal run 34's, since
-  the netlist, placement and tree of run 34 equal the main build's byte for byte.
-- `make check-views` fails on run 34: the clock-to-output arc of `ats_cpl_ready` in the Liberty views
-  is 3.6 to 4.0 ps earlier than the layout's own timing (tolerance 3 ps). Its port net routes 13 um
-  south before it turns to the pin beside the macro row (13.0 ps of wire at SS, 6.90 fF against
-  2.45 fF in release 1.2), and the view carries that wire as lumped pin capacitance, which leaves out
-  its resistance. In release 1.2 the same port's buffer stood in the top row and its net ran along
-  M4 above the macro row straight to the pin. A port net without the detour has not yet been tried
-  (`runs/30_revb_clean_build.rst`).
+- Release 2.0 is not declared, and the mended RTL has no layout. The tree stage misses its limits on
+  the new placement (run 39: 358.7 ps insertion at SS, 85.1 ps of flop spread, 96.5 ps over every
+  sink, 94.1 ps of clock-path slew at TT at one leaf buffer's input), while it met them with margin
+  on run 28's placement; it must be made to hold on any placement before the layout run. Then one
+  `make signoff` from a clean checkout, `signoff run --record` on its layout (its figures will move
+  from run 35's) and a sign-off run that compares them (`signoff/pending`: `core_tree_every_sink`).
+- The bench fails one check of `case_prefetch_hif_reset` in `reset_hif`: the case checks that its
+  own stimulus had a prefetch in flight at the reset, and with the pending table at its prefetch
+  reserve it has none on most seeds. The stimulus is to be made to reach that condition on every
+  seed; until then CI's bench, coverage and mutants fail.
+- `make check-views` failed on run 34 (the `ats_cpl_ready` arc 4.0 ps early, its port net detoured
+  around the macro corner). The handshake outputs' port buffers now take the site nearest their
+  pin, and run 38's routed database reads 1.4 ps at worst; the whole check runs on the next final
+  layout.
 - Hold at FF is met by 2.2 ps on run 34, against 5.3 ps in release 1.2.
 - The switch output's narrower phase is 499.9 ps at SS and 498.7 ps at FF with run 34's routed
   delays, so `switch_pulse_delayed` stays open after its fourth attempt.
