@@ -693,6 +693,20 @@ RTL.
      - ``+test=pressure`` (``case_merge_while_waiting``): none of the four
        leaves within 400 core cycles of the answer on run 34's RTL; all four
        leave, in order, on the mended RTL.
+   * - D5
+     - The own clock-tree check judged the skew of the flops alone and only
+       printed the macro clock pins, and it missed three of them (the write
+       clocks, which have no clock-to-output arc). Run 34's core tree reads
+       83.5 ps over every sink against 80 ps, the macro pins early because
+       their lead was set before the gates were sized up.
+     - medium
+     - The check judges every sink of each tree, mode and corner. The tree
+       stage holds back a macro gate that ends more than 10 ps ahead of its
+       planned lead.
+     - ``make check-clock-tree`` fails on e9f40c1's global route (85.6 ps,
+       run 37), and ``make check-clock-tree-fails`` refuses a macro-pin miss,
+       a flop miss, a flops-only figure and a missing macro figure. Open: on
+       the mended RTL's placement the tree stage misses (96.5 ps, run 39).
    * - D6
      - The crossing entry of ``rst_core_n`` named no flops, so its reason,
        which speaks of the switch, also passed the OR of both resets ahead
