@@ -1151,6 +1151,13 @@ afford it, but S3 ends at the way pins with the address adder in front and has
 7 ps at placement, so the ways may have to stay on time and take the hold
 buffers instead.
 
+The lead is set while the macro gates are still the RTL's ICGx2, and sizing them
+up to ICGx4 afterwards takes about 22 ps off each macro at SS. On the finished
+tree, a macro gate that ends more than 10 ps ahead of the planned lead therefore
+gets a BUFx2 in front of it, beside the gate, one per round until it is within.
+The skew is judged over every sink, the flops and the macro clock pins (the
+write clocks of the register files included), in every mode and corner.
+
 One tree for both rates
 ~~~~~~~~~~~~~~~~~~~~~~~
 
