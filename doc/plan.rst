@@ -2084,8 +2084,14 @@ were. Release 1.3 remains the signed-off release. Run 34, one ``make signoff``
 of revision B from a clean checkout, passed every sign-off check but ``record``,
 which still held release 1.2's figures until run 35 recorded revision B's, and
 every own check but ``make check-views``, whose ``ats_cpl_ready``
-clock-to-output arc is 4.0 ps early against 3 ps. Release 2.0 waits for a clean
-run of a commit with both in order.
+clock-to-output arc is 4.0 ps early against 3 ps. Its core tree also reads
+83.5 ps over every sink against 80 ps, which the check of that time did not
+judge. After run 34 four RTL defects were mended, each with a failing test:
+the drain after a reset (Tags and generations), the ATS ports under
+``rst_hif_n``, the prefetch's page size (Pending entries) and the merge while packets
+wait (rule 3). The mended RTL has no layout yet. On its placement the tree stage
+misses its limits (run 39), so release 2.0 waits for the tree stage and then a
+clean run of the head with its figures recorded.
 
 These points are open:
 
