@@ -101,7 +101,8 @@ The tree misses at its own stage:
 The latest sink is ``u_ats_if/req_mem[1][17]_reg``. The tree stage was tuned on run 28's placement
 and does not carry over to this one: the macro hold-back works (the earliest macro pin moved from
 about 250 to 262 ps), but the register tree itself spreads by 85 ps and one leaf buffer's input
-is slow. Global routing had no overflow (672.6 mm).
+is slow. Global routing had no overflow (672.6 mm) and its repair ended at ``route: global full
+wns -0.7 tns -1.7 hold 10.0``. The run stopped there, since the tree is to change.
 
 What follows
 ------------
