@@ -3854,16 +3854,46 @@ module atp_tb;
   endtask
 
   // rst_hif_n alone with prefetch_off set, under a stream on four watched messages and random traffic
-  // on others. Prefetches allocated before the write are pending at the host, in the request FIFO or in
-  // a batch behind ats_req_ready. The bit stays 1, so the predictor allocates and drops nothing new,
+  // on others. Prefetches allocated before the write are owed by the host or wait in the block behind
+  // ats_req_ready at the reset. The bit stays 1, so the predictor allocates and drops nothing new,
   // while every issued entry is requested again once after the reset and its parked packets leave once.
   // Cleared, the predictor goes on from its frontier.
+  localparam int JUMP_PAGE = 20;
+
+  // watched message of a request, or -1
+  function automatic int watched_message(int pasids[$], request_t request);
+    foreach (pasids[msg]) if (request.pasid == pasids[msg]) return msg;
+    return -1;
+  endfunction
+
+  // a page that only a prefetch after the jump asks for
+  function automatic bit above_jump(int pasids[$], longint bases[4], request_t request);
+    int msg = watched_message(pasids, request);
+    longint page = msg < 0 ? -1 : request.vpn - page_of(bases[msg], 0);
+    return page > JUMP_PAGE && page <= JUMP_PAGE + PREFETCH_AHEAD;
+  endfunction
+
+  // A page leaves the cache only when another translation is filled into its set (va[19:12] for a
+  // 4 KB page, va[28:21] for a 2 MB one). The order of the fills is free, so every answer taken
+  // after the page's own request counts.
+  function automatic bit set_refilled(request_t page, longint from, longint to);
+    foreach (host.log[index]) begin
+      request_t other = host.log[index];
+      longint other_set = other.filled_size ? other.vpn >> 9 : other.vpn;
+      if (other.filled_at > from && other.filled_at < to && !(other.pasid == page.pasid && other.vpn == page.vpn)
+          && other_set[7:0] == page.vpn[7:0])
+        return 1;
+    end
+    return 0;
+  endfunction
+
   task automatic case_prefetch_hif_reset();
     string what = $sformatf("rst_hif_n with prefetch_off set at %s rate", use_core ? "full" : "reduced");
     int pasids[$];
+    longint bases[4];
     longint offsets[4];
-    int first_request, after_reset, resent, resumed;
-    longint sent, released, cleared;
+    int first_request, after_reset, taken, resent, resumed, owed, waited, remissed;
+    longint start, released, cleared;
     logic [31:0] dropped_set, dropped_end;
     host.latency_min = 20;
     host.latency_max = 120;
@@ -3873,12 +3903,23 @@ module atp_tb;
     first_request = host.log.size();
     for (int msg = 0; msg < 4; msg++) begin
       pasids.push_back(make_pasid(MAP_4K));
+      bases[msg] = random_base(0);
       board.watch[msg] = 1;
-      push_open(msg, random_base(0), pasids[msg], 64'd64 << 12, 0);
+      push_open(msg, bases[msg], pasids[msg], 64'd64 << 12, 0);
       offsets[msg] = 0;
     end
-    sent = transport.sent;
     for (int index = 0; index < 1200; index++) begin
+      if (index == 300) begin
+        // Under this traffic the pending table sits at its prefetch reserve, so a jump now would get
+        // no prefetch. We let it drain and jump into an empty table.
+        wait_idle();
+        for (int msg = 0; msg < 4; msg++) begin
+          for (int page = JUMP_PAGE; page <= JUMP_PAGE + PREFETCH_AHEAD; page++)
+            host.hold_page(pasids[msg], bases[msg] + page * 4096);
+          push_write(msg, JUMP_PAGE * 4096, 128);
+          push_write(msg, JUMP_PAGE * 4096 + 128, 128);
+        end
+      end
       if ($urandom_range(3) == 0) begin
         random_traffic(1, 8, 8);
       end else begin
@@ -3888,14 +3929,16 @@ module atp_tb;
       end
     end
 
-    // Ready is low from before the write to after the reset. A jump of each message to page 20 just
-    // after ready falls starts prefetches that wait in the block.
-    while (transport.sent < sent + 300) wait_cycles(1);
-    host.ready_pct = 0;
-    for (int msg = 0; msg < 4; msg++) begin
-      transport.queue.push_front(write_word(msg, next_seq[msg], 20 * 4096, 128, $urandom));
-      next_seq[msg] = (next_seq[msg] + 1) & 16'h3FFF;
+    // Each jump asks for pages 21 and 22, whose answers are held. Ready falls once the host has taken
+    // the first of them, and stays low until after the reset, so the others wait in the block.
+    start = cycle;
+    taken = 0;
+    while (taken == 0 && cycle - start < 2000) begin
+      wait_cycles(1);
+      for (int index = first_request; index < host.log.size(); index++)
+        if (above_jump(pasids, bases, host.log[index])) taken++;
     end
+    host.ready_pct = 0;
     wait_cycles($urandom_range(60, 20));
     write_prefetch_off(1);
     wait_cycles(20);
@@ -3912,7 +3955,12 @@ module atp_tb;
         error($sformatf("%s: CONTROL reads %h in the first ck_cfg cycle after the reset", what, data));
     end
     host.ready_pct = 100;
+    host.release_all();
     if (transport.queue.size() == 0) error({what, ": the stream ended before the reset"});
+
+    // The bit is still 1, and each message now writes above its frontier, where a predictor that lost
+    // the bit in the reset would ask for more.
+    foreach (offsets[msg]) push_write(msg, (JUMP_PAGE + PREFETCH_AHEAD + 1) * 4096, 128);
     wait_idle(100000);
     wait_host_quiet();
     read_register(REG_STAT_PF_DROPPED, dropped_end);
@@ -3921,10 +3969,28 @@ module atp_tb;
     resent = check_prefetch_requests(what, first_request, released);
     if (resent == 0) error({what, ": no request above the highest page after the reset, so no prefetch was in flight"});
 
-    // cleared, the stream goes on from the page of the jump
+    // Prefetches above the jump were owed by the host at the reset, or were first requested after it.
+    owed = 0;
+    waited = 0;
+    for (int index = first_request; index < host.log.size(); index++) begin
+      bit earlier = 0;
+      if (!above_jump(pasids, bases, host.log[index])) continue;
+      if (index < after_reset) begin
+        if (host.log[index].drained) owed++;
+        continue;
+      end
+      for (int other = first_request; other < after_reset; other++)
+        if (host.log[other].pasid == host.log[index].pasid && host.log[other].vpn == host.log[index].vpn) earlier = 1;
+      if (!earlier) waited++;
+    end
+    if (owed == 0 || waited == 0)
+      error($sformatf("%s: %0d prefetches above the jump owed by the host and %0d waiting in the block at the reset, so the case missed its condition",
+                      what, owed, waited));
+
+    // cleared, the stream goes on from its highest page
     write_prefetch_off(0);
     cleared = ack_cycle;
-    foreach (offsets[msg]) offsets[msg] = 20 * 4096 + 128;
+    foreach (offsets[msg]) offsets[msg] = (JUMP_PAGE + PREFETCH_AHEAD + 1) * 4096 + 128;
     for (int index = 0; index < 400; index++) begin
       int msg = $urandom_range(3);
       push_write(msg, offsets[msg], 128);
@@ -3934,23 +4000,40 @@ module atp_tb;
     resumed = check_prefetch_requests(what, first_request, cleared);
     if (resumed == 0) error({what, ": prefetching did not resume once the bit cleared"});
 
-    // A page asked before the reset is asked once more after it, as the resend of its entry.
+    // A page of a watched message is requested once. A request owed at the reset is followed by one
+    // request of the same entry at its next generation, the resend. A page whose answer was taken may
+    // miss again, but only after another answer for its cache set has come in.
+    remissed = 0;
     for (int index = first_request; index < host.log.size(); index++) begin
       request_t request = host.log[index];
-      int earlier = 0;
-      int later = 0;
-      if (!(request.pasid inside {pasids})) continue;
-      for (int other = first_request; other < host.log.size(); other++)
-        if (host.log[other].pasid == request.pasid && host.log[other].vpn == request.vpn) begin
-          if (other < after_reset) earlier++;
-          else later++;
-        end
-      if (earlier > 1 || later > 1)
-        error($sformatf("%s: pasid %h vpn %h requested %0d times before the reset and %0d after", what, request.pasid,
-                        request.vpn, earlier, later));
+      int previous = -1;
+      if (watched_message(pasids, request) < 0) continue;
+      for (int other = first_request; other < index; other++)
+        if (host.log[other].pasid == request.pasid && host.log[other].vpn == request.vpn) previous = other;
+      if (previous < 0) continue;
+      if (previous < after_reset && host.log[previous].drained && index >= after_reset) begin
+        if (request.tag != {host.log[previous].tag[7:3], host.log[previous].tag[2:0] + 3'd1})
+          error($sformatf("%s: pasid %h vpn %h owed with tag %h at the reset and requested again with tag %h", what,
+                          request.pasid, request.vpn, host.log[previous].tag, request.tag));
+      end else if (host.log[previous].filled_at >= 0 && set_refilled(request, host.log[previous].at, request.at)) begin
+        remissed++;
+      end else begin
+        error($sformatf("%s: pasid %h vpn %h requested at cycle %0d and again at cycle %0d, with no reset or refill of its set between",
+                        what, request.pasid, request.vpn, host.log[previous].at, request.at));
+      end
     end
-    note($sformatf("%s: %0d requests, %0d of them after the reset; %0d above the highest page after it, %0d after the bit cleared",
-                   what, host.log.size() - first_request, host.log.size() - after_reset, resent, resumed));
+    for (int index = first_request; index < after_reset; index++) begin
+      bit again = 0;
+      if (watched_message(pasids, host.log[index]) < 0 || !host.log[index].drained) continue;
+      for (int other = after_reset; other < host.log.size(); other++)
+        if (host.log[other].pasid == host.log[index].pasid && host.log[other].vpn == host.log[index].vpn) again = 1;
+      if (!again)
+        error($sformatf("%s: pasid %h vpn %h owed with tag %h at the reset and never requested again", what,
+                        host.log[index].pasid, host.log[index].vpn, host.log[index].tag));
+    end
+    note($sformatf("%s: %0d requests, %0d of them after the reset; above the jump %0d owed by the host and %0d waiting in the block at the reset; %0d above the highest page after it, %0d after the bit cleared, %0d misses again after a refill",
+                   what, host.log.size() - first_request, host.log.size() - after_reset, owed, waited, resent, resumed,
+                   remissed));
     watch_end();
   endtask
 

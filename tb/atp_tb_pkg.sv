@@ -688,6 +688,8 @@ package atp_tb_pkg;
     bit drained;     // unanswered at a reset of either domain, so its answer is dropped in the drain
     bit answered;
     bit forgotten;   // both resets together: the host answers it never
+    longint filled_at;  // core cycle of a successful answer that the block keeps, -1 before or without one
+    bit filled_size;
   } request_t;
 
   typedef struct {
@@ -862,6 +864,8 @@ package atp_tb_pkg;
       request.drained = before_core_reset || in_hif_reset;
       request.answered = 0;
       request.forgotten = 0;
+      request.filled_at = -1;
+      request.filled_size = 0;
       entry = int'(request.tag[7:3]);
       if (drain_pending > 0 && !before_core_reset && !in_hif_reset)
         error($sformatf("ATS request tag %h sent before the %0d requests from before the last reset were answered",
@@ -985,6 +989,10 @@ package atp_tb_pkg;
       if (beat.old) return;
       if (beat.drained) drained_accepted++;
       else if (beat.bad) bad_accepted++;
+      else if (beat.request >= 0 && !beat.copy && beat.beat[55:54] == 2'b00) begin
+        log[beat.request].filled_at = cycle;
+        log[beat.request].filled_size = beat.beat[53];
+      end
     endfunction
 
     function void release_all();
