@@ -53,7 +53,7 @@ The RTL, tests and checks at this commit; no layout of this RTL has gone past de
 | Item | Limit | Measured | Source |
 |---|---|---|---|
 | Bench cases of the four defects | fail on run 34's RTL, pass on the mend | `case_drain_copy`, `case_far_host_reset` (`reset_core`, `reset_hif`), `case_prefetch_first_page`, `case_merge_while_waiting` (`pressure`): each fails on e9f40c1 and passes on the mended RTL | design review D1 to D4 |
-| Bench | every run passes | 18 of 19 items pass; `reset_hif` (seed 9) fails in `case_prefetch_hif_reset`, whose stimulus reaches its condition only by chance (it fails on e9f40c1 for seeds 1, 3, 5 and 6 as well) | `make bench`, before the landing |
+| Bench | every run passes | 19 of 19 items (12 runs) pass, 184 s; `case_prefetch_hif_reset` now empties the pending table before its jump, so a prefetch is in flight at the reset on every seed (its old stimulus reached that only by chance: e9f40c1 fails it alone for seeds 1, 3, 5 to 9) | `make bench` on d8b6558 |
 | Protocol models | every run within five minutes, no error | 6 runs pass (longest 123 s, 7 min 14 s in all); 15 plan variants fail as recorded, the count-based drain among them (M9, M10) | `make model`, `make model-plan` |
 | Crossings, `rst_core_n` | every crossing under an entry whose reason holds | 17 of 17; `other` takes the switch's 3 flops, `reset` the 3 synchronizers (6 crossings) | `signoff run --only crossings` on the mended netlist |
 | Core tree over every sink, SS | 80 ps, 350 ps | run 39 tree stage: 96.5 ps, 358.7 / 361.1 / 366.9 ps (MISS); run 37 (e9f40c1) global route: 85.6 ps (MISS) | `make check-clock-tree` |
@@ -191,10 +191,6 @@ Revision B, at this commit:
   on run 28's placement; it must be made to hold on any placement before the layout run. Then one
   `make signoff` from a clean checkout, `signoff run --record` on its layout (its figures will move
   from run 35's) and a sign-off run that compares them (`signoff/pending`: `core_tree_every_sink`).
-- The bench fails one check of `case_prefetch_hif_reset` in `reset_hif`: the case checks that its
-  own stimulus had a prefetch in flight at the reset, and with the pending table at its prefetch
-  reserve it has none on most seeds. The stimulus is to be made to reach that condition on every
-  seed; until then CI's bench, coverage and mutants fail.
 - `make check-views` failed on run 34 (the `ats_cpl_ready` arc 4.0 ps early, its port net detoured
   around the macro corner). The handshake outputs' port buffers now take the site nearest their
   pin, and run 38's routed database reads 1.4 ps at worst; the whole check runs on the next final
