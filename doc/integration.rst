@@ -181,6 +181,13 @@ between is not allowed, because the block and the host must agree on which of
 the two it was. Each answer echoes the request's 8-bit tag and gives the page
 size and physical page number of the translation, or a failure status.
 
+``ats_req_valid`` and ``ats_cpl_ready`` change only on ``ck_hif`` edges, also
+when ``rst_hif_n`` is asserted, so a host that samples them late sees the same
+transfers as the block. Both are low from the first ``ck_hif`` edge that sees
+the reset, and a transfer on that edge counts: the host must answer a request
+that it took there, and an answer that it gave there has been taken (and
+dropped). The interface specification's Resets section gives the edges.
+
 Completions with a tag that is not waiting are dropped and counted, so a
 duplicate or late answer does no harm as long as the entry's generation has
 not come round again (*Bometa-ATP design plan*, Tags and generations). After a
@@ -297,9 +304,12 @@ transition).
 * On ``ck_core`` the latest clock-to-output is 705.9 ps at SS (639.3 ps in
   release 1.2), and setup and hold at the inputs move by 54 ps at most.
 
-The timing views of run 34 are not accepted yet: their ``ats_cpl_ready``
+The timing views of run 34 are not accepted: their ``ats_cpl_ready``
 clock-to-output arc is 3.6 to 4.0 ps earlier than the layout's own timing,
-against the 3 ps that ``make check-views`` allows.
+against the 3 ps that ``make check-views`` allows, because its port net
+detoured around the macro corner. The port buffers of ``ats_cpl_ready`` and
+``ats_req_valid`` now stand beside their pins, and the views will be those of
+the mended RTL's layout, which is not yet built.
 
 Test
 ----
