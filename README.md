@@ -54,6 +54,8 @@ The RTL, tests and checks at this commit; no layout of this RTL has gone past de
 |---|---|---|---|
 | Bench cases of the four defects | fail on run 34's RTL, pass on the mend | `case_drain_copy`, `case_far_host_reset` (`reset_core`, `reset_hif`), `case_prefetch_first_page`, `case_merge_while_waiting` (`pressure`): each fails on e9f40c1 and passes on the mended RTL | design review D1 to D4 |
 | Bench | every run passes | 19 of 19 items (12 runs) pass, 184 s; `case_prefetch_hif_reset` now empties the pending table before its jump, so a prefetch is in flight at the reset on every seed (its old stimulus reached that only by chance: e9f40c1 fails it alone for seeds 1, 3, 5 to 9) | `make bench` on d8b6558 |
+| Coverage and mutants | 90%; 85% / 70% | 100% of lines and branches; 29 of 30 (96.7%) and 18 of 20 (90%, one more proved equivalent); survivors 24 (the retry-in-flight term, as before), 96 and 105 (below) | `.ci/run` on d8b6558 |
+| CI time | 20 min | 20 min 5 s on a clean clone of d8b6558 with an empty `HOME`, beside a tree-stage run | `.ci/run` |
 | Protocol models | every run within five minutes, no error | 6 runs pass (longest 123 s, 7 min 14 s in all); 15 plan variants fail as recorded, the count-based drain among them (M9, M10) | `make model`, `make model-plan` |
 | Crossings, `rst_core_n` | every crossing under an entry whose reason holds | 17 of 17; `other` takes the switch's 3 flops, `reset` the 3 synchronizers (6 crossings) | `signoff run --only crossings` on the mended netlist |
 | Core tree over every sink, SS | 80 ps, 350 ps | run 39 tree stage: 96.5 ps, 358.7 / 361.1 / 366.9 ps (MISS); run 37 (e9f40c1) global route: 85.6 ps (MISS) | `make check-clock-tree` |
@@ -191,6 +193,12 @@ Revision B, at this commit:
   on run 28's placement; it must be made to hold on any placement before the layout run. Then one
   `make signoff` from a clean checkout, `signoff run --record` on its layout (its figures will move
   from run 35's) and a sign-off run that compares them (`signoff/pending`: `core_tree_every_sink`).
+- Two control mutants survive on the mended RTL and have no test yet. Mutant 96 holds `req_sent`
+  out of the clear on a reset of both domains; the clear is redundant while both resets overlap by
+  the specified 64 ns, because the tag record and the drain flag are cleared on every edge of that
+  overlap, so by that reading it changes no output under legal stimulus (no proof was run). Mutant
+  105 keeps a sweep's start out of the flush term of the fill load, a relative of mutant 103, whose
+  equivalence `make prove-fill-flush` proves; 105 is not covered by that proof.
 - `make check-views` failed on run 34 (the `ats_cpl_ready` arc 4.0 ps early, its port net detoured
   around the macro corner). The handshake outputs' port buffers now take the site nearest their
   pin, and run 38's routed database reads 1.4 ps at worst; the whole check runs on the next final
