@@ -197,8 +197,9 @@ Revision B, at this commit:
   out of the clear on a reset of both domains; the clear is redundant while both resets overlap by
   the specified 64 ns, because the tag record and the drain flag are cleared on every edge of that
   overlap, so by that reading it changes no output under legal stimulus (no proof was run). Mutant
-  105 keeps a sweep's start out of the flush term of the fill load, a relative of mutant 103, whose
-  equivalence `make prove-fill-flush` proves; 105 is not covered by that proof.
+  105 is the change that was mutant 103 before (the flush term of the fill load stuck at 0, the net
+  now named by its lookup side, `sweep_start`), whose equivalence `make prove-fill-flush` proves; in
+  this draw the sign-off did not set it aside.
 - `make check-views` failed on run 34 (the `ats_cpl_ready` arc 4.0 ps early, its port net detoured
   around the macro corner). The handshake outputs' port buffers now take the site nearest their
   pin, and run 38's routed database reads 1.4 ps at worst; the whole check runs on the next final
