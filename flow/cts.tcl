@@ -254,6 +254,69 @@ foreach port {ck_core ck_eco ck_hif ck_cfg ck_tst} {
 [llength $far] far sinks on a chain of $chain buffers"
 }
 global_connect
+
+# flops hung above the leaves
+# The builder can hang a stray flop on an upper net of the tree beside its leaf buffers. That net then
+# counts as a leaf, so the balancing below judges the whole branch by the one flop and the slow-net split
+# leaves the net alone. On the second placement of revision B, one flop on a level-four net of nine leaf
+# buffers gave that branch a lead buffer (24 ps) and kept its 53 um net at 98 ps of slew at SS, so the
+# 270 flops below it became the latest of the core tree. Such a flop moves to the nearest leaf buffer
+# on its net.
+proc register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+proc drives_flops {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[register_clock $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set lowered 0
+foreach net [$block getNets] {
+  set driver ""
+  set leaves {}
+  set flops {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] >= 0} {
+      if {[drives_flops $inst]} {
+        lappend leaves $inst
+      }
+    } elseif {[register_clock $iterm]} {
+      lappend flops $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $leaves] || ![llength $flops]} continue
+  if {[lsearch -exact $clock_buffers [[$driver getMaster] getName]] < 0} continue
+  foreach iterm $flops {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] lx ly
+      set reach [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $reach < $nearest_reach} {
+        set nearest $leaf
+        set nearest_reach $reach
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr lowered
+  }
+}
+global_connect
+puts "cts: $lowered flops on upper tree nets moved to their nearest leaf"
 estimate_parasitics -placement
 
 proc driver_cell {net} {
@@ -1128,6 +1191,8 @@ puts "cts: [upsize_slow_drivers] tree buffers at six units on the balanced tree"
 # register tree's root net reached 105 ps at TT. The limit leaves room below the 55 ps at TT for
 # routing, which made release 1.2's trunk nets 12% slower than this estimate at the median and 27% at
 # the 90th percentile. Leaf nets are left alone, since no register clock pin comes near the limit.
+# A slow net with a single load gets a repeater of its driver's kind halfway instead: on the second
+# placement of revision B a split driver reached the parking write gate over 98 um with 57 ps at TT.
 proc slow_nets {limit} {
   set found {}
   foreach cell [get_cells -filter "ref_name =~ BUF*" *] {
@@ -1212,6 +1277,7 @@ proc input_slew {buffer} {
 
 set slow_limit 42
 set slow_splits 0
+set repeaters 0
 set pulled 0
 for {set round 0} {$round < 3} {incr round} {
   set slow [slow_nets $slow_limit]
@@ -1225,10 +1291,19 @@ for {set round 0} {$round < 3} {incr round} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] < 2} continue
+    lassign [$driver getLocation] dx dy
+    if {[llength $loads] == 1} {
+      lassign [iterm_xy [lindex $loads 0]] fx fy
+      set buffer [new_clock_buffer [[$driver getMaster] getName] clkbuf_slow_$slow_splits \
+        [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]]
+      drive $buffer $net $loads clknet_slow_$slow_splits
+      lappend clones [list $buffer $dx $dy]
+      incr slow_splits
+      incr repeaters
+      continue
+    }
     lassign [two_groups $loads] group_a group_b
     if {![llength $group_a] || ![llength $group_b]} continue
-    lassign [$driver getLocation] dx dy
     lassign [centre $group_a] ax ay
     lassign [centre $group_b] bx by
     set far $group_b
@@ -1262,7 +1337,8 @@ for {set round 0} {$round < 3} {incr round} {
     update_arrivals
   }
 }
-puts "cts: $slow_splits slow tree nets split, $pulled moves back, [llength [slow_nets $slow_limit]] left over $slow_limit ps at SS"
+puts "cts: $slow_splits slow tree nets split ($repeaters of them with one load, by a repeater), $pulled moves back,\
+[llength [slow_nets $slow_limit]] left over $slow_limit ps at SS"
 
 # first buffers against the test muxes
 abut_first_buffers u_hif_mux/u_clock_out hif_mux
@@ -1276,13 +1352,59 @@ update_arrivals
 # A macro more than 10 ps ahead of the planned lead gets a two-unit buffer ahead of its gate, beside it,
 # in each round until it is within. Swapping the gates before they are placed left them 1 to 15 ps
 # ahead instead, because the balancing and the split above still move them.
+# The skew limit counts every sink, so a macro is also held back while it is more than 60 ps ahead of
+# the latest flop of its domain, gated banks included. With the flops spread wider than the planned lead
+# allows for, the lead alone left the parking bank 85 ps ahead of the latest flop on the second
+# placement of revision B.
+proc domain_latest {root} {
+  set latest 0.0
+  set nets [list $root]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[clock_buffer $cell] || [string match ICG* [get_property $cell ref_name]]} {
+          set output [output_net $cell]
+          if {$output ne "" && $output ne "NULL"} {
+            lappend next $output
+          }
+        } elseif {[get_property $load is_register_clock]} {
+          set latest [expr {max($latest, [clock_arrival $load])}]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $latest
+}
+
+proc tree_latest {} {
+  set latest {}
+  foreach entry $::macro_gates {
+    set key [get_full_name [lindex $entry 2]]
+    if {![dict exists $latest $key]} {
+      set root [lindex $entry 2]
+      if {[lsearch -exact [dict get [walk_tree $::core_root] buffers] [driver_cell $root]] >= 0} {
+        set root $::core_root
+      }
+      dict set latest $key [domain_latest $root]
+    }
+  }
+  return $latest
+}
+
+set macro_reach_ps 60
 set lags 0
 for {set round 0} {$round < 4} {incr round} {
   set means [tree_means]
+  set latest [tree_latest]
   set early {}
   foreach entry $macro_gates {
     lassign $entry gate clock_pin root macro_pin
-    if {[dict get $means [get_full_name $root]] - [clock_arrival $macro_pin] > $macro_lead_ps + 10} {
+    set key [get_full_name $root]
+    set arrival [clock_arrival $macro_pin]
+    if {[dict get $means $key] - $arrival > $macro_lead_ps + 10 || [dict get $latest $key] - $arrival > $macro_reach_ps} {
       lappend early [sta::sta_to_db_inst $gate]
     }
   }
@@ -1297,10 +1419,11 @@ for {set round 0} {$round < 4} {incr round} {
   update_arrivals
 }
 set means [tree_means]
+set latest [tree_latest]
 foreach entry $macro_gates {
   lassign $entry gate clock_pin root macro_pin
-  puts [format "cts: %s macro at %.0f ps, flops at %.0f ps on average" [get_full_name $gate] \
-    [clock_arrival $macro_pin] [dict get $means [get_full_name $root]]]
+  puts [format "cts: %s macro at %.0f ps, flops at %.0f ps on average and %.0f ps at the latest" [get_full_name $gate] \
+    [clock_arrival $macro_pin] [dict get $means [get_full_name $root]] [dict get $latest [get_full_name $root]]]
 }
 puts "cts: $lags buffers ahead of early macro gates"
 
