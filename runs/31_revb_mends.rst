@@ -1,4 +1,4 @@
-Runs 37 to 39: revision B's RTL mends, the port buffers at their pins and the tree on a new placement
+Runs 37 to 40: revision B's RTL mends, the port buffers at their pins and the tree on a new placement
 ====================================================================================================
 
 After run 34 the RTL was mended in four places (the drain after a reset, the ATS ports under
@@ -104,10 +104,69 @@ about 250 to 262 ps), but the register tree itself spreads by 85 ps and one leaf
 is slow. Global routing had no overflow (672.6 mm) and its repair ended at ``route: global full
 wns -0.7 tns -1.7 hold 10.0``. The run stopped there, since the tree is to change.
 
+Run 40: the tree stage on run 39's placement
+--------------------------------------------
+
+Two causes were found on run 39's tree. The tree builder hung one flop directly on each of two
+level-four nets of the register tree, beside their leaf buffers (``u_lookup/l0_entry[1][65]`` and
+``fill_data[63]``). The tree stage treats a net with a register clock pin as a leaf, so balancing
+judged a branch of about 270 flops by that one early flop and put a lead buffer ahead of it, and
+the slow-net split skipped the net, which kept its 53 by 25 um box driven from one end (88 to 99 ps
+of slew at SS into six leaf buffers, whose flops were the latest sinks). The split also skipped a
+net with one load, which left the parking write gate 98 um from its driver. The macro hold-back
+judged a macro only against its own tree's mean, so with the flops spread wide the parking bank
+stayed 96.5 ps ahead of the latest flop.
+
+The tree stage now moves such a flop to the nearest leaf buffer of its net, repeats a slow net with
+one load halfway, and also holds a macro back while it is more than 60 ps ahead of the latest flop
+of its domain. Two tree-stage runs on run 39's placement (4 threads, own checks on the tree-stage
+database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS unless noted
+     - Run 39
+     - Run 40, first two fixes
+     - Run 40, committed
+   * - Insertion, ``full`` / ``reduced`` / ``shift``
+     - 358.7 / 361.1 / 366.9 ps
+     - 348.9 / 351.3 / 357.1 ps
+     - 348.9 / 351.3 / 357.1 ps
+   * - Flops, ``full``
+     - 273.6 to 358.7 ps
+     - 273.6 to 348.9 ps
+     - 273.6 to 348.9 ps
+   * - Macro clock pins, ``full``
+     - 262.2 to 298.1 ps
+     - 262.2 to 297.8 ps
+     - 297.8 to 310.6 ps
+   * - Over every sink, each mode
+     - 96.5 ps
+     - 86.7 ps
+     - 75.3 ps
+   * - Worst clock pin at TT
+     - 94.1 ps (7 over 55)
+     - 49.6 ps
+     - 49.5 ps
+   * - Tree stage ``full`` wns / hold
+     - -0.0 / 6.6 ps
+     - 0.0 / 8.8 ps
+     - 0.0 / 8.8 ps
+
+Insertion still misses 350 ps in ``reduced`` and ``shift``. The latest sinks are now the parking
+write bank, four levels below its gate, which the repeater makes 17 ps later, and the earliest
+flops are the merge frame banks (about 273.5 ps), so the flops alone spread 75 ps. The 60 ps rule
+took 19 two-unit buffers and puts the macros at or after the flops' mean, so the plan's 30 ps macro
+lead is lost on this placement. A variant without the repeater, with double width also on nets
+from a tree buffer to clock gates, was written but its tree stage never completed and is not in
+the flow.
+
 What follows
 ------------
 
 The layout of the mended RTL is not built. Its tree stage must first meet the core tree's limits
-with margin on the new placement (350 ps at SS, 80 ps over every sink, 55 ps slew at TT); then one
+with margin on the new placement (350 ps at SS, 80 ps over every sink, 55 ps slew at TT; run 40 meets
+the last two at the tree stage and misses the first by 1.3 and 7.1 ps); then one
 ``make signoff`` from a clean checkout, ``signoff run --record`` on its layout if the recorded
 figures move, and the sign-off and own checks on that layout.

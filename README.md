@@ -21,9 +21,10 @@ against a 4 KB entry; a packet matching an issued entry waited behind unrelated 
 check now judges skew over every sink, and the handshake outputs' port buffers stand beside their
 pins. Each defect has a bench case that fails on run 34's RTL (design review, D1 to D4). Run 34's
 layout is of the RTL before these mends, and its core tree reads 83.5 ps over every sink, over the
-80 ps limit. On the new placement the tree stage misses its limits (run 39: 358.7 ps insertion and
-96.5 ps over every sink at SS), so the tree stage is the next work, then one `make signoff` from a
-clean checkout (`runs/31_revb_mends.rst`).
+80 ps limit. On the new placement the tree stage missed its limits (run 39: 358.7 ps insertion and
+96.5 ps over every sink at SS); after its fixes it reads 75.3 ps over every sink and 49.5 ps of slew
+at TT but still 351.3 / 357.1 ps of insertion in `reduced` / `shift` (run 40), so the tree stage is
+the next work, then one `make signoff` from a clean checkout (`runs/31_revb_mends.rst`).
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
@@ -46,7 +47,7 @@ ran every own check on it, then built the prefetch-disable ECO on that database 
 with its own configuration (`SIGNOFF PASS atp_eco`, 30 passed, record compared), every own check
 passing on both layouts (`runs/24_release_1_3.rst`). Its figures are in the tables below.
 
-### Revision B after the RTL mends (runs 37 to 39)
+### Revision B after the RTL mends (runs 37 to 40)
 
 The RTL, tests and checks at this commit; no layout of this RTL has gone past detailed routing.
 
@@ -58,7 +59,7 @@ The RTL, tests and checks at this commit; no layout of this RTL has gone past de
 | CI time | 20 min | 20 min 5 s on a clean clone of d8b6558 with an empty `HOME`, beside a tree-stage run | `.ci/run` |
 | Protocol models | every run within five minutes, no error | 6 runs pass (longest 123 s, 7 min 14 s in all); 15 plan variants fail as recorded, the count-based drain among them (M9, M10) | `make model`, `make model-plan` |
 | Crossings, `rst_core_n` | every crossing under an entry whose reason holds | 17 of 17; `other` takes the switch's 3 flops, `reset` the 3 synchronizers (6 crossings) | `signoff run --only crossings` on the mended netlist |
-| Core tree over every sink, SS | 80 ps, 350 ps | run 39 tree stage: 96.5 ps, 358.7 / 361.1 / 366.9 ps (MISS); run 37 (e9f40c1) global route: 85.6 ps (MISS) | `make check-clock-tree` |
+| Core tree over every sink, SS | 80 ps, 350 ps | run 40 tree stage: 75.3 ps, 348.9 / 351.3 / 357.1 ps (MISS in `reduced` and `shift`); run 39: 96.5 ps, 358.7 to 366.9 ps; run 37 (e9f40c1) global route: 85.6 ps (MISS) | `make check-clock-tree` |
 | Hand-off views, `ats_cpl_ready` | within 3 ps | 1.4 ps at SS and FF on run 38's routed database (4.0 ps on run 34) | views flow on `routed.odb`, run 38 |
 
 ### Revision B, run 34
@@ -187,10 +188,14 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 
 Revision B, at this commit:
 
-- Release 2.0 is not declared, and the mended RTL has no layout. The tree stage misses its limits on
-  the new placement (run 39: 358.7 ps insertion at SS, 85.1 ps of flop spread, 96.5 ps over every
-  sink, 94.1 ps of clock-path slew at TT at one leaf buffer's input), while it met them with margin
-  on run 28's placement; it must be made to hold on any placement before the layout run. Then one
+- Release 2.0 is not declared, and the mended RTL has no layout. The tree stage missed its limits
+  on the new placement (run 39: 358.7 ps insertion at SS, 96.5 ps over every sink, 94.1 ps of slew
+  at TT), while it met them with margin on run 28's placement. After its fixes (run 40: stray flops
+  lowered to their leaf, single-load slow nets repeated, macros held within 60 ps of the latest
+  flop) it reads 75.3 ps over every sink and 49.5 ps of slew, but 348.9 / 351.3 / 357.1 ps of
+  insertion, over 350 ps in `reduced` and `shift`; the parking write bank is latest and the merge
+  frame banks earliest, and the planned 30 ps macro lead is lost. It must hold with margin before
+  the layout run. Then one
   `make signoff` from a clean checkout, `signoff run --record` on its layout (its figures will move
   from run 35's) and a sign-off run that compares them (`signoff/pending`: `core_tree_every_sink`).
 - Two control mutants survive on the mended RTL and have no test yet. Mutant 96 holds `req_sent`
