@@ -706,7 +706,9 @@ RTL.
      - ``make check-clock-tree`` fails on e9f40c1's global route (85.6 ps,
        run 37), and ``make check-clock-tree-fails`` refuses a macro-pin miss,
        a flop miss, a flops-only figure and a missing macro figure. Open: on
-       the mended RTL's placement the tree stage misses (96.5 ps, run 39).
+       the mended RTL's placement the tree stage read 96.5 ps (run 39) and
+       reads 75.3 ps after its fixes, with insertion still over 350 ps in
+       ``reduced`` and ``shift`` (run 40); no layout of the mended RTL yet.
    * - D6
      - The crossing entry of ``rst_core_n`` named no flops, so its reason,
        which speaks of the switch, also passed the OR of both resets ahead
