@@ -1,5 +1,5 @@
 Runs 37 to 40: revision B's RTL mends, the port buffers at their pins and the tree on a new placement
-====================================================================================================
+=====================================================================================================
 
 After run 34 the RTL was mended in four places (the drain after a reset, the ATS ports under
 ``rst_hif_n``, the prefetch's page size and the merge while packets wait), the ``rst_core_n``
