@@ -1191,8 +1191,6 @@ puts "cts: [upsize_slow_drivers] tree buffers at six units on the balanced tree"
 # register tree's root net reached 105 ps at TT. The limit leaves room below the 55 ps at TT for
 # routing, which made release 1.2's trunk nets 12% slower than this estimate at the median and 27% at
 # the 90th percentile. Leaf nets are left alone, since no register clock pin comes near the limit.
-# A slow net with a single load gets a repeater of its driver's kind halfway instead: on the second
-# placement of revision B a split driver reached the parking write gate over 98 um with 57 ps at TT.
 proc slow_nets {limit} {
   set found {}
   foreach cell [get_cells -filter "ref_name =~ BUF*" *] {
@@ -1277,7 +1275,6 @@ proc input_slew {buffer} {
 
 set slow_limit 42
 set slow_splits 0
-set repeaters 0
 set pulled 0
 for {set round 0} {$round < 3} {incr round} {
   set slow [slow_nets $slow_limit]
@@ -1291,19 +1288,10 @@ for {set round 0} {$round < 3} {incr round} {
         lappend loads $iterm
       }
     }
-    lassign [$driver getLocation] dx dy
-    if {[llength $loads] == 1} {
-      lassign [iterm_xy [lindex $loads 0]] fx fy
-      set buffer [new_clock_buffer [[$driver getMaster] getName] clkbuf_slow_$slow_splits \
-        [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]]
-      drive $buffer $net $loads clknet_slow_$slow_splits
-      lappend clones [list $buffer $dx $dy]
-      incr slow_splits
-      incr repeaters
-      continue
-    }
+    if {[llength $loads] < 2} continue
     lassign [two_groups $loads] group_a group_b
     if {![llength $group_a] || ![llength $group_b]} continue
+    lassign [$driver getLocation] dx dy
     lassign [centre $group_a] ax ay
     lassign [centre $group_b] bx by
     set far $group_b
@@ -1337,8 +1325,7 @@ for {set round 0} {$round < 3} {incr round} {
     update_arrivals
   }
 }
-puts "cts: $slow_splits slow tree nets split ($repeaters of them with one load, by a repeater), $pulled moves back,\
-[llength [slow_nets $slow_limit]] left over $slow_limit ps at SS"
+puts "cts: $slow_splits slow tree nets split, $pulled moves back, [llength [slow_nets $slow_limit]] left over $slow_limit ps at SS"
 
 # first buffers against the test muxes
 abut_first_buffers u_hif_mux/u_clock_out hif_mux
@@ -1354,7 +1341,7 @@ update_arrivals
 # ahead instead, because the balancing and the split above still move them.
 # The skew limit counts every sink, so a macro is also held back while it is more than 60 ps ahead of
 # the latest flop of its domain, gated banks included. With the flops spread wider than the planned lead
-# allows for, the lead alone left the parking bank 85 ps ahead of the latest flop on the second
+# allows for, the lead alone left the parking bank's macro 87 ps ahead of the latest flop on the second
 # placement of revision B.
 proc domain_latest {root} {
   set latest 0.0
@@ -1428,7 +1415,9 @@ foreach entry $macro_gates {
 puts "cts: $lags buffers ahead of early macro gates"
 
 # trunk rule
-# Nets between buffers of the trees get double width and spacing.
+# Nets between buffers of the trees get double width and spacing, and so do the nets from a tree buffer
+# to clock gates and the builder's dummy loads. On the second placement of revision B a split driver
+# reached the parking write gate over 98 um on a single-width wire, with 57 ps at TT at the gate.
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks 0
@@ -1436,9 +1425,11 @@ foreach net [$block getNets] {
   set driver ""
   set leaf 0
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getName]
-    } elseif {![regexp {^(clkbuf|delaybuf)_} [[$iterm getInst] getName]]} {
+      set driver [$inst getName]
+    } elseif {![regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]]
+        && !([string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
       set leaf 1
     }
   }

@@ -1,4 +1,4 @@
-Runs 37 to 40: revision B's RTL mends, the port buffers at their pins and the tree on a new placement
+Runs 37 to 41: revision B's RTL mends, the port buffers at their pins and the tree on a new placement
 =====================================================================================================
 
 After run 34 the RTL was mended in four places (the drain after a reset, the ATS ports under
@@ -158,15 +158,31 @@ Insertion still misses 350 ps in ``reduced`` and ``shift``. The latest sinks are
 write bank, four levels below its gate, which the repeater makes 17 ps later, and the earliest
 flops are the merge frame banks (about 273.5 ps), so the flops alone spread 75 ps. The 60 ps rule
 took 19 two-unit buffers and puts the macros at or after the flops' mean, so the plan's 30 ps macro
-lead is lost on this placement. A variant without the repeater, with double width also on nets
-from a tree buffer to clock gates, was written but its tree stage never completed and is not in
-the flow.
+lead is lost on this placement.
+
+Run 41 drops the repeater and gives double width and spacing also to the nets from a tree buffer
+to clock gates and the builder's dummy loads, which speeds the parking write gate's long net without
+adding a stage. On run 39's placement, read on the tree stage's database before its shift step
+(``cts_tree.odb``):
+
+.. code-block:: text
+
+   clock_tree: full slow core ck_core insertion 326.3 ps skew 52.8 ps over 9017 flops (273.5 to 326.3 ps, 52.8 ps) and 11 macro pins (278.2 to 293.1 ps)
+   clock_tree: reduced slow core ck_eco insertion 328.7 ps skew 52.7 ps over 9017 flops (276.0 to 328.7 ps, 52.7 ps) and 11 macro pins (280.7 to 295.6 ps)
+   clock_tree: shift slow core ck_tst insertion 336.1 ps skew 52.8 ps over 9017 flops (283.3 to 336.1 ps, 52.8 ps) and 11 macro pins (288.0 to 302.9 ps)
+   clock_slew: full typical core ck_core worst 49.6 ps at u_context/u_ram_hi/u_write_gate/u_icg/GCLK over 11538 pins, sinks 37.1 ps at u_lookup/u_way1/u_macro/clk, limit 55.0 ps (own)
+   cts: full wns 0.0 tns 0.0 hold 8.7
+
+The check's only misses there are the three ``shift ... all ck_tst`` lines (196.6 ps at SS), since
+that database lacks the shift step's delay on the test muxes' ``ck_tst`` inputs. The shift step,
+global and detailed routing of this tree were not judged.
 
 What follows
 ------------
 
 The layout of the mended RTL is not built. Its tree stage must first meet the core tree's limits
 with margin on the new placement (350 ps at SS, 80 ps over every sink, 55 ps slew at TT; run 40 meets
-the last two at the tree stage and misses the first by 1.3 and 7.1 ps); then one
+the last two at the tree stage and misses the first by 1.3 and 7.1 ps, and run 41 meets all three
+before its shift step); then one
 ``make signoff`` from a clean checkout, ``signoff run --record`` on its layout if the recorded
 figures move, and the sign-off and own checks on that layout.

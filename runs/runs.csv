@@ -76,3 +76,4 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 38,"633f6c9 (ATS mend, port buffers at their pins; merge unit and tree stage of e9f40c1), main build",detailed route,full,-8.4 (global route),-0.127,10.0,0,0,7688.5,51.1,53204,54424,"global route 651.7 mm, detailed route 529.7 mm with 0 violations; views of the routed database: ats_cpl_ready 1.4 ps early at SS and FF (4.0 ps in run 34); tree 334.3 ps / 75.7 ps over every sink at the tree stage, 340.8 ps / 86.7 ps (MISS) and 66.6 ps slew at TT (MISS) after detailed route (runs/31_revb_mends.rst)"
 39,"1312ea7 (every RTL mend, every-sink check, macro gate hold-back), clean folder",global route,full,-0.7,-0.002,10.0,0,n/a,7723.9,51.2,53024,54689,"tree stage misses: insertion 358.7 / 361.1 / 366.9 ps at SS, flops 273.6 to 358.7 ps, 96.5 ps over every sink, 94.1 ps slew at TT at clkbuf_leaf_67_clk_regs/A; global route 672.6 mm without overflow (runs/31_revb_mends.rst)"
 40,"f2bb6d9 (tree stage: stray flops to their leaf, single-load repeaters, macros within 60 ps of the latest flop) on run 39's placement",clock tree,full,0.0,0.0,8.8,n/a,n/a,,,53024,54689,"core tree 348.9 / 351.3 / 357.1 ps at SS (MISS in reduced and shift), flops 273.6 to 348.9 ps, 75.3 ps over every sink, worst clock pin 49.5 ps at TT (runs/31_revb_mends.rst)"
+41,"run 40's tree stage without the single-load repeater, double width on nets to clock gates, on run 39's placement",clock tree (before the shift step),full,0.0,0.0,8.7,n/a,n/a,,,53024,54689,"core tree 326.3 / 328.7 / 336.1 ps at SS, flops 273.5 to 326.3 ps, 52.8 ps over every sink, worst clock pin 49.6 ps at TT; shift step, routing not judged (runs/31_revb_mends.rst)"

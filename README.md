@@ -23,8 +23,10 @@ pins. Each defect has a bench case that fails on run 34's RTL (design review, D1
 layout is of the RTL before these mends, and its core tree reads 83.5 ps over every sink, over the
 80 ps limit. On the new placement the tree stage missed its limits (run 39: 358.7 ps insertion and
 96.5 ps over every sink at SS); after its fixes it reads 75.3 ps over every sink and 49.5 ps of slew
-at TT but still 351.3 / 357.1 ps of insertion in `reduced` / `shift` (run 40), so the tree stage is
-the next work, then one `make signoff` from a clean checkout (`runs/31_revb_mends.rst`).
+at TT but still 351.3 / 357.1 ps of insertion in `reduced` / `shift` (run 40). The tree stage at
+this commit (run 41, judged before its shift step only) reads 326.3 / 328.7 / 336.1 ps, 52.8 ps over
+every sink and 49.6 ps of slew; its shift step and routing are the next work, then one `make
+signoff` from a clean checkout (`runs/31_revb_mends.rst`).
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
@@ -47,7 +49,7 @@ ran every own check on it, then built the prefetch-disable ECO on that database 
 with its own configuration (`SIGNOFF PASS atp_eco`, 30 passed, record compared), every own check
 passing on both layouts (`runs/24_release_1_3.rst`). Its figures are in the tables below.
 
-### Revision B after the RTL mends (runs 37 to 40)
+### Revision B after the RTL mends (runs 37 to 41)
 
 The RTL, tests and checks at this commit; no layout of this RTL has gone past detailed routing.
 
@@ -59,7 +61,7 @@ The RTL, tests and checks at this commit; no layout of this RTL has gone past de
 | CI time | 20 min | 20 min 5 s on a clean clone of d8b6558 with an empty `HOME`, beside a tree-stage run | `.ci/run` |
 | Protocol models | every run within five minutes, no error | 6 runs pass (longest 123 s, 7 min 14 s in all); 15 plan variants fail as recorded, the count-based drain among them (M9, M10) | `make model`, `make model-plan` |
 | Crossings, `rst_core_n` | every crossing under an entry whose reason holds | 17 of 17; `other` takes the switch's 3 flops, `reset` the 3 synchronizers (6 crossings) | `signoff run --only crossings` on the mended netlist |
-| Core tree over every sink, SS | 80 ps, 350 ps | run 40 tree stage: 75.3 ps, 348.9 / 351.3 / 357.1 ps (MISS in `reduced` and `shift`); run 39: 96.5 ps, 358.7 to 366.9 ps; run 37 (e9f40c1) global route: 85.6 ps (MISS) | `make check-clock-tree` |
+| Core tree over every sink, SS | 80 ps, 350 ps | run 41 tree stage before its shift step: 52.8 ps, 326.3 / 328.7 / 336.1 ps; run 40 tree stage: 75.3 ps, 348.9 / 351.3 / 357.1 ps (MISS in `reduced` and `shift`); run 39: 96.5 ps, 358.7 to 366.9 ps; run 37 (e9f40c1) global route: 85.6 ps (MISS) | `make check-clock-tree` |
 | Hand-off views, `ats_cpl_ready` | within 3 ps | 1.4 ps at SS and FF on run 38's routed database (4.0 ps on run 34) | views flow on `routed.odb`, run 38 |
 
 ### Revision B, run 34
