@@ -707,8 +707,8 @@ RTL.
        run 37), and ``make check-clock-tree-fails`` refuses a macro-pin miss,
        a flop miss, a flops-only figure and a missing macro figure. Open: on
        the mended RTL's placement the tree stage read 96.5 ps (run 39) and
-       reads 75.3 ps after its fixes, with insertion still over 350 ps in
-       ``reduced`` and ``shift`` (run 40); no layout of the mended RTL yet.
+       reads 52.8 ps after its fixes, before the shift step (run 41); no
+       layout of the mended RTL yet.
    * - D6
      - The crossing entry of ``rst_core_n`` named no flops, so its reason,
        which speaks of the switch, also passed the OR of both resets ahead

@@ -2090,9 +2090,10 @@ judge. After run 34 four RTL defects were mended, each with a failing test:
 the drain after a reset (Tags and generations), the ATS ports under
 ``rst_hif_n``, the prefetch's page size (Pending entries) and the merge while packets
 wait (rule 3). The mended RTL has no layout yet. On its placement the tree stage
-missed its limits (run 39), and after its fixes it still misses the 350 ps
-insertion in ``reduced`` and ``shift`` (run 40), so release 2.0 waits for the
-tree stage and then a clean run of the head with its figures recorded.
+missed its limits (run 39). After its fixes the tree stage reads 336.1 ps at
+most and 52.8 ps over every sink before its shift step (run 41), not yet
+routed, so release 2.0 waits for a clean run of the head with its figures
+recorded.
 
 These points are open:
 
