@@ -321,7 +321,8 @@ section, in `doc/design_review.rst` and, where it is a target, in `signoff/pendi
 | `constraints/` | SDC per mode (`full.sdc`, `reduced.sdc`, `shift.sdc`) |
 | `flow/`, `scripts/`, `Makefile`, `mk/` | Yosys and OpenROAD stage scripts (spare cells in `flow/spares.tcl`), floorplan check; `flow/checks/` clock-tree, clock-path slew, utilization, SLVT and spare reach checks |
 | `tests/netsim/` | gate-level scan shift and rate-switch simulations of the final netlist |
-| `signoff/` | sign-off configuration `atp.toml`; `atp.limits.toml` holds the specification's limits; `pending` lists what is open (release 1.3's ECO configuration, patches and scripts are at da4eafc) |
+| `signoff/` | sign-off configuration `atp.toml`; `atp.limits.toml` holds the specification's limits; `pending` lists what is open |
+| `eco/` | release 1.3's prefetch-disable ECO: patches, scripts, make rules (`eco.mk`) and sign-off configuration (`atp_eco.toml`), as at da4eafc, where they run; outside this commit's build and CI (`eco/README.md`) |
 | `runs/` | table of runs, run records, layout picture |
 
 ## Tools
