@@ -77,3 +77,4 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 39,"1312ea7 (every RTL mend, every-sink check, macro gate hold-back), clean folder",global route,full,-0.7,-0.002,10.0,0,n/a,7723.9,51.2,53024,54689,"tree stage misses: insertion 358.7 / 361.1 / 366.9 ps at SS, flops 273.6 to 358.7 ps, 96.5 ps over every sink, 94.1 ps slew at TT at clkbuf_leaf_67_clk_regs/A; global route 672.6 mm without overflow (runs/31_revb_mends.rst)"
 40,"f2bb6d9 (tree stage: stray flops to their leaf, single-load repeaters, macros within 60 ps of the latest flop) on run 39's placement",clock tree,full,0.0,0.0,8.8,n/a,n/a,,,53024,54689,"core tree 348.9 / 351.3 / 357.1 ps at SS (MISS in reduced and shift), flops 273.6 to 348.9 ps, 75.3 ps over every sink, worst clock pin 49.5 ps at TT (runs/31_revb_mends.rst)"
 41,"run 40's tree stage without the single-load repeater, double width on nets to clock gates, on run 39's placement",clock tree (before the shift step),full,0.0,0.0,8.7,n/a,n/a,,,53024,54689,"core tree 326.3 / 328.7 / 336.1 ps at SS, flops 273.5 to 326.3 ps, 52.8 ps over every sink, worst clock pin 49.6 ps at TT; shift step, routing not judged (runs/31_revb_mends.rst)"
+42,"eaa953d (run 41's tree stage with its shift step) on run 39's placement",global route,full,-17.4,-0.223,10.0,0,n/a,,,53024,,"shift step 120 hold buffers, shift wns 0.0 hold 10.0; core tree at the tree stage 326.4 / 328.9 / 334.7 ps at SS, 52.9 ps over every sink (the ck_tst line over all trees 52.9 ps); after global route 327.0 / 329.2 / 335.1 ps, 53.9 ps over every sink, clock-path slew within 55 ps at TT; global route 675.8 mm without overflow; worst path pf[48]_reg to u_merge/state[4][1]_reg through a placement buffer 66 um from its 18 loads (runs/32_revb_release.rst)"
