@@ -215,7 +215,8 @@ pulse, no command and no ``dma_credit`` pulse. Steps 1 and 2 stop the first
 three, and the DMA engine must hold back its credit returns in that window.
 The switches of transport and the DMA engine change source inside the same
 window, so they need no alignment with the block's switch. The core clock
-never has a high or low phase shorter than that of the slower source.
+never has a high or low phase shorter than that of the slower source. A write
+of ``CONTROL.rate`` with packets inside the block is not allowed.
 
 Prefetch disable (release 1.3)
 ------------------------------

@@ -606,10 +606,10 @@ crosses the west and east ports from the write of ``rate`` until
 ``active_rate`` follows (*Bometa-ATP integration notes*, Changing the rate).
 The switch stops the old clock on its low phase, then starts the new one on
 its low phase, so the core clock never has a high or low phase shorter than
-that of the slower source (no pulse under 500 ps). A write of ``rate`` while
-the block is not idle is carried out all the same, and descriptors in flight
-are kept: the order is free only in the sense that the switch point falls
-between two cycles.
+that of the slower source (no pulse under 500 ps). ``rate`` is written only
+with the block idle, as in the procedure above, because with packets inside
+the block commands and credits can cross the ports between the write and
+``active_rate``.
 
 ``active_rate`` is the ``ck_core`` side of the switch, seen through two
 ``ck_cfg`` flops, so it follows the switch two to three ``ck_cfg`` cycles late.
@@ -763,9 +763,6 @@ Requests that meet
    * - ``enable`` cleared while descriptors wait in the intake FIFO
      - they stay in the FIFO, return no credit and keep ``idle`` at 0 until
        ``enable`` is set, then leave the FIFO in the order accepted
-   * - A write of ``rate`` while packets are inside the block (in the intake
-       FIFO, the pipeline, parked or waiting)
-     - no descriptor is lost or duplicated
    * - A write of ``DMA_CREDITS``, or ``rst_cfg_n`` alone, while the port is
        not quiesced
      - the core keeps the limit in use until ``enable`` is 0 and ``idle`` is 1
@@ -823,8 +820,7 @@ Requests that meet
        the first packets after the reset follow it
    * - A write of ``CONTROL`` that changes ``rate`` and ``prefetch_off`` in
        one access, or a write of ``prefetch_off`` in the access after a write
-       of ``rate``, with the port quiesced or with packets inside the block
-       during the handover
+       of ``rate``, with the port quiesced
      - both take effect; the bound counts core clock edges, so the bit
        reaches the predictor once the new clock runs; no descriptor is lost
        or duplicated

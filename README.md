@@ -108,7 +108,7 @@ The figures of releases 1.2 and 1.3 stand until release 2.0 is declared.
 | Hit latency, full and reduced | 8 cycles | 6 and 6 cycles | bench, run 18 |
 | 100-byte packets crossing 4 KB pages (own figure) | 100% | 97.7% at both rates, the east port's ceiling (1,024 packets need 1,048 output cycles) | bench, `crossing_throughput_*_pct` (open), run 18 |
 | Testbench, 12 runs | all pass | all pass | `signoff run`, bench, run 18 |
-| `DMA_CREDITS` of 12 with `rst_cfg_n` pulsed under traffic, 12 rate writes racing traffic | at most 12 outstanding, every descriptor out once | pass (bench `reset_cfg` and `clock` runs; they fail on the RTL of 00d2fd7 and on planted faults) | `signoff run`, bench, run 18 |
+| `DMA_CREDITS` of 12 with `rst_cfg_n` pulsed under traffic, 12 rate writes racing traffic | at most 12 outstanding, every descriptor out once | pass (bench `reset_cfg` and `clock` runs; they fail on the RTL of 00d2fd7 and on planted faults); the interface does not allow a write of `rate` with packets inside the block, so the rate writes racing traffic go beyond it | `signoff run`, bench, run 18 |
 | Coverage, lines and branches | 90% | 100% and 100% (two exclusions), 1,208 of 1,208 and 503 of 503 | `signoff run`, coverage, run 18 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (control mutant 103 set aside and redrawn; proved equivalent by `make prove-fill-flush`) | `signoff run`, mutants, run 18 |
 | Four-state reset simulation | no X on control outputs | pass, `ck_core` running and stopped | `make reset-4state`, run 18 |
@@ -130,8 +130,8 @@ The figures of releases 1.2 and 1.3 stand until release 2.0 is declared.
 | Structure, placement, grid, macros, power, IR | pass | pass (IR drop 2.47% on VDD and 2.69% on VSS, 72.0 mW in the workload, an estimate on the abstract macro views) | `signoff run`, run 18 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | `signoff run`, gatesim, run 18 |
 | Scan shift through every chain, final netlist | no wrong bit | 8 chains, 9,204 flops, 0 wrong | `make scan-shift`, run 18 |
-| Rate-switch netlist simulation, zero delay | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic, shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 18 |
-| Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,598 / 2,418 packets, 10 switches each way under traffic); steady low phase at the switch output 472.2 / 485.8 ps, which misses 500 ps in every cycle by the cells' duty-cycle loss, and no handover pulse narrower than the steady ones; gate enable margins at least 44.5 ps of hold and 868.2 ps of setup; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf` on run 18's layout |
+| Rate-switch netlist simulation, zero delay | no pulse under 500 ps, every descriptor once | 10 switches each way under traffic (a write of `rate` with packets inside the block, which the interface does not allow), shortest pulse 500 ps, 2,609 packets out once | `make rate-switch`, run 18 |
+| Rate-switch simulation with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,598 / 2,418 packets, 10 switches each way under traffic, which the interface does not allow); steady low phase at the switch output 472.2 / 485.8 ps, which misses 500 ps in every cycle by the cells' duty-cycle loss, and no handover pulse narrower than the steady ones; gate enable margins at least 44.5 ps of hold and 868.2 ps of setup; Icarus evaluates none of the SDF's timing checks | `make rate-switch-sdf` on run 18's layout |
 | Hand-off views against the layout's timing | within 3 ps | setup within 0.05 ps, clock to output 0.2 to 1.6 ps early (12 ports, both modes, SS and FF); LEF as the GDS and the floorplan | `make check-views`, run 18 |
 
 ### Release 1.3: the prefetch-disable ECO on release 1.2's layout (run 24)
@@ -290,8 +290,8 @@ Releases 1.2 and 1.3:
   the build). A flush that leaves the fill register valid fails it in 65 s
   (`make prove-fill-flush-fails`). The sign-off sets 103 aside by its own rule and draws another control
   mutant, since its proof on the whole design ends undecided.
-- The bench's rate race pauses transport and the DMA engine's credit returns while a handover is in
-  progress, so a descriptor or credit crossing the switch at those ports is covered only by the
+- The bench's rate race, a write of `rate` with packets inside the block that the interface does not
+  allow, pauses transport and the DMA engine's credit returns while a handover is in progress, so a descriptor or credit crossing the switch at those ports is covered only by the
   rate-switch netlist simulation. The bench sees the core clock only through its outputs, so a switch
   whose two sides ignore each other's enable went uncaught in 7 seeds; pulse widths stay with the
   netlist simulation.
