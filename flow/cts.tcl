@@ -1342,7 +1342,10 @@ update_arrivals
 # The skew limit counts every sink, so a macro is also held back while it is more than 60 ps ahead of
 # the latest flop of its domain, gated banks included. With the flops spread wider than the planned lead
 # allows for, the lead alone left the parking bank's macro 87 ps ahead of the latest flop on the second
-# placement of revision B.
+# placement of revision B. The reach is 75 ps rather than the limit's 80, because the tree stage reads
+# the latest flop late: 357 ps on run 42's tree stage against 325.3 ps on run 43's final layout, whose
+# macro pins came out 51.6 ps ahead of the latest flop with a reach of 60 ps. Each hold-back costs the
+# paths that launch from that macro, and two of them on way 3 made its read path the worst of run 43.
 proc domain_latest {root} {
   set latest 0.0
   set nets [list $root]
@@ -1381,7 +1384,7 @@ proc tree_latest {} {
   return $latest
 }
 
-set macro_reach_ps 60
+set macro_reach_ps 75
 set lags 0
 for {set round 0} {$round < 4} {incr round} {
   set means [tree_means]

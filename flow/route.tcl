@@ -29,22 +29,28 @@ global_route -resistance_aware -critical_nets_percentage 10 \
 # step of the tree. The incremental route starts before the edits, so that it reroutes the nets they
 # change.
 set clock_cells [get_cells {u_clock_switch/u_*_gate u_hif_mux/u_*_gate u_cfg_mux/u_*_gate}]
-unset_dont_touch $clock_cells
-estimate_parasitics -global_routing
 # Routed slews came out up to 14% over the global-route estimate in run 9 (31 pins over 320 ps at SS,
-# worst 364 ps), so the repair aims 20% under the limit.
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-set_dont_touch $clock_cells
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt
+# worst 364 ps), so the design repair aims 20% under the limit. The timing repair's buffer removal and
+# hold buffers left 18 nets over the limit on run 43's global route (up to 530 ps at SS, and 484 ps
+# once routed), which a second design repair after it cleared, with setup from -17.4 to -4.0 ps. Setup
+# is repaired 20 ps beyond the target, because detailed routing took run 43 from -17.4 to -48.0 ps.
+set route_setup_margin_ps 20
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  unset_dont_touch $clock_cells
+  repair_design -slew_margin 20 -cap_margin 10
+  set_dont_touch $clock_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design_$round.rpt
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_timing.rpt
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin_ps
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_timing_$round.rpt
+}
 check_placement -verbose
 
 # antennas

@@ -34,3 +34,68 @@ Its repair ended at +0.049 ps on its own estimate; after the incremental route t
 x = 90.9 um) drives 18 loads at x = 110 to 157 um and the next buffer's input arrives 233.7 ps after
 its own. Run 34 went into its post-route round at -35.2 ps and ended at +12.7 ps, so the tree was
 taken to the clean build unchanged.
+
+Run 43: ``make signoff`` from a clean checkout of eaa953d
+--------------------------------------------------------
+
+A clean clone of eaa953d with an empty build folder, an empty ``HOME`` and only ``PATH`` and
+``PYTHON_EXE`` in the environment ran ``make signoff`` (flow 4 threads, routing 12, sign-off 8).
+Its netlist, placed DEF and tree database are byte for byte those of run 42; its global route
+gives run 42's figures.
+
+.. code-block:: text
+
+   route: global full wns -17.4 tns -222.7 hold 10.0
+   route: global shift wns 0.0 tns 0.0 hold 10.0
+   route: detailed, 0 router violations left
+   eco: shift before wns 0.0 hold -6.8
+   eco: shift, changed nets unwired, hold -5.1
+   eco: before wns -48.0 tns -6055.6 hold 2.7
+   eco: ck_hif before sizing, worst 49.4 ps at TT at u_ats_if/u_cpl_ram/u_write_gate/u_icg/GCLK, 0 of 417 pins over 55 ps
+   eco: 1686 nets changed in both modes
+
+Detailed routing left no violation at 552.8 mm. The post-route round started from -48.0 ps at SS
+(run 34: -35.2 ps); its setup repair reached +30.1 ps on the extracted parasitics with 264 cells
+resized (199 of them to a faster flavour) and 12 hold buffers, and no ``ck_hif`` driver needed
+sizing.
+
+The rest of the round undid that. The changed nets were routed again with every other net, as the
+round then did, and the result read 94 ps worse than the repair's own estimate:
+
+.. code-block:: text
+
+   eco: 878 nets changed by the repair
+   eco: detailed, 0 router violations left
+   eco: after wns -63.6 tns -2919.3 hold -1.1
+   SIGNOFF FAIL atp (not signed off): 26 passed; failed: slack, electrical, record; ...
+   fail setup/full/SS: -0.063583 ns (at least 0), u_lookup/u_way3/u_macro/rd_out[92] to insert_data[4]_reg/D; 123 of 19910 endpoints miss, by 2.919 ns in all
+   fail hold/full/FF: -0.001083 ns (at least 0), u_merge/g_page[0].page_pasid[3]_reg/QN to u_merge/item_vpn[28]_reg/SI; 1 of 19860 endpoints miss
+   fail slew/full/SS: 37 pins over; worst _52788_/A 0.473 ns (at most 0.32), _53944_/A 0.4727 ns (at most 0.32)
+
+Every other check of the sign-off passed, and so did every own check on the final layout: the core
+tree reads 325.3 / 328.1 / 333.1 ps at SS with 51.6 / 51.6 / 51.5 ps over every sink (macro pins
+273.7 to 293.0 ps, flops 274.9 to 325.3 ps), clock-path slew at most 50.1 ps at TT, utilization
+54.2%, SLVT 10.6%, scan 8 chains of 9,361 flops, rate switch, 4-state reset, spare reach and the
+hand-off views. ``record`` failed on the moved figures (wire length 551.1 mm against 518.1 mm).
+
+Three causes were found on the databases of the run.
+
+* The slew misses are two placement-buffer nets (``net8462``, a BUFx10 driving 21 loads over 76 um,
+  and ``net5799``, 36 loads). They were already over the limit at global route (up to 530 ps
+  estimated at SS) and routed (457 ps), and neither repair of the post-route round touched them.
+  On a copy of the global route's database, one more ``repair_design`` after the timing repair
+  found 18 such nets and cleared them, and setup rose from -17.4 to -4.0 ps: the timing repair's
+  buffer removal and hold buffers had left them behind the first design repair.
+* The setup repair of the post-route round reads the nets that it changes with global-route
+  estimates, and the round then routed every net again, so each run's routing noise (30 to 50 ps in
+  runs 11 to 13) came on top of the estimate. The round routed the whole design because its
+  sessions extract the database in place, which drops the router's patches.
+* The worst path launches at way 3, whose clock gate sits behind two of the tree stage's hold-back
+  buffers (40 ps). The tree stage reads the latest flop 32 ps later than the final layout does
+  (357 against 325.3 ps), so its 60 ps reach held the macros back further than the 80 ps limit
+  needs.
+
+The flow was changed for all three. Global route repairs in two rounds, each a design repair and
+a timing repair, with 20 ps of setup margin. The post-route round extracts in sessions of its own,
+reads the SPEF in the sessions that edit, unwires only the changed nets and routes only those again.
+The tree stage holds a macro back only while it is more than 75 ps ahead of the latest flop.

@@ -78,3 +78,4 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 40,"f2bb6d9 (tree stage: stray flops to their leaf, single-load repeaters, macros within 60 ps of the latest flop) on run 39's placement",clock tree,full,0.0,0.0,8.8,n/a,n/a,,,53024,54689,"core tree 348.9 / 351.3 / 357.1 ps at SS (MISS in reduced and shift), flops 273.6 to 348.9 ps, 75.3 ps over every sink, worst clock pin 49.5 ps at TT (runs/31_revb_mends.rst)"
 41,"run 40's tree stage without the single-load repeater, double width on nets to clock gates, on run 39's placement",clock tree (before the shift step),full,0.0,0.0,8.7,n/a,n/a,,,53024,54689,"core tree 326.3 / 328.7 / 336.1 ps at SS, flops 273.5 to 326.3 ps, 52.8 ps over every sink, worst clock pin 49.6 ps at TT; shift step, routing not judged (runs/31_revb_mends.rst)"
 42,"eaa953d (run 41's tree stage with its shift step) on run 39's placement",global route,full,-17.4,-0.223,10.0,0,n/a,,,53024,,"shift step 120 hold buffers, shift wns 0.0 hold 10.0; core tree at the tree stage 326.4 / 328.9 / 334.7 ps at SS, 52.9 ps over every sink (the ck_tst line over all trees 52.9 ps); after global route 327.0 / 329.2 / 335.1 ps, 53.9 ps over every sink, clock-path slew within 55 ps at TT; global route 675.8 mm without overflow; worst path pf[48]_reg to u_merge/state[4][1]_reg through a placement buffer 66 um from its 18 loads (runs/32_revb_release.rst)"
+43,eaa953d (make signoff from a clean checkout with an empty build and HOME),final and sign-off,full,-63.6,-2.919,-1.1 (FF),0,0 router violations,8704.1,54.2,53024,62109 (61009 without spares),"netlist, placement and tree equal to run 42's; post-route round from -48.0 ps, repaired to +30.1 ps on its estimate, then every net routed again; SIGNOFF FAIL with 26 passed: slack (123 endpoints, worst from way 3's read data), electrical (37 pins over the slew limit on two placement-buffer nets, up to 473 ps), record; every own check passes, core tree 325.3 / 328.1 / 333.1 ps at SS and 51.6 ps over every sink (runs/32_revb_release.rst)"
