@@ -95,7 +95,32 @@ Three causes were found on the databases of the run.
   (357 against 325.3 ps), so its 60 ps reach held the macros back further than the 80 ps limit
   needs.
 
-The flow was changed for all three. Global route repairs in two rounds, each a design repair and
-a timing repair, with 20 ps of setup margin. The post-route round extracts in sessions of its own,
-reads the SPEF in the sessions that edit, unwires only the changed nets and routes only those again.
-The tree stage holds a macro back only while it is more than 75 ps ahead of the latest flop.
+Global route now repairs in two rounds, each a design repair and a timing repair, with 20 ps of
+setup margin, and the tree stage holds a macro back only while it is more than 75 ps ahead of the
+latest flop (runs 44 and 45 below). The post-route round is not changed yet.
+
+Runs 44 and 45: the new global route and tree stage on run 43's databases
+-------------------------------------------------------------------------
+
+Run 44 ran the two-round ``flow/route.tcl`` on run 43's tree database (``cts.odb``). Its second
+round found 14 slew misses left by the first round's timing repair and mended them with 18 buffers.
+On the global-route estimate at SS:
+
+.. code-block:: text
+
+   run 43  route: global full wns -17.4 tns -222.7 hold 10.0   61 pins over 320 ps, worst 530 ps
+   run 44  route: global full wns 0.0 tns 0.0 hold 10.0        worst slack +20.1 ps, no pin over the limit
+
+The cost is 78 cells and 11.8 um2 of cell area. Run 45 ran the tree stage with the 75 ps reach on
+run 43's placement and then the same global route. Five hold-back buffers were placed instead of
+eight, way 3's gate moved from 307 to 292 ps and the parking bank 0's from 298 to 282 ps at the
+tree stage, and ``make check-clock-tree`` passes on copies of both databases:
+
+.. code-block:: text
+
+   tree stage   clock_tree: full slow core ck_core insertion 326.4 ps skew 64.2 ps over 9017 flops (273.5 to 326.4 ps, 52.9 ps) and 11 macro pins (262.2 to 293.1 ps)
+   global route clock_tree: full slow core ck_core insertion 326.8 ps skew 69.0 ps over 9017 flops (276.8 to 326.8 ps, 50.0 ps) and 11 macro pins (257.8 to 287.5 ps)
+   global route worst slack +19.9 ps at SS (estimate), no pin over the slew limit, 670.6 mm
+
+Neither run went on to detailed routing. Both are judged on estimates, and the post-route round
+that lost 94 ps in run 43 is not changed by them.

@@ -11,29 +11,33 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 
 ## Status
 
-**Release 1.3 is the signed-off release. Revision B (release 2.0) is not declared, and its layout
-is not yet built from the RTL at this commit.** Run 34 built revision B from 1141011 and passed
-every check but `record` (renewed by run 35, run 36 `SIGNOFF PASS`) and `make check-views`. Since
-then four RTL defects were mended (the ATS drain after a reset ended early on a duplicate or stray
-completion; `rst_hif_n` dropped the ATS ports between `ck_hif` edges; a 2 MB prefetch was matched
-against a 4 KB entry; a packet matching an issued entry waited behind unrelated misses), the
-`rst_core_n` crossing entries were narrowed to the flops their reasons name, the own clock-tree
-check now judges skew over every sink, and the handshake outputs' port buffers stand beside their
-pins. Each defect has a bench case that fails on run 34's RTL (design review, D1 to D4). Run 34's
-layout is of the RTL before these mends, and its core tree reads 83.5 ps over every sink, over the
-80 ps limit. On the new placement the tree stage missed its limits (run 39: 358.7 ps insertion and
-96.5 ps over every sink at SS); after its fixes it reads 75.3 ps over every sink and 49.5 ps of slew
-at TT but still 351.3 / 357.1 ps of insertion in `reduced` / `shift` (run 40). The tree stage at
-this commit (run 41, judged before its shift step only) reads 326.3 / 328.7 / 336.1 ps, 52.8 ps over
-every sink and 49.6 ps of slew; its shift step and routing are the next work, then one `make
-signoff` from a clean checkout (`runs/31_revb_mends.rst`).
+**Release 1.3 is the signed-off release. Revision B (release 2.0) is not declared: its one full
+layout of the mended RTL (run 43) failed sign-off, and one more defect of the merge unit is open.**
+
+Run 43 is `make signoff` from a clean checkout of eaa953d (the RTL with the four mends of the ATS
+drain, the ATS ports under `rst_hif_n`, the 2 MB prefetch match and the merge into an issued entry).
+It ended `SIGNOFF FAIL` with 26 checks passed: setup -63.6 ps at SS (123 endpoints, the worst from
+way 3's read data), 37 pins over the slew limit on two placement-buffer nets (up to 473 ps), hold
+-1.1 ps at FF on one scan input, and `record`. Every own check passed on that layout, the core tree
+with 325.3 / 328.1 / 333.1 ps of insertion and 51.6 ps over every sink at SS. The flow was changed
+for the three causes found (`runs/32_revb_release.rst`): global route now repairs in two rounds with
+20 ps of setup margin, and the tree stage holds a macro back only while it is more than 75 ps ahead
+of the latest flop. On run 43's placement these read +19.9 ps at global route on its estimate, with
+no slew miss and 69.0 ps over every sink (runs 44 and 45). The post-route round of run 43 repaired
+to +30.1 ps on its estimate and then routed every net again, which lost 94 ps; that round is the
+next work, with the layout of the RTL that carries the open mend below.
+
+Open at this commit: while a packet waits on the waiting chain, packets of a page that has an
+issued entry can join the waiting chain and then wait for an unrelated entry to be freed, or leave
+out of their acceptance order, against the interface specification (Translation and ATS). The
+mend is not in the RTL yet.
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
 | 1.1 | 695469d | 16 | first signed-off layout | signed off; core tree 354.9 to 357.2 ps, over the 350 ps limit |
 | 1.2 | fb7c6c2 (rebuilt by da4eafc) | 18, 19, 24 | the tree of 83094d3, every target met but the three open items below | `SIGNOFF PASS`, every own check passes |
 | 1.3 | da4eafc | 24 | release 1.2's layout with the prefetch-disable ECO (`CONTROL.prefetch_off`) | `SIGNOFF PASS` for both layouts, every own check passes |
-| 2.0 (revision B) | 1141011 built run 34; the RTL mends are later | 27 to 39 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT, and the four RTL mends above | not declared: run 34 (RTL before the mends) passed every check but `record` (renewed by run 35; run 36 `SIGNOFF PASS`) and `check-views`, and misses 80 ps over every sink; the mended RTL has no layout yet |
+| 2.0 (revision B) | 1141011 built run 34; eaa953d built run 43 | 27 to 45 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT, and the four RTL mends above | not declared: run 34 (RTL before the mends) passed every check but `record` and `check-views`; run 43 (the mended RTL) failed setup, slew, hold and `record`, every own check passing |
 
 Releases 1.2 and 1.3 rebuild from da4eafc: `git checkout da4eafc`, then `make signoff` with
 `PYTHON_EXE` set and an empty `build/` (run 24 took 5 h 39 min on this host and rebuilt release
@@ -190,16 +194,15 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 
 Revision B, at this commit:
 
-- Release 2.0 is not declared, and the mended RTL has no layout. The tree stage missed its limits
-  on the new placement (run 39: 358.7 ps insertion at SS, 96.5 ps over every sink, 94.1 ps of slew
-  at TT), while it met them with margin on run 28's placement. After its fixes (run 40: stray flops
-  lowered to their leaf, single-load slow nets repeated, macros held within 60 ps of the latest
-  flop) it reads 75.3 ps over every sink and 49.5 ps of slew, but 348.9 / 351.3 / 357.1 ps of
-  insertion, over 350 ps in `reduced` and `shift`; the parking write bank is latest and the merge
-  frame banks earliest, and the planned 30 ps macro lead is lost. It must hold with margin before
-  the layout run. Then one
-  `make signoff` from a clean checkout, `signoff run --record` on its layout (its figures will move
-  from run 35's) and a sign-off run that compares them (`signoff/pending`: `core_tree_every_sink`).
+- Release 2.0 is not declared. Run 43, the first layout of the mended RTL, failed setup
+  (-63.6 ps), slew (473 ps) and hold (-1.1 ps) and `record`; the flow changes that followed are
+  judged at global route only (runs 44 and 45). The post-route round still routes every net again,
+  which lost 94 ps against its own estimate on run 43. Then one `make signoff` from a clean
+  checkout, `signoff run --record` on its layout and a sign-off run that compares them.
+- The tree stage now places the macro clock pins as early as 75 ps before its latest flop, so
+  every-sink skew reads 64.2 ps at the tree stage and 69.0 ps at global route on run 43's
+  placement (51.6 ps on run 43's final layout with a reach of 60 ps), against 80 ps
+  (`signoff/pending`: `core_tree_every_sink` until a signed-off layout meets it).
 - Two control mutants survive on the mended RTL and have no test yet. Mutant 96 holds `req_sent`
   out of the clear on a reset of both domains; the clear is redundant while both resets overlap by
   the specified 64 ns, because the tag record and the drain flag are cleared on every edge of that
@@ -209,11 +212,11 @@ Revision B, at this commit:
   this draw the sign-off did not set it aside.
 - `make check-views` failed on run 34 (the `ats_cpl_ready` arc 4.0 ps early, its port net detoured
   around the macro corner). The handshake outputs' port buffers now take the site nearest their
-  pin, and run 38's routed database reads 1.4 ps at worst; the whole check runs on the next final
-  layout.
+  pin, and the check passes on run 43's final layout (`ats_cpl_ready` 1.3 ps at FF at worst).
 - Hold at FF is met by 2.2 ps on run 34, against 5.3 ps in release 1.2.
 - The switch output's narrower phase is 499.9 ps at SS and 498.7 ps at FF with run 34's routed
-  delays, so `switch_pulse_delayed` stays open after its fourth attempt.
+  delays (499.8 ps and 498.7 ps with run 43's), so `switch_pulse_delayed` stays open after its
+  fourth attempt.
 - The own clock-path slew limit is met on run 34 with 4.4 ps to spare at the macro clock gates'
   outputs (50.6 ps at TT) and 6.9 ps on the `ck_hif` tree (48.1 ps). On release 1.2's final layout the
   same check fails (138.6 ps on the `ck_hif` tree, 112.5 ps on the core tree).
