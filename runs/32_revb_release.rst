@@ -124,3 +124,23 @@ tree stage, and ``make check-clock-tree`` passes on copies of both databases:
 
 Neither run went on to detailed routing. Both are judged on estimates, and the post-route round
 that lost 94 ps in run 43 is not changed by them.
+
+Run 46: the post-route round with only the changed nets routed again (stopped)
+------------------------------------------------------------------------------
+
+On a copy of run 43's routed database, a post-route round that extracts in sessions of its own and
+reads the SPEF in the sessions that edit (so that the router's patches stay on every other net)
+repeated run 43's repair figures exactly (``eco: before wns -48.0``, 878 nets changed) and unwired
+only the changed nets. The detailed router then read every guide and worked the whole die: its first
+iteration took 35 minutes, as long as a full reroute, and ten minutes into the second it stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin dma_cmd\[114\]_reg/D does not have access point
+
+``dma_cmd[114]_reg`` was not changed; a new or resized cell beside it took the access point that its
+kept wire used. With the nets of every cell beside a changed one unwired as well (8,287 nets), the
+first iteration ended with 16,794 violations, more than run 43's full reroute (13,938), and the run
+was then stopped by the out-of-memory killer (25.9 GB) when a CI run started beside it. No figure of
+the routed result exists. The scripts are not in the flow, and the post-route round stays as run 43
+ran it.

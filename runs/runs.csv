@@ -81,3 +81,4 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 43,eaa953d (make signoff from a clean checkout with an empty build and HOME),final and sign-off,full,-63.6,-2.919,-1.1 (FF),0,0 router violations,8704.1,54.2,53024,62109 (61009 without spares),"netlist, placement and tree equal to run 42's; post-route round from -48.0 ps, repaired to +30.1 ps on its estimate, then every net routed again; SIGNOFF FAIL with 26 passed: slack (123 endpoints, worst from way 3's read data), electrical (37 pins over the slew limit on two placement-buffer nets, up to 473 ps), record; every own check passes, core tree 325.3 / 328.1 / 333.1 ps at SS and 51.6 ps over every sink (runs/32_revb_release.rst)"
 44,744e459's flow/route.tcl on run 43's tree database,global route,full,0.0 (+20.1 worst slack),0.0,10.0,0,n/a,,,53024,,"two rounds of design and timing repair with 20 ps of setup margin: 14 slew misses left by the first round mended by the second, no pin over the slew limit (run 43: 61 pins, up to 530 ps); 78 cells and 11.8 um2 more (runs/32_revb_release.rst)"
 45,744e459's flow/cts.tcl (macro reach 75 ps) and flow/route.tcl on run 43's placement,global route,full,0.0 (+19.9 worst slack),0.0,10.0,0,n/a,,,53024,,"5 macro hold-back buffers instead of 8; every sink 64.2 ps at the tree stage and 69.0 ps at global route (macro pins 257.8 to 287.5 ps, flops to 326.8 ps), insertion 326.4 / 326.8 ps at SS; 670.6 mm (runs/32_revb_release.rst)"
+46,"post-route round with extraction in sessions of its own and only the changed nets unwired, on a copy of run 43's routed database",detailed route (stopped),full,,,,,16794 after the first iteration,,,53024,,"repair as run 43 (before -48.0 ps, 878 nets changed); the router worked the whole die and stopped with DRT-1231 on an unchanged neighbour's pin; with 8,287 neighbour nets unwired, 16,794 violations after the first iteration, then killed by the out-of-memory killer beside a CI run; no result, flow unchanged (runs/32_revb_release.rst)"
