@@ -2089,11 +2089,18 @@ clock-to-output arc is 4.0 ps early against 3 ps. Its core tree also reads
 judge. After run 34 four RTL defects were mended, each with a failing test:
 the drain after a reset (Tags and generations), the ATS ports under
 ``rst_hif_n``, the prefetch's page size (Pending entries) and the merge while packets
-wait (rule 3). The mended RTL has no layout yet. On its placement the tree stage
-missed its limits (run 39). After its fixes the tree stage reads 336.1 ps at
-most and 52.8 ps over every sink before its shift step (run 41), not yet
-routed, so release 2.0 waits for a clean run of the head with its figures
-recorded.
+wait (rule 3). Run 43 built the mended RTL from a clean checkout and failed
+sign-off on setup (-63.6 ps at SS), slew (473 ps on two placement-buffer nets)
+and hold (-1.1 ps at FF), while every own check passed, the core tree with
+51.6 ps over every sink. Global route now repairs twice with 20 ps of setup
+margin and the tree stage holds macros back only beyond 75 ps, which read
++19.9 ps and 69.0 ps at global route on run 43's placement (runs 44 and 45).
+The post-route round, which routes every net again and lost 94 ps against its
+estimate in run 43, is unchanged. A packet of a page with an issued entry can
+still join the waiting chain behind a packet of another page, and then wait
+for an unrelated entry or leave out of its acceptance order; that is not yet
+mended. Release 2.0 waits for both and for a clean run of the head with its
+figures recorded.
 
 These points are open:
 
