@@ -705,10 +705,10 @@ RTL.
        planned lead.
      - ``make check-clock-tree`` fails on e9f40c1's global route (85.6 ps,
        run 37), and ``make check-clock-tree-fails`` refuses a macro-pin miss,
-       a flop miss, a flops-only figure and a missing macro figure. Open: on
-       the mended RTL's placement the tree stage read 96.5 ps (run 39) and
-       reads 52.8 ps after its fixes, before the shift step (run 41); no
-       layout of the mended RTL yet.
+       a flop miss, a flops-only figure and a missing macro figure. Run 43's
+       final layout of the mended RTL reads 51.6 ps, and with the hold-back
+       reach at 75 ps the tree stage reads 64.2 ps and global route 69.0 ps
+       (run 45). Open until a signed-off layout meets it.
    * - D6
      - The crossing entry of ``rst_core_n`` named no flops, so its reason,
        which speaks of the switch, also passed the OR of both resets ahead
