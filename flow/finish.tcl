@@ -1,6 +1,6 @@
 # Filler cells, supply connections and the final database, netlist and DEF
 source flow/session.tcl
-read_db $out/eco.odb
+read_db $out/eco_vt.odb
 set_dont_use $dont_use
 
 # nets named after instances

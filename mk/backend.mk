@@ -6,11 +6,12 @@ BACKEND_SETTINGS := $(SETTINGS) flow/backend.tcl
 MODES := full reduced shift
 OWN_CHECKS += reset-4state
 
-.PHONY: cts global-route route eco finish gds signoff backend-reports
+.PHONY: cts global-route route eco eco-vt finish gds signoff backend-reports
 cts: $(BUILD)/cts.odb
 global-route: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
+eco-vt: $(BUILD)/eco_vt.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -53,8 +54,21 @@ $(BUILD)/eco.odb: $(call stamp,$(BUILD)/routed.odb flow/eco_shift.tcl flow/eco.t
 	  grep "^eco: " $(LOGS)/eco_route.log; \
 	fi
 
+# threshold-voltage swaps on the rerouted database, chosen mode by mode in two passes over the three
+# modes, then applied
+$(BUILD)/eco_vt.odb: $(call stamp,$(BUILD)/eco.odb flow/eco_vt.tcl flow/eco_vt_apply.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS))
+	@rm -f $@ $(BUILD)/reports/eco_vt_swaps.txt
+	@mkdir -p $(LOGS)
+	@for pass in 1 2; do for mode in $(MODES); do \
+	  MODE=$$mode $(OPENROAD) flow/eco_vt.tcl > $(LOGS)/eco_vt_$${pass}_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/eco_vt_$${pass}_$$mode.log; exit 1; }; \
+	  grep "^vt: .*after\|^vt: .*violations" $(LOGS)/eco_vt_$${pass}_$$mode.log; \
+	done; done
+	$(call backend_stage,,flow/eco_vt_apply.tcl,eco_vt_apply)
+	@grep "^vt: " $(LOGS)/eco_vt_apply.log
+
 # fillers, final database, netlist and DEF
-$(BUILD)/final.odb: $(call stamp,$(BUILD)/eco.odb flow/finish.tcl $(BACKEND_SETTINGS))
+$(BUILD)/final.odb: $(call stamp,$(BUILD)/eco_vt.odb flow/finish.tcl $(BACKEND_SETTINGS))
 	$(call backend_stage,,flow/finish.tcl,finish)
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
@@ -63,14 +77,14 @@ $(BUILD)/final.gds: $(call stamp,$(BUILD)/final.def flow/gds.py)
 	@tail -1 $(LOGS)/gds.log
 
 # timing and clock figures of the stages after the tree, in every mode
-backend-reports: $(foreach stage,cts routed eco,$(foreach mode,$(MODES),$(BUILD)/reports/$(stage)_$(mode).timing))
+backend-reports: $(foreach stage,cts routed eco eco_vt,$(foreach mode,$(MODES),$(BUILD)/reports/$(stage)_$(mode).timing))
 define timing_report
 $(BUILD)/reports/$(1)_%.timing: $(call stamp,$(BUILD)/$(1).odb flow/timing_report.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $$(dir $$@)
 	STAGE=$(1) MODE=$$* $(OPENROAD) flow/timing_report.tcl > $(LOGS)/timing_$(1)_$$*.log 2>&1 || (tail -20 $(LOGS)/timing_$(1)_$$*.log; rm -f $$@; false)
 	@grep "^report: \|^clock: " $$@
 endef
-$(foreach stage,cts routed eco,$(eval $(call timing_report,$(stage))))
+$(foreach stage,cts routed eco eco_vt,$(eval $(call timing_report,$(stage))))
 
 # the whole sign-off run on the final layout, then the project's own checks on it
 # Every check runs even when an earlier one fails, and the target fails if any of them did. The rate

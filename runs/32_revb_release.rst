@@ -144,3 +144,42 @@ first iteration ended with 16,794 violations, more than run 43's full reroute (1
 was then stopped by the out-of-memory killer (25.9 GB) when a CI run started beside it. No figure of
 the routed result exists. The scripts are not in the flow, and the post-route round stays as run 43
 ran it.
+
+Run 47: threshold-voltage swaps on run 43's rerouted database
+-------------------------------------------------------------
+
+Run 43's setup misses sit on paths whose cells are mostly of the regular and low flavours, and the
+flavours of an ASAP7 cell differ only in the implant layer: pins and obstructions are the same, so a
+swap needs no new wire. A new stage, ``flow/eco_vt.tcl``, reads the rerouted database one mode a
+session, extracts it, moves each cell of the paths under 10 ps of setup slack one flavour faster,
+moves cells of the paths under 2 ps of hold slack one flavour slower, and undoes a swap that takes
+the other check below its floor (hold 2 ps, setup 4 ps). Flops, clock gates, macros and dont_touch
+cells keep their flavour: in a first try on run 43's routed database a flop moved to a slower flavour
+changed the load on its clock net and hold elsewhere fell from -2.0 to -10.9 ps. Two passes over
+``full``, ``reduced`` and ``shift`` choose the swaps, and ``flow/eco_vt_apply.tcl`` applies them
+to the database, ahead of any extraction.
+
+On a copy of run 43's ``eco.odb`` (4 threads):
+
+.. code-block:: text
+
+   vt: full, before wns -63.6 hold -1.1, 0 swaps read, 40 slew and capacitance violations
+   vt: full, round 0, setup: 147 faster, 0 undone, wns -1.2 hold -1.1
+   vt: full, round 0, hold: 7 slower, 1 undone, wns -1.2 hold 3.1
+   vt: full, round 1, setup: 5 faster, 0 undone, wns 3.0 hold 3.1
+   vt: full, after wns 3.0 tns 0.0 hold 3.1, 159 swaps, 159 changed in this mode
+   vt: reduced, after wns 148.5 tns 0.0 hold 3.1, 159 swaps, 0 changed in this mode
+   vt: shift, after wns 570.4 tns 0.0 hold 3.1, 159 swaps, 0 changed in this mode
+   vt: 159 swaps applied
+
+The 159 cells went to LVT (104) and SLVT (55). Setup stops at +3.0 ps because no cell on the paths
+under 10 ps is left to swap: the others are SLVT already, flops or clock cells. The whole sign-off run on the finished
+layout (fill, GDS) passes ``slack`` (66 of 66), ``lvs``, ``drc``, ``equiv``, ``gatesim``,
+``routing`` and ``parasitics``; at SS in ``full`` setup is +3.0 ps, and hold +3.1 ps at FF, as the
+stage read them. ``electrical`` fails on run 43's 37 pins over the slew limit, which the stage does
+not touch (two placement-buffer nets that global route now repairs, run 44). The 40 slew and
+capacitance violations are the same before and after the swaps.
+
+The stage now runs after the post-route round (``make eco-vt``), and the finish stage reads its
+database. Run 47 is not a release: its layout is run 43's with the swaps, and the swaps cover only
+what the rerouting lost there.

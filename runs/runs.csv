@@ -82,3 +82,4 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 44,744e459's flow/route.tcl on run 43's tree database,global route,full,0.0 (+20.1 worst slack),0.0,10.0,0,n/a,,,53024,,"two rounds of design and timing repair with 20 ps of setup margin: 14 slew misses left by the first round mended by the second, no pin over the slew limit (run 43: 61 pins, up to 530 ps); 78 cells and 11.8 um2 more (runs/32_revb_release.rst)"
 45,744e459's flow/cts.tcl (macro reach 75 ps) and flow/route.tcl on run 43's placement,global route,full,0.0 (+19.9 worst slack),0.0,10.0,0,n/a,,,53024,,"5 macro hold-back buffers instead of 8; every sink 64.2 ps at the tree stage and 69.0 ps at global route (macro pins 257.8 to 287.5 ps, flops to 326.8 ps), insertion 326.4 / 326.8 ps at SS; 670.6 mm (runs/32_revb_release.rst)"
 46,"post-route round with extraction in sessions of its own and only the changed nets unwired, on a copy of run 43's routed database",detailed route (stopped),full,,,,,16794 after the first iteration,,,53024,,"repair as run 43 (before -48.0 ps, 878 nets changed); the router worked the whole die and stopped with DRT-1231 on an unchanged neighbour's pin; with 8,287 neighbour nets unwired, 16,794 violations after the first iteration, then killed by the out-of-memory killer beside a CI run; no result, flow unchanged (runs/32_revb_release.rst)"
+47,threshold-voltage swap stage (flow/eco_vt.tcl) on a copy of run 43's eco.odb,final and sign-off,full,+3.0 (worst slack),0.0,+3.1 (FF),0,0 router violations (no wire changed),,,53024,,"159 cells one or two flavours faster or slower (104 to LVT, 55 to SLVT), flops and clock cells kept; sign-off on the finished layout: slack 66 of 66, lvs, drc, equiv, gatesim pass; electrical fails on run 43's 37 slew pins, which the stage does not touch (runs/32_revb_release.rst)"
