@@ -3714,6 +3714,207 @@ module atp_tb;
     if (prefetched == 0) error("a waiting packet and a younger one on its page: z was never prefetched, so the case missed its race");
   endtask
 
+  // Every page's first parts leave in the order they were accepted, over the commands logged since the
+  // log was cleared. Second parts are translated on their own and may leave in any order. The first
+  // packet out of order is reported, and the rest of its page is not checked.
+  function automatic void check_page_order(string what);
+    departure_t last[string];
+    foreach (board.departures[index]) begin
+      departure_t departure = board.departures[index];
+      string page = $sformatf("pasid %h vpn %h", departure.pasid, departure.page);
+      if (departure.part != 0 || last.exists(page) && last[page].index < 0) continue;
+      if (last.exists(page) && departure.index < last[page].index) begin
+        error($sformatf("%s: on %s, msg %0d seq %0d (accepted at cycle %0d) left at cycle %0d, after seq %0d (accepted at cycle %0d, left at cycle %0d)",
+                        what, page, departure.msg, departure.seq, departure.accepted, departure.left, last[page].seq,
+                        last[page].accepted, last[page].left));
+        last[page].index = -1;
+      end else begin
+        last[page] = departure;
+      end
+    end
+  endfunction
+
+  function automatic string signed_text(longint value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  // core cycle in which a packet's first part left, or -1
+  function automatic longint left_at(int msg, int seq);
+    foreach (board.departures[index])
+      if (board.departures[index].msg == msg && board.departures[index].seq == seq && board.departures[index].part == 0)
+        return board.departures[index].left;
+    return -1;
+  endfunction
+
+  // Core cycles from a completion taken on ats_cpl to the last of count packets on its chain at the DMA
+  // port, with others more replays due ahead of them. The completion is written and its Gray pointer
+  // moves in 2 ck_hif cycles, and two synchronizer flops, the macro read and the completion register
+  // take 4 core cycles. Merge hands the chain to parking 2 cycles after the completion, one chain alone
+  // replays one packet in 2 cycles, the replay queue offers one replay per cycle to admission, and a
+  // replay reaches dma_valid within the hit latency limit.
+  function automatic int replay_bound(int count, int others);
+    real core_ns = use_core ? 2.0 * core_half : 1.6;
+    int crossing = int'($ceil(2 * 2.0 / core_ns)) + 4;
+    return crossing + 2 + 2 * count + others + HIT_LATENCY_LIMIT;
+  endfunction
+
+  // One round of the issued-page cases, with prefetch_off set and every answer held. Sixteen cold pages
+  // y, y + 2, ..., y + 30 take every entry, then P on page b = y + 50 and R on page c = y + 52 one cycle
+  // later wait for an entry. y's answer lets P's retry request b while R still waits, and Q1 to Q6
+  // follow on b, one every other cycle. With others_free the other 15 answers are released as Q1 (or
+  // Q6) is accepted, else the table stays full. b's answer is released delay cycles after Q6 is
+  // accepted. P and Q1 to Q6 must all park behind b's entry and leave with its answer, in the order
+  // they were accepted, and so must every other page's packets.
+  task automatic issued_page_round(string what, bit others_free, bit release_at_first, int delay,
+                                  inout logic [31:0] merges, inout logic [31:0] hits);
+    int msg = 64;
+    int filler = 65;
+    int pasid = make_pasid(MAP_4K);
+    longint y = random_base(0);
+    longint page_b = y + 50 * 4096;
+    longint page_c = y + 52 * 4096;
+    string names[7] = '{"P", "Q1", "Q2", "Q3", "Q4", "Q5", "Q6"};
+    int seqs[7];
+    longint accepted[7];
+    longint left[7];
+    int r_seq, first_request, request_b, bound, reached;
+    longint answer, start, released;
+    logic [31:0] merges_after, hits_after;
+    string times = "";
+    host.latency_min = 4;
+    host.latency_max = 20;
+    wait_host_quiet();
+    host.hold = 1;
+    first_request = host.log.size();
+    board.departures.delete();
+    board.log_departures = 1;
+
+    // sixteen cold pages take every entry
+    push_open(msg, y, pasid, 64'd64 << 12, 0);
+    for (int index = 0; index < MERGE_DEPTH; index++) push_write(msg, 2 * index * 4096 + 64, 64);
+    wait_unanswered(MERGE_DEPTH, what);
+    send_spaced(20);
+
+    // P and R wait for an entry
+    seqs[0] = next_seq[msg];
+    push_write(msg, 50 * 4096 + 'h100, 64);
+    r_seq = next_seq[msg];
+    push_write(msg, 52 * 4096 + 'h100, 64);
+    send_spaced(40);
+    accepted[0] = board.packets[(msg << 14) | seqs[0]].accepted;
+    if (board.packets[(msg << 14) | r_seq].accepted != accepted[0] + 1)
+      error($sformatf("%s: R was accepted %0d cycles after P, not 1", what, board.packets[(msg << 14) | r_seq].accepted - accepted[0]));
+    if (host.log.size() - first_request != MERGE_DEPTH)
+      error($sformatf("%s: %0d requests with every entry in use, expected %0d", what, host.log.size() - first_request, MERGE_DEPTH));
+
+    // y's answer frees one entry, which P's retry takes for b
+    host.release_page(pasid, y);
+    wait_request(pasid, page_b, 1, what);
+    request_b = host.request_of(pasid, page_b, 0);
+    if (host.page_requests(pasid, page_c) != 0) error($sformatf("%s: c was requested before b, ahead of the older P", what));
+
+    // Q1 to Q6 on b, one every other cycle, with opens of another message between them
+    for (int index = 1; index < 7; index++) begin
+      seqs[index] = next_seq[msg];
+      push_write(msg, 50 * 4096 + 'h100 + index * 'h100, 64);
+      if (index < 6) push_open(filler, random_base(0), make_pasid(MAP_4K), 4096, 0);
+    end
+    if (others_free) begin
+      int key = (msg << 14) | seqs[release_at_first ? 1 : 6];
+      while (!board.packets.exists(key) || board.packets[key].accepted > cycle) wait_cycles(1);
+      for (int index = 1; index < MERGE_DEPTH; index++) host.release_page(pasid, y + 2 * index * 4096);
+    end
+    while (!board.packets.exists((msg << 14) | seqs[6])) wait_cycles(1);
+    for (int index = 1; index < 7; index++) accepted[index] = board.packets[(msg << 14) | seqs[index]].accepted;
+    for (int index = 2; index < 7; index++)
+      if (accepted[index] - accepted[index - 1] != 2)
+        note($sformatf("%s: %s accepted %0d cycles after %s", what, names[index], accepted[index] - accepted[index - 1],
+                       names[index - 1]));
+
+    // b's answer
+    while (cycle < accepted[6] + delay) wait_cycles(1);
+    if (!others_free && host.page_requests(pasid, page_c) != 0)
+      error($sformatf("%s: c was requested while every entry was held", what));
+    host.release_page(pasid, page_b);
+    start = cycle;
+    while (host.log[request_b].filled_at < 0 && cycle - start < 2000) wait_cycles(1);
+    answer = host.log[request_b].filled_at;
+    if (answer < 0) error($sformatf("%s: the block did not take b's answer", what));
+    bound = replay_bound(7, others_free ? MERGE_DEPTH - 1 : 0);
+    reached = 0;
+    while (answer >= 0 && reached < 7 && cycle <= answer + bound) begin
+      wait_cycles(1);
+      reached = 0;
+      foreach (seqs[index]) if (left_at(msg, seqs[index]) >= 0) reached++;
+    end
+    foreach (seqs[index]) begin
+      left[index] = left_at(msg, seqs[index]);
+      times = {times, $sformatf(" %s %s", names[index], left[index] < 0 ? "not yet" : signed_text(left[index] - answer))};
+    end
+    if (reached < 7)
+      error($sformatf("%s: %0d of P and Q1 to Q6 left within %0d core cycles of b's answer:%s", what, reached, bound, times));
+
+    // The other answers are held for 600 cycles after b's, so that a packet left waiting for an unrelated
+    // entry shows as such. Then everything is answered, and every page is checked for its order.
+    while (answer >= 0 && reached < 7 && cycle < answer + 600) begin
+      wait_cycles(4);
+      reached = 0;
+      foreach (seqs[index]) if (left_at(msg, seqs[index]) >= 0) reached++;
+    end
+    released = cycle;
+    host.release_all();
+    wait_idle();
+    times = "";
+    foreach (seqs[index]) begin
+      left[index] = left_at(msg, seqs[index]);
+      times = {times, $sformatf(" %s %s", names[index], signed_text(left[index] - answer))};
+    end
+    for (int index = 1; index < 7; index++)
+      if (left[index] < left[index - 1])
+        error($sformatf("%s: %s left before %s, in cycles after b's answer:%s", what, names[index], names[index - 1], times));
+    note($sformatf("%s: b answered %0d cycles after Q6 was accepted; cycles from the answer to each command (bound %0d, held answers released at %s):%s",
+                   what, answer - accepted[6], bound, signed_text(released - answer), times));
+    check_page_order(what);
+    board.log_departures = 0;
+    read_register(REG_STAT_MERGE, merges_after);
+    read_register(REG_STAT_HIT, hits_after);
+    if (merges_after - merges != 6 || hits_after != hits)
+      error($sformatf("%s: STAT_MERGE rose by %0d and STAT_HIT by %0d, expected 6 merges for Q1 to Q6 and no hit", what,
+                      merges_after - merges, hits_after - hits));
+    merges = merges_after;
+    hits = hits_after;
+  endtask
+
+  // Q1 to Q6 behind b's issued entry while R waits, and b answered with the table still full
+  task automatic case_issued_page_full_table();
+    int delays[3] = '{10, 60, 127};
+    string rate = use_core ? "full" : "reduced";
+    logic [31:0] merges, hits;
+    wait_idle();
+    if (!prefetch_off) write_prefetch_off(1);
+    read_register(REG_STAT_MERGE, merges);
+    read_register(REG_STAT_HIT, hits);
+    foreach (delays[index])
+      issued_page_round($sformatf("issued page, table full, b answered %0d cycles after Q6 at %s rate", delays[index], rate),
+                        0, 0, delays[index], merges, hits);
+  endtask
+
+  // The same with the other 15 answers released as Q1 or Q6 is accepted, so that entries are free while
+  // the packets of b would retry, and b's answer swept across those retries
+  task automatic case_issued_page_answer_race();
+    string rate = use_core ? "full" : "reduced";
+    logic [31:0] merges, hits;
+    wait_idle();
+    if (!prefetch_off) write_prefetch_off(1);
+    read_register(REG_STAT_MERGE, merges);
+    read_register(REG_STAT_HIT, hits);
+    for (int delay = 10; delay <= 127; delay += 2) begin
+      bit at_first = delay % 4 == 0;
+      issued_page_round($sformatf("issued page, entries freed at Q%0d, b answered %0d cycles after Q6 at %s rate",
+                                  at_first ? 1 : 6, delay, rate), 1, at_first, delay, merges, hits);
+    end
+  endtask
+
   // Answered prefetches whose fills wait, and held demand misses, take every pending entry while hits on
   // eight warm pages arrive at one per cycle, none of them answered by the L0 translations. A fill that
   // finds no entry free holds admission back for a cycle, so entries free under the stream and a new
@@ -3795,6 +3996,12 @@ module atp_tb;
     case_prefetch_first_page();
     case_merge_while_waiting();
     case_waiting_prefetch_order();
+    for (int full = 0; full < 2; full++) begin
+      set_rate(full);
+      case_issued_page_full_table();
+      case_issued_page_answer_race();
+    end
+    if (prefetch_off) write_prefetch_off(0);
     check_stats("pending table with packets waiting");
   endtask
 
@@ -4082,6 +4289,10 @@ module atp_tb;
       "drain_copies": run_drain_copies();
       "far_host": run_far_host();
       "prefetch_first_page": case_prefetch_first_page();
+      "issued_page": begin
+        case_issued_page_full_table();
+        case_issued_page_answer_race();
+      end
       "merge_waiting": begin
         case_merge_while_waiting();
         case_waiting_prefetch_order();

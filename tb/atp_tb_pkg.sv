@@ -326,6 +326,18 @@ package atp_tb_pkg;
     bit is_hit_probe;
   } packet_t;
 
+  // one command as it left, with the page of its first byte
+  typedef struct {
+    int msg;
+    int seq;
+    int part;
+    int pasid;
+    longint page;
+    longint index;
+    longint accepted;
+    longint left;
+  } departure_t;
+
   // every range of addresses opened under each PASID, for the check on request addresses
   typedef struct {
     longint first;
@@ -383,6 +395,9 @@ package atp_tb_pkg;
     int trace_msg = -1;
     int trace[$];
     longint lookups_min = 0;
+    // every command in the order it left, while log_departures is set
+    bit log_departures = 0;
+    departure_t departures[$];
     // messages whose opens and packets are kept for the prefetch checks
     bit watch[128];
     watched_t watched[$];
@@ -573,6 +588,20 @@ package atp_tb_pkg;
         return;
       end
       if (seen.msg == trace_msg && seen.buffer_offset == 0) trace.push_back(seen.seq);
+      if (log_departures) begin
+        departure_t departure;
+        longint va = (packet.state.base + packet.offset) & VA_MASK;
+        if (seen.buffer_offset != 0) va = page_end(va, map.size_at(packet.pasid, va)) & VA_MASK;
+        departure.msg = seen.msg;
+        departure.seq = seen.seq;
+        departure.part = seen.buffer_offset == 0 ? 0 : 1;
+        departure.pasid = packet.pasid;
+        departure.page = page_of(va, map.size_at(packet.pasid, va));
+        departure.index = packet.index;
+        departure.accepted = packet.accepted;
+        departure.left = at;
+        departures.push_back(departure);
+      end
       if (other) packet.other_seen[matched] = 1;
       else packet.seen[matched] = 1;
       if (matched == 0) begin
