@@ -692,7 +692,15 @@ RTL.
        a waiting packet has not seen that entry (rule 3, M8 and P5 above).
      - ``+test=pressure`` (``case_merge_while_waiting``): none of the four
        leaves within 400 core cycles of the answer on run 34's RTL; all four
-       leave, in order, on the mended RTL.
+       leave, in order, on the mended RTL. ``+test=pressure``
+       (``case_issued_page_full_table`` and ``case_issued_page_answer_race``,
+       at both rates): P and six packets on its issued page b behind a miss
+       that waits, b answered with the table full, or after the other 15
+       answers at 10 to 127 cycles. All seven must leave within the replay
+       bound of b's answer and in the order accepted, and every page keeps
+       its order. Both fail on ff5f096: with the table full Q1 to Q6 leave
+       only after unrelated answers, and with entries free they leave out of
+       order or after retries that hit b's completed entry.
    * - D5
      - The own clock-tree check judged the skew of the flops alone and only
        printed the macro clock pins, and it missed three of them (the write

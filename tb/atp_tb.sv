@@ -3748,13 +3748,14 @@ module atp_tb;
 
   // Core cycles from a completion taken on ats_cpl to the last of count packets on its chain at the DMA
   // port, with others more replays due ahead of them. The completion is written and its Gray pointer
-  // moves in 2 ck_hif cycles, and two synchronizer flops, the macro read and the completion register
-  // take 4 core cycles. Merge hands the chain to parking 2 cycles after the completion, one chain alone
-  // replays one packet in 2 cycles, the replay queue offers one replay per cycle to admission, and a
-  // replay reaches dma_valid within the hit latency limit.
+  // moves in 2 ck_hif cycles. The core then takes up to 5 cycles: one to its next edge, since the
+  // clocks are asynchronous, two synchronizer flops, the macro read and the completion register.
+  // Merge hands the chain to parking 2 cycles after the completion, one chain alone replays one packet
+  // in 2 cycles, the replay queue offers one replay per cycle to admission, and a replay reaches
+  // dma_valid within the hit latency limit.
   function automatic int replay_bound(int count, int others);
     real core_ns = use_core ? 2.0 * core_half : 1.6;
-    int crossing = int'($ceil(2 * 2.0 / core_ns)) + 4;
+    int crossing = int'($ceil(2 * 2.0 / core_ns)) + 5;
     return crossing + 2 + 2 * count + others + HIT_LATENCY_LIMIT;
   endfunction
 
