@@ -117,7 +117,7 @@ module atp
   logic [SLOT_W-1:0] chain_head;
   logic [SLOT_W-1:0] chain_tail;
   logic chain_ready;
-  logic free_any;
+  logic retry_ready;
   logic fill_stall;
   logic merge_in_use;
   logic pipe_busy;
@@ -145,6 +145,7 @@ module atp
   logic resv_take;
   logic wr_valid;
   logic wr_wait;
+  logic wr_return;
   logic [SLOT_W-1:0] wr_slot;
   logic [SLOT_W-1:0] wr_new_tail;
   parked_t wr_word;
@@ -168,6 +169,7 @@ module atp
   logic wait_coming;
   logic wait_second;
   logic retry_ahead;
+  logic retry_busy;
   logic wait_block;
 
   // ATS request path
@@ -230,6 +232,7 @@ module atp
   // that admission takes in the same cycle.
   assign retry_ahead = (s2_valid && s2.kind == ITEM_RETRY) || (s3_valid && s3.kind == ITEM_RETRY);
   assign wait_block = wait_holds || wait_coming || retry_take || (s1_valid && s1.kind == ITEM_RETRY) || (s2_valid && s2.kind == ITEM_RETRY);
+  assign retry_busy = (s1_valid && s1.kind == ITEM_RETRY) || retry_ahead || (s4_valid && s4.outcome == OUT_RETURN);
 
   // status
   assign pipe_busy = s1_valid || s2_valid || s3_valid || output_busy;
@@ -261,7 +264,7 @@ module atp
     .retry_word(retry_word),
     .retry_take(retry_take),
     .retry_ahead(retry_ahead),
-    .wait_write(wr_valid && wr_wait),
+    .wait_write(wr_valid && (wr_wait || wr_return)),
     .wait_holds(wait_holds),
     .read_valid(read_valid),
     .read_msg(read_msg),
@@ -345,6 +348,7 @@ module atp
     .s3(s3),
     .wait_block(wait_block),
     .wait_second(wait_second),
+    .head_word(retry_word),
     .l0_hit(l0_hit),
     .lookup_hit(lookup_hit),
     .lookup_frame(lookup_frame),
@@ -378,7 +382,7 @@ module atp
     .flush_busy(flush_busy),
     .sweep_start(sweep_start),
     .sweep_busy(sweep_busy),
-    .free_any(free_any),
+    .retry_ready(retry_ready),
     .fill_stall(fill_stall),
     .in_use(merge_in_use),
     .stat_hit(stat_hit),
@@ -401,6 +405,7 @@ module atp
     .credit_ok(credit_ok),
     .wr_valid(wr_valid),
     .wr_wait(wr_wait),
+    .wr_return(wr_return),
     .wr_slot(wr_slot),
     .wr_new_tail(wr_new_tail),
     .wr_word(wr_word),
@@ -428,6 +433,7 @@ module atp
     .resv_take(resv_take),
     .wr_valid(wr_valid),
     .wr_wait(wr_wait),
+    .wr_return(wr_return),
     .wr_slot(wr_slot),
     .wr_new_tail(wr_new_tail),
     .wr_word(wr_word),
@@ -446,7 +452,8 @@ module atp
     .replay_take(replay_take),
     .drained_valid(drained_valid),
     .drained_entry(drained_entry),
-    .retry_enable(free_any),
+    .retry_enable(retry_ready),
+    .retry_busy(retry_busy),
     .retry_valid(retry_valid),
     .retry_word(retry_word),
     .retry_take(retry_take),

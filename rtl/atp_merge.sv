@@ -4,7 +4,10 @@
 // queues the fill and hands the parked chain to the parking unit. The entry is freed once the chain
 // has drained and the fill was written or dropped. An entry has at most one request out, so after
 // a host interface reset it is asked again only once the old answers were drained, and a flush
-// marks it to be asked again when its old answer comes back.
+// marks it to be asked again when its old answer comes back. Waiting packets are counted by a hash
+// of their page, so that a new miss parks behind an issued entry unless an older packet of that
+// page may still wait, and a retry that cannot leave in order goes back to the head of the waiting
+// chain.
 module atp_merge
   import atp_pkg::*;
 #(
@@ -20,6 +23,7 @@ module atp_merge
   input  stage3_t s3,
   input  logic wait_block,
   input  logic wait_second,
+  input  parked_t head_word,
   input  logic l0_hit,
   input  logic lookup_hit,
   input  frame_t lookup_frame,
@@ -62,7 +66,7 @@ module atp_merge
   output logic sweep_start,
   input  logic sweep_busy,
   // status
-  output logic free_any,
+  output logic retry_ready,
   output logic fill_stall,
   output logic in_use,
   output logic stat_hit,
@@ -76,6 +80,9 @@ module atp_merge
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int CPL_DELAY = 2;
   localparam int DRAIN_DELAY = 4;
+  localparam int BUCKET_W = 4;
+  localparam int BUCKETS = 1 << BUCKET_W;
+  localparam int WAIT_W = 3;
 
   typedef enum logic [1:0] {
     FLUSH_IDLE = 2'd0,
@@ -108,6 +115,11 @@ module atp_merge
     end
   endfunction
 
+  // bucket of a waiting 4 KB page
+  function automatic logic [BUCKET_W-1:0] hash(input logic [PASID_W-1:0] page_pasid, input logic [7:0] page);
+    hash = page[3:0] ^ page[7:4] ^ page_pasid[3:0];
+  endfunction
+
   function automatic logic [COUNT_W-1:0] count_ones(input logic [DEPTH-1:0] bits);
     count_ones = '0;
     for (int i = 0; i < DEPTH; i++) begin
@@ -133,7 +145,7 @@ module atp_merge
   logic [DEPTH-1:0] chain_due;
   logic [DEPTH-1:0] chain_live;
   logic [DEPTH-1:0] marked;
-  logic [DEPTH-1:0] unseen;
+  logic [BUCKET_W-1:0] bucket [DEPTH];
 
   // table views
   logic [DEPTH-1:0] free;
@@ -141,6 +153,7 @@ module atp_merge
   logic [DEPTH-1:0] done;
   logic [DEPTH-1:0] live;
   logic [COUNT_W-1:0] free_count;
+  logic free_any;
 
   // demand match
   logic is_lookup;
@@ -155,6 +168,8 @@ module atp_merge
   logic failed_any;
   logic issued_any;
   logic issued_unseen;
+  logic chain_ahead;
+  logic retry_held;
   logic issued_has_chain;
   logic [SLOT_W-1:0] issued_tail;
   logic hit;
@@ -164,8 +179,6 @@ module atp_merge
   logic queue_open;
   logic merge_open;
   logic alloc_open;
-  logic replay_outside;
-  logic wait_unmatched;
   logic [DEPTH-1:0] first_free;
   logic [DEPTH-1:0] second_free;
   logic [DEPTH-1:0] demand_alloc_one;
@@ -182,6 +195,44 @@ module atp_merge
   (* keep *) logic [DEPTH-1:0][SLOT_W-1:0] head_on_hit;
   (* keep *) logic [DEPTH-1:0][SLOT_W-1:0] tail_on_hit;
   (* keep *) logic [DEPTH-1:0] has_chain_on_hit;
+
+  // waiting pages
+  logic [7:0] item_next;
+  logic [LEN_W-1:0] item_end;
+  logic [BUCKET_W-1:0] item_bucket;
+  logic [BUCKET_W-1:0] first_bucket;
+  logic [BUCKET_W-1:0] next_bucket;
+  logic may_cross;
+  logic [BUCKET_W-1:0] pf_bucket;
+  logic enter_wait;
+  logic enter_cross;
+  logic enter;
+  logic [BUCKET_W-1:0] enter_bucket;
+  logic leave;
+  logic wait_clear;
+  logic [WAIT_W-1:0] waiting [BUCKETS];
+  logic [BUCKETS-1:0] waiting_any;
+  logic [BUCKETS-1:0] item_onehot;
+  logic [WAIT_W-1:0] item_waiting;
+  logic item_others;
+  logic others_any;
+  logic emptied;
+  logic [DEPTH-1:0] enter_match;
+  logic [DEPTH-1:0] unmatched;
+  logic [DEPTH-1:0] next_same;
+  logic demand_unmatched;
+  logic pf_unmatched;
+  logic [DEPTH-1:0] unseen;
+  logic [DEPTH-1:0] replaying;
+
+  // head of the waiting chain
+  logic [7:0] head_page;
+  logic [BUCKET_W-1:0] head_bucket;
+  logic [DEPTH-1:0] head_entries;
+  logic head_match;
+  logic head_blocked;
+  logic retry_back;
+  logic table_event;
 
   // prefetch
   logic [DEPTH-1:0] pf_equal;
@@ -284,6 +335,7 @@ module atp_merge
   assign failed_any = |failed_one;
   assign issued_any = |issued_one;
   assign issued_unseen = |(demand_equal & issued & unseen);
+  assign chain_ahead = |(demand_equal & replaying);
 
   always_comb begin
     issued_has_chain = 1'b0;
@@ -296,14 +348,16 @@ module atp_merge
 
   // Allocate and update in the same cycle. While a packet waits for an entry, is on its way to the
   // waiting chain or follows as a retry, a new packet that misses joins the waiting chain instead of
-  // allocating, and merges only into an entry that every waiting packet has looked up, so a waiting
-  // packet is never passed by a younger one of its page. The retry is the oldest and merges or
-  // allocates as usual.
+  // allocating, and merges into an issued entry unless a packet of that page may be waiting, so a
+  // waiting packet is never passed by a younger one of its page. The retry is the oldest of its page
+  // and merges or allocates as usual, but it goes back to the head of the waiting chain while a
+  // completed chain of its page still replays, and when it finds neither its page nor a free entry.
   assign hit = lookup_hit || done_any;
-  assign may_alloc = is_lookup && !done_any && !failed_any && !issued_any;
-  assign may_merge = is_lookup && !done_any && !failed_any && issued_any;
+  assign retry_held = is_lookup && s3.kind == ITEM_RETRY && chain_ahead;
+  assign may_alloc = is_lookup && !done_any && !failed_any && !issued_any && !retry_held;
+  assign may_merge = is_lookup && !done_any && !failed_any && issued_any && !retry_held;
   assign queue_open = s3.kind == ITEM_RETRY || !wait_block;
-  assign merge_open = queue_open || !(wait_unmatched || issued_unseen);
+  assign merge_open = queue_open || !issued_unseen;
   assign alloc_open = free_any && queue_open;
 
   // The cache hit comes last, from the way compares. Entries are picked as if the lookup missed, and
@@ -314,29 +368,120 @@ module atp_merge
   assign merge_one = lookup_hit ? '0 : merge_pick_one;
   assign demand_merge = may_merge && merge_open && !lookup_hit;
 
-  // An entry is unseen while some packet that waits has not looked it up: it was allocated after that
-  // packet's decision, or the packet went to the waiting chain without a lookup, as a second part or
-  // a replay outside its page. Such a packet is known only from the S4 register, one cycle after its
-  // decision, so in that cycle every entry counts as unseen.
+  // Waiting pages. A packet is counted under the bucket of its 4 KB page from the cycle after its
+  // decision to wait, when it is in the S4 register, until its retry is decided at S4, so a retry in
+  // flight still holds its page back. A second part counts under the page above its packet's first
+  // page. Counts stop at their top value and are cleared only once nothing waits, so an overflow only
+  // holds merges back longer.
+  assign item_next = s3.va[19:12] + 1'b1;
+  assign item_end = {1'b0, s3.va[11:0]} + s3.length - 1'b1;
+  assign item_bucket = hash(s3.pasid, s3.va[19:12]);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      replay_outside <= 1'b0;
-    end else begin
-      replay_outside <= is_replay && !replay_in_page;
-    end
+    first_bucket <= item_bucket;
+    next_bucket <= hash(s3.pasid, item_next);
+    may_cross <= item_end[12];
   end
 
-  assign wait_unmatched = wait_second || replay_outside;
+  assign enter_wait = s4_valid && (s4.outcome == OUT_WAIT || s4.outcome == OUT_RETURN);
+  assign enter_cross = s4_valid && s4.outcome == OUT_COMMAND && may_cross;
+  assign enter = enter_wait || wait_second;
+  assign enter_bucket = wait_second ? next_bucket : first_bucket;
+  assign leave = s3_valid && s3.kind == ITEM_RETRY;
+  assign wait_clear = !wait_block && !leave;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (rst) begin
-        unseen[i] <= 1'b0;
-      end else begin
-        unseen[i] <= wait_block && (unseen[i] || wait_unmatched || alloc_pick_one[i] || pf_alloc_one[i]);
+    for (int b = 0; b < BUCKETS; b++) begin
+      if (rst || wait_clear) begin
+        waiting[b] <= '0;
+      end else if (waiting[b] != '1) begin
+        waiting[b] <= waiting[b] + WAIT_W'(enter && enter_bucket == BUCKET_W'(b)) - WAIT_W'(leave && item_bucket == BUCKET_W'(b));
       end
     end
   end
+
+  // Packets of the S4 item's bucket other than a retry leaving it, and a bucket that empties in
+  // this cycle.
+  always_comb begin
+    item_waiting = '0;
+    for (int b = 0; b < BUCKETS; b++) begin
+      waiting_any[b] = waiting[b] != '0;
+      item_onehot[b] = item_bucket == BUCKET_W'(b);
+      item_waiting = item_waiting | ({WAIT_W{item_onehot[b]}} & waiting[b]);
+    end
+  end
+
+  assign item_others = item_waiting > WAIT_W'(leave);
+  assign emptied = leave && item_waiting == WAIT_W'(1) && !(enter && enter_bucket == item_bucket);
+
+  // An entry is unmatched while an older packet of its page may wait: a waiting packet matched it
+  // at S4, a second part entered its bucket, or it was allocated while a packet of its bucket
+  // waited and so was never compared with that packet. The flag clears when its bucket empties. A
+  // 2 MB entry spans many buckets and takes every bucket as its own, so its flag clears only once
+  // nothing waits.
+  always_ff @(posedge clk) begin
+    enter_match <= demand_equal & live;
+  end
+
+  assign others_any = |(waiting_any & ~item_onehot);
+  assign demand_unmatched = s3.hint ? enter || item_others || others_any
+                                    : (enter && enter_bucket == item_bucket) || item_others;
+  assign pf_bucket = hash(pf.pasid, pf.vpn[7:0]);
+  assign pf_unmatched = pf.size ? enter || s3_valid || item_others || others_any
+                                : (enter && enter_bucket == pf_bucket) || (s3_valid && item_bucket == pf_bucket)
+                                  || (pf_bucket == item_bucket ? item_others : waiting_any[pf_bucket]);
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      next_same[i] = page_size[i] || bucket[i] == next_bucket;
+      replaying[i] = (has_chain[i] && cpl_delay_any[i]) || chain_due[i] || chain_live[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (rst || wait_clear) begin
+        unmatched[i] <= 1'b0;
+      end else if (alloc_pick_one[i]) begin
+        unmatched[i] <= demand_unmatched;
+      end else if (pf_alloc_one[i]) begin
+        unmatched[i] <= pf_unmatched;
+      end else begin
+        unmatched[i] <= (unmatched[i] && !(emptied && !page_size[i] && bucket[i] == item_bucket))
+                        || (enter_wait && enter_match[i]) || (wait_second && next_same[i]);
+      end
+    end
+  end
+
+  // The packet in the S4 register is not counted yet, and whether it crosses its page is known only
+  // late in the cycle, so every command that may cross holds back the page above it for that cycle.
+  assign unseen = unmatched | (enter_match & {DEPTH{enter_wait}}) | (next_same & {DEPTH{enter_cross}});
+
+  // A retry is offered while an entry is free or while the head's bucket matches a pending 4 KB
+  // entry. One that went back waits for the next change of the table, so that it does not circle.
+  assign head_page = head_word.va[19:12] + head_word.part[1];
+  assign head_bucket = hash(head_word.pasid, head_page);
+  assign retry_back = leave && record.outcome == OUT_RETURN;
+  assign table_event = |cpl_take_one || |release_one || flush_clear || |pf_alloc_one || |demand_alloc_one
+                       || |drain_end_one;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_match <= 1'b0;
+      head_blocked <= 1'b0;
+    end else begin
+      head_match <= |(live & ~page_size & head_entries);
+      head_blocked <= (head_blocked || retry_back) && !table_event;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      head_entries[i] = bucket[i] == head_bucket;
+    end
+  end
+
+  assign retry_ready = !head_blocked && (free_any || head_match);
 
   // Prefetch against the table and against this cycle's demand page, both at the prefetch's own page
   // size. It always takes the second free entry, so neither its entry nor the page written there waits
@@ -404,6 +549,8 @@ module atp_merge
     end else if (s3.kind != ITEM_OPEN) begin
       if (s3.fault_code != FAULT_NONE) begin
         record.outcome = OUT_FAULT;
+      end else if (retry_held) begin
+        record.outcome = OUT_RETURN;
       end else if (hit) begin
         record.outcome = OUT_COMMAND;
       end else if (failed_any) begin
@@ -418,6 +565,8 @@ module atp_merge
         end
       end else if (alloc_open) begin
         record.outcome = OUT_CHAIN;
+      end else if (s3.kind == ITEM_RETRY) begin
+        record.outcome = OUT_RETURN;
       end else begin
         record.outcome = OUT_WAIT;
       end
@@ -655,6 +804,7 @@ module atp_merge
     logic [PASID_W-1:0] page_pasid;
     logic [VPN_W-1:0] page_vpn;
     logic [MSG_W-1:0] page_owner;
+    logic [BUCKET_W-1:0] page_bucket;
 
     atp_clock_gate u_page_gate (
       .clk(clk),
@@ -667,9 +817,11 @@ module atp_merge
       page_pasid <= second_free[i] ? pf.pasid : s3.pasid;
       page_vpn <= second_free[i] ? pf.vpn : s3.va[VA_W-1:12];
       page_owner <= second_free[i] ? pf.msg : s3.msg;
+      page_bucket <= second_free[i] ? pf_bucket : item_bucket;
     end
 
     assign pasid[i] = page_pasid;
+    assign bucket[i] = page_bucket;
     assign vpn[i] = page_vpn;
     assign owner[i] = page_owner;
   end
@@ -878,6 +1030,12 @@ module atp_merge
       assert (rst || !(fill[i] || chain_due[i] || cpl_end_one[i]) || done[i])
         else $error("entry %0d fills or hands over its chain while not completed", i);
     end
+  end
+
+  // Every retry was counted when it went to the waiting chain.
+  always @(posedge clk) begin
+    assert (rst || wait_clear || !leave || waiting[item_bucket] != '0)
+      else $error("a retry leaves bucket %0d, which counts no waiting packet", item_bucket);
   end
 `endif
 

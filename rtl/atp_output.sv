@@ -1,6 +1,7 @@
 // Command assembly and the east edge. At S5 a hit, replay or fault becomes a DMA command. A packet
 // that crosses the end of its page leaves its first part and sends the second part to the waiting
-// chain, and misses are written to parking. S6 is the output register. The credit count tracks
+// chain, misses are written to parking, and a retry that goes back is handed to the parking unit's
+// retry register. S6 is the output register. The credit count tracks
 // DMA_CREDITS minus the credits that admission reserved plus those returned.
 module atp_output
   import atp_pkg::*;
@@ -21,6 +22,7 @@ module atp_output
   // parking
   output logic wr_valid,
   output logic wr_wait,
+  output logic wr_return,
   output logic [SLOT_W-1:0] wr_slot,
   output logic [SLOT_W-1:0] wr_new_tail,
   output parked_t wr_word,
@@ -49,6 +51,7 @@ module atp_output
   logic fault;
   logic chain;
   logic wait_chain;
+  logic returning;
   dma_cmd_t next_cmd;
   parked_t next_word;
 
@@ -72,6 +75,7 @@ module atp_output
   assign chain = s4_valid && s4.outcome == OUT_CHAIN;
   assign crossing = command && (s4.frame.size ? cross_2m : cross_4k);
   assign wait_chain = (s4_valid && s4.outcome == OUT_WAIT) || crossing;
+  assign returning = s4_valid && s4.outcome == OUT_RETURN;
 
   always_comb begin
     next_cmd.fault = fault;
@@ -108,13 +112,14 @@ module atp_output
       credit_back <= 1'b0;
     end else begin
       cmd_valid <= command || fault;
-      wr_valid <= chain || wait_chain;
-      free0_valid <= (command && !crossing) || fault;
-      free1_valid <= command || fault || wait_chain || (chain && !s4.link_new);
+      wr_valid <= chain || wait_chain || returning;
+      free0_valid <= (command && !crossing) || fault || returning;
+      free1_valid <= command || fault || wait_chain || (chain && !s4.link_new) || returning;
       credit_back <= s4_valid && s4.reserved && !command && !fault;
     end
     cmd <= next_cmd;
     wr_wait <= wait_chain;
+    wr_return <= returning;
     wr_slot <= s4.link_slot;
     wr_new_tail <= wait_chain ? s4.slot_a : s4.link_tail;
     wr_word <= next_word;
@@ -144,7 +149,7 @@ module atp_output
   end
 
   assign credit_ok = outstanding < {1'b0, dma_credits};
-  assign wait_coming = wait_chain || (wr_valid && wr_wait);
+  assign wait_coming = wait_chain || returning || (wr_valid && (wr_wait || wr_return));
   assign wait_second = crossing;
   assign busy = s4_valid || cmd_valid || wr_valid;
 

@@ -3,7 +3,8 @@
 // are kept in a bitmap, moved sixteen at a time into a scan window per bank, and from
 // there into a two-deep list per bank that hands out two slots per admission. Up to
 // four chains are walked at once, one read per cycle, into a three-word replay queue,
-// and the waiting chain's head is read ahead into a retry register.
+// and the waiting chain's head is read ahead into a retry register, to which a retry
+// that goes back at S4 returns.
 module atp_park
   import atp_pkg::*;
 (
@@ -17,6 +18,7 @@ module atp_park
   input  logic resv_take,
   input  logic wr_valid,
   input  logic wr_wait,
+  input  logic wr_return,
   input  logic [SLOT_W-1:0] wr_slot,
   input  logic [SLOT_W-1:0] wr_new_tail,
   input  parked_t wr_word,
@@ -36,6 +38,7 @@ module atp_park
   output logic drained_valid,
   output logic [ENTRY_W-1:0] drained_entry,
   input  logic retry_enable,
+  input  logic retry_busy,
   output logic retry_valid,
   output parked_t retry_word,
   input  logic retry_take,
@@ -167,6 +170,8 @@ module atp_park
 
   // retry register
   logic retry_full;
+  logic retry_load;
+  logic returned;
   logic retry_clk;
   parked_t retry_held;
 
@@ -294,7 +299,7 @@ module atp_park
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= wr_valid;
+      write_valid <= wr_valid && !wr_return;
     end
   end
 
@@ -386,8 +391,11 @@ module atp_park
   assign drain_empty = |walk_done && !take_last;
 
   // One read per cycle, replays first. Reads and walk ends share one release port of the
-  // bitmap: a read wins, and a walk end it held off blocks reads in the next cycle.
-  assign retry_read = !replay_read && !finish_urgent && wait_pending && !retry_full
+  // bitmap: a read wins, and a walk end it held off blocks reads in the next cycle. The next
+  // head is read only once the retry ahead of it is known not to go back, because one that
+  // goes back takes the retry register again.
+  assign returned = wr_valid && wr_return;
+  assign retry_read = !replay_read && !finish_urgent && wait_pending && !retry_full && !retry_busy && !returned
                       && !(flight_valid && flight_retry) && !bank_write[wait_head[0]];
   assign read_fire = replay_read || retry_read;
   assign read_slot = replay_read ? walk_read_slot : wait_head;
@@ -546,10 +554,12 @@ module atp_park
   end
 
   // retry register
+  assign retry_load = retry_arrive || returned;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       retry_full <= 1'b0;
-    end else if (retry_arrive) begin
+    end else if (retry_load) begin
       retry_full <= 1'b1;
     end else if (retry_take) begin
       retry_full <= 1'b0;
@@ -558,13 +568,13 @@ module atp_park
 
   atp_clock_gate u_retry_gate (
     .clk(clk),
-    .en(retry_arrive),
+    .en(retry_load),
     .tst_se(tst_se),
     .gclk(retry_clk)
   );
 
   always_ff @(posedge retry_clk) begin
-    retry_held <= flight_word;
+    retry_held <= returned ? wr_word : flight_word;
   end
 
   // drained pulses

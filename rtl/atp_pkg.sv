@@ -129,7 +129,8 @@ package atp_pkg;
     OUT_COMMAND = 3'd1,
     OUT_FAULT = 3'd2,
     OUT_CHAIN = 3'd3,
-    OUT_WAIT = 3'd4
+    OUT_WAIT = 3'd4,
+    OUT_RETURN = 3'd5
   } outcome_t;
 
   // Predictor fields of a message: the hint they are counted in, the highest page relative to the

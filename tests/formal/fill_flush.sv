@@ -17,6 +17,7 @@ module fill_flush_side
   input  stage3_t s3,
   input  logic wait_block,
   input  logic wait_second,
+  input  parked_t head_word,
   input  logic pf_valid,
   input  prefetch_t pf,
   input  logic req_ready,
@@ -42,7 +43,7 @@ module fill_flush_side
   output logic [SLOT_W-1:0] chain_head,
   output logic [SLOT_W-1:0] chain_tail,
   output logic flush_busy,
-  output logic free_any,
+  output logic retry_ready,
   output logic fill_stall,
   output logic in_use,
   output logic [4:0] stat,
@@ -99,7 +100,7 @@ module fill_flush_side
     atp_merge_variant u_merge (
       .clk(clk), .rst(rst), .tst_se(tst_se),
       .key_va(key_va), .key_pasid(key_pasid), .s3_valid(s3_valid), .s3(s3), .wait_block(wait_block),
-      .wait_second(wait_second), .l0_hit(l0_hit), .lookup_hit(hit), .lookup_frame(frame), .pf_valid(pf_valid), .pf(pf),
+      .wait_second(wait_second), .head_word(head_word), .l0_hit(l0_hit), .lookup_hit(hit), .lookup_frame(frame), .pf_valid(pf_valid), .pf(pf),
       .s4_valid(s4_valid), .s4(s4),
       .req_valid(req_valid), .req_data(req_data), .req_prefetch(req_prefetch), .req_ready(req_ready),
       .cpl_valid(cpl_valid), .cpl_data(cpl_data), .cpl_pop(cpl_pop), .hif_reset_event(hif_reset_event),
@@ -109,7 +110,7 @@ module fill_flush_side
       .chain_ready(chain_ready), .drained_valid(drained_valid), .drained_entry(drained_entry),
       .flush_req(flush_req), .pipe_busy(pipe_busy), .flush_busy(flush_busy),
       .sweep_start(sweep_start), .sweep_busy(sweep_busy),
-      .free_any(free_any), .fill_stall(fill_stall), .in_use(in_use),
+      .retry_ready(retry_ready), .fill_stall(fill_stall), .in_use(in_use),
       .stat_hit(stat[0]), .stat_miss(stat[1]), .stat_merge(stat[2]), .stat_pf_dropped(stat[3]),
       .stat_cpl_dropped(stat[4])
     );
@@ -117,7 +118,7 @@ module fill_flush_side
     atp_merge u_merge (
       .clk(clk), .rst(rst), .tst_se(tst_se),
       .key_va(key_va), .key_pasid(key_pasid), .s3_valid(s3_valid), .s3(s3), .wait_block(wait_block),
-      .wait_second(wait_second), .l0_hit(l0_hit), .lookup_hit(hit), .lookup_frame(frame), .pf_valid(pf_valid), .pf(pf),
+      .wait_second(wait_second), .head_word(head_word), .l0_hit(l0_hit), .lookup_hit(hit), .lookup_frame(frame), .pf_valid(pf_valid), .pf(pf),
       .s4_valid(s4_valid), .s4(s4),
       .req_valid(req_valid), .req_data(req_data), .req_prefetch(req_prefetch), .req_ready(req_ready),
       .cpl_valid(cpl_valid), .cpl_data(cpl_data), .cpl_pop(cpl_pop), .hif_reset_event(hif_reset_event),
@@ -127,7 +128,7 @@ module fill_flush_side
       .chain_ready(chain_ready), .drained_valid(drained_valid), .drained_entry(drained_entry),
       .flush_req(flush_req), .pipe_busy(pipe_busy), .flush_busy(flush_busy),
       .sweep_start(sweep_start), .sweep_busy(sweep_busy),
-      .free_any(free_any), .fill_stall(fill_stall), .in_use(in_use),
+      .retry_ready(retry_ready), .fill_stall(fill_stall), .in_use(in_use),
       .stat_hit(stat[0]), .stat_miss(stat[1]), .stat_merge(stat[2]), .stat_pf_dropped(stat[3]),
       .stat_cpl_dropped(stat[4])
     );
