@@ -65,6 +65,7 @@ model-plan: model-tools
 	$(call model_plan,messages,plan-m1,$(call plan_edits,PLAN_FREE_AT_CHAIN_END),replay finds its pending entry no longer completed)
 	$(call model_plan,messages,plan-m2,s/^  SCENARIO: 0;/  SCENARIO: 1;/;$(call plan_edits,PLAN_NEW_PASSES_WAITING),packets of one pending entry out of order)
 	$(call model_plan,messages,plan-m8,s/^  SCENARIO: 0;/  SCENARIO: 2;/;$(no_cache_events);$(call plan_edits,PLAN_MERGE_UNSEEN),packets of one pending entry out of order)
+	$(call model_plan,messages,plan-m11,s/^  SCENARIO: 0;/  SCENARIO: 2;/;$(no_cache_events);$(call plan_edits,PLAN_RETRY_HITS_AT_ONCE),a packet that missed leaves before an older one of its page)
 	$(call model_plan,messages,plan-m3,$(no_core_reset);$(no_hif_reset);$(no_duplicate);$(call plan_edits,PLAN_FLUSH_REGENERATES),command carries)
 	$(call model_plan,messages,plan-m4,$(no_remap);$(no_core_reset);$(no_duplicate);$(call plan_edits,PLAN_HIF_RESET),command carries)
 	$(call model_plan,messages,plan-m5,$(no_remap);$(no_duplicate);s/^  GENS: 2;/  GENS: 4;/;$(call plan_edits,PLAN_HIF_RESET,2),command carries)
@@ -77,3 +78,4 @@ model-plan: model-tools
 	$(call model_plan,pipeline,plan-p3,$(call plan_edits,PLAN_FRONTIER_TRAILS),one pending entry per page)
 	$(call model_plan,pipeline,plan-p4,$(call plan_edits,PLAN_FREE_WITH_PARK_IN_FLIGHT),pending entry freed with a packet)
 	$(call model_plan,pipeline,plan-p5,$(call plan_edits,PLAN_MERGE_UNSEEN),packets of one pending entry out of order)
+	$(call model_plan,pipeline,plan-p6,$(call plan_edits,PLAN_RETRY_HITS_AT_ONCE),a packet that missed leaves before an older one of its page)

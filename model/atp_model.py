@@ -381,9 +381,9 @@ class AtpModel:
         page = predict(context, va, descriptor.length, self.prefetch_off)
         if page is not None:
             self._prefetch(descriptor.msg, context, page)
-        return out
+        return out + self._retry_waiting()
 
-    def _lookup(self, item):
+    def _lookup(self, item, retry=False):
         key = self._cache_key(item.pasid, item.va, item.hint)
         if key is not None:
             self.stats["hit"] += 1
@@ -391,11 +391,15 @@ class AtpModel:
         self.stats["miss"] += 1
         for entry in self.entries:
             if entry.holds(item.pasid, item.va):
+                # A new miss parks behind a pending page only if no older packet of that page waits.
+                if not retry and any(entry.holds(other.pasid, other.va) for other in self.waiting):
+                    self.waiting.append(item)
+                    return []
                 self.stats["merge"] += 1
                 entry.chain.append(item)
                 return []
         entry = self._free_entry()
-        if entry is None:
+        if entry is None or (self.waiting and not retry):
             self.waiting.append(item)
             return []
         self._allocate(entry, item.pasid, item.va, item.hint, item.write.msg)
@@ -517,10 +521,16 @@ class AtpModel:
         return out + self._retry_waiting()
 
     def _retry_waiting(self):
+        """The oldest waiting packet looks up again once it can leave, park or allocate."""
         out = []
-        while self.waiting and self._free_entry() is not None:
-            out += self._lookup(self.waiting.pop(0))
+        while self.waiting and self._can_retry(self.waiting[0]):
+            out += self._lookup(self.waiting.pop(0), retry=True)
         return out
+
+    def _can_retry(self, item):
+        pending = any(entry.holds(item.pasid, item.va) for entry in self.entries)
+        cached = self._cache_key(item.pasid, item.va, item.hint) is not None
+        return pending or cached or self._free_entry() is not None
 
     # flush and registers
 

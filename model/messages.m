@@ -10,6 +10,8 @@ const
   GENS: 2;
   PAGES: (SCENARIO = 0) ? 2 : 3;
   SLOTS: (SCENARIO = 2) ? 7 : 5;
+  -- waiting pages are counted by page modulo BUCKETS, so pages 0 and 2 share a count
+  BUCKETS: 2;
   RESERVE: 2;
   ITEMS: 2;
   CHANNEL: 2;
@@ -31,6 +33,7 @@ const
   PLAN_FREE_AT_CHAIN_END: 0;
   PLAN_NEW_PASSES_WAITING: 0;
   PLAN_MERGE_UNSEEN: 0;
+  PLAN_RETRY_HITS_AT_ONCE: 0;
   PLAN_REPLAY_RESERVES_SLOTS: 0;
   PLAN_FLUSH_REGENERATES: 0;
   PLAN_DUPLICATE_THEN_RESET: 0;
@@ -58,6 +61,7 @@ type
     kind: DescKind;
     arg: Page;
     page: Page;
+    waits: boolean;
   end;
 
   Chain: record
@@ -76,7 +80,7 @@ type
     frameVersion: Version;
     fill: boolean;
     refetch: boolean;
-    unseen: boolean;
+    unmatched: boolean;
     replays: ItemCount;
     chain: Chain;
   end;
@@ -112,7 +116,7 @@ type
     frameVersion: Version;
   end;
 
-  Outcome: enum { OpenDone, NotOpen, CacheHit, EntryHit, Merge, Allocate, Wait };
+  Outcome: enum { OpenDone, NotOpen, CacheHit, EntryHit, Merge, Allocate, Wait, GoBack };
 
 var
   desc: array [DescId] of Descriptor;
@@ -122,6 +126,10 @@ var
   entry: array [EntryId] of Entry;
   slot: array [SlotId] of Slot;
   waiting: Chain;
+  -- the retry register, which holds a retry that went back to the head
+  front: DescId;
+  frontUsed: boolean;
+  headBlocked: boolean;
   pipe: array [ItemIndex] of Item;
   pipeCount: ItemCount;
 
@@ -279,7 +287,7 @@ begin
   undefine entry[e].frameVersion;
   undefine entry[e].fill;
   undefine entry[e].refetch;
-  undefine entry[e].unseen;
+  undefine entry[e].unmatched;
   undefine entry[e].replays;
   undefine entry[e].chain;
   entry[e].chain.used := false;
@@ -290,6 +298,7 @@ begin
   if entry[e].state = Done & !entry[e].chain.used & !entry[e].fill
      & (PLAN_FREE_AT_CHAIN_END = 1 | entry[e].replays = 0) then
     ClearEntry(e);
+    headBlocked := false;
   end;
 end;
 
@@ -308,18 +317,63 @@ begin
   return exists i: ItemIndex do i < pipeCount & pipe[i].kind = RetryItem end;
 end;
 
--- A packet other than the one at S4 waits, or follows as a retry.
-function OthersWait(): boolean;
+-- A packet waits from its decision to wait until its retry looks up.
+function Waits(d: DescId): boolean;
 begin
-  return waiting.used | exists i: ItemIndex do 0 < i & i < pipeCount & pipe[i].kind = RetryItem end;
+  return (desc[d].state = InFlight | desc[d].state = Parked) & desc[d].waits;
 end;
 
--- An entry allocated while another packet waits stays unseen until no packet
--- waits. A new miss merges into it only while nothing waits.
+function BucketWaits(p: Page): boolean;
+begin
+  return exists d: DescId do Waits(d) & desc[d].page % BUCKETS = p % BUCKETS end;
+end;
+
+-- An entry is unmatched from the time a waiting packet matched it, or from
+-- its allocation while a packet of its bucket waited, until its bucket empties.
+procedure MarkMatched(p: Page);
+begin
+  for e: EntryId do
+    if entry[e].state = Issued & entry[e].page = p then entry[e].unmatched := true; end;
+  end;
+end;
+
+-- While packets wait, a new miss merges into an issued entry only while the
+-- entry is not unseen.
 function MergeOpen(i: Item; e: EntryId): boolean;
 begin
   return PLAN_NEW_PASSES_WAITING = 1 | PLAN_MERGE_UNSEEN = 1 | i.kind = RetryItem
-    | (!waiting.used & !RetryInFlight()) | !entry[e].unseen;
+    | (!waiting.used & !frontUsed & !RetryInFlight()) | !entry[e].unmatched;
+end;
+
+-- An entry is unmatched only while its bucket holds a waiting packet.
+procedure ClearUnmatched();
+begin
+  for e: EntryId do
+    if entry[e].state = Issued & entry[e].unmatched & !BucketWaits(entry[e].page) then
+      entry[e].unmatched := false;
+    end;
+  end;
+end;
+
+-- A completed entry of the page still has packets on its chain or replays
+-- before S4.
+function Replaying(p: Page): boolean;
+begin
+  return exists e: EntryId do
+    entry[e].state = Done & entry[e].page = p & (entry[e].chain.used | entry[e].replays > 0)
+  end;
+end;
+
+-- Every packet that missed leaves after the older packets of its page that
+-- missed.
+function OlderMissed(d: DescId; p: Page): boolean;
+begin
+  return exists f: DescId do
+    f < d
+    & (desc[f].state = Parked
+       | exists k: ItemIndex do k < pipeCount & pipe[k].desc = f & pipe[k].kind != NewItem end)
+    & desc[f].page = p
+  end;
 end;
 
 function IssuedFor(p: Page): EntryId;
@@ -335,6 +389,8 @@ end;
 procedure Emit(d: DescId; fault: boolean; framePage: Page; frameVersion: Version);
 begin
   assert desc[d].state = InFlight "descriptor leaves twice";
+  assert pipe[0].kind = NewItem | pipe[0].desc != d | !OlderMissed(d, desc[d].page)
+    "a packet that missed leaves before an older one of its page";
   if !fault then
     assert framePage = desc[d].page "command carries another page's translation";
     assert frameVersion = hostMap[framePage] | stale[framePage]
@@ -370,6 +426,7 @@ begin
     if !contextOpen then return NotOpen; end;
   end;
   p := ItemPage(i);
+  if i.kind = RetryItem & PLAN_RETRY_HITS_AT_ONCE = 0 & Replaying(p) then return GoBack; end;
   if cache[p].valid then return CacheHit; end;
   if exists e: EntryId do entry[e].state = Done & entry[e].page = p end then
     return EntryHit;
@@ -379,9 +436,10 @@ begin
     return Wait;
   end;
   if FreeEntry() & (PLAN_NEW_PASSES_WAITING = 1 | i.kind = RetryItem
-                    | (!waiting.used & !RetryInFlight())) then
+                    | (!waiting.used & !frontUsed & !RetryInFlight())) then
     return Allocate;
   end;
+  if i.kind = RetryItem then return GoBack; end;
   return Wait;
 end;
 
@@ -411,7 +469,7 @@ begin
   i := pipe[0];
   if i.kind != NewItem then return false; end;
   outcome := LookupOutcome(i);
-  if outcome = OpenDone | outcome = NotOpen | outcome = Allocate | outcome = Wait then
+  if outcome = OpenDone | outcome = NotOpen | outcome = Allocate | outcome = Wait | outcome = GoBack then
     return false;
   end;
   p := (ItemPage(i) + 1) % PAGES;
@@ -426,10 +484,11 @@ begin
   entry[a].page := p;
   entry[a].fill := false;
   entry[a].refetch := false;
-  entry[a].unseen := OthersWait();
+  entry[a].unmatched := BucketWaits(p);
   entry[a].replays := 0;
   SendRequest(a);
   prefetches := prefetches + 1;
+  headBlocked := false;
 end;
 
 procedure Lookup(a: EntryId; prefetch: boolean);
@@ -438,6 +497,7 @@ begin
   i := pipe[0];
   d := i.desc;
   used := UsedSlots();
+  if i.kind = RetryItem then desc[d].waits := false; end;
 
   if i.kind = ReplayItem then
     e := i.entry;
@@ -453,6 +513,7 @@ begin
     end;
     entry[e].replays := entry[e].replays - 1;
     PopItem();
+    headBlocked := false;
     TryFree(e);
     return;
   end;
@@ -495,25 +556,30 @@ begin
     entry[a].page := p;
     entry[a].fill := false;
     entry[a].refetch := false;
-    entry[a].unseen := OthersWait();
+    entry[a].unmatched := BucketWaits(p);
     entry[a].replays := 0;
     Append(entry[a].chain, d, true);
     SendRequest(a);
+    headBlocked := false;
   case Wait:
-    assert i.kind != RetryItem | PLAN_NEW_PASSES_WAITING = 1 "a retry finds no entry to take or merge into";
+    assert i.kind != RetryItem "a retry waits at the tail of the waiting chain";
     desc[d].page := ItemPage(i);
+    desc[d].waits := true;
+    MarkMatched(desc[d].page);
     Append(waiting, d, false);
+  case GoBack:
+    assert !frontUsed "a retry goes back while the retry register is full";
+    desc[d].waits := true;
+    MarkMatched(desc[d].page);
+    desc[d].state := Parked;
+    front := d;
+    frontUsed := true;
+    headBlocked := true;
   endswitch;
 
   assert UsedSlots() <= used + i.slots "parking slots used beyond the reservation";
   PopItem();
-
-  -- nothing waits: every entry has been looked up by every waiting packet
-  if !waiting.used & !RetryInFlight() then
-    for f: EntryId do
-      if entry[f].state = Issued then entry[f].unseen := false; end;
-    end;
-  end;
+  ClearUnmatched();
 end;
 
 -- admission, replay before retry before new
@@ -529,11 +595,27 @@ begin
   return exists e: EntryId do ReplayAdmissible(e) end;
 end;
 
+-- The head of the waiting chain, in the retry register or on the chain.
+function Head(): DescId;
+begin
+  if frontUsed then return front; end;
+  return slot[waiting.head].desc;
+end;
+
+-- An entry in use shares the head's count.
+function HeadMatch(): boolean;
+begin
+  return exists e: EntryId do
+    entry[e].state != Free & entry[e].page % BUCKETS = desc[Head()].page % BUCKETS
+  end;
+end;
+
 function RetryAdmissible(): boolean;
 begin
-  return !AnyReplayAdmissible() & waiting.used & FreeEntry() & pipeCount < ITEMS
+  return !AnyReplayAdmissible() & (frontUsed | waiting.used) & pipeCount < ITEMS
+    & !headBlocked & (FreeEntry() | HeadMatch())
     & (PLAN_NEW_PASSES_WAITING = 1 | !RetryInFlight())
-    & FreeSlots() + PopGain(waiting) >= 2;
+    & ((frontUsed & FreeSlots() >= 2) | (!frontUsed & FreeSlots() + PopGain(waiting) >= 2));
 end;
 
 function NewAdmissible(): boolean;
@@ -564,7 +646,13 @@ end;
 procedure AdmitRetry();
 var d: DescId;
 begin
-  PopHead(waiting, d);
+  if frontUsed then
+    d := front;
+    undefine front;
+    frontUsed := false;
+  else
+    PopHead(waiting, d);
+  end;
   Admit(RetryItem, d, 2);
 end;
 
@@ -615,7 +703,8 @@ begin
       SendRequest(e);
     else
       entry[e].state := Done;
-      undefine entry[e].unseen;
+      undefine entry[e].unmatched;
+      headBlocked := false;
       entry[e].ok := ok;
       entry[e].fill := ok;
       if ok then
@@ -809,6 +898,9 @@ begin
   end;
   undefine waiting;
   waiting.used := false;
+  undefine front;
+  frontUsed := false;
+  headBlocked := false;
   undefine pipe;
   pipeCount := 0;
   undefine duplicate;
@@ -843,6 +935,7 @@ ruleset kind: DescKind; arg: Page do
       if desc[d].state = Unsent & d < n then n := d; end;
     end;
     desc[n].state := Queued;
+    desc[n].waits := false;
     desc[n].kind := kind;
     desc[n].arg := arg;
   end;
@@ -987,6 +1080,9 @@ begin
   end;
   undefine waiting;
   waiting.used := false;
+  undefine front;
+  frontUsed := false;
+  headBlocked := false;
   undefine pipe;
   pipeCount := 0;
   draining := AnyTagOut();
@@ -1126,7 +1222,8 @@ begin
   -- fold into one end state
   for d: DescId do undefine desc[d]; end;
   undefine contextOpen; undefine contextBase; undefine cache; undefine entry;
-  undefine slot; undefine waiting; undefine pipe; undefine pipeCount;
+  undefine slot; undefine waiting; undefine front; undefine frontUsed; undefine headBlocked;
+  undefine pipe; undefine pipeCount;
   undefine fifo; undefine atHost; undefine answer; undefine failure;
   undefine duplicate; undefine tagOut; undefine outstanding; undefine draining; undefine hostMap;
   undefine stale; undefine flushBusy; undefine coreResets; undefine hifResets;
@@ -1176,6 +1273,7 @@ begin
   for i: ItemIndex do
     if i < pipeCount & pipe[i].desc = d then n := n + 1; end;
   end;
+  if frontUsed & front = d then n := n + 1; end;
   return n;
 end;
 

@@ -23,6 +23,10 @@ const
   PLAN_FREE_WITH_PARK_IN_FLIGHT: 0;
   PLAN_REPLAY_RESERVES_SLOTS: 0;
   PLAN_MERGE_UNSEEN: 0;
+  PLAN_RETRY_HITS_AT_ONCE: 0;
+
+  -- waiting pages are counted by page modulo BUCKETS, so pages 0 and 2 share a count
+  BUCKETS: 2;
 
   PAGES: BASES + MSG_PAGES - 1;
   STAGES: 6;
@@ -46,10 +50,11 @@ type
     kind: DescKind;
     arg: Rel;                     -- open: base, write: relative page
     page: Page;
+    waits: boolean;               -- from its decision to wait to its retry's lookup
   end;
 
   ItemKind: enum { Empty, OpenItem, WriteItem, RetryItem, ReplayItem };
-  ItemResult: enum { Undecided, Command, FaultCommand, ParkEntry, ParkWaiting };
+  ItemResult: enum { Undecided, Command, FaultCommand, ParkEntry, ParkWaiting, GoBack };
   Item: record
     kind: ItemKind;
     desc: DescId;
@@ -75,7 +80,7 @@ type
     page: Page;
     frame: Page;
     fill: boolean;
-    unseen: boolean;              -- allocated while a packet waited
+    unmatched: boolean;           -- an older packet of its page may wait
     chain: array [DescCount] of DescId;
     length: DescCount;
     tail: boolean;                -- chain holds its reserved tail slot
@@ -129,6 +134,10 @@ var
   waitingCount: DescCount;
   waitingTail: boolean;
   waitingInbound: DescCount;
+  -- the retry register, which holds a retry that went back to the head
+  front: DescId;
+  frontValid: boolean;
+  headBlocked: boolean;
 
   usedSlots: SlotCount;
   credits: 0..DMA_CREDITS;
@@ -200,6 +209,7 @@ begin
       "pending entry freed with a packet parked on it or on its way";
     if entry[e].tail then usedSlots := usedSlots - 1; end;
     ClearEntry(e);
+    headBlocked := false;
   end;
 end;
 
@@ -213,14 +223,59 @@ begin
   desc[d].state := Left;
 end;
 
-procedure Allocate(page: Page; unseen: boolean);
+function Waits(d: DescId): boolean;
+begin
+  return (desc[d].state = InFlight | desc[d].state = Parked) & desc[d].waits;
+end;
+
+function BucketWaits(p: Page): boolean;
+begin
+  return exists d: DescId do Waits(d) & desc[d].page % BUCKETS = p % BUCKETS end;
+end;
+
+
+-- A completed entry of the page has packets on its chain or replays before S4.
+function Replaying(p: Page): boolean;
+begin
+  return exists e: EntryId do
+    entry[e].state = Done & entry[e].page = p
+    & (entry[e].length > 0 | entry[e].inbound > 0 | entry[e].replays > 0)
+  end;
+end;
+
+-- An older packet of the page that missed has not left yet.
+function OlderMissed(d: DescId; p: Page): boolean;
+begin
+  return exists f: DescId do
+    f < d
+    & (desc[f].state = Parked
+       | exists s: Stage do
+           stage[s].kind != Empty & stage[s].desc = f
+           & ((s < 4 & (stage[s].kind = RetryItem | stage[s].kind = ReplayItem))
+              | (s = 5 & (stage[s].result = ParkEntry | stage[s].result = ParkWaiting
+                          | stage[s].result = GoBack)))
+         end)
+    & desc[f].page = p
+  end;
+end;
+
+-- An entry in use shares the bucket of the head of the waiting chain.
+function HeadMatch(): boolean;
+var h: DescId;
+begin
+  if frontValid then h := front; else h := waiting[0]; end;
+  return exists e: EntryId do entry[e].state != Free & entry[e].page % BUCKETS = desc[h].page % BUCKETS end;
+end;
+
+procedure Allocate(page: Page; unmatched: boolean);
 var e: EntryId;
 begin
   e := FirstFree();
+  headBlocked := false;
   entry[e].state := Issued;
   entry[e].page := page;
   entry[e].fill := false;
-  entry[e].unseen := unseen;
+  entry[e].unmatched := unmatched;
   entry[e].length := 0;
   entry[e].tail := false;
   entry[e].inbound := 0;
@@ -244,10 +299,11 @@ var
   freeSlotsNow: SlotCount;
   freeEntriesNow: EntryCount;
   retryBehind: boolean;
-  retryInFlight: boolean;
   queueOpen: boolean;
   waitingNow: DescCount;
   waitingInboundNow: DescCount;
+  frontNow: boolean;
+  retryOut: boolean;
   i: Item;
   d: DescId;
   e: EntryId;
@@ -269,10 +325,12 @@ begin
   freeSlotsNow := FreeSlots();
   freeEntriesNow := FreeEntries();
   retryBehind := exists s: Stage do s <= 3 & now[s].kind = RetryItem end;
-  retryInFlight := exists s: Stage do s <= 4 & now[s].kind = RetryItem end;
   waitingNow := waitingCount;
   waitingInboundNow := waitingInbound;
-  queueOpen := waitingNow = 0 & !retryBehind & waitingInboundNow = 0;
+  frontNow := frontValid;
+  retryOut := exists s: Stage do s <= 5 & now[s].kind = RetryItem end;
+  queueOpen := waitingNow = 0 & !retryBehind & waitingInboundNow = 0 & !frontNow
+               & !(now[5].kind = RetryItem & now[5].result = GoBack);
 
   -- S6: output register
   i := now[6];
@@ -325,6 +383,13 @@ begin
       desc[i.desc].state := Parked;
       credits := credits + 1;
       ClearItem(i);
+    case GoBack:
+      assert !frontValid "a retry goes back while the retry register is full";
+      front := i.desc;
+      frontValid := true;
+      desc[i.desc].state := Parked;
+      credits := credits + 1;
+      ClearItem(i);
     else
       error "item reaches S5 without a result";
     endswitch;
@@ -342,7 +407,9 @@ begin
     end;
     i.frame := registered[e].frame;
     i.result := Command;
+    assert !OlderMissed(i.desc, desc[i.desc].page) "a packet that missed leaves before an older one of its page";
     entry[e].replays := entry[e].replays - 1;
+    headBlocked := false;
     TryFree(e, registered[e].length);
   case OpenItem:
     contextOpen := true;
@@ -360,6 +427,7 @@ begin
     else
       page := i.page;
       assert page = desc[i.desc].page "packet uses the context of another open";
+      if i.kind = RetryItem then desc[i.desc].waits := false; end;
       found := false;
       for f: EntryId do
         if registered[f].state != Free & registered[f].page = page then
@@ -367,27 +435,41 @@ begin
           e := f;
         end;
       end;
-      if i.l0 | i.way then
+      if i.kind = RetryItem & PLAN_RETRY_HITS_AT_ONCE = 0 & Replaying(page) then
+        i.result := GoBack;
+      elsif i.l0 | i.way then
         i.result := Command;
       elsif found & registered[e].state = Done then
         i.frame := registered[e].frame;
         i.result := Command;
-      elsif found & (i.kind = RetryItem | queueOpen | !registered[e].unseen
-                     | PLAN_MERGE_UNSEEN = 1) then
+      elsif found & (i.kind = RetryItem | queueOpen | PLAN_MERGE_UNSEEN = 1 | !registered[e].unmatched) then
         i.result := ParkEntry;
         i.entry := e;
         entry[e].inbound := entry[e].inbound + 1;
       elsif freeEntriesNow > 0 & (i.kind = RetryItem | queueOpen) then
         e := FirstFree();
-        Allocate(page, !queueOpen);
+        Allocate(page, BucketWaits(page));
         i.result := ParkEntry;
         i.entry := e;
         entry[e].inbound := 1;
+      elsif i.kind = RetryItem then
+        i.result := GoBack;
       else
-        assert i.kind != RetryItem "a retry finds no entry to take or merge into";
         i.result := ParkWaiting;
         waitingInbound := waitingInbound + 1;
       end;
+      if i.kind = RetryItem & i.result = Command then
+        assert !OlderMissed(i.desc, page) "a packet that missed leaves before an older one of its page";
+      end;
+      -- an entry is unmatched from the time a waiting packet matched it, or from
+      -- its allocation while a packet of its bucket waited, until its bucket empties
+      if i.result = ParkWaiting | i.result = GoBack then
+        desc[i.desc].waits := true;
+        for f: EntryId do
+          if entry[f].state = Issued & entry[f].page = page then entry[f].unmatched := true; end;
+        end;
+      end;
+      if i.result = GoBack then headBlocked := true; end;
     end;
 
     -- predictor, new writes of an open message only
@@ -415,7 +497,7 @@ begin
                    registered[f].state != Free & registered[f].page = page
                  end;
         if !found & freeEntriesNow > PREFETCH_FREE & FreeEntries() > 0 then
-          Allocate(page, !queueOpen);
+          Allocate(page, BucketWaits(page));
         end;
       end;
       predHighest := hi;
@@ -433,10 +515,10 @@ begin
   endswitch;
   stage[5] := i;
 
-  -- with nothing waiting, every entry has been looked up by every waiting packet
-  if queueOpen then
-    for f: EntryId do
-      if entry[f].state = Issued then entry[f].unseen := false; end;
+  -- an entry is unmatched only while a packet of its bucket waits
+  for f: EntryId do
+    if entry[f].state = Issued then
+      if entry[f].unmatched & !BucketWaits(entry[f].page) then entry[f].unmatched := false; end;
     end;
   end;
 
@@ -535,8 +617,17 @@ begin
       end;
     end;
   end;
-  if admitted.kind = Empty & waitingCount > 0 & !retryInFlight & freeEntriesNow > 0
-     & credits > 0 & freeSlotsNow + 1 >= 2 then
+  if admitted.kind = Empty & frontNow & frontValid & !retryOut & !headBlocked
+     & (freeEntriesNow > 0 | HeadMatch()) & credits > 0 & freeSlotsNow >= 2 then
+    d := front;
+    undefine front;
+    frontValid := false;
+    admitted.kind := RetryItem;
+    admitted.desc := d;
+    admitted.page := desc[d].page;
+    admitted.slots := 2;
+  elsif admitted.kind = Empty & !frontValid & waitingCount > 0 & !retryOut & !headBlocked
+     & (freeEntriesNow > 0 | HeadMatch()) & credits > 0 & freeSlotsNow + 1 >= 2 then
     d := waiting[0];
     for k: DescCount do
       if k + 1 < waitingCount then waiting[k] := waiting[k + 1]; end;
@@ -594,7 +685,8 @@ begin
   -- completion, seen by S4 from the next cycle
   if answer then
     entry[answered].state := Done;
-    undefine entry[answered].unseen;
+    undefine entry[answered].unmatched;
+    headBlocked := false;
     entry[answered].frame := entry[answered].page;
     entry[answered].fill := true;
     fillQueue[fillCount] := answered;
@@ -620,6 +712,7 @@ begin
     assert n < DESCS & fifoCount < FIFO_DEPTH "intake FIFO overflows";
     d := n;
     desc[d].state := Queued;
+    desc[d].waits := false;
     desc[d].kind := kind;
     desc[d].arg := arg;
     fifo[fifoCount] := d;
@@ -670,6 +763,9 @@ begin
   waitingCount := 0;
   waitingTail := false;
   waitingInbound := 0;
+  undefine front;
+  frontValid := false;
+  headBlocked := false;
   usedSlots := 0;
   credits := DMA_CREDITS;
   dmaHeld := 0;
@@ -719,7 +815,8 @@ begin
   undefine latestFrontier; undefine asked; undefine acceptBase; undefine cache; undefine l0;
   undefine entry; undefine fillQueue; undefine fillCount; undefine replayQueue;
   undefine replayCount; undefine waiting; undefine waitingCount;
-  undefine waitingTail; undefine waitingInbound; undefine usedSlots;
+  undefine waitingTail; undefine waitingInbound; undefine front; undefine frontValid;
+  undefine headBlocked; undefine usedSlots;
   undefine credits; undefine dmaHeld;
   finished := true;
 end;

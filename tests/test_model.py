@@ -177,6 +177,48 @@ def test_cold_page_one_request_and_order():
     assert model.descriptor(Write(0, 3, 0, 64, 0).pack())[0].pa == 0x99000
 
 
+def full_table(model):
+    """Every pending entry held by one packet on pages 0, 2, ..., 30, prefetching off."""
+    model.write(REG_CONTROL, 0b101)
+    for index in range(MERGE_DEPTH):
+        opened(model, msg=index, base=2 * index * 4096, length=4096)
+        model.descriptor(Write(index, 0, 0, 64, 0).pack())
+    assert len(model.requests) == MERGE_DEPTH
+
+
+def test_packets_of_a_pending_page_park_behind_it_while_others_wait():
+    model = AtpModel()
+    full_table(model)
+    opened(model, msg=20, base=50 * 4096, length=4096)
+    opened(model, msg=21, base=52 * 4096, length=4096)
+    model.descriptor(Write(20, 0, 0, 64, 0).pack())
+    model.descriptor(Write(21, 0, 0, 64, 0).pack())
+    answer(model, model.requests[0], 0x100)
+    assert model.requests[-1].vpn == 50
+    for seq in range(1, 4):
+        assert model.descriptor(Write(20, seq, 64 * seq, 64, 0).pack()) == []
+    assert model.stats["merge"] == 3
+    out = answer(model, model.requests[-1], 0x150)
+    assert [command.seq for command in out if command.msg == 20] == [0, 1, 2, 3]
+    assert model.requests[-1].vpn == 52
+
+
+def test_a_younger_packet_waits_behind_an_older_one_of_its_page():
+    model = AtpModel()
+    full_table(model)
+    opened(model, msg=20, base=50 * 4096, length=4096)
+    opened(model, msg=21, base=52 * 4096, length=4096)
+    model.descriptor(Write(20, 0, 0, 64, 0).pack())
+    model.descriptor(Write(21, 0, 0, 64, 0).pack())
+    model.descriptor(Write(20, 1, 64, 64, 0).pack())
+    answer(model, model.requests[0], 0x100)
+    assert model.requests[-1].vpn == 50
+    assert model.descriptor(Write(20, 2, 128, 64, 0).pack()) == []
+    assert model.stats["merge"] == 0
+    out = answer(model, model.requests[-1], 0x150)
+    assert [command.seq for command in out if command.msg == 20] == [0, 1, 2]
+
+
 def test_first_write_on_second_page_asks_for_it_and_the_third():
     model = AtpModel()
     opened(model, length=16 * 4096)
