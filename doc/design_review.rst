@@ -319,11 +319,11 @@ parking and replay).
        page, and P4 on the page merged behind P2 before P3 was retried, so
        P3 left after the younger P4.
      - medium
-     - Rule 3: an entry allocated while a packet waits, by a retry or a
-       prefetch, is unseen, and so is every entry while a packet goes to the
-       waiting chain without a lookup (a second part, or a replay outside
-       its page). A new miss merges into an unseen entry only once nothing
-       waits. Entries older than every waiting packet take merges at once.
+     - Rule 3: an entry allocated while a packet of its bucket waits, by a
+       retry or a prefetch, is unseen until that bucket is empty, and so is
+       an entry that waiting packets matched on their way to the waiting
+       chain. A second part counts under the page above its first part.
+       Other entries take merges at once.
      - * models ``messages-waiting`` and ``pipeline``
        * ``make model-plan`` (``plan-m8``, ``plan-p5``)
        * ``+test=pressure`` (``case_waiting_prefetch_order``): a page
@@ -686,10 +686,19 @@ RTL.
      - Sixteen pending pages held, six misses waiting for an entry, then four
        packets on the first pending page and only its answer returned. A
        packet that matched an issued entry joined the waiting chain while
-       another packet waited, so the four left only after other answers.
+       another packet waited, so the four left only after other answers. The
+       same held for a page whose entry a retry allocated while a packet of
+       another page waited: its packets waited for an unrelated entry to free
+       with the table full, and with entries free a retry that found the
+       completed entry left ahead of older packets still on its chain.
      - low
-     - While packets wait, a miss still merges into an issued entry, unless
-       a waiting packet has not seen that entry (rule 3, M8 and P5 above).
+     - A new miss parks behind an issued entry unless an older packet of its
+       page may wait: one matched the entry on its way to the waiting chain,
+       or the entry was allocated while a packet of its page bucket waited.
+       Waiting packets are counted per bucket. The head of the waiting chain
+       is also retried while its bucket is pending, and a retry goes back to
+       the head while a completed entry of its page replays (rule 3, M8, M11,
+       P5, P6).
      - ``+test=pressure`` (``case_merge_while_waiting``): none of the four
        leaves within 400 core cycles of the answer on run 34's RTL; all four
        leave, in order, on the mended RTL. ``+test=pressure``
@@ -700,7 +709,8 @@ RTL.
        bound of b's answer and in the order accepted, and every page keeps
        its order. Both fail on ff5f096: with the table full Q1 to Q6 leave
        only after unrelated answers, and with entries free they leave out of
-       order or after retries that hit b's completed entry.
+       order or after retries that hit b's completed entry. ``make model-plan``
+       (``plan-m11``, ``plan-p6``).
    * - D5
      - The own clock-tree check judged the skew of the flops alone and only
        printed the macro clock pins, and it missed three of them (the write

@@ -308,11 +308,24 @@ on an issued entry parks the packet behind that entry. No match allocates a
 free entry and sends a request. Two packets on one page never cause two
 requests while the first is pending, whatever their spacing. With no free
 entry the packet parks on the waiting chain and looks up again later. While
-packets wait there, a new miss allocates nothing, and it parks behind an issued
-entry only if every waiting packet has been matched against that entry.
-Otherwise it joins the waiting chain too, so that it cannot pass an older
-packet of its page. A second part, and a packet outside the page that a
-completion returned, go to the waiting chain without being matched.
+packets wait there, a new miss allocates nothing. It still parks behind an
+issued entry of its page and leaves with that entry's answer, unless an older
+packet of that page may be waiting. In that case it joins the waiting chain
+too, so that it cannot pass an older packet of its page. An entry counts as
+waited on once a waiting packet matched it on its way to the waiting chain, or
+when it is allocated while a waiting packet's 4 KB page falls in its bucket,
+and it stays so until no packet of its bucket waits (*Bometa-ATP design plan*,
+Rules of merge, parking and replay, rule 3). A waiting packet of another page
+in the same bucket can therefore hold a new miss back. A second part, and a
+packet outside the page that a completion returned, go to the waiting chain
+without being matched and count for the page they will look up.
+
+Waiting packets look up again one at a time from the head of the chain, in the
+order they joined it, while an entry is free or while the head's page may be
+pending. Such a packet parks behind an issued entry of its page. It stays at
+the head of the chain while packets parked on a completed entry of its page
+are still being replayed, and while it finds neither its page nor a free
+entry, so it never leaves ahead of an older packet of its page.
 
 The predictor keeps, per message, the highest page that any of its packets has
 touched and the prefetch frontier, the highest page it has asked for. Pages

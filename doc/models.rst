@@ -30,8 +30,16 @@ stale by the time the item looks up, as in the pipeline. A lookup hits the
 cache, hits a completed entry, merges behind an issued entry, allocates a free
 entry and sends a request, or joins the waiting chain. While a packet waits or
 a retry is in flight, a new miss does not allocate, and it merges only into an
-entry that is not marked unseen, that is, one allocated before every packet
-that waits now.
+entry that is not unmatched. An entry is unmatched from the time a waiting
+packet of its page matched it, or from its allocation while a packet of its
+bucket waited, until no packet of its bucket waits. Pages fall into two
+buckets (page modulo 2), so pages 0 and 2 share one, as pages that share a hash
+do in the design. The head of the waiting chain is retried while an entry is
+free or while its bucket holds an entry in use. A
+retry goes back to the head, into the retry register, while a completed entry
+of its page still has packets on its chain or in the pipeline, and when it
+finds neither its page nor a free entry, and is then retried only after the
+next change of the pending table.
 
 Parking slots have names. A chain ends in an empty slot reserved for its next
 packet, a new chain takes two slots and a merge one, and a replayed or retried
@@ -67,8 +75,9 @@ The model checks these properties:
        is never used.
    * - Order
      - Every descriptor leaves exactly once. Packets on one pending entry join
-       its chain and leave in the order they were accepted. A retry always
-       finds the entry of its page or a free one, so it never waits twice.
+       its chain and leave in the order they were accepted. Every packet that
+       missed leaves after every older packet of its page that missed. A
+       retry never joins the waiting chain at its tail.
    * - Deadlock
      - From every reachable state, the host answers each outstanding request
        once and successfully, nothing new arrives, and a fixed schedule of the
@@ -126,6 +135,10 @@ slots, and leaves out reopens and failed answers to stay within five minutes.
      - yes
      - yes
      - no
+   * - Buckets of waiting pages
+     - 2
+     - 2
+     - 2
    * - Prefetches (after a hit, next page, only while both entries are free,
        also while packets wait)
      - none
@@ -162,7 +175,9 @@ and what a stage writes is seen from the next cycle on.
   an entry only while both are free in the registered table, also while
   packets wait. While a packet waits, is on its way to the waiting chain or
   follows as a retry, a new miss does not allocate and merges only into an
-  entry that is not unseen, as in the message model.
+  entry that is not unmatched, and retries go back to the head, as in the
+  message model. A retry that went back waits in the retry register, and the
+  next head is taken only once the retry ahead of it has left S5.
 * S3 reads the ways unless the L0 (one translation here) answered at S2. In a
   cycle without a way read the oldest waiting fill is written. When no entry is
   free and a fill waits, admission inserts a bubble instead of a write.
@@ -226,17 +241,17 @@ Generating and compiling each verifier takes about 8 s more.
    * - ``messages-tags``
      - 1,768,766
      - 10,978,044
-     - 79 s
+     - 80 s
      - pass
    * - ``messages-parking``
-     - 506,737
-     - 2,682,753
-     - 28 s
+     - 533,101
+     - 2,820,273
+     - 27 s
      - pass
    * - ``messages-waiting``
-     - 842,059
-     - 4,916,124
-     - 123 s
+     - 1,092,813
+     - 6,379,134
+     - 156 s
      - pass
    * - ``messages-drain-core``
      - 301,201
@@ -246,35 +261,39 @@ Generating and compiling each verifier takes about 8 s more.
    * - ``messages-drain-hif``
      - 1,282,011
      - 7,776,058
-     - 64 s
+     - 61 s
      - pass
    * - ``pipeline``
-     - 1,587,300
-     - 7,950,571
-     - 60 s
+     - 1,715,197
+     - 8,509,752
+     - 64 s
      - pass
 
 All six pass with the rules proposed below, and ``make model`` takes 7
-minutes 14 seconds in all. ``make model-plan`` runs the fifteen plan variants
-on one thread, so that each trace is a shortest one, and all of them fail as
-recorded, in 11 minutes 8 seconds. The longest are ``plan-m10`` (175 s),
-``plan-p5`` (147 s) and ``plan-m8`` (83 s, with lost cache lines and dropped
-fills left out, which its trace does not need).
+minutes 35 seconds in all. ``make model-plan`` runs the seventeen plan
+variants on one thread, so that each trace is a shortest one, and all of them
+fail as recorded, in 13 minutes 6 seconds. The longest are ``plan-m10``
+(158 s), ``plan-p5`` (116 s), ``plan-p6`` (101 s) and ``plan-m8`` (96 s, with
+lost cache lines and dropped fills left out, which its trace and that of
+``plan-m11`` do not need).
 
 What the models leave out
 -------------------------
 
 Both models keep one message, so forwarding and bypass are checked by timing
 and not by message ID matching. Neither models page sizes, the page-size hint,
-or page-crossing packets and their second parts, so the unseen marking of every
-entry when a packet goes to the waiting chain without a lookup (a second part,
-or a replay outside the page that came back) is argued in the design plan
-(rule 3) and not checked. Both reach an entry allocated by a retry while
-another packet of its page waits. A prefetch allocated while a packet waits is
-reached in the pipeline model, but not with a younger packet of that page
-behind it, which would take a reopen and a fifth descriptor. The flag is set
-the same way for both kinds of allocation. The message model has no
-output credits and no cycle timing, and its cache holds any number of pages. The
+or page-crossing packets and their second parts, so the counting of a second
+part under the page above its first part, and the unmatched marking of the
+entries of its bucket, are argued in the design plan (rule 3) and not checked.
+The same holds for the one-cycle terms of the packet in the S4 register, since
+the message model has no cycles, and the pipeline model takes a packet as
+waiting from its decision on. Both models count waiting packets exactly per
+bucket, without the design's 3-bit limit, and take a 2 MB entry as any other.
+Both reach an entry allocated by a retry while another packet of its page
+waits. A prefetch allocated while a packet waits is reached in the pipeline
+model, but not with a younger packet of that page behind it, which would take
+a reopen and a fifth descriptor. The flag is set the same way for both kinds
+of allocation. The message model has no output credits and no cycle timing, and its cache holds any number of pages. The
 pipeline model has no resets, flush, failed or duplicated completions, and its
 L0 holds one translation. The message model uses a 1-bit generation, so a
 generation wraps after two advances where the design needs eight. The flush, the duplicate and
@@ -314,8 +333,17 @@ M8, a new miss merges into an entry allocated while a packet waits
   wait. Page 0's entry completes and frees, P2 is retried and allocates page
   2, and packet P4 on page 2 arrives while P3 still waits. P4 merges behind
   P2, and when page 1's entry frees, P3 is retried and merges behind P4. Rule
-  3 fixes it: the entry that P2's retry allocated is unseen while P3 waits,
-  so P4 waits too and is retried after P3.
+  3 fixes it: the entry that P2's retry allocated is unmatched while P3
+  waits, so P4 waits too and is retried after P3.
+
+M11, a retry leaves ahead of the chain of its page
+  This holds for a retry that leaves as soon as it finds a completed entry of
+  its page. Packets on pages 0 and 1 take both
+  entries, and P2 and P3 on page 2 wait. Page 0's entry frees, and P2's retry
+  allocates page 2. P3's retry is admitted while page 2 is pending, and page
+  2's answer comes before P3 looks up, so P3 finds the completed entry and
+  leaves while P2 is still on its chain. Rule 3 fixes it: the retry goes back
+  to the head until the chain has replayed.
 
 M3, stale answer after a flush
   Packet P on page 0 takes entry 0 at generation 1. The host takes the request
@@ -416,6 +444,10 @@ P5, the same in the pipeline
   the rule of M8. W3 is retried once W2's retry has passed S4 and is written
   behind W4. Rule 3 fixes it.
 
+P6, the same as M11 in the pipeline
+  A retry that finds its page's entry completed in the cycles in which that
+  entry's chain replays leaves ahead of the replays. Rule 3 fixes it.
+
 Found by argument: replay reserve at full size
   The models do not reach this case, because their reserve of 2 slots is large
   against 2 entries. In the design, take 20 entries held by prefetches and 4 by
@@ -443,10 +475,16 @@ complete the plan, rules 10 to 16 fill in what it left open.
    chain holds a packet, a packet is on its way into it from S4, or a retry is
    in flight behind the miss, a demand miss that finds a free entry still
    joins the waiting chain, and one that matches an issued entry merges only
-   if that entry is not unseen. An entry allocated while a packet waits (by a
-   retry or a prefetch) is unseen until no packet waits. Prefetches go on
-   while packets wait, as long as they leave an entry free. A retry never
-   finds its entry taken, so it never has to wait again. (M2, M8, P5)
+   if no older packet of its page may wait. That is, the entry is not
+   unmatched: no waiting packet matched it and it was not allocated while a
+   packet of its bucket waited, or no packet of its bucket has waited since.
+   Prefetches go on while
+   packets wait, as long as they leave an entry free. The head of the waiting
+   chain is retried while an entry is free or while an entry in use shares its
+   bucket. A retry goes back to the head while a completed entry of its page
+   still replays, and when it finds neither its page nor a free entry, and is
+   retried again after the next change of the pending table. (M2, M8, M11, P5,
+   P6)
 4. A replay reserves no parking slot beyond the one that it frees, and a
    packet that a replay sends back (a second part, or a packet outside a
    returned page) is written into that slot on the waiting chain. A retry
@@ -532,6 +570,13 @@ rules above. Where the ports cannot show the fault itself, an assertion in
      - The packets on the pending page park behind its entry at once and
        leave with its answer. P2, P3 and P4 leave in that order, and the page
        is requested once.
+   * - M11, P6
+     - Fill every pending entry and hold the answers. Send two packets on one
+       cold page, so both wait, and packets on other cold pages behind them.
+       Answer entries so that the first packet's retry allocates the page,
+       answer the page, and vary the answer against the second packet's retry.
+     - The packets on the page leave in the order they were accepted,
+       whatever the timing of the answer against the retries.
    * - M3
      - Miss on page A and hold its answer. Remap A and flush. Miss on other
        pages for at least 8 round trips, then release A's held answer.

@@ -259,9 +259,12 @@ may not take or merge into an entry (rule 3 below) and for the packets that a
 replay sends back: second parts of crossing packets and packets outside the page
 that a completion returned. Its head is read ahead into a retry register when
 no replay read is due, which frees its slot, and is offered to admission as a
-retry whenever a pending entry is free. Slot 0 is the waiting chain's first
-tail, and the chain always ends in an empty slot, so an empty parking unit
-holds 511 free slots.
+retry while a pending entry is free or while the head may find its page
+pending (rule 3). A retry that cannot leave in order goes back into the retry
+register at S5 instead of a parking slot, so the next head is read only once
+the retry ahead of it has passed S4 without going back. Slot 0 is the waiting
+chain's first tail, and the chain always ends in an empty slot, so an empty
+parking unit holds 511 free slots.
 
 New descriptors are admitted only while at least 10 slots are free
 (``PARK_RESERVE`` + 2), so that 8 remain after their reservation. Replays and
@@ -311,11 +314,12 @@ Pending entries
      - frame and status held; chain replaying; fill queued
      - chain drained, last replay past S4, fill written or dropped
 
-Each entry holds 136 bits: state, generation, PASID, page, owner message,
-frame, chain head and tail, and ten flags (page size, status, chain present,
-prefetch, request due, fill due, chain due, chain live, marked, unseen). Its page
-fields and its frame each have their own clock gate, because they are written
-only at allocation and at completion.
+Each entry holds 140 bits: state, generation, PASID, page, owner message,
+frame, chain head and tail, the 4-bit bucket of its page (rule 3), and ten
+flags (page size, status, chain present, prefetch, request due, fill due,
+chain due, chain live, marked, unmatched). Its page fields, bucket included,
+and its frame each have their own clock gate, because they are written only
+at allocation and at completion.
 
 The match at S4 compares the item's PASID and page with every issued or done
 entry at the entry's page size. Merge keeps its own copy of the lookup key,
@@ -343,10 +347,11 @@ entry, and no other write touches the chain fields of an issued one. The picks
 and the next values on a hit are kept as nets through synthesis. The mapper
 optimizes for area every path shorter than the longest one it sees, a
 test-mode net of about 1,500 loads, and without those nets it placed the hit
-about ten cells before the table flops. The unseen flags (rule 3) reach the
-merge pick through one OR over the matched issued entries, formed beside the
-issued match, and their own next values take the picks and the wait block
-but not the hit, so the hit stays the last select.
+about ten cells before the table flops. Whether an entry is unseen (rule 3)
+comes from registers alone, its unmatched flag and the S4 register, and
+reaches the merge pick through one OR over the matched issued entries, formed
+beside the issued match. The flags and the bucket counts take the picks and the
+wait block but not the hit, so the hit stays the last select.
 
 The prefetch of an item is matched at its S6, beside the S4 decision of the
 item two places behind, against every issued or done entry and against that
@@ -373,27 +378,80 @@ and 14 are built differently from the models, and the text says how.
    merged in the completion's cycle has been written before the walk starts.
    (P4)
 3. At most one retry is between admission and S4. While a packet is on the
-   waiting chain, on its way there from S4, or a retry is in flight, a new
-   miss does not allocate, and it merges only into an issued entry that every
-   waiting packet has looked up. Otherwise it joins the waiting chain. The
-   retry is the oldest and merges or allocates as usual. Each entry has an
-   unseen flag for this. It is set for an entry allocated while a packet
-   waits (by the retry or by a prefetch), because that packet was matched
-   before the entry existed. A lookup that waits in the cycle of a prefetch
-   allocation does so only with the queue already closed, since with the
-   queue open it waits only when no entry is free. The flag is set for every
-   entry when a packet goes to the waiting chain without a lookup, as the
-   second part of a crossing packet or as a replay outside the page that came
-   back, because that packet was matched against nothing. Such a packet shows
-   only in the S4 register in the cycle after its decision, so that register
-   closes the merge itself in that cycle. The flags hold while a packet
-   waits, is on its way or is retried, and clear once nothing waits. A
-   packet that matches an entry older than every waiting packet therefore
-   parks behind it at once, and a waiting packet is never passed by a younger
-   one of its page. Prefetches keep going, because they leave at least 4
-   entries free, so the retry still finds the free entry it was admitted for.
-   The models have no crossing packets, so the flag for packets that skip the
-   lookup is argued here and not checked. (M2, M8, P5)
+   waiting chain, in the retry register, on its way there from S4 or in flight
+   as a retry, a new miss does not allocate, so the retry still finds the free
+   entry that it was admitted for. A new miss still parks behind an issued entry
+   of its page unless the entry is unseen, that is, unless an older packet of
+   its page may be waiting. Otherwise it joins the waiting chain. Merge keeps
+   two things for this.
+
+   * A count of waiting packets for each of 16 buckets. A packet's bucket is
+     ``va[15:12] ^ va[19:16] ^ pasid[3:0]`` of the 4 KB page that it looks up
+     next, which for a second part is the page above its first part. A packet
+     counts from the cycle after its decision to wait, when it is in the S4
+     register, until its retry is decided at S4. The counts have 3 bits, and one
+     that reaches 7 stays there until nothing waits, when all are cleared.
+   * An unmatched flag for each entry, set when a waiting packet matched the
+     entry at S4 on its way to the waiting chain, when a second part enters
+     the entry's bucket, and when the entry is allocated (by a retry or by a
+     prefetch) while a packet of its bucket other than the retry waits. It
+     clears when the entry's bucket empties. A 2 MB entry takes every bucket
+     as its own, so its flag clears only once nothing waits.
+
+   An entry is unseen while it is unmatched. The packet in the S4 register is
+   not counted yet, so for that cycle it makes unseen the entries that it
+   matched, and a command that may cross its page makes unseen the entries of
+   the bucket above.
+
+   Waiting packets leave one at a time from the head of the chain. The head is
+   offered as a retry while an entry is free, or while its bucket is that of a
+   pending 4 KB entry. A retry is the oldest waiting packet of its page and
+   parks behind an issued entry of its page or allocates as before. It goes
+   back to the retry register when a completed entry of its page still
+   replays (from the completion until its last replay has passed S4), and
+   when it finds neither its page nor a free entry. A retry that went back is
+   offered again after the next change of the pending table: an allocation, a
+   completion, a release, the end of a replayed chain or a flush.
+
+   Order holds for every page X, counting every packet that looks X up first
+   (a whole packet or a first part). Such a packet that misses is on X's
+   chain or in the waiting set, and these four steps keep its order.
+
+   * A new miss parks on X's chain only while no waiting packet is of page X.
+     A waiting packet of X either matched X on its way to the waiting chain,
+     or it waited before X was allocated. Either way it set X's flag, and it
+     keeps X's bucket from emptying while it waits. Every packet on X's chain
+     is therefore older than every waiting packet of X.
+   * The waiting set keeps the order in which packets joined it, because they
+     join at the tail in pipeline order and a retry that goes back returns to
+     the head.
+   * A retry of X is the oldest waiting packet of X. It parks behind X's chain,
+     or it leaves as a hit only once X's chain has passed S4, or it allocates
+     when X has no entry, and in each case every older packet of X is ahead of
+     it and every younger one behind it.
+   * Hits are free against earlier misses, as the interface specification
+     states.
+
+   For example, take every entry held for the pages y to y + 30, and packets P
+   on page b and R on page c waiting. When y's entry frees, P's retry allocates
+   b while R waits. If c is not in b's bucket, b is not unmatched, so packets Q1
+   to Q6 on b park behind P at once and leave with b's answer, in order,
+   whenever it comes. If R were on page b, b would be unmatched and Q1 to Q6
+   would join the waiting chain behind R. R is then offered as a retry while b
+   is pending, parks behind P, and Q1 to Q6 follow it the same way, or leave
+   after b's chain once it has replayed, in order. If R is on another page of
+   b's bucket, Q1 to Q6 wait behind R, which needs a free entry, and they leave
+   in order once one frees. A waiting packet behind a head that needs a free
+   entry waits for one, even when its own page is pending.
+
+   Second parts and packets that a completion sent back outside its page join
+   the waiting chain later than younger packets of their page may have parked.
+   A second part's order is free, and a packet sent back can leave after
+   younger packets of its page that looked it up under the corrected hint in
+   the meantime. Prefetches keep going, because they leave at least 4 entries
+   free. The models check the rule at their size with two buckets, and the
+   counting of second parts is argued here, since they have no crossing
+   packets. (M2, M8, M11, P5, P6)
 4. A replay or retry is read out of its slot before admission and reserves two
    slots like any other item, so it needs one free slot besides its own, where
    the model's replay needed none. New descriptors need 10 free slots. The
@@ -753,7 +811,7 @@ follows.
      -
      - 8,660
 
-Merge is the largest unit. Each pending entry holds 136 bits, and every cycle
+Merge is the largest unit. Each pending entry holds 140 bits, and every cycle
 it compares its 57-bit key (PASID, page and size) twice, with the demand
 lookup and with the prefetch. Merge holds about a third of the flops. The same
 RTL synthesized at depth 16, with nothing else changed, gives 52,801 cells and
