@@ -152,6 +152,8 @@ module atp_merge
   logic [DEPTH-1:0] issued;
   logic [DEPTH-1:0] done;
   logic [DEPTH-1:0] live;
+  logic [DEPTH-1:0] joinable;
+  logic [DEPTH-1:0] parkable;
   logic [COUNT_W-1:0] free_count;
   logic free_any;
 
@@ -298,6 +300,8 @@ module atp_merge
       issued[i] = state[i] == ENTRY_ISSUED;
       done[i] = state[i] == ENTRY_DONE;
       live[i] = issued[i] || done[i];
+      joinable[i] = done[i] && has_chain[i] && cpl_delay_any[i];
+      parkable[i] = issued[i] || joinable[i];
     end
   end
 
@@ -327,14 +331,16 @@ module atp_merge
   // A completed entry answers like the cache, only under its own page size. A failed one makes a
   // fault of every lookup that matches it until it is freed. At most one completed entry of the
   // hinted size holds a page, since another is allocated for it only under the other size, so the
-  // frame is selected without a priority pick.
-  assign done_one = demand_equal & done & ok & hinted;
-  assign failed_one = demand_equal & done & ~ok;
-  assign issued_one = lowest_one(demand_equal & issued);
+  // frame is selected without a priority pick. Until its chain is handed to parking, a completed
+  // entry with a chain still takes packets like an issued one, so that a packet of its page that
+  // reaches S4 just after the completion leaves behind that chain and not ahead of it.
+  assign done_one = demand_equal & done & ok & hinted & ~joinable;
+  assign failed_one = demand_equal & done & ~ok & ~joinable;
+  assign issued_one = lowest_one(demand_equal & parkable);
   assign done_any = |done_one;
   assign failed_any = |failed_one;
   assign issued_any = |issued_one;
-  assign issued_unseen = |(demand_equal & issued & unseen);
+  assign issued_unseen = |(demand_equal & parkable & unseen);
   assign chain_ahead = |(demand_equal & replaying);
 
   always_comb begin
@@ -434,7 +440,7 @@ module atp_merge
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       next_same[i] = page_size[i] || bucket[i] == next_bucket;
-      replaying[i] = (has_chain[i] && cpl_delay_any[i]) || chain_due[i] || chain_live[i];
+      replaying[i] = chain_due[i] || chain_live[i];
     end
   end
 
@@ -621,8 +627,9 @@ module atp_merge
     hint_size <= cpl_q.size;
   end
 
-  // The chain goes to parking two cycles after the completion, so that the parking write of a
-  // packet merged in the completion's cycle has landed before the walk reads it.
+  // The chain goes to parking two cycles after the completion and takes every packet merged until
+  // then. The last of them is written to its slot three cycles after its S4 decision, while the
+  // walk reads the head no earlier than two cycles after the hand-off and that slot after it.
   always_ff @(posedge clk) begin
     if (rst) begin
       cpl_delay_valid <= '0;
