@@ -690,15 +690,18 @@ RTL.
        same held for a page whose entry a retry allocated while a packet of
        another page waited: its packets waited for an unrelated entry to free
        with the table full, and with entries free a retry that found the
-       completed entry left ahead of older packets still on its chain.
+       completed entry left ahead of older packets still on its chain, as did
+       a packet that admission held behind replays until just after the
+       answer.
      - low
      - A new miss parks behind an issued entry unless an older packet of its
        page may wait: one matched the entry on its way to the waiting chain,
        or the entry was allocated while a packet of its page bucket waited.
        Waiting packets are counted per bucket. The head of the waiting chain
        is also retried while its bucket is pending, and a retry goes back to
-       the head while a completed entry of its page replays (rule 3, M8, M11,
-       P5, P6).
+       the head while a completed entry of its page replays. A completed entry
+       takes packets of its page like an issued one until its chain is handed
+       to parking (rules 2 and 3, M8, M11, P5, P6).
      - ``+test=pressure`` (``case_merge_while_waiting``): none of the four
        leaves within 400 core cycles of the answer on run 34's RTL; all four
        leave, in order, on the mended RTL. ``+test=pressure``
@@ -709,7 +712,10 @@ RTL.
        bound of b's answer and in the order accepted, and every page keeps
        its order. Both fail on ff5f096: with the table full Q1 to Q6 leave
        only after unrelated answers, and with entries free they leave out of
-       order or after retries that hit b's completed entry. ``make model-plan``
+       order or after retries that hit b's completed entry. In the seed-4
+       run at reduced rate with b answered 12 cycles after Q6, admission holds
+       Q6 behind replays until two cycles after b's completion, and Q6 must
+       park behind b's chain. ``make model-plan``
        (``plan-m11``, ``plan-p6``).
    * - D5
      - The own clock-tree check judged the skew of the flops alone and only

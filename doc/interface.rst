@@ -303,8 +303,10 @@ page size. A wrong hint costs a redundant ATS request, never a wrong
 translation.
 
 A packet that misses the cache is matched against the pending pages
-(``MERGE_DEPTH`` = 16 entries). A match on a completed entry is a hit. A match
-on an issued entry parks the packet behind that entry. No match allocates a
+(``MERGE_DEPTH`` = 16 entries). A match on an issued entry parks the packet
+behind that entry. A match on a completed entry is a hit, except in the two
+core cycles after its completion while packets parked on it have not yet been
+handed to replay, when the packet parks behind them too. No match allocates a
 free entry and sends a request. Two packets on one page never cause two
 requests while the first is pending, whatever their spacing. With no free
 entry the packet parks on the waiting chain and looks up again later. While
@@ -551,7 +553,7 @@ it reads 0 until the next acknowledge.
      - ``STAT_MERGE``
      - RO
      - 0
-     - misses parked behind an issued entry
+     - misses parked behind a pending entry
    * - 0x034
      - ``STAT_ATS_REQ``
      - RO
@@ -746,9 +748,10 @@ Requests that meet
    * - A lookup of a page whose completion has arrived but whose fill is not
        yet in the cache
      - hit, from the pending entry
-   * - A lookup of a page in the same cycle as its completion arrives
-     - either a hit or a merge behind the entry; both give one command with the
-       completed frame
+   * - A lookup of a page in the cycle its completion arrives or in the two
+       cycles after
+     - a merge behind the entry if packets are parked on it, else a hit; both
+       give one command with the completed frame
    * - Packets of one message on one cold page, any spacing
      - one request; all packets leave with its frame
    * - A prefetch of a page that a demand miss asks for in the same cycle

@@ -470,7 +470,12 @@ complete the plan, rules 10 to 16 fill in what it left open.
    passed S4, and its fill has been written or dropped. (M1)
 2. A packet counts as on its entry's chain from the S4 decision on. The entry
    is not freed, and its chain is not taken as drained, while such a packet
-   has not been written at S5. (P4)
+   has not been written at S5. The models hand a completed chain over for
+   replay at once, so a lookup that matches a completed entry is a hit there.
+   The design hands it to parking two cycles after the completion and parks a
+   lookup of its page behind it until then, which the models leave out
+   (*Bometa-ATP design plan*, Rules of merge, parking and replay, rule 2).
+   (P4)
 3. At most one retry is in flight between admission and S4. While the waiting
    chain holds a packet, a packet is on its way into it from S4, or a retry is
    in flight behind the miss, a demand miss that finds a free entry still

@@ -374,9 +374,13 @@ and 14 are built differently from the models, and the text says how.
    signals a drained chain after its last replay is taken, and merge waits 4
    more cycles before it frees the entry. (M1)
 2. A packet counts as on its entry's chain from the S4 decision on. Merge hands
-   a completed chain to parking two cycles after the completion, so a packet
-   merged in the completion's cycle has been written before the walk starts.
-   (P4)
+   a completed chain to parking two cycles after the completion, and until then
+   the entry takes packets of its page as if it were still issued, so a packet
+   that looks up just after the answer parks behind the chain instead of
+   passing it as a hit. The last of them is written to its slot three cycles
+   after its decision. The walk reads the head no earlier than two cycles after
+   the hand-off and that slot later, so every such packet is in place when the
+   walk reaches it. The models hand a chain over at once. (P4)
 3. At most one retry is between admission and S4. While a packet is on the
    waiting chain, in the retry register, on its way there from S4 or in flight
    as a retry, a new miss does not allocate, so the retry still finds the free
@@ -406,10 +410,11 @@ and 14 are built differently from the models, and the text says how.
    Waiting packets leave one at a time from the head of the chain. The head is
    offered as a retry while an entry is free, or while its bucket is that of a
    pending 4 KB entry. A retry is the oldest waiting packet of its page and
-   parks behind an issued entry of its page or allocates as before. It goes
-   back to the retry register when a completed entry of its page still
-   replays (from the completion until its last replay has passed S4), and
-   when it finds neither its page nor a free entry. A retry that went back is
+   parks behind an issued entry of its page (or a completed one before its
+   chain is handed over, rule 2) or allocates as before. It goes back to the
+   retry register when a completed entry of its page still replays (from the
+   hand-off of its chain until its last replay has passed S4), and when it
+   finds neither its page nor a free entry. A retry that went back is
    offered again after the next change of the pending table: an allocation, a
    completion, a release, the end of a replayed chain or a flush.
 
@@ -430,7 +435,11 @@ and 14 are built differently from the models, and the text says how.
      when X has no entry, and in each case every older packet of X is ahead of
      it and every younger one behind it.
    * Hits are free against earlier misses, as the interface specification
-     states.
+     states. A lookup in the two cycles before X's chain is handed over is no
+     hit but parks behind the chain (rule 2). A packet that admission held in
+     the intake FIFO behind replays across X's answer therefore leaves after
+     X's parked packets if it looks up by then, and as a hit ahead of their
+     replays if it looks up later.
 
    For example, take every entry held for the pages y to y + 30, and packets P
    on page b and R on page c waiting. When y's entry frees, P's retry allocates
