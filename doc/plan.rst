@@ -2162,12 +2162,14 @@ and hold (-1.1 ps at FF), while every own check passed, the core tree with
 51.6 ps over every sink. Global route now repairs twice with 20 ps of setup
 margin and the tree stage holds macros back only beyond 75 ps, which read
 +19.9 ps and 69.0 ps at global route on run 43's placement (runs 44 and 45).
-The post-route round, which routes every net again and lost 94 ps against its
-estimate in run 43, is unchanged. A packet of a page with an issued entry can
-still join the waiting chain behind a packet of another page, and then wait
-for an unrelated entry or leave out of its acceptance order; that is not yet
-mended. Release 2.0 waits for both and for a clean run of the head with its
-figures recorded.
+The post-route round still routes every net again, which lost 94 ps against
+its estimate in run 43, and a stage after it now swaps cells of the remaining
+setup and hold paths to another threshold-voltage flavour without changing a
+wire; on run 43's rerouted database it reached +3.0 ps of setup at SS and
++3.1 ps of hold at FF with 159 swaps (run 47). The merge unit now keeps the
+packets of a page with an issued entry behind that entry while packets of
+other pages wait (rule 3). Release 2.0 waits for a clean run of the head that
+passes sign-off, with its figures recorded.
 
 These points are open:
 
@@ -2200,7 +2202,13 @@ These points are open:
   unwired, because the repair's estimate of a buffered synchronizer input was
   17 ps slow (run record *Runs 15 and 16*). Scan flops may be sized there,
   since the worst paths of run 13 started at one-unit scan flops with up to
-  237 ps of output slew.
+  237 ps of output slew. What the reroute still loses is taken back by
+  threshold-voltage swaps on the rerouted database: in each mode, cells of the
+  paths under 10 ps of setup slack move one flavour faster and cells of the
+  paths under 2 ps of hold slack one flavour slower, while the other check
+  keeps 2 ps of hold and 4 ps of setup. The flavours of a cell differ only in
+  the implant layer, so no wire changes. Flops keep their flavour, since a
+  flop of another flavour loads its clock net differently.
 * ``tst_se`` reaches its loads through one port buffer that the ECO round
   places at the pin.
 * Routing, DRC and LVS are clean on run 18, and slew and capacitance are met at

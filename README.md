@@ -12,7 +12,8 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 ## Status
 
 **Release 1.3 is the signed-off release. Revision B (release 2.0) is not declared: its one full
-layout of the mended RTL (run 43) failed sign-off, and one more defect of the merge unit is open.**
+layout of the mended RTL (run 43) failed sign-off, and the layout of this commit's RTL (run 48) is
+being built.**
 
 Run 43 is `make signoff` from a clean checkout of eaa953d (the RTL with the four mends of the ATS
 drain, the ATS ports under `rst_hif_n`, the 2 MB prefetch match and the merge into an issued entry).
@@ -20,24 +21,29 @@ It ended `SIGNOFF FAIL` with 26 checks passed: setup -63.6 ps at SS (123 endpoin
 way 3's read data), 37 pins over the slew limit on two placement-buffer nets (up to 473 ps), hold
 -1.1 ps at FF on one scan input, and `record`. Every own check passed on that layout, the core tree
 with 325.3 / 328.1 / 333.1 ps of insertion and 51.6 ps over every sink at SS. The flow was changed
-for the three causes found (`runs/32_revb_release.rst`): global route now repairs in two rounds with
+for the causes found (`runs/32_revb_release.rst`): global route now repairs in two rounds with
 20 ps of setup margin, and the tree stage holds a macro back only while it is more than 75 ps ahead
-of the latest flop. On run 43's placement these read +19.9 ps at global route on its estimate, with
-no slew miss and 69.0 ps over every sink (runs 44 and 45). The post-route round of run 43 repaired
-to +30.1 ps on its estimate and then routed every net again, which lost 94 ps; that round is the
-next work, with the layout of the RTL that carries the open mend below.
+of the latest flop (runs 44 and 45: +19.9 ps at global route on its estimate, no slew miss, 69.0 ps
+over every sink). A new stage after the post-route round swaps cells of the setup and hold paths to
+another threshold-voltage flavour, which changes no wire: on run 43's rerouted database 159 swaps
+took setup from -63.6 to +3.0 ps at SS and hold from -1.1 to +3.1 ps at FF, and the sign-off run
+on that layout passed `slack`, `lvs` and `drc` (run 47; `electrical` still failed on run 43's slew
+nets, which the new global route repairs).
 
-Open at this commit: while a packet waits on the waiting chain, packets of a page that has an
-issued entry can join the waiting chain and then wait for an unrelated entry to be freed, or leave
-out of their acceptance order, against the interface specification (Translation and ATS). The
-mend is not in the RTL yet.
+The merge unit now also keeps packets of a page with an issued entry behind that entry while a
+packet of another page waits: they park behind the entry, the head of the waiting chain retries
+while its page may be pending, a retry stays at the head while a completed entry of its page
+replays, and a completed entry takes packets of its page in the two cycles before its chain is
+handed to parking. Two bench cases from the interface specification (`case_issued_page_full_table`
+and `case_issued_page_answer_race`) fail on ff5f096 and pass now. Run 48, `make signoff` from a
+clean checkout of 10a8632, carries this RTL and the new stage; its result is not in this README yet.
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
 | 1.1 | 695469d | 16 | first signed-off layout | signed off; core tree 354.9 to 357.2 ps, over the 350 ps limit |
 | 1.2 | fb7c6c2 (rebuilt by da4eafc) | 18, 19, 24 | the tree of 83094d3, every target met but the three open items below | `SIGNOFF PASS`, every own check passes |
 | 1.3 | da4eafc | 24 | release 1.2's layout with the prefetch-disable ECO (`CONTROL.prefetch_off`) | `SIGNOFF PASS` for both layouts, every own check passes |
-| 2.0 (revision B) | 1141011 built run 34; eaa953d built run 43 | 27 to 45 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT, and the four RTL mends above | not declared: run 34 (RTL before the mends) passed every check but `record` and `check-views`; run 43 (the mended RTL) failed setup, slew, hold and `record`, every own check passing |
+| 2.0 (revision B) | 1141011 built run 34; eaa953d built run 43; 10a8632 builds run 48 | 27 to 48 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT, the four RTL mends above and the waiting-chain mend | not declared: run 34 (RTL before the mends) passed every check but `record` and `check-views`; run 43 (four mends) failed setup, slew, hold and `record`, every own check passing; run 48 in progress |
 
 Releases 1.2 and 1.3 rebuild from da4eafc: `git checkout da4eafc`, then `make signoff` with
 `PYTHON_EXE` set and an empty `build/` (run 24 took 5 h 39 min on this host and rebuilt release
@@ -55,15 +61,16 @@ passing on both layouts (`runs/24_release_1_3.rst`). Its figures are in the tabl
 
 ### Revision B after the RTL mends (runs 37 to 41)
 
-The RTL, tests and checks at this commit; no layout of this RTL has gone past detailed routing.
+The RTL, tests and checks at this commit; no layout of this RTL has gone past global placement yet (run 48 is being built).
 
 | Item | Limit | Measured | Source |
 |---|---|---|---|
 | Bench cases of the four defects | fail on run 34's RTL, pass on the mend | `case_drain_copy`, `case_far_host_reset` (`reset_core`, `reset_hif`), `case_prefetch_first_page`, `case_merge_while_waiting` (`pressure`): each fails on e9f40c1 and passes on the mended RTL | design review D1 to D4 |
-| Bench | every run passes | 19 of 19 items (12 runs) pass, 184 s; `case_prefetch_hif_reset` now empties the pending table before its jump, so a prefetch is in flight at the reset on every seed (its old stimulus reached that only by chance: e9f40c1 fails it alone for seeds 1, 3, 5 to 9) | `make bench` on d8b6558 |
-| Coverage and mutants | 90%; 85% / 70% | 100% of lines and branches; 29 of 30 (96.7%) and 18 of 20 (90%, one more proved equivalent); survivors 24 (the retry-in-flight term, as before), 96 and 105 (below) | `.ci/run` on d8b6558 |
-| CI time | 20 min | 20 min 5 s on a clean clone of d8b6558 with an empty `HOME`, beside a tree-stage run | `.ci/run` |
-| Protocol models | every run within five minutes, no error | 6 runs pass (longest 123 s, 7 min 14 s in all); 15 plan variants fail as recorded, the count-based drain among them (M9, M10) | `make model`, `make model-plan` |
+| Bench cases of the waiting-chain defect | fail on ff5f096, pass on the mend | `case_issued_page_full_table` and `case_issued_page_answer_race` (`pressure`, both rates): fail on ff5f096 (every table-full round; 23 of 59 answer-race rounds at one rate) and pass on 10a8632 | design review D4 |
+| Bench | every run passes | 19 of 19 items (12 runs) pass, 193 s (`.ci/run` on 10a8632); `case_prefetch_hif_reset` now empties the pending table before its jump, so a prefetch is in flight at the reset on every seed (its old stimulus reached that only by chance: e9f40c1 fails it alone for seeds 1, 3, 5 to 9) | `make bench` on d8b6558 |
+| Coverage and mutants | 90%; 85% / 70% | 100% of lines and branches (4 of 735 points left out); 29 of 30 (96.7%) and 18 of 20 (90%); survivors 24 (the retry-in-flight term, as before), 96 and 106 (below) | `.ci/run` on 10a8632 |
+| CI time | 20 min | 15 min 25 s on a clean clone of 10a8632 with an empty `HOME`, beside the synthesis and placement of run 48 | `.ci/run` |
+| Protocol models | every run within five minutes, no error | 6 runs pass (longest 150 s, 7 min 18 s in all); 17 plan variants fail as recorded, the count-based drain among them (M9, M10); 41 model tests pass | `make model`, `make model-plan`, `make model-test` on the RTL of f1142ad |
 | Crossings, `rst_core_n` | every crossing under an entry whose reason holds | 17 of 17; `other` takes the switch's 3 flops, `reset` the 3 synchronizers (6 crossings) | `signoff run --only crossings` on the mended netlist |
 | Core tree over every sink, SS | 80 ps, 350 ps | run 41 tree stage before its shift step: 52.8 ps, 326.3 / 328.7 / 336.1 ps; run 40 tree stage: 75.3 ps, 348.9 / 351.3 / 357.1 ps (MISS in `reduced` and `shift`); run 39: 96.5 ps, 358.7 to 366.9 ps; run 37 (e9f40c1) global route: 85.6 ps (MISS) | `make check-clock-tree` |
 | Hand-off views, `ats_cpl_ready` | within 3 ps | 1.4 ps at SS and FF on run 38's routed database (4.0 ps on run 34) | views flow on `routed.odb`, run 38 |
@@ -195,10 +202,21 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 Revision B, at this commit:
 
 - Release 2.0 is not declared. Run 43, the first layout of the mended RTL, failed setup
-  (-63.6 ps), slew (473 ps) and hold (-1.1 ps) and `record`; the flow changes that followed are
-  judged at global route only (runs 44 and 45). The post-route round still routes every net again,
-  which lost 94 ps against its own estimate on run 43. Then one `make signoff` from a clean
-  checkout, `signoff run --record` on its layout and a sign-off run that compares them.
+  (-63.6 ps), slew (473 ps) and hold (-1.1 ps) and `record`. The global route and tree-stage
+  changes that followed are judged at global route only (runs 44 and 45), and the threshold-voltage
+  stage on run 43's rerouted database only (run 47). Run 48 (`make signoff` from a clean checkout
+  of 10a8632) is the first layout with all three and with the waiting-chain mend; then
+  `signoff run --record` on its layout and a sign-off run that compares them.
+- The post-route round still routes every net again (94 ps lost against its estimate on run 43).
+  The threshold-voltage stage after it can only speed up cells that are not SLVT yet, flops and
+  clock cells excluded, so a larger loss on paths that are SLVT already stays a miss.
+- A completed entry takes the packets of its page only in the two core cycles before its chain is
+  handed to parking. A packet that looks up later, for example one held longer in the intake FIFO
+  behind replays, hits and can leave ahead of older packets of its page that are still being
+  replayed; the interface leaves the order between a missed packet and later hits free. The bench
+  cases of an issued page leave 1 cycle (reduced rate) and 2 cycles (full rate) of margin to their
+  replay bound in the table-full rounds. A waiting packet of another page in the same bucket can
+  still hold a new miss back, as the interface states.
 - The tree stage now places the macro clock pins as early as 75 ps before its latest flop, so
   every-sink skew reads 64.2 ps at the tree stage and 69.0 ps at global route on run 43's
   placement (51.6 ps on run 43's final layout with a reach of 60 ps), against 80 ps
@@ -207,7 +225,7 @@ Revision B, at this commit:
   out of the clear on a reset of both domains; the clear is redundant while both resets overlap by
   the specified 64 ns, because the tag record and the drain flag are cleared on every edge of that
   overlap, so by that reading it changes no output under legal stimulus (no proof was run). Mutant
-  105 is the change that was mutant 103 before (the flush term of the fill load stuck at 0, the net
+  106 is the change that was mutant 103 before (the flush term of the fill load stuck at 0, the net
   now named by its lookup side, `sweep_start`), whose equivalence `make prove-fill-flush` proves; in
   this draw the sign-off did not set it aside.
 - `make check-views` failed on run 34 (the `ats_cpl_ready` arc 4.0 ps early, its port net detoured
@@ -347,6 +365,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur for `make model`.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock-path slew, utilization, SLVT share, spare reach on the placed and final databases, scan shift, rate switch at zero delay and with the routed delays at SS and FF (beside the sign-off run), four-state reset, hand-off views and their check (run 19 took about 4 h 10 min from an empty build on 15 cores, sharing them with other runs) |
 | `make eco` | the ECO round on the routed database: a port buffer on `tst_se` and hold repair in `shift` (a second pass reads the changed nets unwired), then the `ck_hif` drivers sized at TT on the routed tree and repair in `full` with 30 ps of setup margin and scan flops free to be sized, on extracted parasitics, then the design routed again (about 1 h 25 min) |
+| `make eco-vt` | threshold-voltage swaps after the ECO round, two passes over the three modes on extracted parasitics: a faster flavour for cells of the paths under 10 ps of setup slack, a slower one for cells of the paths under 2 ps of hold slack, then applied to the database without a wire change (about 25 min) |
 | `make rate-switch-sdf` | the rate-switch simulation with the final layout's delays at SS and FF (SDF from `NETSIM_DB`, netlist `NETSIM_NETLIST`), about half an hour a corner; `make signoff` runs both corners |
 | `make views` | the hand-off views of the final database in `build/atp/views`: GDS, LEF, Liberty of `full` and `reduced` at SS and FF, netlist, SPEF, SDC; `make check-views` checks them (both are part of `make signoff` from 685654f) |
 | `make runs/routed.png` | the layout picture of the final database |
