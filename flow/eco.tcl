@@ -1,7 +1,7 @@
 # ECO round on the routed database: incremental repair on extracted parasitics, then the changed nets
 # routed again
 
-# typical corner beside the flow's two, for the ck_hif tree
+# typical corner beside the flow's two, for the clock trees' slew
 rename define_corners define_corners_flow
 proc define_corners {args} {
   define_corners_flow {*}$args typical
@@ -65,10 +65,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# ck_hif drivers sized on the routed tree
+# clock tree drivers sized on the routed trees
 # This runs here, in the last session that still has the routed wires: the incremental global route
-# removes the wires of the nets that it routes again, and a later session would time the ck_hif tree
-# without them (75 ps early at SS on release 1.2's tree).
+# removes the wires of the nets that it routes again, and a later session would time the trees
+# without them (75 ps early at SS on release 1.2's ck_hif tree).
 source flow/eco_clock.tcl
 
 # Only the switch's and the test muxes' gates are freed for repair: the NOR gates and inverters of their

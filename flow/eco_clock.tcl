@@ -1,26 +1,34 @@
-# ck_hif tree drivers sized at TT on the routed wires, in the session of flow/eco.tcl
+# Clock tree drivers sized at TT on the routed wires, in the session of flow/eco.tcl
 set typical [sta::find_scene typical]
 set slow [sta::find_scene slow]
 
-# drivers of the ck_hif tree, walked from its port
-# Every cell that drives a net of the tree is sized, from the test mux's output stage to the leaf
+# drivers of every clock tree, walked from the clock ports
+# Every cell that drives a net of a tree is sized, from the test muxes' output stages to the leaf
 # buffers. Clock gates and sinks are left as they are, and so are the dummy loads, which drive nothing.
+# The rate switch keeps its cells, whose sizes balance the clock's rise and fall.
 set registers {}
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
 }
-set port_pin [sta::get_port_pin [get_ports ck_hif]]
-set tree_pins [list $port_pin]
-set loads [$port_pin connected_pin_iterator]
-while {[$loads has_next]} {
-  set load [$loads next]
-  if {![$load is_top_level_port]} {
-    lappend tree_pins $load
+set port_pins {}
+set tree_pins {}
+set port_nets {}
+foreach port {ck_core ck_eco ck_hif ck_cfg ck_tst} {
+  set port_pin [sta::get_port_pin [get_ports $port]]
+  lappend port_pins $port_pin
+  lappend tree_pins $port_pin
+  set loads [$port_pin connected_pin_iterator]
+  while {[$loads has_next]} {
+    set load [$loads next]
+    if {![$load is_top_level_port]} {
+      lappend tree_pins $load
+      lappend port_nets [get_nets -of_objects $load]
+    }
   }
+  $loads finish
 }
-$loads finish
-set port_net [lsort -unique [lmap pin [lrange $tree_pins 1 end] {get_nets -of_objects $pin}]]
-set nets $port_net
+set port_nets [lsort -unique $port_nets]
+set nets $port_nets
 set drivers {}
 set visited {}
 while {[llength $nets]} {
@@ -39,7 +47,8 @@ while {[llength $nets]} {
         lappend next $output_net
         lappend tree_pins {*}[get_pins -of_objects $output_net]
       }
-      if {[llength $outputs] && ![string match ICG* [get_property $cell ref_name]]} {
+      if {[llength $outputs] && ![string match ICG* [get_property $cell ref_name]]
+          && ![string match u_clock_switch/* $name]} {
         lappend drivers $cell
       }
     }
@@ -93,7 +102,7 @@ proc tree_summary {label} {
       incr over
     }
   }
-  puts [format "eco: ck_hif %s, worst %.1f ps at TT at %s, %d of %d pins over %.0f ps" \
+  puts [format "eco: clock %s, worst %.1f ps at TT at %s, %d of %d pins over %.0f ps" \
     $label $worst $worst_pin $over [llength $::tree_pins] $::clock_slew_limit_ps]
 }
 
@@ -102,7 +111,7 @@ proc tree_summary {label} {
 # at SS between two routes of the same tree.
 set clock_slew_limit_ps 55
 set clock_slew_target_ps 50
-puts "eco: ck_hif tree, [llength $drivers] drivers, [llength $tree_pins] pins"
+puts "eco: clock trees, [llength $drivers] drivers, [llength $tree_pins] pins"
 tree_summary "before sizing"
 
 # slew at TT against SS on the tree
@@ -114,17 +123,17 @@ foreach pin $tree_pins {
   }
 }
 set ratios [lsort -real $ratios]
-puts [format "eco: ck_hif slew at TT over SS, %.2f to %.2f, median %.2f, over %d pins" \
+puts [format "eco: clock slew at TT over SS, %.2f to %.2f, median %.2f, over %d pins" \
   [lindex $ratios 0] [lindex $ratios end] [lindex $ratios [expr {[llength $ratios] / 2}]] [llength $ratios]]
 
 # larger masters of a cell's own kind, narrowest first
-# Buffers come from the clock buffers of the tree stage. Other cells keep their function and threshold
+# Buffers come from the clock buffers of the tree stage, with the BUFx24 that it upsizes to. Other cells keep their function and threshold
 # voltage (INVx8 to INVx11 and INVx13, OR2x4 to OR2x6), within the masters that repair may use.
 proc larger_masters {master} {
   set candidates {}
   set name [$master getName]
   if {[string match BUF* $name]} {
-    foreach buffer $::clock_buffers {
+    foreach buffer [concat $::clock_buffers BUFx24_ASAP7_75t_SL] {
       lappend candidates [[ord::get_db] findMaster $buffer]
     }
   } elseif {[regexp {^([A-Z0-9]+)x[0-9]+f?_(ASAP7_75t_[A-Z]+)$} $name -> kind vt]} {
@@ -209,8 +218,8 @@ proc free_origin {inst master} {
 # sizing
 # Each driver over the target takes one step up in a round, from the port toward the leaves, until no
 # round changes anything. A step stands only if its own stage improves and the stage that drives it
-# stays within the target or no worse than before (a larger input loads it): the port net of ck_hif has
-# no driver of ours to make up for that.
+# stays within the target or no worse than before (a larger input loads it): the port nets have no
+# driver of ours to make up for that.
 set resized {}
 for {set round 0} {$round < 6} {incr round} {
   set changed 0
@@ -246,7 +255,7 @@ for {set round 0} {$round < 6} {incr round} {
       set stage_after [stage_slew $cell output $typical]
       set above_after [stage_slew $cell input $typical]
       if {$stage_after < $stage_before - 0.5 && $above_after <= max($clock_slew_target_ps, $above + 0.05)} {
-        puts [format "eco: ck_hif %s %s -> %s, stage %.1f -> %.1f ps at TT (%.1f -> %.1f at SS), stage above %.1f -> %.1f ps" \
+        puts [format "eco: clock %s %s -> %s, stage %.1f -> %.1f ps at TT (%.1f -> %.1f at SS), stage above %.1f -> %.1f ps" \
           [get_full_name $cell] [$old_master getName] [$master getName] $stage_before $stage_after $before_slow \
           [stage_slew $cell output $slow] $above $above_after]
         lappend resized [$inst getName]
@@ -279,14 +288,17 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$changed} break
 }
 dict for {name text} $stuck {
-  puts "eco: ck_hif $name $text"
+  puts "eco: clock $name $text"
 }
-set port_stage 0.0
-foreach pin [concat $port_pin [get_pins -of_objects $port_net]] {
-  set port_stage [expr {max($port_stage, [pin_slew $pin $typical])}]
+foreach port_pin $port_pins {
+  set port_stage 0.0
+  foreach pin [concat $port_pin [get_pins -of_objects [get_nets -of_objects $port_pin]]] {
+    set port_stage [expr {max($port_stage, [pin_slew $pin $typical])}]
+  }
+  if {$port_stage > $clock_slew_target_ps} {
+    puts [format "eco: clock port net of %s, stage %.1f ps at TT, driven from outside the block" \
+      [get_full_name $port_pin] $port_stage]
+  }
 }
-if {$port_stage > $clock_slew_target_ps} {
-  puts [format "eco: ck_hif port net, stage %.1f ps at TT, driven from outside the block" $port_stage]
-}
-puts "eco: ck_hif, [llength [lsort -unique $resized]] drivers resized"
+puts "eco: clock, [llength [lsort -unique $resized]] drivers resized"
 tree_summary "after sizing"

@@ -54,16 +54,20 @@ $(BUILD)/eco.odb: $(call stamp,$(BUILD)/routed.odb flow/eco_shift.tcl flow/eco.t
 	  grep "^eco: " $(LOGS)/eco_route.log; \
 	fi
 
-# threshold-voltage swaps on the rerouted database, chosen mode by mode in two passes over the three
-# modes, then applied
+# threshold-voltage swaps on the rerouted database, chosen mode by mode in up to two passes over the
+# three modes (the second only after a change in the first), then applied
 $(BUILD)/eco_vt.odb: $(call stamp,$(BUILD)/eco.odb flow/eco_vt.tcl flow/eco_vt_apply.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS))
-	@rm -f $@ $(BUILD)/reports/eco_vt_swaps.txt
+	@rm -f $@ $(BUILD)/reports/eco_vt_swaps.txt $(LOGS)/eco_vt_*.log
 	@mkdir -p $(LOGS)
-	@for pass in 1 2; do for mode in $(MODES); do \
-	  MODE=$$mode $(OPENROAD) flow/eco_vt.tcl > $(LOGS)/eco_vt_$${pass}_$$mode.log 2>&1 \
-	    || { tail -20 $(LOGS)/eco_vt_$${pass}_$$mode.log; exit 1; }; \
-	  grep "^vt: .*after\|^vt: .*violations" $(LOGS)/eco_vt_$${pass}_$$mode.log; \
-	done; done
+	@for pass in 1 2; do \
+	  for mode in $(MODES); do \
+	    MODE=$$mode $(OPENROAD) flow/eco_vt.tcl > $(LOGS)/eco_vt_$${pass}_$$mode.log 2>&1 \
+	      || { tail -20 $(LOGS)/eco_vt_$${pass}_$$mode.log; exit 1; }; \
+	    grep "^vt: .*after\|^vt: .*violations" $(LOGS)/eco_vt_$${pass}_$$mode.log; \
+	  done; \
+	  unchanged=$$(cat $(LOGS)/eco_vt_$${pass}_*.log | grep -c "^vt: .*, 0 changed in this mode"); \
+	  if [ "$$unchanged" -eq 3 ]; then break; fi; \
+	done
 	$(call backend_stage,,flow/eco_vt_apply.tcl,eco_vt_apply)
 	@grep "^vt: " $(LOGS)/eco_vt_apply.log
 
