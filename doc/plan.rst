@@ -2168,8 +2168,13 @@ setup and hold paths to another threshold-voltage flavour without changing a
 wire; on run 43's rerouted database it reached +3.0 ps of setup at SS and
 +3.1 ps of hold at FF with 159 swaps (run 47). The merge unit now keeps the
 packets of a page with an issued entry behind that entry while packets of
-other pages wait (rule 3). Release 2.0 waits for a clean run of the head that
-passes sign-off, with its figures recorded.
+other pages wait (rule 3). Run 48, the layout of that RTL from a clean
+checkout, passes sign-off with 13.6 ps of setup at SS and 5.4 ps of hold at FF,
+but five inner pins of the core tree read up to 58.5 ps at TT against the own
+55 ps clock-path slew limit, on a trunk net of about 75 um from the rate
+switch to four BUFx24. A larger driver gains 0.7 ps there (run 49), so the
+tree stage has to shorten or split that trunk. Release 2.0 waits for that and
+for a clean run of the head with its figures recorded.
 
 These points are open:
 

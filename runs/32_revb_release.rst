@@ -183,3 +183,73 @@ capacitance violations are the same before and after the swaps.
 The stage now runs after the post-route round (``make eco-vt``), and the finish stage reads its
 database. Run 47 is not a release: its layout is run 43's with the swaps, and the swaps cover only
 what the rerouting lost there.
+
+Run 48: ``make signoff`` from a clean checkout of 10a8632
+--------------------------------------------------------
+
+A clean clone of 10a8632 (the waiting-chain mend and the threshold-voltage stage) with an empty
+build folder, an empty ``HOME`` and only ``PATH`` and ``PYTHON_EXE`` ran ``make signoff`` (flow 4
+threads, routing 12, sign-off 8). Synthesis gave 55,379 cells (run 43: 53,024). The tree stage and
+global route passed ``make check-clock-tree`` on copies of their databases: 332.0 / 333.4 / 339.0 ps
+of insertion and 56.9 ps over every sink at the tree stage, 327.8 / 329.0 / 334.3 ps and 58.3 ps at
+global route, 700.1 mm without overflow.
+
+.. code-block:: text
+
+   route: global full wns 0.0 tns 0.0 hold 10.0        (+20.4 ps on the estimate)
+   route: detailed, 0 router violations left           (53 min)
+   eco: shift before wns 0.0 hold -2.0
+   eco: before wns -34.4 tns -499.9 hold 5.6
+   eco: 1449 nets changed in both modes
+   eco: detailed, 0 router violations left
+   eco: after wns 0.0 tns 0.0 hold 7.3                 (+13.6 ps)
+   vt: full, before wns 13.6 hold 7.3, 0 swaps read, 0 slew and capacitance violations
+   vt: 0 swaps applied
+
+The post-route round started 13.6 ps nearer zero than run 43's and ended at +13.6 ps after the
+reroute, so the threshold-voltage stage had nothing to do. The sign-off run passed every check but
+``record``, whose figures were still run 35's (cells 55,379 against 52,534, wire 575.6 against
+518.1 mm, timed endpoints 70,833 against 68,786, excepted endpoints 817 against 831). At SS setup
+is met by 13.6 ps, and hold by 5.4 ps at FF. A ``signoff run --record`` on the same layout wrote the
+new figures and reported ``SIGNOFF PASS``, 28 passed.
+
+The own checks: the tree check passes (core insertion 335.7 / 337.8 / 343.3 ps at SS, 62.3 ps over
+every sink in ``full`` and 62.2 ps in ``shift``), utilization 55.2% (54.8% without spares), SLVT
+13.0% of cells, the scan shift of all 8 chains and the four-state reset pass. The clock-path slew
+check fails:
+
+.. code-block:: text
+
+   clock_slew: full typical core ck_core worst 58.5 ps at clkbuf_slow_63/A over 11631 pins, sinks 37.7 ps at u_context/u_ram_hi/u_macro/rclk, limit 55.0 ps (own): MISS at 5 of 11631 pins, 0 of them sinks
+   clock_slew:   58.5 ps at clkbuf_slow_63/A (inner)
+   clock_slew:   58.0 ps at clkbuf_slow_43/A (inner)
+   clock_slew:   56.6 ps at clkbuf_slow_2/A (inner)
+   clock_slew:   55.8 ps at clkbuf_0_clk_regs/A (inner)
+   clock_slew:   55.5 ps at clkbuf_1_0_0_clk/A (inner)
+
+Four of the pins are the loads of ``clk_regs``, which runs about 75 um from
+``clkbuf_regs_1_ck_core`` (BUFx16f, beside the rate switch at the south edge) to four BUFx24 near
+the middle of the core; the fifth is on ``clknet_0_clk`` (about 100 um). At global route the same
+check passed, so detailed routing made these trunks slower than their estimate. The post-route
+round sized only the ``ck_hif`` drivers.
+
+Run 49: every tree's drivers sized in the post-route round (in progress)
+------------------------------------------------------------------------
+
+The post-route round now sizes the drivers of every clock tree on the routed wires, and a trunk
+driver with no free site beside it takes a BUFx24 all the same and is moved by the round's detailed
+placement (f0d2bd7). Run 49 started from run 48's routed database (the stages before it have the
+same inputs). Its sizing on that database:
+
+.. code-block:: text
+
+   eco: clock before sizing, worst 58.1 ps at TT at clkbuf_slow_63/A, 4 of 11862 pins over 55 ps
+   eco: clock clkbuf_regs_1_ck_core BUFx16f_ASAP7_75t_SL -> BUFx24_ASAP7_75t_SL, stage 58.1 -> 57.4 ps at TT (59.7 -> 58.0 at SS), stage above 12.4 -> 12.4 ps
+   eco: clock clkbuf_0_clk BUFx16f_ASAP7_75t_SL -> BUFx24_ASAP7_75t_SL, stage 54.7 -> 53.7 ps at TT (56.8 -> 55.3 at SS), stage above 12.4 -> 12.4 ps
+   eco: clock clkbuf_0_hif_clk BUFx16f_ASAP7_75t_SL -> BUFx24_ASAP7_75t_SL, stage 54.7 -> 53.8 ps at TT (56.8 -> 55.2 at SS), stage above 12.8 -> 12.8 ps
+   eco: clock after sizing, worst 57.4 ps at TT at clkbuf_slow_63/A, 3 of 11862 pins over 55 ps
+
+A larger driver takes ``clk_regs`` down by only 0.7 ps, so that net's slew is set by its wire and
+its four BUFx24 loads, not by its driver. Sizing alone will not close it: the trunk needs its
+loads closer to the driver, a shorter or wider route, or smaller loads, which belongs to the tree
+stage. Run 49 goes on to the reroute and sign-off so that its figures are known.

@@ -7,13 +7,26 @@ the translation returns, and hands the DMA engine one write command per packet. 
 the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0 GHz (SS, 0.63 V,
 100 C) with nine SRAM macros, five clocks and three modes (`full`, `reduced`, `shift`).
 
-![Final layout of run 34 (revision B): standard cells in grey, clock tree buffers and gates in orange, spare cells in green, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
+![Final layout of run 48 (revision B): standard cells in grey, clock tree buffers and gates in orange, spare cells in green, the nine macros in blue along the north edge, pins in red (fillers not drawn)](runs/routed.png)
 
 ## Status
 
-**Release 1.3 is the signed-off release. Revision B (release 2.0) is not declared: its one full
-layout of the mended RTL (run 43) failed sign-off, and the layout of this commit's RTL (run 48) is
-being built.**
+**Release 1.3 is the signed-off release. Revision B (release 2.0) is not declared: run 48, the
+layout of 10a8632 from a clean checkout, passes sign-off (`SIGNOFF PASS` with its figures recorded)
+but misses the own clock-path slew limit at five inner pins of the core tree (58.5 ps at TT against
+55 ps).**
+
+Run 48 (`runs/32_revb_release.rst`) met setup by 13.6 ps at SS and hold by 5.4 ps at FF in every
+mode, with no slew, capacitance, DRC or LVS error; every sign-off check passed but `record`, which
+still held run 35's figures, and `signoff run --record` on the same layout then reported
+`SIGNOFF PASS` (28 passed). Its own checks pass (core tree 335.7 / 337.8 / 343.3 ps of insertion,
+62.3 ps over every sink, utilization 55.2%, SLVT 13.0%, scan shift, four-state reset) except the
+clock-path slew check: the trunk net `clk_regs` runs about 75 um from its BUFx16f driver beside the
+rate switch to four BUFx24 loads and reads 58.5 ps at TT. The post-route round now sizes the drivers
+of every tree (f0d2bd7), but a BUFx24 there gains only 0.7 ps (run 49, in progress), so the trunk
+has to be shortened or split at the tree stage. The recorded figures of run 48 are not committed,
+since the next layout will differ. The rate-switch simulations with run 48's routed delays and the
+hand-off views check had not finished at this commit.
 
 Run 43 is `make signoff` from a clean checkout of eaa953d (the RTL with the four mends of the ATS
 drain, the ATS ports under `rst_hif_n`, the 2 MB prefetch match and the merge into an issued entry).
@@ -36,14 +49,14 @@ while its page may be pending, a retry stays at the head while a completed entry
 replays, and a completed entry takes packets of its page in the two cycles before its chain is
 handed to parking. Two bench cases from the interface specification (`case_issued_page_full_table`
 and `case_issued_page_answer_race`) fail on ff5f096 and pass now. Run 48, `make signoff` from a
-clean checkout of 10a8632, carries this RTL and the new stage; its result is not in this README yet.
+clean checkout of 10a8632, carries this RTL and the new stage (above).
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
 | 1.1 | 695469d | 16 | first signed-off layout | signed off; core tree 354.9 to 357.2 ps, over the 350 ps limit |
 | 1.2 | fb7c6c2 (rebuilt by da4eafc) | 18, 19, 24 | the tree of 83094d3, every target met but the three open items below | `SIGNOFF PASS`, every own check passes |
 | 1.3 | da4eafc | 24 | release 1.2's layout with the prefetch-disable ECO (`CONTROL.prefetch_off`) | `SIGNOFF PASS` for both layouts, every own check passes |
-| 2.0 (revision B) | 1141011 built run 34; eaa953d built run 43; 10a8632 builds run 48 | 27 to 48 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT, the four RTL mends above and the waiting-chain mend | not declared: run 34 (RTL before the mends) passed every check but `record` and `check-views`; run 43 (four mends) failed setup, slew, hold and `record`, every own check passing; run 48 in progress |
+| 2.0 (revision B) | 1141011 built run 34; eaa953d built run 43; 10a8632 built run 48 | 27 to 49 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT, the four RTL mends above and the waiting-chain mend | not declared: run 34 (RTL before the mends) passed every check but `record` and `check-views`; run 43 (four mends) failed setup, slew, hold and `record`, every own check passing; run 48 (every mend) passes sign-off and misses the own clock-path slew limit |
 
 Releases 1.2 and 1.3 rebuild from da4eafc: `git checkout da4eafc`, then `make signoff` with
 `PYTHON_EXE` set and an empty `build/` (run 24 took 5 h 39 min on this host and rebuilt release
@@ -61,7 +74,7 @@ passing on both layouts (`runs/24_release_1_3.rst`). Its figures are in the tabl
 
 ### Revision B after the RTL mends (runs 37 to 41)
 
-The RTL, tests and checks at this commit; no layout of this RTL has gone past global placement yet (run 48 is being built).
+The RTL, tests and checks at this commit; run 48 is its layout.
 
 | Item | Limit | Measured | Source |
 |---|---|---|---|
@@ -201,13 +214,13 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 
 Revision B, at this commit:
 
-- Release 2.0 is not declared. Run 43, the first layout of the mended RTL, failed setup
-  (-63.6 ps), slew (473 ps) and hold (-1.1 ps) and `record`. The global route and tree-stage
-  changes that followed are judged at global route only (runs 44 and 45), and the threshold-voltage
-  stage on run 43's rerouted database only (run 47). Run 48 (`make signoff` from a clean checkout
-  of 10a8632) is the first layout with all three and with the waiting-chain mend; then
-  `signoff run --record` on its layout and a sign-off run that compares them.
-- The post-route round still routes every net again (94 ps lost against its estimate on run 43).
+- Release 2.0 is not declared. Run 48 passes sign-off but misses the own clock-path slew limit of
+  55 ps at TT at five inner pins of the core tree (58.5 ps at worst, on the trunk net `clk_regs`).
+  Sizing the trunk's driver in the post-route round gains 0.7 ps (run 49), so the tree stage must
+  shorten or split that trunk; then one `make signoff` from a clean checkout, `signoff run
+  --record` on its layout and a sign-off run that compares them.
+- The post-route round still routes every net again (94 ps lost against its estimate on run 43,
+  13.6 ps gained on run 48).
   The threshold-voltage stage after it can only speed up cells that are not SLVT yet, flops and
   clock cells excluded, so a larger loss on paths that are SLVT already stays a miss.
 - A completed entry takes the packets of its page only in the two core cycles before its chain is
