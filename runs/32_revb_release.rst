@@ -227,6 +227,18 @@ check fails:
    clock_slew:   55.8 ps at clkbuf_0_clk_regs/A (inner)
    clock_slew:   55.5 ps at clkbuf_1_0_0_clk/A (inner)
 
+The hand-off views and their check pass, and so does the spare reach. The rate-switch netlist
+simulations fail: at zero delay the run passed its 900 s limit, and with the routed delays at SS
+and FF the outputs turn unknown at about 65 us:
+
+.. code-block:: text
+
+   rate: ERROR at 65372000 ps: dsc_credit is unknown
+   rate: descriptors 16 opens and 32 packets sent, 0 packets out in full (0 in two parts), 0 commands, 16 ATS requests
+   rate: STAT_DESC 48, STAT_CMD x, core cycles 111414, simulated 146833 ns
+
+They passed on run 43's netlist, before the waiting-chain mend. The cause is not found yet.
+
 Four of the pins are the loads of ``clk_regs``, which runs about 75 um from
 ``clkbuf_regs_1_ck_core`` (BUFx16f, beside the rate switch at the south edge) to four BUFx24 near
 the middle of the core; the fifth is on ``clknet_0_clk`` (about 100 um). At global route the same

@@ -14,7 +14,7 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 **Release 1.3 is the signed-off release. Revision B (release 2.0) is not declared: run 48, the
 layout of 10a8632 from a clean checkout, passes sign-off (`SIGNOFF PASS` with its figures recorded)
 but misses the own clock-path slew limit at five inner pins of the core tree (58.5 ps at TT against
-55 ps).**
+55 ps), and its rate-switch netlist simulations fail.**
 
 Run 48 (`runs/32_revb_release.rst`) met setup by 13.6 ps at SS and hold by 5.4 ps at FF in every
 mode, with no slew, capacitance, DRC or LVS error; every sign-off check passed but `record`, which
@@ -25,8 +25,13 @@ clock-path slew check: the trunk net `clk_regs` runs about 75 um from its BUFx16
 rate switch to four BUFx24 loads and reads 58.5 ps at TT. The post-route round now sizes the drivers
 of every tree (f0d2bd7), but a BUFx24 there gains only 0.7 ps (run 49, in progress), so the trunk
 has to be shortened or split at the tree stage. The recorded figures of run 48 are not committed,
-since the next layout will differ. The rate-switch simulations with run 48's routed delays and the
-hand-off views check had not finished at this commit.
+since the next layout will differ. The hand-off views and their check and the spare reach pass on
+run 48. The rate-switch netlist simulation fails on run 48's netlist: at zero delay it ran past its
+900 s limit, and with the routed delays at SS and FF `dsc_credit` and then `dma_valid` turn unknown
+at about 65 us, after 32 packets were sent and 16 ATS requests made but no command left. The same
+simulation passed on run 43's netlist, so the cause lies in the waiting-chain mend's logic under
+four-state simulation; whether a register without reset is read before it is written, or the gates
+only show X pessimism, is not known yet.
 
 Run 43 is `make signoff` from a clean checkout of eaa953d (the RTL with the four mends of the ATS
 drain, the ATS ports under `rst_hif_n`, the 2 MB prefetch match and the merge into an issued entry).
@@ -215,7 +220,8 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 Revision B, at this commit:
 
 - Release 2.0 is not declared. Run 48 passes sign-off but misses the own clock-path slew limit of
-  55 ps at TT at five inner pins of the core tree (58.5 ps at worst, on the trunk net `clk_regs`).
+  55 ps at TT at five inner pins of the core tree (58.5 ps at worst, on the trunk net `clk_regs`),
+  and its rate-switch netlist simulations fail (outputs unknown, no command out; see Status).
   Sizing the trunk's driver in the post-route round gains 0.7 ps (run 49), so the tree stage must
   shorten or split that trunk; then one `make signoff` from a clean checkout, `signoff run
   --record` on its layout and a sign-off run that compares them.
