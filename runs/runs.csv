@@ -77,7 +77,7 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 39,"1312ea7 (every RTL mend, every-sink check, macro gate hold-back), clean folder",global route,full,-0.7,-0.002,10.0,0,n/a,7723.9,51.2,53024,54689,"tree stage misses: insertion 358.7 / 361.1 / 366.9 ps at SS, flops 273.6 to 358.7 ps, 96.5 ps over every sink, 94.1 ps slew at TT at clkbuf_leaf_67_clk_regs/A; global route 672.6 mm without overflow (runs/31_revb_mends.rst)"
 40,"f2bb6d9 (tree stage: stray flops to their leaf, single-load repeaters, macros within 60 ps of the latest flop) on run 39's placement",clock tree,full,0.0,0.0,8.8,n/a,n/a,,,53024,54689,"core tree 348.9 / 351.3 / 357.1 ps at SS (MISS in reduced and shift), flops 273.6 to 348.9 ps, 75.3 ps over every sink, worst clock pin 49.5 ps at TT (runs/31_revb_mends.rst)"
 41,"run 40's tree stage without the single-load repeater, double width on nets to clock gates, on run 39's placement",clock tree (before the shift step),full,0.0,0.0,8.7,n/a,n/a,,,53024,54689,"core tree 326.3 / 328.7 / 336.1 ps at SS, flops 273.5 to 326.3 ps, 52.8 ps over every sink, worst clock pin 49.6 ps at TT; shift step, routing not judged (runs/31_revb_mends.rst)"
-42,eaa953d (run 41's tree stage with its shift step) on run 39's placement,global route,full,-17.4,-0.223,10.0,0,n/a,,,53024,,"shift step 120 hold buffers, shift wns 0.0 hold 10.0; core tree at the tree stage 326.4 / 328.9 / 334.7 ps at SS, 52.9 ps over every sink (the ck_tst line over all trees 52.9 ps); after global route 327.0 / 329.2 / 335.1 ps, 53.9 ps over every sink, clock-path slew within 55 ps at TT; global route 675.8 mm without overflow; worst path pf[48]_reg to u_merge/state[4][1]_reg through a placement buffer 66 um from its 18 loads (runs/32_revb_release.rst)"
+42,"eaa953d (run 41's tree stage with its shift step) on run 39's placement",global route,full,-17.4,-0.223,10.0,0,n/a,,,53024,,"shift step 120 hold buffers, shift wns 0.0 hold 10.0; core tree at the tree stage 326.4 / 328.9 / 334.7 ps at SS, 52.9 ps over every sink (the ck_tst line over all trees 52.9 ps); after global route 327.0 / 329.2 / 335.1 ps, 53.9 ps over every sink, clock-path slew within 55 ps at TT; global route 675.8 mm without overflow; worst path pf[48]_reg to u_merge/state[4][1]_reg through a placement buffer 66 um from its 18 loads (runs/32_revb_release.rst)"
 43,eaa953d (make signoff from a clean checkout with an empty build and HOME),final and sign-off,full,-63.6,-2.919,-1.1 (FF),0,0 router violations,8704.1,54.2,53024,62109 (61009 without spares),"netlist, placement and tree equal to run 42's; post-route round from -48.0 ps, repaired to +30.1 ps on its estimate, then every net routed again; SIGNOFF FAIL with 26 passed: slack (123 endpoints, worst from way 3's read data), electrical (37 pins over the slew limit on two placement-buffer nets, up to 473 ps), record; every own check passes, core tree 325.3 / 328.1 / 333.1 ps at SS and 51.6 ps over every sink (runs/32_revb_release.rst)"
 44,744e459's flow/route.tcl on run 43's tree database,global route,full,0.0 (+20.1 worst slack),0.0,10.0,0,n/a,,,53024,,"two rounds of design and timing repair with 20 ps of setup margin: 14 slew misses left by the first round mended by the second, no pin over the slew limit (run 43: 61 pins, up to 530 ps); 78 cells and 11.8 um2 more (runs/32_revb_release.rst)"
 45,744e459's flow/cts.tcl (macro reach 75 ps) and flow/route.tcl on run 43's placement,global route,full,0.0 (+19.9 worst slack),0.0,10.0,0,n/a,,,53024,,"5 macro hold-back buffers instead of 8; every sink 64.2 ps at the tree stage and 69.0 ps at global route (macro pins 257.8 to 287.5 ps, flops to 326.8 ps), insertion 326.4 / 326.8 ps at SS; 670.6 mm (runs/32_revb_release.rst)"
