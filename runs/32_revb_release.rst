@@ -245,8 +245,8 @@ the middle of the core; the fifth is on ``clknet_0_clk`` (about 100 um). At glob
 check passed, so detailed routing made these trunks slower than their estimate. The post-route
 round sized only the ``ck_hif`` drivers.
 
-Run 49: every tree's drivers sized in the post-route round (in progress)
-------------------------------------------------------------------------
+Run 49: every tree's drivers sized in the post-route round (stopped)
+--------------------------------------------------------------------
 
 The post-route round now sizes the drivers of every clock tree on the routed wires, and a trunk
 driver with no free site beside it takes a BUFx24 all the same and is moved by the round's detailed
@@ -264,4 +264,4 @@ same inputs). Its sizing on that database:
 A larger driver takes ``clk_regs`` down by only 0.7 ps, so that net's slew is set by its wire and
 its four BUFx24 loads, not by its driver. Sizing alone will not close it: the trunk needs its
 loads closer to the driver, a shorter or wider route, or smaller loads, which belongs to the tree
-stage. Run 49 goes on to the reroute and sign-off so that its figures are known.
+stage. Run 49 was stopped in its reroute once these figures were known.

@@ -23,7 +23,7 @@ still held run 35's figures, and `signoff run --record` on the same layout then 
 62.3 ps over every sink, utilization 55.2%, SLVT 13.0%, scan shift, four-state reset) except the
 clock-path slew check: the trunk net `clk_regs` runs about 75 um from its BUFx16f driver beside the
 rate switch to four BUFx24 loads and reads 58.5 ps at TT. The post-route round now sizes the drivers
-of every tree (f0d2bd7), but a BUFx24 there gains only 0.7 ps (run 49, in progress), so the trunk
+of every tree (f0d2bd7), but a BUFx24 there gains only 0.7 ps (run 49), so the trunk
 has to be shortened or split at the tree stage. The recorded figures of run 48 are not committed,
 since the next layout will differ. The hand-off views and their check and the spare reach pass on
 run 48. The rate-switch netlist simulation fails on run 48's netlist: at zero delay it ran past its
