@@ -229,7 +229,7 @@ check fails:
 
 The hand-off views and their check pass, and so does the spare reach. The rate-switch netlist
 simulations fail: at zero delay the run passed its 900 s limit, and with the routed delays at SS
-and FF the outputs turn unknown at about 65 us:
+and FF the outputs turn unknown at 653.7 ns (the testbench prints its time in units of 10 fs):
 
 .. code-block:: text
 
@@ -237,7 +237,11 @@ and FF the outputs turn unknown at about 65 us:
    rate: descriptors 16 opens and 32 packets sent, 0 packets out in full (0 in two parts), 0 commands, 16 ATS requests
    rate: STAT_DESC 48, STAT_CMD x, core cycles 111414, simulated 146833 ns
 
-They passed on run 43's netlist, before the waiting-chain mend. The cause is not found yet.
+They passed on run 43's netlist, before the waiting-chain mend. A four-state RTL simulation with the
+same testbench fails the same way: ``retry_held`` in the parking unit has no reset, the merge unit
+now reads it every cycle through ``head_match``, and once the table is full the first retry turns
+``retry_full`` unknown for good. Loaded with fixed values after reset (all zeros, all ones and one
+pattern), the unchanged RTL passes.
 
 Four of the pins are the loads of ``clk_regs``, which runs about 75 um from
 ``clkbuf_regs_1_ck_core`` (BUFx16f, beside the rate switch at the south edge) to four BUFx24 near

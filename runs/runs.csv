@@ -83,5 +83,5 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 45,744e459's flow/cts.tcl (macro reach 75 ps) and flow/route.tcl on run 43's placement,global route,full,0.0 (+19.9 worst slack),0.0,10.0,0,n/a,,,53024,,"5 macro hold-back buffers instead of 8; every sink 64.2 ps at the tree stage and 69.0 ps at global route (macro pins 257.8 to 287.5 ps, flops to 326.8 ps), insertion 326.4 / 326.8 ps at SS; 670.6 mm (runs/32_revb_release.rst)"
 46,"post-route round with extraction in sessions of its own and only the changed nets unwired, on a copy of run 43's routed database",detailed route (stopped),full,,,,,16794 after the first iteration,,,53024,,"repair as run 43 (before -48.0 ps, 878 nets changed); the router worked the whole die and stopped with DRT-1231 on an unchanged neighbour's pin; with 8,287 neighbour nets unwired, 16,794 violations after the first iteration, then killed by the out-of-memory killer beside a CI run; no result, flow unchanged (runs/32_revb_release.rst)"
 47,threshold-voltage swap stage (flow/eco_vt.tcl) on a copy of run 43's eco.odb,final and sign-off,full,+3.0 (worst slack),0.0,+3.1 (FF),0,0 router violations (no wire changed),,,53024,,"159 cells one or two flavours faster or slower (104 to LVT, 55 to SLVT), flops and clock cells kept; sign-off on the finished layout: slack 66 of 66, lvs, drc, equiv, gatesim pass; electrical fails on run 43's 37 slew pins, which the stage does not touch (runs/32_revb_release.rst)"
-48,10a8632 (make signoff from a clean checkout with an empty build and HOME),final and sign-off,full,+13.6 (worst slack),0.0,+5.4 (FF),0,0 router violations,9035.3,55.2,55379,64971 (63871 without spares),"post-route round from -34.4 ps to +13.6 ps after the reroute, threshold-voltage stage 0 swaps; sign-off passes every check but record (run 35's figures), then SIGNOFF PASS with --record; own checks pass but the clock-path slew check and the rate-switch netlist simulations (outputs unknown at about 65 us, no command out; zero-delay run past 900 s): 5 inner core-tree pins at 55.5 to 58.5 ps at TT against 55 ps (trunk nets clk_regs and clknet_0_clk); core tree 335.7 / 337.8 / 343.3 ps, 62.3 ps over every sink (runs/32_revb_release.rst)"
+48,10a8632 (make signoff from a clean checkout with an empty build and HOME),final and sign-off,full,+13.6 (worst slack),0.0,+5.4 (FF),0,0 router violations,9035.3,55.2,55379,64971 (63871 without spares),"post-route round from -34.4 ps to +13.6 ps after the reroute, threshold-voltage stage 0 swaps; sign-off passes every check but record (run 35's figures), then SIGNOFF PASS with --record; own checks pass but the clock-path slew check and the rate-switch netlist simulations (outputs unknown at 653.7 ns, no command out; zero-delay run past 900 s; retry_held without reset read by head_match): 5 inner core-tree pins at 55.5 to 58.5 ps at TT against 55 ps (trunk nets clk_regs and clknet_0_clk); core tree 335.7 / 337.8 / 343.3 ps, 62.3 ps over every sink (runs/32_revb_release.rst)"
 49,f0d2bd7's post-route round on run 48's routed database,post-route round (stopped in the reroute),full,,,,,,,,55379,,"every tree's drivers sized on the routed wires: three trunk drivers to BUFx24, clk_regs 58.1 -> 57.4 ps at TT, the net wire-bound (runs/32_revb_release.rst)"

@@ -28,33 +28,14 @@ has to be shortened or split at the tree stage. The recorded figures of run 48 a
 since the next layout will differ. The hand-off views and their check and the spare reach pass on
 run 48. The rate-switch netlist simulation fails on run 48's netlist: at zero delay it ran past its
 900 s limit, and with the routed delays at SS and FF `dsc_credit` and then `dma_valid` turn unknown
-at about 65 us, after 32 packets were sent and 16 ATS requests made but no command left. The same
-simulation passed on run 43's netlist, so the cause lies in the waiting-chain mend's logic under
-four-state simulation; whether a register without reset is read before it is written, or the gates
-only show X pessimism, is not known yet.
-
-Run 43 is `make signoff` from a clean checkout of eaa953d (the RTL with the four mends of the ATS
-drain, the ATS ports under `rst_hif_n`, the 2 MB prefetch match and the merge into an issued entry).
-It ended `SIGNOFF FAIL` with 26 checks passed: setup -63.6 ps at SS (123 endpoints, the worst from
-way 3's read data), 37 pins over the slew limit on two placement-buffer nets (up to 473 ps), hold
--1.1 ps at FF on one scan input, and `record`. Every own check passed on that layout, the core tree
-with 325.3 / 328.1 / 333.1 ps of insertion and 51.6 ps over every sink at SS. The flow was changed
-for the causes found (`runs/32_revb_release.rst`): global route now repairs in two rounds with
-20 ps of setup margin, and the tree stage holds a macro back only while it is more than 75 ps ahead
-of the latest flop (runs 44 and 45: +19.9 ps at global route on its estimate, no slew miss, 69.0 ps
-over every sink). A new stage after the post-route round swaps cells of the setup and hold paths to
-another threshold-voltage flavour, which changes no wire: on run 43's rerouted database 159 swaps
-took setup from -63.6 to +3.0 ps at SS and hold from -1.1 to +3.1 ps at FF, and the sign-off run
-on that layout passed `slack`, `lvs` and `drc` (run 47; `electrical` still failed on run 43's slew
-nets, which the new global route repairs).
-
-The merge unit now also keeps packets of a page with an issued entry behind that entry while a
-packet of another page waits: they park behind the entry, the head of the waiting chain retries
-while its page may be pending, a retry stays at the head while a completed entry of its page
-replays, and a completed entry takes packets of its page in the two cycles before its chain is
-handed to parking. Two bench cases from the interface specification (`case_issued_page_full_table`
-and `case_issued_page_answer_race`) fail on ff5f096 and pass now. Run 48, `make signoff` from a
-clean checkout of 10a8632, carries this RTL and the new stage (above).
+at 653.7 ns, after 32 packets were sent but before any command left. A four-state simulation of the
+RTL with the same testbench shows the same: the parking unit's retry word (`retry_held`) has no
+reset, and since the waiting-chain mend the merge unit reads it every cycle to decide whether the
+head of the waiting chain may retry, so with the table full the first retry turns `retry_full`
+unknown. With the word loaded with fixed values after reset (three values tried) the unchanged RTL
+passes, because a retry offered on a stale word is sent back to the head; the RTL still reads an
+uninitialized register, and the mend (a reset on that word, or the match qualified by a held retry)
+is not in the RTL yet. The four-state reset check runs without traffic and so cannot see it.
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
