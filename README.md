@@ -37,6 +37,29 @@ passes, because a retry offered on a stale word is sent back to the head; the RT
 uninitialized register, and the mend (a reset on that word, or the match qualified by a held retry)
 is not in the RTL yet. The four-state reset check runs without traffic and so cannot see it.
 
+Run 43 is `make signoff` from a clean checkout of eaa953d (the RTL with the four mends of the ATS
+drain, the ATS ports under `rst_hif_n`, the 2 MB prefetch match and the merge into an issued entry).
+It ended `SIGNOFF FAIL` with 26 checks passed: setup -63.6 ps at SS (123 endpoints, the worst from
+way 3's read data), 37 pins over the slew limit on two placement-buffer nets (up to 473 ps), hold
+-1.1 ps at FF on one scan input, and `record`. Every own check passed on that layout, the core tree
+with 325.3 / 328.1 / 333.1 ps of insertion and 51.6 ps over every sink at SS. The flow was changed
+for the causes found (`runs/32_revb_release.rst`): global route now repairs in two rounds with
+20 ps of setup margin, and the tree stage holds a macro back only while it is more than 75 ps ahead
+of the latest flop (runs 44 and 45: +19.9 ps at global route on its estimate, no slew miss, 69.0 ps
+over every sink). A new stage after the post-route round swaps cells of the setup and hold paths to
+another threshold-voltage flavour, which changes no wire: on run 43's rerouted database 159 swaps
+took setup from -63.6 to +3.0 ps at SS and hold from -1.1 to +3.1 ps at FF, and the sign-off run
+on that layout passed `slack`, `lvs` and `drc` (run 47; `electrical` still failed on run 43's slew
+nets, which the new global route repairs).
+
+The merge unit now also keeps packets of a page with an issued entry behind that entry while a
+packet of another page waits: they park behind the entry, the head of the waiting chain retries
+while its page may be pending, a retry stays at the head while a completed entry of its page
+replays, and a completed entry takes packets of its page in the two cycles before its chain is
+handed to parking. Two bench cases from the interface specification (`case_issued_page_full_table`
+and `case_issued_page_answer_race`) fail on ff5f096 and pass now. Run 48, `make signoff` from a
+clean checkout of 10a8632, carries this RTL and the new stage (above).
+
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
 | 1.1 | 695469d | 16 | first signed-off layout | signed off; core tree 354.9 to 357.2 ps, over the 350 ps limit |
