@@ -122,7 +122,6 @@ module atp
   logic retry_kept;
   logic retry_again;
   logic retry_urgent;
-  logic pass_restart;
   logic pass_begin;
   logic pass_end;
   logic fill_stall;
@@ -395,7 +394,6 @@ module atp
     .retry_kept(retry_kept),
     .retry_again(retry_again),
     .retry_urgent(retry_urgent),
-    .pass_restart(pass_restart),
     .fill_stall(fill_stall),
     .in_use(merge_in_use),
     .stat_hit(stat_hit),
@@ -471,7 +469,6 @@ module atp
     .retry_done(retry_done),
     .retry_kept(retry_kept),
     .retry_again(retry_again),
-    .pass_restart(pass_restart),
     .pass_begin(pass_begin),
     .pass_end(pass_end),
     .empty(park_empty)

@@ -73,7 +73,6 @@ module atp_merge
   output logic retry_kept,
   output logic retry_again,
   output logic retry_urgent,
-  output logic pass_restart,
   output logic fill_stall,
   output logic in_use,
   output logic stat_hit,
@@ -580,11 +579,11 @@ module atp_merge
     end
   end
 
-  assign retry_urgent = |head_equal || (free_any && !pass_needy);
-
-  // A pass that kept a packet for want of an entry starts again from the head once one is free, so
-  // that the oldest waiting packet takes it.
-  assign pass_restart = pass_needy && free_any;
+  // A pass that kept a packet for want of an entry runs on to the tail, so that packets of pending
+  // and answered pages further down leave, and the next pass starts at the head, where the oldest
+  // waiting packet takes the free entry. While an entry is free, every retry goes ahead of new
+  // descriptors, so that a stream of hits can't hold that pass back.
+  assign retry_urgent = |head_equal || free_any;
   assign retry_again = again;
 
   // Prefetch against the table and against this cycle's demand page, both at the prefetch's own page

@@ -44,7 +44,6 @@ module atp_park
   input  logic retry_done,
   input  logic retry_kept,
   input  logic retry_again,
-  input  logic pass_restart,
   output logic pass_begin,
   output logic pass_end,
   output logic empty
@@ -343,11 +342,12 @@ module atp_park
   // waiting chain
   // A pass starts at the head and reads one packet at a time, each once the one before it has
   // been decided at S4. A packet that leaves is unlinked: the head moves past it, or the last
-  // packet kept in the pass is written again with its link, and its slot is freed. The pass ends
-  // when it reaches the tail, new packets included.
+  // packet kept in the pass is written again with its link, and its slot is freed. A pass ends only
+  // when it reaches the tail, new packets included, so every pass end follows a comparison of every
+  // waiting packet.
   assign wait_pending = wait_head != wait_tail;
   assign pass_start = !pass_active && wait_pending && retry_enable && !unlink_valid && !left_valid;
-  assign pass_over = pass_active && !retry_out && (scan_slot == wait_tail || pass_restart);
+  assign pass_over = pass_active && !retry_out && scan_slot == wait_tail;
   assign left_go = left_valid && !replay_read && !finish_fire;
   assign pass_begin = pass_start;
 
@@ -479,7 +479,7 @@ module atp_park
   // release port of the bitmap in that order, and a walk end held off by a read blocks reads in
   // the next cycle. A retry read doesn't free its slot.
   assign retry_read = !replay_read && !finish_urgent && pass_active && scan_slot != wait_tail && !retry_out
-                      && !pass_restart && !retry_full && !unlink_valid && !left_valid && !bank_write[scan_slot[0]];
+                      && !retry_full && !unlink_valid && !left_valid && !bank_write[scan_slot[0]];
   assign read_fire = replay_read || retry_read;
   assign read_slot = replay_read ? walk_read_slot : scan_slot;
   assign finish_fire = |walk_finish && !read_fire;

@@ -50,7 +50,6 @@ module fill_flush_side
   output logic retry_kept,
   output logic retry_again,
   output logic retry_urgent,
-  output logic pass_restart,
   output logic fill_stall,
   output logic in_use,
   output logic [4:0] stat,
@@ -117,7 +116,7 @@ module fill_flush_side
       .chain_ready(chain_ready), .drained_valid(drained_valid), .drained_entry(drained_entry),
       .flush_req(flush_req), .pipe_busy(pipe_busy), .flush_busy(flush_busy),
       .sweep_start(sweep_start), .sweep_busy(sweep_busy),
-      .retry_ready(retry_ready), .retry_done(retry_done), .retry_kept(retry_kept), .retry_again(retry_again), .retry_urgent(retry_urgent), .pass_restart(pass_restart), .fill_stall(fill_stall), .in_use(in_use),
+      .retry_ready(retry_ready), .retry_done(retry_done), .retry_kept(retry_kept), .retry_again(retry_again), .retry_urgent(retry_urgent), .fill_stall(fill_stall), .in_use(in_use),
       .stat_hit(stat[0]), .stat_miss(stat[1]), .stat_merge(stat[2]), .stat_pf_dropped(stat[3]),
       .stat_cpl_dropped(stat[4])
     );
@@ -135,7 +134,7 @@ module fill_flush_side
       .chain_ready(chain_ready), .drained_valid(drained_valid), .drained_entry(drained_entry),
       .flush_req(flush_req), .pipe_busy(pipe_busy), .flush_busy(flush_busy),
       .sweep_start(sweep_start), .sweep_busy(sweep_busy),
-      .retry_ready(retry_ready), .retry_done(retry_done), .retry_kept(retry_kept), .retry_again(retry_again), .retry_urgent(retry_urgent), .pass_restart(pass_restart), .fill_stall(fill_stall), .in_use(in_use),
+      .retry_ready(retry_ready), .retry_done(retry_done), .retry_kept(retry_kept), .retry_again(retry_again), .retry_urgent(retry_urgent), .fill_stall(fill_stall), .in_use(in_use),
       .stat_hit(stat[0]), .stat_miss(stat[1]), .stat_merge(stat[2]), .stat_pf_dropped(stat[3]),
       .stat_cpl_dropped(stat[4])
     );
