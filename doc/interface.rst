@@ -325,22 +325,25 @@ being matched and count for the page they will look up.
 
 Waiting packets look up again in passes over the waiting chain. A pass starts
 at the head and takes the packets one at a time in the order they joined the
-chain, packets that join during the pass included. A packet that finds its
-page in the cache or in the pending table, or a free entry, leaves the chain
-as any lookup would. One that cannot leave in order keeps its place for the
-next pass. Once a packet of the pass has kept its place, the later packets of
-that pass take no free entry, and they also keep their place when they match
-an entry that a kept packet matched or that was allocated after it looked up.
-Such entries stay in the table until the pass ends. A pass that kept a packet
-for want of a free entry starts again from the head as soon as an entry is
-free, so the oldest waiting packet takes it. A packet whose page's completed
-entry is still replaying looks up again once the replay has ended. After a
-pass that kept a packet while the pending table stayed the same and no packet
-joined the chain, the next pass waits for a change of either. So a waiting packet never leaves ahead of an older
-packet of its page, and one whose page is pending or answered leaves with that
-answer, whatever waits ahead of it. At admission a waiting packet goes ahead
-of new descriptors when its page is in the pending table or an entry is free
-for it, and otherwise takes a cycle in which no new descriptor is admitted.
+chain, packets that join during the pass included. A packet that finds its page
+in the cache or in the pending table, or a free entry, leaves the chain as any
+lookup would. One that cannot leave in order keeps its place for the next pass.
+Once a packet of the pass has kept its place, the later packets of that pass
+take no free entry, and they also keep their place when they match an entry
+that a kept packet matched or that was allocated after it looked up. Such
+entries stay in the table until the pass ends. A pass ends only at the tail, so
+a pass that kept a packet for want of a free entry still lets the later packets
+of pending and answered pages leave, and the next pass starts at the head,
+where the oldest waiting packet takes the entry that has freed. A packet whose
+page's completed entry is still replaying looks up again once the replay has
+ended. After a pass that kept a packet while the pending table stayed the same
+and no packet joined the chain, the next pass waits for a change of either. So
+a waiting packet never leaves ahead of an older packet of its page, and one
+whose page is pending or answered leaves with that answer in the next pass that
+reaches it, whatever waits ahead of it and however often other answers come. At
+admission a waiting packet goes ahead of new descriptors when its page is in
+the pending table or an entry is free, and otherwise takes a cycle in which no
+new descriptor is admitted.
 
 The predictor keeps, per message, the highest page that any of its packets has
 touched and the prefetch frontier, the highest page it has asked for. Pages

@@ -430,17 +430,21 @@ and 14 are built differently from the models, and the text says how.
      of its lookup at S3 and S4, are flagged, and so is every prefetch
      allocated later in the pass. A flagged entry is not freed, and a retry
      that matches one is kept.
-   * After a retry kept for want of an entry, no retry allocates. Such a pass
-     ends early, between two retries, as soon as an entry is free, and the
-     next pass starts from the head, so the oldest waiting packet takes it.
+   * After a retry kept for want of an entry, no retry allocates. The pass
+     still runs on to the tail, so later retries of pending and answered pages
+     leave with their answers, and the next pass starts from the head, where
+     the oldest waiting packet takes an entry that freed meanwhile. No pass
+     ends before the tail, so the unmatched flags that a pass end clears
+     belong to entries that were compared with every waiting packet.
    * Whether the pass saw a change of the pending table (an allocation, a
      completion, a release, the end of a replayed chain or a flush) or a packet
      join the chain. After a pass that kept a retry without either, no pass
      starts until one of them happens.
 
    A retry goes ahead of new descriptors at admission when its page matches a
-   live entry at that entry's page size, or when an entry is free and no retry
-   of the pass was kept for want of one. Otherwise it takes a cycle in which no
+   live entry at that entry's page size, or when an entry is free, so a
+   stream of hits can't hold back the pass that leads to the free entry.
+   Otherwise it takes a cycle in which no
    new descriptor is admitted, so a long waiting chain costs a stream of hits
    nothing.
 
