@@ -10,8 +10,8 @@ ci:
 	$(MAKE) -j 4 --output-sync=target ci-checks
 	@echo "ci: all checks passed"
 
-ci-checks: ci-function model-test reset-4state rate-switch-rtl rate-switch-rtl-fails prove-fill-flush \
-    prove-fill-flush-fails ci-flow ci-early check-floorplan-fails ci-spares check-spare-reach-fails
+ci-checks: ci-function model-test reset-4state rate-switch-rtl rate-switch-rtl-fails prove-fill-flush prove-head-page \
+    prove-fill-flush-fails prove-head-page-fails ci-flow ci-early check-floorplan-fails ci-spares check-spare-reach-fails
 
 # bench, coverage and mutants through sign-off
 ci-function:

@@ -9,3 +9,12 @@ prove-fill-flush:
 # A flush that leaves the fill register valid must give a counterexample.
 prove-fill-flush-fails:
 	$(PYTHON) tests/formal/fill_flush.py broken --expect-fail
+
+# The head page compare of atp_merge, checked bit by bit against the carry, equals the compare after
+# an adder; a carry that skips a bit must show a difference.
+.PHONY: prove-head-page prove-head-page-fails
+prove-head-page:
+	$(PYTHON) tests/formal/head_page.py
+
+prove-head-page-fails:
+	$(PYTHON) tests/formal/head_page.py --broken --expect-fail

@@ -242,7 +242,11 @@ module atp_merge
   logic retry_starved;
   logic s4_starved;
   logic pass_needy;
-  logic [VPN_W-1:0] head_vpn;
+  logic [VPN_W-1:0] head_page;
+  logic head_step;
+  logic head_carry;
+  logic [VPN_W-1:0] head_need;
+  logic [VPN_W-1:0] head_chain;
   logic [DEPTH-1:0] head_equal;
   logic newcomer;
   logic table_event;
@@ -570,12 +574,20 @@ module atp_merge
   assign retry_kept = kept;
 
   // The retry register's packet goes ahead of new descriptors when its page is in the table or an
-  // entry is free for it. Its page is the one above its first byte's for a second part.
-  assign head_vpn = head_word.va[VA_W-1:12] + VPN_W'(head_word.part[1]);
+  // entry is free. A second part looks up the page above its first byte's. That sum is not formed:
+  // each bit of an entry's page is checked against the carry that the bits below it would bring,
+  // which keeps an adder off the admission path.
+  assign head_page = head_word.va[VA_W-1:12];
+  assign head_step = head_word.part[1];
+  assign head_carry = head_step && &head_page[8:0];
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      head_equal[i] = live[i] && page_match(pasid[i], vpn[i], page_size[i], head_word.pasid, head_vpn);
+      head_need = head_page ^ vpn[i];
+      head_chain = {head_page[VPN_W-2:0] & head_need[VPN_W-2:0], head_step};
+      head_equal[i] = live[i] && pasid[i] == head_word.pasid && head_need[VPN_W-1:10] == head_chain[VPN_W-1:10]
+                      && head_need[9] == (page_size[i] ? head_carry : head_chain[9])
+                      && (page_size[i] || head_need[8:0] == head_chain[8:0]);
     end
   end
 
