@@ -1037,15 +1037,20 @@ module atp_tb;
     wait_idle();
   endtask
 
-  // Every entry against every bit of pasid_bits, with the bit at 1 in the waiting PASID and at 0
+  // Three rotations with the bits at 1 in the waiting PASID and three with them at 0 give every entry
+  // three bits and every bit of pasid_bits at least one entry. Rotations 12 and 11 set entry 13 against
+  // bit 8 and entry 9 against bit 3, the two single-bit compare faults that the case was first checked
+  // against. All 17 rotations each way would set every entry against every bit, at about six times the cost.
+  int pasid_rotations[3] = '{0, 11, 12};
+
   task automatic case_retry_other_pasid(int warm_msg);
     for (int set_bits = 0; set_bits < 2; set_bits++) begin
       bit covered[MERGE_DEPTH][20];
       int fewest = 400;
       int slowest = 0;
       int count = 0;
-      for (int rotation = 0; rotation < $size(pasid_bits); rotation++)
-        other_pasid_round(warm_msg, set_bits, rotation, fewest, slowest, covered);
+      foreach (pasid_rotations[index])
+        other_pasid_round(warm_msg, set_bits, pasid_rotations[index], fewest, slowest, covered);
       foreach (covered[entry, bit_index]) count += covered[entry][bit_index];
       note($sformatf("pending table full, waiting PASID one bit from each entry's, bits %0d in the waiting PASID: %0d of %0d entry and bit pairs, at least %0d hits accepted in 400 cycles, latency up to %0d",
                      set_bits, count, MERGE_DEPTH * $size(pasid_bits), fewest, slowest));
@@ -4256,25 +4261,41 @@ module atp_tb;
     wait_idle();
   endtask
 
+  // A pass reads the next waiting packet once merge has decided the one before at S4, about 7 core
+  // cycles a packet. A replay read or the unlink of a packet that left can take the pass's read cycle,
+  // so we allow 8.
+  localparam int RETRY_CYCLES = 8;
+
   // Core cycles from the command of the one packet parked on a freed entry to the ATS request of the
-  // waiting chain's head, while a pass that kept its packets for want of an entry runs. The entry is
-  // free in the cycle after that command, 4 cycles after parking reported the chain drained. A retry
-  // read before then reaches its decision at S4 up to 5 cycles later, and the pass ends in the cycle
-  // after. The next pass starts, reads the head, admits it and allocates at S4 in 8 cycles. The request
-  // is registered, its batch closes after 4 cycles without another, and it is written into the
-  // crossing FIFO 7 cycles after S4. The host takes it within 5 ck_hif cycles: up to one to the next
-  // edge, two synchronizer flops, the output register and the host's own edge.
-  function automatic int restart_bound();
+  // waiting chain's head, while a pass over count packets that kept its packets for want of an entry
+  // runs. The entry is free in the cycle after that command, 4 cycles after parking reported the chain
+  // drained. The pass runs on to the tail, which takes at most one retry for each waiting packet, the
+  // one in flight included. The next pass starts, reads the head, admits it and allocates at S4 in 8
+  // cycles. The request is registered, its batch closes after 4 cycles without another, and it is
+  // written into the crossing FIFO 7 cycles after S4. The host takes it within 5 ck_hif cycles: up to
+  // one to the next edge, two synchronizer flops, the output register and the host's own edge.
+  function automatic int head_request_bound(int count);
     real core_ns = use_core ? 2.0 * core_half : 1.6;
-    return 1 + 6 + 8 + 7 + int'($ceil(5 * 2.0 / core_ns));
+    return 1 + count * RETRY_CYCLES + 8 + 7 + int'($ceil(5 * 2.0 / core_ns));
   endfunction
 
-  // One round of the pass restart case, with prefetch_off set and every answer held. Sixteen cold pages
+  // Core cycles from a completion to the command of a waiting packet of its page, with count packets on
+  // the waiting chain. The pass that runs when the answer arrives may have retried that packet just
+  // before, so it runs on to the tail and the next pass reaches the packet from the head, together at
+  // most one retry for each waiting packet and one more in flight. The crossing is that of
+  // replay_bound, and the retry then leaves within the hit latency limit.
+  function automatic int pass_bound(int count);
+    real core_ns = use_core ? 2.0 * core_half : 1.6;
+    int crossing = int'($ceil(2 * 2.0 / core_ns)) + 5;
+    return crossing + (count + 1) * RETRY_CYCLES + HIT_LATENCY_LIMIT;
+  endfunction
+
+  // One round of the freed-entry case, with prefetch_off set and every answer held. Sixteen cold pages
   // take every entry, then 48 packets on 48 other cold pages join the waiting chain back to back, so a
   // pass over them takes about 7 cycles per packet. One table page's answer is released some cycles
-  // after the last of them was accepted. Its entry frees while a pass runs, the pass starts again from
-  // the head, and the head's page must be the first requested, within restart_bound of the command of
-  // the packet that waited on the freed entry.
+  // after the last of them was accepted. Its entry frees while a pass runs, the pass runs on to the
+  // tail and the next one starts at the head, so the head's page must be the first requested, within
+  // head_request_bound of the command of the packet that waited on the freed entry.
   localparam int RESTART_CHAIN = 48;
 
   task automatic pass_restart_round(string what, int release_after, int released, inout string times);
@@ -4324,13 +4345,16 @@ module atp_tb;
       error($sformatf("%s: the packet on the answered page had not left when the next request came", what));
     end else begin
       request = first_request;
-      if (!host.same_page(host.log[request].pasid, host.log[request].vpn, pasid, head_page))
+      if (!host.same_page(host.log[request].pasid, host.log[request].vpn, pasid, head_page)) begin
         error($sformatf("%s: page %0d was requested first, not the head's page 40", what,
                         host.log[request].vpn - (base >> 12)));
-      times = {times, $sformatf(" %0d", host.log[request].at - departure)};
-      if (host.log[request].at - departure > restart_bound())
+        times = {times, " (another page)"};
+      end else begin
+        times = {times, $sformatf(" %0d", host.log[request].at - departure)};
+      end
+      if (host.log[request].at - departure > head_request_bound(RESTART_CHAIN))
         error($sformatf("%s: the head's page was requested %0d cycles after the freed entry's packet left, bound %0d",
-                        what, host.log[request].at - departure, restart_bound()));
+                        what, host.log[request].at - departure, head_request_bound(RESTART_CHAIN)));
     end
     host.release_all();
     wait_idle();
@@ -4338,16 +4362,250 @@ module atp_tb;
     board.log_departures = 0;
   endtask
 
+  // The answer comes early in the first pass and early in the second, which starts about 300 cycles
+  // after the last packet joined.
   task automatic case_pass_restart();
+    int release_points[2] = '{110, 380};
     string rate = use_core ? "full" : "reduced";
     string times = "";
     wait_idle();
     if (!prefetch_off) write_prefetch_off(1);
-    for (int point = 0; point < 7; point++)
-      pass_restart_round($sformatf("pass restart, answer %0d cycles after the chain at %s rate", 20 + 90 * point, rate),
-                         20 + 90 * point, (5 * point) % MERGE_DEPTH, times);
-    note($sformatf("pass restart at %s rate, answers 20 to 560 cycles after the chain: the head's page requested%s cycles after the freed entry's packet left (bound %0d)",
-                   rate, times, restart_bound()));
+    foreach (release_points[point])
+      pass_restart_round($sformatf("freed entry, answer %0d cycles after the chain at %s rate", release_points[point], rate),
+                         release_points[point], (5 * point + 5) % MERGE_DEPTH, times);
+    note($sformatf("freed entry at %s rate, answers 110 and 380 cycles after the chain: the head's page requested%s cycles after the freed entry's packet left (bound %0d)",
+                   rate, times, head_request_bound(RESTART_CHAIN)));
+  endtask
+
+  // Start of the answer-stream cases, with prefetch_off set and every answer held. Sixteen cold pages 0,
+  // 2, ..., 30 of a 4 MB message take every entry. P on page 100 and 59 packets on pages 101 to 159
+  // follow one every other cycle, and all of them wait for an entry. Page 0's answer lets P's retry
+  // request page 100, and Q1 to Q6 on that page follow at once, one every other cycle. Page 100's entry
+  // was allocated while packets of its bucket waited, so Q1 to Q6 join the waiting chain. seqs and
+  // accepted hold P first, and request is the log index of page 100's request.
+  localparam int STREAM_WAITING = 60;
+
+  task automatic answer_stream_start(string what, int msg, int pasid, longint base, ref int seqs[$],
+                                     ref longint accepted[$], output int request);
+    int filler = 65;
+    int first_request, last_key;
+    longint last_accepted, start;
+    host.latency_min = 4;
+    host.latency_max = 20;
+    wait_host_quiet();
+    host.hold = 1;
+    first_request = host.log.size();
+    board.departures.delete();
+    board.log_departures = 1;
+    seqs.delete();
+    accepted.delete();
+
+    // sixteen cold pages take every entry
+    push_open(msg, base, pasid, 64'd1024 << 12, 0);
+    for (int index = 0; index < MERGE_DEPTH; index++) push_write(msg, 2 * index * 4096 + 64, 64);
+    wait_unanswered(MERGE_DEPTH, what);
+    send_spaced(50);
+
+    // P and the 59 packets after it
+    for (int index = 0; index < STREAM_WAITING; index++) begin
+      if (index == 0) seqs.push_back(next_seq[msg]);
+      last_key = (msg << 14) | next_seq[msg];
+      push_write(msg, (100 + index) * 4096 + 'h100, 64);
+      if (index < STREAM_WAITING - 1) push_open(filler, random_base(0), make_pasid(MAP_4K), 4096, 0);
+    end
+    while (!board.packets.exists(last_key)) wait_cycles(1);
+    last_accepted = board.packets[last_key].accepted;
+    if (host.log.size() - first_request != MERGE_DEPTH)
+      error($sformatf("%s: %0d requests with every entry in use, expected %0d", what, host.log.size() - first_request,
+                      MERGE_DEPTH));
+
+    // page 0's answer frees the entry that P's retry takes
+    while (cycle < last_accepted + 200) wait_cycles(1);
+    host.release_page(pasid, base);
+    wait_request(pasid, base + 100 * 4096, 1, what);
+    request = host.request_of(pasid, base + 100 * 4096, 0);
+    if (host.log.size() - first_request != MERGE_DEPTH + 1)
+      error($sformatf("%s: %0d requests after page 0's answer, expected page 100's alone", what,
+                      host.log.size() - first_request - MERGE_DEPTH));
+
+    // Q1 to Q6 on page 100, with opens of another message between them
+    for (int index = 1; index <= 6; index++) begin
+      seqs.push_back(next_seq[msg]);
+      push_write(msg, 100 * 4096 + 'h100 + index * 'h100, 64);
+      if (index < 6) push_open(filler, random_base(0), make_pasid(MAP_4K), 4096, 0);
+    end
+    start = cycle;
+    while (!board.packets.exists((msg << 14) | seqs[6]) && cycle - start < 400) wait_cycles(1);
+    if (!board.packets.exists((msg << 14) | seqs[6])) error($sformatf("%s: Q6 was not accepted within 400 core cycles", what));
+    foreach (seqs[index]) accepted.push_back(board.packets[(msg << 14) | seqs[index]].accepted);
+  endtask
+
+  // packets of the message still waiting: those on a page not yet requested, and Q1 and later on page 100
+  function automatic int waiting_count(int msg, int pasid, int seqs[$]);
+    int count = 0;
+    foreach (board.packets[key]) begin
+      longint va;
+      if (key >> 14 != msg) continue;
+      va = (board.packets[key].state.base + board.packets[key].offset) & VA_MASK;
+      if (host.page_requests(pasid, va) == 0) count++;
+      for (int index = 1; index < seqs.size(); index++) if ((key & 16'h3FFF) == seqs[index]) count++;
+    end
+    return count;
+  endfunction
+
+  // Cycles from the answer to each command of P and the Q packets, and how many left by the bound. With
+  // check, the packets that have left must have left in acceptance order.
+  function automatic int departures_after(string what, int msg, int seqs[$], longint answer, int bound, bit check,
+                                          output string times);
+    string names[8] = '{"P", "Q1", "Q2", "Q3", "Q4", "Q5", "Q6", "Q7"};
+    longint left[$];
+    int reached = 0;
+    times = "";
+    foreach (seqs[index]) begin
+      left.push_back(left_at(msg, seqs[index]));
+      if (left[index] >= 0 && left[index] <= answer + bound) reached++;
+      times = {times, $sformatf(" %s %s", names[index], left[index] < 0 ? "not yet" : signed_text(left[index] - answer))};
+    end
+    for (int index = 1; index < seqs.size(); index++)
+      if (check && left[index] >= 0 && (left[index - 1] < 0 || left[index] < left[index - 1]))
+        error($sformatf("%s: %s left before %s, in cycles after page 100's answer:%s", what, names[index],
+                        names[index - 1], times));
+    return reached;
+  endfunction
+
+  // The held answers come back in request order, one every 20 to 30 core cycles, page 100's third, and
+  // every answer frees an entry that the head of the waiting chain takes for a page answered later in
+  // the stream. Q1 to Q6 must leave with page 100's answer, after P and in acceptance order, within
+  // pass_bound of it for the packets waiting then. The stream runs on for 300 cycles past the bound, so
+  // that packets which leave only once the answers stop coming show as late.
+  task automatic case_answer_stream();
+    string rate = use_core ? "full" : "reduced";
+    string what = $sformatf("answer stream, page 100's answer third, at %s rate", rate);
+    int msg = 64;
+    int pasid = make_pasid(MAP_4K);
+    longint base = random_base(0);
+    int seqs[$];
+    longint accepted[$];
+    bit released[int];
+    int first_request = host.log.size();
+    int request, given, waiting, bound, reached;
+    longint answer = -1;
+    longint stop = -1;
+    string times;
+    wait_idle();
+    if (!prefetch_off) write_prefetch_off(1);
+    answer_stream_start(what, msg, pasid, base, seqs, accepted, request);
+    released[host.request_of(pasid, base, 0)] = 1;
+
+    // the stream
+    while (cycle < accepted[6] + 60) wait_cycles(1);
+    given = 0;
+    while (stop < 0 || cycle < stop) begin
+      int next = -1;
+      if (given == 2) begin
+        next = request;
+      end else begin
+        for (int index = first_request; index < host.log.size() && next < 0; index++)
+          if (index != request && !released.exists(index) && !host.log[index].answered && host.log[index].pasid == pasid)
+            next = index;
+      end
+      if (next < 0) begin
+        wait_cycles(1);
+      end else begin
+        host.release_request(next);
+        released[next] = 1;
+        given++;
+        if (next == request) begin
+          while (host.log[request].filled_at < 0 && cycle < accepted[6] + 4000) wait_cycles(1);
+          answer = host.log[request].filled_at;
+          if (answer < 0) begin
+            error($sformatf("%s: the block did not take page 100's answer", what));
+            break;
+          end
+          waiting = waiting_count(msg, pasid, seqs);
+          bound = pass_bound(waiting);
+          stop = answer + bound + 300;
+        end
+        wait_cycles($urandom_range(30, 20));
+      end
+    end
+    if (answer >= 0) begin
+      reached = departures_after(what, msg, seqs, answer, bound, 1, times);
+      if (reached < 7)
+        error($sformatf("%s: %0d of P and Q1 to Q6 left within %0d core cycles of page 100's answer, %0d answers given:%s",
+                        what, reached, bound, given, times));
+    end
+    host.release_all();
+    wait_idle();
+    if (answer >= 0) begin
+      void'(departures_after(what, msg, seqs, answer, bound, 0, times));
+      note($sformatf("%s: %0d packets waiting at page 100's answer, %0d answers given in the stream; cycles from the answer to each command (bound %0d):%s",
+                     what, waiting, given, bound, times));
+    end
+    check_page_order(what);
+    board.log_departures = 0;
+  endtask
+
+  // Two answers close together, page 2's 40 to 60 cycles after Q6 and page 4's 25 to 30 cycles later,
+  // each free an entry that the head takes. Q7 on page 100 comes 30 to 50 cycles after that, while Q1
+  // to Q6 still wait, and page 100 is answered 1,500 cycles later, after a whole pass. Q7 must not park
+  // behind page 100's entry ahead of them: the order is P, Q1 to Q6, Q7, all within pass_bound.
+  task automatic case_pass_cut_short();
+    string rate = use_core ? "full" : "reduced";
+    int msg = 64;
+    int pasid = make_pasid(MAP_4K);
+    longint base = random_base(0);
+    int first_gap = $urandom_range(60, 40);
+    int second_gap = $urandom_range(30, 25);
+    int third_gap = $urandom_range(50, 30);
+    string what = $sformatf("pass cut short, answers %0d and %0d cycles after Q6, Q7 %0d later, at %s rate", first_gap,
+                            first_gap + second_gap, third_gap, rate);
+    int seqs[$];
+    longint accepted[$];
+    int request, waiting, bound, reached;
+    longint answer, start;
+    string times;
+    wait_idle();
+    if (!prefetch_off) write_prefetch_off(1);
+    answer_stream_start(what, msg, pasid, base, seqs, accepted, request);
+
+    // two answers, then Q7
+    while (cycle < accepted[6] + first_gap) wait_cycles(1);
+    host.release_page(pasid, base + 2 * 4096);
+    wait_cycles(second_gap);
+    host.release_page(pasid, base + 4 * 4096);
+    wait_cycles(third_gap);
+    seqs.push_back(next_seq[msg]);
+    push_write(msg, 100 * 4096 + 'h800, 64);
+    start = cycle;
+    while (!board.packets.exists((msg << 14) | seqs[7]) && cycle - start < 400) wait_cycles(1);
+    accepted.push_back(board.packets[(msg << 14) | seqs[7]].accepted);
+
+    // page 100's answer alone
+    while (cycle < accepted[7] + 1500) wait_cycles(1);
+    host.release_request(request);
+    while (host.log[request].filled_at < 0 && cycle - accepted[7] < 3500) wait_cycles(1);
+    answer = host.log[request].filled_at;
+    if (answer < 0) begin
+      error($sformatf("%s: the block did not take page 100's answer", what));
+    end else begin
+      waiting = waiting_count(msg, pasid, seqs);
+      bound = pass_bound(waiting);
+      while (cycle <= answer + bound) wait_cycles(1);
+      reached = departures_after(what, msg, seqs, answer, bound, 1, times);
+      if (reached < 8)
+        error($sformatf("%s: %0d of P and Q1 to Q7 left within %0d core cycles of page 100's answer:%s", what, reached,
+                        bound, times));
+    end
+    host.release_all();
+    wait_idle();
+    if (answer >= 0) begin
+      void'(departures_after(what, msg, seqs, answer, bound, 0, times));
+      note($sformatf("%s: %0d packets waiting at page 100's answer; cycles from the answer to each command (bound %0d):%s",
+                     what, waiting, bound, times));
+    end
+    check_page_order(what);
+    board.log_departures = 0;
   endtask
 
   task automatic run_pending_table();
@@ -4371,6 +4629,8 @@ module atp_tb;
       case_issued_page_two_mb();
       case_issued_page_bucket_head();
       case_pass_restart();
+      case_answer_stream();
+      case_pass_cut_short();
     end
     if (prefetch_off) write_prefetch_off(0);
     check_stats("pending table with packets waiting");
@@ -4672,6 +4932,14 @@ module atp_tb;
       "pass_restart": for (int full = 0; full < 2; full++) begin
         set_rate(full);
         case_pass_restart();
+      end
+      "answer_stream": for (int full = 0; full < 2; full++) begin
+        set_rate(full);
+        case_answer_stream();
+      end
+      "pass_cut_short": for (int full = 0; full < 2; full++) begin
+        set_rate(full);
+        case_pass_cut_short();
       end
       "retry_other_pasid": begin
         push_open(0, random_base(0), make_pasid(MAP_4K), 64'd16 << 10, 0);
