@@ -726,7 +726,16 @@ RTL.
        entry, b answered 10 to 118 cycles after Q6 and the other answers held.
        On d0ef878 none of Q1 to Q6 leaves before the other answers are
        released, in all 40 rounds; on the mended RTL all seven leave within
-       the replay bound, in order, as six merges. ``make model-plan``
+       the replay bound, in order, as six merges. ``+test=pressure``
+       (``case_answer_stream`` and ``case_pass_cut_short``, at both rates,
+       also ``+test=answer_stream`` and ``+test=pass_cut_short``): 60 packets
+       wait behind a full table and Q1 to Q6 on P's page join them. Under a
+       stream of answers, one every 20 to 30 cycles with that page's third,
+       Q1 to Q6 must leave within one pass over the waiting chain of its answer,
+       and a Q7 sent after two answers close together must leave after them.
+       On 86ba540 Q1 to Q6 leave about 1,100 cycles after their answer, once
+       the stream stops, and Q7 leaves 2 cycles after P. On 6e68fec all leave
+       in order, Q1 to Q6 within 290 to 349 cycles. ``make model-plan``
        (``plan-m11``, ``plan-p6``; the pass rules ``plan-m12`` to ``plan-m15``
        and ``plan-p7`` to ``plan-p9``; the head-only rule ``plan-m16``, which
        fails the models' check that a waiting packet of an answered page leaves

@@ -112,7 +112,8 @@ The RTL, tests and checks at this commit; run 48 is its layout.
 | Bench cases of the four defects | fail on run 34's RTL, pass on the mend | `case_drain_copy`, `case_far_host_reset` (`reset_core`, `reset_hif`), `case_prefetch_first_page`, `case_merge_while_waiting` (`pressure`): each fails on e9f40c1 and passes on the mended RTL | design review D1 to D4 |
 | Bench cases of the waiting-chain defect | fail on ff5f096, pass on the mend | `case_issued_page_full_table` and `case_issued_page_answer_race` (`pressure`, both rates): fail on ff5f096 (every table-full round; 23 of 59 answer-race rounds at one rate) and pass on 10a8632 and d7f8c48 | design review D4 |
 | Bench cases of the waiting chain's head | fail on d0ef878, pass on the passes | `case_issued_page_two_mb` and `case_issued_page_bucket_head` (`pressure` at both rates, and `issued_page_other_waiting`): 40 of 40 rounds fail on d0ef878 (Q1 to Q6 out only after the held answers are released, 0 merges); on d7f8c48 all seven out within the replay bound in order as 6 merges, seeds 1, 4, 7 and 13 | design review D4 |
-| Bench | every run passes | 19 of 19 items (12 runs) pass, 204 s, on d7f8c48, and 48 more runs of 8 tests at seeds 21 to 26; 193 s on 10a8632 (`.ci/run`); `case_prefetch_hif_reset` now empties the pending table before its jump, so a prefetch is in flight at the reset on every seed (its old stimulus reached that only by chance: e9f40c1 fails it alone for seeds 1, 3, 5 to 9) | `make bench` on d8b6558 |
+| Bench cases of the answer stream | fail on 86ba540, pass on 6e68fec | `case_answer_stream` and `case_pass_cut_short` (`pressure` at both rates, and `answer_stream`, `pass_cut_short`): P on page 100 and 59 other packets wait behind a full table, and Q1 to Q6 on page 100 join them. With the held answers returned one every 20 to 30 cycles, page 100's third, Q1 to Q6 must leave within one pass over the waiting chain of its answer (8 cycles a packet, 536 to 545 cycles), after P and in order. On 86ba540 they leave 1,082 to 1,153 cycles after it, once the stream has stopped; on 6e68fec 290 to 349, seeds 1 to 14. With two answers close together and then Q7 on page 100, page 100 answered 1,500 cycles later, Q7 leaves 2 cycles after P and ahead of Q1 on 86ba540 (seeds 1 and 4, both rates); on 6e68fec P and Q1 to Q7 leave in order, 18 to 33 cycles after the answer | design review D4 |
+| Bench | every run passes | 19 of 19 items (12 runs) pass, 239 s with the build, on 6e68fec with the answer-stream cases and the cut sweeps; 204 s on d7f8c48, and 48 more runs of 8 tests at seeds 21 to 26; 193 s on 10a8632 (`.ci/run`); `case_prefetch_hif_reset` now empties the pending table before its jump, so a prefetch is in flight at the reset on every seed (its old stimulus reached that only by chance: e9f40c1 fails it alone for seeds 1, 3, 5 to 9) | `make bench` on d8b6558 |
 | Coverage and mutants | 90%; 85% / 70% | d7f8c48: 100% of lines and branches (1,362 and 569, 4 of 778 points left out); 28 of 30 (93.3%) and 18 of 20 (90%, one proved equivalent, one set aside); survivors 7 and 104 (new), 24 (the retry-in-flight term) and 96. With the cases for 7 and 104 (ee03b51): 29 of 30 and 19 of 20 (one proved equivalent, one set aside), survivors 24 and 96. 10a8632: 29 of 30 and 18 of 20 | `signoff run --only ...,coverage,mutants` on d7f8c48 and on ee03b51's tests; `.ci/run` on 10a8632 |
 | Four-state RTL rate-switch run | 10 switches each way, every descriptor once, no unknown output | fails on d0ef878 (`dsc_credit` unknown at 653.5 ns, 0 commands); passes on d7f8c48 (20 handovers, 85 s) | `make rate-switch-rtl` |
 | CI time | 20 min (aim) | MISS: 23 min 1 s on a clean clone of ee03b51 with an empty `HOME`, alone (bench 292 s, mutants 723 s: the two bench cases for mutants 7 and 104 lengthen the pressure run that every mutant repeats); 18 min 1 s on 6cc0a81 before them; 15 min 25 s on 10a8632. Later commits touch only documents, records and `signoff/pending` | `.ci/run` |
@@ -269,11 +270,20 @@ Revision B, at this commit:
   beside a detailed route (2 min 1 s on 10a8632), close to its former 300 s limit, which is now
   900 s.
 - Mutants 7 and 104, which survived on d7f8c48, are caught by two bench cases written for them
-  (ee03b51): `case_pass_restart` (one answer released at 7 points of a pass over 48 waiting packets;
-  the head's page must be requested within 32 cycles at full rate and 29 at reduced, measured 25 to
-  29 and 23 to 26; 3 cycles of margin) and `case_retry_other_pasid` (waiting packets on a pending
-  page under PASIDs one bit away from the entries' must not take cycles from a hit stream; bits 16
-  to 18, which carry the bench's map mode, are not covered). Survivors 24 and 96 remain (below).
+  (ee03b51). The restart signal that mutant 7 held back is gone since 6e68fec. `case_pass_restart`
+  releases one answer 110 and 380 cycles after 48 packets joined the waiting chain, at both rates.
+  The head's page must be the first requested, within one pass over the chain at 8 cycles a packet
+  (410 cycles at full rate, 407 at reduced). It measures 225 and 293 cycles on 6e68fec and 23 to 29
+  on 86ba540, and with the allocation block of a kept pass removed from merge another page is
+  requested first in every round. `case_retry_other_pasid` (waiting packets on a pending page under
+  PASIDs one bit away from the entries' must not take cycles from a hit stream) runs rotations 0, 11
+  and 12 each way, 48 of the 272 entry and bit pairs in each direction. Faults of bit 8 of entry 13
+  and bit 3 of entry 9 in the head compare still fail it (382 hits in 400 cycles, latency up to 14).
+  Other pairs, and bits 16 to 18, which carry the bench's map mode, are not covered. Survivors 24
+  and 96 remain (below).
+- Since 6e68fec a freed entry waits for the next pass to reach the head of the waiting chain, up to
+  about 7 cycles for each waiting packet (up to 351 cycles behind 48 packets in a sweep of
+  `case_pass_restart`'s release point), where the restart took 23 to 29.
 - The post-route round still routes every net again (94 ps lost against its estimate on run 43,
   13.6 ps gained on run 48).
   The threshold-voltage stage after it can only speed up cells that are not SLVT yet, flops and
@@ -296,8 +306,10 @@ Revision B, at this commit:
   placement (51.6 ps on run 43's final layout with a reach of 60 ps), against 80 ps
   (`signoff/pending`: `core_tree_every_sink` until a signed-off layout meets it).
 - CI takes 23 min 1 s on ee03b51 against its 20 minute aim, because the cases for mutants 7 and
-  104 lengthen the pressure run by about a fifth and every mutant repeats it; their sweeps (7
-  release points at both rates, 17 PASID rotations each way) are the place to trim.
+  104 lengthened the pressure run by about a fifth and every mutant repeats it. Their sweeps are now
+  cut to 2 release points at each rate and 3 PASID rotations each way, and with the two answer-stream
+  cases added the pressure run (seed 4) simulates 230 us instead of 273 us. CI has not been timed
+  again.
 - Two mutants survive and have no test yet. Mutant 24 inverts the retry-in-flight term of
   admission (a retry in S1). The parking unit reads the next retry only once the last was decided
   at S4, so no second retry can wait while one is in S1; inverted, the term holds a retry back while
