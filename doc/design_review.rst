@@ -726,16 +726,7 @@ RTL.
        entry, b answered 10 to 118 cycles after Q6 and the other answers held.
        On d0ef878 none of Q1 to Q6 leaves before the other answers are
        released, in all 40 rounds; on the mended RTL all seven leave within
-       the replay bound, in order, as six merges. ``+test=pressure``
-       (``case_answer_stream`` and ``case_pass_cut_short``, at both rates,
-       also ``+test=answer_stream`` and ``+test=pass_cut_short``): 60 packets
-       wait behind a full table and Q1 to Q6 on P's page join them. Under a
-       stream of answers, one every 20 to 30 cycles with that page's third,
-       Q1 to Q6 must leave within one pass over the waiting chain of its answer,
-       and a Q7 sent after two answers close together must leave after them.
-       On 86ba540 Q1 to Q6 leave about 1,100 cycles after their answer, once
-       the stream stops, and Q7 leaves 2 cycles after P. On 6e68fec all leave
-       in order, Q1 to Q6 within 290 to 349 cycles. ``make model-plan``
+       the replay bound, in order, as six merges. ``make model-plan``
        (``plan-m11``, ``plan-p6``; the pass rules ``plan-m12`` to ``plan-m15``
        and ``plan-p7`` to ``plan-p9``; the head-only rule ``plan-m16``, which
        fails the models' check that a waiting packet of an answered page leaves
@@ -767,3 +758,36 @@ RTL.
        ``rst_core_n``.
      - ``signoff run --only crossings`` on the mended netlist: 17 of 17, with
        ``other/rst_core_n`` at 3 crossings and ``reset/rst_core_n`` at 6.
+   * - D7
+     - Sixteen pending pages held, P and 59 packets of other pages waiting,
+       P's retry allocating page 100 when the first answer frees an entry,
+       and Q1 to Q6 on page 100 joining the waiting chain. The held answers
+       then return one every 20 to 30 cycles, page 100's third. Every freed
+       entry ended the pass and started a new one at the head, which took
+       the entry, so the passes never reached Q1 to Q6 while answers kept
+       coming: they left 1,082 to 1,153 cycles after page 100's answer.
+     - low
+     - A pass ends only at the tail. After a retry kept for want of an entry
+       no retry of the pass allocates, and the next pass starts at the head,
+       where the oldest waiting packet takes the freed entry. While an entry
+       is free every retry goes ahead of new descriptors (plan, rule 3).
+     - ``+test=pressure`` and ``+test=answer_stream``
+       (``case_answer_stream``, both rates): Q1 to Q6 must leave after P, in
+       order, within one pass over the waiting chain (8 cycles a packet, 536
+       to 545 cycles). Fails on 86ba540 (1,082 to 1,153 cycles, after the
+       stream stops), passes on 6e68fec (290 to 349 cycles, seeds 1 to 14).
+       ``case_pass_restart`` now checks that the head's page is requested
+       first within one pass (410 and 407 cycles).
+   * - D8
+     - The same start, then two answers 25 to 30 cycles apart, Q7 on page
+       100 30 to 50 cycles after the second, and page 100 answered 1,500
+       cycles later. The second answer cut the first one's pass short, and
+       the pass end still cleared the waited-on flag of entries that it had
+       not compared with Q1 to Q6, so Q7 parked behind page 100's entry and
+       left 2 cycles after P, ahead of Q1 to Q6.
+     - low
+     - With the restart gone a pass ends only at the tail, so every pass end
+       that clears a flag follows a comparison of every waiting packet.
+     - ``+test=pressure`` and ``+test=pass_cut_short``
+       (``case_pass_cut_short``, both rates): order P, Q1 to Q6, Q7. Fails on
+       86ba540 (Q7 2 cycles after P at seeds 1 and 4), passes on 6e68fec.
