@@ -2238,8 +2238,15 @@ checkout, passes sign-off with 13.6 ps of setup at SS and 5.4 ps of hold at FF,
 but five inner pins of the core tree read up to 58.5 ps at TT against the own
 55 ps clock-path slew limit, on a trunk net of about 75 um from the rate
 switch to four BUFx24. A larger driver gains 0.7 ps there (run 49), so the
-tree stage has to shorten or split that trunk. Release 2.0 waits for that and
-for a clean run of the head with its figures recorded.
+tree stage now gives such a first buffer a twin against the same inverter,
+and run 51 (run 48's RTL with that tree) read 50.3 ps at TT on its routed
+database. After run 48 the waiting chain is retried in passes that end only at
+the tail (rule 3), so that a packet of a pending or answered page leaves in the
+next pass that reaches it however often other answers come. The retry's page
+compare checks each bit against the carry from the bits below instead of adding
+1 for a second part, because that adder set the worst setup path of the tree
+stage (-47.7 ps at SS) once the passes had lengthened the admission path.
+Release 2.0 waits for a clean run of the head with its figures recorded.
 
 These points are open:
 
