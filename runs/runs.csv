@@ -87,3 +87,5 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 49,f0d2bd7's post-route round on run 48's routed database,post-route round (stopped in the reroute),full,,,,,,,,55379,,"every tree's drivers sized on the routed wires: three trunk drivers to BUFx24, clk_regs 58.1 -> 57.4 ps at TT, the net wire-bound (runs/32_revb_release.rst)"
 50,"7ea26c5 (not on main: triple-width rule for slow clock nets in the post-route round, with f0d2bd7's BUFx24 over neighbours) on run 48's placement",post-route reroute (stopped),full,,,,,0 router violations after the reroute,,,55379,,"stopped by DPL-0033: three BUFx24 trunk drivers held FIRM overlap their neighbours; f0d2bd7 reverted (70f2e7b); triple width is not in the LEF width tables, rule dropped (runs/33_revb_tree_twins.rst)"
 51,33ddf42 (make signoff from a clean checkout; run 48's RTL with twinned first buffers at the tree stage),"detailed route, post-route round (stopped)",full,"-11.3 (routed, before the round)",-0.025,"-0.9 (FF, before the round)",0,0 router violations,,,55379,,"3 first buffers twinned; routed clock-path slew 50.3 ps at TT worst (run 48: 58.5 ps), check-clock-slew and check-clock-tree pass on routed.odb (332.0 / 333.8 / 339.6 ps, 62.4 ps over every sink); router OOM-killed twice beside compile jobs and resumed; stopped in the reroute, RTL outdated (runs/33_revb_tree_twins.rst)"
+52,6e68fec (make gds from a clean checkout with an empty build and HOME; passes that end at the tail),"tree stage, global route (stopped)",full,-47.7 (tree stage),-10.439,+5.8 (tree stage),,,,,57498,,"tree stage repair from -102.9 ps on 885 endpoints to -46.6 ps on 601; worst paths from the retry register through the head page compare's incrementer, admission (retry_urgent, retry_take, wait_block) and the merge unit's allocation; run 51 read -1.0 ps at this stage; stopped (runs/34_revb_retry_compare.rst)"
+53,96a4fcc (make gds from a clean checkout with an empty build and HOME; the head page compare without the adder),tree stage (running),full,-0.2 (tree stage),-0.0002,+7.4 (tree stage),,,,,58652,,tree stage repair from -149.4 ps on 115 endpoints to +0.045 ps; 4 first buffers twinned; figures of later stages in the run record (runs/34_revb_retry_compare.rst)

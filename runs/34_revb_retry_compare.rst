@@ -1,0 +1,62 @@
+Runs 52 and 53: layouts of the passes that end at the tail
+==========================================================
+
+Both runs are ``make gds`` from a clean checkout with an empty build and an empty ``HOME``, the
+first layouts of the RTL that retries the waiting chain in passes. Run 52 is 6e68fec, where a pass
+ends only at the tail. Run 53 is 96a4fcc, the same function with the retry's page compare rewritten.
+
+Run 52: the retry compare on the worst path (stopped)
+-----------------------------------------------------
+
+Synthesis gave 57,498 cells (run 48: 55,379). The tree stage's repair started from -102.9 ps at SS
+on 885 endpoints and ended at -46.6 ps on 601; the stage reported:
+
+.. code-block:: text
+
+   cts: full wns -47.7 tns -10438.8 hold 5.8
+   cts: shift wns 0.0 tns 0.0 hold 10.0
+
+Run 51, run 48's RTL on the same flow, read -1.0 ps there. 363 of the 400 worst endpoints were in
+the merge unit (page chain heads and tails, generations, pass flags). The four worst that were
+traced all start at the parking unit's retry register:
+
+.. code-block:: text
+
+   Startpoint: retry_word[12]_reg (rising edge-triggered flip-flop clocked by ck_core)
+   Endpoint: u_merge/head[10][3]_reg (rising edge-triggered flip-flop clocked by ck_core)
+    298.90 ^ retry_word[12]_reg/CLK
+    367.65 ^ retry_word[12]_reg/QN
+    685.08 v _057498_/Y (XOR2x2_ASAP7_75t_R)
+    910.33 v place9195/Y (BUFx6f_ASAP7_75t_SL)
+   1260.64 ^ u_merge/head[10][3]_reg/D
+   -47.59   slack (VIOLATED)
+
+The gates from 368 to 685 ps are the incrementer that forms a second part's page (first byte's page
++ 1) ahead of the 16-entry compare, which sets ``retry_urgent``. Admission takes the retry on that
+signal, ``retry_take`` enters ``wait_block``, and the merge unit's allocation reads that in the same
+cycle; the fan-out of the gates after 877 ps reaches only the merge unit's registers, those before it
+also the intake, parking and context units. ``retry_urgent`` came with the passes (d7f8c48), so no
+earlier layout had this path. The run was stopped in global route.
+
+The mend (c453c4b) checks each bit of an entry's page against the carry that the bits below would
+bring: with ``need = page ^ entry``, bit *i* must equal ``page[i-1] & need[i-1]``, bit 0 the step,
+and a 2 MB entry's lowest compared bit the carry out of the nine bits below. ``make prove-head-page``
+proves the merge unit with this compare equal to the same unit with the adder (Yosys ``equiv_simple``
+and ``equiv_induct``, 6,652 points), and a carry that skips a bit is told apart at the 16
+``head_equal`` bits. Synthesis now gives 58,652 cells.
+
+Run 53: 96a4fcc
+---------------
+
+.. code-block:: text
+
+   cts: clkbuf_0_clk at 98.1 ps at SS, twin clkbuf_twin_0 (straddling) takes 2 of its 3 loads
+   cts: clkbuf_slow_44 at 52.8 ps at SS, twin clkbuf_twin_1 (straddling) takes 3 of its 4 loads
+   cts: clkbuf_0_hif_clk at 69.1 ps at SS, twin clkbuf_twin_2 (straddling) takes 1 of its 4 loads
+   cts: clkbuf_0_cfg_clk at 46.7 ps at SS, twin clkbuf_twin_3 (straddling) takes 3 of its 8 loads
+   cts: full wns -0.2 tns -0.2 hold 7.4
+
+The tree stage's repair started from -149.4 ps on 115 endpoints (the worst a page gate's enable) and
+ended at +0.045 ps with none left.
+
+The run goes on from there; the stages after the tree are added as they finish.

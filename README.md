@@ -11,83 +11,67 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 
 ## Status
 
-**Release 1.3 is the signed-off release. Revision B (release 2.0) is not declared. Its RTL now
-retries the waiting chain in passes (d7f8c48, below), and no layout of that RTL exists yet. Run 48,
-the layout of 10a8632 (the RTL before the passes), passes sign-off but misses the own clock-path
-slew limit at five inner pins of the core tree (58.5 ps at TT against 55 ps), and its rate-switch
-netlist simulations fail.**
+**Release 1.3 is the signed-off release. Revision B (release 2.0) is not declared, because no
+layout of its current RTL has finished. The last finished layout is run 48, of 10a8632, which lacks
+the passes over the waiting chain (d7f8c48), the pass that ends only at the tail (6e68fec) and the
+retry compare without an adder (c453c4b).** Run 53, `make gds` of 96a4fcc from a clean checkout, is the layout of the current RTL; at this commit it has passed the tree stage (Runs 52 and 53 below).
 
-The waiting chain is retried in passes from its head, one packet at a time. A packet that can leave
-(a hit, a fault, its page pending, or a free entry) leaves, one that cannot leave in order keeps its
-place, and once one is kept the rest of the pass takes no free entry after one kept for want of it
-and holds back packets that match an entry the kept one matched (interface specification,
-Translation and ATS; design plan, rule 3). A pass also clears the unmatched flag of an entry that
-no waiting packet matches, so new packets of a page that a retry allocated behind waiting packets
-of other pages park behind it at once. Before, only the head was retried, and only while an entry
-was free or a pending 4 KB entry shared its bucket: under the 2 MB hint, or behind a waiting packet
-of the same bucket that needed an entry, packets of an issued page waited for an unrelated answer.
-Two bench cases from the interface specification (`case_issued_page_two_mb` and
-`case_issued_page_bucket_head`, both rates, the answer 10 to 118 cycles after the last packet)
-fail in all 40 rounds on d0ef878 and pass on d7f8c48, with all seven packets out within the replay
-bound as six merges; the two cases of the earlier waiting-chain defect pass as well. Bench 19 of 19,
-coverage 5 of 5, mutants 2 of 2 with survivors 7, 24, 96 and 104 (7 and 104 are caught by two
-more bench cases, see Open items), `make rate-switch-rtl`, `make reset-4state`, `make model-test` and `make prove-fill-flush`
-pass on d7f8c48. The merge unit no longer reads the parking unit's retry word to decide whether to
-retry, so that unreset word is read only while it holds a packet: the four-state RTL run of the
-rate-switch testbench (`make rate-switch-rtl`, now in CI) fails on d0ef878 with `dsc_credit`
-unknown at 653.5 ns and passes on d7f8c48 (10 switches each way, 20 handovers). The protocol models
-retry in passes too, and the head-only rule fails their new check that a waiting packet of an
-answered page leaves with its answer (`plan-m16`).
+The RTL at this commit carries every mend of revision B. Each defect has a bench case that fails on
+the RTL before its mend and passes after it (design review, Review of revision B's RTL and checks).
 
-Run 48 (`runs/32_revb_release.rst`) met setup by 13.6 ps at SS and hold by 5.4 ps at FF in every
-mode, with no slew, capacitance, DRC or LVS error; every sign-off check passed but `record`, which
-still held run 35's figures, and `signoff run --record` on the same layout then reported
-`SIGNOFF PASS` (28 passed). Its own checks pass (core tree 335.7 / 337.8 / 343.3 ps of insertion,
-62.3 ps over every sink, utilization 55.2%, SLVT 13.0%, scan shift, four-state reset) except the
-clock-path slew check: the register tree's first buffer beside the rate switch drives about 87 um
-of M6 and M7 to the tree's root and its three clones, all BUFx24, and the net reads 58.5 ps at TT.
-A BUFx24 there gains only 0.7 ps (run 49), and the post-route round's BUFx24 placed over its
-neighbours stopped run 50 on overlaps, so it takes a larger master again only where free sites lie
-beside it (70f2e7b). The tree stage now gives such a first buffer a twin against the same inverter,
-which takes the loads further from it (33ddf42): on run 48's placement the estimate at the root and
-clones fell from 52 to 41 ps at SS with the same arrival. Run 51 (33ddf42, run 48's RTL with that
-tree, `runs/33_revb_tree_twins.rst`) was routed with 0 violations, and on its routed database the
-own clock-path slew check passes with 50.3 ps at TT at worst (a RAM write gate's output) and the
-core tree reads 332.0 / 333.8 / 339.6 ps with 62.4 ps over every sink; setup before the post-route
-round was -11.3 ps (run 48: -34.4 ps). It was stopped in that round, since its RTL is not current. The recorded figures of run 48 are not committed, since the next layout
-will differ. The hand-off views and their check and the spare reach pass on run 48. The rate-switch
-netlist simulation fails on run 48's netlist: at zero delay it ran past its 900 s limit, and with
-the routed delays at SS and FF `dsc_credit` and then `dma_valid` turn unknown at 653.7 ns, after 32
-packets were sent but before any command left. Its cause is the RTL read of the retry word described
-above.
+| Defect | Mend | Bench cases | Fails on |
+|---|---|---|---|
+| After a reset, the ATS drain ended on a completion that answered nothing, so an old answer could be taken as a new page's translation | ba33180: the `ck_hif` side records the tags that are out | `case_drain_copy` (`reset_core`, `reset_hif`) | e9f40c1 |
+| `rst_hif_n` dropped `ats_cpl_ready` and `ats_req_valid` between `ck_hif` edges | ba33180: the ports close on `ck_hif` edges | `case_far_host_reset` (`reset_hif`) | e9f40c1 |
+| A 2 MB prefetch matched a 4 KB entry and was dropped | a79f88e: a prefetch matches entries of its own page size | `case_prefetch_first_page` (`pressure`) | e9f40c1 |
+| Packets of an issued page waited for an unrelated answer while other packets waited | 10a8632, then d7f8c48: the waiting chain is retried in passes | `case_merge_while_waiting`, `case_issued_page_full_table`, `case_issued_page_answer_race`, `case_issued_page_two_mb`, `case_issued_page_bucket_head` (`pressure`, `issued_page_other_waiting`) | e9f40c1, ff5f096, d0ef878 |
+| Under a stream of answers, packets of an answered page stayed on the waiting chain; a pass cut short cleared an entry's waited-on flag | 6e68fec: a pass ends only at the tail, the next pass gives the freed entry to the oldest waiting packet | `case_answer_stream`, `case_pass_cut_short` (`pressure`, `answer_stream`, `pass_cut_short`) | 86ba540 |
 
-Run 43 is `make signoff` from a clean checkout of eaa953d (the RTL with the four mends of the ATS
-drain, the ATS ports under `rst_hif_n`, the 2 MB prefetch match and the merge into an issued entry).
-It ended `SIGNOFF FAIL` with 26 checks passed: setup -63.6 ps at SS (123 endpoints, the worst from
-way 3's read data), 37 pins over the slew limit on two placement-buffer nets (up to 473 ps), hold
--1.1 ps at FF on one scan input, and `record`. Every own check passed on that layout, the core tree
-with 325.3 / 328.1 / 333.1 ps of insertion and 51.6 ps over every sink at SS. The flow was changed
-for the causes found (`runs/32_revb_release.rst`): global route now repairs in two rounds with
-20 ps of setup margin, and the tree stage holds a macro back only while it is more than 75 ps ahead
-of the latest flop (runs 44 and 45: +19.9 ps at global route on its estimate, no slew miss, 69.0 ps
-over every sink). A new stage after the post-route round swaps cells of the setup and hold paths to
-another threshold-voltage flavour, which changes no wire: on run 43's rerouted database 159 swaps
-took setup from -63.6 to +3.0 ps at SS and hold from -1.1 to +3.1 ps at FF, and the sign-off run
-on that layout passed `slack`, `lvs` and `drc` (run 47; `electrical` still failed on run 43's slew
-nets, which the new global route repairs).
+A pass over the waiting chain starts at the head and retries its packets one at a time, packets
+that join during the pass included, and ends only at the tail. A packet that can leave in order (a
+hit, a fault, its page pending or answered, or a free entry) leaves; one that cannot keeps its
+place. After a packet was kept for want of an entry, no later retry of that pass allocates, and the
+next pass starts at the head, where the oldest waiting packet takes the entry that has freed
+(interface specification, Translation and ATS; design plan, rule 3). So a waiting packet of a
+pending or answered page leaves in the next pass that reaches it, however often other answers come,
+and every pass end that clears an entry's waited-on flag follows a comparison with every waiting
+packet. While an entry is free, every retry goes ahead of new descriptors.
 
-Run 48, `make signoff` from a clean checkout of 10a8632, carries the previous waiting-chain mend
-(packets of a pending page park behind it while packets of other pages wait, and a completed entry
-takes packets of its page in the two cycles before its chain is handed to parking; bench cases
-`case_issued_page_full_table` and `case_issued_page_answer_race` fail on ff5f096) and the
-threshold-voltage stage (above).
+The retry register's page compare, which decides whether a retry goes ahead of new descriptors, no
+longer adds 1 to a second part's page. Each bit of an entry's page is checked against the carry that
+the bits below would bring, so the 36-bit adder is off the admission path (c453c4b). In run 52
+(6e68fec) that adder lay on the worst path of the tree stage, from the retry register through
+admission into the merge unit's allocation: -47.7 ps at SS in `full` after the stage's repair, 601
+endpoints. In run 53 (96a4fcc) the same stage ends at -0.2 ps of setup in all (worst and total) and
++7.4 ps of hold.
+`make prove-head-page` proves the new compare equal to the adder form.
+
+Run 48 (`runs/32_revb_release.rst`) is `make signoff` of 10a8632 from a clean checkout. It met
+setup by 13.6 ps at SS and hold by 5.4 ps at FF in every mode, with no slew, capacitance, DRC or
+LVS error, and `signoff run --record` on it reported `SIGNOFF PASS` (28 passed). Two own checks
+failed on it. The clock-path slew check read 58.5 ps at TT against 55 ps at five inner pins of the
+core tree, where the register tree's first buffer beside the rate switch drives about 87 um of M6
+and M7. The rate-switch netlist simulations turned `dsc_credit` and `dma_valid` unknown at 653.7 ns,
+because the merge unit read the parking unit's unreset retry word; d7f8c48 reads it only behind its
+valid bit, and `make rate-switch-rtl`, the four-state RTL run of the same testbench, fails on
+d0ef878 and passes since. The tree stage now gives such a first buffer a twin against the same
+inverter (33ddf42). Run 51 (`runs/33_revb_tree_twins.rst`), run 48's RTL with that tree, routed
+with 0 violations, and on its routed database the clock-path slew check passes (50.3 ps at TT) and
+the core tree reads 332.0 / 333.8 / 339.6 ps with 62.4 ps over every sink. It was stopped in the
+post-route round, since its RTL was no longer current.
+
+Runs 52 and 53 (`runs/34_revb_retry_compare.rst`) build the current function from clean
+checkouts. Run 52 (6e68fec) was stopped in global route after its tree stage ended at -47.7 ps of
+setup at SS on the retry compare's adder. Run 53 (96a4fcc, the compare without the adder) ended its
+tree stage at -0.2 ps of setup and +7.4 ps of hold in `full`, with 58,652 cells synthesized; the
+later stages are in its record as far as they ran.
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
 | 1.1 | 695469d | 16 | first signed-off layout | signed off; core tree 354.9 to 357.2 ps, over the 350 ps limit |
 | 1.2 | fb7c6c2 (rebuilt by da4eafc) | 18, 19, 24 | the tree of 83094d3, every target met but the three open items below | `SIGNOFF PASS`, every own check passes |
 | 1.3 | da4eafc | 24 | release 1.2's layout with the prefetch-disable ECO (`CONTROL.prefetch_off`) | `SIGNOFF PASS` for both layouts, every own check passes |
-| 2.0 (revision B) | 1141011 built run 34; eaa953d built run 43; 10a8632 built run 48 | 27 to 49 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT, the four RTL mends above and the waiting-chain mend | not declared: run 34 (RTL before the mends) passed every check but `record` and `check-views`; run 43 (four mends) failed setup, slew, hold and `record`, every own check passing; run 48 (every mend) passes sign-off and misses the own clock-path slew limit |
+| 2.0 (revision B) | the head of main; layouts of earlier RTL: 1141011 (run 34), eaa953d (run 43), 10a8632 (run 48), 33ddf42 (run 51) | 27 to 53 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT, the RTL mends above | not declared: no layout of the current RTL has finished |
 
 Releases 1.2 and 1.3 rebuild from da4eafc: `git checkout da4eafc`, then `make signoff` with
 `PYTHON_EXE` set and an empty `build/` (run 24 took 5 h 39 min on this host and rebuilt release
@@ -103,57 +87,24 @@ ran every own check on it, then built the prefetch-disable ECO on that database 
 with its own configuration (`SIGNOFF PASS atp_eco`, 30 passed, record compared), every own check
 passing on both layouts (`runs/24_release_1_3.rst`). Its figures are in the tables below.
 
-### Revision B after the RTL mends (runs 37 to 41)
-
-The RTL, tests and checks at this commit; run 48 is its layout.
+### Checks of the RTL at this commit
 
 | Item | Limit | Measured | Source |
 |---|---|---|---|
-| Bench cases of the four defects | fail on run 34's RTL, pass on the mend | `case_drain_copy`, `case_far_host_reset` (`reset_core`, `reset_hif`), `case_prefetch_first_page`, `case_merge_while_waiting` (`pressure`): each fails on e9f40c1 and passes on the mended RTL | design review D1 to D4 |
-| Bench cases of the waiting-chain defect | fail on ff5f096, pass on the mend | `case_issued_page_full_table` and `case_issued_page_answer_race` (`pressure`, both rates): fail on ff5f096 (every table-full round; 23 of 59 answer-race rounds at one rate) and pass on 10a8632 and d7f8c48 | design review D4 |
-| Bench cases of the waiting chain's head | fail on d0ef878, pass on the passes | `case_issued_page_two_mb` and `case_issued_page_bucket_head` (`pressure` at both rates, and `issued_page_other_waiting`): 40 of 40 rounds fail on d0ef878 (Q1 to Q6 out only after the held answers are released, 0 merges); on d7f8c48 all seven out within the replay bound in order as 6 merges, seeds 1, 4, 7 and 13 | design review D4 |
-| Bench cases of the answer stream | fail on 86ba540, pass on 6e68fec | `case_answer_stream` and `case_pass_cut_short` (`pressure` at both rates, and `answer_stream`, `pass_cut_short`): P on page 100 and 59 other packets wait behind a full table, and Q1 to Q6 on page 100 join them. With the held answers returned one every 20 to 30 cycles, page 100's third, Q1 to Q6 must leave within one pass over the waiting chain of its answer (8 cycles a packet, 536 to 545 cycles), after P and in order. On 86ba540 they leave 1,082 to 1,153 cycles after it, once the stream has stopped; on 6e68fec 290 to 349, seeds 1 to 14. With two answers close together and then Q7 on page 100, page 100 answered 1,500 cycles later, Q7 leaves 2 cycles after P and ahead of Q1 on 86ba540 (seeds 1 and 4, both rates); on 6e68fec P and Q1 to Q7 leave in order, 18 to 33 cycles after the answer | design review D4 |
-| Bench | every run passes | 19 of 19 items (12 runs) pass, 239 s with the build, on 6e68fec with the answer-stream cases and the cut sweeps; 204 s on d7f8c48, and 48 more runs of 8 tests at seeds 21 to 26; 193 s on 10a8632 (`.ci/run`); `case_prefetch_hif_reset` now empties the pending table before its jump, so a prefetch is in flight at the reset on every seed (its old stimulus reached that only by chance: e9f40c1 fails it alone for seeds 1, 3, 5 to 9) | `make bench` on d8b6558 |
-| Coverage and mutants | 90%; 85% / 70% | d7f8c48: 100% of lines and branches (1,362 and 569, 4 of 778 points left out); 28 of 30 (93.3%) and 18 of 20 (90%, one proved equivalent, one set aside); survivors 7 and 104 (new), 24 (the retry-in-flight term) and 96. With the cases for 7 and 104 (ee03b51): 29 of 30 and 19 of 20 (one proved equivalent, one set aside), survivors 24 and 96. 10a8632: 29 of 30 and 18 of 20 | `signoff run --only ...,coverage,mutants` on d7f8c48 and on ee03b51's tests; `.ci/run` on 10a8632 |
-| Four-state RTL rate-switch run | 10 switches each way, every descriptor once, no unknown output | fails on d0ef878 (`dsc_credit` unknown at 653.5 ns, 0 commands); passes on d7f8c48 (20 handovers, 85 s) | `make rate-switch-rtl` |
-| CI time | 20 min (aim) | MISS: 23 min 1 s on a clean clone of ee03b51 with an empty `HOME`, alone (bench 292 s, mutants 723 s: the two bench cases for mutants 7 and 104 lengthen the pressure run that every mutant repeats); 18 min 1 s on 6cc0a81 before them; 15 min 25 s on 10a8632. Later commits touch only documents, records and `signoff/pending` | `.ci/run` |
-| Protocol models | every run within five minutes, no error | 7 runs pass (longest 168 s, 10 min 14 s in all); 25 plan variants fail as recorded (the pass rules M12 to M15 and P7 to P9, the head-only rule M16, the count-based drain M9 and M10 among them); 41 model tests pass | `make model`, `make model-plan` with the passes of d7f8c48; `make model-test` on d7f8c48 |
+| Bench | every run passes | 19 of 19 items (12 runs), 320 s with the build, beside a layout run | `signoff run --only lock,design,bench,coverage,mutants` on 96a4fcc |
+| Bench cases of the answer stream | fail on 86ba540, pass on 6e68fec | `case_answer_stream`: Q1 to Q6 on page 100 must leave after P and in order within one pass over the waiting chain after their answer (8 cycles a packet, 536 to 545 cycles) while the held answers return one every 20 to 30 cycles; 86ba540: 1,082 to 1,153 cycles, once the stream stops (both rates); 6e68fec: 290 to 349 cycles, seeds 1 to 14. `case_pass_cut_short`: order P, Q1 to Q6, Q7; 86ba540: Q7 2 cycles after P (seeds 1 and 4, both rates); 6e68fec: in order, 18 to 33 cycles after the answer | design review D7, D8 |
+| Coverage | 90% | 100% of lines (1,365) and branches (569); 4 of 778 points left out (walks that start empty) | same run |
+| Mutants | 85% / 70% | 28 of 30 (93.3%) and 19 of 20 (95%; 92 proved equivalent, 106 set aside by rule); survivors 20, 25 and 96 (Open items) | same run |
+| Head-page compare | equal to the adder form | proved, 6,652 compare points; a carry that skips a bit differs (16 points) | `make prove-head-page`, `make prove-head-page-fails` |
+| Four-state RTL rate-switch run | 10 switches each way, every descriptor once, no unknown output | passes: 20 handovers, 10 of them with traffic flowing, 3,371 packets out once, shortest pulse 500.0 ps; its failing case still fails | `make rate-switch-rtl` and `make rate-switch-rtl-fails` in CI, 700f39b |
+| Four-state reset, reference model, fill-flush proof | pass | pass, ck_core running and stopped; 41 model tests; mutant 103's variant proved equivalent in 33 s | CI, 700f39b |
+| CI time | 20 min (aim) | 19 min 7 s for `.ci/run` on a clean clone of 700f39b with an empty `HOME`, beside a layout run; every check passes | `.ci/run` |
 | Crossings, `rst_core_n` | every crossing under an entry whose reason holds | 17 of 17; `other` takes the switch's 3 flops, `reset` the 3 synchronizers (6 crossings) | `signoff run --only crossings` on the mended netlist |
-| Core tree over every sink, SS | 80 ps, 350 ps | run 41 tree stage before its shift step: 52.8 ps, 326.3 / 328.7 / 336.1 ps; run 40 tree stage: 75.3 ps, 348.9 / 351.3 / 357.1 ps (MISS in `reduced` and `shift`); run 39: 96.5 ps, 358.7 to 366.9 ps; run 37 (e9f40c1) global route: 85.6 ps (MISS) | `make check-clock-tree` |
-| Hand-off views, `ats_cpl_ready` | within 3 ps | 1.4 ps at SS and FF on run 38's routed database (4.0 ps on run 34) | views flow on `routed.odb`, run 38 |
+| Hand-off views, `ats_cpl_ready` | within 3 ps | 1.4 ps at SS and FF on run 38's routed database; `make check-views` passes on run 48 | views flow, runs 38 and 48 |
 
-### Revision B, run 34
-
-Run 34 is `make signoff` from a clean checkout of 1141011 with an empty build and an empty `HOME`
-(4 h 10 min on this host). Its netlist, placement and tree are byte for byte those of the main
-build (run 33). Run 35 recorded its sign-off figures in `runs/signoff.csv` and run 36 compared them
-(`runs/30_revb_clean_build.rst`).
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Prefetch disable in the RTL, testbench and reference model | release 1.3's function and tests | folded; mutants 28 of 30 and 18 of 20 with `--seed 2` (the same four survivors as release 1.3) | `signoff run --only`, before run 27 |
-| Deterministic netlist | the same `synth.v` under any environment | `make check-synth-determinism` passes, and fails on da4eafc's script in 7 of 9 runs; run 34's netlist, placement and tree equal the main build's | run 26, run 34 |
-| Sign-off | `SIGNOFF PASS` | run 34: `SIGNOFF FAIL`, 28 passed, failed `record` (wire length 518.1 mm against release 1.2's 551.1, 39 exceptions against 46, 831 excepted endpoints against 827); run 35 recorded the figures; run 36 on the same layout: `SIGNOFF PASS`, 29 passed, record 21 of 21 | `signoff run`, runs 34 to 36 |
-| Setup at SS, `full` / `reduced` / `shift` | met | +12.7 / +149.3 / +834.0 ps | `slack`, run 34 |
-| Hold at FF, every mode | met | +2.2 ps | `slack`, run 34 |
-| Open gate's enable, rate-switch simulation with the routed delays | inside setup and hold | `u_core_gate`: 854.1 ps of setup margin, 119.9 ps of hold margin at SS, 927.8 / 56.6 ps at FF | `make rate-switch-sdf`, run 34 |
-| Core tree at SS, `full` / `reduced` / `shift` | 350 ps, 80 ps over every sink | 327.5 / 328.9 / 333.6 ps; 40.4 ps over the flops, 83.5 ps over every sink (macro clock pins from 244 ps), a miss that the check of that time did not judge | `make check-clock-tree`, run 34 |
-| Every `ck_tst` flop in shift, SS / FF | 80 ps | 40.4 / 45.4 ps | `make check-clock-tree`, run 34 |
-| Clock-path slew at TT, every pin (own) / sinks (`clocks`) | 55 ps / 60 ps | 50.6 ps (a macro clock gate output) / 34.5 ps | `make check-clock-slew` and `clocks`, run 34 |
-| `ck_hif` drivers sized after detailed routing | within 50 ps | none needed, worst 48.1 ps at TT on the routed tree | post-route round, run 34 |
-| Router violations, DRC, LVS, equivalence, RTL to netlist, crossings | clean | clean; the RTL check proves 9,572 of 9,576 registers, the same 4 prefetch registers as release 1.2 resting on 64 random runs | `signoff run`, run 34 |
-| Gate-level simulation, bench, coverage, mutants | all pass, 90%, 85% / 70% | 24 of 24; 12 runs; 1,210 of 1,210 lines, 503 of 503 branches; 30 of 30, 20 of 20 | `signoff run`, run 34 |
-| Cells final, with / without spares | about 47,000 placed | 61,117 / 60,017 standard cells (52,534 synthesized) | `make check-utilization`, run 34 |
-| Utilization, with / without spares | 49 to 57% | 53.7% / 53.3% | `make check-utilization`, run 34 |
-| SLVT share of cells, with / without spares | 32% | 10.0% / 10.2% | `make check-slvt`, run 34 |
-| IR drop, power in the workload at TT | 3% | 2.30% VDD, 2.69% VSS; 71.9 mW | `ir`, `power`, run 34 |
-| Spare reach, placed and final | every changed cell within 25 um | pass, worst 18.0 um | `make check-spare-reach`, run 34 |
-| Scan shift, final netlist | no wrong bit | 8 chains, 9,206 flops, 0 wrong, 100 spare scan flops off the chains | `make scan-shift`, run 34 |
-| Rate switch, zero delay | no pulse under 500 ps, every descriptor once | shortest 500.0 ps, 2,609 packets out once | `make rate-switch`, run 34 |
-| Rate switch with the routed delays, SS / FF | no pulse under 500 ps, every descriptor once | every descriptor once (2,671 / 2,789 packets); narrower phase 499.9 / 498.7 ps (open, `switch_pulse_delayed`) | `make rate-switch-sdf`, run 34 |
-| Four-state reset | no X on control outputs | pass | `make reset-4state`, run 34 |
-| Hand-off views against the layout's timing | within 3 ps | FAIL: `ats_cpl_ready` clock to output 3.6 to 4.0 ps early in both modes at SS and FF; every other arc within 1.7 ps; LEF byte for byte release 1.2's. With the port buffers beside their pins, run 38's routed database reads 1.4 ps at worst (the timing part of the check only) | `make check-views`, run 34; run 38 |
-| CI time | 20 min | 16 min 41 s for `.ci/run` on a clean clone of 8c234f0 with an empty `HOME`, beside a layout run | `.ci/run` |
+Earlier layouts of revision B and their figures are in the run records: run 34
+(`runs/30_revb_clean_build.rst`), runs 37 to 49 (`runs/31_revb_mends.rst`,
+`runs/32_revb_release.rst`) and runs 50 and 51 (`runs/33_revb_tree_twins.rst`).
 
 ## Results of release 1.2 (run 18)
 
@@ -248,52 +199,36 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 
 Revision B, at this commit:
 
-- Release 2.0 is not declared. No layout of the current RTL (waiting-chain passes, d7f8c48) exists
-  yet. Run 48 (the RTL before the passes) passes sign-off but misses the own clock-path slew limit
-  of 55 ps at TT at five inner pins of the core tree (58.5 ps at worst, on the trunk net
-  `clk_regs`), and its rate-switch netlist simulations fail (see Status). The tree stage now twins
-  that trunk's first buffer (33ddf42), and run 51's routed database passes the check (50.3 ps).
-  Next is one `make signoff` of the current RTL from a clean checkout, `signoff run --record` on its layout and a sign-off run that
-  compares them. The synthesized count grew from 52,534 (run 34) to 55,379 (run 48) and 57,299
-  (the passes, CI synthesis of 6cc0a81); `signoff/pending` (`placed_cells`) names these and still
-  gives the placed count of runs 13 to 18 until that layout exists.
+- Release 2.0 is not declared. Run 53 (96a4fcc) has passed its tree stage at this commit; its figures are in its record. Next is one `make signoff` of this commit from a
+  clean checkout, started first in a session (4 to 6 hours), then `signoff run --record` on its
+  layout and a sign-off run that compares them, every own check, `signoff/pending` with the placed
+  count, and this README.
+- The synthesized count grew from 52,534 (run 34) to 55,379 (run 48), 57,498 (6e68fec) and 58,652
+  (96a4fcc, the carry-checked compare costs about 1,150 cells); `signoff/pending` (`placed_cells`)
+  names these and still gives the placed count of runs 13 to 18 until a layout of this RTL exists.
+- Three mutants survive. Mutant 20 holds the parking unit's pass end to a match of its scan slot and
+  the chain's tail, also while no pass runs, so the merge unit clears the waited-on flag of entries
+  seen by the last pass at every such cycle; a bench case for it is being written. Mutant 25 inverts
+  the retry-in-flight term of admission (a retry in S1); the parking unit reads the next retry only
+  once the last was decided at S4, so the inverted term only holds a retry back while other items are
+  admitted, which delays it without changing any order (a reading of the RTL, no proof). Control
+  mutant 96 holds `req_sent` out of the clear on a reset of both domains; the clear is redundant
+  while both resets overlap by the specified 64 ns, because the tag record and the drain flag are
+  cleared on every edge of that overlap (a reading, no proof).
+- A freed entry waits for the next pass to reach the head of the waiting chain, about 7 cycles for
+  each waiting packet (up to 351 cycles behind 48 packets in a sweep of `case_pass_restart`'s
+  release point), where the restart of 86ba540 took 23 to 29. With a long chain this lowers the
+  number of requests outstanding while packets wait.
 - The protocol models check the passes at their size (7 runs pass, 25 plan variants fail as
-  recorded, among them the head-only rule against the new check that a waiting packet of an
-  answered page leaves with its answer). Two windows of the RTL are not modelled (the entries
-  allocated in the kept retry's decision cycle and the one after, and the unlink write's timing).
-  The reference model (`model/atp_model.py`) still retries only the head of the waiting chain.
+  recorded, `make model` and `make model-plan` on d7f8c48); their passes end at the tail, as the RTL
+  now does, and they were not run again after 6e68fec. Two windows of the RTL are not modelled (the
+  entries allocated in the kept retry's decision cycle and the one after, and the unlink write's
+  timing). The reference model (`model/atp_model.py`) still retries only the head of the waiting
+  chain.
 - A waiting packet whose page's translation is gone by the time it is retried (a fill dropped, the
   cache line replaced, or a failed answer) needs an entry again like a cold miss, and so waits
   behind older waiting packets of other pages that need one too. The models show it with that
   case let in.
-- `make prove-fill-flush-fails` refutes the broken variant at step 9 in 4 min 41 s on d7f8c48
-  beside a detailed route (2 min 1 s on 10a8632), close to its former 300 s limit, which is now
-  900 s.
-- Mutants 7 and 104, which survived on d7f8c48, are caught by two bench cases written for them
-  (ee03b51). The restart signal that mutant 7 held back is gone since 6e68fec. `case_pass_restart`
-  releases one answer 110 and 380 cycles after 48 packets joined the waiting chain, at both rates.
-  The head's page must be the first requested, within one pass over the chain at 8 cycles a packet
-  (410 cycles at full rate, 407 at reduced). It measures 225 and 293 cycles on 6e68fec and 23 to 29
-  on 86ba540, and with the allocation block of a kept pass removed from merge another page is
-  requested first in every round. `case_retry_other_pasid` (waiting packets on a pending page under
-  PASIDs one bit away from the entries' must not take cycles from a hit stream) runs rotations 0, 11
-  and 12 each way, 48 of the 272 entry and bit pairs in each direction. Faults of bit 8 of entry 13
-  and bit 3 of entry 9 in the head compare still fail it (382 hits in 400 cycles, latency up to 14).
-  Other pairs, and bits 16 to 18, which carry the bench's map mode, are not covered. Survivors 24
-  and 96 remain (below).
-- Since 6e68fec a freed entry waits for the next pass to reach the head of the waiting chain, up to
-  about 7 cycles for each waiting packet (up to 351 cycles behind 48 packets in a sweep of
-  `case_pass_restart`'s release point), where the restart took 23 to 29.
-- The post-route round still routes every net again (94 ps lost against its estimate on run 43,
-  13.6 ps gained on run 48).
-  The threshold-voltage stage after it can only speed up cells that are not SLVT yet, flops and
-  clock cells excluded, so a larger loss on paths that are SLVT already stays a miss.
-- A completed entry takes the packets of its page only in the two core cycles before its chain is
-  handed to parking. A packet that looks up later, for example one held longer in the intake FIFO
-  behind replays, hits and can leave ahead of older packets of its page that are still being
-  replayed; the interface leaves the order between a missed packet and later hits free. The bench
-  cases of an issued page leave 1 cycle (reduced rate) and 2 cycles (full rate) of margin to their
-  replay bound in the table-full rounds.
 - A new miss that comes while a waiting packet of another page shares its entry's bucket (or, for
   a 2 MB entry, while any packet waits) joins the waiting chain until a pass has compared every
   waiting packet with that entry, about 7 cycles for each waiting packet; its retry in that pass
@@ -301,38 +236,32 @@ Revision B, at this commit:
 - A retry keeps the page-size hint under which it first looked up. A waiting packet can therefore
   leave ahead of an older packet of the same message and 2 MB page that waits under the other hint,
   after the message's hint changed; the two look up different pages.
-- The tree stage now places the macro clock pins as early as 75 ps before its latest flop, so
-  every-sink skew reads 64.2 ps at the tree stage and 69.0 ps at global route on run 43's
-  placement (51.6 ps on run 43's final layout with a reach of 60 ps), against 80 ps
-  (`signoff/pending`: `core_tree_every_sink` until a signed-off layout meets it).
-- CI takes 23 min 1 s on ee03b51 against its 20 minute aim, because the cases for mutants 7 and
-  104 lengthened the pressure run by about a fifth and every mutant repeats it. Their sweeps are now
-  cut to 2 release points at each rate and 3 PASID rotations each way, and with the two answer-stream
-  cases added the pressure run (seed 4) simulates 230 us instead of 273 us. CI has not been timed
-  again.
-- Two mutants survive and have no test yet. Mutant 24 inverts the retry-in-flight term of
-  admission (a retry in S1). The parking unit reads the next retry only once the last was decided
-  at S4, so no second retry can wait while one is in S1; inverted, the term holds a retry back while
-  other items are admitted, which delays it without changing any order (a reading of the RTL, no
-  proof), and no bench case times that delay yet. Control mutant 96 holds
-  `req_sent` out of the clear on a reset of both domains; the clear is redundant while both resets
-  overlap by the specified 64 ns, because the tag record and the drain flag are cleared on every
-  edge of that overlap, so by that reading it changes no output under legal stimulus (no proof was
-  run). The flush term of the fill load stuck at 0, which `make prove-fill-flush` proves
-  equivalent, is now set aside by the sign-off's own proof.
-- `make check-views` failed on run 34 (the `ats_cpl_ready` arc 4.0 ps early, its port net detoured
-  around the macro corner). The handshake outputs' port buffers now take the site nearest their
-  pin, and the check passes on run 43's final layout (`ats_cpl_ready` 1.3 ps at FF at worst).
-- Hold at FF is met by 2.2 ps on run 34, against 5.3 ps in release 1.2.
+- A completed entry takes the packets of its page only in the two core cycles before its chain is
+  handed to parking. A packet that looks up later, for example one held longer in the intake FIFO
+  behind replays, hits and can leave ahead of older packets of its page that are still being
+  replayed; the interface leaves the order between a missed packet and later hits free. The bench
+  cases of an issued page leave 1 cycle (reduced rate) and 2 cycles (full rate) of margin to their
+  replay bound in the table-full rounds.
+- `case_retry_other_pasid` (waiting packets on a pending page under PASIDs one bit away from the
+  entries' must not take cycles from a hit stream) runs rotations 0, 11 and 12 each way, 48 of the
+  272 entry and bit pairs in each direction; faults of bit 8 of entry 13 and bit 3 of entry 9 in the
+  head compare fail it. Other pairs, and bits 16 to 18, which carry the bench's map mode, are not
+  covered. `case_pass_restart` releases one answer 110 and 380 cycles after 48 packets joined the
+  waiting chain and requires the head's page first, within one pass (410 cycles at full rate, 407 at
+  reduced); with the allocation block of a kept pass removed another page is requested first.
+- `make prove-fill-flush-fails` refuted its broken variant in up to 4 min 41 s under load; its limit
+  is 900 s.
+- The post-route round routes every net again (94 ps lost against its estimate on run 43, 13.6 ps
+  gained on run 48). The threshold-voltage stage after it can only speed up cells that are not SLVT
+  yet, flops and clock cells excluded, so a larger loss on paths that are SLVT already stays a miss.
+- The tree stage places the macro clock pins as early as 75 ps before its latest flop; every-sink
+  skew read 62.3 ps on run 48's final layout and 62.4 ps on run 51's routed database, against 80 ps
+  (`signoff/pending`: `core_tree_every_sink` until a signed-off layout of the current RTL meets it).
 - The switch output's narrower phase is 499.9 ps at SS and 498.7 ps at FF with run 34's routed
   delays (499.8 ps and 498.7 ps with run 43's), so `switch_pulse_delayed` stays open after its
   fourth attempt.
-- The own clock-path slew limit is met on run 34 with 4.4 ps to spare at the macro clock gates'
-  outputs (50.6 ps at TT) and 6.9 ps on the `ck_hif` tree (48.1 ps). On release 1.2's final layout the
-  same check fails (138.6 ps on the `ck_hif` tree, 112.5 ps on the core tree).
-- The rate-switch simulation now allows a handover pulse the steady phase less the absolute difference
-  of the switch path's fall and rise, since the NOR3 and inverter can rise later than they fall; it
-  allowed only a later fall before.
+- The rate-switch simulation allows a handover pulse the steady phase less the absolute difference
+  of the switch path's fall and rise, since the NOR3 and inverter can rise later than they fall.
 - Run 26 found that release 1.2's synthesis script gives different netlists even from one run to the
   next under the same conditions, not only under another environment, so a rebuild of releases 1.2
   and 1.3 from da4eafc can give another layout.
@@ -430,7 +359,7 @@ section, in `doc/design_review.rst` and, where it is a target, in `signoff/pendi
 |---|---|
 | `doc/` | specification (`plan.rst`, `interface.rst`), design review, protocol models, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` behavioural models of the three macros |
-| `tb/`, `model/`, `tests/` | top-level testbench, Python reference model and its tests, four-state reset simulation, Murphi models, equivalence proof of a mutant (`tests/formal/`) |
+| `tb/`, `model/`, `tests/` | top-level testbench, Python reference model and its tests, four-state reset simulation, Murphi models, equivalence proofs of a mutant and of the head page compare (`tests/formal/`) |
 | `constraints/` | SDC per mode (`full.sdc`, `reduced.sdc`, `shift.sdc`) |
 | `flow/`, `scripts/`, `Makefile`, `mk/` | Yosys and OpenROAD stage scripts (spare cells in `flow/spares.tcl`), floorplan check; `flow/checks/` clock-tree, clock-path slew, utilization, SLVT and spare reach checks |
 | `tests/netsim/` | gate-level scan shift and rate-switch simulations of the final netlist, and the rate-switch simulation of the four-state RTL |
@@ -450,9 +379,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME`, and Rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` (via `.ci/run`) | the test command, four checks at a time: bench, coverage and mutants through sign-off, reference model tests, four-state reset simulation, the rate-switch testbench on the four-state RTL and its failing case, the proof of mutant 103 and its failing case, the flow through global placement with the spare cells, the early sign-off run, the floorplan check, the spare reach report on the stitched placement and the failing cases of both checks |
+| `make ci` (via `.ci/run`) | the test command, four checks at a time: bench, coverage and mutants through sign-off, reference model tests, four-state reset simulation, the rate-switch testbench on the four-state RTL and its failing case, the proof of mutant 103 and its failing case, the proof of the head page compare and its failing case, the flow through global placement with the spare cells, the early sign-off run, the floorplan check, the spare reach report on the stitched placement and the failing cases of both checks |
 | `make check-synth-determinism` | two syntheses at once in folders of different names with environments of different sizes, compared byte for byte (about 1 min); `SYNTH_SCRIPT=` tests another script |
 | `make prove-fill-flush` | the equivalence proof of control mutant 103 in `atp_merge` with `atp_lookup` (`tests/formal/`), about 20 s; `make prove-fill-flush-fails` shows it refuting a broken flush |
+| `make prove-head-page` | the proof that the merge unit's carry-checked head page compare equals the compare after an adder (`tests/formal/head_page.py`, Yosys `equiv`), about 30 s; `make prove-head-page-fails` shows a carry that skips a bit told apart |
 | `make place` | synthesis, floorplan, grid, scan flops, spare cells, global placement, stitching and detailed placement in `build/atp/` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make signoff` | every stage to GDS, the ECO round included, the whole sign-off run, then the own checks: clock trees, clock-path slew, utilization, SLVT share, spare reach on the placed and final databases, scan shift, rate switch at zero delay and with the routed delays at SS and FF (beside the sign-off run), four-state reset, hand-off views and their check (run 19 took about 4 h 10 min from an empty build on 15 cores, sharing them with other runs) |
