@@ -59,4 +59,16 @@ Run 53: 96a4fcc
 The tree stage's repair started from -149.4 ps on 115 endpoints (the worst a page gate's enable) and
 ended at +0.045 ps with none left.
 
-The run goes on from there; the stages after the tree are added as they finish.
+``make check-clock-tree`` and ``make check-clock-slew`` on a copy of the tree stage's database
+(placement estimate) pass:
+
+.. code-block:: text
+
+   clock_tree: full slow core ck_core insertion 325.0 ps skew 62.6 ps over 9387 flops (279.7 to 325.0 ps, 45.3 ps) and 11 macro pins (262.4 to 288.9 ps)
+   clock_tree: reduced slow core ck_eco insertion 327.7 ps skew 62.5 ps over 9387 flops (282.4 to 327.7 ps, 45.3 ps) and 11 macro pins (265.2 to 291.7 ps)
+   clock_tree: shift slow core ck_tst insertion 333.4 ps skew 62.5 ps over 9387 flops (288.1 to 333.4 ps, 45.3 ps) and 11 macro pins (270.9 to 297.3 ps)
+   clock_slew: pass, own limit 55 ps at TT on every clock pin from port to sink, and any clock-path limit of the SDC at every corner
+
+The worst clock pin at TT on that estimate is 50.4 ps (the ATS completion RAM's write gate).
+
+@@RUN53_REST@@
