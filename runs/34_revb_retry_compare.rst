@@ -71,4 +71,14 @@ ended at +0.045 ps with none left.
 
 The worst clock pin at TT on that estimate is 50.4 ps (the ATS completion RAM's write gate).
 
+Global route ended with no overflow (25.6% of the derated resources used, M2 the fullest at
+41.9%, 716,772 um of wire), and its two repair rounds left every endpoint with at least 20 ps of
+setup on the estimate and 10 ps of hold:
+
+.. code-block:: text
+
+   route: global full wns 0.0 tns 0.0 hold 10.0
+   route: shift before repair wns 0.0 hold 8.4
+   route: global shift wns 0.0 tns 0.0 hold 10.0
+
 @@RUN53_REST@@
