@@ -3821,6 +3821,73 @@ module atp_tb;
     if (prefetched == 0) error("a waiting packet and a younger one on its page: z was never prefetched, so the case missed its race");
   endtask
 
+  // Every entry held, then 40 misses on page w and P_old on page z wait. The pass over them keeps its
+  // first retry for want of an entry and is still running when half the held answers return, so it
+  // allocates nothing more, and the prefetch of z that a packet on z - 1 asks for is allocated after a
+  // kept retry. Q1 to Q8 on z follow one every 50 cycles, and the later ones look up early in the next
+  // pass, while P_old still waits at its end. Each must join the waiting chain and leave after P_old.
+  task automatic case_prefetch_after_kept();
+    string rate = use_core ? "full" : "reduced";
+    string what = $sformatf("packets on a page prefetched in a pass that kept a retry, at %s rate", rate);
+    int filler_pasid = make_pasid(MAP_4K);
+    longint filler_base = random_base(0);
+    int pasid = make_pasid(MAP_4K);
+    longint base = random_base(0) | 64'h1000;
+    int seqs[$];
+    logic [31:0] prefetches_before, prefetches_after;
+    longint released, start;
+    host.latency_min = 4;
+    host.latency_max = 20;
+    wait_idle();
+    wait_host_quiet();
+    if (prefetch_off) write_prefetch_off(0);
+    read_register(REG_STAT_PF, prefetches_before);
+
+    // every entry held, then w's packets and P_old wait
+    for (int index = 0; index < MERGE_DEPTH; index++) begin
+      host.hold_page(filler_pasid, filler_base + index * 4096);
+      push_open(64 + index, filler_base + index * 4096, filler_pasid, 4096, 0);
+      push_write(64 + index, 0, 64);
+    end
+    wait_unanswered(MERGE_DEPTH, what);
+    push_open(80, random_base(0), make_pasid(MAP_4K), 4096, 0);
+    for (int index = 0; index < 40; index++) push_write(80, index * 64, 64);
+    push_open(100, base, pasid, 4096, 0);
+    push_open(101, base - 4096, pasid, 2 * 4096, 0);
+    board.trace_msg = 100;
+    board.trace.delete();
+    seqs.push_back(next_seq[100]);
+    push_write(100, 0, 64);
+    send_spaced(40);
+
+    // half the answers, the prefetch of z, then Q1 to Q8
+    host.hold_page(pasid, base);
+    for (int index = 0; index < MERGE_DEPTH / 2; index++) host.release_page(filler_pasid, filler_base + index * 4096);
+    released = cycle;
+    wait_cycles(60);
+    push_write(101, 0, 64);
+    for (int index = 1; index <= 8; index++) begin
+      while (cycle < released + 50 + 50 * index) wait_cycles(1);
+      seqs.push_back(next_seq[100]);
+      push_write(100, index * 64, 64);
+    end
+    send_spaced(200);
+    read_register(REG_STAT_PF, prefetches_after);
+    if (prefetches_after - prefetches_before != 1)
+      error($sformatf("%s: %0d prefetches sent, expected 1 for z, so the case missed its condition", what,
+                      prefetches_after - prefetches_before));
+
+    host.release_all();
+    start = cycle;
+    while (board.trace.size() < seqs.size() && cycle - start < 4000) wait_cycles(4);
+    if (board.trace.size() != seqs.size())
+      error($sformatf("%s: %0d of %0d packets on z left", what, board.trace.size(), seqs.size()));
+    else if (board.trace != seqs)
+      error($sformatf("%s: the packets on z left as seq %p, accepted as %p", what, board.trace, seqs));
+    board.trace_msg = -1;
+    wait_idle();
+  endtask
+
   // Every page's first parts leave in the order they were accepted, over the commands logged since the
   // log was cleared. Second parts are translated on their own and may leave in any order. The first
   // packet out of order is reported, and the rest of its page is not checked.
@@ -4624,6 +4691,7 @@ module atp_tb;
     case_waiting_prefetch_order();
     for (int full = 0; full < 2; full++) begin
       set_rate(full);
+      case_prefetch_after_kept();
       case_issued_page_full_table();
       case_issued_page_answer_race();
       case_issued_page_two_mb();
@@ -4949,6 +5017,10 @@ module atp_tb;
       "merge_waiting": begin
         case_merge_while_waiting();
         case_waiting_prefetch_order();
+      end
+      "prefetch_after_kept": for (int full = 0; full < 2; full++) begin
+        set_rate(full);
+        case_prefetch_after_kept();
       end
       default: error($sformatf("no test named %s", name));
     endcase
