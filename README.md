@@ -94,11 +94,11 @@ passing on both layouts (`runs/24_release_1_3.rst`). Its figures are in the tabl
 | Bench | every run passes | 19 of 19 items (12 runs), 320 s with the build, beside a layout run | `signoff run --only lock,design,bench,coverage,mutants` on 96a4fcc |
 | Bench cases of the answer stream | fail on 86ba540, pass on 6e68fec | `case_answer_stream`: Q1 to Q6 on page 100 must leave after P and in order within one pass over the waiting chain after their answer (8 cycles a packet, 536 to 545 cycles) while the held answers return one every 20 to 30 cycles; 86ba540: 1,082 to 1,153 cycles, once the stream stops (both rates); 6e68fec: 290 to 349 cycles, seeds 1 to 14. `case_pass_cut_short`: order P, Q1 to Q6, Q7; 86ba540: Q7 2 cycles after P (seeds 1 and 4, both rates); 6e68fec: in order, 18 to 33 cycles after the answer | design review D7, D8 |
 | Coverage | 90% | 100% of lines (1,365) and branches (569); 4 of 778 points left out (walks that start empty) | same run |
-| Mutants | 85% / 70% | 28 of 30 (93.3%) and 19 of 20 (95%; 92 proved equivalent, 106 set aside by rule); survivors 20, 25 and 96 (Open items) | same run |
+| Mutants | 85% / 70% | 28 of 30 (93.3%) and 19 of 20 (95%; 92 proved equivalent, 106 set aside by rule) on 96a4fcc, survivors 20, 25 and 96; with `case_prefetch_after_kept` for mutant 20 (fe76378), 29 of 30 (96.7%) and 19 of 20, survivors 25 and 96 (Open items) | same run; `signoff run --only lock,design,bench,mutants` on fe76378's tests |
 | Head-page compare | equal to the adder form | proved, 6,652 compare points; a carry that skips a bit differs (16 points) | `make prove-head-page`, `make prove-head-page-fails` |
 | Four-state RTL rate-switch run | 10 switches each way, every descriptor once, no unknown output | passes: 20 handovers, 10 of them with traffic flowing, 3,371 packets out once, shortest pulse 500.0 ps; its failing case still fails | `make rate-switch-rtl` and `make rate-switch-rtl-fails` in CI, 700f39b |
 | Four-state reset, reference model, fill-flush proof | pass | pass, ck_core running and stopped; 41 model tests; mutant 103's variant proved equivalent in 33 s | CI, 700f39b |
-| CI time | 20 min (aim) | 19 min 7 s for `.ci/run` on a clean clone of 700f39b with an empty `HOME`, beside a layout run; every check passes | `.ci/run` |
+| CI time | 20 min (aim) | 19 min 7 s for `.ci/run` on a clean clone of 700f39b with an empty `HOME`, beside a layout run; every check passes. The case for mutant 20 (fe76378) adds 3 us of simulated time to the pressure run and was not timed in CI | `.ci/run` |
 | Crossings, `rst_core_n` | every crossing under an entry whose reason holds | 17 of 17; `other` takes the switch's 3 flops, `reset` the 3 synchronizers (6 crossings) | `signoff run --only crossings` on the mended netlist |
 | Hand-off views, `ats_cpl_ready` | within 3 ps | 1.4 ps at SS and FF on run 38's routed database; `make check-views` passes on run 48 | views flow, runs 38 and 48 |
 
@@ -206,15 +206,26 @@ Revision B, at this commit:
 - The synthesized count grew from 52,534 (run 34) to 55,379 (run 48), 57,498 (6e68fec) and 58,652
   (96a4fcc, the carry-checked compare costs about 1,150 cells); `signoff/pending` (`placed_cells`)
   names these and still gives the placed count of runs 13 to 18 until a layout of this RTL exists.
-- Three mutants survive. Mutant 20 holds the parking unit's pass end to a match of its scan slot and
-  the chain's tail, also while no pass runs, so the merge unit clears the waited-on flag of entries
-  seen by the last pass at every such cycle; a bench case for it is being written. Mutant 25 inverts
-  the retry-in-flight term of admission (a retry in S1); the parking unit reads the next retry only
-  once the last was decided at S4, so the inverted term only holds a retry back while other items are
-  admitted, which delays it without changing any order (a reading of the RTL, no proof). Control
-  mutant 96 holds `req_sent` out of the clear on a reset of both domains; the clear is redundant
-  while both resets overlap by the specified 64 ns, because the tag record and the drain flag are
-  cleared on every edge of that overlap (a reading, no proof).
+- Mutant 20 of the sign-off's draw, which ends a pass whenever the parking unit's scan slot equals
+  the chain's tail, also while no pass runs, survived the bench of 96a4fcc. `case_prefetch_after_kept`
+  (in `+test=pressure` at both rates, and `+test=prefetch_after_kept`) catches it: a prefetch of page
+  z allocated after a retry of the pass was kept for want of an entry, while an older packet of z
+  waits, must keep z waited on past the pass end, so Q5 to Q8 on z that come early in the next pass
+  join the waiting chain; with the mutant the next pass start clears every flag and they leave
+  ahead of the older packet. Two mutants survive. Mutant 25 inverts the retry-in-flight term of
+  admission (a retry in S1); the parking unit reads the next retry only once the last was decided at
+  S4, so the inverted term only holds a retry back while other items are admitted, which delays it
+  without changing any order (a reading of the RTL, no proof). Control mutant 96 holds `req_sent`
+  out of the clear on a reset of both domains; the clear is redundant while both resets overlap by
+  the specified 64 ns, because the tag record and the drain flag are cleared on every edge of that
+  overlap (a reading, no proof).
+- After a pass that kept packets while the pending table stayed the same and no packet joined the
+  chain, the RTL starts one more pass before it waits for a change: the parking unit starts the next
+  pass in the cycle in which the merge unit sees the pass end, and the merge unit blocks passes one
+  cycle later. The interface specification says the next pass waits. Order is not affected, but each
+  packet retried in that extra pass can take an admission cycle from new descriptors while an entry
+  is free or its page is in the table. It was found by tracing the bench (`+test=issued_page`) and
+  is not mended, since the layout of this RTL is being built.
 - A freed entry waits for the next pass to reach the head of the waiting chain, about 7 cycles for
   each waiting packet (up to 351 cycles behind 48 packets in a sweep of `case_pass_restart`'s
   release point), where the restart of 86ba540 took 23 to 29. With a long chain this lowers the
