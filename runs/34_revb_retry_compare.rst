@@ -81,4 +81,23 @@ setup on the estimate and 10 ps of hold:
    route: shift before repair wns 0.0 hold 8.4
    route: global shift wns 0.0 tns 0.0 hold 10.0
 
-@@RUN53_REST@@
+Detailed route took 1 h 24 min on 12 threads (peak 29.9 GB) and left 0 router violations. The
+post-route round then read the routed database with extracted parasitics:
+
+.. code-block:: text
+
+   route: detailed, 0 router violations left
+   eco: before wns -39.0 tns -182.7 hold 6.7
+   eco: clock before sizing, worst 54.1 ps at TT at clkbuf_1_0_0_clk/A, 0 of 12252 pins over 55 ps
+   eco: clock clkbuf_twin_0 BUFx16f_ASAP7_75t_SL -> BUFx24_ASAP7_75t_SL, stage 54.1 -> 53.3 ps at TT (55.6 -> 54.5 at SS), stage above 14.8 -> 14.8 ps
+   eco: 906 nets changed by the repair
+   eco: 1513 nets changed in both modes
+
+Setup at SS lost 39 ps from global route's estimate to the routed parasitics (run 51: -11.3 ps,
+run 48: -34.4 ps at the same point), and the round's repair with 30 ps of margin changed 906 nets.
+Every clock pin stays under 55 ps at TT, 1.7 ps below it at worst after one twin was sized up.
+The design's reroute after the repair was still running when these figures were recorded, so the
+round's result, the threshold-voltage stage, the sign-off run and the own checks of the final
+layout were not reached in this record. Its build folder keeps every stage's database, and the
+stamps are content-based, so ``make signoff`` in a checkout whose flow and RTL equal 96a4fcc's
+goes on from the stage that was running.

@@ -77,7 +77,7 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 39,"1312ea7 (every RTL mend, every-sink check, macro gate hold-back), clean folder",global route,full,-0.7,-0.002,10.0,0,n/a,7723.9,51.2,53024,54689,"tree stage misses: insertion 358.7 / 361.1 / 366.9 ps at SS, flops 273.6 to 358.7 ps, 96.5 ps over every sink, 94.1 ps slew at TT at clkbuf_leaf_67_clk_regs/A; global route 672.6 mm without overflow (runs/31_revb_mends.rst)"
 40,"f2bb6d9 (tree stage: stray flops to their leaf, single-load repeaters, macros within 60 ps of the latest flop) on run 39's placement",clock tree,full,0.0,0.0,8.8,n/a,n/a,,,53024,54689,"core tree 348.9 / 351.3 / 357.1 ps at SS (MISS in reduced and shift), flops 273.6 to 348.9 ps, 75.3 ps over every sink, worst clock pin 49.5 ps at TT (runs/31_revb_mends.rst)"
 41,"run 40's tree stage without the single-load repeater, double width on nets to clock gates, on run 39's placement",clock tree (before the shift step),full,0.0,0.0,8.7,n/a,n/a,,,53024,54689,"core tree 326.3 / 328.7 / 336.1 ps at SS, flops 273.5 to 326.3 ps, 52.8 ps over every sink, worst clock pin 49.6 ps at TT; shift step, routing not judged (runs/31_revb_mends.rst)"
-42,"eaa953d (run 41's tree stage with its shift step) on run 39's placement",global route,full,-17.4,-0.223,10.0,0,n/a,,,53024,,"shift step 120 hold buffers, shift wns 0.0 hold 10.0; core tree at the tree stage 326.4 / 328.9 / 334.7 ps at SS, 52.9 ps over every sink (the ck_tst line over all trees 52.9 ps); after global route 327.0 / 329.2 / 335.1 ps, 53.9 ps over every sink, clock-path slew within 55 ps at TT; global route 675.8 mm without overflow; worst path pf[48]_reg to u_merge/state[4][1]_reg through a placement buffer 66 um from its 18 loads (runs/32_revb_release.rst)"
+42,eaa953d (run 41's tree stage with its shift step) on run 39's placement,global route,full,-17.4,-0.223,10.0,0,n/a,,,53024,,"shift step 120 hold buffers, shift wns 0.0 hold 10.0; core tree at the tree stage 326.4 / 328.9 / 334.7 ps at SS, 52.9 ps over every sink (the ck_tst line over all trees 52.9 ps); after global route 327.0 / 329.2 / 335.1 ps, 53.9 ps over every sink, clock-path slew within 55 ps at TT; global route 675.8 mm without overflow; worst path pf[48]_reg to u_merge/state[4][1]_reg through a placement buffer 66 um from its 18 loads (runs/32_revb_release.rst)"
 43,eaa953d (make signoff from a clean checkout with an empty build and HOME),final and sign-off,full,-63.6,-2.919,-1.1 (FF),0,0 router violations,8704.1,54.2,53024,62109 (61009 without spares),"netlist, placement and tree equal to run 42's; post-route round from -48.0 ps, repaired to +30.1 ps on its estimate, then every net routed again; SIGNOFF FAIL with 26 passed: slack (123 endpoints, worst from way 3's read data), electrical (37 pins over the slew limit on two placement-buffer nets, up to 473 ps), record; every own check passes, core tree 325.3 / 328.1 / 333.1 ps at SS and 51.6 ps over every sink (runs/32_revb_release.rst)"
 44,744e459's flow/route.tcl on run 43's tree database,global route,full,0.0 (+20.1 worst slack),0.0,10.0,0,n/a,,,53024,,"two rounds of design and timing repair with 20 ps of setup margin: 14 slew misses left by the first round mended by the second, no pin over the slew limit (run 43: 61 pins, up to 530 ps); 78 cells and 11.8 um2 more (runs/32_revb_release.rst)"
 45,744e459's flow/cts.tcl (macro reach 75 ps) and flow/route.tcl on run 43's placement,global route,full,0.0 (+19.9 worst slack),0.0,10.0,0,n/a,,,53024,,"5 macro hold-back buffers instead of 8; every sink 64.2 ps at the tree stage and 69.0 ps at global route (macro pins 257.8 to 287.5 ps, flops to 326.8 ps), insertion 326.4 / 326.8 ps at SS; 670.6 mm (runs/32_revb_release.rst)"
@@ -88,4 +88,4 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 50,"7ea26c5 (not on main: triple-width rule for slow clock nets in the post-route round, with f0d2bd7's BUFx24 over neighbours) on run 48's placement",post-route reroute (stopped),full,,,,,0 router violations after the reroute,,,55379,,"stopped by DPL-0033: three BUFx24 trunk drivers held FIRM overlap their neighbours; f0d2bd7 reverted (70f2e7b); triple width is not in the LEF width tables, rule dropped (runs/33_revb_tree_twins.rst)"
 51,33ddf42 (make signoff from a clean checkout; run 48's RTL with twinned first buffers at the tree stage),"detailed route, post-route round (stopped)",full,"-11.3 (routed, before the round)",-0.025,"-0.9 (FF, before the round)",0,0 router violations,,,55379,,"3 first buffers twinned; routed clock-path slew 50.3 ps at TT worst (run 48: 58.5 ps), check-clock-slew and check-clock-tree pass on routed.odb (332.0 / 333.8 / 339.6 ps, 62.4 ps over every sink); router OOM-killed twice beside compile jobs and resumed; stopped in the reroute, RTL outdated (runs/33_revb_tree_twins.rst)"
 52,6e68fec (make gds from a clean checkout with an empty build and HOME; passes that end at the tail),"tree stage, global route (stopped)",full,-47.7 (tree stage),-10.439,+5.8 (tree stage),,,,,57498,,"tree stage repair from -102.9 ps on 885 endpoints to -46.6 ps on 601; worst paths from the retry register through the head page compare's incrementer, admission (retry_urgent, retry_take, wait_block) and the merge unit's allocation; run 51 read -1.0 ps at this stage; stopped (runs/34_revb_retry_compare.rst)"
-53,96a4fcc (make gds from a clean checkout with an empty build and HOME; the head page compare without the adder),tree stage (running),full,-0.2 (tree stage),-0.0002,+7.4 (tree stage),,,,,58652,,tree stage repair from -149.4 ps on 115 endpoints to +0.045 ps; 4 first buffers twinned; figures of later stages in the run record (runs/34_revb_retry_compare.rst)
+53,96a4fcc (make gds from a clean checkout with an empty build and HOME; the head page compare without the adder),post-route round (running at this record),full,"-39.0 (routed, before the round)",-0.183,"+6.7 (routed, before the round)",0,0 router violations,,,58652,,"tree stage repair from -149.4 ps on 115 endpoints to +0.045 ps (-0.2 ps after the stage); 4 first buffers twinned; global route 0 overflow, 20 ps margin met; detailed route 1 h 24 min, 0 violations; post-route round: clock pins 54.1 -> 53.3 ps at TT, 906 nets repaired, reroute running (runs/34_revb_retry_compare.rst)"

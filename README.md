@@ -14,7 +14,7 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 **Release 1.3 is the signed-off release. Revision B (release 2.0) is not declared, because no
 layout of its current RTL has finished. The last finished layout is run 48, of 10a8632, which lacks
 the passes over the waiting chain (d7f8c48), the pass that ends only at the tail (6e68fec) and the
-retry compare without an adder (c453c4b).** Run 53, `make gds` of 96a4fcc from a clean checkout, is the layout of the current RTL; at this commit it has passed the tree stage (Runs 52 and 53 below).
+retry compare without an adder (c453c4b).** Run 53, `make gds` of 96a4fcc from a clean checkout, is the layout of the current RTL. It was routed with 0 violations and was in the post-route round's reroute at this commit, with setup at -39.0 ps at SS before that round's repair; it has no sign-off result (Runs 52 and 53 below).
 
 The RTL at this commit carries every mend of revision B. Each defect has a bench case that fails on
 the RTL before its mend and passes after it (design review, Review of revision B's RTL and checks).
@@ -63,8 +63,11 @@ post-route round, since its RTL was no longer current.
 Runs 52 and 53 (`runs/34_revb_retry_compare.rst`) build the current function from clean
 checkouts. Run 52 (6e68fec) was stopped in global route after its tree stage ended at -47.7 ps of
 setup at SS on the retry compare's adder. Run 53 (96a4fcc, the compare without the adder) ended its
-tree stage at -0.2 ps of setup and +7.4 ps of hold in `full`, with 58,652 cells synthesized; the
-later stages are in its record as far as they ran.
+tree stage at -0.2 ps of setup and +7.4 ps of hold in `full`, with 58,652 cells synthesized. Global
+route had no overflow and met 20 ps of setup margin on its estimate, and detailed route left 0
+violations. On the routed database setup reads -39.0 ps at SS and hold +6.7 ps before the
+post-route round, and every clock pin is under 55 ps at TT (53.3 ps after one twin was sized up).
+The round's reroute, the threshold-voltage stage, sign-off and the own checks were not reached.
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
@@ -199,7 +202,7 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 
 Revision B, at this commit:
 
-- Release 2.0 is not declared. Run 53 (96a4fcc) has passed its tree stage at this commit; its figures are in its record. Next is one `make signoff` of this commit from a
+- Release 2.0 is not declared. Run 53 (96a4fcc) was in its post-route round at this commit (routed, 0 violations, -39.0 ps of setup before the round's repair); its figures are in its record. Next is one `make signoff` of this commit from a
   clean checkout, started first in a session (4 to 6 hours), then `signoff run --record` on its
   layout and a sign-off run that compares them, every own check, `signoff/pending` with the placed
   count, and this README.
