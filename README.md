@@ -14,7 +14,23 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 **Release 1.3 is the signed-off release. Revision B (release 2.0) is not declared, because no
 layout of its current RTL has finished. The last finished layout is run 48, of 10a8632, which lacks
 the passes over the waiting chain (d7f8c48), the pass that ends only at the tail (6e68fec) and the
-retry compare without an adder (c453c4b).** Run 53, `make gds` of 96a4fcc from a clean checkout, is the layout of the current RTL. It was routed with 0 violations and was in the post-route round's reroute at this commit, with setup at -39.0 ps at SS before that round's repair; it has no sign-off result (Runs 52 and 53 below).
+retry compare without an adder (c453c4b).** Two clean builds of the current RTL and flow were
+stopped before sign-off: run 53 (`make gds` of 96a4fcc) in its post-route round, and run 54
+(`make signoff` of e79b89f, the same RTL and flow) in detailed route. Run 54 repeated every figure
+of run 53 up to detailed route; on its host the stages took 1.5 to 2 times as long as in run 53, and
+a clean run up to the sign-off verdict takes about eight to nine hours there (Runs 52 to 54 below).
+
+Which of the five defects below each finished layout still has:
+
+| Layout | Commit | Drain after a reset | ATS ports under `rst_hif_n` | 2 MB prefetch on a 4 KB entry | Packets of an answered page kept waiting | Pass cut short |
+|---|---|---|---|---|---|---|
+| Release 1.3 (run 24), the only signed-off layout | da4eafc | has it | has it | has it | has it (no packet merges into an issued entry while packets wait) | no passes in this RTL (not run) |
+| Run 48, the last finished layout | 10a8632 | mended | mended | mended | has it: `case_answer_stream` on 10a8632's RTL with this commit's bench, seed 1, leaves Q1 to Q6 waiting 536 core cycles after the answer at both rates | no passes in this RTL; `case_pass_cut_short` fails there on the same wait (Q1 to Q7 not out within 536 cycles), not on order |
+
+Release 1.3's ATS interface, merge and parking units are those of e9f40c1, on which the cases of the
+first four defects fail (table below). Run 48's row was run on its RTL with this commit's bench
+(`signoff run --only bench`, which also failed `case_issued_page_two_mb` in `pressure` there, and
+`+test=answer_stream` and `+test=pass_cut_short` at seed 1 on the same build).
 
 The RTL at this commit carries every mend of revision B. Each defect has a bench case that fails on
 the RTL before its mend and passes after it (design review, Review of revision B's RTL and checks).
@@ -69,12 +85,20 @@ violations. On the routed database setup reads -39.0 ps at SS and hold +6.7 ps b
 post-route round, and every clock pin is under 55 ps at TT (53.3 ps after one twin was sized up).
 The round's reroute, the threshold-voltage stage, sign-off and the own checks were not reached.
 
+Run 54 (`runs/35_revb_rebuild.rst`) is `make signoff` of e79b89f from a clean checkout with an empty
+build and an empty `HOME`, started at the beginning of a session. Its RTL and flow are run 53's, and
+every figure that both runs print was the same (58,652 cells, the four twins, the tree stage's
+-0.2 ps and +7.4 ps, global route's 716,772 um without overflow). Its host was slower: placement
+took 26 minutes, the tree stage 52, global route 54, and detailed route's first two iterations
+2 h 4 min (run 53's whole detailed route took 1 h 24 min). It was stopped in detailed route, so it
+has no sign-off result either.
+
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
 | 1.1 | 695469d | 16 | first signed-off layout | signed off; core tree 354.9 to 357.2 ps, over the 350 ps limit |
 | 1.2 | fb7c6c2 (rebuilt by da4eafc) | 18, 19, 24 | the tree of 83094d3, every target met but the three open items below | `SIGNOFF PASS`, every own check passes |
 | 1.3 | da4eafc | 24 | release 1.2's layout with the prefetch-disable ECO (`CONTROL.prefetch_off`) | `SIGNOFF PASS` for both layouts, every own check passes |
-| 2.0 (revision B) | the head of main; layouts of earlier RTL: 1141011 (run 34), eaa953d (run 43), 10a8632 (run 48), 33ddf42 (run 51) | 27 to 53 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT, the RTL mends above | not declared: no layout of the current RTL has finished |
+| 2.0 (revision B) | the head of main; layouts of earlier RTL: 1141011 (run 34), eaa953d (run 43), 10a8632 (run 48), 33ddf42 (run 51) | 27 to 54 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT, the RTL mends above | not declared: no layout of the current RTL has finished |
 
 Releases 1.2 and 1.3 rebuild from da4eafc: `git checkout da4eafc`, then `make signoff` with
 `PYTHON_EXE` set and an empty `build/` (run 24 took 5 h 39 min on this host and rebuilt release
@@ -101,7 +125,7 @@ passing on both layouts (`runs/24_release_1_3.rst`). Its figures are in the tabl
 | Head-page compare | equal to the adder form | proved, 6,652 compare points; a carry that skips a bit differs (16 points) | `make prove-head-page`, `make prove-head-page-fails` |
 | Four-state RTL rate-switch run | 10 switches each way, every descriptor once, no unknown output | passes: 20 handovers, 10 of them with traffic flowing, 3,371 packets out once, shortest pulse 500.0 ps; its failing case still fails | `make rate-switch-rtl` and `make rate-switch-rtl-fails` in CI, 700f39b |
 | Four-state reset, reference model, fill-flush proof | pass | pass, ck_core running and stopped; 41 model tests; mutant 103's variant proved equivalent in 33 s | CI, 700f39b |
-| CI time | 20 min (aim) | 19 min 7 s for `.ci/run` on a clean clone of 700f39b with an empty `HOME`, beside a layout run; every check passes. The case for mutant 20 (fe76378) adds 3 us of simulated time to the pressure run and was not timed in CI | `.ci/run` |
+| CI time | 20 min (aim) | 22 min 26 s (1,346 s) for the CI run of the landing of e79b89f, which includes the case for mutant 20 (fe76378), over the 20-minute aim; every check passes. 19 min 7 s for `.ci/run` on a clean clone of 700f39b with an empty `HOME`, beside a layout run | `.ci/run` |
 | Crossings, `rst_core_n` | every crossing under an entry whose reason holds | 17 of 17; `other` takes the switch's 3 flops, `reset` the 3 synchronizers (6 crossings) | `signoff run --only crossings` on the mended netlist |
 | Hand-off views, `ats_cpl_ready` | within 3 ps | 1.4 ps at SS and FF on run 38's routed database; `make check-views` passes on run 48 | views flow, runs 38 and 48 |
 
@@ -202,10 +226,15 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 
 Revision B, at this commit:
 
-- Release 2.0 is not declared. Run 53 (96a4fcc) was in its post-route round at this commit (routed, 0 violations, -39.0 ps of setup before the round's repair); its figures are in its record. Next is one `make signoff` of this commit from a
-  clean checkout, started first in a session (4 to 6 hours), then `signoff run --record` on its
-  layout and a sign-off run that compares them, every own check, `signoff/pending` with the placed
-  count, and this README.
+- Release 2.0 is not declared: no layout of this RTL has finished. Runs 53 and 54 built it from
+  clean checkouts and were stopped, run 53 in the post-route round (routed, 0 violations, -39.0 ps
+  of setup at SS before the round's repair) and run 54 in detailed route. Next is one `make signoff`
+  of this commit from a clean checkout, started first in a session, then `signoff run --record` on
+  its layout and a sign-off run that compares them, every own check, `signoff/pending` with the
+  placed count, and this README. On run 54's host the run takes about eight to nine hours up to the
+  verdict; on run 53's host about five to six. The build folder keeps every stage's database with
+  content stamps, so `make signoff` in a checkout whose RTL and flow equal this commit's goes on from
+  the last finished stage where that folder survives.
 - The synthesized count grew from 52,534 (run 34) to 55,379 (run 48), 57,498 (6e68fec) and 58,652
   (96a4fcc, the carry-checked compare costs about 1,150 cells); `signoff/pending` (`placed_cells`)
   names these and still gives the placed count of runs 13 to 18 until a layout of this RTL exists.
