@@ -65,9 +65,10 @@ From the logs' times (the make log started at 15:34):
 Run 53's detailed route took 1 h 24 min in all on the same thread count; here the first two
 iterations alone took 2 h 4 min, and the stages before it took about 1.5 to 2 times run 53's
 (placement 26 minutes against about 15, the tree stage 52 against about 40, global route 54 against
-about 25). The post-route round routes every net again, which took about as long as the first
-detailed route in run 53. At this host's speed a clean ``make signoff`` of this design takes about
-eight to nine hours up to the sign-off verdict, longer than the time left for it here.
+about 25). The post-route round routes every net again from its global routes
+(``flow/eco_route.tcl``), so it costs about a second detailed route. At this host's speed a clean ``make signoff`` of this design would take nine
+hours or more up to the sign-off verdict (an estimate: the stages after detailed route scaled from
+runs 48 and 53 by the same factor), longer than the time left for it here.
 
 The run was stopped in detailed route, so it has no routed database, no post-route round, no
 sign-off result and no own checks of a final layout. Its build folder holds the databases up to

@@ -18,7 +18,8 @@ retry compare without an adder (c453c4b).** Two clean builds of the current RTL 
 stopped before sign-off: run 53 (`make gds` of 96a4fcc) in its post-route round, and run 54
 (`make signoff` of e79b89f, the same RTL and flow) in detailed route. Run 54 repeated every figure
 of run 53 up to detailed route; on its host the stages took 1.5 to 2 times as long as in run 53, and
-a clean run up to the sign-off verdict takes about eight to nine hours there (Runs 52 to 54 below).
+a clean run up to the sign-off verdict would take nine hours or more there, an estimate from its stage
+times (Runs 52 to 54 below).
 
 Which of the five defects below each finished layout still has:
 
@@ -231,8 +232,9 @@ Revision B, at this commit:
   of setup at SS before the round's repair) and run 54 in detailed route. Next is one `make signoff`
   of this commit from a clean checkout, started first in a session, then `signoff run --record` on
   its layout and a sign-off run that compares them, every own check, `signoff/pending` with the
-  placed count, and this README. On run 54's host the run takes about eight to nine hours up to the
-  verdict; on run 53's host about five to six. The build folder keeps every stage's database with
+  placed count, and this README. On run 54's host the run would take nine hours or more up to the
+  verdict; on run 53's host about five to six (estimates from the stage times of runs 53 and 54, and
+  run 48's for the stages after the post-route round's repair). The build folder keeps every stage's database with
   content stamps, so `make signoff` in a checkout whose RTL and flow equal this commit's goes on from
   the last finished stage where that folder survives.
 - The synthesized count grew from 52,534 (run 34) to 55,379 (run 48), 57,498 (6e68fec) and 58,652
