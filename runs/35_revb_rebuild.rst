@@ -58,18 +58,24 @@ From the logs' times (the make log started at 15:34):
    * - detailed route, iteration 1 (2,798 violations left)
      - 19:50
      - 76 min
-   * - detailed route, iteration 2 (1,983 violations at 90%)
-     - running at 20:47
-     - over 57 min
+   * - detailed route, iteration 2 (2,063 violations left)
+     - 20:52
+     - 62 min
+   * - detailed route, iteration 3 (1,544 violations at 50%)
+     - killed at 21:06
+     - 14 min
 
-Run 53's detailed route took 1 h 24 min in all on the same thread count; here the first two
-iterations alone took 2 h 4 min, and the stages before it took about 1.5 to 2 times run 53's
+Run 53's detailed route took 1 h 24 min in all on the same thread count; here the first three
+iterations alone took 3 h 6 min, and the stages before it took about 1.5 to 2 times run 53's
 (placement 26 minutes against about 15, the tree stage 52 against about 40, global route 54 against
 about 25). The post-route round routes every net again from its global routes
 (``flow/eco_route.tcl``), so it costs about a second detailed route. At this host's speed a clean ``make signoff`` of this design would take nine
 hours or more up to the sign-off verdict (an estimate: the stages after detailed route scaled from
 runs 48 and 53 by the same factor), longer than the time left for it here.
 
-The run was stopped in detailed route, so it has no routed database, no post-route round, no
-sign-off result and no own checks of a final layout. Its build folder holds the databases up to
-global route with their content stamps.
+The router was killed by the kernel's out-of-memory killer at 21:06, in iteration 3 (27.5 GB
+resident). ``make -n signoff`` had been started in another checkout to read the sign-off recipe;
+because that recipe calls ``$(MAKE)``, make ran it, and the sign-off run it started compiled the
+bench beside the router. The run would have been stopped within the half hour for lack of time in
+any case. It has no routed database, no post-route round, no sign-off result and no own checks of a
+final layout. Its build folder holds the databases up to global route with their content stamps.

@@ -89,4 +89,4 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 51,33ddf42 (make signoff from a clean checkout; run 48's RTL with twinned first buffers at the tree stage),"detailed route, post-route round (stopped)",full,"-11.3 (routed, before the round)",-0.025,"-0.9 (FF, before the round)",0,0 router violations,,,55379,,"3 first buffers twinned; routed clock-path slew 50.3 ps at TT worst (run 48: 58.5 ps), check-clock-slew and check-clock-tree pass on routed.odb (332.0 / 333.8 / 339.6 ps, 62.4 ps over every sink); router OOM-killed twice beside compile jobs and resumed; stopped in the reroute, RTL outdated (runs/33_revb_tree_twins.rst)"
 52,6e68fec (make gds from a clean checkout with an empty build and HOME; passes that end at the tail),"tree stage, global route (stopped)",full,-47.7 (tree stage),-10.439,+5.8 (tree stage),,,,,57498,,"tree stage repair from -102.9 ps on 885 endpoints to -46.6 ps on 601; worst paths from the retry register through the head page compare's incrementer, admission (retry_urgent, retry_take, wait_block) and the merge unit's allocation; run 51 read -1.0 ps at this stage; stopped (runs/34_revb_retry_compare.rst)"
 53,96a4fcc (make gds from a clean checkout with an empty build and HOME; the head page compare without the adder),post-route round (running at this record),full,"-39.0 (routed, before the round)",-0.183,"+6.7 (routed, before the round)",0,0 router violations,,,58652,,"tree stage repair from -149.4 ps on 115 endpoints to +0.045 ps (-0.2 ps after the stage); 4 first buffers twinned; global route 0 overflow, 20 ps margin met; detailed route 1 h 24 min, 0 violations; post-route round: clock pins 54.1 -> 53.3 ps at TT, 906 nets repaired, reroute running (runs/34_revb_retry_compare.rst)"
-54,e79b89f (make signoff from a clean checkout with an empty build and HOME; RTL and flow of 96a4fcc),detailed route (stopped),full,-0.2 (tree stage); 0.0 at global route with 20 ps margin,-0.0002 (tree stage),+7.4 (tree stage); +10.0 at global route,0,"20,169 after iteration 0, 2,798 after iteration 1",,,58652,,"every printed figure equal to run 53 up to detailed route (twins, tree stage, 716,772 um of global route); slower host: placement 26 min, tree stage 52, global route 54, detailed route iterations 0 and 1 48 and 76 min; stopped (runs/35_revb_rebuild.rst)"
+54,e79b89f (make signoff from a clean checkout with an empty build and HOME; RTL and flow of 96a4fcc),detailed route (router killed for memory),full,-0.2 (tree stage); 0.0 at global route with 20 ps margin,-0.0002 (tree stage),+7.4 (tree stage); +10.0 at global route,0,"20,169 after iteration 0, 2,798 after 1, 2,063 after 2",,,58652,,"every printed figure equal to run 53 up to detailed route (twins, tree stage, 716,772 um of global route); slower host: placement 26 min, tree stage 52, global route 54, detailed route iterations 0 to 2 took 48, 76 and 62 min; router OOM-killed in iteration 3 by a sign-off run started beside it (runs/35_revb_rebuild.rst)"

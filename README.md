@@ -16,7 +16,8 @@ layout of its current RTL has finished. The last finished layout is run 48, of 1
 the passes over the waiting chain (d7f8c48), the pass that ends only at the tail (6e68fec) and the
 retry compare without an adder (c453c4b).** Two clean builds of the current RTL and flow were
 stopped before sign-off: run 53 (`make gds` of 96a4fcc) in its post-route round, and run 54
-(`make signoff` of e79b89f, the same RTL and flow) in detailed route. Run 54 repeated every figure
+(`make signoff` of e79b89f, the same RTL and flow) in detailed route, where its router was killed
+for memory. Run 54 repeated every figure
 of run 53 up to detailed route; on its host the stages took 1.5 to 2 times as long as in run 53, and
 a clean run up to the sign-off verdict would take nine hours or more there, an estimate from its stage
 times (Runs 52 to 54 below).
@@ -90,9 +91,10 @@ Run 54 (`runs/35_revb_rebuild.rst`) is `make signoff` of e79b89f from a clean ch
 build and an empty `HOME`, started at the beginning of a session. Its RTL and flow are run 53's, and
 every figure that both runs print was the same (58,652 cells, the four twins, the tree stage's
 -0.2 ps and +7.4 ps, global route's 716,772 um without overflow). Its host was slower: placement
-took 26 minutes, the tree stage 52, global route 54, and detailed route's first two iterations
-2 h 4 min (run 53's whole detailed route took 1 h 24 min). It was stopped in detailed route, so it
-has no sign-off result either.
+took 26 minutes, the tree stage 52, global route 54, and detailed route's first three iterations
+3 h 6 min (run 53's whole detailed route took 1 h 24 min). Its router was killed by the
+out-of-memory killer in the fourth iteration, when a sign-off run started beside it, so it has no
+sign-off result either.
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
