@@ -1467,6 +1467,7 @@ module atp_tb;
     end
 
     case_core_drain();
+    case_reset_under_replay();
 
     // all three resets together
     random_traffic(300, 0, 10);
@@ -2493,6 +2494,48 @@ module atp_tb;
     wait_idle();
     if (host.page_requests(pasid_b, base_b) != 1)
       error($sformatf("M5: the new page was requested %0d times", host.page_requests(pasid_b, base_b)));
+  endtask
+
+  // A core reset while a completed entry hands its waiting chain back for replay, with the DMA port
+  // held so that the replays stay in the block. A flush requested before the reset waits for the
+  // chain (interface specification, flush), which shows that the chain is live when the reset falls.
+  // The reset ends the replay and clears the merge table (Resets). A flush after it has nothing to
+  // wait for and must end, and a packet of a new page must then be translated and leave.
+  task automatic case_reset_under_replay();
+    int pasid = make_pasid(MAP_4K);
+    int pasid_new = make_pasid(MAP_4K);
+    longint base = random_base(0);
+    longint base_new = random_base(0);
+    logic [31:0] status;
+    host.latency_min = 4;
+    host.latency_max = 20;
+    wait_idle();
+    push_open(23, base, pasid, 64'd16 << 12, 0);
+    push_write(23, 0, 64);
+    wait_idle();
+    host.hold_page(pasid, base + 10 * 4096);
+    for (int index = 0; index < 4; index++) push_write(23, 10 * 4096 + index * 64, 64);
+    wait_request(pasid, base + 10 * 4096, 1, "reset under replay");
+    wait_cycles(50);
+    dma.hold = 1;
+    for (int index = 0; index < 40; index++) push_write(23, index * 64, 64);
+    wait_cycles(300);
+    host.release_page(pasid, base + 10 * 4096);
+    wait_cycles(100);
+    write_register(REG_COMMAND, 32'h1);
+    wait_ns(400);
+    read_register(REG_STATUS, status);
+    if (!status[2]) error("reset under replay: flush_busy cleared while a completed chain still held its packets");
+    core_reset(CORE_RESET_NS);
+    dma.hold = 0;
+    wait_credits(2000);
+    write_register(REG_COMMAND, 32'h1);
+    flush_wait();
+    push_open(23, base_new, pasid_new, 4096, 0);
+    push_write(23, 0, 64);
+    wait_idle();
+    if (host.page_requests(pasid_new, base_new) != 1)
+      error($sformatf("reset under replay: the new page was requested %0d times", host.page_requests(pasid_new, base_new)));
   endtask
 
   // M7: a second copy of an answer held while its entry is freed and taken again

@@ -93,8 +93,29 @@ module atp_reset_tb;
     if (checking && dsc_credit === 1'b1) credits = credits + 1;
   end
 
+  // one register access through the cfg port
+  task access;
+    input write;
+    input [11:0] address;
+    input [31:0] wdata;
+    output [31:0] rdata;
+    begin
+      @(posedge ck_cfg) #1;
+      cfg_req = 1;
+      cfg_write = write;
+      cfg_addr = address;
+      cfg_wdata = wdata;
+      wait (cfg_ack === 1'b1);
+      rdata = cfg_rdata;
+      @(posedge ck_cfg) #1;
+      cfg_req = 0;
+      cfg_write = 0;
+    end
+  endtask
+
   initial begin
     reg [31:0] data;
+    integer polls;
     if ($test$plusargs("core_stopped")) core_running = 0;
 
     // asserted with an edge, then held for the minimum lengths from the interface specification
@@ -108,16 +129,28 @@ module atp_reset_tb;
     #20 checking = 1;
 
     // one register read, so that cfg_ack and cfg_rdata move through the core handshake
-    @(posedge ck_cfg) #1;
-    cfg_req = 1;
-    cfg_addr = 12'h020;
-    wait (cfg_ack === 1'b1);
-    data = cfg_rdata;
-    @(posedge ck_cfg) #1;
-    cfg_req = 0;
+    access(0, 12'h020, 0, data);
     if (^data === 1'bx) begin
       failures = failures + 1;
       $display("RESET4 FAIL %0t ps: STAT_DESC reads %h", $time, data);
+    end
+
+    // a flush from the reset state: its drain waits on state that only the reset sets, so it must
+    // end, and STATUS must read known while it runs
+    access(1, 12'h010, 32'h1, data);
+    polls = 0;
+    data = 32'h4;
+    while (polls < 40 && (^data === 1'bx || data[2] !== 1'b0)) begin
+      access(0, 12'h008, 0, data);
+      polls = polls + 1;
+      if (^data === 1'bx) begin
+        failures = failures + 1;
+        if (failures <= 20) $display("RESET4 FAIL %0t ps: STATUS reads %h during a flush", $time, data);
+      end
+    end
+    if (data[2] !== 1'b0) begin
+      failures = failures + 1;
+      $display("RESET4 FAIL %0t ps: STATUS.flush_busy reads %b after %0d reads", $time, data[2], polls);
     end
     #(core_running ? 1500 : 2000);
     if (credits != 8) begin
