@@ -1885,7 +1885,8 @@ own seed:
        either page missing or failing
    * - ``reset_core``
      - core resets in mid-traffic at both rates, in each cycle of a register
-       access and of a completion crossing, late answers, all three resets
+       access and of a completion crossing, late answers, a core reset while a
+       completed entry's chain replays and a flush after it, all three resets
        together, M5
    * - ``reset_hif``
      - ``ck_hif`` resets in mid-traffic at both rates and in each cycle of a
@@ -2010,8 +2011,20 @@ are not requested again.
 
 A short four-state simulation in Icarus (``make reset-4state``) resets the
 design with ``ck_core`` running and stopped, as on the 400G part, and checks
-that no control output is unknown after reset. It passes on the RTL, and a
-broken stand-in proves that it can fail.
+that no control output is unknown after reset. It then reads one register and
+requests a flush, whose drain waits on the merge unit's chain flags, and reads
+``STATUS`` until ``flush_busy`` clears, within 40 reads, each read known. It
+passes on the RTL, and a broken stand-in proves that it can fail. A copy of
+the RTL whose merge unit leaves ``chain_live`` out of its reset passed the
+simulation before the flush was added, and fails it now: ``flush_busy`` reads
+unknown and ``dsc_credit`` turns unknown.
+
+The reset case ``case_reset_under_replay`` of ``reset_core`` shows the same
+flag stuck at 1 after a core reset. It holds the DMA port while a completed
+entry's waiting chain replays, checks that a flush stays busy (so the chain is
+live), pulses ``rst_core_n``, then flushes and sends one packet of a new page.
+The flush must end and the packet must be requested once and leave. On the
+copy above the flush stays busy and the packet never leaves.
 
 The reset simulation carries no traffic, so a register without reset that
 traffic reads is not seen there. The rate-switch testbench therefore also runs

@@ -2498,9 +2498,10 @@ module atp_tb;
 
   // A core reset while a completed entry hands its waiting chain back for replay, with the DMA port
   // held so that the replays stay in the block. A flush requested before the reset waits for the
-  // chain (interface specification, flush), which shows that the chain is live when the reset falls.
-  // The reset ends the replay and clears the merge table (Resets). A flush after it has nothing to
-  // wait for and must end, and a packet of a new page must then be translated and leave.
+  // chain (interface specification, Flushing the translation cache), which shows that the chain is
+  // live when the reset falls. The reset clears the pipeline, the pending table and a flush under
+  // way (Resets). A flush after it has nothing to wait for and must end, and a packet of a new page
+  // must then be requested once and leave.
   task automatic case_reset_under_replay();
     int pasid = make_pasid(MAP_4K);
     int pasid_new = make_pasid(MAP_4K);

@@ -1,4 +1,4 @@
-// Four-state reset check of atp: no control output is unknown after its reset
+// Four-state reset check of atp: no control output is unknown after its reset, and a flush from the reset state ends
 `timescale 1ns/1ps
 module atp_reset_tb;
   reg ck_core = 0;

@@ -2,7 +2,8 @@
 """Four-state reset simulation of atp in Icarus, with ck_core running and stopped.
 
 The RTL is elaborated by Yosys into plain Verilog first, because Icarus reads only part of the
-SystemVerilog that the RTL uses. Exits non-zero when a control output is unknown after reset.
+SystemVerilog that the RTL uses. Exits non-zero when a control output is unknown after reset, or when
+a flush requested after reset does not end with STATUS known.
 """
 import argparse
 import json

@@ -121,14 +121,15 @@ passing on both layouts (`runs/24_release_1_3.rst`). Its figures are in the tabl
 
 | Item | Limit | Measured | Source |
 |---|---|---|---|
-| Bench | every run passes | 19 of 19 items (12 runs), 320 s with the build, beside a layout run | `signoff run --only lock,design,bench,coverage,mutants` on 96a4fcc |
+| Bench | every run passes | 19 of 19 items (12 runs), 381 s, four checks at a time | `.ci/run` on a clean clone of c38bb23 (`signoff run --only lock,design,bench,coverage,mutants`) |
 | Bench cases of the answer stream | fail on 86ba540, pass on 6e68fec | `case_answer_stream`: Q1 to Q6 on page 100 must leave after P and in order within one pass over the waiting chain after their answer (8 cycles a packet, 536 to 545 cycles) while the held answers return one every 20 to 30 cycles; 86ba540: 1,082 to 1,153 cycles, once the stream stops (both rates); 6e68fec: 290 to 349 cycles, seeds 1 to 14. `case_pass_cut_short`: order P, Q1 to Q6, Q7; 86ba540: Q7 2 cycles after P (seeds 1 and 4, both rates); 6e68fec: in order, 18 to 33 cycles after the answer | design review D7, D8 |
 | Coverage | 90% | 100% of lines (1,365) and branches (569); 4 of 778 points left out (walks that start empty) | same run |
-| Mutants | 85% / 70% | 28 of 30 (93.3%) and 19 of 20 (95%; 92 proved equivalent, 106 set aside by rule) on 96a4fcc, survivors 20, 25 and 96; with `case_prefetch_after_kept` for mutant 20 (fe76378), 29 of 30 (96.7%) and 19 of 20, survivors 25 and 96 (Open items) | same run; `signoff run --only lock,design,bench,mutants` on fe76378's tests |
+| Mutants | 85% / 70% | 29 of 30 (96.7%) and 19 of 20 (95%; 92 proved equivalent, 106 set aside by rule), survivors 25 and 96 (Open items); mutant 20 is caught by `case_prefetch_after_kept` | same run |
 | Head-page compare | equal to the adder form | proved, 6,652 compare points; a carry that skips a bit differs (16 points) | `make prove-head-page`, `make prove-head-page-fails` |
 | Four-state RTL rate-switch run | 10 switches each way, every descriptor once, no unknown output | passes: 20 handovers, 10 of them with traffic flowing, 3,371 packets out once, shortest pulse 500.0 ps; its failing case still fails | `make rate-switch-rtl` and `make rate-switch-rtl-fails` in CI, 700f39b |
-| Four-state reset, reference model, fill-flush proof | pass | pass, ck_core running and stopped; 41 model tests; mutant 103's variant proved equivalent in 33 s | CI, 700f39b |
-| CI time | 20 min (aim) | 22 min 26 s (1,346 s) for the CI run of the landing of e79b89f, which includes the case for mutant 20 (fe76378), over the 20-minute aim; every check passes. 19 min 7 s for `.ci/run` on a clean clone of 700f39b with an empty `HOME`, beside a layout run | `.ci/run` |
+| Four-state reset, reference model, fill-flush proof | pass | pass, ck_core running and stopped, with a flush after reset (`flush_busy` clears, `STATUS` known); 41 model tests; mutant 103's variant proved equivalent in 40 s | `.ci/run` on a clean clone of c38bb23 |
+| Lost reset of `chain_live` (merge unit, reset branch of the table state), on a copy of the RTL | caught at the ports | `reset_core` fails in `case_reset_under_replay`: after a core reset during a chain's replay the next flush stays busy (`STATUS.flush_busy stays 1`) and the packet of a new page never leaves (4 errors); `make reset-4state` fails: `STATUS.flush_busy` reads x, `dsc_credit` turns unknown. Both passed on the copy before c38bb23 | `signoff run --only lock,design,bench` and `tests/reset_4state/run.py` on the copy |
+| CI time | 20 min (aim) | 28 min 22 s for `.ci/run` on a clean clone of c38bb23 with an empty `HOME`, alone on this host, over the 20-minute aim; every check passes. 22 min 26 s (1,346 s) for the CI run of the landing of e79b89f; the last landing's CI run (81938b6) took 2,168 s | `.ci/run` |
 | Crossings, `rst_core_n` | every crossing under an entry whose reason holds | 17 of 17; `other` takes the switch's 3 flops, `reset` the 3 synchronizers (6 crossings) | `signoff run --only crossings` on the mended netlist |
 | Hand-off views, `ats_cpl_ready` | within 3 ps | 1.4 ps at SS and FF on run 38's routed database; `make check-views` passes on run 48 | views flow, runs 38 and 48 |
 
