@@ -678,7 +678,9 @@ then clears and admission resumes, possibly before the marked entries are
 answered. Host software issues the flush after it changes a mapping that the
 block may have cached, and takes the invalidation as complete once
 ``flush_busy`` reads 0. A flush written while one is running is merged with
-it.
+it during its drain, as the clear is still ahead, and makes it run again from
+its drain when written during its sweep, so that the entries requested during
+the sweep are marked too; ``flush_busy`` stays 1 until that second run ends.
 
 Resets
 ------

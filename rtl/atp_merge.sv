@@ -315,6 +315,7 @@ module atp_merge
 
   // flush
   flush_state_t flush_state;
+  logic flush_again;
   logic drain_done;
   logic flush_clear;
 
@@ -1052,7 +1053,10 @@ module atp_merge
     end
   end
 
-  // flush: drain the pipeline and the completed chains, then sweep and mark the waiting entries
+  // flush: drain the pipeline and the completed chains, then sweep and mark the waiting entries. A
+  // flush written during the drain is merged with it, as its clear is still ahead. One written during
+  // the sweep comes after the clear, so it is remembered and the flush runs again from its drain when
+  // the sweep ends, with flush_busy held at 1 throughout.
   assign drain_done = !pipe_busy && !(|chain_live) && !(|chain_due) && !cpl_q_valid && !(|cpl_delay_valid);
   assign flush_clear = flush_state == FLUSH_DRAIN && drain_done;
   assign sweep_start = flush_clear;
@@ -1061,6 +1065,7 @@ module atp_merge
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_state <= FLUSH_IDLE;
+      flush_again <= 1'b0;
     end else begin
       case (flush_state)
         FLUSH_IDLE: begin
@@ -1075,7 +1080,10 @@ module atp_merge
         end
         default: begin
           if (!sweep_busy) begin
-            flush_state <= FLUSH_IDLE;
+            flush_state <= flush_again || flush_req ? FLUSH_DRAIN : FLUSH_IDLE;
+            flush_again <= 1'b0;
+          end else if (flush_req) begin
+            flush_again <= 1'b1;
           end
         end
       endcase
