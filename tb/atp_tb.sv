@@ -2105,6 +2105,7 @@ module atp_tb;
     case_flush_marked();
     case_flush_replays();
     case_flush_fill_due();
+    case_flush_in_sweep();
 
     // core_in_reset reads 1 and core registers read 0 during a long core reset
     rst_core_n = 0;
@@ -2420,6 +2421,107 @@ module atp_tb;
         error($sformatf("flush with fills due: page %0d was requested %0d times, expected 2 (prefetch, then after the flush)",
                         page, host.page_requests(pasid, base + page * 4096)));
     check_stats("flush with fills due");
+  endtask
+
+  // A flush written during the sweep of another must cover the entries that retries allocated after
+  // its clear. Every entry is issued with its answer held and 16 other pages wait for entries. The
+  // answers are then released, and the first flush is written once the retries of the waiting pages
+  // allocate the freed entries. A retry admitted in the clear cycle allocates during the sweep, and
+  // its answer comes under the old mapping before the remap and the second write. That needs the
+  // clear to meet a retry's admission, which happens in about one round in six, hence 32 rounds.
+  // The DMA engine slows down at the second write, with 4 command credits, so that packets given the
+  // old frame would still be leaving when flush_busy reads 0. It stays fast until then, because a
+  // slow engine would hold the first drain past the second write.
+  task automatic case_flush_in_sweep();
+    int latency_min = host.latency_min;
+    int latency_max = host.latency_max;
+    int delay_min = dma.delay_min;
+    int delay_max = dma.delay_max;
+    int rounds = 32;
+    int raced = 0;
+    quiesce_port();
+    write_register(REG_DMA_CREDITS, 32'd4);
+    set_rate(1);
+    host.latency_min = 10;
+    host.latency_max = 30;
+    dma.delay_min = 1;
+    dma.delay_max = 2;
+    for (int round = 0; round < rounds; round++) begin
+      int pasid = make_pasid(MAP_4K);
+      longint table_base = random_base(0);
+      longint waiting_base = random_base(0);
+      int first_request;
+      int answered[$];
+      realtime second_at;
+      bit resent = 0;
+
+      // every entry issued with its answer held, then 8 packets on each of 16 pages waiting
+      host.hold = 1;
+      push_open(28, table_base, pasid, 64'(MERGE_DEPTH) << 12, 0);
+      push_open(29, waiting_base, pasid, 64'd16 << 12, 0);
+      for (int page = 0; page < MERGE_DEPTH; page++) push_write(28, page * 4096, 64);
+      wait_unanswered(MERGE_DEPTH, "flush during the sweep");
+      for (int packet = 0; packet < 8; packet++)
+        for (int page = 0; page < 16; page++) push_write(29, page * 4096 + packet * 128, 64);
+      while (transport.queue.size() > 0) wait_cycles(2);
+      wait_cycles(20);
+
+      // answers released, first flush once a waiting page is asked for
+      first_request = host.log.size();
+      host.release_all();
+      begin
+        longint start = cycle;
+        bit asked = 0;
+        while (!asked && cycle - start < 4000) begin
+          for (int index = first_request; index < host.log.size(); index++)
+            if (host.log[index].pasid == pasid && host.log[index].vpn >= waiting_base >> 12
+                && host.log[index].vpn < (waiting_base >> 12) + 16)
+              asked = 1;
+          if (!asked) wait_cycles(1);
+        end
+        if (!asked) error("flush during the sweep: no waiting page was asked for");
+      end
+      second_at = $realtime + 50 + $urandom_range(250);
+      first_request = host.log.size();
+      write_register(REG_COMMAND, 32'h1);
+      if ($realtime < second_at) wait_ns(second_at - $realtime);
+      for (int index = first_request; index < host.log.size(); index++)
+        if (host.log[index].pasid == pasid && host.log[index].answered) answered.push_back(index);
+
+      // remap and second flush 50 to 300 ns after the first
+      dma.delay_min = 120;
+      dma.delay_max = 160;
+      board.remap_begin(pasid);
+      exact_completion_count = 0;
+      write_register(REG_COMMAND, 32'h1);
+      flush_wait();
+      board.remap_end(pasid);
+      dma.delay_min = 1;
+      dma.delay_max = 2;
+      wait_idle();
+
+      // An answer given before the second write, dropped and asked for again. The ports can't tell an
+      // entry allocated just before the clear from one allocated after it, so this counts both.
+      foreach (answered[index])
+        for (int later = answered[index] + 1; later < host.log.size(); later++)
+          if (host.log[later].pasid == pasid && host.log[later].vpn == host.log[answered[index]].vpn
+              && host.log[later].tag == {host.log[answered[index]].tag[7:3], host.log[answered[index]].tag[2:0] + 3'd1})
+            resent = 1;
+      if (resent) raced++;
+    end
+    note($sformatf("flush during the sweep: in %0d of %0d rounds an answer given before the second write was asked for again",
+                   raced, rounds));
+    if (raced == 0) error("flush during the sweep: no answer given before the second write was dropped and asked for again");
+
+    // bench settings back
+    host.latency_min = latency_min;
+    host.latency_max = latency_max;
+    dma.delay_min = delay_min;
+    dma.delay_max = delay_max;
+    quiesce_port();
+    write_register(REG_DMA_CREDITS, 32'd32);
+    set_rate(0);
+    check_stats("flush during the sweep");
   endtask
 
   // M4: an answer held across a ck_hif reset alone
