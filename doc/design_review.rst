@@ -626,10 +626,10 @@ Review of revision B's RTL and checks
 -------------------------------------
 
 Revision B's RTL, its sign-off configuration and its own clock-tree check were
-reviewed against the requirements and the interface specification after run
-34. Each fault below was shown by a bench case that fails on the RTL of run 34
-and passes on the mended RTL, or by the check failing on a database of that
-RTL.
+reviewed against the requirements and the interface specification from run 34
+on. Each fault below was shown by a bench case that fails on the RTL before its
+mend and passes on the mended RTL, or by the check failing on a database of that
+RTL. The last column names the RTL on which each case failed.
 
 .. list-table::
    :header-rows: 1
@@ -791,3 +791,24 @@ RTL.
      - ``+test=pressure`` and ``+test=pass_cut_short``
        (``case_pass_cut_short``, both rates): order P, Q1 to Q6, Q7. Fails on
        86ba540 (Q7 2 cycles after P at seeds 1 and 4), passes on 6e68fec.
+   * - D9
+     - Full rate, 4 KB pages, more missed pages than the 16 pending entries,
+       answers 20 to 60 ns after each request. A flush drains and clears,
+       and in the clear cycle a waiting packet on page P is retried, so it
+       allocates an entry after the marking. The entry's request leaves
+       during the sweep and the host answers with P's frame, and the answer
+       waits while ``flush_busy`` is 1. The host then remaps P and writes a
+       second flush, which arrives during the sweep. The flush state machine
+       took a request only when idle, so the second write marked nothing,
+       the held answer was taken when the sweep ended, and P's packets left
+       with the old frame after ``flush_busy`` read 0.
+     - high
+     - A flush written during the sweep is kept, and the flush runs again
+       from its drain when the sweep ends, with ``flush_busy`` at 1 through
+       the second drain, clear and sweep (plan, rule 15; interface
+       specification, Flushing the translation cache).
+     - ``+test=registers`` (``case_flush_in_sweep``, 32 rounds at full
+       rate, the second write 50 to 300 ns after the first, the DMA engine
+       slowed from the second write): fails on 0a913f5 with packets of a page
+       allocated during the sweep leaving with the old frame after
+       ``flush_busy`` reads 0 (7 rounds at seed 12), passes on 5a03c66.

@@ -540,7 +540,11 @@ and 14 are built differently from the models, and the text says how.
     waiting chain keeps its empty tail for good, where the model released it.
 15. During a flush, replays and retries are admitted and new descriptors are
     not, and both wait during the sweep. The flush sweeps the cache once the
-    pipeline is empty and no completed chain is due or walking.
+    pipeline is empty and no completed chain is due or walking. A flush written
+    during the sweep comes after the clear, so the flush runs again from its
+    drain when the sweep ends, and ``flush_busy`` stays 1 through both runs.
+    Entries allocated during the sweep, after the marking, are then marked by
+    the second clear.
 16. A completion for a free entry, for a completed entry, for an older
     generation, or for a marked entry is dropped and counted.
 
@@ -1903,8 +1907,8 @@ own seed:
    * - ``registers``
      - reset values, read-only and unmapped addresses, ``enable``,
        ``DMA_CREDITS`` written while quiesced, statistics, flushes racing
-       traffic and completions, a flush while fills are due, M3,
-       ``core_in_reset``
+       traffic and completions, a flush while fills are due, a flush written
+       during another's sweep, M3, ``core_in_reset``
 
 Every reset is applied at its specified minimum length. All twelve runs pass on
 the RTL of commit 504dd11, with 100% hit throughput and 6-cycle hit latency at
@@ -2014,10 +2018,9 @@ design with ``ck_core`` running and stopped, as on the 400G part, and checks
 that no control output is unknown after reset. It then reads one register and
 requests a flush, whose drain waits on the merge unit's chain flags, and reads
 ``STATUS`` until ``flush_busy`` clears, within 40 reads, each read known. It
-passes on the RTL, and a broken stand-in proves that it can fail. A copy of
-the RTL whose merge unit leaves ``chain_live`` out of its reset passed the
-simulation before the flush was added, and fails it now: ``flush_busy`` reads
-unknown and ``dsc_credit`` turns unknown.
+passes on the RTL, and a broken stand-in proves that it can fail. It also
+fails on a copy of the RTL whose merge unit leaves ``chain_live`` out of its
+reset, where ``flush_busy`` reads unknown and ``dsc_credit`` turns unknown.
 
 The reset case ``case_reset_under_replay`` of ``reset_core`` shows the same
 flag stuck at 1 after a core reset. It holds the DMA port while a completed

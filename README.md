@@ -11,111 +11,77 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 
 ## Status
 
-**Release 1.3 is the signed-off release. Revision B (release 2.0) is not declared, because no
-layout of its current RTL has finished. The last finished layout is run 48, of 10a8632, which lacks
-the passes over the waiting chain (d7f8c48), the pass that ends only at the tail (6e68fec) and the
-retry compare without an adder (c453c4b).** Two clean builds of the current RTL and flow were
-stopped before sign-off: run 53 (`make gds` of 96a4fcc) in its post-route round, and run 54
-(`make signoff` of e79b89f, the same RTL and flow) in detailed route, where its router was killed
-for memory. Run 54 repeated every figure
-of run 53 up to detailed route; on its host the stages took 1.5 to 2 times as long as in run 53, and
-a clean run up to the sign-off verdict would take nine hours or more there, an estimate from its stage
-times (Runs 52 to 54 below).
+**Release 1.3 (da4eafc, run 24) is the only signed-off layout. Revision B (release 2.0) is not
+declared, because no layout of the RTL at this commit has finished. The last finished layout is
+run 48, of 10a8632.** Run 55, one `make signoff` of 5a03c66 (the RTL and flow of this commit) from a clean checkout,
+was in detailed route when this commit landed, so it has no sign-off result yet (Layouts of
+revision B, below).
 
-Which of the five defects below each finished layout still has:
+Which defect each layout and the RTL at this commit still has:
 
-| Layout | Commit | Drain after a reset | ATS ports under `rst_hif_n` | 2 MB prefetch on a 4 KB entry | Packets of an answered page kept waiting | Pass cut short |
-|---|---|---|---|---|---|---|
-| Release 1.3 (run 24), the only signed-off layout | da4eafc | has it | has it | has it | has it (no packet merges into an issued entry while packets wait) | no passes in this RTL (not run) |
-| Run 48, the last finished layout | 10a8632 | mended | mended | mended | has it: `case_answer_stream` on 10a8632's RTL with this commit's bench, seed 1, leaves Q1 to Q6 waiting 536 core cycles after the answer at both rates | no passes in this RTL; `case_pass_cut_short` fails there on the same wait (Q1 to Q7 not out within 536 cycles), not on order |
+| Defect | Release 1.3 (da4eafc), signed off | Run 48 (10a8632), last finished layout | RTL at this commit |
+|---|---|---|---|
+| 1. A flush written during a running flush's sweep is ignored, so an entry allocated after the clear keeps an answer given before the second write's remap | has it | has it | mended |
+| 2. After a reset the ATS drain ends on a completion that answered nothing | has it | mended | mended |
+| 3. `rst_hif_n` drops `ats_cpl_ready` and `ats_req_valid` between `ck_hif` edges | has it | mended | mended |
+| 4. A 2 MB prefetch matches a 4 KB entry | has it | mended | mended |
+| 5. Packets of an answered or issued page stay on the waiting chain | has it (no packet merges into an issued entry while packets wait) | has it: `case_answer_stream` leaves Q1 to Q6 waiting 536 core cycles after the answer at both rates | mended |
+| 6. A pass cut short clears an entry's waited-on flag | no passes in this RTL | no passes in this RTL; `case_pass_cut_short` fails on the same wait as defect 5 | mended |
 
-Release 1.3's ATS interface, merge and parking units are those of e9f40c1, on which the cases of the
-first four defects fail (table below). Run 48's row was run on its RTL with this commit's bench
-(`signoff run --only bench`, which also failed `case_issued_page_two_mb` in `pressure` there, and
-`+test=answer_stream` and `+test=pass_cut_short` at seed 1 on the same build).
+Release 1.3's ATS interface, merge and parking units are those of e9f40c1. For defects 2 to 6 the
+rows of release 1.3 and run 48 come from the bench of 0a913f5 on their RTL (`signoff run --only
+bench`, and `+test=answer_stream` and `+test=pass_cut_short` at seed 1). For defect 1 they come from
+reading their RTL: the flush state machine of da4eafc and 10a8632 is that of 0a913f5, on which the
+case of defect 1 fails. That case was not run on their RTL.
 
-The RTL at this commit carries every mend of revision B. Each defect has a bench case that fails on
-the RTL before its mend and passes after it (design review, Review of revision B's RTL and checks).
+Each defect has a bench case that fails on the RTL before its mend and passes on the RTL at this
+commit (design review, Review of revision B's RTL and checks):
 
 | Defect | Mend | Bench cases | Fails on |
 |---|---|---|---|
-| After a reset, the ATS drain ended on a completion that answered nothing, so an old answer could be taken as a new page's translation | ba33180: the `ck_hif` side records the tags that are out | `case_drain_copy` (`reset_core`, `reset_hif`) | e9f40c1 |
-| `rst_hif_n` dropped `ats_cpl_ready` and `ats_req_valid` between `ck_hif` edges | ba33180: the ports close on `ck_hif` edges | `case_far_host_reset` (`reset_hif`) | e9f40c1 |
-| A 2 MB prefetch matched a 4 KB entry and was dropped | a79f88e: a prefetch matches entries of its own page size | `case_prefetch_first_page` (`pressure`) | e9f40c1 |
-| Packets of an issued page waited for an unrelated answer while other packets waited | 10a8632, then d7f8c48: the waiting chain is retried in passes | `case_merge_while_waiting`, `case_issued_page_full_table`, `case_issued_page_answer_race`, `case_issued_page_two_mb`, `case_issued_page_bucket_head` (`pressure`, `issued_page_other_waiting`) | e9f40c1, ff5f096, d0ef878 |
-| Under a stream of answers, packets of an answered page stayed on the waiting chain; a pass cut short cleared an entry's waited-on flag | 6e68fec: a pass ends only at the tail, the next pass gives the freed entry to the oldest waiting packet | `case_answer_stream`, `case_pass_cut_short` (`pressure`, `answer_stream`, `pass_cut_short`) | 86ba540 |
+| 1 | 5a03c66: a flush written during the sweep is kept, and the flush runs again from its drain when the sweep ends, with `flush_busy` at 1 throughout | `case_flush_in_sweep` (`registers`) | 0a913f5 |
+| 2 | ba33180: the `ck_hif` side records the tags that are out | `case_drain_copy` (`reset_core`, `reset_hif`) | e9f40c1 |
+| 3 | ba33180: the ports close on `ck_hif` edges | `case_far_host_reset` (`reset_hif`) | e9f40c1 |
+| 4 | a79f88e: a prefetch matches entries of its own page size | `case_prefetch_first_page` (`pressure`) | e9f40c1 |
+| 5 | 10a8632, d7f8c48 and 6e68fec: the waiting chain is retried in passes that end only at the tail | `case_merge_while_waiting`, `case_issued_page_full_table`, `case_issued_page_answer_race`, `case_issued_page_two_mb`, `case_issued_page_bucket_head` (`pressure`, `issued_page_other_waiting`), `case_answer_stream` (`pressure`, `answer_stream`) | e9f40c1, ff5f096, d0ef878, 86ba540 |
+| 6 | 6e68fec: with the restart gone, every pass end that clears a flag follows a comparison of every waiting packet | `case_pass_cut_short` (`pressure`, `pass_cut_short`) | 86ba540 |
 
 A pass over the waiting chain starts at the head and retries its packets one at a time, packets
 that join during the pass included, and ends only at the tail. A packet that can leave in order (a
-hit, a fault, its page pending or answered, or a free entry) leaves; one that cannot keeps its
+hit, a fault, its page pending or answered, or a free entry) leaves, and one that cannot keeps its
 place. After a packet was kept for want of an entry, no later retry of that pass allocates, and the
 next pass starts at the head, where the oldest waiting packet takes the entry that has freed
-(interface specification, Translation and ATS; design plan, rule 3). So a waiting packet of a
-pending or answered page leaves in the next pass that reaches it, however often other answers come,
-and every pass end that clears an entry's waited-on flag follows a comparison with every waiting
-packet. While an entry is free, every retry goes ahead of new descriptors.
+(interface specification, Translation and ATS; design plan, rule 3). The retry register's page
+compare checks each bit of an entry's page against the carry that the bits below would bring, so no
+36-bit adder lies on the admission path (c453c4b); `make prove-head-page` proves it equal to the
+adder form.
 
-The retry register's page compare, which decides whether a retry goes ahead of new descriptors, no
-longer adds 1 to a second part's page. Each bit of an entry's page is checked against the carry that
-the bits below would bring, so the 36-bit adder is off the admission path (c453c4b). In run 52
-(6e68fec) that adder lay on the worst path of the tree stage, from the retry register through
-admission into the merge unit's allocation: -47.7 ps at SS in `full` after the stage's repair, 601
-endpoints. In run 53 (96a4fcc) the same stage ends at -0.2 ps of setup in all (worst and total) and
-+7.4 ps of hold.
-`make prove-head-page` proves the new compare equal to the adder form.
+### Layouts of revision B
 
-Run 48 (`runs/32_revb_release.rst`) is `make signoff` of 10a8632 from a clean checkout. It met
-setup by 13.6 ps at SS and hold by 5.4 ps at FF in every mode, with no slew, capacitance, DRC or
-LVS error, and `signoff run --record` on it reported `SIGNOFF PASS` (28 passed). Two own checks
-failed on it. The clock-path slew check read 58.5 ps at TT against 55 ps at five inner pins of the
-core tree, where the register tree's first buffer beside the rate switch drives about 87 um of M6
-and M7. The rate-switch netlist simulations turned `dsc_credit` and `dma_valid` unknown at 653.7 ns,
-because the merge unit read the parking unit's unreset retry word; d7f8c48 reads it only behind its
-valid bit, and `make rate-switch-rtl`, the four-state RTL run of the same testbench, fails on
-d0ef878 and passes since. The tree stage now gives such a first buffer a twin against the same
-inverter (33ddf42). Run 51 (`runs/33_revb_tree_twins.rst`), run 48's RTL with that tree, routed
-with 0 violations, and on its routed database the clock-path slew check passes (50.3 ps at TT) and
-the core tree reads 332.0 / 333.8 / 339.6 ps with 62.4 ps over every sink. It was stopped in the
-post-route round, since its RTL was no longer current.
-
-Runs 52 and 53 (`runs/34_revb_retry_compare.rst`) build the current function from clean
-checkouts. Run 52 (6e68fec) was stopped in global route after its tree stage ended at -47.7 ps of
-setup at SS on the retry compare's adder. Run 53 (96a4fcc, the compare without the adder) ended its
-tree stage at -0.2 ps of setup and +7.4 ps of hold in `full`, with 58,652 cells synthesized. Global
-route had no overflow and met 20 ps of setup margin on its estimate, and detailed route left 0
-violations. On the routed database setup reads -39.0 ps at SS and hold +6.7 ps before the
-post-route round, and every clock pin is under 55 ps at TT (53.3 ps after one twin was sized up).
-The round's reroute, the threshold-voltage stage, sign-off and the own checks were not reached.
-
-Run 54 (`runs/35_revb_rebuild.rst`) is `make signoff` of e79b89f from a clean checkout with an empty
-build and an empty `HOME`, started at the beginning of a session. Its RTL and flow are run 53's, and
-every figure that both runs print was the same (58,652 cells, the four twins, the tree stage's
--0.2 ps and +7.4 ps, global route's 716,772 um without overflow). Its host was slower: placement
-took 26 minutes, the tree stage 52, global route 54, and detailed route's first three iterations
-3 h 6 min (run 53's whole detailed route took 1 h 24 min). Its router was killed by the
-out-of-memory killer in the fourth iteration, when a sign-off run started beside it, so it has no
-sign-off result either.
+| Run | Commit | Reached | Figures | Record |
+|---|---|---|---|---|
+| 48 | 10a8632 | `SIGNOFF PASS` (28 passed); two own checks failed | setup +13.6 ps at SS, hold +5.4 ps at FF in every mode; clock-path slew 58.5 ps at TT against 55 ps (mended by 33ddf42); rate-switch netlist runs unknown at 653.7 ns (mended by d7f8c48) | `runs/32_revb_release.rst` |
+| 51 | 33ddf42 | routed, stopped in the post-route round | 0 router violations; clock-path slew 50.3 ps at TT | `runs/33_revb_tree_twins.rst` |
+| 53 | 96a4fcc | routed, stopped in the post-route round | tree stage -0.2 / +7.4 ps; 0 router violations; -39.0 ps of setup at SS before the round | `runs/34_revb_retry_compare.rst` |
+| 54 | e79b89f (RTL and flow of 96a4fcc) | detailed route, router killed for memory | every figure as run 53 up to detailed route | `runs/35_revb_rebuild.rst` |
+| 55 | 5a03c66 | detailed route (running at this commit) | 59,512 cells synthesized; tree stage -0.2 ps of setup, hold -167.4 ps at the scan chains' first flops (from the `tst_si` ports), repaired to +10.0 ps by global route's hold pass; global route 715,522 um, 0 overflow, 0.0 ps of setup against its 20 ps margin, +10.0 ps of hold | `runs/36_revb_flush_rebuild.rst` |
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
 | 1.1 | 695469d | 16 | first signed-off layout | signed off; core tree 354.9 to 357.2 ps, over the 350 ps limit |
 | 1.2 | fb7c6c2 (rebuilt by da4eafc) | 18, 19, 24 | the tree of 83094d3, every target met but the three open items below | `SIGNOFF PASS`, every own check passes |
 | 1.3 | da4eafc | 24 | release 1.2's layout with the prefetch-disable ECO (`CONTROL.prefetch_off`) | `SIGNOFF PASS` for both layouts, every own check passes |
-| 2.0 (revision B) | the head of main; layouts of earlier RTL: 1141011 (run 34), eaa953d (run 43), 10a8632 (run 48), 33ddf42 (run 51) | 27 to 54 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT, the RTL mends above | not declared: no layout of the current RTL has finished |
+| 2.0 (revision B) | the head of main | 27 to 55 | a new layout from the same outline, floorplan, macros, pins, grid, limits and flow: prefetch disable in the RTL, spare cells, a deterministic netlist, timed switch enables, a balanced switch output, 55 ps of clock-path slew at TT, the RTL mends above | not declared: no layout of the current RTL has finished |
 
 Releases 1.2 and 1.3 rebuild from da4eafc: `git checkout da4eafc`, then `make signoff` with
-`PYTHON_EXE` set and an empty `build/` (run 24 took 5 h 39 min on this host and rebuilt release
-1.2's final DEF and netlist byte for byte before building the ECO on it). Their synthesis script
-depends on the memory layout of the Yosys process, so such a rebuild can also give the second
-host's netlist and another layout, which passed sign-off as well (run 20). From revision B a
-rebuild depends only on the committed files, the installed tools, the ASAP7 files under
-`FLOW_HOME` and the pinned thread counts (plan, Rebuilding the layout).
-
-Release 1.3 is run 24: one `make signoff` from a clean checkout of da4eafc with an empty build and
-an empty `HOME`, which rebuilt release 1.2 byte for byte, signed it off (`SIGNOFF PASS`, 29 passed),
-ran every own check on it, then built the prefetch-disable ECO on that database and signed it off
-with its own configuration (`SIGNOFF PASS atp_eco`, 30 passed, record compared), every own check
-passing on both layouts (`runs/24_release_1_3.rst`). Its figures are in the tables below.
+`PYTHON_EXE` set and an empty `build/` (run 24 took 5 h 39 min and rebuilt release 1.2's final DEF
+and netlist byte for byte before building the ECO on it, which it signed off with its own
+configuration, `runs/24_release_1_3.rst`). Their synthesis script depends on the memory layout of
+the Yosys process, so such a rebuild can also give another netlist and layout, which passed sign-off
+as well (run 20). From revision B a rebuild depends only on the committed files, the installed
+tools, the ASAP7 files under `FLOW_HOME` and the pinned thread counts (plan, Rebuilding the layout),
+and the build folder keeps every stage's database with content stamps, so `make signoff` goes on from
+the last finished stage of a build folder whose inputs are unchanged.
 
 ### Checks of the RTL at this commit
 
@@ -128,7 +94,7 @@ passing on both layouts (`runs/24_release_1_3.rst`). Its figures are in the tabl
 | Head-page compare | equal to the adder form | proved, 6,652 compare points; a carry that skips a bit differs (16 points) | `make prove-head-page`, `make prove-head-page-fails` |
 | Four-state RTL rate-switch run | 10 switches each way, every descriptor once, no unknown output | passes: 20 handovers, 10 of them with traffic flowing, 3,371 packets out once, shortest pulse 500.0 ps; its failing case still fails | `make rate-switch-rtl` and `make rate-switch-rtl-fails` in CI, 700f39b |
 | Four-state reset, reference model, fill-flush proof | pass | pass, ck_core running and stopped, with a flush after reset (`flush_busy` clears, `STATUS` known); 41 model tests; mutant 103's variant proved equivalent in 40 s | `.ci/run` on a clean clone of c38bb23 |
-| Lost reset of `chain_live` (merge unit, reset branch of the table state), on a copy of the RTL | caught at the ports | `reset_core` fails in `case_reset_under_replay`: after a core reset during a chain's replay the next flush stays busy (`STATUS.flush_busy stays 1`) and the packet of a new page never leaves (4 errors); `make reset-4state` fails: `STATUS.flush_busy` reads x, `dsc_credit` turns unknown. Both passed on the copy before c38bb23 | `signoff run --only lock,design,bench` and `tests/reset_4state/run.py` on the copy |
+| Lost reset of `chain_live` (merge unit, reset branch of the table state), on a copy of the RTL | caught at the ports | `reset_core` fails in `case_reset_under_replay`: after a core reset during a chain's replay the next flush stays busy (`STATUS.flush_busy stays 1`) and the packet of a new page never leaves (4 errors); `make reset-4state` fails: `STATUS.flush_busy` reads x, `dsc_credit` turns unknown. | `signoff run --only lock,design,bench` and `tests/reset_4state/run.py` on the copy |
 | CI time | 20 min (aim) | 28 min 22 s for `.ci/run` on a clean clone of c38bb23 with an empty `HOME`, alone on this host, over the 20-minute aim; every check passes. 22 min 26 s (1,346 s) for the CI run of the landing of e79b89f; the last landing's CI run (81938b6) took 2,168 s | `.ci/run` |
 | Crossings, `rst_core_n` | every crossing under an entry whose reason holds | 17 of 17; `other` takes the switch's 3 flops, `reset` the 3 synchronizers (6 crossings) | `signoff run --only crossings` on the mended netlist |
 | Hand-off views, `ats_cpl_ready` | within 3 ps | 1.4 ps at SS and FF on run 38's routed database; `make check-views` passes on run 48 | views flow, runs 38 and 48 |
@@ -230,19 +196,24 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 
 Revision B, at this commit:
 
-- Release 2.0 is not declared: no layout of this RTL has finished. Runs 53 and 54 built it from
-  clean checkouts and were stopped, run 53 in the post-route round (routed, 0 violations, -39.0 ps
-  of setup at SS before the round's repair) and run 54 in detailed route. Next is one `make signoff`
-  of this commit from a clean checkout, started first in a session, then `signoff run --record` on
-  its layout and a sign-off run that compares them, every own check, `signoff/pending` with the
-  placed count, and this README. On run 54's host the run would take nine hours or more up to the
-  verdict; on run 53's host about five to six (estimates from the stage times of runs 53 and 54, and
-  run 48's for the stages after the post-route round's repair). The build folder keeps every stage's database with
-  content stamps, so `make signoff` in a checkout whose RTL and flow equal this commit's goes on from
-  the last finished stage where that folder survives.
+- Release 2.0 is not declared: no layout of this RTL has finished. Run 55 (`make signoff` of
+  5a03c66 from a clean checkout) was in detailed route when this commit landed. What is left is its
+  post-route round, the threshold-voltage stage, sign-off, then `signoff run --record` on its layout
+  and a sign-off run that compares them, every own check, `signoff/pending` with the placed count,
+  and this README. Its stages took about as long as run 54's (placement 18 min, tree stage 64 min,
+  global route 70 min), so the run up to the verdict takes nine hours or more on this host. The
+  build folder keeps every stage's database with content stamps, so `make signoff` in a checkout
+  whose RTL and flow equal this commit's goes on from the last finished stage where that folder
+  survives.
+- At run 55's tree stage the hold repair in `full` stopped with the eight scan chains' first flops
+  60 to 167 ps short (`tst_si` to `SI`, which `tst_se` deselects in functional operation but the
+  sign-off still times), after 476 buffers. Global route's hold pass repaired them (+10.0 ps), and a
+  second hold pass on the tree stage's database alone reached +10.0 ps with 283 buffers. The tree
+  stage runs one pass only, so such a shortfall is left to global route.
 - The synthesized count grew from 52,534 (run 34) to 55,379 (run 48), 57,498 (6e68fec) and 58,652
-  (96a4fcc, the carry-checked compare costs about 1,150 cells); `signoff/pending` (`placed_cells`)
-  names these and still gives the placed count of runs 13 to 18 until a layout of this RTL exists.
+  (96a4fcc, the carry-checked compare costs about 1,150 cells) and 59,512 (5a03c66, run 55);
+  `signoff/pending` (`placed_cells`) names these and still gives the placed count of runs 13 to 18
+  until a layout of this RTL exists.
 - Mutant 20 of the sign-off's draw, which ends a pass whenever the parking unit's scan slot equals
   the chain's tail, also while no pass runs, survived the bench of 96a4fcc. `case_prefetch_after_kept`
   (in `+test=pressure` at both rates, and `+test=prefetch_after_kept`) catches it: a prefetch of page
@@ -271,8 +242,10 @@ Revision B, at this commit:
   recorded, `make model` and `make model-plan` on d7f8c48); their passes end at the tail, as the RTL
   now does, and they were not run again after 6e68fec. Two windows of the RTL are not modelled (the
   entries allocated in the kept retry's decision cycle and the one after, and the unlink write's
-  timing). The reference model (`model/atp_model.py`) still retries only the head of the waiting
-  chain.
+  timing). The message model clears the cache and ends the flush in one step, so it has no sweep
+  and cannot show a flush written during one; that case rests on `case_flush_in_sweep`. The
+  reference model (`model/atp_model.py`) flushes at once on the write and still retries only the
+  head of the waiting chain.
 - A waiting packet whose page's translation is gone by the time it is retried (a fill dropped, the
   cache line replaced, or a failed answer) needs an entry again like a cold miss, and so waits
   behind older waiting packets of other pages that need one too. The models show it with that
