@@ -1,11 +1,12 @@
-Run 55: ``make signoff`` of 5a03c66 (in detailed route at the landing)
-======================================================================
+Run 55: ``make signoff`` of 5a03c66 (router killed in detailed route)
+=====================================================================
 
 A clean clone of 5a03c66, the merge unit's flush that runs again when a flush is written during its
 sweep, with an empty build folder, an empty ``HOME`` and only ``PATH``, ``PYTHON_EXE``,
 ``FLOW_HOME`` and ``PDK_ROOT`` set, ran ``make signoff`` (flow 4 threads, routing 12, sign-off 8),
-started at 09:45. Nothing else ran on the host beside it but the bench, coverage and mutant runs of
-the same RTL (four threads) and two short timing sessions on the tree stage's database.
+started at 09:45. Beside it ran bench compilations and runs of the new bench case, a
+``signoff run --only lock,design,bench,coverage,mutants -j 4`` of the same RTL and three short
+timing sessions on the tree stage's database.
 
 Synthesis gave 59,512 cells, 860 more than run 53's 58,652 for one flop and its next-state logic,
 so the mapping moved and the placement, chains and tree differ from run 53's.
@@ -70,14 +71,16 @@ Stage times
      - about 14:08
      - 62 min
 
-The router's peak was 29.0 GB resident. At the landing it was in iteration 2. Run 54 took about as
-long for the same stages, so the run up to the sign-off verdict would take nine hours or more from
-its start, past the time left in this session. The build folder holds every finished stage's
-database with its content stamps.
+The router's peak was 29.0 GB resident. At 14:38, in iteration 2 (2,430 violations at 60%), the
+kernel's out-of-memory killer stopped it at 28.0 GB resident, while the bench, coverage and mutant
+run and bench compilations ran beside it on the 47 GB host. Run 54 ended the same way. Run 54 took
+about as long for the same stages, so the run up to the sign-off verdict takes nine hours or more
+from its start, and its router needs the host to itself. The build folder holds every finished
+stage's database up to global route with its content stamps.
 
 Not checked
 -----------
 
 No routed database, post-route round, sign-off result or own check of a final layout exists for this
-run at the landing. The tree stage's clock-tree figures were not compared with run 53's, whose logs
+run. The tree stage's clock-tree figures were not compared with run 53's, whose logs
 are gone.

@@ -90,4 +90,4 @@ run,commit,stage reached,mode,WNS ps,TNS ns,hold ps,overflow,DRC count,cell area
 52,6e68fec (make gds from a clean checkout with an empty build and HOME; passes that end at the tail),"tree stage, global route (stopped)",full,-47.7 (tree stage),-10.439,+5.8 (tree stage),,,,,57498,,"tree stage repair from -102.9 ps on 885 endpoints to -46.6 ps on 601; worst paths from the retry register through the head page compare's incrementer, admission (retry_urgent, retry_take, wait_block) and the merge unit's allocation; run 51 read -1.0 ps at this stage; stopped (runs/34_revb_retry_compare.rst)"
 53,96a4fcc (make gds from a clean checkout with an empty build and HOME; the head page compare without the adder),post-route round (running at this record),full,"-39.0 (routed, before the round)",-0.183,"+6.7 (routed, before the round)",0,0 router violations,,,58652,,"tree stage repair from -149.4 ps on 115 endpoints to +0.045 ps (-0.2 ps after the stage); 4 first buffers twinned; global route 0 overflow, 20 ps margin met; detailed route 1 h 24 min, 0 violations; post-route round: clock pins 54.1 -> 53.3 ps at TT, 906 nets repaired, reroute running (runs/34_revb_retry_compare.rst)"
 54,e79b89f (make signoff from a clean checkout with an empty build and HOME; RTL and flow of 96a4fcc),detailed route (router killed for memory),full,-0.2 (tree stage); 0.0 at global route with 20 ps margin,-0.0002 (tree stage),+7.4 (tree stage); +10.0 at global route,0,"20,169 after iteration 0, 2,798 after 1, 2,063 after 2",,,58652,,"every printed figure equal to run 53 up to detailed route (twins, tree stage, 716,772 um of global route); slower host: placement 26 min, tree stage 52, global route 54, detailed route iterations 0 to 2 took 48, 76 and 62 min; router OOM-killed in iteration 3 by a sign-off run started beside it (runs/35_revb_rebuild.rst)"
-55,5a03c66 (make signoff from a clean checkout with an empty build and HOME; a flush written during the sweep runs the flush again),detailed route (running at the landing),full,-0.2 (tree stage); 0.0 at global route with 20 ps margin,-0.0002 (tree stage),"-167.4 (tree stage, scan chain heads); +10.0 at global route",0,"20,486 after iteration 0, 3,082 after 1",,,59512,,"tree stage hold pass stopped (RSZ-0064) with the 8 chain heads 60 to 167 ps short from tst_si; global route repaired them; 715,522 um of global route; stage times as run 54 (runs/36_revb_flush_rebuild.rst)"
+55,5a03c66 (make signoff from a clean checkout with an empty build and HOME; a flush written during the sweep runs the flush again),detailed route (router killed for memory),full,-0.2 (tree stage); 0.0 at global route with 20 ps margin,-0.0002 (tree stage),"-167.4 (tree stage, scan chain heads); +10.0 at global route",0,"20,486 after iteration 0, 3,082 after 1, 2,430 at 60% of 2",,,59512,,"router OOM-killed in iteration 2 beside simulation jobs; tree stage hold pass stopped (RSZ-0064) with the 8 chain heads 60 to 167 ps short from tst_si; global route repaired them; 715,522 um of global route; stage times as run 54 (runs/36_revb_flush_rebuild.rst)"

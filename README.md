@@ -14,8 +14,9 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 **Release 1.3 (da4eafc, run 24) is the only signed-off layout. Revision B (release 2.0) is not
 declared, because no layout of the RTL at this commit has finished. The last finished layout is
 run 48, of 10a8632.** Run 55, one `make signoff` of 5a03c66 (the RTL and flow of this commit) from a clean checkout,
-was in detailed route when this commit landed, so it has no sign-off result yet (Layouts of
-revision B, below).
+ended in detailed route: the kernel's out-of-memory killer stopped its router in the third
+iteration, when bench, coverage and mutant runs of the same RTL and bench compilations ran beside
+it. It has no routed database and no sign-off result (Layouts of revision B, below).
 
 Which defect each layout and the RTL at this commit still has:
 
@@ -64,7 +65,7 @@ adder form.
 | 51 | 33ddf42 | routed, stopped in the post-route round | 0 router violations; clock-path slew 50.3 ps at TT | `runs/33_revb_tree_twins.rst` |
 | 53 | 96a4fcc | routed, stopped in the post-route round | tree stage -0.2 / +7.4 ps; 0 router violations; -39.0 ps of setup at SS before the round | `runs/34_revb_retry_compare.rst` |
 | 54 | e79b89f (RTL and flow of 96a4fcc) | detailed route, router killed for memory | every figure as run 53 up to detailed route | `runs/35_revb_rebuild.rst` |
-| 55 | 5a03c66 | detailed route (running at this commit) | 59,512 cells synthesized; tree stage -0.2 ps of setup, hold -167.4 ps at the scan chains' first flops (from the `tst_si` ports), repaired to +10.0 ps by global route's hold pass; global route 715,522 um, 0 overflow, 0.0 ps of setup against its 20 ps margin, +10.0 ps of hold | `runs/36_revb_flush_rebuild.rst` |
+| 55 | 5a03c66 | detailed route, router killed for memory in iteration 2 (2,430 violations at 60%) | 59,512 cells synthesized; tree stage -0.2 ps of setup, hold -167.4 ps at the scan chains' first flops (from the `tst_si` ports), repaired to +10.0 ps by global route's hold pass; global route 715,522 um, 0 overflow, 0.0 ps of setup against its 20 ps margin, +10.0 ps of hold | `runs/36_revb_flush_rebuild.rst` |
 
 | Release | Commit | Run | What it is | State |
 |---|---|---|---|---|
@@ -101,7 +102,9 @@ the last finished stage of a build folder whose inputs are unchanged.
 
 Earlier layouts of revision B and their figures are in the run records: run 34
 (`runs/30_revb_clean_build.rst`), runs 37 to 49 (`runs/31_revb_mends.rst`,
-`runs/32_revb_release.rst`) and runs 50 and 51 (`runs/33_revb_tree_twins.rst`).
+`runs/32_revb_release.rst`), runs 50 and 51 (`runs/33_revb_tree_twins.rst`), runs 52 and 53
+(`runs/34_revb_retry_compare.rst`), run 54 (`runs/35_revb_rebuild.rst`) and run 55
+(`runs/36_revb_flush_rebuild.rst`).
 
 ## Results of release 1.2 (run 18)
 
@@ -197,14 +200,24 @@ unit's page registers latest (`runs/20_tree_bank_branches.rst`).
 Revision B, at this commit:
 
 - Release 2.0 is not declared: no layout of this RTL has finished. Run 55 (`make signoff` of
-  5a03c66 from a clean checkout) was in detailed route when this commit landed. What is left is its
-  post-route round, the threshold-voltage stage, sign-off, then `signoff run --record` on its layout
-  and a sign-off run that compares them, every own check, `signoff/pending` with the placed count,
-  and this README. Its stages took about as long as run 54's (placement 18 min, tree stage 64 min,
-  global route 70 min), so the run up to the verdict takes nine hours or more on this host. The
-  build folder keeps every stage's database with content stamps, so `make signoff` in a checkout
-  whose RTL and flow equal this commit's goes on from the last finished stage where that folder
-  survives.
+  5a03c66 from a clean checkout) reached detailed route, where its router (28 GB resident) was
+  killed for memory in iteration 2 while other simulation jobs ran beside it. What is left is
+  detailed route, the post-route round, the threshold-voltage stage, sign-off, then `signoff run
+  --record` on the layout and a sign-off run that compares them, every own check, `signoff/pending`
+  with the placed count, and this README. Its stages took about as long as run 54's (placement
+  18 min, tree stage 64 min, global route 70 min, detailed route's first two iterations 38 and
+  62 min), so the run up to the verdict takes nine hours or more on this host, and nothing else may
+  run beside its router. The build folder keeps every stage's database with content stamps, so
+  `make signoff` in a checkout whose RTL and flow equal this commit's goes on from the last finished
+  stage (global route for run 55) where that folder survives.
+- `case_flush_in_sweep` needs a retry admitted in exactly the first flush's clear cycle, since
+  retries wait through the sweep. That happens in about one round in six (3 of 32 rounds at seed 12
+  on the mended RTL, by a probe of the merge unit bound in from outside the repository for that
+  count only), so the case runs 32 rounds; on 0a913f5 it fails in 7 of 32 rounds at seed 12 (49
+  scoreboard errors, old-frame commands after `flush_busy` reads 0) and in 7 or 8 at seeds 1, 3 and
+  7. Its own guard against a round count of zero works from the ports and also counts entries
+  allocated just before the clear (31 of 32 at seed 12), so it does not show that the race was met.
+  A seed with no hit in 32 rounds is possible (about 0.3% by that rate).
 - At run 55's tree stage the hold repair in `full` stopped with the eight scan chains' first flops
   60 to 167 ps short (`tst_si` to `SI`, which `tst_se` deselects in functional operation but the
   sign-off still times), after 476 buffers. Global route's hold pass repaired them (+10.0 ps), and a
