@@ -55,7 +55,7 @@ $(BUILD)/scan.odb: $(call stamp,$(BUILD)/pdn.odb flow/scan.tcl $(SETTINGS))
 
 # spare-cell clusters, fixed before placement, and their list for the floorplan check
 spares: $(BUILD)/spares.odb
-$(BUILD)/spares.odb: $(call stamp,$(BUILD)/scan.odb flow/spares.tcl $(SETTINGS))
+$(BUILD)/spares.odb: $(call stamp,$(BUILD)/scan.odb flow/spares.tcl flow/checks/spare_reach_cells.txt $(SETTINGS))
 	$(OPENROAD) flow/spares.tcl > $(LOGS)/spares.log 2>&1 || (tail -20 $(LOGS)/spares.log; rm -f $@; false)
 	@grep "^spares: [0-9e]" $(LOGS)/spares.log
 $(BUILD)/spares.json: $(BUILD)/spares.odb

@@ -1757,9 +1757,13 @@ fences and blockages by query.
   ``prefetch_off``), at the mean of its synchronizer's first stages. These
   positions come from a short global placement of the same database inside
   the spare stage, which is thrown away before the clusters are placed.
+* One more cluster stands at the mean position of release 1.3's changed cells
+  in the band (listed for the reach report below), since the decode cluster
+  follows the placement and moved 23 um east of them with the netlist of
+  5a03c66, which left one OR4 of that change without a spare of its own.
 
-That is 50 clusters, 1,100 cells and 135.6 um2, 2.0% of the placed cells and
-0.41% of the core (run 28). The measured reach is 22.9 um from any row site to
+That is 51 clusters, 1,122 cells and 138.3 um2, 2.0% of the placed cells and
+0.41% of the core (spare stage on run 55's scan database). The measured reach is 22.9 um from any row site to
 a cluster centre. A uniform 1% of the cells would cover the open area but
 leave the band's edges and the 16 um strips with some kinds 35 um away.
 Placed and final cell counts, utilization and the SLVT share are given with

@@ -44,8 +44,8 @@ foreach cells_in_row $cluster {
 # 19.7 um wide) gets one column on its centre line, clusters at most 2 * grid_reach - width apart, the
 # first half a step below the strip's top and the band's top row covering its foot: 23 clusters in the
 # eight strips. The stage measures the result below (22.9 um from any site to a cluster centre, 1.8 um
-# from a cell to its cluster's centre). With the extra clusters that makes about 50 clusters of 22
-# cells, 1,100 cells (2% of the placed cells) and 135 um2 (0.4% of the core). An even spread at 1% would
+# from a cell to its cluster's centre). With the extra clusters that makes about 51 clusters of 22
+# cells, 1,122 cells (2% of the placed cells) and 138 um2 (0.4% of the core). An even spread at 1% would
 # do in open area, but the band's edges and the narrow strips, where a cluster serves only the strip's
 # width, need the rest.
 set grid_reach 24.0
@@ -243,6 +243,31 @@ foreach synchronizer [lsort [dict keys $crossings]] {
   lappend targets [list crossing$index crossing {*}[centre $flops] "[string map {\\ {}} $synchronizer] ([llength $flops] first stages)"]
   incr index
 }
+
+# release 1.3's change
+# The reach report measures from where release 1.3's change placed its cells. The decode cluster follows
+# the trial placement and can drift away from them as the netlist changes, so one more cluster goes to
+# the centre of that change's cells in the band.
+set change_x 0.0
+set change_y 0.0
+set change_cells 0
+set stream [open flow/checks/spare_reach_cells.txt]
+foreach line [split [read $stream] \n] {
+  if {[string match #* $line] || [llength $line] != 8} continue
+  lassign $line name master x y orient centre_x centre_y origin
+  if {$origin ne "change" || $centre_y > [um $band_top]} continue
+  set change_x [expr {$change_x + $centre_x}]
+  set change_y [expr {$change_y + $centre_y}]
+  incr change_cells
+}
+close $stream
+if {!$change_cells} {
+  error "no cell of release 1.3's change in the band in flow/checks/spare_reach_cells.txt"
+}
+lappend targets [list change decode [expr {$change_x / $change_cells}] [expr {$change_y / $change_cells}] \
+  "$change_cells cells of release 1.3's change"]
+incr index
+
 foreach entry $kept {
   lassign $entry inst status location orient
   $inst setPlacementStatus $status

@@ -13,10 +13,10 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 
 **Release 1.3 (da4eafc, run 24) is the only signed-off layout. Revision B (release 2.0) is not
 declared, because no layout of the RTL at this commit has finished. The last finished layout is
-run 48, of 10a8632.** Run 55, one `make signoff` of 5a03c66 (the RTL and flow of this commit) from a clean checkout,
-ended in detailed route: the kernel's out-of-memory killer stopped its router in the third
-iteration, when bench, coverage and mutant runs of the same RTL and bench compilations ran beside
-it. It has no routed database and no sign-off result (Layouts of revision B, below).
+run 48, of 10a8632.** Run 55, one `make signoff` of 5a03c66 (the RTL and flow of this commit)
+from a clean checkout, ended in detailed route: the kernel's out-of-memory killer stopped its router
+in iteration 2, when bench, coverage and mutant runs of the same RTL and bench compilations ran
+beside it. It has no routed database and no sign-off result (Layouts of revision B, below).
 
 Which defect each layout and the RTL at this commit still has:
 
