@@ -84,3 +84,7 @@ Not checked
 No routed database, post-route round, sign-off result or own check of a final layout exists for this
 run. The tree stage's clock-tree figures were not compared with run 53's, whose logs
 are gone.
+
+The spare stage changed after this run (a2a2ff1, one more cluster at release 1.3's changed cells,
+after CI's reach report failed on this netlist's stitched placement), so of this run's databases only
+those up to the scan stage serve the next build.

@@ -13,10 +13,11 @@ the cache up to 8 pages ahead of each message. It is one flat ASAP7 block at 1.0
 
 **Release 1.3 (da4eafc, run 24) is the only signed-off layout. Revision B (release 2.0) is not
 declared, because no layout of the RTL at this commit has finished. The last finished layout is
-run 48, of 10a8632.** Run 55, one `make signoff` of 5a03c66 (the RTL and flow of this commit)
-from a clean checkout, ended in detailed route: the kernel's out-of-memory killer stopped its router
-in iteration 2, when bench, coverage and mutant runs of the same RTL and bench compilations ran
-beside it. It has no routed database and no sign-off result (Layouts of revision B, below).
+run 48, of 10a8632.** Run 55, one `make signoff` of 5a03c66 (the RTL of this commit, whose spare
+stage has one cluster more since a2a2ff1) from a clean checkout, ended in detailed route: the
+kernel's out-of-memory killer stopped its router in iteration 2, when bench, coverage and mutant
+runs of the same RTL and bench compilations ran beside it. It has no routed database and no sign-off
+result (Layouts of revision B, below).
 
 Which defect each layout and the RTL at this commit still has:
 
@@ -208,8 +209,14 @@ Revision B, at this commit:
   18 min, tree stage 64 min, global route 70 min, detailed route's first two iterations 38 and
   62 min), so the run up to the verdict takes nine hours or more on this host, and nothing else may
   run beside its router. The build folder keeps every stage's database with content stamps, so
-  `make signoff` in a checkout whose RTL and flow equal this commit's goes on from the last finished
-  stage (global route for run 55) where that folder survives.
+  `make signoff` in a checkout goes on from the last stage whose inputs are unchanged where that
+  folder survives. For run 55's folder that is the scan stage, since a2a2ff1 adds a spare cluster
+  at release 1.3's changed cells (below), so the next layout starts at the spare stage.
+- CI's spare reach report on the stitched placement failed on the netlist of 5a03c66: the
+  register decode's cluster, which follows a trial placement, moved 23 um east of release 1.3's
+  changed cells, and `eco_control_high` (OR4) had no distinct OR4 spare within 25 um. The spare
+  stage now also places a cluster at the centre of those cells in the band (51 clusters, 1,122
+  cells); on run 55's scan database the report then passes with 24.0 um at worst.
 - `case_flush_in_sweep` needs a retry admitted in exactly the first flush's clear cycle, since
   retries wait through the sweep. That happens in about one round in six (3 of 32 rounds at seed 12
   on the mended RTL, by a probe of the merge unit bound in from outside the repository for that
