@@ -89,15 +89,15 @@ the last finished stage of a build folder whose inputs are unchanged.
 
 | Item | Limit | Measured | Source |
 |---|---|---|---|
-| Bench | every run passes | 19 of 19 items (12 runs), 381 s, four checks at a time | `.ci/run` on a clean clone of c38bb23 (`signoff run --only lock,design,bench,coverage,mutants`) |
+| Bench | every run passes | 19 of 19 items (12 runs), 470 s, four checks at a time, `case_flush_in_sweep` included | `.ci/run` on a clean clone of a2a2ff1 (`signoff run --only lock,design,bench,coverage,mutants`) |
 | Bench cases of the answer stream | fail on 86ba540, pass on 6e68fec | `case_answer_stream`: Q1 to Q6 on page 100 must leave after P and in order within one pass over the waiting chain after their answer (8 cycles a packet, 536 to 545 cycles) while the held answers return one every 20 to 30 cycles; 86ba540: 1,082 to 1,153 cycles, once the stream stops (both rates); 6e68fec: 290 to 349 cycles, seeds 1 to 14. `case_pass_cut_short`: order P, Q1 to Q6, Q7; 86ba540: Q7 2 cycles after P (seeds 1 and 4, both rates); 6e68fec: in order, 18 to 33 cycles after the answer | design review D7, D8 |
-| Coverage | 90% | 100% of lines (1,365) and branches (569); 4 of 778 points left out (walks that start empty) | same run |
-| Mutants | 85% / 70% | 29 of 30 (96.7%) and 19 of 20 (95%; 92 proved equivalent, 106 set aside by rule), survivors 25 and 96 (Open items); mutant 20 is caught by `case_prefetch_after_kept` | same run |
+| Coverage | 90% | pass; 4 of 781 points left out (walks that start empty) | same run |
+| Mutants | 85% / 70% | 96.7% and 95% (106 set aside by rule), survivors 25 and 96 (Open items); mutant 20 is caught by `case_prefetch_after_kept` | same run |
 | Head-page compare | equal to the adder form | proved, 6,652 compare points; a carry that skips a bit differs (16 points) | `make prove-head-page`, `make prove-head-page-fails` |
 | Four-state RTL rate-switch run | 10 switches each way, every descriptor once, no unknown output | passes: 20 handovers, 10 of them with traffic flowing, 3,371 packets out once, shortest pulse 500.0 ps; its failing case still fails | `make rate-switch-rtl` and `make rate-switch-rtl-fails` in CI, 700f39b |
-| Four-state reset, reference model, fill-flush proof | pass | pass, ck_core running and stopped, with a flush after reset (`flush_busy` clears, `STATUS` known); 41 model tests; mutant 103's variant proved equivalent in 40 s | `.ci/run` on a clean clone of c38bb23 |
+| Four-state reset, reference model, fill-flush proof | pass | pass, ck_core running and stopped, with a flush after reset (`flush_busy` clears, `STATUS` known); 41 model tests; mutant 103's variant proved equivalent in 40 s | `.ci/run` on a clean clone of a2a2ff1 |
 | Lost reset of `chain_live` (merge unit, reset branch of the table state), on a copy of the RTL | caught at the ports | `reset_core` fails in `case_reset_under_replay`: after a core reset during a chain's replay the next flush stays busy (`STATUS.flush_busy stays 1`) and the packet of a new page never leaves (4 errors); `make reset-4state` fails: `STATUS.flush_busy` reads x, `dsc_credit` turns unknown. | `signoff run --only lock,design,bench` and `tests/reset_4state/run.py` on the copy |
-| CI time | 20 min (aim) | 28 min 22 s for `.ci/run` on a clean clone of c38bb23 with an empty `HOME`, alone on this host, over the 20-minute aim; every check passes. 22 min 26 s (1,346 s) for the CI run of the landing of e79b89f; the last landing's CI run (81938b6) took 2,168 s | `.ci/run` |
+| CI time | 20 min (aim) | 33 min 28 s for `.ci/run` on a clean clone of a2a2ff1 with an empty `HOME`, with a layout run beside it for its last half, over the 20-minute aim; every check passes | `.ci/run` |
 | Crossings, `rst_core_n` | every crossing under an entry whose reason holds | 17 of 17; `other` takes the switch's 3 flops, `reset` the 3 synchronizers (6 crossings) | `signoff run --only crossings` on the mended netlist |
 | Hand-off views, `ats_cpl_ready` | within 3 ps | 1.4 ps at SS and FF on run 38's routed database; `make check-views` passes on run 48 | views flow, runs 38 and 48 |
 
